@@ -15,6 +15,7 @@ const OperatingPoint kQam16Points[] = {
     {"qam16-low", 14.0, 1.0e-6, 5.0e-6, 80},
     {"qam16-medium", 17.0, 5.0e-7, 5.0e-6, 160},
     {"qam16-high", 19.0, 2.0e-7, 5.0e-6, 254},
+    {"qam16-noisy", 14.0, 8.0e-6, 5.0e-6, 80},
 };
 
 }  // namespace
