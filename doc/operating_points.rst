@@ -5,7 +5,8 @@ The bit-exact model carries a channel simulator that produces the input
 symbols of one carrier as the front-end device would deliver them. An
 operating point fixes the signal-to-noise ratio, the oscillator phase noise,
 the residual frequency offset and the ``LLR_SCALE`` register value. The model
-keeps three points per variant in a table (``model/src/operating_points.cpp``),
+keeps three QPSK points and four 16QAM points in a table
+(``model/src/operating_points.cpp``),
 and the slip statistics, the bit error rates and the testbench stimulus all
 use that table. You can list it with ``demod_model points``.
 
@@ -41,9 +42,13 @@ of the specification, exactly as the ``SLIP_INJECT`` registers do.
 Points
 ------
 
-The noisiest point of each variant is the first. QPSK covers long, low-SNR
-hops, and 16QAM starts where its blind phase search still holds the carrier
-without natural slips. Linewidth and offset are also given at 80 MBd.
+The noisiest QPSK point is the first. QPSK covers long, low-SNR hops, and
+16QAM starts where its blind phase search still holds the carrier without
+natural slips. The last 16QAM point, ``qam16-noisy``, has the SNR of
+``qam16-low`` and eight times its linewidth, for a noisier oscillator. It is
+the noisiest 16QAM point, so the false-slip bar applies there. Its linewidth
+is the first one of the phase-noise margin table (below) at which release
+1.0 misses that bar. Linewidth and offset are also given at 80 MBd.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +88,11 @@ without natural slips. Linewidth and offset are also given at 80 MBd.
      - 2.0e-7 (16 Hz)
      - 5.0e-6 (400 Hz)
      - 254
+   * - 16QAM 3, ``qam16-noisy``
+     - 14.0
+     - 8.0e-6 (640 Hz)
+     - 5.0e-6 (400 Hz)
+     - 80
 
 Bit error rates
 ~~~~~~~~~~~~~~~
@@ -126,11 +136,41 @@ sent bit and its 5-bit output LLR, averaged over the bits of a symbol.
      - 7.9e-5
      - 4.2e-5
      - 0.9997
+   * - 16QAM 3
+     - 1.84e-2
+     - 1.57e-2
+     - 0.9294
+   * - 16QAM 0, release 1.1
+     - 1.70e-2
+     - 1.56e-2
+     - 0.9347
+   * - 16QAM 1, release 1.1
+     - 1.06e-3
+     - 9.6e-4
+     - 0.9956
+   * - 16QAM 2, release 1.1
+     - 4.9e-5
+     - 4.2e-5
+     - 0.9998
+   * - 16QAM 3, release 1.1
+     - 1.75e-2
+     - 1.57e-2
+     - 0.9330
 
 With the phase noise and the offset removed (AWGN only), the figures agree
 with these within the statistical spread, except at 16QAM 2, where the fixed
 random start phase of each of the ten runs lands between two test phases of
 the blind phase search and raises the BER to 9.1e-5.
+
+The rows marked release 1.1 come from ``demod_model ber --revision 1.1``,
+which interpolates between the test phases of the blind phase search (see the
+specification, section Blind phase search) and uses the release 1.1
+detector threshold. The other rows are release 1.0. The interpolation
+removes about a third of the loss against the ideal phase at 16QAM 0 and 3
+(at 16QAM 3 from 2.62e-3, a BER of 1.835e-2 against 1.574e-2, to 1.78e-3),
+two thirds at 16QAM 1 and four fifths at 16QAM 2. The rounded BERs of the
+table give 2.7e-3 and 1.8e-3 for the same loss. Without phase impairments 16QAM 2 now gives 4.9e-5, because the
+estimate is no longer held to the nearest test phase.
 
 Choosing LLR_SCALE
 ------------------
@@ -196,7 +236,8 @@ and a ramp length of 4, 8, 16 or 32 symbols, and slips are spaced 4W apart
 (with up to W/2 of random jitter) so that their windows never interact. A run
 without injection and a run with it share the same channel symbols, and every
 output LLR outside [ks - 32, ks + R + 32) of each slip is compared between
-the two.
+the two. Rows marked release 1.1 come from ``--revision 1.1``, and the others
+from release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +270,32 @@ the two.
      - 10,000
      - 100.00%
      - -3 to +3
+   * - 16QAM 3
+     - 10,000
+     - 100.00%
+     - -12 to +12
+   * - 16QAM 0, release 1.1
+     - 10,000
+     - 100.00%
+     - -4 to +6
+   * - 16QAM 1, release 1.1
+     - 10,000
+     - 100.00%
+     - -3 to +3
+   * - 16QAM 2, release 1.1
+     - 10,000
+     - 100.00%
+     - -2 to +2
+   * - 16QAM 3, release 1.1
+     - 10,000
+     - 99.86%
+     - -10 to +13
 
-At the noisiest point of each variant, 10^9 symbols without injection give
-these decisions. The bound is the one-sided 95% Poisson upper bound per
-symbol with a full detector window.
+At the noisiest points, 10^9 symbols without injection give these decisions.
+The bound is the one-sided 95% Poisson upper bound per symbol with a full
+detector window. The QPSK 0 and 16QAM 0 rows were run before
+``qam16-noisy`` was added, and they count every change of the quadrant
+offset as a natural slip.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +318,396 @@ symbol with a full detector window.
      - 0
      - 0
      - 3.0e-9
+   * - 16QAM 3, release 1.0
+     - 10^9
+     - 85, one at a natural slip
+     - 1
+     - 84
+     - 1.0e-7
+   * - 16QAM 3, release 1.1
+     - 10^9
+     - 2, each at a natural slip
+     - 2
+     - 0
+     - 3.0e-9
 
-Both variants meet the bars of at least 99% of injected slips localized
-within 32 symbols and corrected, and at most one false slip per 10^8 symbols.
-The records in ``runs/`` give the commands, the run times and the details.
+Release 1.0 meets the bars of at least 99% of injected slips localized
+within 32 symbols and corrected, and at most one false slip per 10^8
+symbols, at the first three 16QAM points and at every QPSK point. At
+``qam16-noisy`` it misses the false-slip bar by a factor of about eight.
+Release 1.1 (``--revision 1.1``, the interpolating estimator with its hold
+and the 16QAM threshold below) meets both bars at all four 16QAM points. The
+hold acts only on windows short of symbols, so every run without erasures
+gave the same figures with it as without it (BER, injected and 10^9-symbol
+runs, all rerun). Its 14 lost
+injected slips at 16QAM 3 were all missed, with no decision. With seed 2 it
+gave no false slip in another 10^9 symbols at 16QAM 3 and localized and
+corrected 49,944 of 50,000 injected slips (99.89%). The records in
+``runs/`` give the commands, the run times and the details
+(``runs/model-stats-qam16-noisy.md`` for ``qam16-noisy`` and release 1.1).
+
+Detector threshold
+~~~~~~~~~~~~~~~~~~
+
+At ``qam16-noisy`` the detector, not the estimator, sets the false-slip rate.
+The Wiener phase moves the mean of one half window against the other with a
+standard deviation of ``sqrt(2*pi*linewidth*T*2N/3)`` rad, which is
+0.185 rad (483 units) at 8e-6 with N = 1,024. The release 1.0 threshold of
+2,048 units lies only 4.24 standard deviations out. You can feed the detector
+the channel phase instead of the estimate with ``--detector-input channel``.
+The channel phase is then rounded to 2^-14 turn, taken modulo a quadrant,
+given the injected ramp and unwrapped exactly as the estimate is, while the
+derotation keeps the estimate. With the channel phase the release 1.0
+detector still makes 79 false slips in 10^9 symbols against 84 with the
+estimate, so no estimator change alone can meet the bar. With the release 1.1
+threshold the estimate costs 4 of the 14 missed injected slips, and the
+detector the other 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, detector input
+     - False slips in 10^9 symbols
+     - Injected slips localized and corrected
+     - k0 - k0_true
+   * - 1.0, estimate
+     - 84
+     - 10,000 of 10,000
+     - -12 to +12
+   * - 1.0, channel phase
+     - 79
+     - 10,000 of 10,000
+     - -10 to +13
+   * - 1.1, estimate
+     - 0
+     - 9,986 of 10,000
+     - -10 to +13
+   * - 1.1, channel phase
+     - 0
+     - 9,990 of 10,000
+     - -10 to +13
+
+The two bars pull the threshold in opposite directions. A false slip needs
+the wander alone to carry ``|D|/N`` past the threshold, while an injected
+slip is missed when the wander pulls the peak of D/N (one quadrant, 4,096
+units) below it. The false-slip rate falls as ``exp(-u^2/2)`` with the
+threshold u in standard deviations, so the 84 false slips at 4.24 give the
+prediction below, and the miss rate is the Gaussian tail of the distance
+from the threshold to a quadrant. The 16QAM ``THRESHOLD_PHASE`` of release
+1.1 is 2,560 (five eighths of a quadrant). It is the lowest threshold that
+puts the predicted false slips ten times under the bar, and it leaves the
+predicted misses 14 times under 1%. The sweep below confirms both with the
+release 1.0 estimator (``--threshold``). QPSK keeps 2,048.
+
+.. list-table::
+   :header-rows: 1
+
+   * - THRESHOLD_PHASE
+     - Standard deviations to the threshold, to a quadrant
+     - Predicted false slips in 10^9, misses
+     - Measured false slips in 10^9
+     - Measured misses of 10,000
+   * - 2,048
+     - 4.24, 4.24
+     - (84), 0.001%
+     - 84
+     - 0
+   * - 2,560
+     - 5.30, 3.18
+     - 0.5, 0.07%
+     - 0
+     - 14
+   * - 2,688
+     - 5.56, 2.91
+     - 0.13, 0.18%
+     - 0
+     - 28
+   * - 2,816
+     - 5.83, 2.65
+     - 0.03, 0.40%
+     - 0
+     - 54
+   * - 3,072
+     - 6.36, 2.12
+     - 0.001, 1.7%
+     - not run
+     - 186 (fails)
+
+The measured misses exceed the prediction, by a factor of 2 at 2,560 and
+by less at the larger thresholds (1.6, 1.4 and 1.1), because the estimate
+adds its own noise to D. A larger threshold arms later but decides earlier,
+because the decision comes when D falls back to T. With an abrupt step kd - k0
+becomes about 1,424 entries instead of 1,552. The longest kd - k0 of the
+release 1.1 injected runs at ``qam16-noisy`` was 1,982. That is far inside
+the span buffer depth
+of 4,096, and the detector never exceeds D - 64 + G = 4,048 because it clamps
+k0. The restart run on erasures stays 64 entries
+whatever the estimator window L becomes.
+
+Natural slips
+~~~~~~~~~~~~~
+
+The statistics runs label a natural slip as the specification defines it
+(section Operating points and statistics). The quadrant offset between the
+unwrapped estimate and the channel phase must move and then hold its new
+level for N = 1,024 entries, outside drops and the L entries after a return.
+A move that returns sooner is a shorter excursion, and a decision at one is
+reported but not counted as false. A natural slip that starts in the first N
+entries after a detector restart (or after the start of a run) lies in the
+blind zone of the restart. It is reported apart as "within N after a
+restart" and not judged, and an injected slip there is judged apart in the
+same way. The unit tests check the labelling on the cases in
+``tests/cases/model/natural_slip_labels.txt``, two of which hold wrong labels
+that the check must reject. The unit test "slips after a detector restart"
+injects slips at r + 100, 500, 700 and 1,000 after a 2,500-entry erasure run
+(and at r + 1,100 as a control) and checks the blind zone of the
+specification, with no decision up to r + 640 and k0 = r + 1,024 for the
+slips at 700 and 1,000. Release 1.1 gives these figures in 10^9 symbols. The
+erasure bursts (1 to 48 entries) and drops are those of the erasure runs
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, stream
+     - Natural slips
+     - Localized and corrected
+     - Over one quadrant
+     - Within N after a restart
+     - Shorter excursions
+     - Decisions at excursions
+   * - 16QAM 3, no erasures
+     - 2
+     - 2
+     - 0
+     - 0
+     - 1
+     - 0
+   * - 16QAM 0, erasures and drops
+     - 3
+     - 3
+     - 0
+     - 0
+     - 7
+     - 0
+   * - 16QAM 3, erasures and drops
+     - 4
+     - 4
+     - 0
+     - 0
+     - 4
+     - 0
+
+Every natural slip got exactly one decision. Before the estimate hold the
+erasure runs gave 168 and 200 natural slips, almost all of them caused by the
+bursts. Of those, 9 and 7 moved two quadrants, which one decision of one
+quadrant cannot correct, and two at 16QAM 3 were placed 106 and 282 entries
+late. Both of these started within N after a restart, so they are now
+reported apart. Without erasures natural slips are rare at ``qam16-noisy``. The run
+above had two in 10^9 symbols, and a search of 15,000 channels of 200,000
+symbols (``demod_model natural``) found one, on channel seed 8873 at entry
+122,164, localized and corrected. That channel has no natural slip in
+release 1.0.
+
+Erasures and carrier drops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The erasure runs (``stats --erasures``) add erasure bursts and carrier drops
+of 2,400 to 3,000 entries, each drop followed by a random carrier phase
+step. Bursts start 4,000 entries apart on average. They are 1 to 48 entries
+long unless ``--burst-longest`` sets another limit, and ``--burst-length``
+makes them all one length. With bursts of at most 63 entries only the drops
+restart the detector. A clock stall shorter than 1 us gives up to 80
+erasures without a drop.
+
+A burst of more than L/2 entries leaves the estimator windows near its
+middle with few symbols. Their blind phase search estimates can be off by up
+to half a quadrant, and the unwrap that follows them often slips by a
+quadrant inside the burst. Such a slip is decided and corrected like a
+natural slip when the burst is shorter than 64 entries. A longer burst
+restarts the detector at its 64th erasure, which discards the slip, so it
+stays in the output. Release 1.1 therefore holds the estimate while the
+window holds fewer than L/2 symbols (specification, section Blind phase
+search). The table gives the natural slips that bursts of one length cause,
+with about 4,000 bursts in 2x10^7 symbols (``--burst-length``,
+``--burst-spacing 5000``, no drops, seed 1). Without bursts these runs have
+no natural slip. Each cell gives release 1.0, release 1.1 without the hold
+(``--hold-below 0``) and release 1.1. Up to 63 entries most of these slips
+are decided and corrected, and from 64 entries on none of them is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst length
+     - 16QAM 0
+     - 16QAM 1
+     - 16QAM 2
+     - 16QAM 3
+   * - 40
+     - 9 / 5 / 0
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 2 / 2 / 0
+   * - 44
+     - 9 / 16 / 0
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 8 / 8 / 2
+   * - 48
+     - 19 / 35 / 0
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+     - 22 / 37 / 1
+   * - 52
+     - 53 / 80 / 1
+     - 0 / 5 / 0
+     - 1 / 1 / 0
+     - 50 / 94 / 0
+   * - 56
+     - 145 / 238 / 0
+     - 13 / 47 / 0
+     - 4 / 12 / 0
+     - 170 / 233 / 0
+   * - 58
+     - 250 / 422 / 0
+     - 37 / 105 / 0
+     - 6 / 52 / 0
+     - 261 / 418 / 0
+   * - 60
+     - 439 / 564 / 0
+     - 84 / 304 / 0
+     - 39 / 274 / 0
+     - 443 / 589 / 0
+   * - 61
+     - 563 / 668 / 0
+     - 158 / 507 / 0
+     - 85 / 409 / 0
+     - 562 / 695 / 0
+   * - 62
+     - 721 / 764 / 1
+     - 321 / 597 / 0
+     - 136 / 570 / 0
+     - 695 / 802 / 0
+   * - 63
+     - 961 / 762 / 0
+     - 607 / 611 / 0
+     - 426 / 507 / 0
+     - 958 / 818 / 0
+   * - 64
+     - 866 / 682 / 0
+     - 527 / 533 / 0
+     - 380 / 498 / 0
+     - 880 / 735 / 0
+   * - 66
+     - 884 / 691 / 1
+     - 538 / 548 / 0
+     - 384 / 511 / 0
+     - 895 / 722 / 0
+   * - 70
+     - 848 / 745 / 1
+     - 513 / 540 / 0
+     - 405 / 543 / 0
+     - 899 / 703 / 0
+   * - 72
+     - 871 / 687 / 0
+     - 530 / 564 / 0
+     - 376 / 503 / 0
+     - 934 / 742 / 0
+   * - 76
+     - 877 / 674 / 0
+     - 567 / 531 / 0
+     - 413 / 504 / 0
+     - 866 / 697 / 0
+   * - 80
+     - 880 / 710 / 0
+     - 528 / 562 / 0
+     - 400 / 503 / 0
+     - 827 / 734 / 0
+
+Over the 16 lengths, about 64,000 bursts per point, the hold leaves 7 slips.
+The three at 16QAM 3 and two at 16QAM 0 were decided and corrected, and the
+two at 16QAM 0 after bursts of 66 and 70 entries were discarded by the
+restart. A hold of 16 symbols left 14 slips in 4,000 bursts of 63 entries at
+16QAM 3, and a hold of 24 left 2. A hold above L/2 would reach the symbols
+next to a lone burst and derotate them with a stale phase, so L/2 is the
+largest value that acts on erased entries only.
+
+With the standard bursts of 1 to 48 entries, release 1.1 gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Injected slips localized and corrected
+     - False slips, drops included
+     - Decisions inside a drop
+     - Upper bound
+     - Natural slips, localized and corrected
+   * - 16QAM 0
+     - 10,000 of 10,000 (100.00%)
+     - 0 in 9.82x10^8 exposed symbols
+     - 0
+     - 3.1e-9
+     - 3, 3
+   * - 16QAM 3
+     - 9,988 of 10,000 (99.88%)
+     - 0 in 9.82x10^8 exposed symbols
+     - 0
+     - 3.1e-9
+     - 4, 4
+
+Before the hold the same runs gave 99.95% and 99.87% of the injected slips
+and 168 and 200 natural slips. Longer bursts give the injected slips below
+(10,000 per point, seed 1). With bursts of up to 80 entries, the slips in
+the first N entries after a restart (488 to 549 per point) are judged apart
+and the percentage is of the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts, release
+     - 16QAM 0
+     - 16QAM 1
+     - 16QAM 2
+     - 16QAM 3
+   * - 1 to 63, 1.0
+     - 98.99%
+     - 99.71%
+     - 99.82%
+     - 99.29%
+   * - 1 to 63, 1.1
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 99.88%
+   * - 1 to 80, 1.0
+     - 90.89%
+     - 91.81%
+     - 91.92%
+     - 91.42%
+   * - 1 to 80, 1.1
+     - 92.37%
+     - 92.77%
+     - 92.62%
+     - 92.63%
+
+In 10^9 symbols with bursts of 1 to 80 entries, release 1.0 gives 15,810
+natural slips at 16QAM 0 and 15,957 at 16QAM 3, of which only 2,949 and
+2,984 are localized and corrected, and 66 false slips at 16QAM 3. Release 1.1
+gives 1 and 6 natural slips there, besides one in a restart zone at each
+point, and no false slip, with a bound of 3.4e-9. All of them are localized
+and corrected except a move of two quadrants at 16QAM 3.
+
+With bursts of up to 80 entries neither release meets the injected-slip bar.
+Every slip that release 1.1 lost at 16QAM 0, 1 and 2, and 686 of 697 at
+16QAM 3, had a detector restart within W after it. The restart discards the
+armed state before the decision, which comes about 1,400 to 1,850 entries
+after the slip. Bursts of 64 to 80 entries are 17 of 80 in these runs, one
+restart every 19,000 entries, so about 7.5% of the slips are lost. The loss
+falls in proportion to the restart rate, and it stays under 1% only when
+restarting erasure runs are rarer than one in about 150,000 entries (1.9 ms).
+The restart run of 64 entries is a fixed rule of the architecture, so this
+limit is recorded as open.
 
 Phase-noise margin
 ~~~~~~~~~~~~~~~~~~
@@ -290,14 +739,63 @@ only the linewidth of the noisiest point is raised (``--linewidth``).
      - 8e-6
      - 16
 
-The operating points therefore leave a factor of about three (QPSK) and four
-(16QAM) in linewidth before the false-slip bar is at risk.
+In release 1.0 the operating points left a factor of about three (QPSK) and
+four (``qam16-low``) in linewidth before the false-slip bar was at risk.
+Release 1.1 at ``qam16-noisy`` with only the linewidth raised gives the
+figures below (10,000 injected slips, seed 1). The bound is the one-sided 95%
+Poisson upper bound per symbol, and the bar is 1e-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Linewidth x T
+     - Symbols
+     - False slips
+     - Upper bound
+     - Injected slips localized and corrected
+   * - 8e-6
+     - 10^9
+     - 0
+     - 3.0e-9
+     - 99.86%
+   * - 9e-6
+     - 10^9
+     - 0
+     - 3.0e-9
+     - 99.79%
+   * - 1.0e-5
+     - 10^9
+     - 11
+     - 1.8e-8
+     - 99.69%
+   * - 1.2e-5
+     - 10^8
+     - 7
+     - 1.3e-7
+     - 99.41%
+   * - 1.4e-5
+     - 10^8
+     - 27
+     - 3.7e-7
+     - 99.08%
+
+Release 1.1 meets the false-slip bar at 9e-6, with its bound three times
+under the bar, and misses it at 1.0e-5 with 11 false slips in 10^9 symbols.
+So ``qam16-noisy`` keeps a factor of at least 1.125 in linewidth and less
+than 1.25. An earlier run of 10^8 symbols at 1.0e-5 gave one false slip,
+whose bound of 4.7e-8 could not show the bar met. The injected slips hold to
+about 1.4e-5. The threshold alone cannot buy more linewidth. A higher
+threshold cuts the false slips, but the misses rise with it. They are
+already 0.31% at 1.0e-5, and at 8e-6 they grow from 0.14% at 2,560 to 0.54%
+at 2,816 and 1.86% at 3,072 (threshold table above).
 
 Reproducing the figures
 -----------------------
 
-Build the model with ``make -C model``. The full set of runs behind this
-document takes about 11 minutes on six cores. Every run is deterministic for
+Build the model with ``make -C model``. The release 1.0 runs behind this
+document take about 11 minutes on six cores, and the ``qam16-noisy`` and
+release 1.1 runs about an hour more, including the search for a short
+channel with a natural slip. Every run is deterministic for
 its seed and chunk count, whatever the thread count.
 
 .. code-block:: text
@@ -305,6 +803,27 @@ its seed and chunk count, whatever the thread count.
    demod_model stats --variant qpsk --point 0 --mode false --symbols 1000000000 --chunks 60 --threads 6 --seed 1
    demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 6 --seed 1
    demod_model ber --variant qpsk --point 0 --symbols 10000000 --chunks 10 --threads 6
+   demod_model ber --variant qam16 --point 3 --revision 1.1 --symbols 10000000 --chunks 10 --threads 6
    demod_model scale --variant qpsk --point 0 --symbols 500000 --from 4 --to 252 --step 4 --threads 6
 
-Replace ``qpsk`` by ``qam16`` and the point number as needed.
+Replace ``qpsk`` by ``qam16`` and the point number as needed. The model
+runs release 1.0 unless you add ``--revision 1.1``, which changes only
+16QAM. The threshold study adds ``--threshold`` (a ``THRESHOLD_PHASE``
+value) and ``--detector-input channel``, and the search for a short channel
+with a natural slip runs every channel seed as the testbench's carrier source
+does:
+
+.. code-block:: text
+
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --threads 6 --seed 1 --detector-input channel
+   demod_model natural --variant qam16 --point 3 --revision 1.1 --symbols 200000 --first-seed 1 --seeds 5000 --threads 6
+
+The erasure studies add ``--erasures`` with ``--burst-longest`` or
+``--burst-length``, and ``--hold-below`` sets the estimate hold (0 turns it
+off). They take about 50 minutes on five cores:
+
+.. code-block:: text
+
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 20000000 --chunks 12 --threads 5 --seed 1 --revision 1.1 --erasures --burst-length 60 --burst-spacing 5000 --drop-spacing 4000000000
+   demod_model stats --variant qam16 --point all --mode inject --slips 10000 --chunks 50 --threads 5 --seed 1 --revision 1.1 --erasures --burst-longest 80
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --threads 5 --seed 1 --revision 1.1 --erasures --burst-longest 80

@@ -17,6 +17,7 @@
 #include "arithmetic.h"
 #include "carrier_pipeline.h"
 #include "channel.h"
+#include "natural_slips.h"
 
 using namespace demod;
 
@@ -82,6 +83,28 @@ OperatingPoint point_from(const Options &options, bool qam16, int index) {
   return point;
 }
 
+// Take the model revision and the detector options of the statistics runs
+Config config_from(const Options &options, bool qam16) {
+  std::string revision = options.text("revision", "1.0");
+  if (revision != "1.0" && revision != "1.1") fail("--revision must be 1.0 or 1.1");
+  Config config = Config::for_variant(qam16, revision == "1.1" ? 1 : 0);
+  config.threshold_phase = int(options.number("threshold", config.threshold_phase));
+  config.est_hold_below = int(options.number("hold-below", config.est_hold_below));
+  std::string input = options.text("detector-input", "estimate");
+  if (input != "estimate" && input != "channel") fail("--detector-input must be estimate or channel");
+  config.detect_channel_phase = input == "channel";
+  return config;
+}
+
+void print_config(const Config &config) {
+  std::printf("  revision %s, THRESHOLD_PHASE %d, estimate held below %d symbols, detector fed the %s\n",
+              config.revision ? "1.1" : "1.0", config.threshold_phase, std::max(1, config.est_hold_below),
+              config.detect_channel_phase ? "channel phase" : "estimate");
+}
+
+// Channel phase in detector units, modulo a turn
+int channel_units(const ChannelSymbol &symbol) { return int(std::llround(symbol.phase) & 16383); }
+
 void print_point(const OperatingPoint &point) {
   std::printf("  Es/N0 %.2f dB, linewidth*T %.2e, offset %.2e cycles/symbol, LLR_SCALE %d\n", point.es_n0_db,
               point.linewidth_symbol, point.frequency_offset, point.llr_scale);
@@ -137,21 +160,28 @@ double poisson_upper(long long events) {
   return high;
 }
 
-// Natural slip tracking from the unwrapped phase and the channel phase
-class NaturalSlipTracker {
+// Quadrant offset between the unwrapped phase, with the corrections added
+// back, and the channel phase
+class OffsetTracker {
  public:
-  // Returns true when the quadrant offset changes at entry k
-  bool update(uint32_t phase, int correction, double phase_true, double injected_offset) {
+  long long update(uint32_t phase, int correction, double phase_true, double injected_offset) {
     unwrapped_ += int32_t(phase - last_phase_);
     last_phase_ = phase;
     corrections_ += correction;
     double raw = double(unwrapped_) + double(corrections_) * kQuadrant;
     long long offset = std::llround((raw - phase_true - injected_offset) / kQuadrant);
-    bool changed = started_ && offset != offset_;
+    changes_ += started_ && offset != offset_;
     started_ = true;
     offset_ = offset;
-    return changed;
+    return offset;
   }
+  void restart() {
+    started_ = false;
+    last_phase_ = 0;
+    unwrapped_ = 0;
+    corrections_ = 0;
+  }
+  long long changes() const { return changes_; }
 
  private:
   bool started_ = false;
@@ -159,7 +189,126 @@ class NaturalSlipTracker {
   int64_t unwrapped_ = 0;
   int64_t corrections_ = 0;
   long long offset_ = 0;
+  long long changes_ = 0;
 };
+
+// Entries at which the detector holds at most N entries, after a restart or
+// the start. A slip there is seen only partly or not at all, so it is
+// reported apart.
+bool in_restart_zone(int fill, const Config &config) { return fill <= config.half_window; }
+
+class RestartZones {
+ public:
+  void update(int64_t k, int fill, const Config &config) {
+    if (!in_restart_zone(fill, config)) return;
+    if (!zones_.empty() && zones_.back().second == k - 1)
+      zones_.back().second = k;
+    else
+      zones_.push_back({k, k});
+  }
+  bool holds(int64_t k) const {
+    for (const auto &zone : zones_)
+      if (k >= zone.first && k <= zone.second) return true;
+    return false;
+  }
+  bool starts_within(int64_t first, int64_t last) const {
+    for (const auto &zone : zones_)
+      if (zone.first >= first && zone.first <= last) return true;
+    return false;
+  }
+
+ private:
+  std::vector<std::pair<int64_t, int64_t>> zones_;
+};
+
+// Natural slips and the decisions at them
+
+struct NaturalTally {
+  long long offset_changes = 0;
+  long long slips = 0;
+  long long localized = 0;
+  long long corrected = 0;
+  long long after_restart = 0;
+  long long multi_quadrant = 0;
+  long long excursions = 0;
+  long long excursion_decisions = 0;
+  long long slip_decisions = 0;
+  long long unexplained = 0;
+  std::vector<std::string> events;
+
+  void add(const NaturalTally &other) {
+    offset_changes += other.offset_changes;
+    slips += other.slips;
+    localized += other.localized;
+    corrected += other.corrected;
+    after_restart += other.after_restart;
+    multi_quadrant += other.multi_quadrant;
+    excursions += other.excursions;
+    excursion_decisions += other.excursion_decisions;
+    slip_decisions += other.slip_decisions;
+    unexplained += other.unexplained;
+    for (const std::string &event : other.events)
+      if (events.size() < 40) events.push_back(event);
+  }
+};
+
+// Judge each labelled slip by its decisions, and mark each decision as at a
+// slip, at an excursion or unexplained. A slip is localized when exactly one
+// decision lies within W of it, with its sign and k0 within 32 entries, and
+// corrected when the offset still holds the slip's level at that kd. Slips
+// in a restart zone are counted apart and not judged.
+NaturalTally judge_natural(const NaturalSlipLabeller &labels, const std::vector<Decision> &decisions,
+                           const std::vector<std::pair<int64_t, long long>> &offset_at_kd, int64_t window,
+                           std::vector<int> &kind, uint64_t seed) {
+  NaturalTally tally;
+  kind.assign(decisions.size(), 0);
+  tally.excursions = labels.excursions().size();
+  for (const NaturalSlip &slip : labels.slips()) {
+    bool apart = slip.after_restart;
+    tally.after_restart += apart;
+    tally.slips += !apart;
+    tally.multi_quadrant += !apart && std::abs(slip.step) > 1;
+    std::vector<size_t> near;
+    for (size_t n = 0; n < decisions.size(); ++n)
+      if (std::llabs(decisions[n].k0 - slip.k) <= window) {
+        near.push_back(n);
+        kind[n] = 1;
+      }
+    bool localized = !apart && near.size() == 1 && decisions[near[0]].sign == (slip.step > 0 ? 1 : -1) &&
+                     std::abs(slip.step) == 1 && std::llabs(decisions[near[0]].k0 - slip.k) <= 32;
+    bool corrected = false;
+    if (localized)
+      for (const auto &item : offset_at_kd)
+        if (item.first == decisions[near[0]].kd) corrected = item.second == slip.from + slip.step;
+    tally.localized += localized;
+    tally.corrected += corrected;
+    char line[200];
+    std::snprintf(line, sizeof line, "natural slip at %lld step %+d%s: %zu decisions%s%s (seed %llu)",
+                  (long long)slip.k, slip.step, apart ? " after a restart" : "", near.size(),
+                  near.empty() ? "" : (", k0 - k " + std::to_string(decisions[near[0]].k0 - slip.k)).c_str(),
+                  corrected ? ", corrected" : (localized ? ", localized" : ""), (unsigned long long)seed);
+    tally.events.push_back(line);
+  }
+  for (size_t n = 0; n < decisions.size(); ++n) {
+    if (kind[n]) continue;
+    for (const Excursion &excursion : labels.excursions())
+      if (decisions[n].k0 >= excursion.first - window && decisions[n].k0 <= excursion.last + window) kind[n] = 2;
+  }
+  for (int value : kind) {
+    tally.slip_decisions += value == 1;
+    tally.excursion_decisions += value == 2;
+    tally.unexplained += value == 0;
+  }
+  return tally;
+}
+
+void print_natural(const NaturalTally &tally) {
+  std::printf("  natural slips %lld (held %s), localized %lld, corrected %lld, over one quadrant %lld; "
+              "within N after a restart %lld; shorter excursions %lld; decisions at natural slips %lld, "
+              "at excursions %lld; offset changes %lld\n",
+              tally.slips, "N entries", tally.localized, tally.corrected, tally.multi_quadrant, tally.after_restart,
+              tally.excursions, tally.slip_decisions, tally.excursion_decisions, tally.offset_changes);
+}
 
 // Erasure bursts and carrier drops
 
@@ -167,6 +316,7 @@ struct ErasureOptions {
   bool enabled = false;
   int64_t burst_spacing = 4000;  // mean entries between burst starts
   int burst_longest = 48;
+  int burst_length = 0;           // every burst this long, 0 for 1 to burst_longest
   int64_t drop_spacing = 262144;  // false-slip runs
   int drop_shortest = 2400;       // 30 us at 80 MBd
   int drop_longest = 3000;
@@ -177,6 +327,8 @@ ErasureOptions erasures_from(const Options &options) {
   erasures.enabled = options.has("erasures");
   erasures.burst_spacing = options.number("burst-spacing", erasures.burst_spacing);
   erasures.burst_longest = int(options.number("burst-longest", erasures.burst_longest));
+  erasures.burst_length = int(options.number("burst-length", 0));
+  if (erasures.burst_length > 0) erasures.burst_longest = erasures.burst_length;
   erasures.drop_spacing = options.number("drop-spacing", erasures.drop_spacing);
   if (erasures.burst_spacing < 2 * erasures.burst_longest || erasures.burst_longest < 1)
     fail("--burst-spacing must be at least twice --burst-longest");
@@ -185,9 +337,12 @@ ErasureOptions erasures_from(const Options &options) {
 
 void print_erasures(const ErasureOptions &erasures) {
   if (!erasures.enabled) return;
-  std::printf("  erasure bursts of 1 to %d entries, starts %lld entries apart on average; drops of %d to %d entries\n",
-              erasures.burst_longest, (long long)erasures.burst_spacing, erasures.drop_shortest,
-              erasures.drop_longest);
+  if (erasures.burst_length > 0)
+    std::printf("  erasure bursts of exactly %d entries,", erasures.burst_length);
+  else
+    std::printf("  erasure bursts of 1 to %d entries,", erasures.burst_longest);
+  std::printf(" starts %lld entries apart on average; drops of %d to %d entries\n",
+              (long long)erasures.burst_spacing, erasures.drop_shortest, erasures.drop_longest);
 }
 
 // Entry n of a stream with bursts and drops, asked in order. A drop is a run
@@ -229,6 +384,7 @@ class ErasureStream {
     // Bursts, skipped where they would meet a kept stretch or a drop
     if (n == next_burst_) {
       int length = 1 + int(random_.next() % uint64_t(options_.burst_longest));
+      if (options_.burst_length > 0) length = options_.burst_length;
       if (!meets_kept(n, n + length + 1)) {
         burst_end_ = n + length;
         ++bursts_;
@@ -247,6 +403,7 @@ class ErasureStream {
 
   // Drop holding entry n, as start and length, or -1
   std::pair<int64_t, int64_t> drop_at(int64_t n) const {
+    if (!options_.enabled) return {-1, 0};
     for (const auto &drop : drops_)
       if (n >= drop.first && n < drop.first + drop.second) return drop;
     return {-1, 0};
@@ -344,7 +501,7 @@ int command_run(const Options &options) {
   }
   std::fprintf(out, "# index up slip gap u0 u1%s\n", qam16 ? " b0 b1" : "");
 
-  CarrierPipeline pipeline(Config::for_variant(qam16), scale);
+  CarrierPipeline pipeline(config_from(options, qam16), scale);
   size_t next_injection = 0;
   if (!injections.empty()) {
     pipeline.set_inject(injections[0].index, injections[0].sign, injections[0].log2_ramp);
@@ -400,9 +557,10 @@ struct BerResult {
   long long histogram[4][2][31] = {};  // bit position, sent bit, LLR + 15
 };
 
-BerResult measure_ber(bool qam16, const OperatingPoint &point, uint64_t seed, long long symbols, int scale) {
+BerResult measure_ber(const Config &config, const OperatingPoint &point, uint64_t seed, long long symbols,
+                      int scale) {
+  const bool qam16 = config.qam16;
   BerResult result;
-  Config config = Config::for_variant(qam16);
   CarrierPipeline pipeline(config, scale);
   Channel channel(qam16, point, seed);
   std::vector<ChannelSymbol> sent(config.span_depth + 64);
@@ -489,6 +647,7 @@ int command_ber(const Options &options) {
   bool qam16 = variant_of(options);
   int point_index = point_of(options, qam16);
   OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
   int scale = point.llr_scale;
   long long symbols = options.number("symbols", 1000000);
   int chunks = int(options.number("chunks", 8));
@@ -504,9 +663,10 @@ int command_ber(const Options &options) {
 
   std::printf("%s point %d (%s), LLR_SCALE %d, %lld symbols per case\n", qam16 ? "16QAM" : "QPSK", point_index,
               point.name, scale, symbols);
+  print_config(config);
   for (const auto &item : cases) {
     std::vector<BerResult> parts = run_chunks<BerResult>(chunks, threads, [&](int chunk) {
-      return measure_ber(qam16, item.second, chunk_seed(seed, qam16, point_index, chunk), symbols / chunks, scale);
+      return measure_ber(config, item.second, chunk_seed(seed, qam16, point_index, chunk), symbols / chunks, scale);
     });
     BerResult total = merge(parts);
     double bits = double(total.bits);
@@ -520,6 +680,7 @@ int command_scale(const Options &options) {
   bool qam16 = variant_of(options);
   int point_index = point_of(options, qam16);
   OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
   long long symbols = options.number("symbols", 400000);
   int first = int(options.number("from", 2));
   int last = int(options.number("to", 128));
@@ -533,7 +694,7 @@ int command_scale(const Options &options) {
   if (std::find(scales.begin(), scales.end(), point.llr_scale) == scales.end()) scales.push_back(point.llr_scale);
   std::sort(scales.begin(), scales.end());
   std::vector<BerResult> results = run_chunks<BerResult>(int(scales.size()), threads, [&](int n) {
-    return measure_ber(qam16, point, chunk_seed(seed, qam16, point_index, 0), symbols, scales[n]);
+    return measure_ber(config, point, chunk_seed(seed, qam16, point_index, 0), symbols, scales[n]);
   });
   std::vector<double> information(scales.size());
   double best = 0.0;
@@ -565,14 +726,18 @@ struct InjectChunk {
   long long slips = 0;
   long long localized = 0;
   long long corrected = 0;
+  long long after_restart = 0;            // judged apart
+  long long after_restart_localized = 0;
   long long missed = 0;
+  long long missed_at_restart = 0;  // a restart within W after the slip
   long long wrong_sign = 0;
   long long far_k0 = 0;
   long long extra_decisions = 0;
   long long output_mismatch = 0;
-  long long natural = 0;
+  NaturalTally natural;
   long long symbols = 0;
   long long k0_error_histogram[65] = {};  // k0 - k0_true + 32, clipped
+  long long longest_span = 0;             // kd - k0
   double seconds = 0.0;
   long long bursts = 0;
   long long burst_entries = 0;
@@ -596,11 +761,11 @@ class DropTracking {
   int64_t resume_at_ = -1;
 };
 
-InjectChunk inject_chunk(bool qam16, const OperatingPoint &point, uint64_t seed, long long slips,
+InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint64_t seed, long long slips,
                          const ErasureOptions &erasure_options) {
   auto start = std::chrono::steady_clock::now();
+  const bool qam16 = config.qam16;
   InjectChunk result;
-  Config config = Config::for_variant(qam16);
   const int64_t window = config.detect_window;
   const int64_t spacing = 4 * window;
   const int64_t first = 2 * window;
@@ -640,9 +805,13 @@ InjectChunk inject_chunk(bool qam16, const OperatingPoint &point, uint64_t seed,
     if (n % 4 == 3) erasures.add_drop(plan[n].ks + window + 200);
   }
   DropTracking drop_tracking;
+  RestartZones zones;
 
   std::vector<double> phase(64);
-  NaturalSlipTracker tracker;
+  OffsetTracker tracker;
+  NaturalSlipLabeller labels(config.half_window);
+  std::vector<Decision> reference_all;
+  std::vector<std::pair<int64_t, long long>> offset_at_kd;
   int64_t total = first + slips * spacing + config.span_depth + 64;
   for (int64_t n = 0; n < total; ++n) {
     ErasureStream::Entry entry = erasures.at(n);
@@ -650,19 +819,26 @@ InjectChunk inject_chunk(bool qam16, const OperatingPoint &point, uint64_t seed,
     const ChannelSymbol &symbol = channel.next();
     phase[n % 64] = symbol.phase;
     drop_tracking.entry(n, entry, config.est_window);
-    reference.push(entry.erased, !entry.in_drop, symbol.i, symbol.q);
-    injected.push(entry.erased, !entry.in_drop, symbol.i, symbol.q);
+    reference.push(entry.erased, !entry.in_drop, symbol.i, symbol.q, channel_units(symbol));
+    injected.push(entry.erased, !entry.in_drop, symbol.i, symbol.q, channel_units(symbol));
     if (!reference.est_valid()) continue;
     int64_t k = reference.estimate().index;
+    bool zone = in_restart_zone(reference.detector().fill(), config);
+    zones.update(k, reference.detector().fill(), config);
 
     if (injected.inject_started() && next < plan.size()) {
       injected.set_inject(uint32_t(plan[next].ks), plan[next].sign, plan[next].log2_ramp);
       ++next;
     }
-    if (drop_tracking.paused(k))
-      tracker = NaturalSlipTracker();
-    else if (tracker.update(reference.phase(), reference.correction(), phase[k % 64], 0.0))
-      ++result.natural;
+    if (drop_tracking.paused(k)) {
+      tracker.restart();
+      labels.update(k, 0, true);
+    } else {
+      long long offset = tracker.update(reference.phase(), reference.correction(), phase[k % 64], 0.0);
+      labels.update(k, offset, false, zone);
+      if (reference.correction() != 0) offset_at_kd.push_back({k, offset});
+    }
+    if (reference.decision()) reference_all.push_back(reference.last_decision());
     if (reference.decision()) {
       long long n_slip = territory(reference.last_decision().k0);
       if (n_slip >= 0) plan[n_slip].reference_decisions.push_back(reference.last_decision());
@@ -683,13 +859,26 @@ InjectChunk inject_chunk(bool qam16, const OperatingPoint &point, uint64_t seed,
     if (!exempt && (a.u0 != b.u0 || a.u1 != b.u1 || a.b0 != b.b0 || a.b1 != b.b1)) plan[n_slip].mismatch = true;
   }
   result.symbols = total;
+  labels.finish(total);
+  std::vector<int> kind;
+  result.natural = judge_natural(labels, reference_all, offset_at_kd, window, kind, seed);
+  result.natural.offset_changes = tracker.changes();
   result.bursts = erasures.bursts();
   result.burst_entries = erasures.burst_entries();
   result.drops = erasures.drops_done();
   result.drop_entries = erasures.drop_entries();
 
-  // Judge every slip
+  // Judge every slip, those in a restart zone apart
   for (const Slip &slip : plan) {
+    int64_t k0_true = slip.ks + (1 << slip.log2_ramp) / 2 - 1;
+    if (zones.holds(k0_true)) {
+      ++result.after_restart;
+      bool found = false;
+      for (const Decision &decision : slip.injected_decisions)
+        found |= decision.sign == slip.sign && std::llabs(decision.k0 - k0_true) <= 32;
+      result.after_restart_localized += found;
+      continue;
+    }
     ++result.slips;
     std::vector<Decision> own;
     for (const Decision &decision : slip.injected_decisions) {
@@ -698,12 +887,13 @@ InjectChunk inject_chunk(bool qam16, const OperatingPoint &point, uint64_t seed,
         shared |= other.k0 == decision.k0 && other.kd == decision.kd && other.sign == decision.sign;
       if (!shared) own.push_back(decision);
     }
-    int64_t k0_true = slip.ks + (1 << slip.log2_ramp) / 2 - 1;
     if (own.empty()) {
       ++result.missed;
+      result.missed_at_restart += zones.starts_within(k0_true + 1, k0_true + window);
       continue;
     }
     if (own.size() > 1) ++result.extra_decisions;
+    result.longest_span = std::max<long long>(result.longest_span, own[0].kd - own[0].k0);
     int64_t error = own[0].k0 - k0_true;
     ++result.k0_error_histogram[std::min<int64_t>(64, std::max<int64_t>(0, error + 32))];
     if (own[0].sign != slip.sign) {
@@ -733,34 +923,40 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
   uint64_t seed = uint64_t(options.number("seed", 1));
   auto start = std::chrono::steady_clock::now();
   OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
   ErasureOptions erasures = erasures_from(options);
   std::printf("injected slips: %s point %d (%s), %lld slips in %d chunks, seed %llu\n", qam16 ? "16QAM" : "QPSK",
               point_index, point.name, slips, chunks, (unsigned long long)seed);
   print_point(point);
+  print_config(config);
   print_erasures(erasures);
   std::fflush(stdout);
 
   std::vector<InjectChunk> parts = run_chunks<InjectChunk>(chunks, threads, [&](int chunk) {
     long long count = slips / chunks + (chunk < slips % chunks ? 1 : 0);
-    return inject_chunk(qam16, point, chunk_seed(seed, qam16, point_index, chunk), count, erasures);
+    return inject_chunk(config, point, chunk_seed(seed, qam16, point_index, chunk), count, erasures);
   });
   InjectChunk total;
   for (const InjectChunk &part : parts) {
     total.slips += part.slips;
     total.localized += part.localized;
     total.corrected += part.corrected;
+    total.after_restart += part.after_restart;
+    total.after_restart_localized += part.after_restart_localized;
     total.missed += part.missed;
+    total.missed_at_restart += part.missed_at_restart;
     total.wrong_sign += part.wrong_sign;
     total.far_k0 += part.far_k0;
     total.extra_decisions += part.extra_decisions;
     total.output_mismatch += part.output_mismatch;
-    total.natural += part.natural;
+    total.natural.add(part.natural);
     total.symbols += part.symbols;
     total.bursts += part.bursts;
     total.burst_entries += part.burst_entries;
     total.drops += part.drops;
     total.drop_entries += part.drop_entries;
     for (int n = 0; n < 65; ++n) total.k0_error_histogram[n] += part.k0_error_histogram[n];
+    total.longest_span = std::max(total.longest_span, part.longest_span);
   }
   int low = 64, high = 0;
   double sum = 0.0, count = 0.0;
@@ -779,10 +975,17 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
               "outputs differing %lld\n",
               total.missed, total.wrong_sign, total.far_k0, total.extra_decisions,
               total.output_mismatch);
-  std::printf("  k0 - k0_true: mean %+.2f, range %d to %d (clipped at +-32)\n", count ? sum / count : 0.0, low - 32,
-              high - 32);
-  std::printf("  natural slips in the reference runs %lld, symbols %lld, time %.0f s\n", total.natural, total.symbols,
-              seconds_since(start));
+  if (total.missed_at_restart > 0)
+    std::printf("  missed with a detector restart within W after the slip: %lld\n", total.missed_at_restart);
+  if (total.after_restart > 0)
+    std::printf("  within N after a detector restart, judged apart: %lld slips, %lld with a decision within 32\n",
+                total.after_restart, total.after_restart_localized);
+  std::printf("  k0 - k0_true: mean %+.2f, range %d to %d (clipped at +-32), longest kd - k0 %lld\n",
+              count ? sum / count : 0.0, low - 32, high - 32, total.longest_span);
+  std::printf("  reference runs:\n");
+  print_natural(total.natural);
+  for (const std::string &event : total.natural.events) std::printf("  %s\n", event.c_str());
+  std::printf("  symbols %lld, time %.0f s\n", total.symbols, seconds_since(start));
   if (erasures.enabled)
     std::printf("  erasure bursts %lld (%lld entries), drops %lld (%lld entries)\n", total.bursts,
                 total.burst_entries, total.drops, total.drop_entries);
@@ -796,7 +999,7 @@ struct FalseChunk {
   long long exposed = 0;  // entries with a full detector window
   long long decisions = 0;
   long long false_slips = 0;
-  long long natural = 0;
+  NaturalTally natural;
   long long overflow = 0;
   long long bursts = 0;
   long long burst_entries = 0;
@@ -808,17 +1011,18 @@ struct FalseChunk {
   std::vector<std::string> events;
 };
 
-FalseChunk false_chunk(bool qam16, const OperatingPoint &point, uint64_t seed, long long symbols,
+FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64_t seed, long long symbols,
                        const ErasureOptions &erasure_options) {
+  const bool qam16 = config.qam16;
   FalseChunk result;
-  Config config = Config::for_variant(qam16);
   const int64_t window = config.detect_window;
   Channel channel(qam16, point, seed);
   CarrierPipeline pipeline(config, point.llr_scale);
   std::vector<double> phase(64);
-  std::vector<int64_t> natural;
   std::vector<Decision> decisions;
-  NaturalSlipTracker tracker;
+  OffsetTracker tracker;
+  NaturalSlipLabeller labels(config.half_window);
+  std::vector<std::pair<int64_t, long long>> offset_at_kd;
 
   // Drop the carrier every drop spacing entries, with up to a quarter of it of jitter
   ErasureStream erasures(erasure_options, seed);
@@ -836,17 +1040,21 @@ FalseChunk false_chunk(bool qam16, const OperatingPoint &point, uint64_t seed, l
     const ChannelSymbol &symbol = channel.next();
     phase[n % 64] = symbol.phase;
     drop_tracking.entry(n, entry, config.est_window);
-    pipeline.push(entry.erased, !entry.in_drop, symbol.i, symbol.q);
+    pipeline.push(entry.erased, !entry.in_drop, symbol.i, symbol.q, channel_units(symbol));
     if (!pipeline.est_valid()) continue;
     int64_t k = pipeline.estimate().index;
     int fill = pipeline.detector().fill();
     if (fill == 2 * config.half_window) ++result.exposed;
     if (fill < previous_fill) ++result.restarts;
     previous_fill = fill;
-    if (drop_tracking.paused(k))
-      tracker = NaturalSlipTracker();
-    else if (tracker.update(pipeline.phase(), pipeline.correction(), phase[k % 64], 0.0))
-      natural.push_back(k);
+    if (drop_tracking.paused(k)) {
+      tracker.restart();
+      labels.update(k, 0, true);
+    } else {
+      long long offset = tracker.update(pipeline.phase(), pipeline.correction(), phase[k % 64], 0.0);
+      labels.update(k, offset, false, in_restart_zone(fill, config));
+      if (pipeline.correction() != 0) offset_at_kd.push_back({k, offset});
+    }
     if (pipeline.decision()) decisions.push_back(pipeline.last_decision());
     result.overflow += pipeline.overflow();
   }
@@ -856,12 +1064,15 @@ FalseChunk false_chunk(bool qam16, const OperatingPoint &point, uint64_t seed, l
   result.drops = erasures.drops_done();
   result.drop_entries = erasures.drop_entries();
   result.decisions = decisions.size();
-  result.natural = natural.size();
+  labels.finish(symbols);
+  std::vector<int> kind;
+  result.natural = judge_natural(labels, decisions, offset_at_kd, window, kind, seed);
+  result.natural.offset_changes = tracker.changes();
 
-  // Classify each decision against the natural slips
-  for (const Decision &decision : decisions) {
-    bool near = false;
-    for (int64_t k : natural) near |= std::llabs(decision.k0 - k) <= window;
+  // Count the decisions at neither a natural slip nor an excursion as false
+  for (size_t n = 0; n < decisions.size(); ++n) {
+    const Decision &decision = decisions[n];
+    bool near = kind[n] != 0;
     result.false_slips += !near;
     std::pair<int64_t, int64_t> drop = erasures.drop_at(decision.k_trig);
     bool in_drop = drop.first >= 0;
@@ -871,7 +1082,8 @@ FalseChunk false_chunk(bool qam16, const OperatingPoint &point, uint64_t seed, l
                                      std::max<int64_t>(0, decision.kd - (drop.first + drop.second));
     char line[200];
     std::snprintf(line, sizeof line, "decision k0 %lld kd %lld sign %+d%s%s (seed %llu)", (long long)decision.k0,
-                  (long long)decision.kd, decision.sign, near ? " near a natural slip" : " FALSE",
+                  (long long)decision.kd, decision.sign,
+                  kind[n] == 1 ? " at a natural slip" : (kind[n] == 2 ? " at a shorter excursion" : " FALSE"),
                   in_drop ? ", decided inside a drop" : "", (unsigned long long)seed);
     result.events.push_back(line);
   }
@@ -885,16 +1097,18 @@ int stats_false(const Options &options, bool qam16, int point_index) {
   uint64_t seed = uint64_t(options.number("seed", 1));
   auto start = std::chrono::steady_clock::now();
   OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
   ErasureOptions erasures = erasures_from(options);
   std::printf("false slips: %s point %d (%s), %lld symbols in %d chunks, seed %llu\n", qam16 ? "16QAM" : "QPSK",
               point_index, point.name, symbols, chunks, (unsigned long long)seed);
   print_point(point);
+  print_config(config);
   print_erasures(erasures);
   std::fflush(stdout);
 
   std::vector<FalseChunk> parts = run_chunks<FalseChunk>(chunks, threads, [&](int chunk) {
     long long count = symbols / chunks + (chunk < symbols % chunks ? 1 : 0);
-    return false_chunk(qam16, point, chunk_seed(seed, qam16, point_index, 1000 + chunk), count, erasures);
+    return false_chunk(config, point, chunk_seed(seed, qam16, point_index, 1000 + chunk), count, erasures);
   });
   FalseChunk total;
   for (const FalseChunk &part : parts) {
@@ -902,7 +1116,7 @@ int stats_false(const Options &options, bool qam16, int point_index) {
     total.exposed += part.exposed;
     total.decisions += part.decisions;
     total.false_slips += part.false_slips;
-    total.natural += part.natural;
+    total.natural.add(part.natural);
     total.overflow += part.overflow;
     total.bursts += part.bursts;
     total.burst_entries += part.burst_entries;
@@ -915,17 +1129,86 @@ int stats_false(const Options &options, bool qam16, int point_index) {
       if (total.events.size() < 40) total.events.push_back(event);
   }
   for (const std::string &event : total.events) std::printf("  %s\n", event.c_str());
+  for (const std::string &event : total.natural.events) std::printf("  %s\n", event.c_str());
   double bound = poisson_upper(total.false_slips) / double(total.exposed);
   std::printf("RESULT false variant=%s point=%d symbols=%lld exposed=%lld decisions=%lld natural=%lld "
               "false=%lld bound95=%.2e overflow=%lld\n",
-              qam16 ? "qam16" : "qpsk", point_index, total.symbols, total.exposed, total.decisions, total.natural,
-              total.false_slips, bound, total.overflow);
+              qam16 ? "qam16" : "qpsk", point_index, total.symbols, total.exposed, total.decisions,
+              total.natural.slips, total.false_slips, bound, total.overflow);
+  print_natural(total.natural);
   if (erasures.enabled)
     std::printf("  erasure bursts %lld (%lld entries), drops %lld (%lld entries), detector restarts %lld, "
                 "false slips decided inside a drop %lld (their spans hold %lld entries outside the drop)\n",
                 total.bursts, total.burst_entries, total.drops, total.drop_entries, total.restarts,
                 total.false_in_drop, total.rotated_outside_drop);
   std::printf("  time %.0f s\n", seconds_since(start));
+  return 0;
+}
+
+// natural, a search for short channels with a natural slip
+
+struct SeedResult {
+  std::vector<std::string> lines;
+};
+
+int command_natural(const Options &options) {
+  bool qam16 = variant_of(options);
+  int point_index = point_of(options, qam16);
+  OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
+  long long symbols = options.number("symbols", 200000);
+  long long first = options.number("first-seed", 1);
+  int seeds = int(options.number("seeds", 1000));
+  int threads = int(options.number("threads", 6));
+  std::printf("natural slips: %s point %d (%s), channel seeds %lld to %lld, %lld symbols each\n",
+              qam16 ? "16QAM" : "QPSK", point_index, point.name, first, first + seeds - 1, symbols);
+  print_point(point);
+  print_config(config);
+  std::fflush(stdout);
+
+  // Run each channel seed as the testbench's channel source does, without erasures
+  std::vector<SeedResult> results = run_chunks<SeedResult>(seeds, threads, [&](int n) {
+    SeedResult result;
+    uint64_t seed = uint64_t(first + n);
+    Channel channel(qam16, point, seed);
+    CarrierPipeline pipeline(config, point.llr_scale);
+    OffsetTracker tracker;
+    NaturalSlipLabeller labels(config.half_window);
+    std::vector<double> phase(64);
+    std::vector<Decision> decisions;
+    std::vector<std::pair<int64_t, long long>> offset_at_kd;
+    for (long long m = 0; m < symbols; ++m) {
+      const ChannelSymbol &symbol = channel.next();
+      phase[m % 64] = symbol.phase;
+      pipeline.push(false, true, symbol.i, symbol.q, channel_units(symbol));
+      if (!pipeline.est_valid()) continue;
+      int64_t k = pipeline.estimate().index;
+      long long offset = tracker.update(pipeline.phase(), pipeline.correction(), phase[k % 64], 0.0);
+      labels.update(k, offset, false, in_restart_zone(pipeline.detector().fill(), config));
+      if (pipeline.correction() != 0) offset_at_kd.push_back({k, offset});
+      if (pipeline.decision()) decisions.push_back(pipeline.last_decision());
+    }
+    labels.finish(symbols);
+    std::vector<int> kind;
+    NaturalTally tally = judge_natural(labels, decisions, offset_at_kd, config.detect_window, kind, seed);
+    if (tally.slips + tally.after_restart == 0 && decisions.empty()) return result;
+    for (const std::string &event : tally.events) result.lines.push_back(event);
+    for (size_t d = 0; d < decisions.size(); ++d) {
+      char line[200];
+      std::snprintf(line, sizeof line, "decision k0 %lld kd %lld sign %+d, %s (seed %llu)",
+                    (long long)decisions[d].k0, (long long)decisions[d].kd, decisions[d].sign,
+                    kind[d] == 1 ? "at a natural slip" : (kind[d] == 2 ? "at a shorter excursion" : "false"),
+                    (unsigned long long)seed);
+      result.lines.push_back(line);
+    }
+    return result;
+  });
+  long long found = 0;
+  for (const SeedResult &result : results) {
+    found += !result.lines.empty();
+    for (const std::string &line : result.lines) std::printf("  %s\n", line.c_str());
+  }
+  std::printf("RESULT natural seeds=%d with_events=%lld\n", seeds, found);
   return 0;
 }
 
@@ -972,10 +1255,16 @@ void usage() {
       "  ber   --variant V --point P [--symbols N] [--llr-scale S] [--threads T]\n"
       "  scale --variant V --point P [--symbols N] [--from A --to B --step C] [--threads T]\n"
       "  stats --variant V --point P|all --mode inject|false [--slips N] [--symbols N] [--chunks C]\n"
-      "        [--threads T] [--seed S] [--erasures [--burst-spacing N] [--burst-longest N] [--drop-spacing N]]\n"
-      "V is qpsk or qam16. ber, scale and stats also take --es-n0 DB, --linewidth X and --offset F,\n"
-      "which replace the table's figures for margin runs. --erasures adds erasure bursts and carrier\n"
-      "drops, each drop followed by a random carrier phase step.\n");
+      "        [--threads T] [--seed S] [--erasures [--burst-spacing N] [--burst-longest N | --burst-length N]\n"
+      "        [--drop-spacing N]]\n"
+      "  natural --variant V --point P [--symbols N] [--first-seed S] [--seeds N] [--threads T]\n"
+      "V is qpsk or qam16. ber, scale, stats and natural also take --es-n0 DB, --linewidth X and\n"
+      "--offset F, which replace the table's figures for margin runs. --erasures adds erasure bursts\n"
+      "and carrier drops, each drop followed by a random carrier phase step. Every command that runs\n"
+      "the pipeline takes --revision 1.0|1.1 (default 1.0). stats and natural also take --threshold T\n"
+      "(THRESHOLD_PHASE), --hold-below M (symbols in the estimator window below which the estimate\n"
+      "holds) and --detector-input estimate|channel, which feeds the detector the channel phase\n"
+      "instead of the estimate.\n");
 }
 
 }  // namespace
@@ -993,6 +1282,7 @@ int main(int argc, char **argv) {
   if (command == "ber") return command_ber(options);
   if (command == "scale") return command_scale(options);
   if (command == "stats") return command_stats(options);
+  if (command == "natural") return command_natural(options);
   usage();
   return 2;
 }

@@ -8,6 +8,8 @@ extern "C" {
 
 /* Carrier pipeline */
 void *dm_create(int qam16, int llr_scale);
+/* Revision 0 is release 1.0, 1 is release 1.1 (dm_create takes 0) */
+void *dm_create_revision(int qam16, int llr_scale, int revision);
 void  dm_destroy(void *h);
 void  dm_set_llr_scale(void *h, int llr_scale);
 /* Scale from entry index (low 32 bits) on, up to D - 1 entries back; 0 if further back */
@@ -18,11 +20,20 @@ void  dm_set_inject(void *h, unsigned index, int sign, int log2_ramp);
 void  dm_reset(void *h);
 void  dm_push(void *h, int erased, int up, int i, int q);
 int   dm_trace(void *h, int field);
+/* Unwrapped phase register and correction (quadrants) of the last estimate */
+int   dm_phase(void *h);
+int   dm_correction(void *h);
+/* Revision of the pipeline's configuration */
+int   dm_revision(void *h);
 
 /* Channel simulator */
 void *dm_channel_create(int qam16, int operating_point, unsigned seed);
+/* Same, with the point's linewidth times symbol period replaced */
+void *dm_channel_create_linewidth(int qam16, int operating_point, unsigned seed, double linewidth);
 void  dm_channel_destroy(void *c);
 void  dm_channel_next(void *c, int *i, int *q);
+/* Same, with the carrier phase in 2^-14 turn, not wrapped */
+void  dm_channel_next_phase(void *c, int *i, int *q, double *phase);
 int   dm_operating_points(int qam16);
 int   dm_operating_point_llr_scale(int qam16, int operating_point);
 

@@ -14,6 +14,10 @@ void *dm_create(int qam16, int llr_scale) {
   return new CarrierPipeline(Config::for_variant(qam16 != 0), llr_scale);
 }
 
+void *dm_create_revision(int qam16, int llr_scale, int revision) {
+  return new CarrierPipeline(Config::for_variant(qam16 != 0, revision), llr_scale);
+}
+
 void dm_destroy(void *h) { delete static_cast<CarrierPipeline *>(h); }
 
 void dm_set_llr_scale(void *h, int llr_scale) { static_cast<CarrierPipeline *>(h)->set_llr_scale(llr_scale); }
@@ -37,8 +41,20 @@ void dm_push(void *h, int erased, int up, int i, int q) {
 
 int dm_trace(void *h, int field) { return static_cast<CarrierPipeline *>(h)->trace(field); }
 
+int dm_phase(void *h) { return int(static_cast<CarrierPipeline *>(h)->phase()); }
+
+int dm_correction(void *h) { return static_cast<CarrierPipeline *>(h)->correction(); }
+
+int dm_revision(void *h) { return static_cast<CarrierPipeline *>(h)->config().revision; }
+
 void *dm_channel_create(int qam16, int operating_point, unsigned seed) {
   return new Channel(qam16 != 0, operating_point, seed);
+}
+
+void *dm_channel_create_linewidth(int qam16, int operating_point, unsigned seed, double linewidth) {
+  demod::OperatingPoint point = demod::operating_point(qam16 != 0, operating_point);
+  point.linewidth_symbol = linewidth;
+  return new Channel(qam16 != 0, point, seed);
 }
 
 void dm_channel_destroy(void *c) { delete static_cast<Channel *>(c); }
@@ -47,6 +63,13 @@ void dm_channel_next(void *c, int *i, int *q) {
   const demod::ChannelSymbol &symbol = static_cast<Channel *>(c)->next();
   *i = symbol.i;
   *q = symbol.q;
+}
+
+void dm_channel_next_phase(void *c, int *i, int *q, double *phase) {
+  const demod::ChannelSymbol &symbol = static_cast<Channel *>(c)->next();
+  *i = symbol.i;
+  *q = symbol.q;
+  *phase = symbol.phase;
 }
 
 int dm_operating_points(int qam16) { return demod::operating_point_count(qam16 != 0); }

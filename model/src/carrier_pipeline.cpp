@@ -59,12 +59,14 @@ void CarrierPipeline::reset() {
   estimator_.reset();
   injection_.reset();
   unwrap_.reset();
+  channel_unwrap_.reset();
   detector_.reset();
   span_buffer_.reset();
   est_valid_ = false;
   estimate_ = EstimatorOutput();
   est_injected_ = 0;
   phase_ = 0;
+  detector_phase_ = 0;
   correction_ = 0;
   result_ = SlipDetector::Result();
   inject_started_ = false;
@@ -73,12 +75,13 @@ void CarrierPipeline::reset() {
   output_ = OutputEntry();
 }
 
-void CarrierPipeline::push(bool erased, bool up, int i, int q) {
+void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase) {
   PacerEntry entry;
   entry.erased = erased;
   entry.up = up;
   entry.i = erased ? 0 : i;
   entry.q = erased ? 0 : q;
+  entry.channel_phase = channel_phase;
 
   // Phase estimator
   result_ = SlipDetector::Result();
@@ -98,9 +101,17 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q) {
   correction_ = detector_.correction_at(k);
   if (correction_ != 0) unwrap_.correct(correction_);
   phase_ = unwrap_.phase();
+  detector_phase_ = phase_;
+
+  // Unwrap the channel phase with the same injection, for the detector only
+  if (config_.detect_channel_phase) {
+    channel_unwrap_.update(estimate_.est_ok, wrapq(int64_t(current.channel_phase) + est_injected_ - estimate_.est));
+    if (correction_ != 0) channel_unwrap_.correct(correction_);
+    detector_phase_ = channel_unwrap_.phase();
+  }
 
   // Slip detector
-  result_ = detector_.process(k, current.erased, phase_);
+  result_ = detector_.process(k, current.erased, detector_phase_);
   if (result_.decision) span_buffer_.queue_span(result_.accepted);
 
   // Derotation and demapper

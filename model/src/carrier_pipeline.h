@@ -65,7 +65,7 @@ class CarrierPipeline {
   int64_t index_near(uint32_t index) const;
 
   void set_inject(uint32_t index, int sign, int log2_ramp) { injection_.arm(index, sign, log2_ramp); }
-  void push(bool erased, bool up, int i, int q);
+  void push(bool erased, bool up, int i, int q, int channel_phase = 0);
   int trace(int field) const;
 
   // Stage state of the last push
@@ -73,6 +73,7 @@ class CarrierPipeline {
   const EstimatorOutput &estimate() const { return estimate_; }
   int est_injected() const { return est_injected_; }
   uint32_t phase() const { return phase_; }
+  uint32_t detector_phase() const { return detector_phase_; }
   uint32_t theta() const { return phase_ & ((1u << Unwrap::kThetaBits) - 1); }
   int correction() const { return correction_; }
   bool decision() const { return result_.decision; }
@@ -106,6 +107,7 @@ class CarrierPipeline {
   PhaseEstimator estimator_;
   SlipInjection injection_;
   Unwrap unwrap_;
+  Unwrap channel_unwrap_;
   SlipDetector detector_;
   DerotateDemap demapper_;
   SpanBuffer span_buffer_;
@@ -114,6 +116,7 @@ class CarrierPipeline {
   EstimatorOutput estimate_;
   int est_injected_ = 0;
   uint32_t phase_ = 0;
+  uint32_t detector_phase_ = 0;
   int correction_ = 0;
   SlipDetector::Result result_;
   bool inject_started_ = false;

@@ -3,23 +3,43 @@
 
 namespace demod {
 
+// 16QAM detector threshold from release 1.1
+constexpr int kQam16ThresholdRevision1 = 2560;
+
+// 16QAM estimator hold from release 1.1, in symbols of the window
+constexpr int kQam16HoldBelowRevision1 = 32;
+
 struct Config {
   bool qam16 = false;
+  int revision = 0;            // 0 release 1.0, 1 release 1.1
   int est_window = 64;         // L
+  bool est_interpolate = false;  // interpolate between test phases (16QAM)
+  int est_hold_below = 0;      // symbols in the window below which est holds
   int detect_window = 4096;    // W
   int half_window = 2048;      // N
   int span_depth = 8192;       // D
   int decision_delay = 16;     // G
   int live_spans = 8;
-  int restart_run = 64;
   int threshold_phase = 2048;  // T = N * THRESHOLD_PHASE
 
-  static Config for_variant(bool qam16) {
+  // Feed the detector the channel phase instead of the estimate. Statistics
+  // runs use it to split the false slips between detector and estimator.
+  bool detect_channel_phase = false;
+
+  static Config for_variant(bool qam16, int revision = 0) {
     Config config;
     config.qam16 = qam16;
+    config.revision = revision;
     config.detect_window = qam16 ? 2048 : 4096;
     config.half_window = config.detect_window / 2;
     config.span_depth = 2 * config.detect_window;
+
+    // Release 1.1, 16QAM only
+    if (qam16 && revision >= 1) {
+      config.threshold_phase = kQam16ThresholdRevision1;
+      config.est_interpolate = true;
+      config.est_hold_below = kQam16HoldBelowRevision1;
+    }
     return config;
   }
 };

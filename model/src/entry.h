@@ -10,6 +10,7 @@ struct PacerEntry {
   bool up = false;
   int i = 0;
   int q = 0;
+  int channel_phase = 0;  // known to the statistics runs only
 };
 
 struct EstimatorOutput {

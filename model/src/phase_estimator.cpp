@@ -1,6 +1,7 @@
 // Phase estimator
 #include "phase_estimator.h"
 
+#include <algorithm>
 #include <cmath>
 
 #include "arithmetic.h"
@@ -104,6 +105,31 @@ int BlindPhaseSearch::estimate(const int64_t sums[kPhases]) {
   return (best - kPhases / 2) * (kQuadrant / kPhases);
 }
 
+int BlindPhaseSearch::interpolate(const int64_t sums[kPhases]) {
+  // Compare the sums without their low bits, keeping the lowest b on a tie
+  int64_t key[kPhases];
+  for (int b = 0; b < kPhases; ++b) key[b] = sums[b] >> kKeyShift;
+  int best = 0;
+  for (int b = 1; b < kPhases; ++b)
+    if (key[b] < key[best]) best = b;
+
+  // Take the rise of each neighbour over the winner
+  // The test phases wrap around the quadrant. The rises are kept modulo
+  // 2^kRiseBits, as the RTL carries them.
+  const int64_t mask = (int64_t(1) << kRiseBits) - 1;
+  int64_t left = (key[(best + kPhases - 1) % kPhases] - key[best]) & mask;
+  int64_t right = (key[(best + 1) % kPhases] - key[best]) & mask;
+
+  // Move towards the lower neighbour by floor(8 * spread / total) sixteenths of a step
+  const int limit = (1 << kFractionBits) - 1;
+  int64_t spread = left >= right ? left - right : right - left;
+  int64_t total = left + right;
+  int64_t quotient = total == 0 ? 0 : std::min<int64_t>(limit, (spread << kFractionBits) / total);
+  int offset = int(quotient) * ((kQuadrant / kPhases) >> (kFractionBits + 1));
+  int coarse = (best - kPhases / 2) * (kQuadrant / kPhases);
+  return wrapq(left >= right ? coarse + offset : coarse - offset);
+}
+
 // Centred window
 
 PhaseEstimator::PhaseEstimator(const Config &config) : config_(config) { reset(); }
@@ -115,6 +141,7 @@ void PhaseEstimator::reset() {
   y_sum_ = 0;
   for (int64_t &sum : distance_sum_) sum = 0;
   symbols_in_window_ = 0;
+  held_est_ = 0;
 }
 
 bool PhaseEstimator::push(const PacerEntry &entry, EstimatorOutput &output) {
@@ -154,8 +181,21 @@ bool PhaseEstimator::push(const PacerEntry &entry, EstimatorOutput &output) {
   output.index = start_ + position;
   output.entry = window_[position % length].entry;
   output.est_ok = symbols_in_window_ > 0;
-  output.est = config_.qam16 ? BlindPhaseSearch::estimate(distance_sum_)
-                             : FourthPowerEstimator::estimate(x_sum_, y_sum_);
+  if (!config_.qam16)
+    output.est = FourthPowerEstimator::estimate(x_sum_, y_sum_);
+  else if (config_.est_interpolate)
+    output.est = BlindPhaseSearch::interpolate(distance_sum_);
+  else
+    output.est = BlindPhaseSearch::estimate(distance_sum_);
+
+  // Repeat the last estimate while the window holds too few symbols
+  // The unwrap then keeps its state, as it does for an empty window.
+  if (config_.est_hold_below > 0) {
+    if (symbols_in_window_ >= config_.est_hold_below)
+      held_est_ = output.est;
+    else
+      output.est = held_est_;
+  }
   return true;
 }
 

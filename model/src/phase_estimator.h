@@ -23,10 +23,14 @@ class FourthPowerEstimator {
 class BlindPhaseSearch {
  public:
   static constexpr int kPhases = 16;
+  static constexpr int kKeyShift = 9;
+  static constexpr int kRiseBits = 4;
+  static constexpr int kFractionBits = 3;
   BlindPhaseSearch();
   void distances(int i, int q, int32_t out[kPhases]) const;
   static int slice(int64_t t);
   static int estimate(const int64_t sums[kPhases]);
+  static int interpolate(const int64_t sums[kPhases]);
   int cosine(int b) const { return cosine_[b]; }
   int sine(int b) const { return sine_[b]; }
 
@@ -60,6 +64,7 @@ class PhaseEstimator {
   int64_t y_sum_ = 0;
   int64_t distance_sum_[BlindPhaseSearch::kPhases] = {};
   int symbols_in_window_ = 0;
+  int held_est_ = 0;
 };
 
 }  // namespace demod

@@ -52,12 +52,12 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, uint32_t phas
   Result result;
 
   // Restart at a symbol after a long erasure run
-  if (!erased && erasure_run_ >= config_.restart_run) {
+  if (!erased && erasure_run_ >= kRestartRun) {
     fill_ = 0;
     armed_ = false;
   }
-  erasure_run_ = erased ? std::min(erasure_run_ + 1, config_.restart_run) : 0;
-  if (erasure_run_ >= config_.restart_run) {
+  erasure_run_ = erased ? std::min(erasure_run_ + 1, kRestartRun) : 0;
+  if (erasure_run_ >= kRestartRun) {
     fill_ = 0;
     armed_ = false;
   }

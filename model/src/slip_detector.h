@@ -18,6 +18,9 @@ class SlipDetector {
     Decision accepted;
   };
 
+  // Erasures that restart the detector, whatever the estimator window
+  static constexpr int kRestartRun = 64;
+
   explicit SlipDetector(const Config &config);
   void reset();
   void set_start(int64_t start) { start_ = start; }

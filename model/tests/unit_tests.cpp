@@ -3,7 +3,9 @@
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
+#include <fstream>
 #include <functional>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -12,6 +14,7 @@
 #include "channel.h"
 #include "demod_model.h"
 #include "derotate_demap.h"
+#include "natural_slips.h"
 #include "phase_estimator.h"
 
 using namespace demod;
@@ -223,6 +226,177 @@ void test_estimator_alignment() {
       CHECK(pipeline.trace(kOutValid) == 1, "one output per write");
     }
   }
+}
+
+// Interpolated blind phase search
+
+// Sums that follow a parabola around test phase position centre, wrapping with the quadrant
+void parabola_sums(double centre, double curvature, int64_t sums[BlindPhaseSearch::kPhases]) {
+  for (int b = 0; b < BlindPhaseSearch::kPhases; ++b) {
+    double distance = std::remainder(b - centre, double(BlindPhaseSearch::kPhases));
+    sums[b] = std::llround(5000.0 + curvature * distance * distance);
+  }
+}
+
+// Count the parabolas whose estimate misses the minimum by more than 34 units
+// The quotient is floored to a sixteenth of a step (16 units), and the key
+// truncation adds up to 18 units. The curvatures keep every rise below 14
+// key units, inside the modulus of 16.
+int interpolation_misses(const std::function<int(const int64_t *)> &interpolate) {
+  Random random(31);
+  int misses = 0;
+  for (int n = 0; n < 20000; ++n) {
+    double centre = BlindPhaseSearch::kPhases * random.uniform();
+    double curvature = 2000.0 + 1300.0 * random.uniform();
+    int64_t sums[BlindPhaseSearch::kPhases];
+    parabola_sums(centre, curvature, sums);
+    double truth = (centre - BlindPhaseSearch::kPhases / 2) * (kQuadrant / BlindPhaseSearch::kPhases);
+    double error = std::remainder(interpolate(sums) - truth, double(kQuadrant));
+    if (std::fabs(error) > 34.0) ++misses;
+  }
+  return misses;
+}
+
+void test_interpolation_parabola() {
+  int misses = interpolation_misses(BlindPhaseSearch::interpolate);
+  CHECK(misses == 0, "%d of 20000 parabolas missed by more than 34 units", misses);
+
+  // Check that a reversed move is caught
+  auto reversed = [](const int64_t *sums) {
+    int moved = BlindPhaseSearch::interpolate(sums);
+    return wrapq(2 * BlindPhaseSearch::estimate(sums) - moved);
+  };
+  int reversed_misses = interpolation_misses(reversed);
+  CHECK(reversed_misses > 10000, "a reversed move missed only %d of 20000", reversed_misses);
+}
+
+void test_interpolation_rules() {
+  const int kPhases = BlindPhaseSearch::kPhases;
+  const int64_t unit = int64_t(1) << BlindPhaseSearch::kKeyShift;
+  int64_t sums[kPhases];
+  auto flat = [&](int64_t key) {
+    for (int b = 0; b < kPhases; ++b) sums[b] = key * unit;
+  };
+
+  // Zero total gives the test phase itself
+  flat(0);
+  CHECK(BlindPhaseSearch::interpolate(sums) == -2048, "all sums zero gives %d", BlindPhaseSearch::interpolate(sums));
+
+  // Lowest b wins a tie of keys, and a zero rise moves the full limit
+  flat(100);
+  sums[5] = 2 * unit;
+  sums[6] = 2 * unit + unit - 1;
+  sums[4] = 6 * unit;
+  CHECK(BlindPhaseSearch::interpolate(sums) == -768 + 7 * 16, "tie of keys gives %d",
+        BlindPhaseSearch::interpolate(sums));
+
+  // Wrap below test phase 0 to the top of the quadrant
+  flat(100);
+  sums[0] = 0;
+  sums[15] = 1 * unit;
+  sums[1] = 3 * unit;
+  CHECK(BlindPhaseSearch::interpolate(sums) == 2048 - 64, "move below test phase 0 gives %d",
+        BlindPhaseSearch::interpolate(sums));
+
+  // Equal rises stay on the test phase
+  flat(100);
+  sums[9] = 3 * unit;
+  sums[8] = 8 * unit + 17;
+  sums[10] = 8 * unit + unit - 1;
+  CHECK(BlindPhaseSearch::interpolate(sums) == 256, "equal rises give %d", BlindPhaseSearch::interpolate(sums));
+
+  // Keep rises modulo 2^kRiseBits, so 18 counts as 2
+  flat(200);
+  sums[3] = 0;
+  sums[2] = 18 * unit;
+  sums[4] = 6 * unit;
+  CHECK(BlindPhaseSearch::interpolate(sums) == -1280 - 4 * 16, "wrapped rise gives %d",
+        BlindPhaseSearch::interpolate(sums));
+}
+
+void test_interpolated_estimator() {
+  CHECK(!Config::for_variant(true).est_interpolate && Config::for_variant(true, 1).est_interpolate &&
+            !Config::for_variant(false, 1).est_interpolate,
+        "interpolation belongs to 16QAM release 1.1 only");
+  const double phases[] = {700.0, 100.0, -1000.0, 2000.0, -2040.0, 1530.0};
+  int worst[2] = {0, 0};
+  for (int revision = 0; revision < 2; ++revision) {
+    Config config = Config::for_variant(true, revision);
+    for (double phase : phases) {
+      std::vector<Symbol> symbols = phase_symbols(true, std::vector<double>(300, phase), 41);
+      CarrierPipeline pipeline(config, 16);
+      for (const Symbol &symbol : symbols) {
+        pipeline.push(false, true, symbol.i, symbol.q);
+        if (!pipeline.est_valid() || pipeline.trace(kIndex) < 40) continue;
+        int error = std::abs(wrapq(pipeline.trace(kEst) - int(phase)));
+        worst[revision] = std::max(worst[revision], error);
+      }
+    }
+  }
+  std::printf("    worst noise-free error %d units (release 1.0), %d units (release 1.1)\n", worst[0], worst[1]);
+  CHECK(worst[0] >= 64, "release 1.0 error %d", worst[0]);
+  CHECK(worst[1] <= 24, "release 1.1 error %d", worst[1]);
+}
+
+// Estimate hold on a short window
+// Erasure bursts of L/2 + 1 to L - 1 entries leave windows with fewer than
+// L/2 symbols. Returns the largest move of theta from its level before the
+// bursts, and counts the held estimates that differ from the last full one.
+
+int hold_wander(const Config &config, int &held_mismatches, int &decisions) {
+  const double phase = 900.0;
+  const int64_t bursts = 32;
+  const int64_t spacing = 3000;
+  std::vector<Symbol> symbols = phase_symbols(true, std::vector<double>(spacing * (bursts + 1), phase), 43);
+  for (int64_t n = 0; n < bursts; ++n)
+    for (int64_t k = spacing * (n + 1); k < spacing * (n + 1) + 33 + n % 31; ++k) symbols[k].erased = true;
+
+  CarrierPipeline pipeline(config, 16);
+  const int window = config.est_window;
+  int wander = 0;
+  int reference = -1;
+  int last_full = 0;
+  held_mismatches = 0;
+  decisions = 0;
+  for (size_t push = 0; push < symbols.size(); ++push) {
+    pipeline.push(symbols[push].erased, true, symbols[push].i, symbols[push].q);
+    if (!pipeline.est_valid()) continue;
+    int64_t k = pipeline.estimate().index;
+    decisions += pipeline.decision();
+
+    // Count the symbols of the window [k - L/2, k + L/2 - 1]
+    int count = 0;
+    for (int64_t j = std::max<int64_t>(0, k - window / 2); j < k + window / 2; ++j) count += !symbols[j].erased;
+    if (count >= window / 2)
+      last_full = pipeline.trace(kEst);
+    else
+      held_mismatches += pipeline.trace(kEst) != last_full;
+
+    if (k == spacing - 1) reference = pipeline.trace(kTheta);
+    if (reference >= 0) wander = std::max(wander, std::abs(wrapq(pipeline.trace(kTheta) - reference)));
+  }
+  return wander;
+}
+
+void test_estimate_hold() {
+  CHECK(Config::for_variant(true, 1).est_hold_below == 32 && Config::for_variant(true, 0).est_hold_below == 0 &&
+            Config::for_variant(false, 1).est_hold_below == 0,
+        "the hold belongs to 16QAM release 1.1 only");
+
+  // Release 1.1 holds, so theta stays put
+  int held_mismatches = 0, decisions = 0;
+  int wander = hold_wander(Config::for_variant(true, 1), held_mismatches, decisions);
+  std::printf("    theta moves up to %d units with the hold\n", wander);
+  CHECK(held_mismatches == 0, "%d held estimates differ from the last full one", held_mismatches);
+  CHECK(wander <= 64 && decisions == 0, "theta moved %d units, %d decisions", wander, decisions);
+
+  // Without the hold the same check must fail
+  Config unheld = Config::for_variant(true, 1);
+  unheld.est_hold_below = 0;
+  int unheld_wander = hold_wander(unheld, held_mismatches, decisions);
+  std::printf("    theta moves up to %d units without the hold, %d estimates not held\n", unheld_wander,
+              held_mismatches);
+  CHECK(unheld_wander > 64 && held_mismatches > 0, "the check passed without the hold");
 }
 
 // Derotation and demapper
@@ -467,7 +641,7 @@ void test_erasure_rules() {
 void test_detector_restart() {
   Config config = Config::for_variant(false);
   const int64_t window = config.detect_window;
-  for (int run_length = config.restart_run - 1; run_length <= config.restart_run; ++run_length) {
+  for (int run_length = SlipDetector::kRestartRun - 1; run_length <= SlipDetector::kRestartRun; ++run_length) {
     int64_t restart_entry = 3 * window + run_length;
     Injection injection{restart_entry + 100, +1, 2};
     std::vector<Symbol> symbols = phase_symbols(false, std::vector<double>(restart_entry + 3 * window, 500.0), 17);
@@ -483,7 +657,7 @@ void test_detector_restart() {
       decisions += pipeline.decision();
       if (pipeline.estimate().index == restart_entry) fill_at_restart = pipeline.detector().fill();
     }
-    bool restarts = run_length >= config.restart_run;
+    bool restarts = run_length >= SlipDetector::kRestartRun;
     CHECK(fill_at_restart == (restarts ? 1 : 2 * config.half_window), "run %d: fill %d at the symbol after it",
           run_length, fill_at_restart);
     CHECK(decisions == (restarts ? 0 : 1), "run %d: %d decisions", run_length, decisions);
@@ -747,6 +921,226 @@ void test_channel() {
   }
 }
 
+// Natural slip labels
+
+struct LabelCase {
+  std::string name;
+  bool bad = false;
+  std::vector<std::pair<long long, int64_t>> segments;  // offset, entries
+  std::vector<bool> paused;
+  std::vector<bool> zone;
+  std::vector<std::string> labels;
+};
+
+std::string case_path(const char *name) {
+  std::string source = __FILE__;
+  std::string root = source.substr(0, source.rfind("model/tests/"));
+  return root + "tests/cases/model/" + name;
+}
+
+std::vector<LabelCase> read_label_cases(const std::string &path, bool &ok) {
+  std::vector<LabelCase> cases;
+  std::ifstream in(path);
+  ok = bool(in);
+  std::string line;
+  while (ok && std::getline(in, line)) {
+    std::istringstream words(line);
+    std::string word;
+    if (!(words >> word) || word[0] == '#') continue;
+    if (word == "case") {
+      cases.emplace_back();
+      std::getline(words, cases.back().name);
+    } else if (cases.empty()) {
+      ok = false;
+    } else if (word == "bad") {
+      cases.back().bad = true;
+    } else if (word == "segment") {
+      long long offset;
+      int64_t entries;
+      std::string pause;
+      ok = bool(words >> offset >> entries);
+      words >> pause;
+      cases.back().segments.push_back({offset, entries});
+      cases.back().paused.push_back(pause == "pause");
+      cases.back().zone.push_back(pause == "zone");
+    } else if (word == "slip" || word == "excursion") {
+      std::string rest;
+      std::getline(words, rest);
+      std::istringstream numbers(rest);
+      long long a, b, c;
+      std::string label = word;
+      std::string apart;
+      if (word == "slip" && numbers >> a >> b) {
+        label += " " + std::to_string(a) + " " + std::to_string(b);
+        if (numbers >> apart) label += " " + apart;
+      } else if (word == "excursion" && numbers >> a >> b >> c)
+        label += " " + std::to_string(a) + " " + std::to_string(b) + " " + std::to_string(c);
+      else ok = false;
+      cases.back().labels.push_back(label);
+    } else if (word != "end") {
+      ok = false;
+    }
+  }
+  return cases;
+}
+
+std::vector<std::string> label(const LabelCase &item, int hold) {
+  NaturalSlipLabeller labeller(hold);
+  int64_t k = 0;
+  for (size_t n = 0; n < item.segments.size(); ++n)
+    for (int64_t m = 0; m < item.segments[n].second; ++m)
+      labeller.update(k++, item.segments[n].first, item.paused[n], item.zone[n]);
+  labeller.finish(k - 1);
+
+  // List slips and excursions in order of their first entry
+  std::vector<std::pair<int64_t, std::string>> found;
+  for (const NaturalSlip &slip : labeller.slips())
+    found.push_back({slip.k, "slip " + std::to_string(slip.k) + " " + std::to_string(slip.step) +
+                                 (slip.after_restart ? " apart" : "")});
+  for (const Excursion &excursion : labeller.excursions())
+    found.push_back({excursion.first, "excursion " + std::to_string(excursion.first) + " " +
+                                          std::to_string(excursion.last) + " " + std::to_string(excursion.step)});
+  std::stable_sort(found.begin(), found.end(),
+                   [](const std::pair<int64_t, std::string> &a, const std::pair<int64_t, std::string> &b) {
+                     return a.first < b.first;
+                   });
+  std::vector<std::string> labels;
+  for (const auto &item_found : found) labels.push_back(item_found.second);
+  return labels;
+}
+
+void test_natural_slip_labels() {
+  bool ok = false;
+  std::string path = case_path("natural_slip_labels.txt");
+  std::vector<LabelCase> cases = read_label_cases(path, ok);
+  CHECK(ok && cases.size() >= 8, "cannot read the cases in %s", path.c_str());
+  int bad_cases = 0;
+  for (const LabelCase &item : cases) {
+    std::vector<std::string> labels = label(item, 1024);
+    bool match = labels == item.labels;
+    if (item.bad) {
+      ++bad_cases;
+      CHECK(!match, "case%s: the wrong labels were accepted", item.name.c_str());
+      std::printf("    case%s: wrong labels rejected\n", item.name.c_str());
+      continue;
+    }
+    CHECK(match, "case%s: got %zu labels%s%s", item.name.c_str(), labels.size(), labels.empty() ? "" : ", first ",
+          labels.empty() ? "" : labels[0].c_str());
+  }
+  CHECK(bad_cases >= 1, "no bad case to reject");
+}
+
+// Slips after a detector restart
+// The first full window after a restart at r compares [r, r + N) with
+// [r + N, r + 2N). A slip at r + x gives D = x * Q there, and D only falls
+// afterwards, so x <= N * THRESHOLD_PHASE / Q is never decided and a larger
+// x below N is decided with k0 = r + N.
+
+void test_restart_blind_zone() {
+  Config config = Config::for_variant(true, 1);
+  const int64_t window = config.detect_window;
+  const int64_t half = config.half_window;
+  const int64_t run_end = 3 * window + 2500;  // r, the symbol after the run
+  const int64_t blind = half * config.threshold_phase / kQuadrant;
+  for (int64_t x : {100, 500, 700, 1000, 1100}) {
+    Injection injection{run_end + x, +1, 2};
+    std::vector<Symbol> symbols = phase_symbols(true, std::vector<double>(run_end + 4 * window, 900.0), 31);
+    for (int64_t k = 3 * window; k < run_end; ++k) symbols[k].erased = true;
+    Record record = run(config, symbols, {injection});
+    int64_t late = true_k0(injection) - run_end;
+    if (late <= blind) {
+      CHECK(record.decisions.empty(), "slip at r + %lld: %zu decisions", (long long)late, record.decisions.size());
+      continue;
+    }
+    int64_t expected = late < half ? run_end + half : true_k0(injection);
+    CHECK(record.decisions.size() == 1, "slip at r + %lld: %zu decisions", (long long)late, record.decisions.size());
+    if (record.decisions.size() == 1)
+      CHECK(record.decisions[0].sign == 1 && std::llabs(record.decisions[0].k0 - expected) <= 1,
+            "slip at r + %lld: k0 at r + %lld, expected r + %lld", (long long)late,
+            (long long)(record.decisions[0].k0 - run_end), (long long)(expected - run_end));
+  }
+}
+
+// Detector fed the channel phase
+
+void test_channel_phase_feed() {
+  // Give the detector a phase step that the symbols do not have
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16);
+    config.detect_channel_phase = true;
+    const int64_t window = config.detect_window;
+    std::vector<double> phase(6 * window, 700.0);
+    std::vector<Symbol> symbols = phase_symbols(qam16, phase, 23);
+    Injection injection{3 * window, -1, 3};
+
+    CarrierPipeline pipeline(config, 16);
+    pipeline.set_inject(uint32_t(injection.ks), injection.sign, injection.log2_ramp);
+    std::vector<Decision> decisions;
+    bool feed_follows = true;
+    for (size_t n = 0; n < symbols.size(); ++n) {
+      // Turn the given channel phase by a quadrant at 4W, in eight steps
+      int64_t steps = std::min<int64_t>(8, std::max<int64_t>(0, int64_t(n) - 4 * window + 1));
+      int channel = int(700 + steps * (kQuadrant / 8));
+      pipeline.push(false, true, symbols[n].i, symbols[n].q, channel);
+      if (!pipeline.est_valid()) continue;
+      if (pipeline.decision()) decisions.push_back(pipeline.last_decision());
+      int64_t k = pipeline.estimate().index;
+      if (k > 10 && k < injection.ks) feed_follows &= wrapq(int64_t(pipeline.detector_phase()) - 700) == 0;
+    }
+    CHECK(feed_follows, "%s: detector phase is not the channel phase", qam16 ? "16QAM" : "QPSK");
+    CHECK(decisions.size() == 2, "%s: %zu decisions", qam16 ? "16QAM" : "QPSK", decisions.size());
+    if (decisions.size() == 2) {
+      CHECK(decisions[0].sign == -1 && std::llabs(decisions[0].k0 - true_k0(injection)) <= 4,
+            "injected slip decided with sign %d at k0 %lld", decisions[0].sign, (long long)decisions[0].k0);
+      CHECK(decisions[1].sign == 1 && std::llabs(decisions[1].k0 - (4 * window + 3)) <= 4,
+            "channel step decided with sign %d at k0 %lld", decisions[1].sign, (long long)decisions[1].k0);
+    }
+  }
+}
+
+// Revisions
+
+void test_revisions() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config release10 = Config::for_variant(qam16);
+    Config explicit10 = Config::for_variant(qam16, 0);
+    CHECK(release10.revision == 0 && explicit10.revision == 0, "default revision");
+    CHECK(release10.threshold_phase == 2048, "release 1.0 threshold %d", release10.threshold_phase);
+    Config release11 = Config::for_variant(qam16, 1);
+    CHECK(release11.threshold_phase == (qam16 ? kQam16ThresholdRevision1 : 2048), "release 1.1 threshold %d",
+          release11.threshold_phase);
+  }
+  CHECK(SlipDetector::kRestartRun == 64, "restart run %d", SlipDetector::kRestartRun);
+
+  // Keep the 16QAM point numbers, with qam16-noisy appended
+  const OperatingPoint &noisy = operating_point(true, 3);
+  CHECK(operating_point_count(true) == 4 && std::string(noisy.name) == "qam16-noisy" && noisy.es_n0_db == 14.0 &&
+            noisy.linewidth_symbol == 8.0e-6 && noisy.frequency_offset == 5.0e-6 && noisy.llr_scale == 80,
+        "point 3 is %s", noisy.name);
+  CHECK(std::string(operating_point(true, 0).name) == "qam16-low", "point 0 is %s", operating_point(true, 0).name);
+
+  // Keep the restart run at 64 whatever the estimator window
+  Config config = Config::for_variant(true, 1);
+  config.est_window = 32;
+  const int64_t window = config.detect_window;
+  for (int run_length = 63; run_length <= 64; ++run_length) {
+    int64_t restart_entry = 3 * window + run_length;
+    std::vector<Symbol> symbols = phase_symbols(true, std::vector<double>(restart_entry + 3 * window, 300.0), 29);
+    for (int64_t k = 3 * window; k < restart_entry; ++k) symbols[k].erased = true;
+    CarrierPipeline pipeline(config, 16);
+    int fill_at_restart = -1;
+    for (const Symbol &symbol : symbols) {
+      pipeline.push(symbol.erased, true, symbol.i, symbol.q);
+      if (pipeline.est_valid() && pipeline.estimate().index == restart_entry)
+        fill_at_restart = pipeline.detector().fill();
+    }
+    CHECK(fill_at_restart == (run_length >= 64 ? 1 : 2 * config.half_window), "L = 32, run %d: fill %d",
+          run_length, fill_at_restart);
+  }
+}
+
 }  // namespace
 
 int main() {
@@ -755,6 +1149,10 @@ int main() {
       {"CORDIC accuracy", test_cordic_accuracy},
       {"blind phase search tables", test_blind_phase_search_tables},
       {"estimator alignment", test_estimator_alignment},
+      {"interpolation on parabolas", test_interpolation_parabola},
+      {"interpolation rules", test_interpolation_rules},
+      {"interpolated estimator", test_interpolated_estimator},
+      {"estimate hold on a short window", test_estimate_hold},
       {"quadrant rotation exactness", test_quadrant_rotation_exact},
       {"demapper against direct evaluation", test_demapper_direct},
       {"noise-free bits", test_noise_free_bits},
@@ -769,6 +1167,10 @@ int main() {
       {"channel simulator", test_channel},
       {"index start across the 32-bit wrap", test_index_wrap},
       {"LLR scale changed from an entry", test_llr_scale_change},
+      {"natural slip labels", test_natural_slip_labels},
+      {"slips after a detector restart", test_restart_blind_zone},
+      {"detector fed the channel phase", test_channel_phase_feed},
+      {"revisions, threshold, restart run and points", test_revisions},
   };
 
   int passed = 0, failed = 0;
