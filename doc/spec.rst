@@ -190,8 +190,47 @@ cover one quadrant in steps of 256 units. Its coefficients are
 
    slice(t) = 96 if t >= 64, 32 if t >= 0, -32 if t >= -64, else -96
 
-The B sums ``S_b = sum(d_b)`` over the window go to a minimum tree. The
-lowest b wins a tie. ``est = (b* - B/2) * (Q/B)``.
+The B sums ``S_b = sum(d_b)`` over the window go to a minimum tree, and the
+estimate is placed between test phases by the two neighbours of the winner.
+The tree compares the sums without their low 9 bits, and it carries the
+neighbours' rises over the winner modulo 16:
+
+.. code-block:: text
+
+   K_b    = S_b >>> 9
+   b*     = the b of the smallest K_b, the lowest b on a tie
+   rl     = (K_(b*-1) - K_b*) mod 16       rr = (K_(b*+1) - K_b*) mod 16
+   spread = |rl - rr|                      total = rl + rr
+   f      = 0 if total = 0, else min(7, floor(8 * spread / total))
+   est    = wrapq((b* - B/2) * (Q/B) + 16 * f)   if rl >= rr
+            wrapq((b* - B/2) * (Q/B) - 16 * f)   otherwise
+
+The neighbours b* - 1 and b* + 1 are taken modulo B, because the test phases
+wrap around the quadrant. ``(rl - rr) / (2 * total)`` is the vertex of the
+parabola through the three keys in steps of Q/B, so f gives it in sixteenths
+of a step (16 units), rounded towards b*. At the operating points the rises
+stay below the modulus. A rise of 16 or more wraps, and the estimate then
+still lies within 112 units of test phase b*.
+
+This interpolation is release 1.1, and the RTL builds it. Release 1.0 took
+``est = (b* - B/2) * (Q/B)`` from the full sums, with the lowest b winning a
+tie. The model keeps both, selected by its revision (``--revision 1.0`` or
+``1.1``).
+
+From release 1.1 the estimate also holds while the window is short of
+symbols. When the window of entry k holds fewer than L/2 = 32 symbols, est(k)
+repeats the last estimate that was formed from at least 32 symbols, or 0
+after a reset. ``est_ok`` keeps its rule. The unwrap already stands on the
+repeated estimate modulo a quadrant, so it keeps its state, as it does when
+``est_ok`` is false. With only a few symbols in the window every d_b is
+small, so the keys tie at 0 and b* falls to 0 whatever the phase, and the
+unwrap would otherwise move by up to half a quadrant and often slip. The
+window of a symbol contains the symbol with the L/2 - 1 entries after it and
+the L/2 entries before it, so a burst on one side of it leaves at least L/2
+symbols. An erasure burst therefore holds the estimate of its own erased
+entries only, and a symbol is held only when erasures lie on both sides of it
+within its window. The hold applies to 16QAM from release 1.1
+and the QPSK estimator has none.
 
 Slip injection
 ~~~~~~~~~~~~~~
@@ -252,15 +291,28 @@ correction that has been applied to them (below). The RTL keeps them as
 running sums. Phases of negative index are 0.
 
 The detector counts entries since its last restart in ``fill`` (saturating at
-2N). It restarts at core reset, at the L-th consecutive erasure of a run and
-at every further erasure of that run, and at the symbol that follows the run,
+2N). It restarts at core reset, at the 64th consecutive erasure of a run
+(``RESTART_RUN``, which keeps its value whatever L is) and at every further
+erasure of that run, and at the symbol that follows the run,
 with ``fill`` then counting from that symbol. A restart returns the state to
 IDLE. Decisions need ``fill = 2N``, so no decision is made inside a carrier
 drop and the arbitrary quadrant after a carrier return is never taken for a
 slip.
 
-With the threshold ``T = N * 2048`` (half a quadrant of mean phase step), the
-state machine runs once per entry, after A and B include entry k:
+A restart leaves a blind zone. With the first symbol after the run at entry r
+(``fill = 1``), the first full window compares [r, r + N) with
+[r + N, r + 2N), and D only falls after that. A slip at r + x is never
+decided when ``x <= N * THRESHOLD_PHASE / Q``, which is 640 entries in 16QAM
+from release 1.1, 512 in 16QAM release 1.0 and 1,024 in QPSK. A slip with a
+larger x below N is decided with k0 = r + N, so it is placed N - x entries
+late and is localized only from x = N - 32 on. Slips after r + N are
+localized as anywhere else.
+
+With the threshold ``T = N * THRESHOLD_PHASE``, the state machine runs once
+per entry, after A and B include entry k. ``THRESHOLD_PHASE`` is 2,048 (half
+a quadrant of mean phase step) in QPSK. In 16QAM it is 2,560 (five eighths of
+a quadrant) from release 1.1, and it was 2,048 in release 1.0. The operating
+points document derives the 16QAM value.
 
 .. code-block:: text
 
@@ -291,10 +343,11 @@ An accepted decision:
 2. schedules the unwrap correction at kd;
 3. queues the span [k0, kd) with s for the re-encoder.
 
-With an abrupt step the decision comes at about k0 + 1.5N, so
-kd - k0 is about 1.5N + G (3,088 symbols in QPSK, 1,552 in 16QAM), well
-inside D_span. After step 1, the detector sees neither the slip nor its
-correction again, so one slip gives exactly one decision.
+With an abrupt step the decision comes when D falls back to T, at about
+k0 + (2 - THRESHOLD_PHASE/Q)N, so kd - k0 is about 3,088 symbols in QPSK and
+1,424 in 16QAM (1,552 in release 1.0), well inside D_span. A larger threshold
+arms later but decides earlier. After step 1, the detector sees neither the
+slip nor its correction again, so one slip gives exactly one decision.
 
 Spans may overlap, and they may be decided out of order of k0. Every symbol
 j is rotated by ``r(j) = (sum of s over the spans with k0 <= j < kd) mod 4``.
@@ -457,11 +510,22 @@ when the decision has the injected sign and ``|k0 - k0_true| <= 32``. It
 counts as corrected when, in addition, every output LLR outside
 [ks - 32, ks + R + 32) equals the output of the same run without the
 injection. A false slip is a decision more than W entries from every
-injected slip and from every natural slip. A natural slip is a change of the
-quadrant offset ``round((U(k) + C(k) - phase_true(k) - injected offset) / Q)``
-between the unwrapped phase and the channel phase that the model knows, where
-C(k) is s*Q summed over the corrections applied up to entry k, so that a
-correction is not itself counted as a natural slip.
+injected slip, from every natural slip and from every shorter excursion. The
+quadrant offset between the unwrapped phase and the channel phase that the
+model knows is ``round((U(k) + C(k) - phase_true(k) - injected offset) / Q)``,
+where C(k) is s*Q summed over the corrections applied up to entry k, so that
+a correction does not move it. A natural slip is a move of this offset to
+another level that then holds for at least N entries, and it is placed at the
+first entry of the new level. A move that returns or changes again sooner is
+a shorter excursion. Neither is counted inside a carrier drop or in the L
+entries after a return. A natural slip whose first entry lies where the
+detector holds at most N entries (``fill <= N``, the first N entries after a
+restart or after the start) falls in the blind zone of the slip detector
+section. It is reported apart and not judged, and so is an injected slip
+whose k0_true lies there. A natural slip is localized when exactly one decision
+lies within W entries of it, with its sign and ``|k0 - k| <= 32``, and
+corrected when the offset still holds the new level at that decision's kd.
+Decisions at shorter excursions are reported apart and are not false slips.
 
 Rates and capacities
 --------------------
@@ -559,7 +623,7 @@ empty.
      - under 0.2 us
    * - Estimator window (L/2 = 32 entries) and core pipeline
      - about 0.6 us
-     - about 0.6 us
+     - about 0.65 us
    * - Span buffer (D entries at 80 MBd)
      - 102.4 us
      - 51.2 us
@@ -575,6 +639,16 @@ its region (up to one frame, 427 ns), the synchronizer jitter of the two
 FIFO crossings (a few cycles) and the position of the symbol in its region.
 The measured nominal latency and variation of each carrier are given in the
 README with the run that measured them.
+
+The interpolation of release 1.1 lengthens the 16QAM estimator pipeline by 4
+core cycles (44 ns), from 16 to 20 cycles between the entry that completes a
+window and the estimate of its centre entry (the estimator unit testbench
+reports both). The hold adds no stage. The 16QAM latency of release 1.1 is
+therefore the release 1.0 figure plus 44 ns. Release 1.0 measured 52.546 to
+53.251 us over its four carriers, so release 1.1 should give 52.590 to
+53.295 us, which still rounds to 52.6 to 53.3 us. This is derived, not
+measured on the release 1.1 RTL. The latency stays fixed, because the added
+stages are a fixed number of cycles.
 
 Clock domains and resets
 ------------------------

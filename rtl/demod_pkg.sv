@@ -21,8 +21,8 @@ package demod_pkg;
   localparam int SPAN_DEPTH = 2 * DETECT_WINDOW;       // D
   localparam int DECISION_DELAY = 16;                  // G
   localparam int LIVE_SPANS = 8;
-  localparam int RESTART_RUN = EST_WINDOW;
-  localparam int THRESHOLD_PHASE = 2048;
+  localparam int RESTART_RUN = 64;                     // whatever L is
+  localparam int THRESHOLD_PHASE = QAM16 ? 2560 : 2048;
 
   localparam int QUADRANT = 4096;                      // phase units per quadrant
   localparam int THETA_WIDTH = 18;

@@ -18,6 +18,13 @@ module blind_phase_search import demod_pkg::*; #(
   localparam int DISTANCE_WIDTH = 12;
   localparam int SUM_WIDTH = DISTANCE_WIDTH + $clog2(EST_WINDOW);
   localparam int PRODUCT_WIDTH = 17;
+  localparam int COUNT_WIDTH = $clog2(EST_WINDOW + 1);
+
+  // Symbols in the window below which the estimate holds
+  localparam int HOLD_BELOW = 32;
+
+  // The tag carries one more bit, set when the window holds enough symbols
+  localparam int CARRIED_WIDTH = TAG_WIDTH + 1;
 
   // Coefficients of the rotation by k steps of Q/B, round(256 cos) and round(256 |sin|)
   // Functions hold the tables because Icarus rejects unpacked array
@@ -117,11 +124,31 @@ module blind_phase_search import demod_pkg::*; #(
     return {upper, t[4:0]};
   endfunction
 
+  // Count the symbols in the window
+  // The count includes the entering entry, as the window sums will when its
+  // estimate leaves.
+  logic [EST_WINDOW-1:0] symbol_history;
+  logic [COUNT_WIDTH-1:0] symbols, symbols_next;
+  logic enough;
+
+  assign symbols_next = symbols + COUNT_WIDTH'(!in_erased) - COUNT_WIDTH'(symbol_history[EST_WINDOW-1]);
+  assign enough = symbols_next >= COUNT_WIDTH'(HOLD_BELOW);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_history <= '0;
+      symbols <= '0;
+    end else if (in_valid) begin
+      symbol_history <= {symbol_history[EST_WINDOW-2:0], !in_erased};
+      symbols <= symbols_next;
+    end
+  end
+
   // Form the shared multiples
   logic valid_1, erased_1;
   logic signed [PRODUCT_WIDTH-1:0] i_1, i3_1, i5_1, i7_1, i9_1;
   logic signed [PRODUCT_WIDTH-1:0] q_1, q3_1, q5_1, q7_1, q9_1;
-  logic [TAG_WIDTH-1:0] tag_1;
+  logic [CARRIED_WIDTH-1:0] tag_1;
 
   logic signed [PRODUCT_WIDTH-1:0] i_wide, q_wide;
 
@@ -131,7 +158,7 @@ module blind_phase_search import demod_pkg::*; #(
   always_ff @(posedge clk) begin
     valid_1 <= rst ? 1'b0 : in_valid;
     erased_1 <= in_erased;
-    tag_1 <= in_tag;
+    tag_1 <= {in_tag, enough};
     i_1 <= i_wide;
     i3_1 <= (i_wide <<< 1) + i_wide;
     i5_1 <= (i_wide <<< 2) + i_wide;
@@ -150,7 +177,7 @@ module blind_phase_search import demod_pkg::*; #(
   logic [STEPS:1][PRODUCT_WIDTH-1:0] i_cos_2, q_cos_2;
   logic [STEPS-1:1][PRODUCT_WIDTH-1:0] i_sin_2, q_sin_2;
   logic signed [7:0] i_2, q_2;
-  logic [TAG_WIDTH-1:0] tag_2;
+  logic [CARRIED_WIDTH-1:0] tag_2;
 
   always_ff @(posedge clk) begin
     valid_2 <= rst ? 1'b0 : valid_1;
@@ -173,7 +200,7 @@ module blind_phase_search import demod_pkg::*; #(
   // share the products of step k and differ only in the sign of the sine.
   logic valid_3, erased_3;
   logic [PHASES-1:0][8:0] u_3, v_3;
-  logic [TAG_WIDTH-1:0] tag_3;
+  logic [CARRIED_WIDTH-1:0] tag_3;
 
   always_ff @(posedge clk) begin
     valid_3 <= rst ? 1'b0 : valid_2;
@@ -198,7 +225,7 @@ module blind_phase_search import demod_pkg::*; #(
   // are zero.
   logic valid_4;
   logic [PHASES-1:0][14:0] operand_a_4, operand_b_4;
-  logic [TAG_WIDTH-1:0] tag_4;
+  logic [CARRIED_WIDTH-1:0] tag_4;
 
   always_ff @(posedge clk) begin
     valid_4 <= rst ? 1'b0 : valid_3;
@@ -220,7 +247,7 @@ module blind_phase_search import demod_pkg::*; #(
   // Square the residues
   logic valid_5;
   logic [PHASES-1:0][27:0] product_5;
-  logic [TAG_WIDTH-1:0] tag_5;
+  logic [CARRIED_WIDTH-1:0] tag_5;
 
   always_ff @(posedge clk) begin
     valid_5 <= rst ? 1'b0 : valid_4;
@@ -235,7 +262,7 @@ module blind_phase_search import demod_pkg::*; #(
   // exactly.
   logic valid_6;
   logic [PHASES-1:0][DISTANCE_WIDTH-1:0] distance_6;
-  logic [TAG_WIDTH-1:0] tag_6;
+  logic [CARRIED_WIDTH-1:0] tag_6;
 
   always_ff @(posedge clk) begin
     valid_6 <= rst ? 1'b0 : valid_5;
@@ -252,7 +279,7 @@ module blind_phase_search import demod_pkg::*; #(
   // Sum over the window
   logic window_valid;
   logic [PHASES-1:0][SUM_WIDTH-1:0] window;
-  logic [TAG_WIDTH-1:0] window_tag;
+  logic [CARRIED_WIDTH-1:0] window_tag;
 
   window_sum #(
     .LANES(PHASES),
@@ -260,7 +287,7 @@ module blind_phase_search import demod_pkg::*; #(
     .SIGNED_VALUES(1'b0),
     .SUM_WIDTH(SUM_WIDTH),
     .DEPTH(EST_WINDOW),
-    .TAG_WIDTH(TAG_WIDTH)
+    .TAG_WIDTH(CARRIED_WIDTH)
   ) sums (
     .clk,
     .rst,
@@ -275,19 +302,29 @@ module blind_phase_search import demod_pkg::*; #(
   // Find the minimum, one level per stage
   // The candidates form a binary tree in heap order, with test phase b at
   // node B + b and the winner at node 1. The right child wins only when
-  // strictly smaller, so the lowest b wins a tie.
+  // strictly smaller, so the lowest b wins a tie. The tree compares the sums
+  // without their low SHIFT bits, and every node carries the low RISE_WIDTH
+  // bits of its winner's two neighbours along with the winner.
   localparam int LEVELS = SELECT_WIDTH;
+  localparam int SHIFT = 9;
+  localparam int KEY_WIDTH = SUM_WIDTH - SHIFT;
+  localparam int RISE_WIDTH = 4;
 
   logic [LEVELS:0] level_valid;
-  logic [LEVELS:0][TAG_WIDTH-1:0] level_tag;
-  logic [2*PHASES-1:2][SUM_WIDTH-1:0] node_sum;
+  logic [LEVELS:0][CARRIED_WIDTH-1:0] level_tag;
+  logic [2*PHASES-1:2][KEY_WIDTH-1:0] node_key;
+  logic [2*PHASES-1:2][RISE_WIDTH-1:0] node_left, node_right;
   logic [2*PHASES-1:1][SELECT_WIDTH-1:0] node_index;
+  logic [RISE_WIDTH-1:0] rise_left, rise_right;
 
   assign level_valid[0] = window_valid;
   assign level_tag[0] = window_tag;
 
+  // Test phases wrap around the quadrant, so b = 0 and b = B - 1 are neighbours
   for (genvar b = 0; b < PHASES; b++) begin : leaf
-    assign node_sum[PHASES+b] = window[b];
+    assign node_key[PHASES+b] = window[b][SUM_WIDTH-1:SHIFT];
+    assign node_left[PHASES+b] = window[(b + PHASES - 1) % PHASES][SHIFT +: RISE_WIDTH];
+    assign node_right[PHASES+b] = window[(b + 1) % PHASES][SHIFT +: RISE_WIDTH];
     assign node_index[PHASES+b] = SELECT_WIDTH'(b);
   end
 
@@ -295,7 +332,7 @@ module blind_phase_search import demod_pkg::*; #(
     localparam int FIRST = PHASES >> (level + 1);
 
     logic valid_out;
-    logic [TAG_WIDTH-1:0] tag_out;
+    logic [CARRIED_WIDTH-1:0] tag_out;
 
     always_ff @(posedge clk) begin
       valid_out <= rst ? 1'b0 : level_valid[level];
@@ -309,28 +346,145 @@ module blind_phase_search import demod_pkg::*; #(
       logic right;
       logic [SELECT_WIDTH-1:0] index_out;
 
-      assign right = node_sum[2*n+1] < node_sum[2*n];
+      assign right = node_key[2*n+1] < node_key[2*n];
 
       always_ff @(posedge clk)
         index_out <= right ? node_index[2*n+1] : node_index[2*n];
 
       assign node_index[n] = index_out;
 
-      // Keep the sum except at the root, where only the index is needed
-      if (n > 1) begin : keep_sum
-        logic [SUM_WIDTH-1:0] sum_out;
+      if (n > 1) begin : keep
+        logic [KEY_WIDTH-1:0] key_out;
+        logic [RISE_WIDTH-1:0] left_out, right_out;
 
-        always_ff @(posedge clk)
-          sum_out <= right ? node_sum[2*n+1] : node_sum[2*n];
+        always_ff @(posedge clk) begin
+          key_out <= right ? node_key[2*n+1] : node_key[2*n];
+          left_out <= right ? node_left[2*n+1] : node_left[2*n];
+          right_out <= right ? node_right[2*n+1] : node_right[2*n];
+        end
 
-        assign node_sum[n] = sum_out;
+        assign node_key[n] = key_out;
+        assign node_left[n] = left_out;
+        assign node_right[n] = right_out;
+      end else begin : rise
+        // Subtract the winner from its neighbours
+        // Both children form their rises before the choice, so the root adds
+        // only a multiplexer after its compare. The rises are taken modulo
+        // 2^RISE_WIDTH, which holds them at every operating point.
+        logic [1:0][RISE_WIDTH-1:0] child_left, child_right;
+
+        for (genvar child = 0; child < 2; child++) begin : child_rise
+          assign child_left[child] = node_left[2*n+child] - node_key[2*n+child][RISE_WIDTH-1:0];
+          assign child_right[child] = node_right[2*n+child] - node_key[2*n+child][RISE_WIDTH-1:0];
+        end
+
+        always_ff @(posedge clk) begin
+          rise_left <= child_left[right];
+          rise_right <= child_right[right];
+        end
       end
     end
   end
 
-  // Convert the winning index to a phase
-  assign out_valid = level_valid[LEVELS];
-  assign out_tag = level_tag[LEVELS];
-  assign out_phase = 12'((int'(node_index[1]) - PHASES / 2) * (QUADRANT / PHASES));
+  // Form the spread and the total of the rises
+  // A total of zero is taken as one, so that the quotient below is zero.
+  logic valid_7;
+  logic [CARRIED_WIDTH-1:0] tag_7;
+  logic [SELECT_WIDTH-1:0] index_7;
+  logic toward_right_7;
+  logic [RISE_WIDTH:0] spread_7, total_7;
+
+  always_ff @(posedge clk) begin
+    logic signed [RISE_WIDTH+1:0] difference;
+    logic [RISE_WIDTH:0] total;
+    difference = (RISE_WIDTH+2)'(rise_left) - (RISE_WIDTH+2)'(rise_right);
+    total = (RISE_WIDTH+1)'(rise_left) + (RISE_WIDTH+1)'(rise_right);
+    valid_7 <= rst ? 1'b0 : level_valid[LEVELS];
+    tag_7 <= level_tag[LEVELS];
+    index_7 <= node_index[1];
+    toward_right_7 <= !difference[RISE_WIDTH+1];
+    spread_7 <= (RISE_WIDTH+1)'(difference[RISE_WIDTH+1] ? -difference : difference);
+    total_7 <= {total[RISE_WIDTH:1], total[0] | (total == '0)};
+  end
+
+  // Divide the spread by the total, one quotient bit per stage
+  // The spread never exceeds the total, so the quotient is floor(8 * spread
+  // / total) limited to 7.
+  localparam int FRACTION_BITS = 3;
+
+  logic [FRACTION_BITS:0] divide_valid;
+  logic [FRACTION_BITS:0][CARRIED_WIDTH-1:0] divide_tag;
+  logic [FRACTION_BITS:0][SELECT_WIDTH-1:0] divide_index;
+  logic [FRACTION_BITS:0] divide_toward_right;
+  logic [FRACTION_BITS-1:0][RISE_WIDTH:0] divide_remainder, divide_total;
+  logic [FRACTION_BITS:0][FRACTION_BITS-1:0] divide_quotient;
+
+  assign divide_valid[0] = valid_7;
+  assign divide_tag[0] = tag_7;
+  assign divide_index[0] = index_7;
+  assign divide_toward_right[0] = toward_right_7;
+  assign divide_remainder[0] = spread_7;
+  assign divide_total[0] = total_7;
+  assign divide_quotient[0] = '0;
+
+  for (genvar step = 0; step < FRACTION_BITS; step++) begin : divide
+    logic [RISE_WIDTH+1:0] doubled, reduced;
+
+    assign doubled = {divide_remainder[step], 1'b0};
+    assign reduced = doubled - (RISE_WIDTH+2)'(divide_total[step]);
+
+    always_ff @(posedge clk) begin
+      divide_valid[step+1] <= rst ? 1'b0 : divide_valid[step];
+      divide_tag[step+1] <= divide_tag[step];
+    end
+
+    // Hold the last estimate while the window holds too few symbols
+    // Only an entry with enough symbols loads the last stage, so the phase
+    // formed from it stays until the next such entry. After a reset the
+    // phase is 0, as the unwrap starts.
+    if (step == FRACTION_BITS - 1) begin : hold
+      logic load;
+
+      assign load = divide_valid[step] && divide_tag[step][0];
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          divide_index[step+1] <= SELECT_WIDTH'(PHASES / 2);
+          divide_toward_right[step+1] <= 1'b1;
+          divide_quotient[step+1] <= '0;
+        end else if (load) begin
+          divide_index[step+1] <= divide_index[step];
+          divide_toward_right[step+1] <= divide_toward_right[step];
+          divide_quotient[step+1] <= {divide_quotient[step][FRACTION_BITS-2:0], !reduced[RISE_WIDTH+1]};
+        end
+      end
+    end else begin : pass
+      always_ff @(posedge clk) begin
+        divide_index[step+1] <= divide_index[step];
+        divide_toward_right[step+1] <= divide_toward_right[step];
+        divide_quotient[step+1] <= {divide_quotient[step][FRACTION_BITS-2:0], !reduced[RISE_WIDTH+1]};
+      end
+    end
+
+    // Keep the remainder for the next bit
+    if (step < FRACTION_BITS - 1) begin : keep_remainder
+      always_ff @(posedge clk) begin
+        divide_total[step+1] <= divide_total[step];
+        divide_remainder[step+1] <= (RISE_WIDTH+1)'(reduced[RISE_WIDTH+1] ? doubled : reduced);
+      end
+    end
+  end
+
+  // Convert the winning index and the quotient to a phase
+  // The quotient moves the phase by sixteenths of a test phase step towards
+  // the lower neighbour, and the result wraps within the quadrant.
+  logic [11:0] coarse, offset;
+
+  assign coarse = 12'((int'(divide_index[FRACTION_BITS]) - PHASES / 2) * (QUADRANT / PHASES));
+  assign offset = 12'(int'(divide_quotient[FRACTION_BITS]) * (QUADRANT / PHASES / 2**(FRACTION_BITS + 1)));
+
+  assign out_valid = divide_valid[FRACTION_BITS];
+  assign out_tag = divide_tag[FRACTION_BITS][CARRIED_WIDTH-1:1];
+  assign out_phase = signed'(divide_toward_right[FRACTION_BITS] ? coarse + offset : coarse - offset);
 
 endmodule

@@ -4,13 +4,14 @@
 set -eu
 
 if [ $# -lt 1 ]; then
-  echo "usage: $0 <qpsk|16qam> [seed] [entries]" >&2
+  echo "usage: $0 <qpsk|16qam> [seed] [entries] [model revision, 0 or 1]" >&2
   exit 2
 fi
 
 variant=$1
 seed=${2:-1}
 count=${3:-20000}
+revision=${4:-1}
 
 case $variant in
   qpsk)  define= ;;
@@ -19,16 +20,15 @@ case $variant in
 esac
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/estimator/sim_$variant
-model=$root/build/model/libdemod_model.a
+build=${ESTIMATOR_BUILD:-$root/build/estimator}/sim_$variant
+model_build=${MODEL_BUILD:-$root/build/model}
+model=$model_build/libdemod_model.a
 
 command -v verilator >/dev/null || { echo "missing tool verilator" >&2; exit 1; }
 
-# Build the model library if it is not there
-if [ ! -f "$model" ]; then
-  echo "building the model library"
-  make -C "$root/model"
-fi
+# Bring the model library up to date
+echo "building the model library in $model_build"
+make -s -C "$root/model" BUILD="$model_build" "$model" || { echo "model library build failed" >&2; exit 1; }
 [ -f "$model" ] || { echo "missing model library $model" >&2; exit 1; }
 
 # Build the testbench
@@ -50,9 +50,9 @@ verilator --binary --timing -j 2 \
   > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log" >&2; exit 1; }
 
 # Run and judge by the summary line
-echo "running the $variant testbench, seed $seed"
+echo "running the $variant testbench, seed $seed, model revision $revision"
 log=$build/run_seed$seed.log
-"$build/obj/tb_phase_estimator" +verilator+quiet +seed="$seed" +count="$count" | tee "$log"
+"$build/obj/tb_phase_estimator" +verilator+quiet +seed="$seed" +count="$count" +revision="$revision" | tee "$log"
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 || true)
 case $summary in
   *" passed, 0 failed")

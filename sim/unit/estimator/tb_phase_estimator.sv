@@ -3,7 +3,7 @@
 module tb_phase_estimator;
   import demod_pkg::*;
 
-  import "DPI-C" function chandle dm_create(input int qam16, input int llr_scale);
+  import "DPI-C" function chandle dm_create_revision(input int qam16, input int llr_scale, input int revision);
   import "DPI-C" function void dm_reset(input chandle h);
   import "DPI-C" function void dm_push(input chandle h, input int erased, input int up, input int i, input int q);
   import "DPI-C" function int dm_trace(input chandle h, input int field);
@@ -208,12 +208,17 @@ module tb_phase_estimator;
 
   // Erasure runs
   // A run starts with the given probability and lasts a random length,
-  // sometimes longer than the window.
+  // sometimes longer than the window. Runs of L/2 to L - 1 entries leave
+  // windows with too few symbols for a 16QAM estimate, which then holds.
   int erasure_left = 0;
 
   function automatic bit next_erased(input int start_percent);
     if (erasure_left == 0 && draw() % 100 < start_percent)
-      erasure_left = (draw() % 4 == 0) ? draw_range(EST_WINDOW, 3 * EST_WINDOW) : draw_range(1, 40);
+      case (draw() % 4)
+        0: erasure_left = draw_range(EST_WINDOW, 3 * EST_WINDOW);
+        1: erasure_left = draw_range(EST_WINDOW / 2, EST_WINDOW - 1);
+        default: erasure_left = draw_range(1, 40);
+      endcase
     if (erasure_left > 0) begin
       erasure_left--;
       return 1'b1;
@@ -278,16 +283,19 @@ module tb_phase_estimator;
     int unsigned seed;
     int points;
     int count;
+    int revision;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("count=%d", count))
       count = 20000;
+    if (!$value$plusargs("revision=%d", revision))
+      revision = 1;
     random_state = seed == 0 ? 32'h1234_5678 : seed;
-    model = dm_create(int'(QAM16), 16);
+    model = dm_create_revision(int'(QAM16), 16, revision);
     points = dm_operating_points(int'(QAM16));
-    $display("phase estimator testbench, %s, seed %0d, %0d entries per scenario",
-             QAM16 ? "16QAM" : "QPSK", seed, count);
+    $display("phase estimator testbench, %s, model revision %s, seed %0d, %0d entries per scenario",
+             QAM16 ? "16QAM" : "QPSK", revision != 0 ? "1.1" : "1.0", seed, count);
 
     repeat (4) @(negedge clk);
     rst = 1'b0;

@@ -16,11 +16,11 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 
 case "${2:-}" in
   "")
-    build="$root/build/unit_pipeline/$variant"
+    build="${PIPELINE_BUILD:-$root/build/unit_pipeline}/$variant"
     sources="$root/rtl/core/unwrap_detector.sv $root/rtl/core/derotate_demap.sv $root/rtl/core/span_buffer.sv"
     ;;
   pipeline)
-    build="$root/build/unit_pipeline/${variant}_pipeline"
+    build="${PIPELINE_BUILD:-$root/build/unit_pipeline}/${variant}_pipeline"
     defines="$defines +define+FULL_PIPELINE"
     sources="-y $root/rtl/core +libext+.sv"
     ;;
@@ -28,8 +28,9 @@ case "${2:-}" in
 esac
 mkdir -p "$build"
 
-echo "building the model library"
-make -s -C "$root/model"
+model_build=${MODEL_BUILD:-$root/build/model}
+echo "building the model library in $model_build"
+make -s -C "$root/model" BUILD="$model_build" "$model_build/libdemod_model.a"
 
 echo "building the $variant testbench"
 # shellcheck disable=SC2086
@@ -38,7 +39,7 @@ verilator --binary --timing --assert -j 2 -O2 $defines \
   --top-module tb_pipeline -Mdir "$build/obj" -o tb_pipeline \
   "$root/rtl/demod_pkg.sv" $sources \
   "$root/sim/unit/pipeline/tb_pipeline.sv" \
-  "$root/build/model/libdemod_model.a" > "$build/verilator.log" 2>&1 || {
+  "$model_build/libdemod_model.a" > "$build/verilator.log" 2>&1 || {
   cat "$build/verilator.log" >&2
   echo "testbench build failed" >&2
   exit 1

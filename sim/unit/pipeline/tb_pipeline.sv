@@ -3,7 +3,7 @@
 module tb_pipeline;
   import demod_pkg::*;
 
-  import "DPI-C" function chandle dm_create(input int qam16, input int llr_scale);
+  import "DPI-C" function chandle dm_create_revision(input int qam16, input int llr_scale, input int revision);
   import "DPI-C" function void dm_destroy(input chandle h);
   import "DPI-C" function void dm_set_inject(input chandle h, input int unsigned index, input int sign, input int log2_ramp);
   import "DPI-C" function void dm_reset(input chandle h);
@@ -269,6 +269,20 @@ module tb_pipeline;
     for (int n = 0; n < count; n++) push(1'b1, up, 0, 0);
   endfunction
 
+  // Push channel symbols broken by erasure runs of L/2 to 80 entries, which
+  // leave 16QAM estimator windows with too few symbols and restart the
+  // detector from 64 on
+  function automatic void push_long_runs(input int count);
+    int pushed = 0;
+    while (pushed < count) begin
+      int run = int'($urandom_range(80 - L / 2)) + L / 2;
+      int gap = int'($urandom_range(400)) + 100;
+      push_channel(gap, 0);
+      push_erasures(run, 1'b1);
+      pushed += gap + run;
+    end
+  endfunction
+
   // Push channel symbols broken by short erasure runs
   function automatic void push_broken(input int count);
     int pushed = 0;
@@ -500,6 +514,7 @@ module tb_pipeline;
   // Scenarios
 
   int passed, failed;
+  int revision;
 
   // Coverage of the decision cases: the older half window taken at once,
   // within one to three entries, or later from the slot; and k0 limited by
@@ -528,7 +543,7 @@ module tb_pipeline;
     shadow_checks = 0;
     drive_rate = rate;
     llr_scale = 8'(scale);
-    model = dm_create(int'(QAM16), scale);
+    model = dm_create_revision(int'(QAM16), scale, revision);
     channel = dm_channel_create(int'(QAM16), operating_point, 32'd1000 + 32'(operating_point) * 7 + 32'(rate));
     slip_index.delete();
     slip_sign.delete();
@@ -604,6 +619,9 @@ module tb_pipeline;
     int length;
     passed = 0;
     failed = 0;
+    if (!$value$plusargs("revision=%d", revision))
+      revision = 1;
+    $display("model revision %s", revision != 0 ? "1.1" : "1.0");
     expect_case = -1;
     length = 3 * D + W;
 
@@ -618,6 +636,12 @@ module tb_pipeline;
     push_channel(N, 97);
     push_erasures(3 * L, 1'b0);
     push_broken(length - 2 * W);
+    finish();
+
+    // Erasure runs around the estimator window and the restart run
+    start("long erasure runs", 1, 90, scale_of(1));
+    push_long_runs(2 * W);
+    push_channel(D + W, 0);
     finish();
 
     // Two single slips of either sign
@@ -666,9 +690,12 @@ module tb_pipeline;
     finish();
 
     // A phase wobble with a period near 2N/3, which keeps the detector
-    // deciding until it reaches the live span limit
+    // deciding until it reaches the live span limit. The 16QAM threshold of
+    // 2,560 needs a larger wobble, and it reaches the limit less often, so
+    // that run is four times longer.
     start("live span limit", 0, 90, 20);
-    push_wobble(length, 5000.0, QAM16 ? 700.0 : 1365.0);
+    if (QAM16) push_wobble(4 * length, 5800.0, 740.0);
+    else push_wobble(length, 5000.0, 1365.0);
     require(overflows > 0, "the live span limit");
     require(overlaps > 0, "overlapping spans");
     finish();
@@ -679,7 +706,7 @@ module tb_pipeline;
     // entries, and one so slow that k0 is limited by the span buffer depth
     for (int c = 0; c <= 4; c++) begin
       real falls [5];
-      falls = QAM16 ? '{0.000699, 0.0006998, 0.0007002, 0.0007006, 0.0002}
+      falls = QAM16 ? '{0.000394, 0.0003953, 0.0003957, 0.0003958, 0.00015}
                     : '{0.0001763, 0.0001764, 0.00017645, 0.0001765, 0.00005};
       start($sformatf("chirp, case %0d", c), 0, c % 2 == 0 ? 90 : 40, 20);
       expect_case = c;
