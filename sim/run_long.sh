@@ -133,9 +133,29 @@ run_capture() {
   echo "$image long_capture: $result ($(( $(date +%s) - begin )) s)" >"$build/$image/long_capture.result"
 }
 
+# Run the 16QAM link run at the noisy point (qam16-noisy, point 3)
+run_noisy_link() {
+  local binary=$build/16qam/obj/demod_tb
+  local log=$build/16qam/long_link_noisy.log
+  local begin result
+  begin=$(date +%s)
+  if [ ! -x "$binary" ]; then
+    echo "0 passed, 1 failed (no binary)" >"$log"
+  else
+    (cd "$build/16qam" && timeout 1800 "$binary" +test=long_link +op=3 +seed=1) >"$log" 2>&1
+    echo "exit status $?" >>"$log"
+  fi
+  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ -z "$result" ] || ! grep -q '^exit status 0$' "$log"; then
+    result="${result:-0 passed, 0 failed}, crashed or gave no result"
+  fi
+  echo "16qam long_link_noisy: $result ($(( $(date +%s) - begin )) s)" >"$build/16qam/long_link_noisy.result"
+}
+
 # Build both images and run the link tests through the top-level runner. The
 # captures start as soon as the binaries exist, one now and the others when
-# the link runs have freed their cores.
+# the link runs have freed their cores. The 16QAM link run at the noisy point
+# takes a freed core beside the last capture, so it adds no wall time.
 link_jobs=$(( jobs - 1 ))
 [ "$link_jobs" -lt 1 ] && link_jobs=1
 echo "building, then the link runs"
@@ -166,6 +186,13 @@ for image in $waiting; do
   run_capture "$image" &
   capture_pids+=($!)
 done
+noisy=0
+case " $images " in *" 16qam "*) noisy=1 ;; esac
+if [ "$noisy" -eq 1 ]; then
+  echo "16QAM link run at the noisy point started"
+  run_noisy_link &
+  capture_pids+=($!)
+fi
 for pid in "${capture_pids[@]}"; do wait "$pid"; done
 
 # Figures of every run
@@ -174,10 +201,16 @@ for pid in "${capture_pids[@]}"; do wait "$pid"; done
   for image in $images; do
     cat "$build/$image/long_capture.result" 2>/dev/null || echo "$image long_capture: 0 passed, 0 failed, crashed or gave no result"
   done
+  if [ "$noisy" -eq 1 ]; then
+    cat "$build/16qam/long_link_noisy.result" 2>/dev/null \
+      || echo "16qam long_link_noisy: 0 passed, 0 failed, crashed or gave no result"
+  fi
 } >"$build/summary-long.txt"
 
 for image in $images; do
-  for test in long_link long_capture; do
+  tests="long_link long_capture"
+  [ "$image" = 16qam ] && tests="$tests long_link_noisy"
+  for test in $tests; do
     log=$build/$image/$test.log
     echo "== $image $test"
     if [ ! -f "$log" ]; then
@@ -195,7 +228,7 @@ done
 # Total, a missing or crashed result counting as a failure
 cat "$build/summary-long.txt"
 runs=$(wc -l <"$build/summary-long.txt")
-expected=$(( 2 * $(echo $images | wc -w) ))
+expected=$(( 2 * $(echo $images | wc -w) + noisy ))
 clean=$(grep -cE ': [0-9]+ passed, 0 failed \(' "$build/summary-long.txt")
 passed=$(grep -oE '[0-9]+ passed' "$build/summary-long.txt" | awk '{ s += $1 } END { print s + 0 }')
 failed=$(grep -oE '[0-9]+ failed' "$build/summary-long.txt" | awk '{ s += $1 } END { print s + 0 }')

@@ -11,11 +11,14 @@ seed=1
 coverage=""
 netlist=""
 
-# The long dropout comes first, so it overlaps the short tests
-default_tests="dropout_long basic slip slip_overlap reset_rx reset_core reset_tx reset_hram
+# The long tests come first, so they overlap the short tests
+default_tests="dropout_long noisy_natural_slip basic slip slip_overlap reset_rx reset_core reset_tx reset_hram
 dropout_short deskew ppm200 core_reset_access marker_burst capture reset_hram_capture qspi_abort
 index_wrap llr_scale_change reset_together lane_cfg_stepping lane_apply_down
-bit_slip_apply core_reset_capture dropout_acquire capture_read_error"
+bit_slip_apply core_reset_capture dropout_acquire capture_read_error noisy_slips"
+
+# Tests of the 16QAM image only, skipped on the QPSK image
+qam16_tests="noisy_slips noisy_natural_slip"
 
 while getopts "j:i:s:b:c:n:" option; do
   case $option in
@@ -132,12 +135,15 @@ run_test() {
 export -f run_test
 export build seed suffix coverage
 
-echo "running $(echo $tests | wc -w) tests on $(echo $images | wc -w) images, $jobs at a time"
-for test in $tests; do
+# List the runs, each image with its own tests
+run_list=$(for test in $tests; do
   for image in $images; do
+    case " $qam16_tests " in *" $test "*) [ "$image" = 16qam ] || continue ;; esac
     echo "$image $test"
   done
-done | xargs -P "$jobs" -L 1 bash -c 'run_test "$0" "$1"' | tee "$build/summary$suffix.txt"
+done)
+echo "running $(echo "$run_list" | grep -c .) tests of $(echo $images | wc -w) images, $jobs at a time"
+echo "$run_list" | grep . | xargs -P "$jobs" -L 1 bash -c 'run_test "$0" "$1"' | tee "$build/summary$suffix.txt"
 
 # Total, a missing or crashed result counting as a failure
 runs=$(wc -l <"$build/summary$suffix.txt")

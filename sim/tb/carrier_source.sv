@@ -21,6 +21,7 @@ module carrier_source import demod_model_dpi::*; #(
   real         skew_ns [6] = '{default: 0.0}; // data 0..3, marker, clock
   int          qam16 = 0;
   int          operating_point = 0;
+  real         linewidth = 0.0;              // the point's own if zero
   int unsigned seed = 1;
 
   // Sent symbols, index m at sent_i[m - sent_base]
@@ -28,6 +29,7 @@ module carrier_source import demod_model_dpi::*; #(
   logic [7:0]  sent_i [$];
   logic [7:0]  sent_q [$];
   realtime     sent_time [$];
+  real         sent_phase [$];
   bit          sent_marker_bad [$];
   longint      symbols_generated = 0;
 
@@ -76,9 +78,10 @@ module carrier_source import demod_model_dpi::*; #(
   // Generate symbols up to m
   function automatic void generate_symbols(longint m);
     int i, q;
+    real phase;
     bit marker_bad;
     while (symbols_generated <= m) begin
-      dm_channel_next(channel, i, q);
+      dm_channel_next_phase(channel, i, q, phase);
       marker_bad = 1'b0;
       if (data_errors_pending > 0) begin
         i ^= 32'h80;
@@ -93,6 +96,7 @@ module carrier_source import demod_model_dpi::*; #(
       sent_i.push_back(i[7:0]);
       sent_q.push_back(q[7:0]);
       sent_time.push_back(bit_time(4 * symbols_generated));
+      sent_phase.push_back(phase);
       sent_marker_bad.push_back(marker_bad);
       symbols_generated++;
     end
@@ -125,7 +129,8 @@ module carrier_source import demod_model_dpi::*; #(
 
   // Start sending after offset_ns
   task automatic start(real offset_ns);
-    channel = dm_channel_create(qam16, operating_point, seed);
+    if (linewidth > 0.0) channel = dm_channel_create_linewidth(qam16, operating_point, seed, linewidth);
+    else channel = dm_channel_create(qam16, operating_point, seed);
     start_time = $realtime + offset_ns;
     started = 1'b1;
   endtask
@@ -161,6 +166,7 @@ module carrier_source import demod_model_dpi::*; #(
       void'(sent_i.pop_front());
       void'(sent_q.pop_front());
       void'(sent_time.pop_front());
+      void'(sent_phase.pop_front());
       void'(sent_marker_bad.pop_front());
       sent_base++;
     end
@@ -179,6 +185,8 @@ module carrier_source import demod_model_dpi::*; #(
   longint     pending_k [$];
   longint     accepted_k [$];
   realtime    accepted_time [$];
+  longint     accepted_m [$];
+  real        accepted_phase [$];
   string      failures [$];
   longint     passes = 0;
 
@@ -192,6 +200,8 @@ module carrier_source import demod_model_dpi::*; #(
   function automatic void accept(longint m, longint k);
     accepted_k.push_back(k);
     accepted_time.push_back(sent_time[m - sent_base]);
+    accepted_m.push_back(m);
+    accepted_phase.push_back(sent_phase[m - sent_base]);
   endfunction
 
   // Find the pending run among the sent symbols

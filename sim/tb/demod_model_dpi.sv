@@ -11,11 +11,18 @@ package demod_model_dpi;
   import "DPI-C" function void dm_push(input chandle h, input int erased, input int up,
                                        input int i, input int q);
   import "DPI-C" function int dm_trace(input chandle h, input int field);
+  import "DPI-C" function int dm_phase(input chandle h);
+  import "DPI-C" function int dm_correction(input chandle h);
+  import "DPI-C" function int dm_revision(input chandle h);
 
   import "DPI-C" function chandle dm_channel_create(input int qam16, input int operating_point,
                                                     input int unsigned seed);
+  import "DPI-C" function chandle dm_channel_create_linewidth(input int qam16, input int operating_point,
+                                                              input int unsigned seed, input real linewidth);
   import "DPI-C" function void dm_channel_destroy(input chandle c);
   import "DPI-C" function void dm_channel_next(input chandle c, output int i, output int q);
+  import "DPI-C" function void dm_channel_next_phase(input chandle c, output int i, output int q,
+                                                     output real phase);
   import "DPI-C" function int dm_operating_points(input int qam16);
   import "DPI-C" function int dm_operating_point_llr_scale(input int qam16, input int operating_point);
 

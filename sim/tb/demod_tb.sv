@@ -83,6 +83,7 @@ module demod_tb;
   string       test_name = "basic";
   int unsigned seed = 1;
   int          operating_point = 0;
+  real         channel_linewidth = 0.0;
   int          llr_scale_value = 16;
   real         timeout_us = 2000.0;
   int          target_real = 3000;
@@ -187,6 +188,24 @@ module demod_tb;
   bit         tap_synced [4] = '{default: 1'b0};
   realtime    tap_time [4][RING];
   int         tap_epoch [4][RING];
+
+  // Sent symbol and carrier phase of each followed entry, and the model's
+  // unwrapped phase and correction of each estimate, for the phase checks
+  longint     tap_symbol_k [4][RING] = '{default: '{default: -1}};
+  longint     tap_symbol_m [4][RING];
+  real        tap_phase [4][RING];
+  longint     model_phase_k [4][RING] = '{default: '{default: -1}};
+  int         model_phase [4][RING];
+  int         model_correction [4][RING];
+  longint     model_estimated [4] = '{default: -1};
+
+  // A second model per carrier, fed the same entries but never a slip
+  // injection, and the output LLRs of both models by index
+  chandle     shadow [4];
+  longint     output_k [4][RING] = '{default: '{default: -1}};
+  logic [19:0] output_llr [4][RING];
+  longint     shadow_k [4][RING] = '{default: '{default: -1}};
+  logic [19:0] shadow_llr [4][RING];
   longint     core_resets = 0;
   longint     core_entries [4] = '{default: 0};
 
@@ -228,7 +247,15 @@ module demod_tb;
   // Push one pacer entry into the model and queue its output
   function automatic void model_push(int c, bit erased, bit up, logic [7:0] i, logic [7:0] q);
     out_entry_t entry;
+    longint     estimated;
     dm_push(model[c], int'(erased), int'(up), int'($signed(i)), int'($signed(q)));
+    if (dm_trace(model[c], DM_EST_VALID) != 0) begin
+      estimated = longint'(unsigned'(dm_trace(model[c], DM_INDEX)));
+      model_phase_k[c][estimated % RING] = estimated;
+      model_phase[c][estimated % RING] = dm_phase(model[c]);
+      model_correction[c][estimated % RING] = dm_correction(model[c]);
+      model_estimated[c] = estimated;
+    end
     if (dm_trace(model[c], DM_OUT_VALID) != 0) begin
       entry.llr   = 20'(dm_trace(model[c], DM_OUT_LLR));
       entry.up    = dm_trace(model[c], DM_OUT_UP) != 0;
@@ -238,6 +265,17 @@ module demod_tb;
       entry.epoch = 16'(epoch[c]);
       core_queue[c].push_back(entry);
       link_queue[c].push_back(entry);
+      if (shadow[c] != null && entry.index >= 0) begin
+        output_k[c][entry.index % RING] = entry.index;
+        output_llr[c][entry.index % RING] = entry.llr;
+      end
+    end
+    if (shadow[c] != null) begin
+      dm_push(shadow[c], int'(erased), int'(up), int'($signed(i)), int'($signed(q)));
+      if (dm_trace(shadow[c], DM_OUT_VALID) != 0 && dm_trace(shadow[c], DM_OUT_INDEX) >= 0) begin
+        shadow_k[c][dm_trace(shadow[c], DM_OUT_INDEX) % RING] = dm_trace(shadow[c], DM_OUT_INDEX);
+        shadow_llr[c][dm_trace(shadow[c], DM_OUT_INDEX) % RING] = 20'(dm_trace(shadow[c], DM_OUT_LLR));
+      end
     end
     if (dm_trace(model[c], DM_DECISION) != 0) begin
       decision_k0[c].push_back(longint'(unsigned'(dm_trace(model[c], DM_K0))));
@@ -280,6 +318,7 @@ module demod_tb;
       for (int lane = 0; lane < 6; lane++) source.skew_ns[lane] = carrier_skew_ns[c][lane];
       source.qam16 = QAM;
       source.operating_point = operating_point;
+      source.linewidth = channel_linewidth;
       source.seed = seed * 4 + c;
       source.start(carrier_offset_ns[c]);
     end
@@ -331,8 +370,13 @@ module demod_tb;
         while (source.accepted_k.size() > 0) begin
           tap_time[c][source.accepted_k[0] % RING] = source.accepted_time[0];
           tap_epoch[c][source.accepted_k[0] % RING] = epoch[c];
+          tap_symbol_k[c][source.accepted_k[0] % RING] = source.accepted_k[0];
+          tap_symbol_m[c][source.accepted_k[0] % RING] = source.accepted_m[0];
+          tap_phase[c][source.accepted_k[0] % RING] = source.accepted_phase[0];
           void'(source.accepted_k.pop_front());
           void'(source.accepted_time.pop_front());
+          void'(source.accepted_m.pop_front());
+          void'(source.accepted_phase.pop_front());
         end
         while (source.failures.size() > 0) fail_check(source.failures.pop_front());
         passed += source.passes;

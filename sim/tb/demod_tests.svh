@@ -547,11 +547,12 @@
   `include "limit_tests.svh"
   `include "meeting_tests.svh"
   `include "coverage_tests.svh"
+  `include "noisy_tests.svh"
 `endif
 
   // Select the test. Each test has its own process, so the simulator
   // compiles every test as a separate function.
-  localparam int TESTS = 27;
+  localparam int TESTS = 29;
   localparam string TEST_NAMES [TESTS] = '{"basic", "slip", "slip_overlap", "reset_rx", "reset_core", "reset_tx",
                                            "reset_hram", "dropout_short", "dropout_long", "deskew", "ppm200",
                                            "core_reset_access", "marker_burst", "capture",
@@ -559,7 +560,7 @@
                                            "index_wrap", "llr_scale_change",
                                            "reset_together", "lane_cfg_stepping", "lane_apply_down",
                                            "bit_slip_apply", "core_reset_capture", "dropout_acquire",
-                                           "capture_read_error"};
+                                           "capture_read_error", "noisy_slips", "noisy_natural_slip"};
 
   initial begin
     bit known;
@@ -602,4 +603,6 @@
   initial begin #2; if (test_name == "core_reset_capture") test_core_reset_capture(); end
   initial begin #2; if (test_name == "dropout_acquire") test_dropout_acquire(); end
   initial begin #2; if (test_name == "capture_read_error") test_capture_read_error(); end
+  initial begin #2; if (test_name == "noisy_slips") test_noisy_slips(); end
+  initial begin #2; if (test_name == "noisy_natural_slip") test_noisy_natural_slip(); end
 `endif

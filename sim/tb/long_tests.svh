@@ -60,8 +60,8 @@
     mark_real();
     for (int c = 0; c < 4; c++) erasures_at_mark[c] = erasures_tapped[c];
     link_sample(time_start, entries_start);
-    note($sformatf("link run: %0d real symbols a carrier, carrier %0d dropped for %0.1f us after round %0d",
-                   traffic_symbols, drop_carrier, dropout_ns / 1000.0, drop_round));
+    note($sformatf("link run: %0d real symbols a carrier, carrier %0d dropped for %0.1f us after round %0d, operating point %0d",
+                   traffic_symbols, drop_carrier, dropout_ns / 1000.0, drop_round, operating_point));
 
     // Rounds of one slip per carrier, spaced two windows apart
     round = 0;
