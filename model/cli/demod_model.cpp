@@ -85,7 +85,7 @@ OperatingPoint point_from(const Options &options, bool qam16, int index) {
 
 // Take the model revision and the detector options of the statistics runs
 Config config_from(const Options &options, bool qam16) {
-  std::string revision = options.text("revision", "1.0");
+  std::string revision = options.text("revision", "1.1");
   if (revision != "1.0" && revision != "1.1") fail("--revision must be 1.0 or 1.1");
   Config config = Config::for_variant(qam16, revision == "1.1" ? 1 : 0);
   config.threshold_phase = int(options.number("threshold", config.threshold_phase));
@@ -1261,7 +1261,7 @@ void usage() {
       "V is qpsk or qam16. ber, scale, stats and natural also take --es-n0 DB, --linewidth X and\n"
       "--offset F, which replace the table's figures for margin runs. --erasures adds erasure bursts\n"
       "and carrier drops, each drop followed by a random carrier phase step. Every command that runs\n"
-      "the pipeline takes --revision 1.0|1.1 (default 1.0). stats and natural also take --threshold T\n"
+      "the pipeline takes --revision 1.0|1.1 (default 1.1). stats and natural also take --threshold T\n"
       "(THRESHOLD_PHASE), --hold-below M (symbols in the estimator window below which the estimate\n"
       "holds) and --detector-input estimate|channel, which feeds the detector the channel phase\n"
       "instead of the estimate.\n");

@@ -9,6 +9,9 @@ constexpr int kQam16ThresholdRevision1 = 2560;
 // 16QAM estimator hold from release 1.1, in symbols of the window
 constexpr int kQam16HoldBelowRevision1 = 32;
 
+// Revision that the RTL builds, 1 for release 1.1
+constexpr int kCurrentRevision = 1;
+
 struct Config {
   bool qam16 = false;
   int revision = 0;            // 0 release 1.0, 1 release 1.1
@@ -26,7 +29,7 @@ struct Config {
   // runs use it to split the false slips between detector and estimator.
   bool detect_channel_phase = false;
 
-  static Config for_variant(bool qam16, int revision = 0) {
+  static Config for_variant(bool qam16, int revision = kCurrentRevision) {
     Config config;
     config.qam16 = qam16;
     config.revision = revision;

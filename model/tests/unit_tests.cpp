@@ -315,7 +315,7 @@ void test_interpolation_rules() {
 }
 
 void test_interpolated_estimator() {
-  CHECK(!Config::for_variant(true).est_interpolate && Config::for_variant(true, 1).est_interpolate &&
+  CHECK(!Config::for_variant(true, 0).est_interpolate && Config::for_variant(true, 1).est_interpolate &&
             !Config::for_variant(false, 1).est_interpolate,
         "interpolation belongs to 16QAM release 1.1 only");
   const double phases[] = {700.0, 100.0, -1000.0, 2000.0, -2040.0, 1530.0};
@@ -1104,9 +1104,9 @@ void test_channel_phase_feed() {
 void test_revisions() {
   for (int variant = 0; variant < 2; ++variant) {
     bool qam16 = variant == 1;
-    Config release10 = Config::for_variant(qam16);
-    Config explicit10 = Config::for_variant(qam16, 0);
-    CHECK(release10.revision == 0 && explicit10.revision == 0, "default revision");
+    Config current = Config::for_variant(qam16);
+    Config release10 = Config::for_variant(qam16, 0);
+    CHECK(current.revision == 1 && release10.revision == 0, "default revision %d", current.revision);
     CHECK(release10.threshold_phase == 2048, "release 1.0 threshold %d", release10.threshold_phase);
     Config release11 = Config::for_variant(qam16, 1);
     CHECK(release11.threshold_phase == (qam16 ? kQam16ThresholdRevision1 : 2048), "release 1.1 threshold %d",
