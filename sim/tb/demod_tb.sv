@@ -448,6 +448,11 @@ module demod_tb;
   logic [2:0]  region_header [4][$];
   logic [2:0]  region_model [4][$];
 
+  // The last entry matched, for a resynchronization that follows it
+  bit          last_zero [4] = '{default: 1'b0};
+  longint      last_region [4];
+  logic [2:0]  last_flags [4];
+
   // Whether count link entries from the head match the model from position s
   function automatic bit link_run_matches(int c, int s, int count);
     if (s + count > link_queue[c].size()) return 1'b0;
@@ -488,6 +493,16 @@ module demod_tb;
         end
         if (skip > 0) begin
           note($sformatf("link: carrier %0d resumes after %0d model entries that never left", c, skip));
+
+          // Give the entry matched just before the resynchronization the
+          // flags of the model entry that precedes the new alignment, when
+          // both have zero LLRs, because the first real symbol after a fill
+          // has zero LLRs and matched the model's fill by chance
+          if (last_zero[c] && link_queue[c][skip - 1].llr[SB-1:0] == '0)
+            for (int r = 0; r < region_id[c].size(); r++)
+              if (region_id[c][r] == last_region[c])
+                region_model[c][r] = last_flags[c] | {link_queue[c][skip - 1].up, link_queue[c][skip - 1].slip,
+                                                      link_queue[c][skip - 1].gap};
           link_dropped[c] += skip;
           for (int s = 0; s < skip; s++) void'(link_queue[c].pop_front());
           link_resync[c] = 1'b0;
@@ -530,8 +545,12 @@ module demod_tb;
       end
 
       // Collect the flags of the region
+      last_zero[c] = 1'b0;
       for (int r = 0; r < region_id[c].size(); r++)
         if (region_id[c][r] == pending_region[c][0]) begin
+          last_zero[c]   = expected.llr[SB-1:0] == '0;
+          last_region[c] = region_id[c][r];
+          last_flags[c]  = region_model[c][r];
           region_matched[c][r]++;
           region_model[c][r] |= {expected.up, expected.slip, expected.gap};
           break;
