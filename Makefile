@@ -89,14 +89,33 @@ unit:
 
 # Synthesis
 
-synth:
+# Shell units are synthesized alone, each from the shell sources only, then
+# put into the image in place of their in-context copies
+SHELL_UNITS := clock_reset rx_carrier output_fifos framer lvds_transmit qspi_target register_file hyperram_capture
+SHELL_SOURCES := rtl/demod_pkg.sv $(sort $(wildcard rtl/shell/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/shell/*.sv)))
+UNIT_DIR = $(VDIR)/units
+
+synth-units:
+	$(check_variant)
+	@echo "[synth-units-$(VARIANT)] yosys read_slang and synth_ecp5 of each shell unit"
+	@mkdir -p $(UNIT_DIR)
+	@status=0; for unit in $(SHELL_UNITS); do \
+	  $(STAGE) --name unit-$(VARIANT)-$$unit --stamp $(UNIT_DIR)/$$unit.stamp --log $(UNIT_DIR)/$$unit.log \
+	    --in $(SHELL_SOURCES) flow/synth_unit.tcl $(ECP5_CELLS) --tool yosys --out $(UNIT_DIR)/$$unit.json -- \
+	    env VARIANT=$(VARIANT) UNIT=$$unit ECP5_CELLS=$(ECP5_CELLS) UNIT_SOURCES="$(SHELL_SOURCES)" \
+	    UNIT_NETLIST=$(UNIT_DIR)/$$unit.json yosys -c flow/synth_unit.tcl & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+synth: synth-units
 	$(check_variant)
 	@echo "[synth-$(VARIANT)] yosys read_slang and synth_ecp5"
 	@$(STAGE) --name synth-$(VARIANT) --stamp $(VDIR)/synth.stamp --log $(VDIR)/synth.log \
-	  --in $(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl $(ECP5_CELLS) --tool yosys \
-	  --out $(VDIR)/demod.json $(VDIR)/statistics.txt -- \
-	  env VARIANT=$(VARIANT) ECP5_CELLS=$(ECP5_CELLS) NETLIST=$(VDIR)/demod.json \
-	  STATISTICS=$(VDIR)/statistics.txt RTL_SOURCES="$(RTL_SOURCES)" yosys -c flow/synth.tcl
+	  --in $(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl $(ECP5_CELLS) $(foreach unit,$(SHELL_UNITS),$(UNIT_DIR)/$(unit).json) \
+	  --tool yosys --out $(VDIR)/demod.json $(VDIR)/demod_flat.json $(VDIR)/statistics.txt -- \
+	  env VARIANT=$(VARIANT) ECP5_CELLS=$(ECP5_CELLS) NETLIST=$(VDIR)/demod.json FLAT_NETLIST=$(VDIR)/demod_flat.json \
+	  STATISTICS=$(VDIR)/statistics.txt RTL_SOURCES="$(RTL_SOURCES)" SHELL_UNITS="$(SHELL_UNITS)" \
+	  UNIT_DIR=$(UNIT_DIR) yosys -c flow/synth.tcl
 	@grep -E '^ +[0-9]+ +(cells|TRELLIS_FF|LUT4|CCU2C|DP16KD|MULT18X18D|EHXPLLL)' $(VDIR)/statistics.txt | tail -8
 
 # Packing
@@ -133,7 +152,7 @@ pnr: synth
 	  $(if $(wildcard $(REGIONS)),--regions $(REGIONS)) \
 	  --out $(SDIR)/summary.md || status=1; \
 	$(PYTHON) flow/crossings.py --report $(SDIR)/report.json --netlist $(SDIR)/routed.json \
-	  --synthesized $(VDIR)/demod.json --variant $(VARIANT) --list $(CROSSING_LIST) \
+	  --synthesized $(VDIR)/demod_flat.json --variant $(VARIANT) --list $(CROSSING_LIST) \
 	  $(foreach bound,$(CROSSING_BOUNDS),--bound $(bound)) \
 	  --title "$(VARIANT) clock crossings, seed $(SEED)" --out $(SDIR)/crossings.md || status=1; \
 	sed -n '/^## Clocks/,$$p' $(SDIR)/summary.md; exit $$status

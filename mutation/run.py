@@ -99,10 +99,12 @@ def make_copy(name):
         os.makedirs(os.path.dirname(destination), exist_ok=True)
         shutil.copy2(source, destination)
     for variant in ("qpsk", "16qam"):
-        for stage_file in ("demod.json", "synth.stamp", "statistics.txt", "synth.log"):
+        units = os.path.join(ROOT, "build", variant, "units")
+        unit_files = [os.path.join("units", name) for name in sorted(os.listdir(units))] if os.path.isdir(units) else []
+        for stage_file in ["demod.json", "demod_flat.json", "synth.stamp", "statistics.txt", "synth.log"] + unit_files:
             source = os.path.join(ROOT, "build", variant, stage_file)
             if os.path.isfile(source):
-                os.makedirs(os.path.join(target, "build", variant), exist_ok=True)
+                os.makedirs(os.path.dirname(os.path.join(target, "build", variant, stage_file)), exist_ok=True)
                 shutil.copy2(source, os.path.join(target, "build", variant, stage_file))
     return target
 
