@@ -197,31 +197,39 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
        shell regions hold differ between the images and can change with
        the core.
      - medium
-     - Not made for release 1.0: free a shell LUT only when every load
-       is in the register file, without chaining through freed core
-       LUTs, and stop both images unless the constrained shell cells
-       are the same. Listed in the README's known issues.
-     - none yet
+     - Shell units are kept as modules in synthesis, and each shell
+       region holds exactly the cells inside its kept instances, by
+       nextpnr's hierarchy, with no rule that reads the core. The region
+       script stops when a shell instance was flattened or a cell outside
+       it carries its name, and writes the generated shell constraints
+       for comparison between the images.
+     - ``constraints/test_regions.py`` (flattened instance, stray cell);
+       flow test ``regions-flat-shell``; runs/shell-regions-1.0.1.md
    * - FP-2
      - The pre-placement DSP check compares each region with the sites of
        its own box, so two regions placed on one box of 22 multiplier
        sites (24 multipliers, 26 after growth) pass it.
      - medium
-     - Not made for release 1.0: check each row and each set of
-       overlapping regions against the union of their sites, and fail on
-       a multiplier outside every region. The committed boxes overlap
-       only at X49 to X50 on R10 (30 sites for 26 multipliers), so they
-       fit. Listed in the README's known issues.
-     - ``constraints/test_regions.py`` covers the single-box cases only
+     - The check counts each region, each DSP row and every set of
+       regions that share multiplier sites against the union of their
+       sites, and fails on a multiplier outside every region. The
+       committed boxes overlap only at X49 to X50 on R10 (30 sites for
+       25 multipliers with growth).
+     - ``constraints/test_regions.py`` with
+       ``tests/cases/regions/stacked_regions.py`` (two regions on one box
+       of 22 sites, which must fail)
    * - FP-3
      - The growth room is counted as two more multipliers on the current
        estimator count, 18 per estimator, against 20 in the architecture,
        and counted again once the estimator has grown.
      - low
-     - Not made for release 1.0: reserve against a fixed start of 16 per
-       estimator and state one growth figure. With 20, estimator regions
-       1 and 3 (20 sites) would need widening.
-     - none yet
+     - One figure: the built estimator has 16 multipliers and grows by at
+       most a tenth (17.6), so the check reserves one more per estimator
+       (17) and the rows hold at most 33, 34 and 33 of 52, under the limit
+       of 46. Once the estimator has grown, the reserve still adds one
+       (34, 36 and 34), which errs on the safe side.
+     - ``constraints/test_regions.py`` (an estimator box of 16 sites must
+       fail, one of 17 must pass)
    * - FP-4
      - The core reset reaches carrier 3's output FIFO logic across the
        die (4.0 ns of routing on the failing path of 16QAM seed 1 in

@@ -67,6 +67,25 @@ unit and constrains every fabric cell of the unit into it (``--pre-place``).
 It runs unchanged for both images, so work on either core never moves the
 shell. I/O and clock cells sit where their pins put them.
 
+Synthesis keeps every shell unit as a module of its own (``keep_hierarchy``
+in ``flow/synth.tcl``), and nextpnr keeps that hierarchy when it flattens
+the netlist. A shell region holds exactly the fabric cells inside its kept
+instances, as listed by nextpnr's ``ctx.hierarchy``, and no other cell. The
+rule reads no core cell and no net, so both images give a shell region the
+same units whatever the core holds. Two kinds of cell that the packer adds
+are filed at the top level rather than in their instance, and the script
+gives them to the instance they belong to:
+
+* the write port cells of a LUT RAM (``<ram>$RAMW_SLICE``,
+  ``<ram>$RAMW_BLOCK0`` and ``<ram>$RAMW_BLOCK1``), when the instance holds
+  that RAM's ``<ram>$DPRAM_COMB`` cells;
+* the carry cells ``$nextpnr_CCU2C_*`` chained to the instance's carry
+  chains.
+
+The script stops before placement when a listed instance is not a kept
+module (for example when synthesis flattened it), or when any other cell
+outside the instance carries the instance's name.
+
 .. list-table::
    :header-rows: 1
 
@@ -96,10 +115,28 @@ shell. I/O and clock cells sit where their pins put them.
      - X60 to X100, Y1 to Y30
      - QSPI target
      - under bank 1
+   * - ``register_file``
+     - X64 to X100, Y22 to Y32
+     - register file
+     - between the QSPI target and the framer, with the HyperRAM capture
+       and the carriers below it
 
-The register file and the clock and reset unit have no region. The register
-file reads the status of every carrier and serves the QSPI target and the
-capture unit, and the placer puts it between them.
+The clock and reset unit and the LVDS transmit cells have no region. Their
+few fabric cells are reset synchronizers and the transmit clock stop, which
+sit next to the domains and pins they serve.
+
+The register file serves the QSPI target and the capture unit and reads the
+frame count of the framer and the counters and status of every carrier, so
+its region is compact and lies right of centre. Its box is sized from the
+trial synthesis of the shell update (about 1,360 LUT4, 1,160 FF and one
+DP16KD), plus 15% for the flush path rework and an EBR site. The 370 logic
+tiles hold 2,960 LUT and 2,960 FF sites, so 15% growth on the trial
+synthesis (about 1,870 LUT sites with the carry cells) fills 63% of them.
+The box includes 16 EBR sites of row R22. It shares tiles only with the
+lightly filled ``qspi`` region, the three top rows of ``framer_transmit``
+and, on row R22, the block RAM sites of carrier 1's demapper. No core box
+covers its logic tiles, because the slip detectors of carriers 0 and 1
+end at X63 and carrier 0's span buffer starts at X101.
 
 Multipliers and block RAMs per unit
 -----------------------------------
@@ -141,18 +178,22 @@ both images, per carrier. The unwrap and slip detector has no multiplier.
      - 14
      - 16
 
-The 16QAM estimator grows by at most a tenth after the first release, so you
-must keep room for two more multipliers in each of them (16 x 1.1 = 17.6,
-rounded up to 18). The 16QAM image then needs 26 multipliers per carrier
-and 104 in all, against 156 sites.
+The 16QAM estimator grows by at most a tenth after the first release. The
+built estimator has 16 multipliers, and 16 x 1.1 = 17.6, so the grown one
+has at most 17 and you must keep room for one more multiplier in each
+estimator. The 16QAM image then needs 25 multipliers per carrier and 100 in
+all, against 156 sites. The region script adds the one to whatever count
+the estimator has, so once the estimator has grown it still keeps a spare
+multiplier per estimator, and the rows then count 34, 36 and 34.
 
 DSP row split
 -------------
 
 A carrier cannot have a DSP row of its own, because there are four carriers
 and three rows, and no DSP row lies below R58. Two whole 16QAM carriers in
-one row would fill it (48 of 52 now, 52 after the growth). The carriers are therefore split at
-their estimators, which are the largest multiplier groups:
+one row would nearly fill it (48 of 52 now, 50 after the growth). The
+carriers are therefore split at their estimators, which are the largest
+multiplier groups:
 
 .. list-table::
    :header-rows: 1
@@ -166,20 +207,20 @@ their estimators, which are the largest multiplier groups:
      - carrier 0, demapper of carrier 1
      - 16
      - 32
-     - 34
+     - 33
    * - R34
      - estimators of carriers 1 and 2
      - 8
      - 32
-     - 36
+     - 34
    * - R58
      - demapper of carrier 2, carrier 3
      - 16
      - 32
-     - 34
+     - 33
 
-No row holds more than 36 of its 52 multipliers after the growth, so every
-row keeps at least 16 free sites, 10 more than the limit of 46 that the
+No row holds more than 34 of its 52 multipliers after the growth, so every
+row keeps at least 18 free sites, 12 more than the limit of 46 that the
 region script checks. This is the split of the architecture. Carrier 1's
 estimator sits on R34 next to its receiver, and its demapper on R10, so its
 unwrapped phase and delayed symbol cross about 20 rows from the slip
@@ -206,12 +247,12 @@ detector, demapper, span buffer.
      - Span buffer
    * - 0
      - X1-50, Y1-24 (R10, R22)
-     - X30-75, Y1-26
+     - X30-63, Y1-26
      - X48-72, Y1-24 (R10, R22)
-     - X93-120, Y12-30 (R22)
+     - X101-120, Y12-30 (R22)
    * - 1
      - X1-48, Y25-46 (R34, R46)
-     - X30-72, Y24-46
+     - X30-63, Y24-46
      - X72-96, Y3-22 (R10, R22)
      - X86-120, Y33-48 (R46)
    * - 2
@@ -225,41 +266,68 @@ detector, demapper, span buffer.
      - X49-71, Y50-72 (R58, R70)
      - X70-120, Y74-92 (R82)
 
-Every estimator region holds 20 to 23 multiplier sites for at most 18
+Every estimator region holds 20 to 23 multiplier sites for at most 17
 multipliers. The regions overlap one another and the shell regions, which
 nextpnr allows. The pacer, carrier monitor and entry counter of each
 carrier have no region.
 
-No core box covers X76-92, Y23-32, next to the QSPI target and the framer.
-The register file, which has no region, uses that room: in the run of
-``runs/pnr-closure-3.md`` about a fifth of its cells sit there. When carrier
-2's estimator and the span buffers of carriers 0 and 1 covered the area
-(``runs/pnr-closure-2.md``), almost none did, and its counter flush path
-failed core_clk on three 16QAM seeds.
+No core box covers the logic tiles of the register file region. When
+carrier 2's estimator and the span buffers of carriers 0 and 1 covered that
+area (``runs/pnr-closure-2.md``), the register file, which then had no
+region, moved away, and its counter flush path failed core_clk on three
+16QAM seeds.
 
-Yosys names a LUT after one of its nets, so some LUTs of the register
-file's address decoders and status multiplexers carry the name of the unit
-whose signal they read, and a region matched by name would hold them far
-from the register file. The script therefore leaves a core LUT free when
-none of its loads is in its own unit, and a shell LUT free when every load
-is in the register file, which has no region. A LUT that feeds only such
-LUTs is left free as well. This frees about 640 LUTs in QPSK and 550 in
-16QAM, of which 316 and 349 are named after shell units. The boxes and the
-units of the shell regions are unchanged, and every cell of a shell unit
-that feeds its own unit or another region stays in its box.
+The core units are flattened in synthesis, so a core region takes its cells
+by name. Yosys names a LUT after one of its nets, so a LUT that serves
+another unit can carry the name of the core unit whose signal it reads. The
+script leaves a core LUT free when none of its loads is in its own unit,
+and a LUT that feeds only such LUTs is left free as well. This rule never
+touches a shell cell.
 
 The script stops before placement when a unit has no cells, a region is too
 small, a carry chain spans two regions, a multiplier region covers more than
-one DSP row, an estimator region lacks room for two more multipliers, or a
-DSP row would hold more than 46 multipliers with the growth counted. It
-prints the count of every row as it runs, for example::
+one DSP row, a multiplier lies in no region, or the multipliers do not fit
+with one more per estimator. The multipliers are counted in each region,
+in each set of regions that share multiplier sites against the union of
+their sites, and in each DSP row against the limit of 46. It prints the
+count of every row and every overlapping set as it runs, for example::
 
-   regions: DSP row R10: 34 of 52 multipliers with growth, limit 46
+   regions: DSP row R10: 33 of 52 multipliers with growth, limit 46
+   regions: demapper_0, estimator_0 share multiplier sites: 25 with growth on 30 sites
 
-``constraints/test_regions.py`` runs the row check on the committed regions
-and on the changed regions of ``tests/cases/regions/rows.txt`` (an estimator
-moved to R58, an estimator box over two rows, an estimator box without room
-to grow), each of which the check must reject.
+``constraints/test_regions.py`` (``make test-regions``) runs the row check
+on the committed regions, on the changed boxes of
+``tests/cases/regions/rows.txt`` (an estimator moved to R58, an estimator box
+over two rows, an estimator box without room to grow) and on the region file
+``tests/cases/regions/stacked_regions.py``, whose demapper 0 shares estimator
+0's box of 22 multiplier sites (25 multipliers with growth). The check must
+reject each of these and pass the committed regions. The same test runs the
+shell membership rule on the stand-in hierarchies of
+``tests/cases/regions/membership.txt``, where a flattened instance or a
+stray cell named after an instance must stop the script.
+
+Shell constraints dump
+----------------------
+
+When the environment variable ``SHELL_CONSTRAINTS`` names a file, the script
+writes the shell constraints it generated to that file. ``make pnr`` writes
+``shell_constraints.txt`` beside the routed netlist of every seed. The file
+is sorted and holds no cell name, so two images with the same shell give the
+same text above the line ``information``:
+
+.. code-block:: text
+
+   shell constraints 1
+   rule hierarchy 1: every placeable cell inside the listed kept instances, ...
+   placeable ALU54B DP16KD MULT18X18D TRELLIS_COMB TRELLIS_FF TRELLIS_RAMW
+   region <name> X<x0>-<x1> Y<y0>-<y1> <instance> [<instance> ...]
+   free <kept instance in no region>
+   information
+   cells <region> <type> <count>
+
+The ``cells`` lines after ``information`` give the constrained cells of each
+shell region by type. They are for information only, because a shell unit
+can differ in width between the images.
 
 Row use
 -------
@@ -297,7 +365,14 @@ decode of the register file and the FIFO loss count registered) placed the
 same multiplier rows on all eight runs and met core_clk at 92.24 to 106.29
 MHz. The one run below 94.5 MHz (16QAM seed 1) is limited by the register
 file's counter flush, whose LUTs are partly held in the framer region by
-the free-LUT rule (design review row FP-1).
+the free-LUT rule of that release (design review row FP-1).
+
+A trial of the shell update (``runs/shell-regions-1.0.1.md``, seed 1 of both
+images, with the register file still changing) placed every register file
+cell inside its region and met core_clk at 103.17 MHz (QPSK) and 99.05 MHz
+(16QAM). The limiting core_clk path of both images runs from the register
+file to the capture unit's fill count. The multipliers sat in rows of
+16/8/16 and 32/32/32.
 
 Viewing a placement
 -------------------

@@ -197,13 +197,21 @@ fi
 expect_fail stage-missing-input python3 flow/stage.py --name copy --stamp "$stage_dir/other.stamp" \
   --in "$stage_dir/absent.txt" -- true
 
-# Placement regions on the shell stand-in, and on a design that lacks the shell
-expect_pass regions-shell bash -c "yosys -q -p 'read_slang --top shell_regions $cases/shell_regions.sv; \
+# Placement regions on the shell stand-in with its shell units kept, on the
+# same stand-in flattened, and on a design that lacks the shell
+keep_shell="setattr -mod -set keep_hierarchy 1 unit_standin\$*receive unit_standin\$*frame_builder \
+  unit_standin\$*output_fifo unit_standin\$*host.*"
+expect_pass regions-shell bash -c "yosys -q -p 'read_slang --best-effort-hierarchy --top shell_regions \
+  $cases/shell_regions.sv; hierarchy -top shell_regions; $keep_shell; \
   synth_ecp5 -top shell_regions -nowidelut -json $work/shell.json' &&
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 1 --seed 1 --placer static \
   --json $work/shell.json --lpf $cases/shell_regions.lpf --pre-place constraints/regions.py \
   --write $work/shell-routed.json > $work/pnr-shell.log 2>&1 &&
   python3 $cases/check_regions.py $work/shell-routed.json"
+expect_fail_with regions-flat-shell "is not a kept module instance" bash -c "yosys -q -p 'read_slang \
+  --top shell_regions $cases/shell_regions.sv; synth_ecp5 -top shell_regions -nowidelut -json $work/shell-flat.json' &&
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 1 --placer static --json $work/shell-flat.json \
+  --lpf $cases/shell_regions.lpf --pre-place constraints/regions.py --no-route"
 expect_fail regions-no-shell nextpnr-ecp5 --85k --package CABGA554 --speed 8 --threads 1 --placer static \
   --json "$work/good.json" --lpf $cases/two_domains.lpf --pre-place constraints/regions.py --no-route
 
