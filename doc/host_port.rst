@@ -19,7 +19,7 @@ configuration survives a core soft reset.
        output registers in the I/O cells
    * - ``register_file``
      - ``core_clk``
-     - registers, event counters (1 EBR and 6-bit pre-counters), interrupt,
+     - registers, event counters (LUT RAM and 6-bit pre-counters), interrupt,
        two-stage read pipeline
    * - ``hyperram_capture``
      - ``core_clk``, ``hram_clk``
@@ -131,7 +131,7 @@ points complete it.
      - PLL lock bits and carrier up bits are synchronized copies.
    * - ``FRAME_COUNT``
      - The Gray count from the transmit domain, synchronized bit by bit and
-       converted to binary, three core cycles behind the framer.
+       converted to binary in two steps, four core cycles behind the framer.
    * - ``LANE_APPLY``
      - A write with bit 0 set gives one ``lane_apply`` pulse. Reads return 0.
    * - ``SLIP_INJECT_CTRL``
@@ -147,22 +147,29 @@ Other reset values are zero, except ``LLR_SCALE`` (16).
 Event counters
 ~~~~~~~~~~~~~~
 
-The 32 event counters, eight for each carrier, are kept in one block RAM.
-Each counter has a 6-bit pre-counter in the fabric that counts its events.
-In every core cycle a sweep clears one pre-counter, reads that counter's RAM
-word and writes back the word plus the pre-count one cycle later, so the
-sweep visits every counter once in 32 cycles. A host read of a counter takes
-the sweep slot for that counter, and the sum written back is the value
-returned. A read therefore gives the exact count of the events up to and
-including the cycle in which the request is taken, as one 32-bit value.
+The 32 event counters, eight for each carrier, are kept in a LUT RAM of
+32 words. Each counter has a 6-bit pre-counter in the fabric that counts
+its events. In every core cycle a sweep clears one pre-counter and registers
+its count, the event of that cycle and the counter's word. One cycle later
+it writes back the word plus the count and the event, so the sweep visits
+every counter once in 32 cycles. A host read of a counter takes the sweep
+slot for that counter, and the sum written back is the value returned. A
+read therefore gives the exact count of the events up to and including the
+cycle in which the request is taken, as one 32-bit value.
 
 Requests are at least 10 core cycles apart, so the sweep reaches every
-counter within 36 cycles and a pre-counter never holds more than 36 events.
-The simulation asserts that no pre-counter wraps. A core reset clears the
-pre-counters and marks every RAM word stale, and a stale word counts as zero
-until its next write-back. A word read in the cycle after its write-back is
-taken from a forwarding register, because the RAM gives no defined value
-for a read of the address being written.
+counter within 36 cycles and a pre-counter holds at most 35 events before
+its flush. The simulation asserts that no pre-counter wraps, and that the
+pre-counter cleared is the one whose word is written back. A core reset
+clears the pre-counters and marks every word stale, and a stale word counts
+as zero until its next write-back. A word read in the cycle after its
+write-back is taken from a forwarding register, because the LUT RAM still
+gives the word from before that write.
+
+The counter to flush is chosen from ``request_valid`` and registers only,
+as a word index and as a one-hot copy that clears the pre-counter and
+selects its count, its event and its stale flag. The sum is formed in the
+second cycle from registers only.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -793,6 +800,18 @@ passes the same check because its timing differs. The check, and the one
 for an arm while the window fills, now wait eight core cycles for the arm,
 as the read base check next to them does.
 
+``tests/cases/regfile/run.sh`` (the CI check ``regfile-cases``) drives
+``register_file`` alone with random events on all 32 counters, up to one a
+cycle, and counter reads 10 to 43 cycles apart, with two core resets and a
+read in the first cycles after each. Every read must return exactly the
+count of the events up to the cycle in which it is taken. The script then
+plants four faults in copies of the RTL, and each must be caught: the event
+of the flush cycle dropped and the forwarding register bypassed (reads
+wrong), the one-hot sweep started one counter late (the flush select
+assertion fires), and the pre-counter clear removed (the wrap assertion
+fires). On the RTL it gave 1,967 checks passed, with 45 of 1,966 reads
+taking a forwarded word.
+
 The forwarding check fails when the forwarding register is bypassed, and
 the HyperRAM model reports unknown CA bytes and write data when the output
 enables pass one register instead of three. The controller testbench fails
@@ -800,9 +819,45 @@ when a write burst may start at 100 symbols, when the burst count ignores a
 pop two cycles back, and when an entry may be taken in the cycle after a
 pop. These were run once by hand and are not planted faults.
 
-``register_file`` was placed and routed alone with ``nextpnr-ecp5
---out-of-context --freq 90``. It reaches 122.8 MHz on ``core_clk``, the
-critical path running from the counter RAM output through the 32-bit adder.
+``register_file`` was synthesized alone with ``read_slang rtl/demod_pkg.sv
+rtl/shell/sync_bits.sv rtl/shell/register_file.sv --top register_file`` and
+``synth_ecp5 -nowidelut``, and placed and routed with ``nextpnr-ecp5 --85k
+--package CABGA554 --speed 8 --out-of-context --freq 120`` on seeds 1 to 3.
+The unit target is 120 MHz. Before is commit 3008ad6, with the counters in
+a block RAM. After is the same commit with the counters in LUT RAM, the
+selected pre-count registered before the add, the one-hot decode of the
+register words and the frame count converted in two steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - core_clk, seeds 1 / 2 / 3
+     - Critical path
+     - LUT sites
+     - FF
+     - EBR
+   * - Before
+     - 103.4 / 105.1 / 104.7 MHz
+     - counter RAM output (4.10 ns clock to output) through the 32-bit
+       adder into the RAM write data
+     - 1,798
+     - 1,161
+     - 1
+   * - After
+     - 199.0 / 205.7 / 193.1 MHz
+     - registered counter decode, sweep select or frame count groups into
+       the flushed pre-count, the stale flag or the frame count, 5 LUT
+       levels
+     - 1,813, LUT RAM included
+     - 1,317
+     - 0
+
+LUT sites are the TRELLIS_COMB cells that nextpnr places. In the
+synthesized netlists the path into the flushed pre-count is 8 levels
+before, counting its carry chain as one (the path that limited 16QAM seed 1
+of the release run), and 5 LUT levels with no carry chain after. The
+read multiplexer went from 8 levels to 5.
 
 The QPSK image was placed and routed with this controller on seeds 1 and
 2, with and without the shell regions (run record "HyperRAM clock closure on
@@ -900,3 +955,9 @@ with the same command and one version of ``dc_fifo``, those decisions, the
 room flag and the FIFO reset register of the capture unit take
 ``hyperram_capture`` from 828 to 911 FF and from 1,372 to 1,368 LUT4,
 counting each CCU2C as two.
+
+For ``register_file`` the same command gives 1,652 LUT4 (268 of them
+carry), 1,161 FF and 1 EBR on commit 3008ad6, with the counters in a block
+RAM. After the changes of the out-of-context table above it gives 1,579
+LUT4 (232 carry), 1,317 FF, 16 TRELLIS_DPR16X4 cells and no EBR, so the
+register file no longer needs a block RAM row beside it.

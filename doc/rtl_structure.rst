@@ -248,11 +248,28 @@ frame count keeps its value across the transmit reset.
        framer had popped and a transmit reset cut off before they were
        sent, starting as the reset takes effect, also while it lasts
    * - ``output_fifos``
+     - ``core_rst``
+     - in
+     - copied into one flop per carrier beside its FIFO, so the write side,
+       the loss count and the framer loss crossing of each carrier enter and
+       leave reset one cycle after the core
+   * - ``output_fifos``
      - ``framer_lost``
      - in, per carrier
      - ``symbol_lost`` of the framer, carried to ``core_clk`` by an 8-bit
        ``event_sync`` and merged with the FIFO's own ``wr_discard`` pulses
        into ``output_fifo_error``, one pulse a cycle for each lost entry
+
+An entry the core writes in the first cycle of its reset is taken, and the
+unit reset that the write side starts one cycle later drops it with the
+other entries. No entry arrives in the cycle after the core reset ends,
+because ``out_valid`` comes from a flop of ``span_buffer`` that
+``core_rst`` clears. The FIFO would drop such an entry without counting
+it, so a simulation assertion in ``output_fifos`` also checks that none is
+written then. The bench
+of ``tests/cases/regfile/run.sh`` resets the core at 45 phases of
+``tx_clk`` with every FIFO empty and popped at once, and checks that no
+entry written in the first cycle of the reset leaves.
 
 The framer counts a frame as sent when framer word 1 of the next frame
 starts (``frame_sent``). By then the last word of the frame has passed the
@@ -266,7 +283,9 @@ Register requests
 ``request_data`` in one ``core_clk`` cycle and raises ``request_valid`` for
 one cycle in the next. ``register_file`` copies the fields and the address
 decode into registers of its own on every cycle, so the decode stays beside
-the register file and is ready when ``request_valid`` is high.
+the register file and is ready when ``request_valid`` is high. The decode
+is a one-hot select over every register word (and over the 32 counters),
+so a read of a register is one AND-OR tree and a write enable one LUT.
 ``qspi_target`` holds the response to a read two cycles after
 ``request_valid``. Its parameter ``MIN_RESPONSE_AGE`` (3 core cycles) is
 used only by a simulation check that each response was written that long

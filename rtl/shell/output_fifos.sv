@@ -42,6 +42,29 @@ module output_fifos import demod_pkg::*; #(
     always_ff @(posedge tx_clk)
       read_rst <= tx_rst;
 
+    // Copy the core reset next to each FIFO
+    // core_rst reaches carrier 3 across the die, so each FIFO's write side,
+    // its loss count and the framer loss crossing take it through a flop of
+    // their own and enter and leave reset one cycle after the core.
+    logic write_rst;
+
+    initial write_rst = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      write_rst <= core_rst;
+
+`ifndef SYNTHESIS
+    // Check that the core writes nothing in the cycle after its reset ends
+    // The FIFO is still in reset then and would drop the entry uncounted,
+    // and the span buffer's out_valid flop, cleared by core_rst, keeps it
+    // low. An entry written in the first cycle of a core reset is taken, and
+    // the unit reset that starts a cycle later drops it with the contents.
+    always @(posedge core_clk)
+      assert (!(write_rst && !core_rst && out_valid[c]))
+        else $error("output_fifos: carrier %0d wrote an entry in the cycle after the core reset", c);
+`endif
+
     // Writes refused when full or during a transmit reset, and the entries
     // that a transmit reset flushes, count as errors
     logic fifo_lost;
@@ -54,7 +77,7 @@ module output_fifos import demod_pkg::*; #(
       .COUNT_FLUSHED(1'b1)
     ) fifo (
       .wr_clk(core_clk),
-      .wr_rst(core_rst),
+      .wr_rst(write_rst),
       .wr_en(out_valid[c]),
       .wr_data({out_gap[c], out_slip[c], out_up[c], out_llr[c]}),
       .wr_discard(fifo_lost),
@@ -79,7 +102,7 @@ module output_fifos import demod_pkg::*; #(
       .source_clk(tx_clk),
       .source_event(framer_lost[c]),
       .dest_clk(core_clk),
-      .dest_rst(core_rst),
+      .dest_rst(write_rst),
       .dest_pulse(staged_lost)
     );
 
@@ -90,7 +113,7 @@ module output_fifos import demod_pkg::*; #(
     assign lost_total = 9'(lost_backlog) + 9'(fifo_lost) + 9'(staged_lost);
 
     always_ff @(posedge core_clk)
-      if (core_rst) begin
+      if (write_rst) begin
         lost_backlog         <= '0;
         output_fifo_error[c] <= 1'b0;
       end else begin

@@ -76,25 +76,93 @@ module register_file import demod_pkg::*; #(
   // so they are copied and decoded here into registers beside the register
   // file, and every use below starts from those.
   logic        write_request;
-  logic [13:0] address;
   logic [31:0] data;
-  logic        in_carrier_block;
-  logic [1:0]  carrier_index;
-  logic [5:0]  carrier_offset;
   logic        in_window;
+  logic        counter_address;
+  logic [4:0]  counter_index;
+  logic [31:0] counter_select;
+  logic        request_in_block;
+
+  assign request_in_block = request_address[13:10] == 4'h0 && request_address[9:6] >= 4'd1
+                            && request_address[9:6] <= 4'd4;
 
   always_ff @(posedge core_clk) begin
-    write_request    <= request_write;
-    address          <= request_address;
-    data             <= request_data;
-    in_carrier_block <= request_address[13:10] == 4'h0 && request_address[9:6] >= 4'd1
-                        && request_address[9:6] <= 4'd4;
-    carrier_index    <= 2'(request_address[9:6] - 4'd1);
-    carrier_offset   <= request_address[5:0];
-    in_window        <= request_address[13:10] == 4'h1;
+    write_request   <= request_write;
+    data            <= request_data;
+    window_address  <= request_address[9:0];
+    in_window       <= request_address[13:10] == 4'h1;
+    counter_address <= !request_write && request_in_block && request_address[5:0] >= OFFSET_COUNTERS
+                       && request_address[5:0] < OFFSET_LAST_SLIP_K0;
+    counter_index   <= {2'(request_address[9:6] - 4'd1), request_address[2:0]};
+    counter_select  <= 32'(1) << {2'(request_address[9:6] - 4'd1), request_address[2:0]};
   end
 
-  assign window_address = address[9:0];
+  // Register words
+  // Every word that a read returns or a write reaches has a select, set in
+  // the decode from the request address, so a read is one AND-OR tree and
+  // a write enable one LUT. Each carrier has eight words, LANE_APPLY among
+  // them, and then its lane settings.
+  localparam int GLOBAL_WORDS = 11;
+  localparam int CARRIER_WORDS = 8 + NUM_LANES;
+  localparam int WORDS = GLOBAL_WORDS + 4 * CARRIER_WORDS;
+
+  function automatic logic [13:0] global_address(input int word);
+    case (word)
+      0:       return ADDRESS_ID;
+      1:       return ADDRESS_CONTROL;
+      2:       return ADDRESS_STATUS;
+      3:       return ADDRESS_LLR_SCALE;
+      4:       return ADDRESS_FRAME_COUNT;
+      5:       return ADDRESS_IRQ_STATUS;
+      6:       return ADDRESS_IRQ_ENABLE;
+      7:       return ADDRESS_CAPTURE_CTRL;
+      8:       return ADDRESS_CAPTURE_STATUS;
+      9:       return ADDRESS_CAPTURE_LENGTH;
+      default: return ADDRESS_CAPTURE_READ_BASE;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] carrier_offset_of(input int word);
+    case (word)
+      0:       return OFFSET_CARRIER_STATUS;
+      1:       return OFFSET_LANE_APPLY;
+      2:       return OFFSET_INJECT_INDEX;
+      3:       return OFFSET_INJECT_CTRL;
+      4:       return OFFSET_LAST_SLIP_K0;
+      5:       return OFFSET_LAST_SLIP_KD;
+      6:       return OFFSET_LAST_SLIP_SIGN;
+      7:       return OFFSET_ENTRY_INDEX;
+      default: return OFFSET_LANE_CFG + 6'(word - 8);
+    endcase
+  endfunction
+
+  function automatic logic [13:0] word_address(input int word);
+    if (word < GLOBAL_WORDS)
+      return global_address(word);
+    return {4'h0, 4'((word - GLOBAL_WORDS) / CARRIER_WORDS + 1),
+            carrier_offset_of((word - GLOBAL_WORDS) % CARRIER_WORDS)};
+  endfunction
+
+  function automatic int global_word(input logic [13:0] target);
+    for (int word = 0; word < GLOBAL_WORDS; word++)
+      if (global_address(word) == target)
+        return word;
+    return 0;
+  endfunction
+
+  function automatic int carrier_word(input int c, input logic [5:0] offset);
+    for (int word = 0; word < CARRIER_WORDS; word++)
+      if (carrier_offset_of(word) == offset)
+        return GLOBAL_WORDS + c * CARRIER_WORDS + word;
+    return 0;
+  endfunction
+
+  logic [WORDS-1:0] address_select;
+
+  // Select the addressed word
+  always_ff @(posedge core_clk)
+    for (int word = 0; word < WORDS; word++)
+      address_select[word] <= request_address == word_address(word);
 
   // Carrier status fields
   logic [3:0]  status_up, status_clock_active, status_marker_locked, status_erasure_mode;
@@ -132,7 +200,7 @@ module register_file import demod_pkg::*; #(
   assign write_dropped = request_valid && write_request && core_in_reset;
 
   function automatic logic writes(input logic [13:0] target);
-    return write_enable && address == target;
+    return write_enable && address_select[global_word(target)];
   endfunction
 
   // Control
@@ -199,12 +267,12 @@ module register_file import demod_pkg::*; #(
   logic [31:0] inject_index [4];
 
   for (genvar c = 0; c < 4; c++) begin : carrier_registers
-    logic selected;
-
-    assign selected = write_enable && in_carrier_block && carrier_index == 2'(c);
+    function automatic logic selected(input logic [5:0] offset);
+      return write_enable && address_select[carrier_word(c, offset)];
+    endfunction
 
     always_ff @(posedge core_clk) begin
-      lane_apply[c] <= selected && carrier_offset == OFFSET_LANE_APPLY && data[0];
+      lane_apply[c] <= selected(OFFSET_LANE_APPLY) && data[0];
 
       if (reg_rst) begin
         inject_arm[c]   <= 1'b0;
@@ -212,11 +280,11 @@ module register_file import demod_pkg::*; #(
         inject_log2[c]  <= 3'd2;
         inject_index[c] <= '0;
       end else begin
-        if (selected && carrier_offset == OFFSET_INJECT_INDEX)
+        if (selected(OFFSET_INJECT_INDEX))
           inject_index[c] <= data;
 
         // A write in the cycle the ramp starts arms again
-        if (selected && carrier_offset == OFFSET_INJECT_CTRL) begin
+        if (selected(OFFSET_INJECT_CTRL)) begin
           inject_arm[c]  <= data[0];
           inject_sign[c] <= data[1];
           inject_log2[c] <= data[10:8];
@@ -230,7 +298,7 @@ module register_file import demod_pkg::*; #(
       always_ff @(posedge core_clk)
         if (reg_rst)
           lane_cfg[c][lane] <= '0;
-        else if (selected && carrier_offset == OFFSET_LANE_CFG + 6'(lane))
+        else if (selected(OFFSET_LANE_CFG + 6'(lane)))
           lane_cfg[c][lane] <= {data[6:0], data[9:8]};
     end
   end
@@ -243,21 +311,27 @@ module register_file import demod_pkg::*; #(
   end
 
   // Event counters
-  // The 32 counters live in one block RAM. Each has a 6-bit pre-counter in
-  // the fabric, and a sweep adds one pre-counter into its RAM word every
-  // cycle. A host read of a counter takes the sweep slot for its own
-  // counter, so the sum written back is also the coherent value returned.
-  // The sweep visits every counter within 36 cycles even with a counter
-  // read every 10 cycles (the fastest the QSPI port issues requests), so a
-  // pre-counter never holds more than 36 events.
+  // The 32 counters live in a LUT RAM. Each has a 6-bit pre-counter in the
+  // fabric, and a sweep adds one pre-counter into its word every cycle. A
+  // host read of a counter takes the sweep slot for its own counter, so the
+  // sum written back is also the coherent value returned. The flush runs in
+  // two cycles: the first clears the pre-counter and registers its count,
+  // the event of that cycle and the word, and the second adds them, writes
+  // the sum back and returns it.
+  // Reads come at least 10 cycles apart (the fastest the QSPI port issues
+  // requests) and each holds the sweep for one cycle, so 36 cycles give at
+  // least 32 sweep steps. A pre-counter therefore holds at most 35 events
+  // before its flush, and the event of the flush cycle goes into the sum.
   localparam int COUNTERS = 32;
   localparam int PRE_BITS = 6;
 
-  logic                has_events [COUNTERS];
+  logic [COUNTERS-1:0] has_events;
   logic [PRE_BITS-1:0] pre_count [COUNTERS];
   logic [4:0]          sweep_index;
+  logic [COUNTERS-1:0] sweep_select;
   logic                counter_read;
   logic [4:0]          flush_index;
+  logic [COUNTERS-1:0] flush_select;
 
   for (genvar c = 0; c < 4; c++) begin : event_index
     for (genvar k = 0; k < 8; k++) begin : kinds
@@ -265,14 +339,19 @@ module register_file import demod_pkg::*; #(
     end
   end
 
-  assign counter_read = request_valid && !write_request && in_carrier_block
-                        && carrier_offset >= OFFSET_COUNTERS && carrier_offset < OFFSET_LAST_SLIP_K0;
-  assign flush_index  = counter_read ? {carrier_index, 3'(carrier_offset)} : sweep_index;
+  // Select the counter to flush
+  // Only registers and request_valid decide it. The index addresses the
+  // words, and a one-hot copy clears the pre-counter and selects its count,
+  // its event and its stale flag, so an event from the core passes only the
+  // OR tree behind it.
+  assign counter_read = request_valid && counter_address;
+  assign flush_index  = counter_read ? counter_index : sweep_index;
+  assign flush_select = counter_read ? counter_select : sweep_select;
 
   // Count events, clearing the counter being flushed
   for (genvar i = 0; i < COUNTERS; i++) begin : pre_counters
     always_ff @(posedge core_clk)
-      if (core_rst || flush_index == 5'(i))
+      if (core_rst || flush_select[i])
         pre_count[i] <= '0;
       else if (has_events[i])
         pre_count[i] <= pre_count[i] + PRE_BITS'(1);
@@ -290,46 +369,69 @@ module register_file import demod_pkg::*; #(
     if (!core_rst)
       assert (pre_count_full == '0)
         else $error("register_file: pre-counters 0x%08h wrapped", pre_count_full);
+
+  // Check that the cleared pre-counter is the one whose word is written back
+  always @(posedge core_clk)
+    if (!core_rst)
+      assert (flush_select == COUNTERS'(1) << flush_index)
+        else $error("register_file: flush select 0x%08h is not counter %0d", flush_select, flush_index);
 `endif
 
   // Counter words
-  (* ram_style = "block", no_rw_check *) logic [31:0] counter_ram [COUNTERS];
+  (* ram_style = "distributed" *) logic [31:0] counter_ram [COUNTERS];
 
   logic [31:0]         ram_word;
   logic [PRE_BITS-1:0] flushed_count;
+  logic                flushed_event;
   logic [4:0]          writeback_index;
   logic                writeback_valid;
+  logic                writeback_same;
+  logic                unused_carry_bit;
+  logic [31:0]         writeback_base;
   logic [31:0]         writeback_sum;
   logic                forward_hit;
   logic [31:0]         forward_word;
+  logic                stale_hit;
   logic [COUNTERS-1:0] stale;
 
-  // Read the word of the counter being flushed
-  always_ff @(posedge core_clk)
-    ram_word <= counter_ram[flush_index];
+  assign writeback_same = writeback_valid && writeback_index == flush_index;
 
-  // Take the pre-count with this cycle's event and advance the sweep
+  // Pick the pre-count of the flushed counter
+  logic [PRE_BITS-1:0] selected_count;
+
+  always_comb begin
+    selected_count = '0;
+    for (int i = 0; i < COUNTERS; i++)
+      selected_count |= flush_select[i] ? pre_count[i] : '0;
+  end
+
+  // Take the word, the pre-count and this cycle's event, and advance the sweep
   always_ff @(posedge core_clk) begin
-    flushed_count   <= core_rst ? '0 : pre_count[flush_index] + PRE_BITS'(has_events[flush_index]);
+    ram_word        <= counter_ram[flush_index];
+    flushed_count   <= selected_count;
+    flushed_event   <= |(flush_select & has_events);
     writeback_index <= flush_index;
     writeback_valid <= !core_rst;
-    sweep_index     <= core_rst ? '0 : sweep_index + 5'(!counter_read);
 
-    // Forward a word written in the cycle it is read again, because the RAM
-    // gives no defined value for a read of the address being written
-    forward_hit     <= writeback_valid && writeback_index == flush_index;
+    if (core_rst) begin
+      sweep_index  <= '0;
+      sweep_select <= COUNTERS'(1);
+    end else if (!counter_read) begin
+      sweep_index  <= sweep_index + 5'd1;
+      sweep_select <= {sweep_select[COUNTERS-2:0], sweep_select[COUNTERS-1]};
+    end
+
+    // Forward a word written in the cycle it is read again, because the
+    // read gives the word from before that write
+    forward_hit     <= writeback_same;
     forward_word    <= writeback_sum;
+    stale_hit       <= |(flush_select & stale) && !writeback_same;
   end
 
-  // Add the pre-count, a word not written since the core reset counting as zero
-  always_comb begin
-    if (stale[writeback_index])
-      writeback_sum = 32'(flushed_count);
-    else if (forward_hit)
-      writeback_sum = forward_word + 32'(flushed_count);
-    else
-      writeback_sum = ram_word + 32'(flushed_count);
-  end
+  // Add the pre-count, a word not written since the core reset counting as
+  // zero. The event enters as the carry into bit 0.
+  assign writeback_base  = stale_hit ? 32'b0 : (forward_hit ? forward_word : ram_word);
+  assign {writeback_sum, unused_carry_bit} = {writeback_base, 1'b1} + {26'b0, flushed_count, flushed_event};
 
   // Write the sum back
   always_ff @(posedge core_clk)
@@ -363,8 +465,12 @@ module register_file import demod_pkg::*; #(
 
   // Frame count from the transmit domain
   // The count is Gray coded and moves once per frame, so each bit is
-  // synchronized on its own and the result converted afterwards.
+  // synchronized on its own and the result converted afterwards. The
+  // conversion takes two cycles, the XOR inside each 4-bit group first, so
+  // that no bit waits for a 32-input XOR chain.
   logic [31:0] frame_gray_seen;
+  logic [31:0] frame_partial;
+  logic [7:1]  frame_groups;
   logic [31:0] frame_binary;
   logic [31:0] frame_count;
 
@@ -373,7 +479,19 @@ module register_file import demod_pkg::*; #(
   );
 
   for (genvar b = 0; b < 32; b++) begin : gray_to_binary
-    assign frame_binary[b] = ^frame_gray_seen[31:b];
+    always_ff @(posedge core_clk)
+      frame_partial[b] <= ^frame_gray_seen[4 * (b / 4) + 3:b];
+
+    if (b / 4 == 7) begin : top_group
+      assign frame_binary[b] = frame_partial[b];
+    end else begin : lower_group
+      assign frame_binary[b] = frame_partial[b] ^ (^frame_groups[7:b / 4 + 1]);
+    end
+  end
+
+  for (genvar g = 1; g < 8; g++) begin : group_parity
+    always_ff @(posedge core_clk)
+      frame_groups[g] <= ^frame_gray_seen[4 * g + 3:4 * g];
   end
 
   always_ff @(posedge core_clk)
@@ -403,86 +521,69 @@ module register_file import demod_pkg::*; #(
   end
 
   // Read, first stage
-  typedef enum logic [1:0] {GROUP_GLOBAL, GROUP_CARRIER, GROUP_COUNTER, GROUP_WINDOW} group_t;
+  logic [31:0] read_source [WORDS];
+  logic [31:0] selected_value;
 
-  group_t      read_group;
-  logic [31:0] read_global;
-  logic [31:0] read_carrier;
-  logic        read_in_reset;
-  logic        read_window_ready;
+  assign read_source[global_word(ADDRESS_ID)]                = ID_VALUE;
+  assign read_source[global_word(ADDRESS_CONTROL)]           = {24'b0, soft_rx_reset, 1'b0, soft_hram_reset,
+                                                                soft_tx_reset, core_reset_bit};
+  assign read_source[global_word(ADDRESS_STATUS)]            = {21'b0, pll_lock_seen, 3'b0, sticky_error, status_up};
+  assign read_source[global_word(ADDRESS_LLR_SCALE)]         = {24'b0, llr_scale};
+  assign read_source[global_word(ADDRESS_FRAME_COUNT)]       = frame_count;
+  assign read_source[global_word(ADDRESS_IRQ_STATUS)]        = {24'b0, irq_status};
+  assign read_source[global_word(ADDRESS_IRQ_ENABLE)]        = {24'b0, irq_enable};
+  assign read_source[global_word(ADDRESS_CAPTURE_CTRL)]      = {26'b0, capture_carrier, 4'b0};
+  assign read_source[global_word(ADDRESS_CAPTURE_STATUS)]    = {25'b0, capture_status};
+  assign read_source[global_word(ADDRESS_CAPTURE_LENGTH)]    = 32'(capture_length);
+  assign read_source[global_word(ADDRESS_CAPTURE_READ_BASE)] = capture_read_base;
 
-  function automatic logic [31:0] global_value(input logic [13:0] target);
-    case (target)
-      ADDRESS_ID:                return ID_VALUE;
-      ADDRESS_CONTROL:           return {24'b0, soft_rx_reset, 1'b0, soft_hram_reset, soft_tx_reset, core_reset_bit};
-      ADDRESS_STATUS:            return {21'b0, pll_lock_seen, 3'b0, sticky_error, status_up};
-      ADDRESS_LLR_SCALE:         return {24'b0, llr_scale};
-      ADDRESS_FRAME_COUNT:       return frame_count;
-      ADDRESS_IRQ_STATUS:        return {24'b0, irq_status};
-      ADDRESS_IRQ_ENABLE:        return {24'b0, irq_enable};
-      ADDRESS_CAPTURE_CTRL:      return {26'b0, capture_carrier, 4'b0};
-      ADDRESS_CAPTURE_STATUS:    return {25'b0, capture_status};
-      ADDRESS_CAPTURE_LENGTH:    return 32'(capture_length);
-      ADDRESS_CAPTURE_READ_BASE: return capture_read_base;
-      default:                   return 32'b0;
-    endcase
-  endfunction
+  for (genvar c = 0; c < 4; c++) begin : carrier_sources
+    assign read_source[carrier_word(c, OFFSET_CARRIER_STATUS)] = {28'b0, status_erasure_mode[c],
+                                                                  status_marker_locked[c],
+                                                                  status_clock_active[c], status_up[c]};
+    assign read_source[carrier_word(c, OFFSET_LANE_APPLY)]     = 32'b0;
+    assign read_source[carrier_word(c, OFFSET_INJECT_INDEX)]   = inject_index[c];
+    assign read_source[carrier_word(c, OFFSET_INJECT_CTRL)]    = {21'b0, inject_log2[c], 6'b0, inject_sign[c],
+                                                                  inject_arm[c]};
+    assign read_source[carrier_word(c, OFFSET_LAST_SLIP_K0)]   = last_k0[c];
+    assign read_source[carrier_word(c, OFFSET_LAST_SLIP_KD)]   = last_kd[c];
+    assign read_source[carrier_word(c, OFFSET_LAST_SLIP_SIGN)] = {31'b0, last_sign[c]};
+    assign read_source[carrier_word(c, OFFSET_ENTRY_INDEX)]    = status_entry_index[c];
 
-  function automatic logic [31:0] carrier_value(input logic [1:0] c, input logic [5:0] offset);
-    logic [2:0] lane;
-    lane = 3'(offset - OFFSET_LANE_CFG);
-    case (offset)
-      OFFSET_CARRIER_STATUS: return {28'b0, status_erasure_mode[c], status_marker_locked[c],
-                                     status_clock_active[c], status_up[c]};
-      6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
-                             return {22'b0, lane_cfg[c][lane][1:0], 1'b0, lane_cfg[c][lane][8:2]};
-      OFFSET_INJECT_INDEX:   return inject_index[c];
-      OFFSET_INJECT_CTRL:    return {21'b0, inject_log2[c], 6'b0, inject_sign[c], inject_arm[c]};
-      OFFSET_LAST_SLIP_K0:   return last_k0[c];
-      OFFSET_LAST_SLIP_KD:   return last_kd[c];
-      OFFSET_LAST_SLIP_SIGN: return {31'b0, last_sign[c]};
-      OFFSET_ENTRY_INDEX:    return status_entry_index[c];
-      default:               return 32'b0;
-    endcase
-  endfunction
-
-  always_ff @(posedge core_clk) begin
-    response_valid <= request_valid && !write_request && !reg_rst;
-
-    // Take the value only with a request, the response holds it
-    if (request_valid) begin
-      read_in_reset     <= core_in_reset;
-      read_window_ready <= capture_status[WINDOW_READY_BIT];
-      read_global       <= global_value(address);
-      read_carrier      <= in_carrier_block ? carrier_value(carrier_index, carrier_offset) : 32'b0;
-      if (in_window)
-        read_group <= GROUP_WINDOW;
-      else if (counter_read)
-        read_group <= GROUP_COUNTER;
-      else if (in_carrier_block)
-        read_group <= GROUP_CARRIER;
-      else
-        read_group <= GROUP_GLOBAL;
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
+      assign read_source[carrier_word(c, OFFSET_LANE_CFG + 6'(lane))] = {22'b0, lane_cfg[c][lane][1:0], 1'b0,
+                                                                        lane_cfg[c][lane][8:2]};
     end
   end
 
-  // Read, second stage
-  logic ready;
-
-  assign ready = !read_in_reset && !(read_group == GROUP_WINDOW && !read_window_ready);
-
+  // Pick the selected word, zero for an unmapped address
   always_comb begin
-    response_status = {read_in_reset, sticky_error, ready};
-    if (!ready)
-      response_data = 32'b0;
-    else if (read_group == GROUP_WINDOW)
-      response_data = window_data;
-    else if (read_group == GROUP_COUNTER)
-      response_data = writeback_sum;
-    else if (read_group == GROUP_CARRIER)
-      response_data = read_carrier;
-    else
-      response_data = read_global;
+    selected_value = '0;
+    for (int word = 0; word < WORDS; word++)
+      selected_value |= address_select[word] ? read_source[word] : 32'b0;
   end
+
+  logic [31:0] read_value;
+  logic        read_in_reset;
+  logic        read_ready;
+  logic        take_counter;
+  logic        take_window;
+  logic        take_value;
+
+  // Decide the source here, so that the counter sum passes one LUT
+  always_ff @(posedge core_clk) begin
+    response_valid <= request_valid && !write_request && !reg_rst;
+    read_in_reset  <= core_in_reset;
+    read_ready     <= !core_in_reset && !(in_window && !capture_status[WINDOW_READY_BIT]);
+    take_counter   <= !core_in_reset && counter_address;
+    take_window    <= !core_in_reset && in_window && capture_status[WINDOW_READY_BIT];
+    take_value     <= !core_in_reset && !in_window && !counter_address;
+    read_value     <= selected_value;
+  end
+
+  // Read, second stage
+  assign response_status = {read_in_reset, sticky_error, read_ready};
+  assign response_data   = ({32{take_counter}} & writeback_sum) | ({32{take_window}} & window_data)
+                           | ({32{take_value}} & read_value);
 
 endmodule
