@@ -53,6 +53,7 @@ module dc_fifo #(
   logic [PTR-1:0] wr_ptr_seen;
   logic           memory_q_valid;
   logic [1:0]     queue_count;
+  logic           queue_empty_held;
 
   // Start empty at power-up
   initial begin
@@ -64,24 +65,28 @@ module dc_fifo #(
     rd_gray        = '0;
     wr_ptr_seen    = '0;
     memory_q_valid = 1'b0;
-    queue_count    = '0;
-    wr_discard     = 1'b0;
+    queue_count      = '0;
+    queue_empty_held = 1'b1;
+    wr_discard       = 1'b0;
   end
 
   // Unit reset handshake
   logic wr_req, wr_ack, wr_hold, wr_clear, wr_answering;
   logic rd_req, rd_ack, rd_hold, rd_clear, unused_read_answering;
+  logic unused_write_hold_now, rd_hold_now;
 
   fifo_reset_side #(.RELEASE_LAST(1'b1)) write_reset (
     .clk(wr_clk), .rst(wr_rst),
     .other_req(rd_req), .other_ack(rd_ack),
-    .req(wr_req), .ack(wr_ack), .hold(wr_hold), .clear(wr_clear), .answering(wr_answering)
+    .req(wr_req), .ack(wr_ack), .hold(wr_hold), .hold_now(unused_write_hold_now),
+    .clear(wr_clear), .answering(wr_answering)
   );
 
   fifo_reset_side #(.RELEASE_LAST(1'b0)) read_reset (
     .clk(rd_clk), .rst(rd_rst),
     .other_req(wr_req), .other_ack(wr_ack),
-    .req(rd_req), .ack(rd_ack), .hold(rd_hold), .clear(rd_clear), .answering(unused_read_answering)
+    .req(rd_req), .ack(rd_ack), .hold(rd_hold), .hold_now(rd_hold_now),
+    .clear(rd_clear), .answering(unused_read_answering)
   );
 
   // Write side
@@ -217,14 +222,30 @@ module dc_fifo #(
   logic [WIDTH-1:0] head;
   logic [WIDTH-1:0] second;
   logic             pop, take, advance, fetch;
-  logic [1:0]       queue_after_pop;
   logic [2:0]       occupancy;
 
-  assign pop             = rd_en && queue_count != '0 && !rd_hold;
-  assign queue_after_pop = queue_count - 2'(pop);
-  assign take            = source_valid && queue_after_pop != 2'd2;
-  assign occupancy       = 3'(queue_count) + 3'(memory_q_valid) + 3'(staged_valid);
-  assign fetch           = !rd_hold && fetch_ptr != wr_ptr_seen && occupancy != 3'(SLOTS);
+  assign pop       = rd_en && !rd_empty;
+  assign occupancy = 3'(queue_count) + 3'(memory_q_valid) + 3'(staged_valid);
+  assign fetch     = !rd_hold && fetch_ptr != wr_ptr_seen && occupancy != 3'(SLOTS);
+
+  // Form the queue's next state for both pop outcomes
+  // Only registered state enters them, so the reader's pop, which arrives
+  // late from the other unit, selects between them in the last LUT. A pop
+  // needs an entry, so after a pop the queue holds at most one and always
+  // takes a valid source.
+  logic             take_if_pop, take_if_stay;
+  logic [1:0]       count_if_pop, count_if_stay;
+  logic [WIDTH-1:0] head_if_pop, head_if_stay, second_if_pop, second_if_stay;
+
+  assign take_if_pop    = source_valid;
+  assign take_if_stay   = source_valid && queue_count != 2'd2;
+  assign count_if_pop   = queue_count - 2'd1 + 2'(take_if_pop);
+  assign count_if_stay  = queue_count + 2'(take_if_stay);
+  assign head_if_pop    = source_valid && queue_count == 2'd1 ? source : second;
+  assign head_if_stay   = source_valid && queue_count == 2'd0 ? source : head;
+  assign second_if_pop  = source_valid && queue_count == 2'd2 ? source : second;
+  assign second_if_stay = source_valid && queue_count == 2'd1 ? source : second;
+  assign take           = pop ? take_if_pop : take_if_stay;
 
   // Storage
   // Split words wider than 18 bits into memories of at most 18 bits. A wider
@@ -281,19 +302,17 @@ module dc_fifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (pop)
-      head <= second;
-    if (take && queue_after_pop == 2'd0)
-      head <= source;
-    if (take && queue_after_pop == 2'd1)
-      second <= source;
+    head   <= pop ? head_if_pop : head_if_stay;
+    second <= pop ? second_if_pop : second_if_stay;
 
     if (rd_hold) begin
-      memory_q_valid <= 1'b0;
-      queue_count    <= '0;
+      memory_q_valid   <= 1'b0;
+      queue_count      <= '0;
+      queue_empty_held <= 1'b1;
     end else begin
-      memory_q_valid <= fetch || (memory_q_valid && !advance);
-      queue_count    <= queue_after_pop + 2'(take);
+      memory_q_valid   <= fetch || (memory_q_valid && !advance);
+      queue_count      <= pop ? count_if_pop : count_if_stay;
+      queue_empty_held <= pop ? count_if_pop == 2'd0 : count_if_stay == 2'd0;
     end
 
     if (rd_clear) begin
@@ -311,12 +330,22 @@ module dc_fifo #(
   end
 
   assign rd_data  = head;
-  assign rd_empty = queue_count == '0 || rd_hold;
+  // Form the empty flag from a registered queue flag and the two fast hold terms
+  // The registered hold terms are left out, because a cycle in which they
+  // hold always follows a cycle of hold, which emptied the queue. The check
+  // below compares the flag with its definition.
+  assign rd_empty = queue_empty_held || rd_hold_now;
   assign rd_level = rd_hold ? '0 : wr_ptr_seen - pop_ptr;
   assign rd_ready = !rd_hold;
 
   // Pointer sanity
 `ifndef SYNTHESIS
+  // Check the registered empty flag against its definition
+  always @(posedge rd_clk)
+    assert (rd_empty == (queue_count == '0 || read_reset.hold_now || read_reset.hold_registered)
+            && queue_empty_held == (queue_count == '0))
+      else $error("dc_fifo %m: registered empty flag differs from its definition");
+
   int wr_sanity_errors;
   int rd_sanity_errors;
   logic [PTR-1:0] wr_gray_last;

@@ -10,6 +10,7 @@ module fifo_reset_side #(
   output logic req,
   output logic ack,
   output logic hold,
+  output logic hold_now,
   output logic clear,
   output logic answering
 );
@@ -67,13 +68,34 @@ module fifo_reset_side #(
 
   assign responding = other_req_seen | ack_reg;
 
+  // Register the hold terms that are known a cycle ahead
+  // The acknowledge and the state terms are taken from the next state, so
+  // hold keeps its value cycle for cycle but needs one LUT.
+  logic hold_ahead;
+  logic hold_registered;
+
+  initial hold_registered = 1'b0;
+
+  assign hold_ahead = other_req_seen | (state_next == WAIT) | (state_next == REQUEST)
+                    | (RELEASE_LAST && state_next == DONE);
+
+  always_ff @(posedge clk)
+    hold_registered <= hold_ahead;
+
   // Hold and pointer clear
   // A side clears its pointer only while the other side is known to be in
   // reset, because the other side would sample a multi-bit pointer jump.
-  assign req   = req_reg;
-  assign ack   = ack_reg;
-  assign hold  = rst | responding | (state == WAIT) | (state == REQUEST)
-               | (RELEASE_LAST && state == DONE);
+  assign req      = req_reg;
+  assign ack      = ack_reg;
+  assign hold_now = rst | other_req_seen;
+  assign hold     = hold_now | hold_registered;
+
+`ifndef SYNTHESIS
+  // Check the registered terms against the acknowledge and the state
+  always @(posedge clk)
+    assert (hold_registered == (ack_reg | (state == WAIT) | (state == REQUEST) | (RELEASE_LAST && state == DONE)))
+      else $error("fifo_reset_side %m: registered hold terms differ from the state");
+`endif
   assign clear = responding | (state == REQUEST && other_ack_seen);
 
   // Clearing only for the other side's reset

@@ -190,16 +190,26 @@ module hyperram_capture import capture_pkg::*; #(
                         && (capture_stop || (tap_take && length == MEMORY_WORDS - (ADDRESS_BITS + 1)'(1)));
   assign written      = readout_pop && readout_head[17:16] == MESSAGE_WRITTEN;
 
+  // Copy the read base beside the fill logic
+  // The base comes from the register file across the die. The copy lags by
+  // one cycle, and a fill starts at the earliest in the cycle after the
+  // write that sets fill_pending, so every fill still sees the new base
+  // (checked below).
+  logic [31:0] read_base_held;
+
+  always_ff @(posedge core_clk)
+    read_base_held <= read_base;
+
   // Symbols in the read window, clipped to the captured length
   logic [11:0] fill_symbols;
 
   always_comb begin
-    if ({1'b0, read_base} >= 33'(length))
+    if ({1'b0, read_base_held} >= 33'(length))
       fill_symbols = 12'd0;
-    else if (33'(length) - {1'b0, read_base} >= 33'(WINDOW_SYMBOLS))
+    else if (33'(length) - {1'b0, read_base_held} >= 33'(WINDOW_SYMBOLS))
       fill_symbols = 12'(WINDOW_SYMBOLS);
     else
-      fill_symbols = 12'(33'(length) - {1'b0, read_base});
+      fill_symbols = 12'(33'(length) - {1'b0, read_base_held});
   end
 
   // Command FIFO writes, one source per state
@@ -332,7 +342,7 @@ module hyperram_capture import capture_pkg::*; #(
         FILL_IDLE: if (fill_pending && state == IDLE && !capture_arm) begin
           fill_pending <= 1'b0;
           window_ready <= 1'b0;
-          fill_base    <= read_base;
+          fill_base    <= read_base_held;
           fill_count   <= fill_symbols;
           fill_pointer <= '0;
           if (fill_symbols == 12'd0)
@@ -392,5 +402,13 @@ module hyperram_capture import capture_pkg::*; #(
   // Status
   assign capture_status = {read_error, hram_ready, overflow, window_ready, full, done, state != IDLE};
   assign capture_length = length;
+
+`ifndef SYNTHESIS
+  // Check that a fill starts from the base the register file holds
+  always @(posedge core_clk)
+    if (!reg_rst && link_up && fill_state == FILL_IDLE && fill_pending && state == IDLE && !capture_arm)
+      assert (read_base_held == read_base)
+        else $error("hyperram_capture: fill started from a stale read base");
+`endif
 
 endmodule
