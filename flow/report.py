@@ -103,6 +103,66 @@ def load_regions(path):
     return namespace["REGIONS"]
 
 
+# Shell instances that hold no region
+UNPLACED_SHELL = ("clocks.", "transmit.")
+
+def core_clock_arrivals(report):
+    """Latest routed arrival at every register pin on a core_clk to core_clk path.
+
+    nextpnr lists, for each net that ends at a register, the arrival of
+    the whole path at that register, so the latest arrival at a pin is its
+    worst path.
+    """
+    arrivals = {}
+    for net in section(report, "detailed_net_timings", "report"):
+        if clock_name(net["event"]) != "core_clk":
+            continue
+        for endpoint in net["endpoints"]:
+            if clock_name(endpoint["event"]) != "core_clk":
+                continue
+            delay = endpoint["delay"]
+            latest = max(delay) if isinstance(delay, list) else delay
+            key = (endpoint["cell"], endpoint["port"])
+            if latest > arrivals.get(key, -1.0):
+                arrivals[key] = latest
+    if not arrivals:
+        raise ReportError("detailed_net_timings holds no core_clk path")
+    return arrivals
+
+
+def worst_paths(report, regions):
+    """The worst core_clk path that ends in the shell and the worst that ends in the core.
+
+    A path belongs to the unit of its endpoint. The report gives the start
+    of the critical path only, so the other path is named by its endpoint.
+    """
+    shell = tuple(prefix for region in regions for prefix in region[5]) + UNPLACED_SHELL
+    worst = {}
+    for (cell_name, port), arrival in core_clock_arrivals(report).items():
+        side = "shell" if cell_name.startswith(shell) else "core"
+        if arrival > worst.get(side, (-1.0,))[0]:
+            worst[side] = (arrival, cell_name, port)
+
+    # Take the start of the critical path from the report
+    critical = [path for path in section(report, "critical_paths", "report")
+                if clock_name(path["from"]) == "core_clk" and clock_name(path["to"]) == "core_clk"]
+    start, end = None, None
+    if critical and critical[0]["path"]:
+        steps = critical[0]["path"]
+        start = steps[0].get("from", {}).get("cell")
+        end = steps[-1].get("to", {}).get("cell")
+
+    lines = ["", "| core_clk path | Arrival ns | Fmax MHz | From | To |", "|---|---:|---:|---|---|"]
+    for side in ("shell", "core"):
+        if side not in worst:
+            raise ReportError(f"no core_clk path ends in the {side}")
+        arrival, cell_name, port = worst[side]
+        origin = f"`{start}`" if start and cell_name == end else "(not reported)"
+        lines.append(f"| worst ending in the {side} | {arrival:.2f} | {1000.0 / arrival:.2f} | {origin} | "
+                     f"`{cell_name}.{port}` |")
+    return lines
+
+
 def summarize(report, netlist, log_text, title, seed, regions=None):
     lines = [f"# {title}", ""]
 
@@ -175,6 +235,10 @@ def summarize(report, netlist, log_text, title, seed, regions=None):
         for path in sorted(crossings, key=lambda path: (clock_name(path["from"]), clock_name(path["to"]))):
             delay = sum(step["delay"] for step in path["path"])
             lines.append(f"| {clock_name(path['from'])} to {clock_name(path['to'])} | {delay:.2f} |")
+
+    # Worst shell and core paths on the core clock
+    if regions is not None:
+        lines += worst_paths(report, regions)
 
     # Hold check from the log, which nextpnr prints only on violations
     if log_text is not None:

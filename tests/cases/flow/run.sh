@@ -99,6 +99,11 @@ expect_fail report-unplaced-ram python3 flow/report.py --report "$work/good-repo
 expect_fail report-missing-report python3 flow/report.py --report "$work/absent.json" \
   --netlist "$work/good-routed.json"
 
+# Worst shell and core paths on the core clock
+expect_pass worst-paths python3 $cases/worst_paths_case.py good
+expect_fail worst-paths-no-core-clock python3 $cases/worst_paths_case.py no-core-clock
+expect_fail worst-paths-no-core-path python3 $cases/worst_paths_case.py no-core-path
+
 # Crossing check on the clean design, on both faulty ones and on damaged
 # lists and reports
 check_crossings() {
