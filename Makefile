@@ -25,8 +25,9 @@ ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 variant_define = $(if $(filter 16qam,$(1)),+define+DEMOD_16QAM)
 check_variant = $(if $(filter $(VARIANT),$(VARIANTS)),,$(error VARIANT must be qpsk or 16qam, not '$(VARIANT)'))
 
-.PHONY: help lint model model-test sim unit synth pack pnr bitstream release release-seeds test check-pins \
-        coverage netlist-sim four-state long-sim clean
+.PHONY: help lint model model-test sim unit synth synth-units pack pnr bitstream release release-seeds test check-pins \
+        coverage netlist-sim four-state long-sim clean shell-fingerprints check-shell check-shell-netlists \
+        check-shell-constraints
 
 help:
 	@echo "make lint | model | model-test | sim | unit | test"
@@ -177,6 +178,29 @@ release:
 release-seeds:
 	@echo $(PNR_SEED) $(RELEASE_SEEDS)
 
+# Unchanged shell
+
+SHELL_FINGERPRINTS := constraints/shell-fingerprints.txt
+
+synth-%:
+	@$(MAKE) --no-print-directory synth VARIANT=$*
+
+# Write the committed fingerprints from both images, QPSK first for its whole netlist
+shell-fingerprints: $(addprefix synth-,$(VARIANTS))
+	$(PYTHON) flow/shell_fingerprint.py --out $(SHELL_FINGERPRINTS) \
+	  $(foreach variant,$(VARIANTS),$(variant)=$(BUILD)/$(variant)/demod.json)
+
+check-shell: check-shell-netlists check-shell-constraints
+
+check-shell-netlists:
+	$(PYTHON) flow/check_shell.py --fingerprints $(SHELL_FINGERPRINTS) \
+	  $(foreach variant,$(VARIANTS),--netlist $(variant)=$(BUILD)/$(variant)/demod.json)
+
+# Compare the dumps of the committed seed
+check-shell-constraints:
+	$(PYTHON) flow/check_shell.py \
+	  $(foreach variant,$(VARIANTS),--constraints $(variant)=$(BUILD)/$(variant)/seed$(PNR_SEED)/shell_constraints.txt)
+
 long-sim:
 	@test -f $(LONG_RUNNER) || { echo "[long-sim] FAILED: $(LONG_RUNNER) is missing"; exit 1; }
 	@mkdir -p $(BUILD)/long
@@ -222,7 +246,7 @@ test:
 	bash flow/summary.sh $(TEST_DIR)
 
 test-checks: test-lint test-model test-unit test-sim test-flow-tools test-pins test-mutation test-four-state \
-  test-coverage-tool test-regions
+  test-coverage-tool test-regions test-regfile-cases test-shell-tool test-shell
 
 test-lint:
 	@$(CHECK) $(TEST_DIR) lint-qpsk $(MAKE) --no-print-directory lint-qpsk
@@ -257,6 +281,15 @@ test-coverage-tool:
 
 test-regions:
 	@$(CHECK) $(TEST_DIR) regions $(PYTHON) constraints/test_regions.py
+
+test-regfile-cases:
+	@$(CHECK) $(TEST_DIR) regfile-cases bash tests/cases/regfile/run.sh $(TEST_DIR)/regfile-cases
+
+test-shell-tool:
+	@$(CHECK) $(TEST_DIR) shell-tool env SHELL_TEST_WORK=$(TEST_DIR)/shell bash tests/cases/shell/run.sh
+
+test-shell: test-synth-qpsk test-synth-16qam
+	@$(CHECK) $(TEST_DIR) shell-netlists $(MAKE) --no-print-directory check-shell-netlists
 
 test-flow-tools:
 	@$(CHECK) $(TEST_DIR) flow-tools bash tests/cases/flow/run.sh $(TEST_DIR)/results

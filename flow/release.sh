@@ -40,6 +40,9 @@ for variant in qpsk 16qam; do
 done
 wait
 
+# Compare the shell units and the QPSK netlist with the committed fingerprints
+step shell-netlists make "${make_flags[@]}" check-shell-netlists
+
 # Place and route every seed of both images, with the long runs beside them
 for variant in qpsk 16qam; do
   for seed in $committed_seed $other_seeds; do
@@ -58,6 +61,9 @@ step netlist-sim-qpsk make "${make_flags[@]}" netlist-sim VARIANT=qpsk &
 step netlist-sim-16qam make "${make_flags[@]}" netlist-sim VARIANT=16qam &
 step four-state make "${make_flags[@]}" four-state &
 wait
+
+# Compare the shell constraints of both images on the committed seed
+step shell-constraints make "${make_flags[@]}" check-shell-constraints
 
 # Judge timing closure: the committed seed and at least one other for each image
 summary=$build/release.md
