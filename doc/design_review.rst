@@ -235,8 +235,11 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
        die (4.0 ns of routing on the failing path of 16QAM seed 1 in
        runs/pnr-closure-3.md).
      - low
-     - Not made for release 1.0: register the reset locally beside each
-       output FIFO. The release run shows whether the path still limits
-       core_clk.
-     - none yet
+     - Each output FIFO takes the core reset through a flop of its own
+       and enters and leaves reset one cycle after the core. Nothing is
+       written in that cycle, because the span buffer's output flag is
+       cleared by the core reset itself (assertion in ``output_fifos``).
+     - ``tests/cases/regfile`` reset skew bench; top-level tests
+       ``reset_core``, ``reset_together``, ``core_reset_capture``; the
+       release 1.0.1 run names the worst core_clk path of every seed
 

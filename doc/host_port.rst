@@ -824,7 +824,7 @@ rtl/shell/sync_bits.sv rtl/shell/register_file.sv --top register_file`` and
 ``synth_ecp5 -nowidelut``, and placed and routed with ``nextpnr-ecp5 --85k
 --package CABGA554 --speed 8 --out-of-context --freq 120`` on seeds 1 to 3.
 The unit target is 120 MHz. Before is commit 3008ad6, with the counters in
-a block RAM. After is the same commit with the counters in LUT RAM, the
+a block RAM. After is commit b40f968, with the counters in LUT RAM, the
 selected pre-count registered before the add, the one-hot decode of the
 register words and the frame count converted in two steps.
 
@@ -958,6 +958,6 @@ counting each CCU2C as two.
 
 For ``register_file`` the same command gives 1,652 LUT4 (268 of them
 carry), 1,161 FF and 1 EBR on commit 3008ad6, with the counters in a block
-RAM. After the changes of the out-of-context table above it gives 1,579
+RAM. On commit b40f968 it gives 1,579
 LUT4 (232 carry), 1,317 FF, 16 TRELLIS_DPR16X4 cells and no EBR, so the
 register file no longer needs a block RAM row beside it.
