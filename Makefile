@@ -25,8 +25,9 @@ ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 variant_define = $(if $(filter 16qam,$(1)),+define+DEMOD_16QAM)
 check_variant = $(if $(filter $(VARIANT),$(VARIANTS)),,$(error VARIANT must be qpsk or 16qam, not '$(VARIANT)'))
 
-.PHONY: help lint model model-test sim unit synth pack pnr bitstream release release-seeds test check-pins \
-        coverage netlist-sim four-state long-sim clean
+.PHONY: help lint model model-test sim unit synth synth-units pack pnr bitstream release release-seeds test check-pins \
+        coverage netlist-sim four-state long-sim clean shell-fingerprints check-shell check-shell-netlists \
+        check-shell-constraints
 
 help:
 	@echo "make lint | model | model-test | sim | unit | test"
@@ -89,14 +90,33 @@ unit:
 
 # Synthesis
 
-synth:
+# Shell units are synthesized alone, each from the shell sources only, then
+# put into the image in place of their in-context copies
+SHELL_UNITS := clock_reset rx_carrier output_fifos framer lvds_transmit qspi_target register_file hyperram_capture
+SHELL_SOURCES := rtl/demod_pkg.sv $(sort $(wildcard rtl/shell/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/shell/*.sv)))
+UNIT_DIR = $(VDIR)/units
+
+synth-units:
+	$(check_variant)
+	@echo "[synth-units-$(VARIANT)] yosys read_slang and synth_ecp5 of each shell unit"
+	@mkdir -p $(UNIT_DIR)
+	@status=0; for unit in $(SHELL_UNITS); do \
+	  $(STAGE) --name unit-$(VARIANT)-$$unit --stamp $(UNIT_DIR)/$$unit.stamp --log $(UNIT_DIR)/$$unit.log \
+	    --in $(SHELL_SOURCES) flow/synth_unit.tcl $(ECP5_CELLS) --tool yosys --out $(UNIT_DIR)/$$unit.json -- \
+	    env VARIANT=$(VARIANT) UNIT=$$unit ECP5_CELLS=$(ECP5_CELLS) UNIT_SOURCES="$(SHELL_SOURCES)" \
+	    UNIT_NETLIST=$(UNIT_DIR)/$$unit.json yosys -c flow/synth_unit.tcl & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+synth: synth-units
 	$(check_variant)
 	@echo "[synth-$(VARIANT)] yosys read_slang and synth_ecp5"
 	@$(STAGE) --name synth-$(VARIANT) --stamp $(VDIR)/synth.stamp --log $(VDIR)/synth.log \
-	  --in $(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl $(ECP5_CELLS) --tool yosys \
-	  --out $(VDIR)/demod.json $(VDIR)/statistics.txt -- \
-	  env VARIANT=$(VARIANT) ECP5_CELLS=$(ECP5_CELLS) NETLIST=$(VDIR)/demod.json \
-	  STATISTICS=$(VDIR)/statistics.txt RTL_SOURCES="$(RTL_SOURCES)" yosys -c flow/synth.tcl
+	  --in $(RTL_SOURCES) $(RTL_HEADERS) flow/synth.tcl $(ECP5_CELLS) $(foreach unit,$(SHELL_UNITS),$(UNIT_DIR)/$(unit).json) \
+	  --tool yosys --out $(VDIR)/demod.json $(VDIR)/demod_flat.json $(VDIR)/statistics.txt -- \
+	  env VARIANT=$(VARIANT) ECP5_CELLS=$(ECP5_CELLS) NETLIST=$(VDIR)/demod.json FLAT_NETLIST=$(VDIR)/demod_flat.json \
+	  STATISTICS=$(VDIR)/statistics.txt RTL_SOURCES="$(RTL_SOURCES)" SHELL_UNITS="$(SHELL_UNITS)" \
+	  UNIT_DIR=$(UNIT_DIR) yosys -c flow/synth.tcl
 	@grep -E '^ +[0-9]+ +(cells|TRELLIS_FF|LUT4|CCU2C|DP16KD|MULT18X18D|EHXPLLL)' $(VDIR)/statistics.txt | tail -8
 
 # Packing
@@ -124,7 +144,7 @@ pnr: synth
 	@status=0; $(STAGE) --name pnr-$(VARIANT)-seed$(SEED) --stamp $(SDIR)/pnr.stamp --log $(SDIR)/nextpnr.log \
 	  --in $(VDIR)/demod.json $(LPF) $(wildcard $(REGIONS)) --tool nextpnr-ecp5 \
 	  --out $(SDIR)/routed.json $(SDIR)/report.json $(SDIR)/demod.config -- \
-	  nextpnr-ecp5 $(DEVICE_OPTIONS) $(PNR_OPTIONS) --seed $(SEED) --json $(VDIR)/demod.json \
+	  env SHELL_CONSTRAINTS=$(SDIR)/shell_constraints.txt nextpnr-ecp5 $(DEVICE_OPTIONS) $(PNR_OPTIONS) --seed $(SEED) --json $(VDIR)/demod.json \
 	  --lpf $(LPF) $(PRE_PLACE) --report $(SDIR)/report.json --detailed-timing-report \
 	  --placed-svg $(SDIR)/placed.svg --write $(SDIR)/routed.json --textcfg $(SDIR)/demod.config || status=$$?; \
 	test -f $(SDIR)/report.json || exit 1; \
@@ -133,7 +153,7 @@ pnr: synth
 	  $(if $(wildcard $(REGIONS)),--regions $(REGIONS)) \
 	  --out $(SDIR)/summary.md || status=1; \
 	$(PYTHON) flow/crossings.py --report $(SDIR)/report.json --netlist $(SDIR)/routed.json \
-	  --synthesized $(VDIR)/demod.json --variant $(VARIANT) --list $(CROSSING_LIST) \
+	  --synthesized $(VDIR)/demod_flat.json --variant $(VARIANT) --list $(CROSSING_LIST) \
 	  $(foreach bound,$(CROSSING_BOUNDS),--bound $(bound)) \
 	  --title "$(VARIANT) clock crossings, seed $(SEED)" --out $(SDIR)/crossings.md || status=1; \
 	sed -n '/^## Clocks/,$$p' $(SDIR)/summary.md; exit $$status
@@ -157,6 +177,29 @@ release:
 
 release-seeds:
 	@echo $(PNR_SEED) $(RELEASE_SEEDS)
+
+# Unchanged shell
+
+SHELL_FINGERPRINTS := constraints/shell-fingerprints.txt
+
+synth-%:
+	@$(MAKE) --no-print-directory synth VARIANT=$*
+
+# Write the committed fingerprints from both images, QPSK first for its whole netlist
+shell-fingerprints: $(addprefix synth-,$(VARIANTS))
+	$(PYTHON) flow/shell_fingerprint.py --out $(SHELL_FINGERPRINTS) \
+	  $(foreach variant,$(VARIANTS),$(variant)=$(BUILD)/$(variant)/demod.json)
+
+check-shell: check-shell-netlists check-shell-constraints
+
+check-shell-netlists:
+	$(PYTHON) flow/check_shell.py --fingerprints $(SHELL_FINGERPRINTS) \
+	  $(foreach variant,$(VARIANTS),--netlist $(variant)=$(BUILD)/$(variant)/demod.json)
+
+# Compare the dumps of the committed seed
+check-shell-constraints:
+	$(PYTHON) flow/check_shell.py \
+	  $(foreach variant,$(VARIANTS),--constraints $(variant)=$(BUILD)/$(variant)/seed$(PNR_SEED)/shell_constraints.txt)
 
 long-sim:
 	@test -f $(LONG_RUNNER) || { echo "[long-sim] FAILED: $(LONG_RUNNER) is missing"; exit 1; }
@@ -203,7 +246,7 @@ test:
 	bash flow/summary.sh $(TEST_DIR)
 
 test-checks: test-lint test-model test-unit test-sim test-flow-tools test-pins test-mutation test-four-state \
-  test-coverage-tool test-regions
+  test-coverage-tool test-regions test-regfile-cases test-shell-tool test-shell
 
 test-lint:
 	@$(CHECK) $(TEST_DIR) lint-qpsk $(MAKE) --no-print-directory lint-qpsk
@@ -238,6 +281,15 @@ test-coverage-tool:
 
 test-regions:
 	@$(CHECK) $(TEST_DIR) regions $(PYTHON) constraints/test_regions.py
+
+test-regfile-cases:
+	@$(CHECK) $(TEST_DIR) regfile-cases bash tests/cases/regfile/run.sh $(TEST_DIR)/regfile-cases
+
+test-shell-tool:
+	@$(CHECK) $(TEST_DIR) shell-tool env SHELL_TEST_WORK=$(TEST_DIR)/shell bash tests/cases/shell/run.sh
+
+test-shell: test-synth-qpsk test-synth-16qam
+	@$(CHECK) $(TEST_DIR) shell-netlists $(MAKE) --no-print-directory check-shell-netlists
 
 test-flow-tools:
 	@$(CHECK) $(TEST_DIR) flow-tools bash tests/cases/flow/run.sh $(TEST_DIR)/results
