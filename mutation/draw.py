@@ -7,6 +7,7 @@ import io
 import os
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -63,11 +64,27 @@ def simulation_only(lines):
     return excluded
 
 
-def candidates(kind, rows):
+def changed_lines(revision, path):
+    """Line numbers of path that differ from the given revision."""
+    result = subprocess.run(["git", "diff", "-U0", revision, "--", path], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"draw.py: git diff {revision} failed: {result.stderr.strip()}")
+    lines = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", result.stdout, re.M):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        lines.update(range(start, start + count))
+    if not lines:
+        sys.exit(f"draw.py: no line of {path} differs from {revision}")
+    return lines
+
+
+def candidates(kind, rows, only=None):
     """Every line of the given kind with the faults that apply to it."""
     taken = {(row["file"], row["line"], row["operator"]) for row in rows}
     found = []
     for path in operators.candidate_files(ROOT):
+        if only is not None and path != only[0]:
+            continue
         file_kind = operators.kind_of(path)
         if (kind == "rtl") != (file_kind == "rtl"):
             continue
@@ -77,7 +94,7 @@ def candidates(kind, rows):
             lines = handle.read().split("\n")
         excluded = simulation_only(lines) if file_kind == "rtl" else set()
         for number, text in enumerate(lines, 1):
-            if number in excluded:
+            if number in excluded or (only is not None and number not in only[1]):
                 continue
             faults = {name: mutated for name, mutated in operators.applicable(file_kind, text).items()
                       if (path, str(number), name) not in taken}
@@ -91,10 +108,10 @@ def next_id(rows):
     return f"M{max(numbers, default=0) + 1}"
 
 
-def draw_row(seed, kind, rows):
+def draw_row(seed, kind, rows, only=None):
     row_id = next_id(rows)
     generator = random.Random(f"{seed}:{row_id}")
-    pool = candidates(kind, rows)
+    pool = candidates(kind, rows, only)
     if not pool:
         sys.exit(f"draw.py: no {kind} line takes any fault")
     path, number, text, faults = generator.choice(pool)
@@ -117,6 +134,8 @@ def main():
     parser.add_argument("--drop", metavar="ID", help="remove a row that does not build or whose logic is gone")
     parser.add_argument("--note", default="", help="reason recorded with --equivalent or given for --drop")
     parser.add_argument("--follow", action="store_true", help="move rows to where their lines are now")
+    parser.add_argument("--changed", nargs=2, metavar=("REVISION", "FILE"),
+                        help="draw the RTL rows from the lines of FILE that differ from REVISION")
     arguments = parser.parse_args()
 
     seed, rows = read_table()
@@ -161,8 +180,12 @@ def main():
             sys.exit(f"draw.py: no row {arguments.drop}")
         print(f"draw.py: dropped {arguments.drop}: {arguments.note}")
 
+    only = None
+    if arguments.changed:
+        revision, path = arguments.changed
+        only = (path, changed_lines(revision, path))
     for _ in range(arguments.rtl):
-        rows.append(draw_row(seed, "rtl", rows))
+        rows.append(draw_row(seed, "rtl", rows, only))
     for _ in range(arguments.settings):
         rows.append(draw_row(seed, "settings", rows))
     for _ in range(arguments.flow):
