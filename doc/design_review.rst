@@ -9,7 +9,12 @@ the same plan. Rows SP-1 to SP-3 were found while the specification was
 written. Row ST-1 comes from the slip statistics with carrier drops, and
 rows FP-1 to FP-4 from a review of the core floorplan (core regions, the
 DSP row check and the rule that leaves LUTs free of a region) by a
-reviewer who had the requirements and the changed plan only. The status of each covering test is in the README's known issues.
+reviewer who had the requirements and the changed plan only. Rows CR-1 to
+CR-5 come from the review of the plan for the shell update and the 16QAM
+estimator change, and rows CR-6 to CR-9 from a review of the changed
+specification by a reviewer who had the requirements and that
+specification only. The status of each covering test is in the README's
+known issues.
 Top-level tests run with ``sim/run_top.sh`` and model unit tests with
 ``make -C model test``.
 
@@ -226,8 +231,8 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
      - One figure: the built estimator has 16 multipliers and grows by at
        most a tenth (17.6), so the check reserves one more per estimator
        (17) and the rows hold at most 33, 34 and 33 of 52, under the limit
-       of 46. Once the estimator has grown, the reserve still adds one
-       (34, 36 and 34), which errs on the safe side.
+       of 46. The release 1.1 estimator keeps 16 multipliers, so the
+       rows stay at 33, 34 and 33. One of 17 would give 34, 36 and 34.
      - ``constraints/test_regions.py`` (an estimator box of 16 sites must
        fail, one of 17 must pass)
    * - FP-4
@@ -242,4 +247,95 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
      - ``tests/cases/regfile`` reset skew bench; top-level tests
        ``reset_core``, ``reset_together``, ``core_reset_capture``; the
        release 1.0.1 run names the worst core_clk path of every seed
-
+   * - CR-1
+     - At linewidth x T 8e-6 the half-window mean difference has a
+       standard deviation of 483 units, so the threshold of 2,048 lies
+       4.2 standard deviations out and release 1.0 gives 84 false slips
+       in 10^9 symbols at qam16-noisy. A perfect estimator sees the same
+       wander.
+     - high
+     - The model measured both shares (detector fed the channel phase: 79
+       of the 84 remain). THRESHOLD_PHASE is a per-variant constant,
+       2,560 in 16QAM from release 1.1 and 2,048 in QPSK.
+     - runs/model-stats-qam16-noisy.md (0 false slips in 10^9 symbols at
+       qam16-noisy, injected slips at all four 16QAM points)
+   * - CR-2
+     - Natural slips pooled with injected ones cap the localized share at
+       98.9%, and a 700-symbol excursion localizes up to 324 symbols early
+       and counts as a miss and a false slip.
+     - high
+     - A natural slip is an offset to the channel phase that holds a new
+       quadrant for N entries outside drops, reported apart from injected
+       slips. Decisions on shorter excursions are reported and not
+       counted as false.
+     - model unit test of the labels (``tests/cases/model``); top-level
+       test ``noisy_natural_slip``; runs/model-stats-qam16-noisy.md
+   * - CR-3
+     - The shell region rule read each netlist, and the 16QAM core_clk
+       limit was the register file's counter flush (92.24 MHz, 0.27 ns
+       of slack), so a changed core could force a shell change.
+     - high
+     - Shell update (release 1.0.1): shell units synthesized alone and
+       held by hierarchy, a register file region, the flush path
+       pipelined, and ``make release`` fails when a shell unit's
+       fingerprint or the shell constraints move.
+     - runs/release-1.0.1.md; runs/shell-check.md; the release 1.1 run's
+       shell check
+   * - CR-4
+     - The detector's restart run equalled the estimator window L, so a
+       shorter window would restart on the erasure bursts of the
+       statistics (1.6% of slips lost at L = 48, 24% at L = 32).
+     - medium
+     - RESTART_RUN is a detector constant of 64 whatever L is. The
+       release 1.1 estimator keeps L = 64.
+     - model unit test (restart run 64 with L = 32); erasure runs in
+       runs/model-stats-qam16-noisy.md
+   * - CR-5
+     - Three growth figures (20, 18 and 17 multipliers per estimator) and
+       an EBR figure of 108 or more in the budgets.
+     - low
+     - One figure: at most 17 multipliers and 6 EBRs per estimator,
+       rows of 33, 34 and 33 of 52, and one multiplier reserved per
+       estimator in the region check. The release 1.1 estimator has 16
+       multipliers and 6 EBRs.
+     - ``constraints/test_regions.py``; DSP rows of runs/release-1.1.md
+   * - CR-6
+     - With keys S_b >>> 9, a window of one or two symbols gives K_b = 0
+       for every b, so the estimate falls to -2,048 whatever the phase.
+       Erasure runs of 49 to 63 entries (a clock stall under 1 us) do not
+       restart the detector, and at qam16-noisy 398 bursts of 63 entries
+       gave 81 slips (release 1.0 gave 97 on its own).
+     - medium
+     - From release 1.1 the 16QAM estimate holds its last value while
+       the window has fewer than 32 symbols (L/2), so the unwrap keeps
+       its state. Bursts of 40 to 80 entries then leave 7 slips in about
+       64,000 bursts per point.
+     - model unit test "estimate hold on a short window"; estimator unit
+       bench with erasure runs of 32 to 63 (a hold of 16 fails it);
+       burst sweeps in runs/model-stats-qam16-noisy.md
+   * - CR-7
+     - After a detector restart at r, a slip at r + x is never decided for
+       x below 640 and is placed at r + 1,024 up to about x = 990, but the
+       natural-slip label excluded only the L entries after a return.
+     - low
+     - The specification states the blind zone, and the statistics report
+       slips within N entries of a detector restart apart. Restarts from
+       erasure runs of 64 to 80 entries still lose slips (README known
+       issues).
+     - model unit test "slips after a detector restart"; label cases in
+       ``tests/cases/model``
+   * - CR-8
+     - The margin at qam16-noisy was stated as 1.25 in linewidth from one
+       false slip in 10^8 symbols, whose 95% bound is 4.7 times the bar.
+     - low
+     - 10^9 symbols at 9e-6 (0 false slips) and 1.0e-5 (11, a miss) put
+       the margin at 1.125 or more and below 1.25. Raising the threshold
+       cannot buy more, because misses rise.
+     - runs/model-stats-qam16-noisy.md
+   * - CR-9
+     - Derived figures that did not follow from their inputs: the release
+       1.1 latency range, a loss figure and a miss ratio.
+     - low
+     - The latency is given as the release 1.0 figure plus 44 ns until
+       measured, and the other two figures are corrected.
+     - the release 1.1 latency in runs/release-1.1.md

@@ -183,8 +183,10 @@ built estimator has 16 multipliers, and 16 x 1.1 = 17.6, so the grown one
 has at most 17 and you must keep room for one more multiplier in each
 estimator. The 16QAM image then needs 25 multipliers per carrier and 100 in
 all, against 156 sites. The region script adds the one to whatever count
-the estimator has, so once the estimator has grown it still keeps a spare
-multiplier per estimator, and the rows then count 34, 36 and 34.
+the estimator has. The release 1.1 estimator interpolates between test
+phases with no new multiplier, so it keeps 16 and the rows still count 33,
+34 and 33 with the spare. An estimator that did take its 17th multiplier
+would make them 34, 36 and 34, still under the limit of 46.
 
 DSP row split
 -------------
