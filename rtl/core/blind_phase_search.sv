@@ -386,30 +386,7 @@ module blind_phase_search import demod_pkg::*; #(
     end
   end
 
-  // Form the spread and the total of the rises
-  // A total of zero is taken as one, so that the quotient below is zero.
-  logic valid_7;
-  logic [CARRIED_WIDTH-1:0] tag_7;
-  logic [SELECT_WIDTH-1:0] index_7;
-  logic toward_right_7;
-  logic [RISE_WIDTH:0] spread_7, total_7;
-
-  always_ff @(posedge clk) begin
-    logic signed [RISE_WIDTH+1:0] difference;
-    logic [RISE_WIDTH:0] total;
-    difference = (RISE_WIDTH+2)'(rise_left) - (RISE_WIDTH+2)'(rise_right);
-    total = (RISE_WIDTH+1)'(rise_left) + (RISE_WIDTH+1)'(rise_right);
-    valid_7 <= rst ? 1'b0 : level_valid[LEVELS];
-    tag_7 <= level_tag[LEVELS];
-    index_7 <= node_index[1];
-    toward_right_7 <= !difference[RISE_WIDTH+1];
-    spread_7 <= (RISE_WIDTH+1)'(difference[RISE_WIDTH+1] ? -difference : difference);
-    total_7 <= {total[RISE_WIDTH:1], total[0] | (total == '0)};
-  end
-
-  // Divide the spread by the total, one quotient bit per stage
-  // The spread never exceeds the total, so the quotient is floor(8 * spread
-  // / total) limited to 7.
+  // Divider stages, stage 0 holding the spread and the total
   localparam int FRACTION_BITS = 3;
 
   logic [FRACTION_BITS:0] divide_valid;
@@ -417,21 +394,38 @@ module blind_phase_search import demod_pkg::*; #(
   logic [FRACTION_BITS:0][SELECT_WIDTH-1:0] divide_index;
   logic [FRACTION_BITS:0] divide_toward_right;
   logic [FRACTION_BITS-1:0][RISE_WIDTH:0] divide_remainder, divide_total;
-  logic [FRACTION_BITS:0][FRACTION_BITS-1:0] divide_quotient;
+  logic [FRACTION_BITS:1][FRACTION_BITS-1:0] divide_quotient;
 
-  assign divide_valid[0] = valid_7;
-  assign divide_tag[0] = tag_7;
-  assign divide_index[0] = index_7;
-  assign divide_toward_right[0] = toward_right_7;
-  assign divide_remainder[0] = spread_7;
-  assign divide_total[0] = total_7;
-  assign divide_quotient[0] = '0;
+  // Form the spread and the total of the rises
+  // A total of zero is taken as one, so that the quotient below is zero.
+  always_ff @(posedge clk) begin
+    logic signed [RISE_WIDTH+1:0] difference;
+    logic [RISE_WIDTH:0] total;
+    difference = (RISE_WIDTH+2)'(rise_left) - (RISE_WIDTH+2)'(rise_right);
+    total = (RISE_WIDTH+1)'(rise_left) + (RISE_WIDTH+1)'(rise_right);
+    divide_valid[0] <= rst ? 1'b0 : level_valid[LEVELS];
+    divide_tag[0] <= level_tag[LEVELS];
+    divide_index[0] <= node_index[1];
+    divide_toward_right[0] <= !difference[RISE_WIDTH+1];
+    divide_remainder[0] <= (RISE_WIDTH+1)'(difference[RISE_WIDTH+1] ? -difference : difference);
+    divide_total[0] <= {total[RISE_WIDTH:1], total[0] | (total == '0)};
+  end
 
+  // Divide the spread by the total, one quotient bit per stage
+  // The spread never exceeds the total, so the quotient is floor(8 * spread
+  // / total) limited to 7.
   for (genvar step = 0; step < FRACTION_BITS; step++) begin : divide
     logic [RISE_WIDTH+1:0] doubled, reduced;
+    logic [FRACTION_BITS-2:0] quotient_before;
 
     assign doubled = {divide_remainder[step], 1'b0};
     assign reduced = doubled - (RISE_WIDTH+2)'(divide_total[step]);
+
+    if (step == 0) begin : first
+      assign quotient_before = '0;
+    end else begin : later
+      assign quotient_before = divide_quotient[step][FRACTION_BITS-2:0];
+    end
 
     always_ff @(posedge clk) begin
       divide_valid[step+1] <= rst ? 1'b0 : divide_valid[step];
@@ -455,14 +449,14 @@ module blind_phase_search import demod_pkg::*; #(
         end else if (load) begin
           divide_index[step+1] <= divide_index[step];
           divide_toward_right[step+1] <= divide_toward_right[step];
-          divide_quotient[step+1] <= {divide_quotient[step][FRACTION_BITS-2:0], !reduced[RISE_WIDTH+1]};
+          divide_quotient[step+1] <= {quotient_before, !reduced[RISE_WIDTH+1]};
         end
       end
     end else begin : pass
       always_ff @(posedge clk) begin
         divide_index[step+1] <= divide_index[step];
         divide_toward_right[step+1] <= divide_toward_right[step];
-        divide_quotient[step+1] <= {divide_quotient[step][FRACTION_BITS-2:0], !reduced[RISE_WIDTH+1]};
+        divide_quotient[step+1] <= {quotient_before, !reduced[RISE_WIDTH+1]};
       end
     end
 
