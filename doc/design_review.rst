@@ -336,6 +336,7 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
      - Derived figures that did not follow from their inputs: the release
        1.1 latency range, a loss figure and a miss ratio.
      - low
-     - The latency is given as the release 1.0 figure plus 44 ns until
-       measured, and the other two figures are corrected.
+     - The latency is derived as the release 1.0 figure plus 44 ns and
+       measured in the release 1.1 run (52.590 to 53.301 us), and the
+       other two figures are corrected.
      - the release 1.1 latency in runs/release-1.1.md

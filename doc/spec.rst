@@ -645,10 +645,10 @@ core cycles (44 ns), from 16 to 20 cycles between the entry that completes a
 window and the estimate of its centre entry (the estimator unit testbench
 reports both). The hold adds no stage. The 16QAM latency of release 1.1 is
 therefore the release 1.0 figure plus 44 ns. Release 1.0 measured 52.546 to
-53.251 us over its four carriers, so release 1.1 should give 52.590 to
-53.295 us, which still rounds to 52.6 to 53.3 us. This is derived, not
-measured on the release 1.1 RTL. The latency stays fixed, because the added
-stages are a fixed number of cycles.
+53.251 us over its four carriers, and the long run of release 1.1 measured
+52.590 to 53.301 us (means 52.760 to 53.084 us, at most 394 ns of spread on
+a carrier). The latency stays fixed, because the added stages are a fixed
+number of cycles.
 
 Clock domains and resets
 ------------------------
