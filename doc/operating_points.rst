@@ -827,3 +827,351 @@ off). They take about 50 minutes on five cores:
    demod_model stats --variant qam16 --point 3 --mode false --symbols 20000000 --chunks 12 --threads 5 --seed 1 --revision 1.1 --erasures --burst-length 60 --burst-spacing 5000 --drop-spacing 4000000000
    demod_model stats --variant qam16 --point all --mode inject --slips 10000 --chunks 50 --threads 5 --seed 1 --revision 1.1 --erasures --burst-longest 80
    demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --threads 5 --seed 1 --revision 1.1 --erasures --burst-longest 80
+
+Release 1.1 at a residual offset and long erasure runs
+------------------------------------------------------
+
+The operating points assume a residual carrier offset of 400 Hz and erasure
+bursts of at most 48 entries. This section gives release 1.1 outside those
+conditions, with offsets of up to 10 kHz and with erasure runs up to the
+longest one in which the carrier stays up, 475 entries. Every figure comes
+from the release 1.1 model with seed 1, and the commands are at the end of
+the section. 1 kHz is 1.25e-5 cycles per symbol at 80 MBd. Release 1.1
+misses both bars well inside this envelope, and the slip detector limits
+everywhere, through its threshold at an offset and through its restart
+with long erasure runs.
+
+Offset margin
+~~~~~~~~~~~~~
+
+A constant offset f (cycles per symbol) turns the unwrapped phase by
+16,384 f units per entry, so it adds 16,384 f N units to the mean step that
+the detector tests (specification, section Slip detector). That is 419
+units per kHz in QPSK and 210 in 16QAM, against thresholds of 2,048 and
+2,560 units. The tables give the false slips in 10^8 symbols at the
+noisiest point of each variant and the share of 10,000 injected slips that
+were localized and corrected at every point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset (kHz)
+     - QPSK 0, false slips in 10^8
+     - 16QAM 3, false slips in 10^8
+   * - 0
+     - 0
+     - 0
+   * - +1, -1
+     - 0, 0
+     - 0, 0
+   * - +2, -2
+     - 0, 0
+     - 1, 2
+   * - +3, -3
+     - 98, 100
+     - not run
+   * - +4, -4
+     - 5,023, 5,041
+     - 48, 47
+   * - +6, -6
+     - not run
+     - 731, 728
+   * - +8, -8
+     - not run
+     - 4,915, 4,993
+   * - +10, -10
+     - 0, 0 (no decision at all)
+     - 16,381, 16,813
+
+The false-slip runs of 10^8 symbols give a 95% bound of 3.0e-8 per symbol
+when they find no false slip, so they cannot show the bar of 1e-8 alone.
+Runs of 10^9 symbols decide it at ``qam16-noisy``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset (kHz)
+     - Decisions in 10^9 symbols
+     - False slips
+     - Upper bound
+   * - +1
+     - 2, one at a natural slip
+     - 1
+     - 4.7e-9
+   * - -1
+     - 2, both at natural slips
+     - 0
+     - 3.0e-9
+   * - +2
+     - 17, three at natural slips
+     - 14
+     - 2.2e-8
+   * - -2
+     - 16, one at a natural slip
+     - 15
+     - 2.3e-8
+
+At ``qpsk-long`` 10^9 symbols gave 1 false slip at +2 kHz (bound 4.7e-9)
+and 3 at -2 kHz (bound 7.8e-9), with 4 and 6 decisions at natural slips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset (kHz)
+     - QPSK 0
+     - QPSK 1
+     - QPSK 2
+     - 16QAM 0
+     - 16QAM 1
+     - 16QAM 2
+     - 16QAM 3
+   * - 0
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 99.90%
+   * - +1
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 99.77%
+   * - -1
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 99.80%
+   * - +2
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 99.40%
+   * - -2
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 99.58%
+   * - +3
+     - 99.55%
+     - 100.00%
+     - 100.00%
+     - not run
+     - not run
+     - not run
+     - not run
+   * - -3
+     - 99.61%
+     - 99.99%
+     - 100.00%
+     - not run
+     - not run
+     - not run
+     - not run
+   * - +4
+     - 76.47%
+     - 93.14%
+     - 99.87%
+     - 99.99%
+     - 100.00%
+     - 100.00%
+     - 95.97%
+   * - -4
+     - 76.81%
+     - 94.06%
+     - 99.90%
+     - 100.00%
+     - 100.00%
+     - 100.00%
+     - 95.81%
+   * - +6
+     - not run
+     - not run
+     - not run
+     - 96.70%
+     - 99.25%
+     - 99.95%
+     - 84.63%
+   * - -6
+     - not run
+     - not run
+     - not run
+     - 96.57%
+     - 99.26%
+     - 100.00%
+     - 84.04%
+   * - +8
+     - not run
+     - not run
+     - not run
+     - 58.34%
+     - 54.32%
+     - 51.40%
+     - 62.05%
+   * - -8
+     - not run
+     - not run
+     - not run
+     - 59.72%
+     - 56.02%
+     - 50.82%
+     - 61.61%
+   * - +10
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 48.20%
+     - 48.99%
+     - 50.13%
+     - 32.48%
+   * - -10
+     - 0.00%
+     - 0.00%
+     - 0.00%
+     - 49.86%
+     - 50.98%
+     - 49.87%
+     - 32.09%
+
+Every false slip that the runs list (up to 40 per run) has the sign of the
+offset, so the offset term simply stands in for part of the phase wander.
+At ``qpsk-long`` the Wiener wander of D/N has a standard deviation of about
+241 units, and the threshold
+stands 5.0 deviations beyond the offset term at 2 kHz, 3.3 at 3 kHz and
+1.5 at 4 kHz. At ``qam16-noisy`` the wander is 483 units, and the threshold
+stands 5.3 deviations out at zero offset, 4.4 at 2 kHz and 3.6 at 4 kHz.
+So ``qam16-noisy`` meets the false-slip bar at 1 kHz and misses it at
+2 kHz, and ``qpsk-long`` meets it at 2 kHz and
+misses it at 3 kHz.
+
+A slip against the offset lowers the peak of D/N from a quadrant (4,096
+units) by the offset term, and that is how ``qam16-noisy`` loses its
+injected slips (almost all of them misses, 10 at zero offset, 42 and 59 at
+2 kHz, about 400 at 4 kHz). At ``qpsk-long`` and ``qpsk-medium`` the losses
+at 4 kHz come from the false arming, which adds wrong signs, extra
+decisions and rotated outputs to the misses. Once the offset term passes
+the threshold (4.9 kHz in QPSK) the detector arms at its first full window
+and never falls back below the threshold, so it decides nothing. This is
+why QPSK shows no false slip at 10 kHz and localizes no injected slip
+there. In 16QAM a slip against the offset no longer reaches the threshold
+once the offset term exceeds 4,096 - 2,560 = 1,536 units (7.3 kHz), so at
+10 kHz half of the slips are missed at every point.
+The noisier points lose slips first as the peak approaches the threshold.
+At 6 kHz ``qam16-low`` already misses the bar (96.6 and 96.7%), while
+``qam16-medium`` and ``qam16-high`` still meet it.
+
+The estimator does not limit in this range. Its 64-symbol window turns
+only 2.9 degrees at 10 kHz, and with the detector fed the channel phase
+(``--detector-input channel``, 10^8 symbols at +4 kHz) the false slips
+fall only from 5,023 to 4,049 at ``qpsk-long`` and from 48 to 43 at
+``qam16-noisy``.
+
+Erasure runs up to the longest undeclared run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs take the bursts and drops of section Erasures and carrier drops,
+with bursts of 1 to 475 entries (``--burst-longest 475``) and the points'
+own 400 Hz offset. The percentage is of the injected slips that are
+judged, and the slips within N after a restart are listed apart, as the
+specification defines them (section Operating points and statistics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Injected slips localized and corrected
+     - Missed with a restart within W
+     - Within N after a restart, localized
+     - Natural slips in the reference runs, corrected
+   * - QPSK 0
+     - 1,961 of 5,928 (33.08%)
+     - 3,955
+     - 4,072, 27
+     - 1,259, 29
+   * - QPSK 1
+     - 2,067 of 6,054 (34.14%)
+     - 3,985
+     - 3,946, 26
+     - 248, 5
+   * - QPSK 2
+     - 2,028 of 5,953 (34.07%)
+     - 3,925
+     - 4,047, 25
+     - 10, 0
+   * - 16QAM 0
+     - 5,404 of 7,774 (69.51%)
+     - 2,370
+     - 2,226, 52
+     - 0
+   * - 16QAM 1
+     - 5,445 of 7,844 (69.42%)
+     - 2,399
+     - 2,156, 54
+     - 0
+   * - 16QAM 2
+     - 5,436 of 7,915 (68.68%)
+     - 2,479
+     - 2,085, 64
+     - 0
+   * - 16QAM 3
+     - 5,420 of 7,871 (68.86%)
+     - 2,447
+     - 2,129, 40
+     - 0
+
+In 10^8 symbols at the noisiest points the detector made no false slip, but
+only 26% (QPSK) and 55% (16QAM) of the entries had a full detector window,
+so the 95% bounds of 1.14e-7 and 5.47e-8 per exposed symbol cannot show
+the bar. ``qpsk-long`` had 824 natural slips outside the restart zones (20
+corrected, 4 of two quadrants) and 2,209 inside them, and ``qam16-noisy``
+had none outside and one inside.
+
+The restart at the 64th erasure limits here. Bursts of 64 to 475 entries
+are 412 of the 475 lengths, so the detector restarts about once every 4,600
+entries (21,634 restarts in 10^8 symbols), hardly more than the QPSK window
+of 2N = 4,096 entries. A restart within W after
+a slip discards the slip before its decision, which is the cause of all but
+12 of the 21,572 misses. The slips judged apart are no better off, because
+only 0.6% (QPSK) and 2.4% (16QAM) of them got a decision within 32 entries.
+Counted with them, 19.9% (QPSK 0) and 54.6% (16QAM 0) of all injected slips
+are localized and corrected.
+
+QPSK has no estimate hold, so a burst longer than L/2 leaves the
+fourth-power estimates near its middle to noise, and the unwrap often moves
+by a quadrant inside the burst. The restart discards almost all of those
+slips. With these bursts the 16QAM hold keeps its points free of natural
+slips, as it did with bursts of up to 80 entries.
+
+Commands
+~~~~~~~~
+
+The runs below take 14 to 19 s per 10^8 symbols and about 25 s (16QAM) or
+38 s (QPSK) per point of 10,000 injected slips on two threads. ``--offset``
+replaces the point's offset in cycles per symbol (``1.25e-5`` for 1 kHz),
+and the runs of 10^9 symbols were made only where 10^8 symbols could not
+decide the false-slip bar.
+
+.. code-block:: text
+
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 --chunks 60 --threads 2 --seed 1 --offset 2.5e-5
+   demod_model stats --variant qam16 --point all --mode inject --slips 10000 --chunks 50 --threads 2 --seed 1 --offset -1.25e-4
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --threads 2 --seed 1 --offset 1.25e-5
+   demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 2 --seed 1 --erasures --burst-longest 475
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 100000000 --chunks 60 --threads 2 --seed 1 --erasures --burst-longest 475
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 --chunks 60 --threads 2 --seed 1 --offset 5e-5 --detector-input channel
+
+The run record ``runs/model-stats-1.1-envelope.md`` lists every run with its
+result lines.
