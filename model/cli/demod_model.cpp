@@ -18,6 +18,7 @@
 #include "carrier_pipeline.h"
 #include "channel.h"
 #include "natural_slips.h"
+#include "phase_estimator.h"
 
 using namespace demod;
 
@@ -79,15 +80,19 @@ OperatingPoint point_from(const Options &options, bool qam16, int index) {
   point.es_n0_db = options.real("es-n0", point.es_n0_db);
   point.linewidth_symbol = options.real("linewidth", point.linewidth_symbol);
   point.frequency_offset = options.real("offset", point.frequency_offset);
+  point.offset_step = options.real("offset-step", 0.0);
+  point.offset_step_period = options.number("offset-step-period", 0);
+  if (point.offset_step != 0.0 && point.offset_step_period <= 0) fail("--offset-step needs --offset-step-period");
   point.llr_scale = int(options.number("llr-scale", point.llr_scale));
+  point.gain_db = options.real("gain-db", point.gain_db);
   return point;
 }
 
 // Take the model revision and the detector options of the statistics runs
 Config config_from(const Options &options, bool qam16) {
-  std::string revision = options.text("revision", "1.1");
-  if (revision != "1.0" && revision != "1.1") fail("--revision must be 1.0 or 1.1");
-  Config config = Config::for_variant(qam16, revision == "1.1" ? 1 : 0);
+  std::string revision = options.text("revision", "1.2");
+  if (revision != "1.0" && revision != "1.1" && revision != "1.2") fail("--revision must be 1.0, 1.1 or 1.2");
+  Config config = Config::for_variant(qam16, revision == "1.2" ? 2 : (revision == "1.1" ? 1 : 0));
   config.threshold_phase = int(options.number("threshold", config.threshold_phase));
   config.est_hold_below = int(options.number("hold-below", config.est_hold_below));
   std::string input = options.text("detector-input", "estimate");
@@ -98,7 +103,7 @@ Config config_from(const Options &options, bool qam16) {
 
 void print_config(const Config &config) {
   std::printf("  revision %s, THRESHOLD_PHASE %d, estimate held below %d symbols, detector fed the %s\n",
-              config.revision ? "1.1" : "1.0", config.threshold_phase, std::max(1, config.est_hold_below),
+              config.revision == 2 ? "1.2" : (config.revision ? "1.1" : "1.0"), config.threshold_phase, std::max(1, config.est_hold_below),
               config.detect_channel_phase ? "channel phase" : "estimate");
 }
 
@@ -106,8 +111,8 @@ void print_config(const Config &config) {
 int channel_units(const ChannelSymbol &symbol) { return int(std::llround(symbol.phase) & 16383); }
 
 void print_point(const OperatingPoint &point) {
-  std::printf("  Es/N0 %.2f dB, linewidth*T %.2e, offset %.2e cycles/symbol, LLR_SCALE %d\n", point.es_n0_db,
-              point.linewidth_symbol, point.frequency_offset, point.llr_scale);
+  std::printf("  Es/N0 %.2f dB, linewidth*T %.2e, offset %.2e cycles/symbol, LLR_SCALE %d, gain error %+.2f dB\n",
+              point.es_n0_db, point.linewidth_symbol, point.frequency_offset, point.llr_scale, point.gain_db);
 }
 
 uint64_t chunk_seed(uint64_t seed, bool qam16, int point, int chunk) {
@@ -320,6 +325,8 @@ struct ErasureOptions {
   int64_t drop_spacing = 262144;  // false-slip runs
   int drop_shortest = 2400;       // 30 us at 80 MBd
   int drop_longest = 3000;
+  int declare_after = 90;         // entries of a drop before up falls
+  int slips_per_drop = 4;         // injected runs, 0 for no drops
 };
 
 ErasureOptions erasures_from(const Options &options) {
@@ -330,6 +337,11 @@ ErasureOptions erasures_from(const Options &options) {
   erasures.burst_length = int(options.number("burst-length", 0));
   if (erasures.burst_length > 0) erasures.burst_longest = erasures.burst_length;
   erasures.drop_spacing = options.number("drop-spacing", erasures.drop_spacing);
+  erasures.declare_after = int(options.number("declare-after", erasures.declare_after));
+  erasures.slips_per_drop = int(options.number("slips-per-drop", erasures.slips_per_drop));
+  long long drop_length = options.number("drop-length", 0);
+  if (drop_length > 0) erasures.drop_shortest = erasures.drop_longest = int(drop_length);
+  if (erasures.declare_after < 0) fail("--declare-after must not be negative");
   if (erasures.burst_spacing < 2 * erasures.burst_longest || erasures.burst_longest < 1)
     fail("--burst-spacing must be at least twice --burst-longest");
   return erasures;
@@ -341,8 +353,9 @@ void print_erasures(const ErasureOptions &erasures) {
     std::printf("  erasure bursts of exactly %d entries,", erasures.burst_length);
   else
     std::printf("  erasure bursts of 1 to %d entries,", erasures.burst_longest);
-  std::printf(" starts %lld entries apart on average; drops of %d to %d entries\n",
-              (long long)erasures.burst_spacing, erasures.drop_shortest, erasures.drop_longest);
+  std::printf(" starts %lld entries apart on average; drops of %d to %d entries, declared from their entry %d\n",
+              (long long)erasures.burst_spacing, erasures.drop_shortest, erasures.drop_longest,
+              erasures.declare_after + 1);
 }
 
 // Entry n of a stream with bursts and drops, asked in order. A drop is a run
@@ -354,6 +367,7 @@ class ErasureStream {
   struct Entry {
     bool erased = false;
     bool in_drop = false;
+    bool declared = false;  // up has fallen, from the drop's entry declare_after on
     bool returned = false;  // first symbol after a drop
   };
 
@@ -376,6 +390,7 @@ class ErasureStream {
     }
     if (drop_ < drops_.size() && n >= drops_[drop_].first) {
       entry.erased = entry.in_drop = true;
+      entry.declared = n >= drops_[drop_].first + options_.declare_after;
       ++dropped_;
       while (next_burst_ <= n) next_burst_ += draw_gap();
       return entry;
@@ -663,6 +678,7 @@ int command_ber(const Options &options) {
 
   std::printf("%s point %d (%s), LLR_SCALE %d, %lld symbols per case\n", qam16 ? "16QAM" : "QPSK", point_index,
               point.name, scale, symbols);
+  print_point(point);
   print_config(config);
   for (const auto &item : cases) {
     std::vector<BerResult> parts = run_chunks<BerResult>(chunks, threads, [&](int chunk) {
@@ -693,6 +709,7 @@ int command_scale(const Options &options) {
   for (int scale = first; scale <= last; scale += step) scales.push_back(scale);
   if (std::find(scales.begin(), scales.end(), point.llr_scale) == scales.end()) scales.push_back(point.llr_scale);
   std::sort(scales.begin(), scales.end());
+  print_point(point);
   std::vector<BerResult> results = run_chunks<BerResult>(int(scales.size()), threads, [&](int n) {
     return measure_ber(config, point, chunk_seed(seed, qam16, point_index, 0), symbols, scales[n]);
   });
@@ -728,6 +745,10 @@ struct InjectChunk {
   long long corrected = 0;
   long long after_restart = 0;            // judged apart
   long long after_restart_localized = 0;
+  long long blind_zone = 0;               // before the first drift term, judged apart
+  long long blind_zone_localized = 0;
+  long long at_declaration = 0;           // decisions at a declaration, injected run
+  long long at_declaration_localized = 0;
   long long missed = 0;
   long long missed_at_restart = 0;  // a restart within W after the slip
   long long wrong_sign = 0;
@@ -737,6 +758,7 @@ struct InjectChunk {
   NaturalTally natural;
   long long symbols = 0;
   long long k0_error_histogram[65] = {};  // k0 - k0_true + 32, clipped
+  long long localized_histogram[65] = {};  // k0 - k0_true + 32, localized slips only
   long long longest_span = 0;             // kd - k0
   double seconds = 0.0;
   long long bursts = 0;
@@ -802,7 +824,8 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
   Random phase_step(seed ^ 0x7E7E7E7E7E7E7E7Eull);
   for (long long n = 0; n < slips; ++n) {
     erasures.keep_clear(plan[n].ks - 2, plan[n].ks + (1 << plan[n].log2_ramp) + 1);
-    if (n % 4 == 3) erasures.add_drop(plan[n].ks + window + 200);
+    int every = erasure_options.slips_per_drop;
+    if (every > 0 && n % every == every - 1) erasures.add_drop(plan[n].ks + window + 200);
   }
   DropTracking drop_tracking;
   RestartZones zones;
@@ -812,6 +835,8 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
   NaturalSlipLabeller labels(config.half_window);
   std::vector<Decision> reference_all;
   std::vector<std::pair<int64_t, long long>> offset_at_kd;
+  std::vector<int64_t> declaration_trigs;
+  int64_t ready_from = config.revision >= 2 ? -1 : 0;
   int64_t total = first + slips * spacing + config.span_depth + 64;
   for (int64_t n = 0; n < total; ++n) {
     ErasureStream::Entry entry = erasures.at(n);
@@ -819,8 +844,8 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
     const ChannelSymbol &symbol = channel.next();
     phase[n % 64] = symbol.phase;
     drop_tracking.entry(n, entry, config.est_window);
-    reference.push(entry.erased, !entry.in_drop, symbol.i, symbol.q, channel_units(symbol));
-    injected.push(entry.erased, !entry.in_drop, symbol.i, symbol.q, channel_units(symbol));
+    reference.push(entry.erased, !entry.declared, symbol.i, symbol.q, channel_units(symbol));
+    injected.push(entry.erased, !entry.declared, symbol.i, symbol.q, channel_units(symbol));
     if (!reference.est_valid()) continue;
     int64_t k = reference.estimate().index;
     bool zone = in_restart_zone(reference.detector().fill(), config);
@@ -846,7 +871,9 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
     if (injected.decision()) {
       long long n_slip = territory(injected.last_decision().k0);
       if (n_slip >= 0) plan[n_slip].injected_decisions.push_back(injected.last_decision());
+      if (injected.at_declaration()) declaration_trigs.push_back(injected.last_decision().k_trig);
     }
+    if (ready_from < 0 && injected.detector().drift_valid()) ready_from = k;
 
     // Compare outputs outside the exempt region of their slip
     const OutputEntry &a = reference.output();
@@ -868,9 +895,25 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
   result.drops = erasures.drops_done();
   result.drop_entries = erasures.drop_entries();
 
-  // Judge every slip, those in a restart zone apart
+  // Judge every slip, those in a restart zone or in the blind zone after reset apart
   for (const Slip &slip : plan) {
     int64_t k0_true = slip.ks + (1 << slip.log2_ramp) / 2 - 1;
+    bool at_declaration = false;
+    for (const Decision &decision : slip.injected_decisions)
+      for (int64_t trig : declaration_trigs) at_declaration |= decision.k_trig == trig;
+    if (at_declaration) {
+      ++result.at_declaration;
+      for (const Decision &decision : slip.injected_decisions)
+        result.at_declaration_localized += decision.sign == slip.sign && std::llabs(decision.k0 - k0_true) <= 32;
+    }
+    if (ready_from < 0 || k0_true + config.half_window - 1 < ready_from) {
+      ++result.blind_zone;
+      bool found = false;
+      for (const Decision &decision : slip.injected_decisions)
+        found |= decision.sign == slip.sign && std::llabs(decision.k0 - k0_true) <= 32;
+      result.blind_zone_localized += found;
+      continue;
+    }
     if (zones.holds(k0_true)) {
       ++result.after_restart;
       bool found = false;
@@ -906,6 +949,7 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
     }
     if (own.size() > 1) continue;
     ++result.localized;
+    ++result.localized_histogram[error + 32];
     if (slip.mismatch) {
       ++result.output_mismatch;
       continue;
@@ -943,6 +987,10 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
     total.corrected += part.corrected;
     total.after_restart += part.after_restart;
     total.after_restart_localized += part.after_restart_localized;
+    total.blind_zone += part.blind_zone;
+    total.blind_zone_localized += part.blind_zone_localized;
+    total.at_declaration += part.at_declaration;
+    total.at_declaration_localized += part.at_declaration_localized;
     total.missed += part.missed;
     total.missed_at_restart += part.missed_at_restart;
     total.wrong_sign += part.wrong_sign;
@@ -956,6 +1004,7 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
     total.drops += part.drops;
     total.drop_entries += part.drop_entries;
     for (int n = 0; n < 65; ++n) total.k0_error_histogram[n] += part.k0_error_histogram[n];
+    for (int n = 0; n < 65; ++n) total.localized_histogram[n] += part.localized_histogram[n];
     total.longest_span = std::max(total.longest_span, part.longest_span);
   }
   int low = 64, high = 0;
@@ -980,8 +1029,22 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
   if (total.after_restart > 0)
     std::printf("  within N after a detector restart, judged apart: %lld slips, %lld with a decision within 32\n",
                 total.after_restart, total.after_restart_localized);
+  if (config.revision >= 2)
+    std::printf("  before the first drift term after reset (blind zone), judged apart: %lld slips, %lld with a "
+                "decision within 32; slips decided at a declaration %lld, %lld of them within 32\n",
+                total.blind_zone, total.blind_zone_localized, total.at_declaration, total.at_declaration_localized);
   std::printf("  k0 - k0_true: mean %+.2f, range %d to %d (clipped at +-32), longest kd - k0 %lld\n",
               count ? sum / count : 0.0, low - 32, high - 32, total.longest_span);
+
+  // Give the spread of the localized slips alone, which the clipped range hides
+  int localized_low = 64, localized_high = 0;
+  for (int n = 0; n < 65; ++n)
+    if (total.localized_histogram[n]) {
+      localized_low = std::min(localized_low, n);
+      localized_high = std::max(localized_high, n);
+    }
+  if (total.localized > 0)
+    std::printf("  k0 - k0_true of the localized slips: range %d to %d\n", localized_low - 32, localized_high - 32);
   std::printf("  reference runs:\n");
   print_natural(total.natural);
   for (const std::string &event : total.natural.events) std::printf("  %s\n", event.c_str());
@@ -1008,6 +1071,10 @@ struct FalseChunk {
   long long restarts = 0;
   long long false_in_drop = 0;
   long long rotated_outside_drop = 0;  // entries of those spans outside the drop
+  long long at_declaration = 0;        // decisions at a declaration
+  long long false_at_declaration = 0;
+  long long false_after_return = 0;    // false, with k0 within 2W after a return
+  long long exempt = 0;                // entries where a decision is judged apart, not false
   std::vector<std::string> events;
 };
 
@@ -1033,6 +1100,8 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
     erasures.add_drop(start + int64_t(drop_jitter.next() % uint64_t(drop_spacing / 4)));
   DropTracking drop_tracking;
   int previous_fill = 0;
+  std::vector<int64_t> declaration_trigs;
+  std::vector<int64_t> returns;
 
   for (long long n = 0; n < symbols; ++n) {
     ErasureStream::Entry entry = erasures.at(n);
@@ -1040,7 +1109,7 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
     const ChannelSymbol &symbol = channel.next();
     phase[n % 64] = symbol.phase;
     drop_tracking.entry(n, entry, config.est_window);
-    pipeline.push(entry.erased, !entry.in_drop, symbol.i, symbol.q, channel_units(symbol));
+    pipeline.push(entry.erased, !entry.declared, symbol.i, symbol.q, channel_units(symbol));
     if (!pipeline.est_valid()) continue;
     int64_t k = pipeline.estimate().index;
     int fill = pipeline.detector().fill();
@@ -1056,6 +1125,8 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
       if (pipeline.correction() != 0) offset_at_kd.push_back({k, offset});
     }
     if (pipeline.decision()) decisions.push_back(pipeline.last_decision());
+    if (pipeline.decision() && pipeline.at_declaration()) declaration_trigs.push_back(pipeline.last_decision().k_trig);
+    if (entry.returned) returns.push_back(k);
     result.overflow += pipeline.overflow();
   }
   result.symbols = symbols;
@@ -1069,6 +1140,21 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
   result.natural = judge_natural(labels, decisions, offset_at_kd, window, kind, seed);
   result.natural.offset_changes = tracker.changes();
 
+  // Measure the entries within W of a natural slip or an excursion, where no
+  // decision can count as false
+  std::vector<std::pair<int64_t, int64_t>> exempt;
+  for (const NaturalSlip &slip : labels.slips()) exempt.push_back({slip.k - window, slip.k + window});
+  for (const Excursion &excursion : labels.excursions())
+    exempt.push_back({excursion.first - window, excursion.last + window});
+  std::sort(exempt.begin(), exempt.end());
+  int64_t covered_to = -1;
+  for (const auto &span : exempt) {
+    int64_t first = std::max<int64_t>({span.first, covered_to + 1, 0});
+    int64_t last = std::min<int64_t>(span.second, symbols - 1);
+    if (last >= first) result.exempt += last - first + 1;
+    covered_to = std::max(covered_to, span.second);
+  }
+
   // Count the decisions at neither a natural slip nor an excursion as false
   for (size_t n = 0; n < decisions.size(); ++n) {
     const Decision &decision = decisions[n];
@@ -1076,6 +1162,13 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
     result.false_slips += !near;
     std::pair<int64_t, int64_t> drop = erasures.drop_at(decision.k_trig);
     bool in_drop = drop.first >= 0;
+    bool at_declaration = std::find(declaration_trigs.begin(), declaration_trigs.end(), decision.k_trig) !=
+                          declaration_trigs.end();
+    bool after_return = false;
+    for (int64_t back : returns) after_return |= decision.k0 >= back - 64 && decision.k0 < back + 2 * window;
+    result.at_declaration += at_declaration;
+    result.false_at_declaration += !near && at_declaration;
+    result.false_after_return += !near && after_return;
     result.false_in_drop += !near && in_drop;
     if (!near && in_drop)
       result.rotated_outside_drop += std::max<int64_t>(0, drop.first - decision.k0) +
@@ -1084,7 +1177,9 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
     std::snprintf(line, sizeof line, "decision k0 %lld kd %lld sign %+d%s%s (seed %llu)", (long long)decision.k0,
                   (long long)decision.kd, decision.sign,
                   kind[n] == 1 ? " at a natural slip" : (kind[n] == 2 ? " at a shorter excursion" : " FALSE"),
-                  in_drop ? ", decided inside a drop" : "", (unsigned long long)seed);
+                  in_drop ? (at_declaration ? ", decided at a declaration" : ", decided inside a drop")
+                          : (after_return ? ", after a return" : ""),
+                  (unsigned long long)seed);
     result.events.push_back(line);
   }
   return result;
@@ -1125,6 +1220,10 @@ int stats_false(const Options &options, bool qam16, int point_index) {
     total.restarts += part.restarts;
     total.false_in_drop += part.false_in_drop;
     total.rotated_outside_drop += part.rotated_outside_drop;
+    total.at_declaration += part.at_declaration;
+    total.false_at_declaration += part.false_at_declaration;
+    total.false_after_return += part.false_after_return;
+    total.exempt += part.exempt;
     for (const std::string &event : part.events)
       if (total.events.size() < 40) total.events.push_back(event);
   }
@@ -1136,11 +1235,18 @@ int stats_false(const Options &options, bool qam16, int point_index) {
               qam16 ? "qam16" : "qpsk", point_index, total.symbols, total.exposed, total.decisions,
               total.natural.slips, total.false_slips, bound, total.overflow);
   print_natural(total.natural);
+  std::printf("  entries within W of a natural slip or an excursion, where a decision is not judged: %lld (%.2f%% of the "
+              "symbols); bound over the other exposed entries %.2e\n",
+              total.exempt, 100.0 * double(total.exempt) / double(total.symbols),
+              poisson_upper(total.false_slips) / double(std::max<long long>(1, total.exposed - total.exempt)));
   if (erasures.enabled)
     std::printf("  erasure bursts %lld (%lld entries), drops %lld (%lld entries), detector restarts %lld, "
                 "false slips decided inside a drop %lld (their spans hold %lld entries outside the drop)\n",
                 total.bursts, total.burst_entries, total.drops, total.drop_entries, total.restarts,
                 total.false_in_drop, total.rotated_outside_drop);
+  if (erasures.enabled)
+    std::printf("  decisions at a declaration %lld (false %lld), false slips with k0 within 2W after a return %lld\n",
+                total.at_declaration, total.false_at_declaration, total.false_after_return);
   std::printf("  time %.0f s\n", seconds_since(start));
   return 0;
 }
@@ -1232,6 +1338,136 @@ int command_stats(const Options &options) {
   return 0;
 }
 
+// rises, the blind phase search's interpolation rises over the window
+
+struct RiseChunk {
+  long long windows = 0;
+  long long largest = 0;
+  long long wrapped = 0;             // a rise of 16 or more
+  long long moved = 0;               // of those, the estimate changed by the wrap
+  long long inconsistent = 0;        // estimate differs with no rise wrapped
+  long long histogram[34] = {};      // larger rise of the window, 33 and over together
+  int largest_move = 0;
+  double error_square = 0.0;         // estimate against the channel phase
+  int largest_error = 0;
+  int largest_wrapped_error = 0;
+};
+
+// Interpolate as the specification does, but with the rises kept whole
+int interpolate_whole(int best, int64_t left, int64_t right) {
+  int64_t spread = std::llabs(left - right);
+  int64_t total = left + right;
+  int64_t fraction = total == 0 ? 0 : std::min<int64_t>(7, (spread << 3) / total);
+  int coarse = (best - BlindPhaseSearch::kPhases / 2) * (kQuadrant / BlindPhaseSearch::kPhases);
+  return wrapq(left >= right ? coarse + 16 * fraction : coarse - 16 * fraction);
+}
+
+RiseChunk rise_chunk(const OperatingPoint &point, uint64_t seed, long long symbols) {
+  constexpr int kPhases = BlindPhaseSearch::kPhases;
+  constexpr int kLength = 64;
+  RiseChunk result;
+  Channel channel(true, point, seed);
+  BlindPhaseSearch search;
+  std::vector<std::array<int32_t, kPhases>> distance(kLength);
+  std::vector<double> phase(kLength);
+  int64_t sums[kPhases] = {};
+
+  for (long long n = 0; n < symbols + kLength - 1; ++n) {
+    // Slide the window by one symbol
+    const ChannelSymbol &symbol = channel.next();
+    std::array<int32_t, kPhases> &slot = distance[n % kLength];
+    for (int b = 0; b < kPhases; ++b) sums[b] -= slot[b];
+    search.distances(symbol.i, symbol.q, slot.data());
+    for (int b = 0; b < kPhases; ++b) sums[b] += slot[b];
+    phase[n % kLength] = symbol.phase;
+    if (n < kLength - 1) continue;
+
+    // Take the whole rises of the winner's neighbours
+    int64_t key[kPhases];
+    for (int b = 0; b < kPhases; ++b) key[b] = sums[b] >> BlindPhaseSearch::kKeyShift;
+    int best = 0;
+    for (int b = 1; b < kPhases; ++b)
+      if (key[b] < key[best]) best = b;
+    int64_t left = key[(best + kPhases - 1) % kPhases] - key[best];
+    int64_t right = key[(best + 1) % kPhases] - key[best];
+    int64_t larger = std::max(left, right);
+    ++result.windows;
+    ++result.histogram[std::min<int64_t>(33, larger)];
+    result.largest = std::max<long long>(result.largest, larger);
+
+    // Compare the model's estimate with the whole-rise one and the channel
+    int estimate = BlindPhaseSearch::interpolate(sums);
+    int move = std::abs(wrapq(estimate - interpolate_whole(best, left, right)));
+    bool wrapped = larger >= 16;
+    int64_t centre = n - kLength / 2 + 1;
+    int error = std::abs(wrapq(estimate - std::llround(phase[centre % kLength])));
+    result.wrapped += wrapped;
+    result.moved += wrapped && move != 0;
+    result.inconsistent += !wrapped && move != 0;
+    result.largest_move = std::max(result.largest_move, move);
+    result.error_square += double(error) * error;
+    result.largest_error = std::max(result.largest_error, error);
+    if (wrapped) result.largest_wrapped_error = std::max(result.largest_wrapped_error, error);
+  }
+  return result;
+}
+
+int command_rises(const Options &options) {
+  if (!variant_of(options)) fail("rises takes --variant qam16");
+  std::vector<int> points;
+  if (options.text("point", "") == "all") {
+    for (int point = 0; point < operating_point_count(true); ++point) points.push_back(point);
+  } else {
+    points.push_back(point_of(options, true));
+  }
+  long long symbols = options.number("symbols", 100000000);
+  int chunks = int(options.number("chunks", 10));
+  int threads = int(options.number("threads", 2));
+  uint64_t seed = uint64_t(options.number("seed", 1));
+
+  for (int point_index : points) {
+    auto start = std::chrono::steady_clock::now();
+    OperatingPoint point = point_from(options, true, point_index);
+    std::printf("interpolation rises: 16QAM point %d (%s), %lld windows in %d chunks, seed %llu\n", point_index,
+                point.name, symbols, chunks, (unsigned long long)seed);
+    print_point(point);
+    std::fflush(stdout);
+    std::vector<RiseChunk> parts = run_chunks<RiseChunk>(chunks, threads, [&](int chunk) {
+      long long count = symbols / chunks + (chunk < symbols % chunks ? 1 : 0);
+      return rise_chunk(point, chunk_seed(seed, true, point_index, chunk), count);
+    });
+    RiseChunk total;
+    for (const RiseChunk &part : parts) {
+      total.windows += part.windows;
+      total.largest = std::max(total.largest, part.largest);
+      total.wrapped += part.wrapped;
+      total.moved += part.moved;
+      total.inconsistent += part.inconsistent;
+      for (int n = 0; n < 34; ++n) total.histogram[n] += part.histogram[n];
+      total.largest_move = std::max(total.largest_move, part.largest_move);
+      total.error_square += part.error_square;
+      total.largest_error = std::max(total.largest_error, part.largest_error);
+      total.largest_wrapped_error = std::max(total.largest_wrapped_error, part.largest_wrapped_error);
+    }
+    if (total.windows == 0) fail("no window measured");
+    if (total.inconsistent > 0) fail("estimate differs from the whole-rise interpolation without a wrap");
+
+    // Report the larger rise of each window, from 8 up
+    std::printf("  larger rise of the window:");
+    for (int n = 0; n < 34; ++n)
+      if (total.histogram[n] > 0 && n >= 8) std::printf(" %d%s: %lld", n, n == 33 ? "+" : "", total.histogram[n]);
+    std::printf("\n  estimate against the channel phase: rms %.1f units, largest %d, largest in a wrapped window %d\n",
+                std::sqrt(total.error_square / double(total.windows)), total.largest_error,
+                total.largest_wrapped_error);
+    std::printf("RESULT rises variant=qam16 point=%d windows=%lld largest=%lld wrapped=%lld (%.3e) moved=%lld "
+                "largest_move=%d\n",
+                point_index, total.windows, total.largest, total.wrapped,
+                double(total.wrapped) / double(total.windows), total.moved, total.largest_move);
+    std::printf("  time %.0f s\n", seconds_since(start));
+  }
+  return 0;
+}
+
 // points
 
 int command_points() {
@@ -1256,12 +1492,17 @@ void usage() {
       "  scale --variant V --point P [--symbols N] [--from A --to B --step C] [--threads T]\n"
       "  stats --variant V --point P|all --mode inject|false [--slips N] [--symbols N] [--chunks C]\n"
       "        [--threads T] [--seed S] [--erasures [--burst-spacing N] [--burst-longest N | --burst-length N]\n"
-      "        [--drop-spacing N]]\n"
+      "        [--drop-spacing N] [--drop-length N] [--declare-after N] [--slips-per-drop N]]\n"
       "  natural --variant V --point P [--symbols N] [--first-seed S] [--seeds N] [--threads T]\n"
-      "V is qpsk or qam16. ber, scale, stats and natural also take --es-n0 DB, --linewidth X and\n"
-      "--offset F, which replace the table's figures for margin runs. --erasures adds erasure bursts\n"
-      "and carrier drops, each drop followed by a random carrier phase step. Every command that runs\n"
-      "the pipeline takes --revision 1.0|1.1 (default 1.1). stats and natural also take --threshold T\n"
+      "  rises --variant qam16 --point P|all [--symbols N] [--chunks C] [--threads T] [--seed S]\n"
+      "V is qpsk or qam16. ber, scale, stats, natural and rises also take --es-n0 DB, --linewidth X and\n"
+      "--offset F, which replace the table's figures for margin runs, and --gain-db G, a level error\n"
+      "on the received symbol ahead of the input rounding (default 0). --offset-step F2 with\n"
+      "--offset-step-period P adds F2 to the offset in every other period of P symbols, a step of the\n"
+      "residual offset every P symbols. --erasures adds erasure bursts\n"
+      "and carrier drops, each drop followed by a random carrier phase step. An injected run drops the\n"
+      "carrier after every --slips-per-drop slips (default 4, 0 for none). Every command that runs\n"
+      "the pipeline takes --revision 1.0|1.1|1.2 (default 1.2). stats and natural also take --threshold T\n"
       "(THRESHOLD_PHASE), --hold-below M (symbols in the estimator window below which the estimate\n"
       "holds) and --detector-input estimate|channel, which feeds the detector the channel phase\n"
       "instead of the estimate.\n");
@@ -1283,6 +1524,7 @@ int main(int argc, char **argv) {
   if (command == "scale") return command_scale(options);
   if (command == "stats") return command_stats(options);
   if (command == "natural") return command_natural(options);
+  if (command == "rises") return command_rises(options);
   usage();
   return 2;
 }

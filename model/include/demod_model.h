@@ -31,6 +31,8 @@ void *dm_channel_create(int qam16, int operating_point, unsigned seed);
 /* Same, with the point's linewidth times symbol period replaced */
 void *dm_channel_create_linewidth(int qam16, int operating_point, unsigned seed, double linewidth);
 void  dm_channel_destroy(void *c);
+/* Level error in dB on the received symbol, from the next symbol on (0 at creation) */
+void  dm_channel_set_gain_db(void *c, double gain_db);
 void  dm_channel_next(void *c, int *i, int *q);
 /* Same, with the carrier phase in 2^-14 turn, not wrapped */
 void  dm_channel_next_phase(void *c, int *i, int *q, double *phase);

@@ -59,6 +59,8 @@ void *dm_channel_create_linewidth(int qam16, int operating_point, unsigned seed,
 
 void dm_channel_destroy(void *c) { delete static_cast<Channel *>(c); }
 
+void dm_channel_set_gain_db(void *c, double gain_db) { static_cast<Channel *>(c)->set_gain_db(gain_db); }
+
 void dm_channel_next(void *c, int *i, int *q) {
   const demod::ChannelSymbol &symbol = static_cast<Channel *>(c)->next();
   *i = symbol.i;

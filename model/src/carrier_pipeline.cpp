@@ -111,7 +111,7 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   }
 
   // Slip detector
-  result_ = detector_.process(k, current.erased, detector_phase_);
+  result_ = detector_.process(k, current.erased, current.up, detector_phase_);
   if (result_.decision) span_buffer_.queue_span(result_.accepted);
 
   // Derotation and demapper
@@ -159,6 +159,10 @@ int CarrierPipeline::trace(int field) const {
     case kOutGap: return out_valid_ ? output_.gap : 0;
     case kInjectStarted: return inject_started_;
     case kOutIndex: return out_valid_ ? int(output_.index < 0 ? -1 : int(uint32_t(output_.index))) : -1;
+    case kDrift: return entry_fields ? detector_.drift() : 0;
+    case kDriftValid: return entry_fields ? detector_.drift_valid() : 0;
+    case kDeclared: return entry_fields ? detector_.declared() : 0;
+    case kHistoryCount: return entry_fields ? detector_.history_count() : 0;
     default: return 0;
   }
 }

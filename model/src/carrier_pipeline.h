@@ -39,6 +39,10 @@ enum TraceField {
   kOutGap,
   kInjectStarted,
   kOutIndex,
+  kDrift,
+  kDriftValid,
+  kDeclared,
+  kHistoryCount,
   kTraceFields
 };
 
@@ -77,6 +81,7 @@ class CarrierPipeline {
   uint32_t theta() const { return phase_ & ((1u << Unwrap::kThetaBits) - 1); }
   int correction() const { return correction_; }
   bool decision() const { return result_.decision; }
+  bool at_declaration() const { return result_.at_declaration; }
   bool overflow() const { return result_.overflow; }
   const Decision &last_decision() const { return result_.accepted; }
   bool inject_started() const { return inject_started_; }

@@ -86,7 +86,13 @@ Channel::Channel(bool qam16, const OperatingPoint &point, uint64_t seed)
   double es_n0 = std::pow(10.0, point_.es_n0_db / 10.0);
   noise_sigma_ = std::isinf(point_.es_n0_db) ? 0.0 : std::sqrt(symbol_energy(qam16) / (2.0 * es_n0));
   phase_step_sigma_ = std::sqrt(2.0 * M_PI * point_.linewidth_symbol);
+  set_gain_db(point_.gain_db);
   phase_ = 2.0 * M_PI * random_.uniform();
+}
+
+void Channel::set_gain_db(double gain_db) {
+  point_.gain_db = gain_db;
+  gain_ = std::pow(10.0, gain_db / 20.0);
 }
 
 Channel::Channel(bool qam16, int operating_point_index, uint64_t seed)
@@ -99,8 +105,10 @@ const ChannelSymbol &Channel::next() {
   transmitter_.map(int(bits & 1), int((bits >> 1) & 1), int((bits >> 2) & 1), int((bits >> 3) & 1),
                    symbol_, i0, q0);
 
-  // Advance the carrier phase
-  phase_ += 2.0 * M_PI * point_.frequency_offset;
+  // Advance the carrier phase, with the offset stepped as by a retuned front end
+  if (point_.offset_step_period > 0 && symbols_++ % point_.offset_step_period == 0 && symbols_ > 1)
+    stepped_ = !stepped_;
+  phase_ += 2.0 * M_PI * (point_.frequency_offset + (stepped_ ? point_.offset_step : 0.0));
   if (phase_step_sigma_ > 0.0) phase_ += phase_step_sigma_ * random_.gaussian();
   symbol_.phase = phase_ * 16384.0 / (2.0 * M_PI);
 
@@ -113,8 +121,10 @@ const ChannelSymbol &Channel::next() {
     i += noise_sigma_ * random_.gaussian();
     q += noise_sigma_ * random_.gaussian();
   }
-  symbol_.i = round_saturate(i);
-  symbol_.q = round_saturate(q);
+
+  // Apply the level error, exactly 1 at 0 dB
+  symbol_.i = round_saturate(gain_ * i);
+  symbol_.q = round_saturate(gain_ * q);
   return symbol_;
 }
 

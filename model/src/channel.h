@@ -26,6 +26,9 @@ struct OperatingPoint {
   double linewidth_symbol;   // linewidth times symbol period
   double frequency_offset;   // cycles per symbol
   int llr_scale;
+  double gain_db = 0.0;      // front-end level error
+  double offset_step = 0.0;  // added to the offset in every other period
+  long long offset_step_period = 0;
 };
 
 int operating_point_count(bool qam16);
@@ -65,6 +68,10 @@ class Channel {
   // Step the carrier phase, as after a carrier return
   void turn(double turns) { phase_ += 2.0 * M_PI * turns; }
 
+  // Scale the received symbol, noise included, ahead of the input rounding
+  void set_gain_db(double gain_db);
+  double gain_db() const { return point_.gain_db; }
+
  private:
   bool qam16_;
   OperatingPoint point_;
@@ -72,7 +79,10 @@ class Channel {
   Transmitter transmitter_;
   double noise_sigma_;
   double phase_step_sigma_;
+  double gain_;
   double phase_;  // radians
+  long long symbols_ = 0;
+  bool stepped_ = false;
   ChannelSymbol symbol_;
 };
 

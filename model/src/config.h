@@ -9,12 +9,12 @@ constexpr int kQam16ThresholdRevision1 = 2560;
 // 16QAM estimator hold from release 1.1, in symbols of the window
 constexpr int kQam16HoldBelowRevision1 = 32;
 
-// Revision that the RTL builds, 1 for release 1.1
-constexpr int kCurrentRevision = 1;
+// Revision that the RTL builds, 2 for release 1.2
+constexpr int kCurrentRevision = 2;
 
 struct Config {
   bool qam16 = false;
-  int revision = 0;            // 0 release 1.0, 1 release 1.1
+  int revision = 0;            // 0 release 1.0, 1 release 1.1, 2 release 1.2
   int est_window = 64;         // L
   bool est_interpolate = false;  // interpolate between test phases (16QAM)
   int est_hold_below = 0;      // symbols in the window below which est holds

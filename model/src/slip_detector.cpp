@@ -24,6 +24,41 @@ void SlipDetector::reset() {
   live_kd_.clear();
   overflow_count_ = 0;
   decision_count_ = 0;
+  history_.assign(kHistoryBlocks, 0);
+  empty_history();
+  drift_ = 0;
+  drift_next_ = 0;
+  drift_valid_ = false;
+  update_pending_ = false;
+  declared_run_ = false;
+  declared_ = false;
+}
+
+namespace {
+
+int64_t floor_div(int64_t a, int64_t b) { return a >= 0 ? a / b : -((-a + b - 1) / b); }
+
+}  // namespace
+
+void SlipDetector::empty_history() {
+  for (Young &young : young_) young = Young();
+  history_count_ = 0;
+  history_write_ = 0;
+  history_sum_ = 0;
+}
+
+// Add a final block sum, and take a new drift term at 8, 16, 32 and 64 blocks
+void SlipDetector::push_history(uint32_t block_sum) {
+  if (history_count_ == kHistoryBlocks) history_sum_ -= int32_t(history_[history_write_]);
+  history_[history_write_] = block_sum;
+  history_write_ = (history_write_ + 1) % kHistoryBlocks;
+  history_sum_ += int32_t(block_sum);
+  history_count_ = std::min(history_count_ + 1, kHistoryBlocks);
+  for (int blocks = kFirstHistory, shift = 3; blocks <= kHistoryBlocks; blocks *= 2, ++shift)
+    if (history_count_ == blocks) {
+      drift_next_ = int32_t(history_sum_ >> shift);
+      update_pending_ = true;
+    }
 }
 
 int SlipDetector::correction_at(int64_t k) const {
@@ -46,20 +81,37 @@ void SlipDetector::exact_sums(int64_t k, uint32_t &a, uint32_t &b) const {
   }
 }
 
-SlipDetector::Result SlipDetector::process(int64_t k, bool erased, uint32_t phase) {
+SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint32_t phase) {
   const int n = config_.half_window;
   const uint32_t quadrant = kQuadrant;
+  const bool drift_rule = config_.revision >= 2;
+  const int64_t position = k - floor_div(k, n) * n;
   Result result;
 
-  // Restart at a symbol after a long erasure run
-  if (!erased && erasure_run_ >= kRestartRun) {
-    fill_ = 0;
-    armed_ = false;
-  }
-  erasure_run_ = erased ? std::min(erasure_run_ + 1, kRestartRun) : 0;
-  if (erasure_run_ >= kRestartRun) {
-    fill_ = 0;
-    armed_ = false;
+  // Restart on a declared run and at the symbol after it (release 1.2),
+  // or from the 64th erasure of a run (up to release 1.1)
+  bool restart_symbol = false;
+  if (drift_rule) {
+    declared_ = !up || (declared_run_ && erased);
+    restart_symbol = declared_run_ && !declared_;
+    declared_run_ = declared_;
+    if (declared_) empty_history();
+    if (declared_ || restart_symbol) fill_ = 0;
+    if (update_pending_ && position == kApplyEntry) {
+      drift_ = drift_next_;
+      drift_valid_ = true;
+      update_pending_ = false;
+    }
+  } else {
+    if (!erased && erasure_run_ >= kRestartRun) {
+      fill_ = 0;
+      armed_ = false;
+    }
+    erasure_run_ = erased ? std::min(erasure_run_ + 1, kRestartRun) : 0;
+    if (erasure_run_ >= kRestartRun) {
+      fill_ = 0;
+      armed_ = false;
+    }
   }
   fill_ = std::min(fill_ + 1, window_);
 
@@ -79,12 +131,17 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, uint32_t phas
   sum_b_ += middle - oldest;
   slot = stored;
 
-  // Step the state machine
-  int64_t difference = int32_t(sum_a_ - sum_b_);
+  // Step the state machine on D, less the drift term from release 1.2
+  const uint32_t block_sum = sum_a_ - sum_b_;
+  int64_t difference = int32_t(drift_rule ? block_sum - uint32_t(drift_) : block_sum);
   int64_t threshold = int64_t(n) * config_.threshold_phase;
   int64_t candidate = k - n + 1;
   bool decide = false;
-  if (fill_ < window_) {
+  if (drift_rule && declared_) {
+    decide = armed_;
+    result.at_declaration = armed_;
+    armed_ = false;
+  } else if (fill_ < window_ || (drift_rule && !drift_valid_)) {
     armed_ = false;
   } else if (!armed_) {
     if (difference > threshold || -difference > threshold) {
@@ -103,7 +160,20 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, uint32_t phas
       armed_ = false;
     }
   }
-  if (!decide) return result;
+
+  // Age the block four blocks back into the history, and take this block's sum
+  if (drift_rule && !declared_ && position == n - 1) {
+    int64_t block = floor_div(k, n);
+    Young &young = young_[block % kYoungBlocks];
+    if (young.valid && young.block == block - kYoungBlocks) push_history(young.sum);
+    young.valid = fill_ == window_;
+    young.block = block;
+    young.sum = block_sum;
+  }
+  if (!decide) {
+    result.at_declaration = false;
+    return result;
+  }
 
   // Refuse at the live span limit
   const int64_t depth = config_.span_depth;
@@ -128,6 +198,17 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, uint32_t phas
   int64_t count_b = std::max<int64_t>(0, k - n - std::max(decision.k0, k - window_ + 1) + 1);
   sum_a_ -= step * uint32_t(count_a);
   sum_b_ -= step * uint32_t(count_b);
+
+  // Correct the block sums taken up to k_trig that hold entries from k0 on
+  if (drift_rule) {
+    int64_t first_block = floor_div(decision.k0, n);
+    int64_t offset = decision.k0 - first_block * n;
+    for (Young &young : young_) {
+      if (!young.valid || young.block * n + n - 1 > k) continue;
+      if (young.block == first_block) young.sum -= step * uint32_t(n - offset);
+      if (young.block == first_block + 1) young.sum -= step * uint32_t(offset);
+    }
+  }
 
   pending_.push_back(decision);
   live_kd_.push_back(decision.kd);

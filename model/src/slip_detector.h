@@ -15,11 +15,19 @@ class SlipDetector {
   struct Result {
     bool decision = false;
     bool overflow = false;
+    bool at_declaration = false;
     Decision accepted;
   };
 
-  // Erasures that restart the detector, whatever the estimator window
+  // Erasures that restart the detector, whatever the estimator window,
+  // up to release 1.1
   static constexpr int kRestartRun = 64;
+
+  // Drift history from release 1.2, in blocks of N entries
+  static constexpr int kYoungBlocks = 4;
+  static constexpr int kHistoryBlocks = 64;
+  static constexpr int kFirstHistory = 8;
+  static constexpr int kApplyEntry = 16;
 
   explicit SlipDetector(const Config &config);
   void reset();
@@ -28,7 +36,7 @@ class SlipDetector {
   // Quadrants to subtract from the unwrap state at entry k
   int correction_at(int64_t k) const;
 
-  Result process(int64_t k, bool erased, uint32_t phase);
+  Result process(int64_t k, bool erased, bool up, uint32_t phase);
 
   uint32_t sum_a() const { return sum_a_; }
   uint32_t sum_b() const { return sum_b_; }
@@ -37,6 +45,14 @@ class SlipDetector {
   bool armed() const { return armed_; }
   uint64_t overflow_count() const { return overflow_count_; }
   uint64_t decision_count() const { return decision_count_; }
+
+  // Drift term P = N * N * F, release 1.2
+  int32_t drift() const { return drift_; }
+  bool drift_valid() const { return drift_valid_; }
+  int history_count() const { return history_count_; }
+  int64_t history_sum() const { return history_sum_; }
+  bool declared() const { return declared_; }
+  bool window_full() const { return fill_ == window_; }
 
  private:
   Config config_;
@@ -52,6 +68,26 @@ class SlipDetector {
   int sgn_ = 0;
   int64_t best_ = 0;
   int64_t best_c_ = 0;
+
+  // Drift history
+  struct Young {
+    bool valid = false;
+    int64_t block = 0;
+    uint32_t sum = 0;
+  };
+  void empty_history();
+  void push_history(uint32_t block_sum);
+  Young young_[kYoungBlocks];
+  std::vector<uint32_t> history_;
+  int history_count_ = 0;
+  int history_write_ = 0;
+  int64_t history_sum_ = 0;
+  int32_t drift_ = 0;
+  int32_t drift_next_ = 0;
+  bool drift_valid_ = false;
+  bool update_pending_ = false;
+  bool declared_run_ = false;
+  bool declared_ = false;
 
   std::vector<Decision> pending_;
   std::deque<int64_t> live_kd_;

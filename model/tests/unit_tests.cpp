@@ -39,6 +39,7 @@ int check_failures = 0;
 
 struct Symbol {
   bool erased = false;
+  bool up = true;
   int i = 0;
   int q = 0;
 };
@@ -103,7 +104,7 @@ Record run(const Config &config, const std::vector<Symbol> &symbols, const std::
   }
 
   for (const Symbol &symbol : symbols) {
-    pipeline.push(symbol.erased, true, symbol.i, symbol.q);
+    pipeline.push(symbol.erased, symbol.up, symbol.i, symbol.q);
     if (!pipeline.est_valid()) continue;
     int64_t k = pipeline.estimate().index;
 
@@ -504,10 +505,16 @@ void test_injection_ramp() {
 
 // Slip detector and re-encode
 
-void check_single_slip(bool qam16, int sign, int log2_ramp) {
-  Config config = Config::for_variant(qam16);
+// First entry after the blind zone at revision 1.2, from which every test slip
+// is placed a window later (a slip at x is localized from x = 12N + 17)
+int64_t settled_entry(const Config &config) {
+  return config.revision >= 2 ? 6 * int64_t(config.detect_window) + 17 : 0;
+}
+
+void check_single_slip(bool qam16, int sign, int log2_ramp, int revision) {
+  Config config = Config::for_variant(qam16, revision);
   const int64_t window = config.detect_window;
-  Injection injection{3 * window + 17, sign, log2_ramp};
+  Injection injection{settled_entry(config) + 3 * window + 17, sign, log2_ramp};
   int64_t length = injection.ks + window + config.span_depth + 200;
   OperatingPoint point = qam16 ? test_point(18.0, 2e-7, 1e-6) : test_point(8.0, 2e-7, 1e-6);
   std::vector<Symbol> symbols = channel_symbols(qam16, point, 21 + sign, length);
@@ -535,21 +542,24 @@ void check_single_slip(bool qam16, int sign, int log2_ramp) {
         "outputs outside the region differ");
   for (int64_t j = 0; j <= last; ++j)
     CHECK(injected.outputs[j].slip == (j >= decision.k0 && j < decision.kd), "slip flag at %lld", (long long)j);
-  std::printf("    %s sign %+d ramp %d: k0 %lld (true %lld), kd %lld\n", qam16 ? "16QAM" : "QPSK", sign,
-              1 << log2_ramp, (long long)decision.k0, (long long)true_k0(injection), (long long)decision.kd);
+  std::printf("    release 1.%d %s sign %+d ramp %d: k0 %lld (true %lld), kd %lld\n", revision,
+              qam16 ? "16QAM" : "QPSK", sign, 1 << log2_ramp, (long long)decision.k0, (long long)true_k0(injection),
+              (long long)decision.kd);
 }
 
 void test_single_slip() {
-  check_single_slip(false, +1, 2);
-  check_single_slip(false, -1, 5);
-  check_single_slip(true, +1, 3);
-  check_single_slip(true, -1, 4);
+  for (int revision = 1; revision <= 2; ++revision) {
+    check_single_slip(false, +1, 2, revision);
+    check_single_slip(false, -1, 5, revision);
+    check_single_slip(true, +1, 3, revision);
+    check_single_slip(true, -1, 4, revision);
+  }
 }
 
-void check_overlapping_slips(bool qam16, int second_sign) {
-  Config config = Config::for_variant(qam16);
+void check_overlapping_slips(bool qam16, int second_sign, int revision) {
+  Config config = Config::for_variant(qam16, revision);
   const int64_t window = config.detect_window;
-  Injection first{3 * window + 5, +1, 2};
+  Injection first{settled_entry(config) + 3 * window + 5, +1, 2};
   int64_t length = first.ks + 2 * window + config.span_depth + 200;
   OperatingPoint point = qam16 ? test_point(18.0, 2e-7, 1e-6) : test_point(8.0, 2e-7, 1e-6);
   std::vector<Symbol> symbols = channel_symbols(qam16, point, 40 + second_sign, length);
@@ -581,15 +591,18 @@ void check_overlapping_slips(bool qam16, int second_sign) {
     bool inside = (j >= one.k0 && j < one.kd) || (j >= two.k0 && j < two.kd);
     CHECK(injected.outputs[j].slip == inside, "slip flag at %lld", (long long)j);
   }
-  std::printf("    %s second sign %+d: spans [%lld, %lld) and [%lld, %lld)\n", qam16 ? "16QAM" : "QPSK",
-              second_sign, (long long)one.k0, (long long)one.kd, (long long)two.k0, (long long)two.kd);
+  std::printf("    release 1.%d %s second sign %+d: spans [%lld, %lld) and [%lld, %lld)\n", revision,
+              qam16 ? "16QAM" : "QPSK", second_sign, (long long)one.k0, (long long)one.kd, (long long)two.k0,
+              (long long)two.kd);
 }
 
 void test_overlapping_slips() {
-  check_overlapping_slips(false, +1);
-  check_overlapping_slips(false, -1);
-  check_overlapping_slips(true, +1);
-  check_overlapping_slips(true, -1);
+  for (int revision = 1; revision <= 2; ++revision) {
+    check_overlapping_slips(false, +1, revision);
+    check_overlapping_slips(false, -1, revision);
+    check_overlapping_slips(true, +1, revision);
+    check_overlapping_slips(true, -1, revision);
+  }
 }
 
 // Erasures and fill
@@ -638,14 +651,17 @@ void test_erasure_rules() {
   }
 }
 
-void test_detector_restart() {
-  Config config = Config::for_variant(false);
+// Up to release 1.1 the 64th erasure of a run restarts the detector. From
+// release 1.2 a run in which the carrier stays up keeps the window.
+void check_detector_restart(int revision) {
+  Config config = Config::for_variant(false, revision);
   const int64_t window = config.detect_window;
+  const int64_t run_start = settled_entry(config) + 3 * window;
   for (int run_length = SlipDetector::kRestartRun - 1; run_length <= SlipDetector::kRestartRun; ++run_length) {
-    int64_t restart_entry = 3 * window + run_length;
+    int64_t restart_entry = run_start + run_length;
     Injection injection{restart_entry + 100, +1, 2};
     std::vector<Symbol> symbols = phase_symbols(false, std::vector<double>(restart_entry + 3 * window, 500.0), 17);
-    for (int64_t k = 3 * window; k < restart_entry; ++k) symbols[k].erased = true;
+    for (int64_t k = run_start; k < restart_entry; ++k) symbols[k].erased = true;
 
     CarrierPipeline pipeline(config, 16);
     pipeline.set_inject(uint32_t(injection.ks), injection.sign, injection.log2_ramp);
@@ -657,11 +673,16 @@ void test_detector_restart() {
       decisions += pipeline.decision();
       if (pipeline.estimate().index == restart_entry) fill_at_restart = pipeline.detector().fill();
     }
-    bool restarts = run_length >= SlipDetector::kRestartRun;
-    CHECK(fill_at_restart == (restarts ? 1 : 2 * config.half_window), "run %d: fill %d at the symbol after it",
-          run_length, fill_at_restart);
-    CHECK(decisions == (restarts ? 0 : 1), "run %d: %d decisions", run_length, decisions);
+    bool restarts = revision < 2 && run_length >= SlipDetector::kRestartRun;
+    CHECK(fill_at_restart == (restarts ? 1 : 2 * config.half_window),
+          "release 1.%d, run %d: fill %d at the symbol after it", revision, run_length, fill_at_restart);
+    CHECK(decisions == (restarts ? 0 : 1), "release 1.%d, run %d: %d decisions", revision, run_length, decisions);
   }
+}
+
+void test_detector_restart() {
+  check_detector_restart(1);
+  check_detector_restart(2);
 }
 
 // Reduced sizes for the span limit and the k0 clamp
@@ -740,9 +761,9 @@ struct IndexedRun {
   std::vector<int> out_index_trace;
 };
 
-IndexedRun run_from(bool qam16, uint32_t start, const std::vector<Symbol> &symbols, int64_t ks_position) {
-  Config config = Config::for_variant(qam16);
-  void *handle = dm_create(qam16, 40);
+IndexedRun run_from(bool qam16, int revision, uint32_t start, const std::vector<Symbol> &symbols,
+                    int64_t ks_position) {
+  void *handle = dm_create_revision(qam16, 40, revision);
   dm_set_index_start(handle, start);
   CarrierPipeline &pipeline = *static_cast<CarrierPipeline *>(handle);
   dm_set_inject(handle, uint32_t(start + uint64_t(ks_position)), +1, 3);
@@ -754,58 +775,83 @@ IndexedRun run_from(bool qam16, uint32_t start, const std::vector<Symbol> &symbo
     record.outputs.push_back(pipeline.output());
     record.out_index_trace.push_back(dm_trace(handle, DM_OUT_INDEX));
   }
-  (void)config;
   dm_destroy(handle);
   return record;
 }
 
-void test_index_wrap() {
-  for (int variant = 0; variant < 2; ++variant) {
-    bool qam16 = variant == 1;
-    Config config = Config::for_variant(qam16);
-    const int64_t window = config.detect_window;
-    const int64_t depth = config.span_depth;
-    const int64_t ks = 3 * window;
-    OperatingPoint point = qam16 ? test_point(18.0, 2e-7, 1e-6) : test_point(9.0, 2e-7, 1e-6);
-    std::vector<Symbol> symbols = channel_symbols(qam16, point, 61 + variant, ks + 2 * window + depth + 300);
+// From release 1.2 the drift term is formed from blocks of N entries counted
+// on k, so a start that is not a multiple of N moves the blocks against the
+// symbols. Each wrapped run is then compared with a run started at the same
+// offset modulo N, which does not wrap.
+void check_index_wrap(bool qam16, int revision) {
+  Config config = Config::for_variant(qam16, revision);
+  const int64_t window = config.detect_window;
+  const int64_t half = config.half_window;
+  const int64_t depth = config.span_depth;
+  const int64_t ks = settled_entry(config) + 3 * window;
+  OperatingPoint point = qam16 ? test_point(18.0, 2e-7, 1e-6) : test_point(9.0, 2e-7, 1e-6);
+  std::vector<Symbol> symbols = channel_symbols(qam16, point, 61 + qam16, ks + 2 * window + depth + 300);
 
-    // Erase a run longer than L across the second wrap, far from the slip
-    const int64_t erased_from = ks + window + 40;
-    for (int64_t k = erased_from; k < erased_from + 100; ++k) symbols[k].erased = true;
+  // Erase a run longer than L across the second wrap, far from the slip
+  const int64_t erased_from = ks + window + 40;
+  for (int64_t k = erased_from; k < erased_from + 100; ++k) symbols[k].erased = true;
 
-    IndexedRun reference = run_from(qam16, 0, symbols, ks);
-    CHECK(reference.decisions.size() == 1, "reference run gives %zu decisions", reference.decisions.size());
-    if (reference.decisions.size() != 1) continue;
-    const Decision &decision = reference.decisions[0];
+  // Release 1.2 keeps the window over the erasure run, so a slip that the
+  // QPSK estimator takes at its end is decided as well
+  IndexedRun reference = run_from(qam16, revision, 0, symbols, ks);
+  const size_t expected_decisions = reference.decisions.size();
+  CHECK(revision >= 2 ? expected_decisions >= 1 : expected_decisions == 1,
+        "release 1.%d: reference run gives %zu decisions", revision, expected_decisions);
+  if (expected_decisions < 1) return;
+  const Decision &decision = reference.decisions[0];
+  CHECK(std::llabs(decision.k0 - (ks + 3)) <= 32, "injected slip decided at k0 %lld", (long long)decision.k0);
+  if (revision >= 2)
+    CHECK(decision.k_trig >= 13 * half + 16, "decision at %lld, inside the blind zone", (long long)decision.k_trig);
 
-    // Wrap inside the slip span, then inside the erasure run and at the fill's end
-    const int64_t wraps[3] = {(decision.k0 + decision.kd) / 2, erased_from + 50, depth - 1};
-    for (int64_t wrap : wraps) {
-      uint32_t start = uint32_t((uint64_t(1) << 32) - uint64_t(wrap));
-      IndexedRun wrapped = run_from(qam16, start, symbols, ks);
-      CHECK(wrapped.outputs.size() == reference.outputs.size(), "output count");
-      CHECK(wrapped.decisions.size() == 1, "wrap at %lld: %zu decisions", (long long)wrap, wrapped.decisions.size());
-      if (wrapped.decisions.size() == 1) {
-        const Decision &other = wrapped.decisions[0];
-        CHECK(other.k0 == decision.k0 + start && other.kd == decision.kd + start && other.sign == decision.sign,
-              "wrap at %lld: k0 %lld kd %lld", (long long)wrap, (long long)other.k0, (long long)other.kd);
-      }
-      int64_t differing = 0;
-      for (size_t n = 0; n < reference.outputs.size() && n < wrapped.outputs.size(); ++n) {
-        const OutputEntry &a = reference.outputs[n];
-        const OutputEntry &b = wrapped.outputs[n];
-        bool fill = a.index < 0;
-        int expected_trace = fill ? -1 : int(uint32_t(start + uint64_t(a.index)));
-        if (!same_llrs(a, b) || a.up != b.up || a.slip != b.slip || a.gap != b.gap ||
-            (fill ? b.index != -1 : b.index != a.index + start) || wrapped.out_index_trace[n] != expected_trace)
-          ++differing;
-      }
-      CHECK(differing == 0, "wrap at %lld: %lld outputs differ from the run started at 0", (long long)wrap,
-            (long long)differing);
+  // Wrap inside the slip span, then inside the erasure run and at the fill's
+  // end, and from release 1.2 just before the first drift term
+  std::vector<int64_t> wraps = {(decision.k0 + decision.kd) / 2, erased_from + 50, depth - 1};
+  if (revision >= 2) wraps.push_back(13 * half + 8);
+  for (int64_t wrap : wraps) {
+    uint32_t start = uint32_t((uint64_t(1) << 32) - uint64_t(wrap));
+    uint32_t aligned = revision >= 2 ? uint32_t(start % uint32_t(half)) : 0;
+    IndexedRun base = aligned == 0 ? reference : run_from(qam16, revision, aligned, symbols, ks);
+    IndexedRun wrapped = run_from(qam16, revision, start, symbols, ks);
+    const int64_t shift = int64_t(start) - int64_t(aligned);
+    CHECK(base.decisions.size() == expected_decisions, "start %u: %zu decisions", aligned, base.decisions.size());
+    CHECK(wrapped.outputs.size() == base.outputs.size(), "output count");
+    CHECK(wrapped.decisions.size() == base.decisions.size(), "wrap at %lld: %zu decisions", (long long)wrap,
+          wrapped.decisions.size());
+    for (size_t n = 0; n < wrapped.decisions.size() && n < base.decisions.size(); ++n) {
+      const Decision &expected = base.decisions[n];
+      const Decision &other = wrapped.decisions[n];
+      CHECK(other.k0 == expected.k0 + shift && other.kd == expected.kd + shift && other.sign == expected.sign,
+            "wrap at %lld: k0 %lld kd %lld", (long long)wrap, (long long)other.k0, (long long)other.kd);
     }
-    std::printf("    %s: span [%lld, %lld), erasures [%lld, %lld), wraps at %lld, %lld and %lld\n",
-                qam16 ? "16QAM" : "QPSK", (long long)decision.k0, (long long)decision.kd, (long long)erased_from,
-                (long long)(erased_from + 100), (long long)wraps[0], (long long)wraps[1], (long long)wraps[2]);
+    int64_t differing = 0;
+    for (size_t n = 0; n < base.outputs.size() && n < wrapped.outputs.size(); ++n) {
+      const OutputEntry &a = base.outputs[n];
+      const OutputEntry &b = wrapped.outputs[n];
+      bool fill = a.index < 0;
+      int expected_trace = fill ? -1 : int(uint32_t(uint64_t(a.index + shift)));
+      if (!same_llrs(a, b) || a.up != b.up || a.slip != b.slip || a.gap != b.gap ||
+          (fill ? b.index != -1 : b.index != a.index + shift) || wrapped.out_index_trace[n] != expected_trace)
+        ++differing;
+    }
+    CHECK(differing == 0, "wrap at %lld: %lld outputs differ from the run started at %u", (long long)wrap,
+          (long long)differing, aligned);
+  }
+  std::printf("    release 1.%d %s: %zu decisions, span [%lld, %lld), erasures [%lld, %lld), wraps at", revision,
+              qam16 ? "16QAM" : "QPSK", expected_decisions, (long long)decision.k0, (long long)decision.kd,
+              (long long)erased_from, (long long)(erased_from + 100));
+  for (int64_t wrap : wraps) std::printf(" %lld", (long long)wrap);
+  std::printf("\n");
+}
+
+void test_index_wrap() {
+  for (int revision = 1; revision <= 2; ++revision) {
+    check_index_wrap(false, revision);
+    check_index_wrap(true, revision);
   }
 }
 
@@ -1036,16 +1082,21 @@ void test_natural_slip_labels() {
 // afterwards, so x <= N * THRESHOLD_PHASE / Q is never decided and a larger
 // x below N is decided with k0 = r + N.
 
-void test_restart_blind_zone() {
-  Config config = Config::for_variant(true, 1);
+// From release 1.2 the run is a declared drop.
+void check_restart_blind_zone(int revision) {
+  Config config = Config::for_variant(true, revision);
   const int64_t window = config.detect_window;
   const int64_t half = config.half_window;
-  const int64_t run_end = 3 * window + 2500;  // r, the symbol after the run
+  const int64_t run_start = settled_entry(config) + 3 * window;
+  const int64_t run_end = run_start + 2500;  // r, the symbol after the run
   const int64_t blind = half * config.threshold_phase / kQuadrant;
   for (int64_t x : {100, 500, 700, 1000, 1100}) {
     Injection injection{run_end + x, +1, 2};
     std::vector<Symbol> symbols = phase_symbols(true, std::vector<double>(run_end + 4 * window, 900.0), 31);
-    for (int64_t k = 3 * window; k < run_end; ++k) symbols[k].erased = true;
+    for (int64_t k = run_start; k < run_end; ++k) {
+      symbols[k].erased = true;
+      symbols[k].up = revision < 2;
+    }
     Record record = run(config, symbols, {injection});
     int64_t late = true_k0(injection) - run_end;
     if (late <= blind) {
@@ -1061,26 +1112,32 @@ void test_restart_blind_zone() {
   }
 }
 
+void test_restart_blind_zone() {
+  check_restart_blind_zone(1);
+  check_restart_blind_zone(2);
+}
+
 // Detector fed the channel phase
 
 void test_channel_phase_feed() {
   // Give the detector a phase step that the symbols do not have
-  for (int variant = 0; variant < 2; ++variant) {
-    bool qam16 = variant == 1;
-    Config config = Config::for_variant(qam16);
+  for (int test = 0; test < 4; ++test) {
+    bool qam16 = (test & 1) != 0;
+    Config config = Config::for_variant(qam16, 1 + test / 2);
     config.detect_channel_phase = true;
     const int64_t window = config.detect_window;
-    std::vector<double> phase(6 * window, 700.0);
+    const int64_t settled = settled_entry(config);
+    std::vector<double> phase(settled + 6 * window, 700.0);
     std::vector<Symbol> symbols = phase_symbols(qam16, phase, 23);
-    Injection injection{3 * window, -1, 3};
+    Injection injection{settled + 3 * window, -1, 3};
 
     CarrierPipeline pipeline(config, 16);
     pipeline.set_inject(uint32_t(injection.ks), injection.sign, injection.log2_ramp);
     std::vector<Decision> decisions;
     bool feed_follows = true;
     for (size_t n = 0; n < symbols.size(); ++n) {
-      // Turn the given channel phase by a quadrant at 4W, in eight steps
-      int64_t steps = std::min<int64_t>(8, std::max<int64_t>(0, int64_t(n) - 4 * window + 1));
+      // Turn the given channel phase by a quadrant a window after the slip, in eight steps
+      int64_t steps = std::min<int64_t>(8, std::max<int64_t>(0, int64_t(n) - settled - 4 * window + 1));
       int channel = int(700 + steps * (kQuadrant / 8));
       pipeline.push(false, true, symbols[n].i, symbols[n].q, channel);
       if (!pipeline.est_valid()) continue;
@@ -1088,12 +1145,13 @@ void test_channel_phase_feed() {
       int64_t k = pipeline.estimate().index;
       if (k > 10 && k < injection.ks) feed_follows &= wrapq(int64_t(pipeline.detector_phase()) - 700) == 0;
     }
-    CHECK(feed_follows, "%s: detector phase is not the channel phase", qam16 ? "16QAM" : "QPSK");
-    CHECK(decisions.size() == 2, "%s: %zu decisions", qam16 ? "16QAM" : "QPSK", decisions.size());
+    const char *name = qam16 ? "16QAM" : "QPSK";
+    CHECK(feed_follows, "release 1.%d %s: detector phase is not the channel phase", config.revision, name);
+    CHECK(decisions.size() == 2, "release 1.%d %s: %zu decisions", config.revision, name, decisions.size());
     if (decisions.size() == 2) {
       CHECK(decisions[0].sign == -1 && std::llabs(decisions[0].k0 - true_k0(injection)) <= 4,
             "injected slip decided with sign %d at k0 %lld", decisions[0].sign, (long long)decisions[0].k0);
-      CHECK(decisions[1].sign == 1 && std::llabs(decisions[1].k0 - (4 * window + 3)) <= 4,
+      CHECK(decisions[1].sign == 1 && std::llabs(decisions[1].k0 - (settled + 4 * window + 3)) <= 4,
             "channel step decided with sign %d at k0 %lld", decisions[1].sign, (long long)decisions[1].k0);
     }
   }
@@ -1106,11 +1164,19 @@ void test_revisions() {
     bool qam16 = variant == 1;
     Config current = Config::for_variant(qam16);
     Config release10 = Config::for_variant(qam16, 0);
-    CHECK(current.revision == 1 && release10.revision == 0, "default revision %d", current.revision);
+    CHECK(current.revision == 2 && kCurrentRevision == 2 && release10.revision == 0, "default revision %d",
+          current.revision);
     CHECK(release10.threshold_phase == 2048, "release 1.0 threshold %d", release10.threshold_phase);
     Config release11 = Config::for_variant(qam16, 1);
     CHECK(release11.threshold_phase == (qam16 ? kQam16ThresholdRevision1 : 2048), "release 1.1 threshold %d",
           release11.threshold_phase);
+
+    // Keep the threshold and the estimator of release 1.1 in release 1.2
+    Config release12 = Config::for_variant(qam16, 2);
+    CHECK(release12.threshold_phase == release11.threshold_phase &&
+              release12.est_interpolate == release11.est_interpolate &&
+              release12.est_hold_below == release11.est_hold_below,
+          "release 1.2 threshold %d", release12.threshold_phase);
   }
   CHECK(SlipDetector::kRestartRun == 64, "restart run %d", SlipDetector::kRestartRun);
 
@@ -1139,6 +1205,497 @@ void test_revisions() {
     CHECK(fill_at_restart == (run_length >= 64 ? 1 : 2 * config.half_window), "L = 32, run %d: fill %d",
           run_length, fill_at_restart);
   }
+}
+
+// Drift term and carrier loss (release 1.2)
+
+// Drive the detector alone with an exact phase trajectory, subtracting each
+// decision's quadrant from its kd on as the unwrap does
+struct DetectorDrive {
+  Config config;
+  SlipDetector detector;
+  int64_t k = 0;
+  int64_t corrected = 0;
+  std::vector<Decision> decisions;
+  std::vector<bool> at_declaration;
+
+  explicit DetectorDrive(const Config &given) : config(given), detector(given) {}
+
+  SlipDetector::Result step(int64_t phase, bool erased = false, bool up = true) {
+    corrected += detector.correction_at(k);
+    SlipDetector::Result result =
+        detector.process(k, erased, up, uint32_t(uint64_t(phase - corrected * int64_t(kQuadrant))));
+    if (result.decision) {
+      decisions.push_back(result.accepted);
+      at_declaration.push_back(result.at_declaration);
+    }
+    ++k;
+    return result;
+  }
+
+  // D' of the last entry, read as a signed value
+  int32_t tested() const { return int32_t(detector.sum_a() - detector.sum_b() - uint32_t(detector.drift())); }
+};
+
+// Phase after k entries at an exact offset of sixteenths of a unit per entry.
+// With N a multiple of 16 every phase advance over N entries is exactly N * F.
+int64_t offset_phase(int64_t base, int sixteenths, int64_t k) {
+  return base + (sixteenths >= 0 ? (sixteenths * k) >> 4 : -((-sixteenths * k) >> 4));
+}
+
+// 33/16 unit per entry is 10.07 kHz at 80 MBd (1.259e-4 cycles per symbol)
+constexpr int kTenKilohertz = 33;
+
+void test_drift_constant_offset() {
+  for (int test = 0; test < 8; ++test) {
+    bool qam16 = (test & 1) != 0;
+    int sixteenths = (test & 2) ? -kTenKilohertz : kTenKilohertz;
+    if (test & 4) sixteenths *= 3;
+    Config config = Config::for_variant(qam16, 2);
+    const int64_t n = config.half_window;
+    const int64_t valid_from = 13 * n + 16;
+    const int64_t length = 76 * n;
+    const int64_t expected = n * n * sixteenths / 16;
+
+    // Start U so that it wraps at 40N, upwards or downwards
+    const int64_t wrap_entry = 40 * n;
+    const int64_t base = (int64_t(1) << 32) - offset_phase(0, sixteenths, wrap_entry);
+    DetectorDrive drive(config);
+    int64_t wrong_valid = 0, wrong_drift = 0, wrong_tested = 0, wrong_window = 0;
+    bool wrapped = false;
+    for (int64_t k = 0; k < length; ++k) {
+      int64_t phase = offset_phase(base, sixteenths, k);
+      wrapped |= (phase >> 32) != (offset_phase(base, sixteenths, 0) >> 32);
+      drive.step(phase);
+      const SlipDetector &detector = drive.detector;
+      bool valid = k >= valid_from;
+      wrong_valid += detector.drift_valid() != valid;
+      wrong_drift += detector.drift() != (valid ? expected : 0);
+      if (k < 2 * n - 1) continue;
+      wrong_window += int64_t(int32_t(detector.sum_a() - detector.sum_b())) != expected;
+      wrong_tested += drive.tested() != (valid ? 0 : expected);
+    }
+    std::printf("    %s %+.4f units per entry: P %d, history of %d blocks, U wrapped %s\n", qam16 ? "16QAM" : "QPSK",
+                sixteenths / 16.0, drive.detector.drift(), drive.detector.history_count(), wrapped ? "yes" : "no");
+    CHECK(wrapped, "U did not wrap");
+    CHECK(wrong_valid == 0, "%s %+d/16: P valid wrong at %lld entries", qam16 ? "16QAM" : "QPSK", sixteenths,
+          (long long)wrong_valid);
+    CHECK(wrong_drift == 0, "%s %+d/16: P wrong at %lld entries, last %d, expected %lld", qam16 ? "16QAM" : "QPSK",
+          sixteenths, (long long)wrong_drift, drive.detector.drift(), (long long)expected);
+    CHECK(wrong_window == 0, "%s %+d/16: D not N*N*F at %lld entries", qam16 ? "16QAM" : "QPSK", sixteenths,
+          (long long)wrong_window);
+    CHECK(wrong_tested == 0, "%s %+d/16: D' wrong at %lld entries", qam16 ? "16QAM" : "QPSK", sixteenths,
+          (long long)wrong_tested);
+    CHECK(drive.detector.history_count() == SlipDetector::kHistoryBlocks, "history of %d blocks",
+          drive.detector.history_count());
+    CHECK(drive.decisions.empty(), "%s %+d/16: %zu decisions, first at %lld", qam16 ? "16QAM" : "QPSK", sixteenths,
+          drive.decisions.size(), drive.decisions.empty() ? -1LL : (long long)drive.decisions[0].k_trig);
+  }
+}
+
+// An abrupt slip of one quadrant at entry x, after a core reset
+void test_drift_blind_zone() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16, 2);
+    const int64_t n = config.half_window;
+    const int64_t valid_from = 13 * n + 16;
+    struct Case {
+      int64_t x;
+      int64_t k0;  // 0 for no decision
+    };
+
+    // Peak before the first drift term, at it, and D back at T before it
+    const Case cases[] = {{12 * n + 16, 12 * n + 17}, {12 * n + 17, 12 * n + 17}, {12 * n + 400, 12 * n + 400},
+                          {10 * n, 0}};
+    for (const Case &item : cases) {
+      DetectorDrive drive(config);
+      int64_t first_valid = -1;
+      for (int64_t k = 0; k < std::max(item.x, 12 * n) + 3 * n; ++k) {
+        drive.step(k >= item.x ? kQuadrant : 0);
+        if (first_valid < 0 && drive.detector.drift_valid()) first_valid = k;
+      }
+      CHECK(first_valid == valid_from, "P valid from %lld, expected %lld", (long long)first_valid,
+            (long long)valid_from);
+      std::printf("    %s slip at 12N %+lld: %zu decisions", qam16 ? "16QAM" : "QPSK", (long long)(item.x - 12 * n),
+                  drive.decisions.size());
+      for (const Decision &decision : drive.decisions)
+        std::printf(", k0 12N %+lld, k_trig 13N %+lld", (long long)(decision.k0 - 12 * n),
+                    (long long)(decision.k_trig - 13 * n));
+      std::printf("\n");
+      size_t expected_count = item.k0 ? 1 : 0;
+      CHECK(drive.decisions.size() == expected_count, "%s slip at 12N %+lld: %zu decisions", qam16 ? "16QAM" : "QPSK",
+            (long long)(item.x - 12 * n), drive.decisions.size());
+      for (const Decision &decision : drive.decisions)
+        CHECK(decision.k_trig >= valid_from && decision.k0 == item.k0 && decision.sign == 1,
+              "%s slip at 12N %+lld: k0 12N %+lld, k_trig 13N %+lld", qam16 ? "16QAM" : "QPSK",
+              (long long)(item.x - 12 * n), (long long)(decision.k0 - 12 * n),
+              (long long)(decision.k_trig - 13 * n));
+    }
+  }
+}
+
+// Longest erasure run in which the carrier stays up, from the carrier
+// monitor's clock-activity and marker rules and the pacer
+constexpr int kLongestUndeclaredRun = 475;
+
+void test_undeclared_run() {
+  for (int test = 0; test < 6; ++test) {
+    bool qam16 = (test & 1) != 0;
+    int revision = test < 4 ? 2 : 1;
+    bool at_peak = (test & 2) != 0;
+    Config config = Config::for_variant(qam16, revision);
+    const int64_t window = config.detect_window;
+    const int64_t n = config.half_window;
+
+    // Noise-free symbols at +10 kHz, a slip, and the run on its rise or at its peak
+    Injection injection{6 * window + 3 * window + 17, +1, 2};
+    const int64_t slip = true_k0(injection);
+    const int64_t run_start = at_peak ? slip + n - kLongestUndeclaredRun / 2 : slip + 10;
+    const int64_t run_end = run_start + kLongestUndeclaredRun;
+    std::vector<double> phase(slip + 2 * window + config.span_depth);
+    for (size_t k = 0; k < phase.size(); ++k) phase[k] = 900.0 + kTenKilohertz / 16.0 * double(k);
+    std::vector<Symbol> symbols = phase_symbols(qam16, phase, 37);
+    for (int64_t k = run_start; k < run_end; ++k) symbols[k].erased = true;
+
+    CarrierPipeline pipeline(config, 16);
+    pipeline.set_inject(uint32_t(injection.ks), injection.sign, injection.log2_ramp);
+    std::vector<Decision> decisions;
+    int64_t window_lost = -1, declared = 0;
+    for (const Symbol &symbol : symbols) {
+      pipeline.push(symbol.erased, symbol.up, symbol.i, symbol.q);
+      if (!pipeline.est_valid()) continue;
+      int64_t k = pipeline.estimate().index;
+      if (pipeline.decision()) decisions.push_back(pipeline.last_decision());
+      declared += pipeline.detector().declared();
+      if (window_lost < 0 && k >= 2 * window && !pipeline.detector().window_full()) window_lost = k;
+    }
+    const char *name = qam16 ? "16QAM" : "QPSK";
+    std::printf("    release 1.%d %s, run of %d at slip %+lld: %zu decisions%s", revision, name,
+                kLongestUndeclaredRun, (long long)(run_start - slip), decisions.size(),
+                decisions.empty() ? "\n" : "");
+    if (!decisions.empty())
+      std::printf(", k0 %+lld from the slip, k_trig %+lld\n", (long long)(decisions[0].k0 - slip),
+                  (long long)(decisions[0].k_trig - slip));
+    if (revision < 2) {
+      CHECK(window_lost == run_start + SlipDetector::kRestartRun - 1 && decisions.empty(),
+            "release 1.1 %s: restart at %lld, %zu decisions", name, (long long)window_lost, decisions.size());
+      continue;
+    }
+    CHECK(declared == 0, "%s: %lld entries declared", name, (long long)declared);
+    CHECK(window_lost < 0, "%s: window lost at entry %lld (run %lld to %lld)", name, (long long)window_lost,
+          (long long)run_start, (long long)run_end);
+    CHECK(decisions.size() == 1, "%s: %zu decisions", name, decisions.size());
+    if (decisions.size() == 1)
+      CHECK(decisions[0].sign == 1 && std::llabs(decisions[0].k0 - slip) <= 4 && decisions[0].k_trig > run_end,
+            "%s: decision k0 %lld sign %d k_trig %lld, slip at %lld", name, (long long)decisions[0].k0,
+            decisions[0].sign, (long long)decisions[0].k_trig, (long long)slip);
+  }
+}
+
+// A drop: erasures with the carrier up, then a declaration, then erasures
+// after up has returned, then the symbol r after the run
+void test_declared_run() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16, 2);
+    const int64_t window = config.detect_window;
+    const int64_t n = config.half_window;
+    const int64_t drop = 7 * window + 300;
+    const int64_t declared_from = drop + 40;
+    const int64_t up_again = declared_from + 500;
+    const int64_t r = up_again + 20;
+    Injection injection{r + n + n / 2, -1, 3};
+    std::vector<double> phase(r + 3 * window + config.span_depth);
+    for (size_t k = 0; k < phase.size(); ++k)
+      phase[k] = -300.0 - kTenKilohertz / 16.0 * double(k) + (int64_t(k) >= r ? kQuadrant + 700.0 : 0.0);
+    std::vector<Symbol> symbols = phase_symbols(qam16, phase, 47);
+    for (int64_t k = drop; k < r; ++k) symbols[k].erased = true;
+    for (int64_t k = declared_from; k < up_again; ++k) symbols[k].up = false;
+
+    CarrierPipeline pipeline(config, 16);
+    pipeline.set_inject(uint32_t(injection.ks), injection.sign, injection.log2_ramp);
+    std::vector<Decision> decisions;
+    int64_t wrong_declared = 0, wrong_fill = 0;
+    for (const Symbol &symbol : symbols) {
+      pipeline.push(symbol.erased, symbol.up, symbol.i, symbol.q);
+      if (!pipeline.est_valid()) continue;
+      int64_t k = pipeline.estimate().index;
+      if (pipeline.decision()) decisions.push_back(pipeline.last_decision());
+      if (k < drop - 10) continue;
+      bool declared = k >= declared_from && k < r;
+      int64_t fill = k < declared_from ? 2 * n : (declared ? 1 : std::min<int64_t>(k - r + 1, 2 * n));
+      if (pipeline.detector().declared() != declared) {
+        if (wrong_declared < 3) std::printf("    entry %lld: declared %d\n", (long long)k, pipeline.detector().declared());
+        ++wrong_declared;
+      }
+      if (pipeline.detector().fill() != fill) {
+        if (wrong_fill < 3)
+          std::printf("    entry r %+lld: fill %d, expected %lld\n", (long long)(k - r), pipeline.detector().fill(),
+                      (long long)fill);
+        ++wrong_fill;
+      }
+    }
+    const char *name = qam16 ? "16QAM" : "QPSK";
+    CHECK(wrong_declared == 0 && wrong_fill == 0, "%s: declared wrong at %lld entries, fill at %lld", name,
+          (long long)wrong_declared, (long long)wrong_fill);
+    CHECK(decisions.size() == 1, "%s: %zu decisions", name, decisions.size());
+    if (decisions.size() == 1) {
+      const Decision &decision = decisions[0];
+      std::printf("    %s: slip at r %+lld decided with k0 r %+lld at r %+lld\n", name,
+                  (long long)(true_k0(injection) - r), (long long)(decision.k0 - r), (long long)(decision.k_trig - r));
+      CHECK(decision.sign == -1 && std::llabs(decision.k0 - true_k0(injection)) <= 4 && decision.k_trig >= r + 2 * n - 1,
+            "%s: decision k0 %lld sign %d", name, (long long)decision.k0, decision.sign);
+    }
+  }
+}
+
+// P is held over a declared loss and measured again from blocks after the return
+void check_held_drift(bool qam16, int before, int after, bool long_loss) {
+  Config config = Config::for_variant(qam16, 2);
+  const int64_t n = config.half_window;
+  const int64_t loss_length = long_loss ? 3 * n + 250 : 250;
+  const int64_t held = n * n * before / 16;
+  const int64_t remeasured = n * n * after / 16;
+  const int64_t loss = 30 * n + 700;
+  const int64_t r = loss + loss_length;
+  const int64_t declared_until = r - 50;  // then erasures with up returned
+  const int64_t first_block = (r + n + n - 1) / n;
+  const int64_t first_final = (first_block + 5) * n - 1;
+  const int64_t taken = (first_block + 12) * n + 16;
+
+  DetectorDrive drive(config);
+  int64_t last_phase = 0, return_base = 0;
+  int64_t wrong_held = 0, wrong_history = 0, wrong_tested = 0, wrong_after = 0;
+  int history_at_loss = -1;
+  for (int64_t k = 0; k < taken + 3 * n; ++k) {
+    const SlipDetector &detector = drive.detector;
+    if (k == loss) history_at_loss = detector.history_count();
+    if (k >= loss && k < r) {
+      drive.step(last_phase, true, k >= declared_until);
+      wrong_held += detector.drift() != held || !detector.drift_valid();
+      wrong_history += detector.history_count() != 0;
+      continue;
+    }
+
+    // Return at an arbitrary phase, a quadrant and a bit away
+    if (k == r) return_base = last_phase + kQuadrant + 1500;
+    last_phase = k < loss ? offset_phase(7000, before, k) : offset_phase(return_base, after, k - r);
+    drive.step(last_phase);
+    if (k < r) continue;
+    if (k < taken) {
+      wrong_held += detector.drift() != held || !detector.drift_valid();
+      wrong_history += detector.history_count() != (k < first_final ? 0 : (k - first_final) / n + 1);
+      if (k >= r + 2 * n - 1) wrong_tested += drive.tested() != remeasured - held;
+    } else {
+      wrong_after += detector.drift() != remeasured;
+      wrong_tested += drive.tested() != 0;
+    }
+  }
+  const char *name = qam16 ? "16QAM" : "QPSK";
+  std::printf("    %s loss of %lld entries: %d blocks at the loss, P %lld held, %lld from r %+lld on\n", name,
+              (long long)loss_length, history_at_loss, (long long)held, (long long)remeasured, (long long)(taken - r));
+  CHECK(history_at_loss > 8, "%s: %d blocks at the loss", name, history_at_loss);
+  CHECK(wrong_held == 0, "%s: P not held at %lld entries", name, (long long)wrong_held);
+  CHECK(wrong_history == 0, "%s: history count wrong at %lld entries", name, (long long)wrong_history);
+  CHECK(wrong_after == 0, "%s: P not remeasured at %lld entries", name, (long long)wrong_after);
+  CHECK(wrong_tested == 0, "%s: D' wrong at %lld entries", name, (long long)wrong_tested);
+  CHECK(drive.decisions.empty(), "%s: %zu decisions", name, drive.decisions.size());
+}
+
+// A drift term formed before the declaration takes effect at its entry
+void check_formed_before_loss(bool qam16) {
+  Config config = Config::for_variant(qam16, 2);
+  const int64_t n = config.half_window;
+  const int64_t loss = 13 * n + 3;
+  DetectorDrive drive(config);
+  int64_t last_phase = 0;
+  bool valid_before = false, valid_at = false;
+  int32_t drift_at = 0;
+  for (int64_t k = 0; k <= 13 * n + 16; ++k) {
+    bool lost = k >= loss;
+    if (!lost) last_phase = offset_phase(0, kTenKilohertz, k);
+    drive.step(last_phase, lost, !lost);
+    if (k == 13 * n + 15) valid_before = drive.detector.drift_valid();
+    drift_at = drive.detector.drift();
+    valid_at = drive.detector.drift_valid();
+  }
+  CHECK(!valid_before && valid_at && drift_at == n * n * kTenKilohertz / 16 && drive.detector.history_count() == 0,
+        "%s: P %d valid %d at 13N + 16 after a loss at 13N + 3", qam16 ? "16QAM" : "QPSK", drift_at, valid_at);
+}
+
+// A loss before the first drift term: the blind zone starts again at the return
+void check_loss_in_blind_zone(bool qam16) {
+  Config config = Config::for_variant(qam16, 2);
+  const int64_t n = config.half_window;
+  const int64_t loss = 5 * n + 100;
+  const int64_t r = loss + 300;
+  const int64_t first_block = (r + n + n - 1) / n;
+  const int64_t taken = (first_block + 12) * n + 16;
+
+  DetectorDrive drive(config);
+  int64_t last_phase = 0, first_valid = -1;
+  for (int64_t k = 0; k < taken + 2 * n; ++k) {
+    bool lost = k >= loss && k < r;
+    if (!lost) last_phase = offset_phase(3000, kTenKilohertz, k);
+    drive.step(last_phase, lost, !lost);
+    if (first_valid < 0 && drive.detector.drift_valid()) first_valid = k;
+  }
+  const char *name = qam16 ? "16QAM" : "QPSK";
+  std::printf("    %s loss at 5N + 100: P valid from r %+lld\n", name, (long long)(first_valid - r));
+  CHECK(first_valid == taken, "%s: P valid from %lld, expected %lld", name, (long long)first_valid,
+        (long long)taken);
+  CHECK(drive.detector.drift() == n * n * kTenKilohertz / 16, "%s: P %d", name, drive.detector.drift());
+  CHECK(drive.decisions.empty(), "%s: %zu decisions", name, drive.decisions.size());
+}
+
+void test_held_drift() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    check_held_drift(qam16, kTenKilohertz, 25, false);
+    check_held_drift(qam16, -kTenKilohertz, -41, true);
+    check_formed_before_loss(qam16);
+    check_loss_in_blind_zone(qam16);
+  }
+}
+
+// An armed candidate at the first declared entry
+void test_armed_at_declaration() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16, 2);
+    const int64_t n = config.half_window;
+    const int64_t x = 16 * n + 5;
+    struct Case {
+      int64_t declared;  // from x
+      int64_t k0;        // from x, or no decision
+      bool decided;
+    };
+
+    // After the peak, before it, and before the candidate is armed
+    const Case cases[] = {{n + 40, 0, true}, {3 * n / 4, 3 * n / 4 - n, true}, {n / 4, 0, false}};
+    for (const Case &item : cases) {
+      DetectorDrive drive(config);
+      const int64_t loss = x + item.declared;
+      const int64_t r = loss + 300;
+      int64_t last_phase = 0;
+      bool sums_exact = true;
+      int64_t armed_after = -1;
+      for (int64_t k = 0; k < r + 3 * n; ++k) {
+        bool lost = k >= loss && k < r;
+        if (!lost) last_phase = offset_phase(0, kTenKilohertz, k) + (k >= x ? kQuadrant : 0);
+        drive.step(last_phase, lost, !lost);
+        if (k >= loss && k < r && drive.detector.armed() && armed_after < 0) armed_after = k;
+        if (k == loss || k == r + 10) {
+          uint32_t a, b;
+          drive.detector.exact_sums(k, a, b);
+          sums_exact &= a == drive.detector.sum_a() && b == drive.detector.sum_b();
+        }
+      }
+      const char *name = qam16 ? "16QAM" : "QPSK";
+      CHECK(sums_exact, "%s: A and B are not the sums of the stored phases", name);
+      CHECK(armed_after < 0, "%s: armed at %lld inside the loss", name, (long long)armed_after);
+      CHECK(drive.decisions.size() == (item.decided ? 1u : 0u), "%s, loss at x %+lld: %zu decisions", name,
+            (long long)item.declared, drive.decisions.size());
+      if (drive.decisions.size() != 1 || !item.decided) continue;
+      const Decision &decision = drive.decisions[0];
+      std::printf("    %s loss at x %+lld: k0 x %+lld, k_trig x %+lld\n", name, (long long)item.declared,
+                  (long long)(decision.k0 - x), (long long)(decision.k_trig - x));
+      CHECK(drive.at_declaration[0] && decision.k_trig == loss && decision.kd == loss + config.decision_delay &&
+                decision.k0 == x + item.k0 && decision.sign == 1,
+            "%s, loss at x %+lld: k0 x %+lld, k_trig x %+lld, at declaration %d", name, (long long)item.declared,
+            (long long)(decision.k0 - x), (long long)(decision.k_trig - x), int(drive.at_declaration[0]));
+    }
+  }
+}
+
+// Channel gain error
+
+void test_channel_gain() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    const char *name = qam16 ? "16QAM" : "QPSK";
+
+    // Check 0 dB against the channel without a gain setting
+    void *plain = dm_channel_create(qam16, 0, 41);
+    void *zero = dm_channel_create(qam16, 0, 41);
+    dm_channel_set_gain_db(zero, 0.0);
+    int differ = 0;
+    for (int n = 0; n < 20000; ++n) {
+      int ia, qa, ib, qb;
+      dm_channel_next(plain, &ia, &qa);
+      dm_channel_next(zero, &ib, &qb);
+      differ += ia != ib || qa != qb;
+    }
+    CHECK(differ == 0, "%s: %d symbols differ at 0 dB", name, differ);
+    dm_channel_destroy(plain);
+    dm_channel_destroy(zero);
+
+    // Scale signal and noise together, ahead of the rounding
+    for (double gain_db : {-2.0, -1.0, 1.0, 2.0}) {
+      double gain = std::pow(10.0, gain_db / 20.0);
+      OperatingPoint point = operating_point(qam16, 0);
+      Channel reference(qam16, point, 43);
+      point.gain_db = gain_db;
+      Channel scaled(qam16, point, 43);
+      void *entry = dm_channel_create(qam16, 0, 43);
+      dm_channel_set_gain_db(entry, gain_db);
+      long long far = 0, entry_differ = 0, saturated = 0;
+      double power_reference = 0.0, power_scaled = 0.0;
+      for (int n = 0; n < 20000; ++n) {
+        ChannelSymbol a = reference.next();
+        const ChannelSymbol &b = scaled.next();
+        int ic, qc;
+        dm_channel_next(entry, &ic, &qc);
+        entry_differ += b.i != ic || b.q != qc;
+        if (std::max({std::abs(a.i), std::abs(a.q), std::abs(b.i), std::abs(b.q)}) >= 127) {
+          ++saturated;
+          continue;
+        }
+        double bound = 0.5 + 0.5 * gain;
+        far += std::fabs(b.i - gain * a.i) > bound || std::fabs(b.q - gain * a.q) > bound;
+        power_reference += double(a.i) * a.i + double(a.q) * a.q;
+        power_scaled += double(b.i) * b.i + double(b.q) * b.q;
+      }
+      double measured_db = 10.0 * std::log10(power_scaled / power_reference);
+      CHECK(far == 0, "%s at %+.0f dB: %lld symbols off the scaled received symbol", name, gain_db, far);
+      CHECK(std::fabs(measured_db - gain_db) < 0.02, "%s at %+.0f dB: power ratio %.3f dB", name, gain_db,
+            measured_db);
+      CHECK(entry_differ == 0, "%s at %+.0f dB: C entry differs in %lld symbols", name, gain_db, entry_differ);
+      CHECK(saturated < 10000, "%s at %+.0f dB: only %lld of 20000 symbols compared", name, gain_db,
+            20000 - saturated);
+      dm_channel_destroy(entry);
+    }
+  }
+
+  // Saturate to the input format
+  OperatingPoint loud = test_point(INFINITY, 0.0, 0.0);
+  loud.gain_db = 6.0;
+  Channel channel(true, loud, 5);
+  int largest = 0, smallest = 0;
+  for (int n = 0; n < 1000; ++n) {
+    const ChannelSymbol &symbol = channel.next();
+    largest = std::max({largest, symbol.i, symbol.q});
+    smallest = std::min({smallest, symbol.i, symbol.q});
+  }
+  CHECK(largest == 127 && smallest == -128, "16QAM at +6 dB: range %d to %d", smallest, largest);
+}
+
+// Offset step every period
+void test_channel_offset_step() {
+  OperatingPoint point = test_point(INFINITY, 0.0, 1.0e-5);
+  point.offset_step = 4.0e-5;
+  point.offset_step_period = 100;
+  Channel channel(false, point, 7);
+  double previous = channel.next().phase;
+  long long wrong = 0;
+  for (int n = 1; n < 1000; ++n) {
+    double phase = channel.next().phase;
+    double expected = (n / 100) % 2 ? 5.0e-5 : 1.0e-5;
+    wrong += std::fabs((phase - previous) / 16384.0 - expected) > 1e-12;
+    previous = phase;
+  }
+  CHECK(wrong == 0, "%lld of 999 phase steps differ from the stepped offset", wrong);
 }
 
 }  // namespace
@@ -1171,6 +1728,14 @@ int main() {
       {"slips after a detector restart", test_restart_blind_zone},
       {"detector fed the channel phase", test_channel_phase_feed},
       {"revisions, threshold, restart run and points", test_revisions},
+      {"drift term at a constant offset", test_drift_constant_offset},
+      {"blind zone after a core reset", test_drift_blind_zone},
+      {"longest undeclared erasure run", test_undeclared_run},
+      {"declared run and the fill after it", test_declared_run},
+      {"drift term held over a declared loss", test_held_drift},
+      {"armed candidate at a declaration", test_armed_at_declaration},
+      {"channel gain error", test_channel_gain},
+      {"channel offset step", test_channel_offset_step},
   };
 
   int passed = 0, failed = 0;
