@@ -13,8 +13,10 @@ reviewer who had the requirements and the changed plan only. Rows CR-1 to
 CR-5 come from the review of the plan for the shell update and the 16QAM
 estimator change, and rows CR-6 to CR-9 from a review of the changed
 specification by a reviewer who had the requirements and that
-specification only. The status of each covering test is in the README's
-known issues.
+specification only. Rows RR-1 to RR-4 come from the review of the plan for
+the input envelope change (release 1.2), and rows RR-5 to RR-9 were found
+while its specification was written and its statistics and benches were
+run. The status of each covering test is in the README's known issues.
 Top-level tests run with ``sim/run_top.sh`` and model unit tests with
 ``make -C model test``.
 
@@ -340,3 +342,117 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
        measured in the release 1.1 run (52.590 to 53.301 us), and the
        other two figures are corrected.
      - the release 1.1 latency in runs/release-1.1.md
+   * - RR-1
+     - QPSK at +10 kHz (2.05 phase units per entry) and a 50 ms fade. A
+       drift term measured over the held entries of the fade falls towards
+       zero, and for 1.6 ms after the return the detector sees the whole
+       offset, well past the 4.9 kHz at which it sees a permanent slip. A
+       history that joins blocks from both sides of the fade takes in the
+       return jump.
+     - high
+     - At a declared loss the drift term keeps its value and its history
+       is emptied. After the return the detector decides with the held
+       value, and the drift term is measured again from blocks after the
+       return only.
+     - model unit test "drift term held over a declared loss"; fades of 1 ms to 1 s at 400 Hz and
+       +-10 kHz (operating points document, section Release 1.2 detector);
+       top-level test ``fade_return``
+   * - RR-2
+     - QPSK at zero offset with drops every 3.3 ms. A detector that
+       restarts once, about 80 entries into the run, counts its fill
+       through the fade, and the first full window holds the held stretch
+       and the return jump. About 3% of drops give a false slip, and most
+       do at +10 kHz.
+     - high
+     - Every declared entry restarts the detector, and so does the first
+       entry after a declared run, with the fill counting from that entry.
+       Erasure runs in which the carrier stays up keep the window.
+     - model unit test "declared run and the fill after it"; drop statistics at 0 and +-10 kHz
+       (section Release 1.2 detector); top-level test ``fade_return``
+   * - RR-3
+     - No decision until the drift history holds 32 windows means 131,072
+       entries (1.64 ms) without a decision after a core reset in QPSK,
+       and each statistics chunk loses 7 or 8 of its 200 slips.
+     - medium
+     - The drift term is formed from a growing history (8, 16, 32 and 64
+       block sums) and decisions start at 8 (four windows). The
+       specification gives the blind zone (slips at x < 12N + 17), and
+       the statistics report slips inside it apart.
+     - model unit test "blind zone after a core reset"; injected statistics with the
+       blind-zone slips listed apart; top-level test ``blind_zone``
+   * - RR-4
+     - A decision comes 1.4N to 2N entries after its slip. Blocks
+       completed in between already hold the phases after the slip, so a
+       drift term formed from them rises, D' falls before its peak, and
+       best_c is placed up to 37 entries early at qpsk-long for about 1.5%
+       of slips.
+     - low
+     - Only block sums older than the span buffer depth (four blocks)
+       enter the history. Younger sums are corrected by every accepted
+       decision, as the stored phases are.
+     - localization spread beside release 1.1's (section Release 1.2 detector);
+       slip path unit bench (sim/unit/pipeline)
+   * - RR-5
+     - The residual offset steps by 5 kHz while the carrier stays up, or
+       differs by as much after a fade. Until the history has taken in
+       the new blocks (about 70 blocks, 1.8 ms in QPSK and 0.9 ms in
+       16QAM), the detector sees the step as release 1.1 saw a constant
+       offset of that size, and gives false slips.
+     - medium
+     - The input requirements of the interface document bound the change
+       of the residual offset, over the history span and across a fade,
+       by the constant offset that release 1.1 tolerates at the noisiest
+       point of each variant.
+     - runs/model-offset-steps-1.2.md; model unit test "channel offset step";
+       input requirements in the interface document
+   * - RR-6
+     - A carrier is lost and declared before its first drift term is
+       valid (within 13N + 16 entries of a core reset). Its history is
+       emptied and the drift term stays invalid, so no decision is made
+       after the return until eight block sums have been taken again.
+     - low
+     - The specification states that the blind zone then starts again
+       at the return.
+     - model unit test "drift term held over a declared loss" (loss at 5N + 100)
+   * - RR-7
+     - A receive clock that pauses for just under 1 us again and again, or
+       glitches, is never declared down. Each return writes symbols, so
+       every erasure run ends within L_U = 475 entries, but the detector
+       never restarts and takes whatever symbols arrive.
+     - low
+     - None in release 1.2: the carrier monitor checks clock activity, not
+       its rate, as in release 1.0. The specification states the bound,
+       and a dead carrier whose symbols fail the marker is still declared
+       after 16 of them.
+     - ``sim/unit/monitor`` (192 clock stops, 984 chained patterns, the
+       worst pattern one step longer declared)
+   * - RR-8
+     - A new drift term takes effect while a candidate is armed. A slip
+       inside the blind zone after a core reset is never decided, and its
+       quadrant step enters the history, so P carries Q N / count (T/4 at 8
+       block sums in QPSK) until that block leaves the ring about 68 blocks
+       later, and each update of P steps D'. A step just after a candidate
+       arms ends it at once, with k0 about N early, and the correction then
+       arms the opposite sign, so a pair of decisions is made. Smaller
+       steps of P in steady state do the same more rarely.
+     - low
+     - None in release 1.2. The statistics count every slip after the
+       blind zone, so the slips this moves are inside their figures (3 to
+       11 of 9,950 at the QPSK points, where release 1.1 misses none), which
+       meet the bar. Holding an update while a candidate is armed would
+       remove it.
+     - injected statistics at every point (section Release 1.2 detector)
+   * - RR-9
+     - QPSK has no estimate hold. Once the detector keeps its window over
+       erasure runs of up to 475 entries, windows with a few noisy
+       fourth-power terms at the ends of a run slip the unwrap, and these
+       natural slips are decided. With bursts of 1 to 475 entries at
+       qpsk-long the model gives 936 natural slips and 82.0% of injected
+       slips localized.
+     - high
+     - From release 1.2 the QPSK estimate holds while its window has fewer
+       than 32 symbols, as the 16QAM estimate does from release 1.1 (no
+       natural slip and 99.6% in the same run).
+     - model unit test "estimate hold on a short window"; estimator unit
+       bench (sim/unit/estimator) at revision 1.2, which fails at revision
+       1.1; erasure statistics at every point

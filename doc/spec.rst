@@ -229,8 +229,18 @@ window of a symbol contains the symbol with the L/2 - 1 entries after it and
 the L/2 entries before it, so a burst on one side of it leaves at least L/2
 symbols. An erasure burst therefore holds the estimate of its own erased
 entries only, and a symbol is held only when erasures lie on both sides of it
-within its window. The hold applies to 16QAM from release 1.1
-and the QPSK estimator has none.
+within its window. The hold applies to 16QAM from release 1.1 and to QPSK
+from release 1.2. In QPSK a window with a few symbols gives a fourth-power
+sum of a few noisy terms, and because the release 1.2 detector keeps its
+window over erasure runs of up to L_U entries (see `Carrier loss and
+return`_), the quadrant slips that such estimates cause at the ends of a run
+would otherwise be decided as slips. With bursts of 1 to 475 entries at
+``qpsk-long`` the model gives 936 natural slips and 82.0% of 1,990 injected
+slips localized without the hold, and no natural slip and 99.6% with it
+(``demod_model stats --variant qpsk --point 0 --mode inject --slips 2000
+--chunks 10 --erasures --burst-longest 475 --declare-after 78``, with
+``--hold-below 0`` for the run without the hold). The model keeps the QPSK
+estimator without the hold for ``--revision 1.0`` and ``1.1``.
 
 Slip injection
 ~~~~~~~~~~~~~~
@@ -290,14 +300,23 @@ A and B are defined as the exact sums of the stored phases, including every
 correction that has been applied to them (below). The RTL keeps them as
 running sums. Phases of negative index are 0.
 
-The detector counts entries since its last restart in ``fill`` (saturating at
-2N). It restarts at core reset, at the 64th consecutive erasure of a run
-(``RESTART_RUN``, which keeps its value whatever L is) and at every further
-erasure of that run, and at the symbol that follows the run,
-with ``fill`` then counting from that symbol. A restart returns the state to
+The detector counts entries since its last restart in ``fill`` (saturating
+at 2N). From release 1.2 it restarts only at a declared carrier loss. An entry
+is declared when it carries ``up = 0``, or when it is an erasure and the entry
+before it was declared, so a run of erasures that contains a declaration is
+declared from the declaration to its end. The detector restarts at core
+reset, at every declared entry and at the first entry after a declared run,
+with ``fill`` then counting from that entry. A restart returns the state to
 IDLE. Decisions need ``fill = 2N``, so no decision is made inside a carrier
 drop and the arbitrary quadrant after a carrier return is never taken for a
-slip.
+slip. An erasure run in which the carrier stays up (at most L_U entries, see
+`Carrier loss and return`_) does not restart the detector. Its entries keep
+the unwrapped phase of the last estimate, and they stay in the window.
+
+Up to release 1.1 the detector restarted instead at the 64th consecutive
+erasure of any run (``RESTART_RUN``), at every further erasure of that run and
+at the symbol after it. The model keeps that rule for ``--revision 1.0`` and
+``1.1``.
 
 A restart leaves a blind zone. With the first symbol after the run at entry r
 (``fill = 1``), the first full window compares [r, r + N) with
@@ -308,20 +327,105 @@ larger x below N is decided with k0 = r + N, so it is placed N - x entries
 late and is localized only from x = N - 32 on. Slips after r + N are
 localized as anywhere else.
 
+Drift term
+~~~~~~~~~~
+
+A residual carrier offset of F units per entry adds N^2 * F to D, so the
+detector tests D less a measured drift term P (release 1.2):
+
+.. code-block:: text
+
+   D'(k) = A(k) - B(k) - P(k)      (modulo 2^32, read as a signed value)
+
+P is measured from block sums. Block b holds the entries with
+``floor(k / N) = b``, and its sum E(b) is D(k) at the block's last entry
+(``k mod N = N - 1``), taken before any decision at that entry changes A and
+B. Because D is a sum of phase differences N entries apart, E(b) is the sum of
+the phase advance over N entries for every entry of the block. Its mean is
+N^2 * F.
+
+A block sum is taken only when ``fill = 2N`` at the block's last entry. It
+stays young for four blocks (the span buffer depth, ``D_span = 4N``), because
+a later decision can still move the phases it was formed from. An accepted
+decision with sign s and start k0 subtracts ``s*Q*(N - (k0 mod N))`` from the
+young sum of the block holding k0 and ``s*Q*(k0 mod N)`` from that of the next
+block, each only if that block sum was taken at or before k_trig. These are
+the changes that step 1 below makes to the stored phases. At the last entry
+of block b, before block b's own sum is taken, the sum of block b - 4 (if it
+was taken) becomes final and enters the history. No later decision can reach
+it, because ``k0 >= k_trig - D_span + 64``.
+
+The history holds the last 64 final block sums (32 windows) in a ring, with
+their sum H kept in 38 bits, so H never wraps. When the history reaches 8,
+16, 32 or 64 sums, and at every further sum once it holds 64, the next drift
+term is ``H >>> log2(count)``. It takes effect at the entry with
+``k mod N = 16`` that follows, before that entry's state machine step, and
+from then on the drift term is valid. The latency of 17 entries leaves the
+RTL time to form it.
+
+After a core reset the history is empty, P is 0 and not valid, and no
+decision is made until it is valid. The first block sum is taken at entry
+2N - 1, the eighth becomes final at entry 13N - 1, and P is valid from entry
+13N + 16 (26,640 in QPSK, 13,328 in 16QAM). A slip at x is localized when its
+peak, at x + N - 1, falls in that time or later, so the blind zone after a core
+reset covers slips at ``x < 12N + 17`` (24,593 entries or 307 us in QPSK,
+12,305 entries or 154 us in 16QAM). The statistics report slips inside it
+apart.
+
+At every declared entry the young sums and the history are emptied, and P
+and its validity are kept. After a carrier return the detector decides with
+the held P once ``fill = 2N``, and P is measured again only from blocks taken
+after the return, so the held phase of the fade and the jump at the return
+never enter it. A drift term already formed when the loss is declared still
+takes effect at its entry. A loss declared before P is valid empties the
+history too, so the blind zone starts again at the return r: the first block
+sum is taken at the end of the first block b whose last entry is r + 2N - 1
+or later, and P is valid from entry (b + 12)N + 16.
+
+The drift term follows a change of the residual offset only as the history
+takes in new blocks, over about 68 blocks (1.7 ms in QPSK, 0.9 ms in 16QAM).
+Until then the detector sees the change as release 1.1 saw a constant
+offset, and the same holds for a change across a fade, because P is held
+over it. The input requirements of the interface document bound such
+changes.
+
+Every quantity stays exact over the wrap of U at either sign of offset,
+because only phase differences enter the sums. A block sum is a 32-bit
+value read as signed, exact while ``|D| < 2^31`` (a mean advance below 512
+units per entry in QPSK and 2,048 in 16QAM, hundreds of times the largest
+offset of the input requirements). H is a sum of at most 64 such values in 38
+bits. P is a signed 32-bit value, and D' is formed modulo 2^32 like D.
+
+State machine
+~~~~~~~~~~~~~
+
 With the threshold ``T = N * THRESHOLD_PHASE``, the state machine runs once
 per entry, after A and B include entry k. ``THRESHOLD_PHASE`` is 2,048 (half
 a quadrant of mean phase step) in QPSK. In 16QAM it is 2,560 (five eighths of
 a quadrant) from release 1.1, and it was 2,048 in release 1.0. The operating
-points document derives the 16QAM value.
+points document derives the 16QAM value. Up to release 1.1 the state machine
+tested D, with no drift term and no valid flag.
 
 .. code-block:: text
 
-   if fill < 2N:             state = IDLE
+   if entry k is declared:
+       if state == ARMED:    decide
+       state = IDLE
+   elif fill < 2N or not P valid:
+                             state = IDLE
    elif state == IDLE:
-       if |D| > T:           state = ARMED, sgn = sign(D), best = |D|, best_c = c(k)
+       if |D'| > T:          state = ARMED, sgn = sign(D'), best = |D'|, best_c = c(k)
    else:                     # ARMED
-       if sgn*D > best:      best = sgn*D, best_c = c(k)
-       if sgn*D <= T:        decide, state = IDLE
+       if sgn*D' > best:     best = sgn*D', best_c = c(k)
+       if sgn*D' <= T:       decide, state = IDLE
+
+A candidate that is armed when a loss is declared is decided at the first
+declared entry, with the best candidate found so far and k_trig at that entry.
+The entries before the fade are still in the span buffer and are corrected
+from best_c. If the peak of D' had already passed, best_c is the slip; if not,
+best_c lies before it, by less than N/2 in QPSK and 3N/8 in 16QAM, and the
+span rotates those entries needlessly, which costs fewer entries than leaving
+the slip uncorrected. The statistics count these decisions apart.
 
 A decision at trigger entry k_trig has
 
@@ -701,16 +805,38 @@ writes while either side is in reset.
 Carrier loss and return
 -----------------------
 
-When the symbols of a carrier stop, its pacer issues erasures within 6 core
-cycles and keeps the entry count on 80 MBd, so the latency of the entries
+When the symbols of a carrier stop, its pacer issues the first erasure 7 core
+cycles after the last symbol and keeps the entry count on 80 MBd, so the latency of the entries
 already in flight does not move and the other carriers are untouched. The
 carrier is declared down when its clock has not toggled for 1 us or its
 marker has failed for 16 consecutive symbols. Down only sets the status and
 holds the receive domain in reset.
+
+An erasure run in which the carrier stays up is at most 477 entries long by
+the counting below, and the longest that the RTL gives, L_U = 475 entries
+(5.9 us), is the figure that the statistics and tests use. The clock rule needs a change of the divided clock toggle
+within every 90 core cycles, and each change takes 8 receive clock edges,
+which write 4 symbols into the input FIFO. The pacer issues them once 4 are
+waiting. A good marker ends the run and bad markers are counted, so after
+the last real symbol at most 15 symbols are issued and 3 more can wait, which
+is 36 edges and 5 toggle changes. Each change can come 90 cycles after the
+one before, and ``up = 0`` reaches the pacer 92 cycles after the last, so
+the run spans at most 538 cycles when the last real symbol is written 3 edges
+after the toggle before it. The pacer loses 6 cycles after every issued
+group and one cycle in 9 from 46 cycles after it, and the 15 bad symbols
+need at least two groups. This counting allows at most 477 entries, and the
+longest run that the RTL gives is 475. A clock that stops for good gives at
+most 78 erasures with ``up = 1``, and ``up = 0`` reaches the slip detector at
+entry 74 to 79 of the run. A clock that pauses for just under 1 us again and
+again is never declared down, but each return writes symbols, so a run still
+ends with a real symbol or a declaration within L_U entries. These figures
+come from ``sim/unit/monitor/run.sh``, which drives the RTL of one carrier
+edge by edge through 192 clock stops and 984 chained patterns.
 
 The carrier returns when its clock has run for 10 us. The receive reset is
 then released, the lane settings are applied again (at most 128 delay steps),
 the marker locks, the input FIFO refills to 4 entries and the pacer switches
 back to real symbols at an entry boundary. The whole return takes about
 20 us, against the 1 ms allowed. The slip detector restarts, because the
-gap was longer than L entries.
+loss was declared, and it keeps the drift term of the last history before the
+loss (see `Drift term`_).

@@ -21,7 +21,10 @@ package demod_pkg;
   localparam int SPAN_DEPTH = 2 * DETECT_WINDOW;       // D
   localparam int DECISION_DELAY = 16;                  // G
   localparam int LIVE_SPANS = 8;
-  localparam int RESTART_RUN = 64;                     // whatever L is
+  localparam int YOUNG_BLOCKS = 4;                     // D / N
+  localparam int DRIFT_HISTORY = 64;                   // block sums, 32 windows
+  localparam int DRIFT_FIRST = 8;                      // block sums before decisions start
+  localparam int DRIFT_APPLY = 16;                     // k mod N at which a drift term applies
   localparam int THRESHOLD_PHASE = QAM16 ? 2560 : 2048;
 
   localparam int QUADRANT = 4096;                      // phase units per quadrant

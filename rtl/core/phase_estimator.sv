@@ -20,7 +20,12 @@ module phase_estimator import demod_pkg::*; (
   typedef struct packed {
     logic emit;
     logic ok;
+    logic enough;
   } tag_t;
+
+  // Symbols in the window below which the QPSK estimate holds (the 16QAM
+  // search holds its own)
+  localparam int HOLD_BELOW = 32;
 
   localparam int TAG_WIDTH = $bits(tag_t);
 
@@ -91,12 +96,34 @@ module phase_estimator import demod_pkg::*; (
   end
 
   // Estimate
-  tag_t tag_in, tag_out;
+  tag_t tag_in;
+
+  // The 16QAM image reads no hold flag here
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t tag_out;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic phase_valid;
   logic signed [11:0] phase;
 
   assign tag_in.emit = emit;
   assign tag_in.ok = since_symbol_next != COUNT_WIDTH'(EST_WINDOW);
+
+  // Count the symbols in the window, the entering entry included
+  logic [EST_WINDOW-1:0] symbol_history;
+  logic [COUNT_WIDTH-1:0] symbols, symbols_next;
+
+  assign symbols_next = symbols + COUNT_WIDTH'(!erased_0) - COUNT_WIDTH'(symbol_history[EST_WINDOW-1]);
+  assign tag_in.enough = QAM16 || symbols_next >= COUNT_WIDTH'(HOLD_BELOW);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_history <= '0;
+      symbols <= '0;
+    end else if (valid_0) begin
+      symbol_history <= {symbol_history[EST_WINDOW-2:0], !erased_0};
+      symbols <= symbols_next;
+    end
+  end
 
   if (QAM16) begin : search
     blind_phase_search #(
@@ -143,7 +170,18 @@ module phase_estimator import demod_pkg::*; (
     est_valid <= rst ? 1'b0 : leave;
     {est_erased, est_up, est_i, est_q} <= entries[read_address];
     est_ok <= tag_out.ok;
-    est_phase <= phase;
+  end
+
+  // Hold the last QPSK estimate while the window holds too few symbols
+  // After a reset the phase is 0, as the unwrap starts.
+  if (QAM16) begin : pass_phase
+    always_ff @(posedge clk) est_phase <= phase;
+  end else begin : hold_phase
+    always_ff @(posedge clk)
+      if (rst)
+        est_phase <= '0;
+      else if (leave && tag_out.enough)
+        est_phase <= phase;
   end
 
 endmodule

@@ -23,7 +23,6 @@ module unwrap_detector import demod_pkg::*; (
   localparam int WINDOW = 2 * N;
   localparam int N_BITS = $clog2(N);
   localparam int FILL_BITS = N_BITS + 2;
-  localparam int RUN_BITS = $clog2(RESTART_RUN) + 1;
   localparam int SLOTS = LIVE_SPANS;
   localparam int EVENT_BITS = 16;
   localparam int HISTORY = DECISION_DELAY - 2;
@@ -237,7 +236,10 @@ module unwrap_detector import demod_pkg::*; (
   end
 
   // Capture the words of entry k - N and k - 2N
-  logic r_valid, r_erased, r_zero_middle, r_zero_oldest;
+  logic r_valid, r_erased, r_up, r_zero_middle, r_zero_oldest, r_apply;
+  logic [31:0] r_drift_step;
+  logic drift_pending, drift_valid;
+  logic [31:0] drift_step;
   logic [INDEX_WIDTH-1:0] r_index;
   logic [STORE_BITS-1:0] r_phase, r_middle, r_oldest;
   logic [FILL_BITS-1:0] entries_seen;
@@ -247,6 +249,9 @@ module unwrap_detector import demod_pkg::*; (
     if (u_valid && entries_seen != FILL_BITS'(WINDOW)) entries_seen <= entries_seen + 1'b1;
     r_index <= u_index;
     r_erased <= u_erased;
+    r_up <= u_up;
+    r_apply <= u_valid && drift_pending && u_index[N_BITS-1:0] == N_BITS'(DRIFT_APPLY);
+    r_drift_step <= u_valid && drift_pending && u_index[N_BITS-1:0] == N_BITS'(DRIFT_APPLY) ? drift_step : '0;
     r_phase <= phase;
     r_oldest <= store_read[2*STORE_BITS-1:STORE_BITS];
     r_middle <= store_read[STORE_BITS-1:0];
@@ -258,22 +263,50 @@ module unwrap_detector import demod_pkg::*; (
     end
   end
 
-  // Form the window step from the uncorrected words
-  logic c1_valid, c1_erased;
-  logic [INDEX_WIDTH-1:0] c1_index;
-  logic [STORE_BITS-1:0] c1_phase, c1_middle;
-  logic signed [31:0] c1_step;
+  // Form both half-window steps from the uncorrected words, less the drift
+  // step at the entry that takes a new drift term
+  logic t_valid, t_erased, t_up, t_drift_valid;
+  logic [INDEX_WIDTH-1:0] t_index;
+  logic [STORE_BITS-1:0] t_phase, t_middle;
+  logic signed [31:0] t_newer, t_older;
+  logic drift_apply;
+
+  assign drift_apply = r_valid && r_apply;
 
   always_ff @(posedge clk) begin
     logic [STORE_BITS-1:0] middle, oldest;
     middle = r_zero_middle ? '0 : r_middle;
     oldest = r_zero_oldest ? '0 : r_oldest;
-    c1_valid <= r_valid;
-    c1_index <= r_index;
-    c1_erased <= r_erased;
-    c1_phase <= r_phase;
-    c1_middle <= middle;
-    c1_step <= widen(r_phase - middle) - widen(middle - oldest);
+    t_valid <= r_valid;
+    t_index <= r_index;
+    t_erased <= r_erased;
+    t_up <= r_up;
+    t_phase <= r_phase;
+    t_middle <= middle;
+    t_newer <= widen(r_phase - middle) - signed'(r_drift_step);
+    t_older <= widen(middle - oldest);
+    if (r_valid) t_drift_valid <= drift_valid || drift_apply;
+    if (rst) begin
+      t_valid <= 1'b0;
+      t_drift_valid <= 1'b0;
+    end
+  end
+
+  // Take the window step
+  logic c1_valid, c1_erased, c1_up, c1_drift_valid;
+  logic [INDEX_WIDTH-1:0] c1_index;
+  logic [STORE_BITS-1:0] c1_phase, c1_middle;
+  logic signed [31:0] c1_step;
+
+  always_ff @(posedge clk) begin
+    c1_valid <= t_valid;
+    c1_index <= t_index;
+    c1_erased <= t_erased;
+    c1_up <= t_up;
+    c1_drift_valid <= t_drift_valid;
+    c1_phase <= t_phase;
+    c1_middle <= t_middle;
+    c1_step <= t_newer - t_older;
     if (rst) c1_valid <= 1'b0;
   end
 
@@ -284,9 +317,9 @@ module unwrap_detector import demod_pkg::*; (
 
   always_ff @(posedge clk)
     for (int s = 0; s < SLOTS; s++) begin
-      c1_expire[s] <= slot_live[s] && slot_expire[s] == r_index[EVENT_BITS-1:0];
-      c1_leave[s] <= slot_live[s] && slot_leave[s] == r_index[EVENT_BITS-1:0];
-      c1_enter[s] <= slot_live[s] && slot_enter_pending[s] && slot_enter[s] == r_index[EVENT_BITS-1:0];
+      c1_expire[s] <= slot_live[s] && slot_expire[s] == t_index[EVENT_BITS-1:0];
+      c1_leave[s] <= slot_live[s] && slot_leave[s] == t_index[EVENT_BITS-1:0];
+      c1_enter[s] <= slot_live[s] && slot_enter_pending[s] && slot_enter[s] == t_index[EVENT_BITS-1:0];
     end
 
   // ---------------------------------------------------------------------
@@ -377,26 +410,29 @@ module unwrap_detector import demod_pkg::*; (
     c2_event_combined <= drop_value - leave_value - enter_value;
   end
 
-  // Count the window fill as entries reach the decision stage. The count
-  // is held at its start from the L-th erasure of a run, so no decision is
-  // made inside a carrier drop, and starts again at the symbol after it.
+  // Count the window fill as entries reach the decision stage. A declared
+  // entry, and the first entry after a declared run, restart the count.
   logic [FILL_BITS-1:0] fill;
-  logic [RUN_BITS-1:0] erasure_run;
-  logic restart, hold, c2_full;
+  logic declared_run, declared, restart;
+  logic c2_full, c2_window_full, c2_declared;
 
-  assign restart = !c1_erased && erasure_run >= RUN_BITS'(RESTART_RUN);
-  assign hold = c1_erased && erasure_run >= RUN_BITS'(RESTART_RUN - 1);
+  assign declared = !c1_up || (declared_run && c1_erased);
+  assign restart = declared || declared_run;
 
   always_ff @(posedge clk) begin
     if (c1_valid) begin
-      fill <= restart || hold ? FILL_BITS'(1) : (fill == FILL_BITS'(WINDOW) ? fill : fill + 1'b1);
-      erasure_run <= c1_erased ? (erasure_run == RUN_BITS'(RESTART_RUN) ? erasure_run : erasure_run + 1'b1) : '0;
-      c2_full <= !(restart || hold) && fill >= FILL_BITS'(WINDOW - 1);
+      declared_run <= declared;
+      fill <= restart ? FILL_BITS'(1) : (fill == FILL_BITS'(WINDOW) ? fill : fill + 1'b1);
+      c2_window_full <= !restart && fill >= FILL_BITS'(WINDOW - 1);
+      c2_full <= !restart && fill >= FILL_BITS'(WINDOW - 1) && c1_drift_valid;
+      c2_declared <= declared;
     end
     if (rst) begin
       fill <= '0;
-      erasure_run <= '0;
+      declared_run <= 1'b0;
+      c2_window_full <= 1'b0;
       c2_full <= 1'b0;
+      c2_declared <= 1'b0;
     end
   end
 
@@ -446,7 +482,7 @@ module unwrap_detector import demod_pkg::*; (
   assign beyond = margin_next[32] ^ !sgn;
   assign arm_now = ready && !armed && (above || below);
   assign best_now = ready && armed && beyond;
-  assign decide = ready && armed && settled;
+  assign decide = c2_valid && armed && ((c2_full && settled) || c2_declared);
 
   // Refuse the decision at the live span limit. The count takes a decision
   // one entry late, which is safe because two decisions are never adjacent.
@@ -618,6 +654,30 @@ module unwrap_detector import demod_pkg::*; (
       slip_overflow <= 1'b0;
     end
   end
+
+  // ---------------------------------------------------------------------
+  // Drift term
+
+  logic [N_BITS+2:0] span_trigger;
+
+  always_ff @(posedge clk) span_trigger <= d_trigger[N_BITS+2:0];
+
+  drift_history #(.N(N)) history (
+    .clk, .rst,
+    .sample(c2_valid && !c2_declared && c2_index[N_BITS-1:0] == N_BITS'(N - 1)),
+    .sample_full(c2_window_full),
+    .sample_slot(c2_index[N_BITS+1:N_BITS]),
+    .window_sum(unsigned'(window_sum)),
+    .declared(c2_valid && c2_declared),
+    .correct(span_valid),
+    .correct_sign(span_sign),
+    .correct_k0(span_k0[N_BITS+2:0]),
+    .correct_trigger(span_trigger),
+    .apply(drift_apply),
+    .pending(drift_pending),
+    .drift_step,
+    .drift_valid
+  );
 
 `ifndef SYNTHESIS
   // Check the span slots

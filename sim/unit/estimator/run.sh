@@ -4,14 +4,14 @@
 set -eu
 
 if [ $# -lt 1 ]; then
-  echo "usage: $0 <qpsk|16qam> [seed] [entries] [model revision, 0 or 1]" >&2
+  echo "usage: $0 <qpsk|16qam> [seed] [entries] [model revision, 0, 1 or 2]" >&2
   exit 2
 fi
 
 variant=$1
 seed=${2:-1}
 count=${3:-20000}
-revision=${4:-1}
+revision=${4:-2}
 
 case $variant in
   qpsk)  define= ;;

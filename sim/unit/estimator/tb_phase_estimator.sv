@@ -209,7 +209,8 @@ module tb_phase_estimator;
   // Erasure runs
   // A run starts with the given probability and lasts a random length,
   // sometimes longer than the window. Runs of L/2 to L - 1 entries leave
-  // windows with too few symbols for a 16QAM estimate, which then holds.
+  // windows with too few symbols for an estimate, which then holds (16QAM
+  // from release 1.1, QPSK from release 1.2).
   int erasure_left = 0;
 
   function automatic bit next_erased(input int start_percent);
@@ -290,12 +291,12 @@ module tb_phase_estimator;
     if (!$value$plusargs("count=%d", count))
       count = 20000;
     if (!$value$plusargs("revision=%d", revision))
-      revision = 1;
+      revision = 2;
     random_state = seed == 0 ? 32'h1234_5678 : seed;
     model = dm_create_revision(int'(QAM16), 16, revision);
     points = dm_operating_points(int'(QAM16));
     $display("phase estimator testbench, %s, model revision %s, seed %0d, %0d entries per scenario",
-             QAM16 ? "16QAM" : "QPSK", revision != 0 ? "1.1" : "1.0", seed, count);
+             QAM16 ? "16QAM" : "QPSK", revision == 2 ? "1.2" : (revision != 0 ? "1.1" : "1.0"), seed, count);
 
     repeat (4) @(negedge clk);
     rst = 1'b0;

@@ -3,7 +3,8 @@
 #
 # The default test drives the unwrap and slip detector from the model's
 # estimator trace. With "pipeline" it drives carrier_pipeline, estimator
-# included, with pacer entries.
+# included, with pacer entries. PIPELINE_REVISION selects the model revision
+# (default 2, release 1.2), and PIPELINE_CORE another copy of rtl/core.
 set -eu
 
 case "${1:-}" in
@@ -13,16 +14,18 @@ case "${1:-}" in
 esac
 variant=$1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+core=${PIPELINE_CORE:-$root/rtl/core}
+revision=${PIPELINE_REVISION:-2}
 
 case "${2:-}" in
   "")
     build="${PIPELINE_BUILD:-$root/build/unit_pipeline}/$variant"
-    sources="$root/rtl/core/unwrap_detector.sv $root/rtl/core/derotate_demap.sv $root/rtl/core/span_buffer.sv"
+    sources="$core/drift_history.sv $core/unwrap_detector.sv $core/derotate_demap.sv $core/span_buffer.sv"
     ;;
   pipeline)
     build="${PIPELINE_BUILD:-$root/build/unit_pipeline}/${variant}_pipeline"
     defines="$defines +define+FULL_PIPELINE"
-    sources="-y $root/rtl/core +libext+.sv"
+    sources="-y $core +libext+.sv"
     ;;
   *) echo "usage: $0 <qpsk|16qam> [pipeline]" >&2; exit 2 ;;
 esac
@@ -45,8 +48,8 @@ verilator --binary --timing --assert -j 2 -O2 $defines \
   exit 1
 }
 
-echo "running the $variant testbench"
-"$build/obj/tb_pipeline" | tee "$build/run.log"
+echo "running the $variant testbench at model revision $revision"
+"$build/obj/tb_pipeline" "+revision=$revision" | tee "$build/run.log"
 
 # Pass only on a clean summary line
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -n 1 || true)

@@ -19,6 +19,7 @@ module tb_pipeline;
   localparam int THETA = 9, DECISION = 10, K0 = 11, KD = 12, SIGN = 13, OVERFLOW = 14, ABS_LLR = 15;
   localparam int OUT_VALID = 16, OUT_LLR = 17, OUT_UP = 18, OUT_SLIP = 19, OUT_GAP = 20;
   localparam int INJECT_STARTED = 21;
+  localparam int DRIFT = 23;
 
   localparam int N = HALF_WINDOW;
   localparam int W = DETECT_WINDOW;
@@ -117,7 +118,12 @@ module tb_pipeline;
   chandle model;
   chandle channel;
   int errors;
-  int decisions, overflows, overlaps, outputs;
+  int decisions, overflows, overlaps, outputs, declared_decisions, pushed;
+  int drift_queue[$];
+  int unsigned decided_k0[$], decided_trigger[$];
+
+  // Carrier offset added to the channel, in cycles per symbol, and its phase
+  real offset, offset_turns;
   longint latest_kd;
   int drive_rate;
 
@@ -171,7 +177,9 @@ module tb_pipeline;
     pacer_queue.push_back(drive);
 `endif
     dm_push(model, erased, up, i, q);
+    pushed++;
     if (dm_trace(model, EST_VALID) != 0) begin
+      drift_queue.push_back(dm_trace(model, DRIFT));
       drive.erased = dm_trace(model, ERASED) != 0;
       drive.up = dm_trace(model, UP) != 0;
       drive.i = dm_trace(model, I);
@@ -204,6 +212,9 @@ module tb_pipeline;
       decision.sign = dm_trace(model, SIGN);
       decision_queue.push_back(decision);
       decisions++;
+      if (dm_trace(model, UP) == 0) declared_decisions++;
+      decided_k0.push_back(decision.k0);
+      decided_trigger.push_back(dm_trace(model, INDEX));
       if (decisions > 1 && longint'(decision.k0) < latest_kd) overlaps++;
       if (longint'(decision.kd) > latest_kd) latest_kd = decision.kd;
       if (slip_on_decision.size() > 0 && slip_on_decision[0]) arm_injection(dm_trace(model, INDEX));
@@ -222,11 +233,26 @@ module tb_pipeline;
     end
   endfunction
 
+  // Turn a channel symbol by the carrier offset, which advances at every entry
+  function automatic void turn_offset(inout int i, inout int q);
+    real angle, x, y;
+    angle = 2.0 * 3.141592653589793 * offset_turns;
+    x = real'(i) * $cos(angle) - real'(q) * $sin(angle);
+    y = real'(i) * $sin(angle) + real'(q) * $cos(angle);
+    i = int'(x);
+    q = int'(y);
+    i = i > 127 ? 127 : (i < -128 ? -128 : i);
+    q = q > 127 ? 127 : (q < -128 ? -128 : q);
+    offset_turns += offset;
+    offset_turns -= $floor(offset_turns);
+  endfunction
+
   // Push channel symbols, with a marker-style erasure every `marker` entries
   function automatic void push_channel(input int count, input int marker);
     int i, q;
     for (int n = 0; n < count; n++) begin
       dm_channel_next(channel, i, q);
+      turn_offset(i, q);
       if (marker > 0 && $urandom_range(marker - 1) == 0) push(1'b1, 1'b1, 0, 0);
       else push(1'b0, 1'b1, i, q);
     end
@@ -266,7 +292,26 @@ module tb_pipeline;
   endfunction
 
   function automatic void push_erasures(input int count, input bit up);
-    for (int n = 0; n < count; n++) push(1'b1, up, 0, 0);
+    for (int n = 0; n < count; n++) begin
+      push(1'b1, up, 0, 0);
+      offset_turns += offset;
+    end
+    offset_turns -= $floor(offset_turns);
+  endfunction
+
+  // Push channel symbols broken by erasure runs of 1 to `longest` entries in
+  // which the carrier stays up, and end with a run of exactly `longest`
+  function automatic void push_undeclared(input int count, input int longest);
+    int pushed_here = 0;
+    while (pushed_here < count) begin
+      int run = int'($urandom_range(longest - 1)) + 1;
+      int gap = int'($urandom_range(500)) + 100;
+      push_channel(gap, 0);
+      push_erasures(run, 1'b1);
+      pushed_here += gap + run;
+    end
+    push_channel(200, 0);
+    push_erasures(longest, 1'b1);
   endfunction
 
   // Push channel symbols broken by erasure runs of L/2 to 80 entries, which
@@ -427,8 +472,9 @@ module tb_pipeline;
   // Shadow of the detector sums
 
   // Keep the stored phases as the specification defines them, with every
-  // correction written in place, and check the decision stage's D = A - B
-  // at each entry. Every 64 entries the sums are recomputed from scratch.
+  // correction written in place, and check the decision stage's
+  // D' = A - B - P at each entry, with the model's drift term P. Every 64
+  // entries the sums are recomputed from scratch.
 
   int unsigned shadow_phase [2*N];
   int unsigned shadow_a, shadow_b, shadow_full;
@@ -439,6 +485,7 @@ module tb_pipeline;
   int shadow_checks;
 
   function automatic void shadow_reset();
+    drift_queue.delete();
     foreach (shadow_phase[j]) shadow_phase[j] = 0;
     shadow_a = 0;
     shadow_b = 0;
@@ -450,7 +497,7 @@ module tb_pipeline;
 
   always @(posedge clk)
     if (!rst && `DETECTOR.c2_valid) begin
-      int unsigned full_phase, stored, middle, oldest, a, b;
+      int unsigned full_phase, stored, middle, oldest, a, b, drift;
       longint k, k0, first, count_a, count_b;
       int unsigned step;
       logic [THETA_WIDTH-1:0] delta;
@@ -476,8 +523,12 @@ module tb_pipeline;
       shadow_a += stored - middle;
       shadow_b += middle - oldest;
       shadow_phase[k % (2 * N)] = stored;
-      if (`DETECTOR.difference != int'(shadow_a - shadow_b))
-        fail($sformatf("entry %0d D %0d, shadow %0d", k, `DETECTOR.difference, int'(shadow_a - shadow_b)));
+      if (drift_queue.size() == 0) begin
+        fail($sformatf("entry %0d has no drift term from the model", k));
+        drift = 0;
+      end else drift = drift_queue.pop_front();
+      if (`DETECTOR.difference != int'(shadow_a - shadow_b - drift))
+        fail($sformatf("entry %0d D' %0d, shadow %0d", k, `DETECTOR.difference, int'(shadow_a - shadow_b - drift)));
 
       // Recompute both sums from the stored phases
       if (k % 64 == 0) begin
@@ -540,6 +591,12 @@ module tb_pipeline;
     overlaps = 0;
     latest_kd = 0;
     outputs = 0;
+    declared_decisions = 0;
+    decided_k0.delete();
+    decided_trigger.delete();
+    pushed = 0;
+    offset = 0.0;
+    offset_turns = 0.0;
     shadow_checks = 0;
     drive_rate = rate;
     llr_scale = 8'(scale);
@@ -575,13 +632,22 @@ module tb_pipeline;
     int idle = 0;
     int limit = 40 * (drive_queue.size() + pacer_queue.size() + 64);
     while ((drive_queue.size() > 0 || pacer_queue.size() > 0 || theta_queue.size() > 0 || abs_queue.size() > 0 || out_queue.size() > 0 ||
-            decision_queue.size() > 0 || overflow_queue.size() > 0 || start_queue.size() > 0) && idle < limit) begin
+            decision_queue.size() > 0 || overflow_queue.size() > 0 || start_queue.size() > 0 || drift_queue.size() > 0) &&
+           idle < limit) begin
       @(posedge clk);
       idle++;
     end
     repeat (64) @(posedge clk);
     if (idle >= limit) fail("time-out waiting for the design");
   endtask
+
+  // Find a decision of the slip at entry `slip` taken at `trigger` or later
+  function automatic bit decided(input int unsigned slip, input int unsigned trigger);
+    foreach (decided_k0[n])
+      if (int'(decided_k0[n] - slip) >= -32 && int'(decided_k0[n] - slip) <= 32 && int'(decided_trigger[n] - trigger) >= 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Fail a scenario whose stimulus missed its purpose
   function automatic void require(input bit condition, input string what);
@@ -598,8 +664,8 @@ module tb_pipeline;
                                                       $sformatf("a decision with %0d entries remaining", expect_case));
     if (expect_case == 4) require(cover_clamped > clamped_before, "a decision with k0 limited");
     expect_case = -1;
-    $display("  %0d decisions, %0d with overlapping spans, %0d overflows, %0d outputs, %0d slow sum checks",
-             decisions, overlaps, overflows, outputs, shadow_checks);
+    $display("  %0d decisions (%0d at a declaration), %0d with overlapping spans, %0d overflows, %0d outputs, %0d slow sum checks",
+             decisions, declared_decisions, overlaps, overflows, outputs, shadow_checks);
     if (errors == 0) begin
       passed++;
       $display("  pass");
@@ -616,14 +682,18 @@ module tb_pipeline;
   endfunction
 
   initial begin
-    int length;
+    int length, lead, slip;
     passed = 0;
     failed = 0;
     if (!$value$plusargs("revision=%d", revision))
-      revision = 1;
-    $display("model revision %s", revision != 0 ? "1.1" : "1.0");
+      revision = 2;
+    $display("model revision %s", revision == 2 ? "1.2" : (revision != 0 ? "1.1" : "1.0"));
     expect_case = -1;
-    length = 3 * D + W;
+
+    // From release 1.2 no decision is made before entry 13N + 16, so every
+    // slip is placed 6W entries later, after the blind zone
+    lead = revision >= 2 ? 6 * W : 0;
+    length = 3 * D + W + lead;
 
     // Plain channel at the noisiest point
     start("channel", 0, 90, scale_of(0));
@@ -632,22 +702,24 @@ module tb_pipeline;
 
     // Short erasure runs, marker erasures and one run longer than L
     start("erasures", 1, 89, scale_of(1));
-    push_broken(W + N);
+    push_broken(W + N + lead);
     push_channel(N, 97);
     push_erasures(3 * L, 1'b0);
-    push_broken(length - 2 * W);
+    push_broken(length - 2 * W - lead);
     finish();
 
-    // Erasure runs around the estimator window and the restart run
+    // Erasure runs around the estimator window and the restart run of
+    // release 1.1
     start("long erasure runs", 1, 90, scale_of(1));
+    push_channel(lead, 0);
     push_long_runs(2 * W);
     push_channel(D + W, 0);
     finish();
 
     // Two single slips of either sign
     start("single slips", 2, 90, scale_of(2));
-    queue_slip(W + 500, 1, 2);
-    queue_slip(3 * W + 700, -1, 5);
+    queue_slip(lead + W + 500, 1, 2);
+    queue_slip(lead + 3 * W + 700, -1, 5);
     arm_injection(0);
     push_channel(length + W, 0);
     require(decisions > 1, "two decisions");
@@ -656,7 +728,7 @@ module tb_pipeline;
     // Two overlapping slips of equal sign, the second starting just after
     // the first decision
     start("overlapping slips, equal sign", 2, 90, scale_of(2));
-    queue_slip(W + 500, 1, 3);
+    queue_slip(lead + W + 500, 1, 3);
     queue_slip_after_decision(6, 1, 2);
     arm_injection(0);
     push_channel(length, 0);
@@ -665,8 +737,8 @@ module tb_pipeline;
 
     // Two overlapping slips of opposite sign
     start("overlapping slips, opposite sign", 2, 90, scale_of(2));
-    queue_slip(W + 300, -1, 2);
-    queue_slip(W + 300 + N, 1, 2);
+    queue_slip(lead + W + 300, -1, 2);
+    queue_slip(lead + W + 300 + N, 1, 2);
     arm_injection(0);
     push_channel(length, 0);
     require(overlaps > 0, "overlapping spans");
@@ -674,9 +746,9 @@ module tb_pipeline;
 
     // A slip right after a restart, decided as the window fills
     start("slip after restart", 2, 90, scale_of(2));
-    push_channel(W + 200, 0);
+    push_channel(lead + W + 200, 0);
     push_erasures(2 * L, 1'b0);
-    queue_slip(W + 200 + 2 * L + L / 2 + N + N / 4, -1, 3);
+    queue_slip(lead + W + 200 + 2 * L + L / 2 + N + N / 4, -1, 3);
     arm_injection(0);
     push_channel(length, 0);
     require(decisions > 0, "a decision");
@@ -684,7 +756,7 @@ module tb_pipeline;
 
     // Noise only, with large phase excursions
     start("noise", 0, 90, 20);
-    push_noise(D);
+    push_noise(D + lead);
     push_erasures(L / 2, 1'b1);
     push_noise(D);
     finish();
@@ -703,44 +775,115 @@ module tb_pipeline;
     // Chirps tuned so that the best candidate of the decision is N - 1 or
     // more, N - 2, N - 3 and N - 4 entries old, which moves the entry of the
     // decision into the older half window to the next one, two or three
-    // entries, and one so slow that k0 is limited by the span buffer depth
+    // entries, and one so slow that k0 is limited by the span buffer depth.
+    // From release 1.2 they start after entry 17N, so that the drift terms
+    // taken at 13N + 16 and 21N + 16 hold no block of the chirp.
     for (int c = 0; c <= 4; c++) begin
       real falls [5];
+      int quiet;
       falls = QAM16 ? '{0.000394, 0.0003953, 0.0003957, 0.0003958, 0.00015}
                     : '{0.0001763, 0.0001764, 0.00017645, 0.0001765, 0.00005};
+      quiet = revision >= 2 ? 17 * N : 0;
+
+      // Retune the 16QAM falls of release 1.2, where the drift term of the
+      // estimator's start (300 units) moves each decision by two entries
+      if (QAM16 && revision >= 2) falls = '{0.000394, 0.0003949, 0.0003951, 0.0003954, 0.00015};
       start($sformatf("chirp, case %0d", c), 0, c % 2 == 0 ? 90 : 40, 20);
       expect_case = c;
-      if (QAM16) push_chirp(c == 4 ? 6 * W : 3 * W, 3000, 3.2, 256, falls[c]);
-      else push_chirp(c == 4 ? 5 * W + N : 3 * W, 5000, 1.6, 512, falls[c]);
+      if (QAM16) push_chirp(quiet + (c == 4 ? 6 * W : 3 * W), quiet + 3000, 3.2, 256, falls[c]);
+      else push_chirp(quiet + (c == 4 ? 5 * W + N : 3 * W), quiet + 5000, 1.6, 512, falls[c]);
       finish();
     end
 
     // Core reset in mid-traffic, then a slip
     start("core reset", 2, 90, scale_of(2));
-    queue_slip(W + 900, 1, 2);
+    queue_slip(lead + W + 900, 1, 2);
     arm_injection(0);
-    push_channel(D + W, 0);
+    push_channel(lead + D + W, 0);
     drain();
     dm_reset(model);
     latest_kd = 0;
     reset_design();
-    queue_slip(W + 100, -1, 4);
+    queue_slip(lead + W + 100, -1, 4);
     arm_injection(0);
-    push_channel(D + 2 * W, 0);
+    push_channel(lead + D + 2 * W, 0);
     finish();
 
     // Back-to-back entries with a large LLR scale
     start("back to back", 1, 100, 255);
-    queue_slip(W + 50, -1, 5);
+    queue_slip(lead + W + 50, -1, 5);
     arm_injection(0);
     push_channel(length, 0);
     finish();
 
     // Sparse entries with a small LLR scale
     start("sparse", 2, 30, 3);
-    queue_slip(W + 1000, 1, 4);
+    queue_slip(lead + W + 1000, 1, 4);
     arm_injection(0);
-    push_channel(2 * D, 50);
+    push_channel(2 * D + lead, 50);
+    finish();
+
+    // Carrier offsets of +10 and -10 kHz (1.25e-4 cycles per symbol), which
+    // the detector sees as a permanent slip without its drift term
+    for (int sign = 1; sign >= -1; sign -= 2) begin
+      start($sformatf("offset %s10 kHz", sign > 0 ? "+" : "-"), 1, 90, scale_of(1));
+      offset = sign * 1.25e-4;
+      queue_slip(lead + W + 500, 1, 2);
+      queue_slip(lead + 3 * W + 700, -1, 4);
+      arm_injection(0);
+      push_channel(length + W, 0);
+      require(decisions == 2, "two decisions and no other");
+      require(decided(lead + W + 501, 0) && decided(lead + 3 * W + 707, 0), "both slips localized");
+      finish();
+    end
+
+    // Erasure runs of 1 to 475 entries in which the carrier stays up, the
+    // longest that the carrier monitor leaves undeclared, at +10 kHz. A slip
+    // is waiting for its decision across the last run of 475. The QPSK
+    // estimator can take a slip of its own at the end of a run longer than
+    // L/2, so other decisions are allowed, and they are given 2W entries to
+    // be decided before the slip.
+    start("undeclared erasure runs", 1, 90, scale_of(1));
+    offset = 1.25e-4;
+    push_channel(lead, 0);
+    push_undeclared(2 * W, 475);
+    push_channel(2 * W, 0);
+    slip = pushed + 300;
+    queue_slip(slip, 1, 3);
+    arm_injection(0);
+    push_channel(300 + N / 2, 0);
+    push_erasures(475, 1'b1);
+    push_channel(D + W, 0);
+    require(decided(slip + 3, slip + N / 2 + 475), "the slip decided across a run of 475");
+    finish();
+
+    // A drop at -10 kHz while a slip is armed: erasures with the carrier up,
+    // the declaration, 20 us of erasures after up returns while the lanes and
+    // the marker come back, and the return at another phase. The candidate is
+    // decided at the first declared entry, a second slip after the return is
+    // decided with the held drift term, and the run goes on until the drift
+    // term has been measured again. The return r is placed at N - 800 modulo
+    // N, so that a fill counted from the first erasure after up returns would
+    // take a block sum at r + N + 799, which the model never takes.
+    start("declared drop while armed", 1, 90, scale_of(1));
+    offset = -1.25e-4;
+    push_channel(lead + W, 0);
+    push_channel(((N - 800 - (pushed + 200 + 3 * N / 4 + 2080)) % N + N) % N, 0);
+    slip = pushed + 200;
+    queue_slip(slip, -1, 2);
+    arm_injection(0);
+    push_channel(200 + 3 * N / 4 + 40, 0);
+    push_erasures(40, 1'b1);
+    push_erasures(400, 1'b0);
+    push_erasures(1600, 1'b1);
+    offset_turns += 0.3;
+    slip = pushed + 2 * N + 300;
+    queue_slip(slip, 1, 2);
+    arm_injection(0);
+    push_channel(16 * N + D, 0);
+    require(declared_decisions == 1, "a decision at the declaration");
+    require(decided(slip + 1, slip), "the slip after the return");
+    require(decisions == 2, "two decisions");
     finish();
 
     $display("decision cases: %0d at once, %0d within three entries, %0d later, %0d with k0 limited",
