@@ -9,6 +9,9 @@ constexpr int kQam16ThresholdRevision1 = 2560;
 // 16QAM estimator hold from release 1.1, in symbols of the window
 constexpr int kQam16HoldBelowRevision1 = 32;
 
+// QPSK estimator hold from release 1.2, in symbols of the window
+constexpr int kQpskHoldBelowRevision2 = 32;
+
 // Revision that the RTL builds, 2 for release 1.2
 constexpr int kCurrentRevision = 2;
 
@@ -43,6 +46,9 @@ struct Config {
       config.est_interpolate = true;
       config.est_hold_below = kQam16HoldBelowRevision1;
     }
+
+    // Release 1.2, QPSK
+    if (!qam16 && revision >= 2) config.est_hold_below = kQpskHoldBelowRevision2;
     return config;
   }
 };

@@ -348,7 +348,7 @@ int hold_wander(const Config &config, int &held_mismatches, int &decisions) {
   const double phase = 900.0;
   const int64_t bursts = 32;
   const int64_t spacing = 3000;
-  std::vector<Symbol> symbols = phase_symbols(true, std::vector<double>(spacing * (bursts + 1), phase), 43);
+  std::vector<Symbol> symbols = phase_symbols(config.qam16, std::vector<double>(spacing * (bursts + 1), phase), 43);
   for (int64_t n = 0; n < bursts; ++n)
     for (int64_t k = spacing * (n + 1); k < spacing * (n + 1) + 33 + n % 31; ++k) symbols[k].erased = true;
 
@@ -398,6 +398,17 @@ void test_estimate_hold() {
   std::printf("    theta moves up to %d units without the hold, %d estimates not held\n", unheld_wander,
               held_mismatches);
   CHECK(unheld_wander > 64 && held_mismatches > 0, "the check passed without the hold");
+
+  // Release 1.2 holds the QPSK estimate too, and release 1.1 did not
+  int qpsk_wander = hold_wander(Config::for_variant(false, 2), held_mismatches, decisions);
+  std::printf("    QPSK release 1.2: theta moves up to %d units\n", qpsk_wander);
+  CHECK(held_mismatches == 0 && qpsk_wander <= 64 && decisions == 0,
+        "QPSK release 1.2: %d held estimates differ, theta moved %d units, %d decisions", held_mismatches,
+        qpsk_wander, decisions);
+  int qpsk_unheld = hold_wander(Config::for_variant(false, 1), held_mismatches, decisions);
+  std::printf("    QPSK release 1.1: theta moves up to %d units, %d estimates not held\n", qpsk_unheld,
+              held_mismatches);
+  CHECK(held_mismatches > 0, "the QPSK check passed without the hold");
 }
 
 // Derotation and demapper
@@ -1171,12 +1182,14 @@ void test_revisions() {
     CHECK(release11.threshold_phase == (qam16 ? kQam16ThresholdRevision1 : 2048), "release 1.1 threshold %d",
           release11.threshold_phase);
 
-    // Keep the threshold and the estimator of release 1.1 in release 1.2
+    // Keep the threshold and the estimator of release 1.1 in release 1.2,
+    // which adds the estimate hold to QPSK
     Config release12 = Config::for_variant(qam16, 2);
     CHECK(release12.threshold_phase == release11.threshold_phase &&
               release12.est_interpolate == release11.est_interpolate &&
-              release12.est_hold_below == release11.est_hold_below,
-          "release 1.2 threshold %d", release12.threshold_phase);
+              release12.est_hold_below == (qam16 ? release11.est_hold_below : kQpskHoldBelowRevision2),
+          "release 1.2 threshold %d, hold below %d", release12.threshold_phase, release12.est_hold_below);
+    CHECK(qam16 || release11.est_hold_below == 0, "release 1.1 QPSK hold below %d", release11.est_hold_below);
   }
   CHECK(SlipDetector::kRestartRun == 64, "restart run %d", SlipDetector::kRestartRun);
 
