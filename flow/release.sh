@@ -65,6 +65,13 @@ wait
 # Compare the shell constraints of both images on the committed seed
 step shell-constraints make "${make_flags[@]}" check-shell-constraints
 
+# Run the tests that the fault runners plant into, then the planted inputs, each of which must fail
+step fault-tests bash sim/run_top.sh -b "$build/faults/top" -j "$jobs" -i both \
+  noisy_slips noisy_natural_slip index_wrap llr_scale_change
+step faults-noisy bash tests/cases/noisy/run_faults.sh "$build/faults/top" &
+step faults-limits bash tests/cases/limits/run_faults.sh "$build/faults/top" &
+wait
+
 # Judge timing closure: the committed seed and at least one other for each image
 summary=$build/release.md
 {
@@ -104,7 +111,8 @@ done
   echo
   echo "## Simulation figures"
   echo
-  for log in "$logs"/long-sim.log "$logs"/netlist-sim-qpsk.log "$logs"/netlist-sim-16qam.log "$logs"/four-state.log; do
+  for log in "$logs"/long-sim.log "$logs"/netlist-sim-qpsk.log "$logs"/netlist-sim-16qam.log "$logs"/four-state.log \
+    "$logs"/fault-tests.log "$logs"/faults-noisy.log "$logs"/faults-limits.log; do
     echo "$(basename "$log" .log): $(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" 2>/dev/null | tail -n 1)"
   done
   [ -f "$build/coverage/record.md" ] && { echo; cat "$build/coverage/record.md"; }

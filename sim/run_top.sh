@@ -12,10 +12,11 @@ coverage=""
 netlist=""
 
 # The long tests come first, so they overlap the short tests
-default_tests="dropout_long noisy_natural_slip basic slip slip_overlap reset_rx reset_core reset_tx reset_hram
-dropout_short deskew ppm200 core_reset_access marker_burst capture reset_hram_capture qspi_abort
+default_tests="dropout_long fade_return noisy_natural_slip basic slip slip_overlap reset_rx reset_core reset_tx
+reset_hram dropout_short deskew ppm200 core_reset_access marker_burst capture reset_hram_capture qspi_abort
 index_wrap llr_scale_change reset_together lane_cfg_stepping lane_apply_down
-bit_slip_apply core_reset_capture dropout_acquire capture_read_error noisy_slips"
+bit_slip_apply core_reset_capture dropout_acquire capture_read_error noisy_slips
+offset_slips undeclared_stall blind_zone"
 
 # Tests of the 16QAM image only, skipped on the QPSK image
 qam16_tests="noisy_slips noisy_natural_slip"
@@ -37,13 +38,14 @@ tests=${*:-$default_tests}
 
 start_time=$(date +%s)
 
-# Build the model library
+# Build the model library in this run's folder, so that a run never links a
+# library that another run is building or that an older checkout left
 mkdir -p "$build"
 echo "building the model library"
-if ! make -s -C "$repo/model" >"$build/model.log" 2>&1; then
+if ! make -s -C "$repo/model" BUILD="$build/model" >"$build/model.log" 2>&1; then
   echo "model build failed, see $build/model.log"
 fi
-library=$repo/build/model/libdemod_model.a
+library=$build/model/libdemod_model.a
 
 # Pick the design: the RTL, or a netlist with the ECP5 cell models. A coverage
 # or netlist build has a folder of its own, so the normal binaries stay as they
@@ -83,6 +85,7 @@ build_image() {
     +incdir+"$repo/sim/tb" -y "$repo/sim/primitives" "${design[@]}" \
     "$repo/sim/models/qspi_host.sv" "$repo/sim/models/hyperram_model.sv" \
     "$repo/sim/tb/demod_model_dpi.sv" "$repo/sim/tb/carrier_source.sv" "$repo/sim/tb/demod_tb.sv" \
+    "$repo/sim/tb/channel_dpi.cpp" -CFLAGS "-I$repo/model/src" \
     -LDFLAGS "$library" -j "$build_jobs" >"$dir/build.log" 2>&1
 }
 

@@ -3,20 +3,22 @@
 
 set -u
 
-usage="usage: $0 -b build folder of run_top.sh [-i qpsk|16qam|both] [-j jobs] [-s step ns] [-n points]"
+usage="usage: $0 -b build folder of run_top.sh [-i qpsk|16qam|both] [-j jobs] [-s step ns] [-n points] [-r seed]"
 build=""
 images="qpsk 16qam"
 jobs=3
 step=7
 points=62
+seed=1
 
-while getopts "b:i:j:s:n:" option; do
+while getopts "b:i:j:s:n:r:" option; do
   case $option in
     b) build=$(realpath -m "$OPTARG") ;;
     i) case $OPTARG in both) images="qpsk 16qam" ;; *) images=$OPTARG ;; esac ;;
     j) jobs=$OPTARG ;;
     s) step=$OPTARG ;;
     n) points=$OPTARG ;;
+    r) seed=$OPTARG ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
@@ -31,16 +33,16 @@ for image in $images; do
   fi
 done
 
-out=$build/tx-reset-sweep
+out=$build/tx-reset-sweep-seed$seed
 mkdir -p "$out"
-echo "sweeping the transmit reset over $points points, $step ns apart, on $images, $jobs at a time"
+echo "sweeping the transmit reset over $points points, $step ns apart, on $images, seed $seed, $jobs at a time"
 
 # Run reset_tx once per offset; a crash, a time-out or no result line fails
 run_point() {
   local image=$1 offset=$2
   local log=$out/$image-$offset.log
   local result first
-  (cd "$build/$image" && timeout 900 ./obj/demod_tb +test=reset_tx +seed=1 +tx_reset_offset_ns="$offset") \
+  (cd "$build/$image" && timeout 900 ./obj/demod_tb +test=reset_tx +seed="$seed" +tx_reset_offset_ns="$offset") \
     >"$log" 2>&1
   echo "exit status $?" >>"$log"
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
@@ -52,7 +54,7 @@ run_point() {
 }
 
 export -f run_point
-export build out
+export build out seed
 
 for image in $images; do
   for ((k = 0; k < points; k++)); do echo "$image $((k * step))"; done

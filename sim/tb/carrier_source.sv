@@ -13,6 +13,11 @@ module carrier_source import demod_model_dpi::*; #(
   localparam real PI = 3.14159265358979;
   localparam int  CLOCK_LANE = 5;
 
+  import "DPI-C" function chandle dm_channel_create_offset(input int qam16, input int operating_point,
+                                                           input int unsigned seed, input real linewidth,
+                                                           input real offset);
+  import "DPI-C" function void dm_channel_turn(input chandle channel, input real turns);
+
   // Link settings, written by the testbench before start()
   real         ppm_base = 0.0;
   real         ppm_drift = 0.0;              // peak drift around the base
@@ -22,6 +27,8 @@ module carrier_source import demod_model_dpi::*; #(
   int          qam16 = 0;
   int          operating_point = 0;
   real         linewidth = 0.0;              // the point's own if zero
+  bit          offset_set = 1'b0;            // else the point's own offset
+  real         residual_offset = 0.0;        // cycles per symbol
   int unsigned seed = 1;
 
   // Sent symbols, index m at sent_i[m - sent_base]
@@ -40,7 +47,14 @@ module carrier_source import demod_model_dpi::*; #(
   longint      pause_bit [$];
   real         pause_ns [$];
   longint      lost_cycle_bit [$];
+  bit          holding = 1'b0;
+  longint      hold_bit = 0;
+  real         drop_turn = 0.0;              // carrier phase step over the next drop, turns
+  longint      turn_symbol = -1;
+  real         turn_pending = 0.0;
   int          marker_errors_pending = 0;
+  longint      bad_first = -1;
+  longint      bad_last = -2;
   int          data_errors_pending = 0;
   longint      marker_errors_sent = 0;
   longint      data_errors_sent = 0;
@@ -81,6 +95,10 @@ module carrier_source import demod_model_dpi::*; #(
     real phase;
     bit marker_bad;
     while (symbols_generated <= m) begin
+      if (turn_symbol >= 0 && symbols_generated >= turn_symbol) begin
+        dm_channel_turn(channel, turn_pending);
+        turn_symbol = -1;
+      end
       dm_channel_next_phase(channel, i, q, phase);
       marker_bad = 1'b0;
       if (data_errors_pending > 0) begin
@@ -88,7 +106,10 @@ module carrier_source import demod_model_dpi::*; #(
         data_errors_pending--;
         data_errors_sent++;
       end
-      if (marker_errors_pending > 0) begin
+      if (symbols_generated >= bad_first && symbols_generated <= bad_last) begin
+        marker_bad = 1'b1;
+        marker_errors_sent++;
+      end else if (marker_errors_pending > 0) begin
         marker_bad = 1'b1;
         marker_errors_pending--;
         marker_errors_sent++;
@@ -129,17 +150,41 @@ module carrier_source import demod_model_dpi::*; #(
 
   // Start sending after offset_ns
   task automatic start(real offset_ns);
-    if (linewidth > 0.0) channel = dm_channel_create_linewidth(qam16, operating_point, seed, linewidth);
+    if (offset_set) channel = dm_channel_create_offset(qam16, operating_point, seed, linewidth, residual_offset);
+    else if (linewidth > 0.0) channel = dm_channel_create_linewidth(qam16, operating_point, seed, linewidth);
     else channel = dm_channel_create(qam16, operating_point, seed);
     start_time = $realtime + offset_ns;
     started = 1'b1;
   endtask
 
-  // Stop the clock and data for duration_ns, from a bit a little ahead
+  // Stop the clock and data for duration_ns, from a bit a little ahead. The
+  // carrier phase steps by drop_turn after the pause, as after a real fade.
   function automatic longint drop_clock(real duration_ns);
     pause_bit.push_back(clock_bit + 16);
     pause_ns.push_back(duration_ns);
+    if (drop_turn != 0.0) begin
+      turn_symbol = (clock_bit + 16) / 4 + 1;
+      turn_pending = drop_turn;
+    end
     return clock_bit + 16;
+  endfunction
+
+  // Hold every lane before bit n until release_clock(). A hold must be set
+  // before the lanes have started to wait for bit n, so at least three bits
+  // ahead of clock_bit.
+  function automatic void hold_clock(longint n);
+    hold_bit = n;
+    holding = 1'b1;
+  endfunction
+
+  // Send the held bit now, and the bits after it on time from there
+  function automatic void release_clock();
+    realtime due;
+    pause_bit.push_back(hold_bit);
+    pause_ns.push_back(0.0);
+    due = bit_time(hold_bit);
+    if ($realtime > due) pause_ns[$] = $realtime - due;
+    holding = 1'b0;
   endfunction
 
   // Leave out one clock cycle, data continuing
@@ -154,6 +199,12 @@ module carrier_source import demod_model_dpi::*; #(
   // Send count symbols with a bad marker, or with I[7] inverted
   function automatic void corrupt_markers(int count);
     marker_errors_pending += count;
+  endfunction
+
+  // Send symbols first to first + count - 1 with a bad marker
+  function automatic void corrupt_range(longint first, int count);
+    bad_first = first;
+    bad_last = first + count - 1;
   endfunction
 
   function automatic void corrupt_data(int count);
@@ -291,6 +342,7 @@ module carrier_source import demod_model_dpi::*; #(
       n = 0;
       wait (started);
       forever begin
+        if (holding && n >= hold_bit) wait (!holding || n < hold_bit);
         t = bit_time(n) + skew_ns[lane] + jitter(n, lane);
         if (lane == CLOCK_LANE) t += BIT_NS / 2.0;
         if (t > $realtime) #(t - $realtime);

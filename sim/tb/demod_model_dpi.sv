@@ -43,5 +43,9 @@ package demod_model_dpi;
   localparam int DM_OUT_GAP        = 20;
   localparam int DM_INJECT_STARTED = 21;
   localparam int DM_OUT_INDEX      = 22;
+  localparam int DM_DRIFT          = 23;
+  localparam int DM_DRIFT_VALID    = 24;
+  localparam int DM_DECLARED       = 25;
+  localparam int DM_HISTORY_COUNT  = 26;
 
 endpackage

@@ -151,6 +151,8 @@ module demod_tb;
   real     carrier_jitter_ps [4] = '{default: 25.0};
   real     carrier_skew_ns [4][6] = '{default: '{default: 0.0}};
   real     carrier_offset_ns [4] = '{default: 0.0};
+  bit      residual_offset_set [4] = '{default: 1'b0};
+  real     residual_offset [4] = '{default: 0.0};
   bit      start_carrier [4] = '{default: 1'b0};
 
   // Commands to the sources
@@ -162,6 +164,7 @@ module demod_tb;
   int      command_serial [4] = '{default: 0};
   int      command_kind [4];
   real     command_value [4];
+  real     drop_turn [4] = '{default: 0.0};
   realtime command_time [4];
 
   // Scoreboard state per carrier
@@ -179,8 +182,11 @@ module demod_tb;
   longint     entries_tapped [4] = '{default: 0};
   longint     symbols_tapped [4] = '{default: 0};
   longint     erasures_tapped [4] = '{default: 0};
-  longint     erasure_run [4] = '{default: 0};
+  bit         declared_run [4] = '{default: 1'b0};
   longint     restart_k [4] = '{default: 0};
+  bit         model_drift_valid [4] = '{default: 1'b0};
+  int         model_drift [4] = '{default: 0};
+  longint     drift_valid_k [4] = '{default: -1};
   out_entry_t core_queue [4][$];
   out_entry_t link_queue [4][$];
   bit         allow_loss [4] = '{default: 1'b1};
@@ -213,6 +219,7 @@ module demod_tb;
   longint     decision_k0 [4][$];
   longint     decision_kd [4][$];
   int         decision_sign [4][$];
+  int         decision_drift [4][$];
   longint     model_overflows [4] = '{default: 0};
   longint     inject_started_k [4][$];
 
@@ -255,6 +262,9 @@ module demod_tb;
       model_phase[c][estimated % RING] = dm_phase(model[c]);
       model_correction[c][estimated % RING] = dm_correction(model[c]);
       model_estimated[c] = estimated;
+      if (dm_trace(model[c], DM_DRIFT_VALID) != 0 && !model_drift_valid[c]) drift_valid_k[c] = estimated;
+      model_drift_valid[c] = dm_trace(model[c], DM_DRIFT_VALID) != 0;
+      model_drift[c] = dm_trace(model[c], DM_DRIFT);
     end
     if (dm_trace(model[c], DM_OUT_VALID) != 0) begin
       entry.llr   = 20'(dm_trace(model[c], DM_OUT_LLR));
@@ -281,6 +291,7 @@ module demod_tb;
       decision_k0[c].push_back(longint'(unsigned'(dm_trace(model[c], DM_K0))));
       decision_kd[c].push_back(longint'(unsigned'(dm_trace(model[c], DM_KD))));
       decision_sign[c].push_back(dm_trace(model[c], DM_SIGN));
+      decision_drift[c].push_back(dm_trace(model[c], DM_DRIFT));
       note($sformatf("model: carrier %0d slip decision k0 %0d kd %0d sign %0d", c,
                      decision_k0[c][$], decision_kd[c][$], decision_sign[c][$]));
     end
@@ -296,8 +307,11 @@ module demod_tb;
     entries_tapped[c] = 0;
     symbols_tapped[c] = 0;
     erasures_tapped[c] = 0;
-    erasure_run[c] = 0;
+    declared_run[c] = 1'b0;
     restart_k[c] = 0;
+    model_drift_valid[c] = 1'b0;
+    model_drift[c] = 0;
+    drift_valid_k[c] = -1;
     core_queue[c].delete();
   endfunction
 
@@ -319,6 +333,8 @@ module demod_tb;
       source.qam16 = QAM;
       source.operating_point = operating_point;
       source.linewidth = channel_linewidth;
+      source.offset_set = residual_offset_set[c];
+      source.residual_offset = residual_offset[c];
       source.seed = seed * 4 + c;
       source.start(carrier_offset_ns[c]);
     end
@@ -326,7 +342,10 @@ module demod_tb;
     // Run commands from the test
     always @(command_serial[c]) begin
       case (command_kind[c])
-        COMMAND_DROP:       command_time[c] = source.bit_time(source.drop_clock(command_value[c]));
+        COMMAND_DROP: begin
+          source.drop_turn = drop_turn[c];
+          command_time[c] = source.bit_time(source.drop_clock(command_value[c]));
+        end
         COMMAND_LOSE_CYCLE: command_time[c] = source.bit_time(source.lose_cycle());
         COMMAND_MARKERS:    source.corrupt_markers(int'(command_value[c]));
         default:            source.corrupt_data(int'(command_value[c]));
@@ -354,14 +373,17 @@ module demod_tb;
         k      = entries_tapped[c];
         model_push(c, erased, up, i, q);
         source.allow_loss = allow_loss[c];
+
+        // Follow the detector's restart: an entry with up = 0 and the
+        // erasures after it are declared, and the detector restarts at the
+        // first entry after a declared run
+        if (declared_run[c] && up && !erased) restart_k[c] = k;
+        declared_run[c] = !up || (declared_run[c] && erased);
         if (erased) begin
           erasures_tapped[c]++;
-          erasure_run[c]++;
           source.tap_erasure(k);
         end else begin
           symbols_tapped[c]++;
-          if (erasure_run[c] >= RESTART_RUN) restart_k[c] = k;
-          erasure_run[c] = 0;
           source.tap_symbol(k, i, q);
         end
 

@@ -46,11 +46,30 @@
     check(entries_tapped[c] < ks, $sformatf("carrier %0d: injection armed after entry %0d", c, ks));
   endtask
 
-  // First index at which a decision can be made
+  // First entry at which a slip is localized. While the drift term is not
+  // valid, that is where the peak of the slip's step meets the entry at which
+  // the drift term becomes valid: k mod N = 16 after the eighth block sum of
+  // the history has become final, four blocks after it was taken, the first
+  // sum being taken at the first block end with a full window. With the
+  // carrier up from entry 0 this is 12N + 17. A drift term held across a
+  // declared loss leaves only the half window after the restart. Blocks
+  // follow the entry index, so a test that moves the index start gives it
+  // modulo N.
+  function automatic longint first_localized(int c, longint start_phase = 0);
+    longint first_block;
+    longint valid_k;
+    if (model_drift_valid[c]) return restart_k[c] + HALF_WINDOW;
+    first_block = (restart_k[c] + start_phase + 2 * HALF_WINDOW - 1) / HALF_WINDOW;
+    valid_k = (first_block + 12) * HALF_WINDOW + 16 - start_phase;
+    return valid_k - HALF_WINDOW + 1;
+  endfunction
+
+  // First index at which an injected slip is localized, with a margin
   function automatic longint injection_start(int c);
     longint ks;
     ks = entries_tapped[c] + 1500;
     if (ks < restart_k[c] + DETECT_WINDOW + 500) ks = restart_k[c] + DETECT_WINDOW + 500;
+    if (ks < first_localized(c) + 500) ks = first_localized(c) + 500;
     return ks;
   endfunction
 
@@ -548,11 +567,12 @@
   `include "meeting_tests.svh"
   `include "coverage_tests.svh"
   `include "noisy_tests.svh"
+  `include "detector_tests.svh"
 `endif
 
   // Select the test. Each test has its own process, so the simulator
   // compiles every test as a separate function.
-  localparam int TESTS = 29;
+  localparam int TESTS = 33;
   localparam string TEST_NAMES [TESTS] = '{"basic", "slip", "slip_overlap", "reset_rx", "reset_core", "reset_tx",
                                            "reset_hram", "dropout_short", "dropout_long", "deskew", "ppm200",
                                            "core_reset_access", "marker_burst", "capture",
@@ -560,7 +580,8 @@
                                            "index_wrap", "llr_scale_change",
                                            "reset_together", "lane_cfg_stepping", "lane_apply_down",
                                            "bit_slip_apply", "core_reset_capture", "dropout_acquire",
-                                           "capture_read_error", "noisy_slips", "noisy_natural_slip"};
+                                           "capture_read_error", "noisy_slips", "noisy_natural_slip",
+                                           "offset_slips", "undeclared_stall", "fade_return", "blind_zone"};
 
   initial begin
     bit known;
@@ -605,4 +626,8 @@
   initial begin #2; if (test_name == "capture_read_error") test_capture_read_error(); end
   initial begin #2; if (test_name == "noisy_slips") test_noisy_slips(); end
   initial begin #2; if (test_name == "noisy_natural_slip") test_noisy_natural_slip(); end
+  initial begin #2; if (test_name == "offset_slips") test_offset_slips(); end
+  initial begin #2; if (test_name == "undeclared_stall") test_undeclared_stall(); end
+  initial begin #2; if (test_name == "fade_return") test_fade_return(); end
+  initial begin #2; if (test_name == "blind_zone") test_blind_zone(); end
 `endif

@@ -94,10 +94,14 @@
   endtask
 
   // The 32-bit entry index wraps on every carrier, at a different point of
-  // its traffic: in the span buffer fill and a slip span (0), in an injection
-  // ramp (1), in a clock dropout before a slip (2) and where two spans
-  // overlap (3). The second slip of carrier 3 starts 1.5N - 400 entries after
-  // the first, so its k0 falls a little before the first decision's kd.
+  // its traffic: in the span buffer fill while the drift history forms (0),
+  // in an injection ramp (1), in a clock dropout before a slip (2) and where
+  // two spans overlap (3). The wraps of carriers 1 to 3 come after the blind
+  // zone that follows the reset, so their drift history holds the wrap.
+  // Carrier 2 drops at least N entries after its drift term is valid, so the
+  // term is held over the dropout. The second slip of carrier 3 starts
+  // 1.5N - 400 entries after the first, so its k0 falls a little before the
+  // first decision's kd, and it is armed after carrier 2 has returned.
   task automatic test_index_wrap();
     longint      wrap [4];
     logic [31:0] ks [4];
@@ -112,9 +116,9 @@
     fail_check("index_wrap needs the RTL, whose index it preloads");
     finish_test();
 `endif
-    if (QAM16) wrap = '{3900, 6000, 4600, 7000};
-    else wrap = '{7000, 12000, 8500, 11000};
-    if (!$test$plusargs("timeout_us=")) timeout_us = 1200.0;
+    if (QAM16) wrap = '{3900, 16000, 17000, 19000};
+    else wrap = '{7000, 30000, 30500, 33000};
+    if (!$test$plusargs("timeout_us=")) timeout_us = QAM16 ? 1200.0 : 1600.0;
 
     // A model started one entry off is a deliberately bad reference
     model_offset = 0;
@@ -135,14 +139,14 @@
     start_up_carriers(1'b0);
     for (int c = 0; c < 4; c++) check_entry_index(c);
 
-    // Slip spans over the wrap, and a ramp from 8 entries before it. A step at
-    // k0 arms the detector N/2 entries later, which needs its window full.
-    ks[0] = index_start[0] + 32'(wrap[0] - (QAM16 ? 500 : 1500));
+    // A slip after the blind zone, a slip span over the wrap, and a ramp
+    // from 8 entries before it
+    ks[0] = index_start[0] + 32'(first_localized(0, index_start[0] % HALF_WINDOW) + 600);
     ks[1] = 32'(-8);
     ks[3] = index_start[3] + 32'(wrap[3] - 3 * HALF_WINDOW / 2 + 300);
     foreach (ks[c]) begin
       if (c == 2) continue;
-      earliest = restart_k[c] + 3 * HALF_WINDOW / 2 + 100;
+      earliest = first_localized(c, index_start[c] % HALF_WINDOW) + 100;
       check(position_of(c, ks[c]) >= earliest,
             $sformatf("carrier %0d: slip at entry %0d comes before the detector window is full (%0d)", c,
                       position_of(c, ks[c]), earliest));
@@ -155,8 +159,8 @@
     note($sformatf("carrier 2 restarted its detector at entry %0d, the wrap was at %0d", restart_k[2], wrap[2]));
     check(restart_k[2] > wrap[2], "carrier 2 detector restart not after the wrap");
 
-    // The detector is held from the L-th erasure of the dropout, so no
-    // decision may fall inside it
+    // The dropout is declared, which restarts the detector, so no decision
+    // may fall inside it
     dropout_decisions = decision_k0[2].size();
     for (int n = 0; n < dropout_decisions; n++)
       fail_check($sformatf("carrier 2: decision %0d inside the dropout, k0 entry %0d, kd entry %0d", n,
@@ -191,9 +195,8 @@
     check_localized(2, dropout_decisions, ks[2], log2_ramp[2]);
     check_localized(3, 0, ks[3], log2_ramp[3]);
     check_localized(3, 1, second_ks, 2);
-    if (decision_k0[0].size() > 0)
-      check(position_of(0, decision_k0[0][0]) < wrap[0] && position_of(0, decision_kd[0][0]) > wrap[0]
-            && wrap[0] < D, "carrier 0: the wrap is not inside the span and the span buffer fill");
+    check(wrap[0] < D && decision_k0[0].size() > 0 && position_of(0, decision_k0[0][0]) > wrap[0],
+          "carrier 0: the wrap is not inside the span buffer fill, before the slip");
     if (inject_started_k[1].size() > 0)
       check(32'(inject_started_k[1][0]) == ks[1], $sformatf("carrier 1: ramp started at %0d", inject_started_k[1][0]));
     if (decision_k0[3].size() == 2) begin

@@ -7,12 +7,13 @@
   // revision, from the model's natural-slip search (demod_model natural).
   // Carrier c of testbench seed s runs channel seed 4 * s + c, and the symbol
   // is the first one at the new quadrant offset. A linewidth of zero is the
-  // point's own. Each channel has its slip in its own revision only.
-  localparam int          NATURAL_REVISIONS = 2;
-  localparam int unsigned NATURAL_SEED [NATURAL_REVISIONS] = '{525, 2218};
-  localparam int          NATURAL_CARRIER [NATURAL_REVISIONS] = '{0, 1};
-  localparam longint      NATURAL_SYMBOL [NATURAL_REVISIONS] = '{67427, 122164};
-  localparam real         NATURAL_LINEWIDTH [NATURAL_REVISIONS] = '{0.0, 0.0};
+  // point's own. The first channel has its slip in release 1.0 only, the
+  // second in releases 1.1 and 1.2, whose estimators are the same.
+  localparam int          NATURAL_REVISIONS = 3;
+  localparam int unsigned NATURAL_SEED [NATURAL_REVISIONS] = '{525, 2218, 2218};
+  localparam int          NATURAL_CARRIER [NATURAL_REVISIONS] = '{0, 1, 1};
+  localparam longint      NATURAL_SYMBOL [NATURAL_REVISIONS] = '{67427, 122164, 122164};
+  localparam real         NATURAL_LINEWIDTH [NATURAL_REVISIONS] = '{0.0, 0.0, 0.0};
 
   // A planted fault (+noisy_fault=name) gives one check a bad input, so a
   // run shows that the check fails
@@ -382,10 +383,10 @@
       finish_test();
     end
     expected_k = symbol + last_k - tap_symbol_m[carrier][last_k % RING];
-    note($sformatf("carrier %0d: symbol %0d is entry %0d, the detector restarted at entry %0d", carrier, symbol,
-                   expected_k, restart_k[carrier]));
-    check(expected_k >= restart_k[carrier] + DETECT_WINDOW && expected_k > follow_next[carrier] + HALF_WINDOW,
-          $sformatf("carrier %0d: entry %0d comes before the detector window is full", carrier, expected_k));
+    note($sformatf("carrier %0d: symbol %0d is entry %0d, the detector restarted at entry %0d and localizes slips from entry %0d",
+                   carrier, symbol, expected_k, restart_k[carrier], first_localized(carrier)));
+    check(expected_k >= first_localized(carrier) && expected_k > follow_next[carrier] + HALF_WINDOW,
+          $sformatf("carrier %0d: entry %0d comes before the detector localizes slips", carrier, expected_k));
     if (!$test$plusargs("timeout_us="))
       timeout_us = $realtime / 1000.0 + (expected_k - entries_tapped[carrier] + 3 * DETECT_WINDOW + D) * SYMBOL_NS
                    / 1000.0 * 1.2 + 500.0;

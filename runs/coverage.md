@@ -112,3 +112,45 @@ window with the routine that also stops on read error, which stays set until
 the next arm. The test now waits for window ready alone, and passed on both
 images after the change (597,106 and 597,149 checks, normal RTL build of the
 same working tree, `sim/run_top.sh -i qpsk|16qam capture_read_error`).
+
+## Release 1.1
+
+The release 1.1 run (commit 5773014) reached 2,020 of 2,120 lines, 95.3%,
+and its list of lines not hit was not kept. The coverage target was run
+again on an export of that commit and gave the same figure and the same
+check count as the release run (22,854,044 checks, 52 of 52 runs clean,
+the 25 default tests of both images and the two qam16-noisy tests).
+
+```
+git archive 5773014 | tar -x -C <copy>
+make -C <copy>/model
+make -C <copy> coverage BUILD=<build> SIM_JOBS=2
+```
+
+The model library is built first because the runner of that commit links
+it from the checkout's own `build/model`, which `make release` builds in
+its model step.
+
+The 100 lines fall in the same classes as above, at the line numbers of
+release 1.1:
+
+| File | Lines | Class |
+|---|---|---|
+| blind_phase_search.sv | 34-43, 49-58, 70-85 | `return` in a case branch, runs but cannot be counted (36) |
+| cordic_vectoring.sv | 25-38 | the same (14) |
+| window_sum.sv | 27-28, 30 | the same (3) |
+| register_file.sv | 111-121, 127-135, 141, 149, 156 | address map functions, called with constant arguments only (23) |
+| derotate_demap.sv | 25-31, 33 | `make_table()`, elaboration only (8) |
+| blind_phase_search.sv | 122 | `default` of the leading-one encoder (1) |
+| carrier_monitor.sv | 94-95 | `default` of the state case (2) |
+| hyperram_capture.sv | 297, 387 | `default` of two state cases (2) |
+| hyperram_controller.sv | 493 | `default` of the state case (1) |
+| hyperram_controller.sv | 383-387 | link drop with the controller out of reset, not reachable from the pins (5) |
+| hyperram_capture.sv | 255-257 | discard at the capture FIFO, not reached in operation (3) |
+| span_buffer.sv | 228 | two overlapping spans of the same sign, should be reached by a test (1) |
+| fifo_reset_side.sv | 50 | a side reset again while the other side still acknowledges, should be reached by a test (1) |
+
+In all, 76 lines run but cannot be counted, 8 run only during elaboration,
+6 are defaults that no state reaches, 5 cannot be reached from the pins, 3
+are the overflow path, and 2 should be reached by a test and are not. The
+working tree of release 1.2 was not measured.

@@ -36,7 +36,24 @@ logic is not the limit.
 The change was chosen in the model by BER and mutual information at
 qam16-noisy (10^7 symbols, seed 1, release 1.0 detector) against the
 release 1.0 estimator and the ideal phase. The candidates ran in a harness
-that was not kept, on the same channel as `demod_model ber --point 3`.
+that was not kept, so the table cannot be reproduced from the repository.
+Only the release 1.0 and built rows and the ideal phase can be run again,
+with the model's own channel. Their figures differ slightly from the table
+(ideal-phase BER 1.572e-2 against 1.574e-2), so the harness did not draw
+exactly the channel of `demod_model ber --point 3`:
+
+```
+demod_model ber --variant qam16 --point 3 --symbols 10000000 --threads 1 --revision 1.0|1.1
+```
+
+| Model, commit 5773014 | BER | Ideal-phase BER | Mutual information, bit |
+|---|---:|---:|---:|
+| `--revision 1.0` | 1.8337e-2 | 1.5724e-2 | 0.9295 |
+| `--revision 1.1` (built, estimate hold included) | 1.7517e-2 | 1.5724e-2 | 0.9331 |
+
+The model of commit a9101a2, where the point was added, gives the same
+release 1.0 figures. The other rows of the table below stand as recorded
+and were not checked.
 
 | Candidate | BER | Mutual information, bit |
 |---|---:|---:|

@@ -14,10 +14,10 @@ offset between steps is the point's 400 Hz (5e-6 cycles per symbol), and
 1 kHz is 1.25e-5 cycles per symbol.
 
 ```
-make -C model BUILD=build/lead/model
-build/lead/model/demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 \
+make -C model
+build/model/demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 \
     --threads 3 --offset-step STEP --offset-step-period 262144
-build/lead/model/demod_model stats --variant qam16 --point 3 --mode false --symbols 100000000 \
+build/model/demod_model stats --variant qam16 --point 3 --mode false --symbols 100000000 \
     --threads 3 --offset-step STEP --offset-step-period 262144
 ```
 

@@ -101,3 +101,54 @@ crossing list row X34 now expects the three flops of `lane_reset_sync`. The
 `clock_stop`, `frame_rst`, `carrier_rst` and `read_rst` flops each sample
 `tx_rst` as it asserts asynchronously, so in silicon they can take it one
 cycle apart, which the simulation cannot show.
+
+## Repeat after the output FIFO read-side change
+
+The sweep above ran before the output FIFO read side was reworked (empty
+flag from a registered queue flag, the core reset taken through a flop
+beside each FIFO) and before the shell units were synthesized alone. It was
+run again on both images at stimulus seeds 1 and 2. The sweep script now
+takes the seed (`-r`, default 1) and writes each seed to a folder of its
+own.
+
+```
+bash sim/run_top.sh -b build/stale/top -j 3 -i both reset_tx
+bash sim/tx_reset_sweep.sh -b build/stale/top -i both -j 3 -s 7 -n 62 -r 1
+bash sim/tx_reset_sweep.sh -b build/stale/top -i both -j 3 -s 7 -n 62 -r 2
+```
+
+Commit state. HEAD b3021d6, whose RTL under `rtl/shell` and `rtl/top` is
+that of release 1.1 (commit 5773014), with the uncommitted release 1.2 work
+in the working tree (the slip detector's drift term in `rtl/core` and
+`rtl/demod_pkg.sv`, and testbench changes in `sim/tb`). The shell and top
+level had no uncommitted change. The seed sets the carrier stimulus
+(`seed * 4 + carrier`), so the two seeds put different symbols and
+different frame fills at each reset point.
+
+| Image | Seed | Points | Clean | Checks per point | Entries lost per carrier |
+|---|---:|---:|---:|---|---|
+| QPSK | 1 | 62 | 62 | 186,860 to 187,294 | 256 to 291 |
+| QPSK | 2 | 62 | 62 | 186,813 to 187,244 | 257 to 292 |
+| 16QAM | 1 | 62 | 62 | 131,999 to 132,420 | 256 to 290 |
+| 16QAM | 2 | 62 | 62 | 131,953 to 132,379 | 257 to 291 |
+
+```
+qpsk: 62 of 62 points clean
+16qam: 62 of 62 points clean
+124 passed, 0 failed
+```
+
+Both seeds gave that summary. `OUTPUT_FIFO_ERROR_COUNT` equalled the entries
+lost on every carrier of every run (992 of 992). The latency spread after the
+reset was at most 435.0 ns, against the test's limit of 527.9 ns. The
+testbench's note of the word in which the reset fell (the word count of its
+link receiver) named 38 (QPSK) and 39 (16QAM) of the 64 words, because that
+count steps by zero to two words between points 7 ns apart.
+
+Still not checked: the PLL UR lock loss path, where the serializer cells
+are reset, and flops that take `tx_rst` a cycle apart on the device, which
+simulation cannot show. The sweep script's own failure paths were tried on
+planted inputs. A build folder with no testbench binary gave
+`0 passed, 1 failed` and exit 1, and a binary replaced by a program that
+prints a clean result line but exits with status 1 was counted as a failed
+point at every offset.

@@ -1,0 +1,145 @@
+# Core units out of context
+
+Every module file of `rtl/core` was synthesized alone and placed and routed
+out of context at 120 MHz, a third above the 90 MHz core clock, in both
+variants and on seeds 1 to 3. `flow/ooc/run_all_units.sh` runs the units
+(at most three yosys or nextpnr runs at once) and writes the table with
+`flow/ooc/unit_table.py`. A unit that does not synthesize or route, or whose
+report has no clock figure, shows as a failed row, and a missed target as
+MISSED. The script then ends with status 1.
+
+```
+bash flow/ooc/run_all_units.sh -b build/stale/ooc -j 3
+```
+
+Each unit is read with `read_slang` from its own file, its submodules by
+file name from `rtl/core`, and synthesized with `synth_ecp5 -nowidelut`
+(yosys 0.69). nextpnr-ecp5 0.11.1 places it with `--85k --package CABGA554
+--speed 8 --out-of-context --freq 120`. The cell counts are those of
+yosys. LUT4 is the logic count, without the carry and LUT RAM halves that
+nextpnr adds, and DPR16X4 is the LUT RAM. The helper units `window_sum` and
+`cordic_vectoring` take their default parameters. Both variants were run
+for every unit, although `blind_phase_search` is built only in the 16QAM
+image and `fourth_power_estimator` only in the QPSK image. Those two do not
+depend on the variant and give the same figures in both.
+
+Commit state: HEAD b3021d6 with the uncommitted release 1.2 work in the
+working tree (`rtl/core/unwrap_detector.sv`, the new
+`rtl/core/drift_history.sv` and `rtl/demod_pkg.sv`). The hashes of every
+file of `rtl/core` and the package were the same before and after the run.
+The whole run took about 8 minutes with three jobs.
+
+## Results
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| blind_phase_search | qpsk | 608 | 1,070 | 3,324 | 6 | 0 | 16 | 162.1 | 174.2 | 168.0 | 162.1 | met |
+| blind_phase_search | 16qam | 608 | 1,070 | 3,324 | 6 | 0 | 16 | 162.1 | 174.2 | 168.0 | 162.1 | met |
+| carrier_monitor | qpsk | 34 | 12 | 26 | 0 | 0 | 0 | 240.9 | 238.3 | 240.0 | 238.3 | met |
+| carrier_monitor | 16qam | 34 | 12 | 26 | 0 | 0 | 0 | 240.9 | 238.3 | 240.0 | 238.3 | met |
+| carrier_pipeline | qpsk | 3,454 | 1,375 | 4,954 | 14 | 52 | 10 | 133.9 | 128.5 | 126.0 | 126.0 | met |
+| carrier_pipeline | 16qam | 3,699 | 2,058 | 7,294 | 16 | 52 | 24 | 125.6 | 120.0 | 130.0 | 120.0 | met |
+| cordic_vectoring | qpsk | 575 | 420 | 817 | 0 | 0 | 0 | 260.1 | 250.4 | 236.2 | 236.2 | met |
+| cordic_vectoring | 16qam | 575 | 420 | 817 | 0 | 0 | 0 | 260.1 | 250.4 | 236.2 | 236.2 | met |
+| demod_core | qpsk | failed | failed | failed | failed | failed | failed | failed | failed | failed | failed | FAILED, synthesis: rtl/core/demod_core.sv:36:5: error: unknown module 'rx_carrier' |
+| demod_core | 16qam | failed | failed | failed | failed | failed | failed | failed | failed | failed | failed | FAILED, synthesis: rtl/core/demod_core.sv:36:5: error: unknown module 'rx_carrier' |
+| derotate_demap | qpsk | 85 | 94 | 556 | 1 | 0 | 6 | 154.2 | 155.8 | 160.8 | 154.2 | met |
+| derotate_demap | 16qam | 129 | 152 | 622 | 1 | 0 | 8 | 159.3 | 157.0 | 156.2 | 156.2 | met |
+| drift_history | qpsk | 649 | 231 | 595 | 0 | 32 | 0 | 201.0 | 200.0 | 200.4 | 200.0 | met |
+| drift_history | 16qam | 647 | 231 | 595 | 0 | 32 | 0 | 189.9 | 208.5 | 201.1 | 189.9 | met |
+| fourth_power_estimator | qpsk | 580 | 499 | 1,161 | 1 | 0 | 4 | 186.4 | 182.0 | 183.4 | 182.0 | met |
+| fourth_power_estimator | 16qam | 580 | 499 | 1,161 | 1 | 0 | 4 | 186.4 | 182.0 | 183.4 | 182.0 | met |
+| pacer | qpsk | 26 | 4 | 33 | 0 | 0 | 0 | 400.5 | 333.8 | 360.6 | 333.8 | met |
+| pacer | 16qam | 26 | 4 | 33 | 0 | 0 | 0 | 400.5 | 333.8 | 360.6 | 333.8 | met |
+| phase_estimator | qpsk | 657 | 513 | 1,261 | 1 | 20 | 4 | 181.7 | 185.0 | 181.7 | 181.7 | met |
+| phase_estimator | 16qam | 684 | 1,084 | 3,415 | 6 | 20 | 16 | 173.0 | 161.0 | 174.5 | 161.0 | met |
+| span_buffer | qpsk | 818 | 162 | 837 | 6 | 0 | 0 | 134.3 | 134.8 | 139.1 | 134.3 | met |
+| span_buffer | 16qam | 1,016 | 235 | 981 | 6 | 0 | 0 | 136.4 | 133.7 | 135.8 | 133.7 | met |
+| unwrap_detector | qpsk | 1,898 | 616 | 2,566 | 6 | 32 | 0 | 130.0 | 131.0 | 136.3 | 130.0 | met |
+| unwrap_detector | 16qam | 1,887 | 612 | 2,546 | 3 | 32 | 0 | 122.5 | 130.3 | 127.5 | 122.5 | met |
+| window_sum | qpsk | 7 | 48 | 196 | 1 | 0 | 0 | 197.0 | 197.9 | 197.0 | 197.0 | met |
+| window_sum | 16qam | 7 | 48 | 196 | 1 | 0 | 0 | 197.0 | 197.9 | 197.0 | 197.0 | met |
+
+```
+24 passed, 2 failed
+```
+
+`demod_core` does not synthesize alone, because it instantiates the
+receive units of the shell (`rx_carrier`), which the script does not read.
+It is the whole core of four carriers and is timed only in the full image.
+The 16QAM `carrier_pipeline` met 120 MHz on seed 2 by 0.02 MHz:
+
+```
+Info: Max frequency for clock 'clk': 120.02 MHz (PASS at 120.00 MHz)
+```
+
+## Worst paths
+
+Worst path of each unit on its slowest seed, as nextpnr reports it, with
+the cell names cut back to the register name.
+
+| Unit | Variant | Seed | Path |
+|---|---|---:|---|
+| blind_phase_search | both | 1 | `operand_b_4` to `product_5`, 6.17 ns, 2.71 ns routing |
+| carrier_monitor | both | 2 | `failures` to `state`, 4.20 ns, 2.90 ns routing |
+| carrier_pipeline | qpsk | 3 | `detector.last_accepted` to `detector.last_accepted`, 7.93 ns, 5.54 ns routing |
+| carrier_pipeline | 16qam | 2 | `estimator.est_valid` to `detector.ramp_active`, 8.33 ns, 6.21 ns routing |
+| cordic_vectoring | both | 3 | `iteration[1].rotate.y_out` to `iteration[2].rotate.y_out`, 4.23 ns, 2.30 ns routing |
+| derotate_demap | qpsk | 1 | `xi_4` to `yq_5`, 6.49 ns, 3.75 ns routing |
+| derotate_demap | 16qam | 3 | `xi_4` to `yq_5`, 6.40 ns, 3.75 ns routing |
+| drift_history | qpsk | 2 | `drift` to `young[2]`, 5.00 ns, 2.89 ns routing |
+| drift_history | 16qam | 1 | `drift` to `young[0]`, 5.27 ns, 3.13 ns routing |
+| fourth_power_estimator | both | 2 | `plus_3` to `x_product_4`, 5.49 ns, 2.03 ns routing |
+| pacer | both | 2 | `owed` to `owed`, 3.00 ns, 1.88 ns routing |
+| phase_estimator | qpsk | 1 | `fourth_power.estimator.plus_3` to `fourth_power.estimator.x_product_4`, 5.50 ns, 2.04 ns routing |
+| phase_estimator | 16qam | 2 | `search.estimator.operand_b_4` to `search.estimator.product_5`, 6.21 ns, 2.75 ns routing |
+| span_buffer | qpsk | 1 | `previous0` to `b4_change`, 7.45 ns, 4.50 ns routing |
+| span_buffer | 16qam | 2 | `b4_outer[1]` to `bit0`, 7.48 ns, 4.36 ns routing |
+| unwrap_detector | qpsk | 1 | `last_accepted` to `best_c`, 7.69 ns, 5.30 ns routing |
+| unwrap_detector | 16qam | 1 | `c2_step` to `best_c`, 8.16 ns, 5.68 ns routing |
+| window_sum | both | 1 | `history.0.0` to `retiring_2`, 5.08 ns, 0.81 ns routing |
+
+The slip path limits, as in the full images. Its worst paths end in the
+detector's decision registers (`best_c`, `last_accepted`, the ramp flag), with
+more than two thirds of each path in routing.
+The estimators' worst paths are the multiplier stages.
+
+## Before and after the drift term
+
+The same script was run on an export of commit 5773014 (release 1.1) for
+the three units of the slip path. `span_buffer` is unchanged in the RTL and
+gave exactly the same figures, so the runs repeat.
+
+| Unit | Variant | LUT4 | FF | DPR16X4 | Worst Fmax, release 1.1 | Worst Fmax, working tree |
+|---|---|---|---|---|---:|---:|
+| unwrap_detector | qpsk | 1,271 to 1,898 | 1,774 to 2,566 | 0 to 32 | 131.6 | 130.0 |
+| unwrap_detector | 16qam | 1,263 to 1,887 | 1,755 to 2,546 | 0 to 32 | 135.1 | 122.5 |
+| carrier_pipeline | qpsk | 2,842 to 3,454 | 4,167 to 4,954 | 20 to 52 | 129.1 | 126.0 |
+| carrier_pipeline | 16qam | 3,066 to 3,699 | 6,508 to 7,294 | 20 to 52 | 126.9 | 120.0 |
+
+```
+git archive 5773014 | tar -x -C <copy>
+bash <copy>/flow/ooc/run_all_units.sh -b <build> -j 3 unwrap_detector carrier_pipeline span_buffer
+```
+
+with the two scripts copied into the export. The drift term adds about half
+again to the detector's logic and flops and takes the 16QAM pipeline from
+126.9 to 120.0 MHz at worst, so the 16QAM slip path keeps no margin over the
+120 MHz unit target on every seed. It still runs a third above the core
+clock.
+
+## Checks of the script
+
+The script was seen to fail on planted inputs, each run on `pacer` alone:
+a unit with no source file gave a synthesis failure row, a stand-in
+nextpnr that exits with an error gave `FAILED, seed 1 place and route exit
+status 1`, one that writes a report with no clock gave `report has no clock
+figure`, a target of 500 MHz gave `MISSED, 400.5 MHz on seed 1` (nextpnr
+itself exits with an error then), and a path without yosys gave
+`missing tool yosys`. Each ended with `0 passed, 1 failed` and status 1.
+
+## Not checked
+
+Out-of-context timing has no input or output delays, so paths from and to
+the unit's ports are not timed, and the units see none of the placement
+regions of the full image. Only seeds 1 to 3 were run.
