@@ -52,6 +52,247 @@ alignment, are not ``1000`` is a marker error. The symbol is written to the
 input FIFO with its marker-good bit clear and the pacer issues an erasure in
 its place, from the first failure.
 
+Input requirements
+------------------
+
+The carrier recovery meets its bars only while the symbols at the receive
+link stay inside the limits below: at least 99% of injected slips localized
+within 32 symbols and corrected, and at most one false slip per 10^8
+symbols. You must set up the front-end device so that every carrier stays
+inside them. Each figure comes from the bit-exact model of release 1.2 with
+seed 1, and the command that produced it is given with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - QPSK
+     - 16QAM
+   * - Nominal scale at the pins
+     - points at (+-64, +-64)
+     - levels +-32 and +-96 on each axis
+   * - Level error against the nominal scale
+     - -3 to +2 dB
+     - -1 to +1 dB
+   * - Es/N0
+     - 7 to 30 dB
+     - 14 to 30 dB
+   * - Residual carrier offset
+     - -10 to +10 kHz
+     - -10 to +10 kHz
+   * - Change of the residual offset within 1.7 ms (QPSK) or 0.9 ms
+       (16QAM), or across a fade
+     - 2.5 kHz
+     - 4 kHz
+   * - Linewidth x T (at 80 MBd)
+     - up to 1e-6 (80 Hz)
+     - up to 8e-6 (640 Hz)
+
+Level error
+~~~~~~~~~~~
+
+The level error is the ratio of the received constellation scale to the
+nominal one, signal and noise together, as an automatic gain control in the
+front end leaves it. It was measured at the noisiest point of each variant
+(QPSK 7 dB, 16QAM 14 dB at a linewidth x T of 8e-6) with the point's
+``LLR_SCALE``, 10^8 symbols per BER and false-slip run and 2,000 injected
+slips, of which 1,990 are judged:
+
+.. code-block:: text
+
+   demod_model ber   --variant qpsk --point 0 --symbols 100000000 --chunks 10 --seed 1 --gain-db G
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 --chunks 10 --seed 1 --gain-db G
+   demod_model stats --variant qpsk --point 0 --mode inject --slips 2000 --chunks 10 --seed 1 --gain-db G
+
+and the same with ``--variant qam16 --point 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level error
+     - QPSK BER
+     - QPSK injected slips, natural slips in 10^8
+     - 16QAM BER
+     - 16QAM injected slips, natural slips in 10^8
+   * - -2 dB
+     - 2.81e-2
+     - 100%, 0
+     - 1.39e-1
+     - 0.15%, 9,339
+   * - -1 dB
+     - 2.77e-2
+     - 100%, 0
+     - 2.61e-2
+     - 99.70%, 25
+   * - 0
+     - 2.74e-2
+     - 100%, 0
+     - 1.75e-2
+     - 99.85%, 1
+   * - +1 dB
+     - 2.76e-2
+     - 99.95%, 0
+     - 2.15e-2
+     - 99.65%, 10
+   * - +2 dB
+     - 2.92e-2
+     - 99.95%, 16
+     - 6.68e-2
+     - 54.32%, 8,687
+
+No false slip occurred in any of these runs except at 16QAM +2 dB (6 in
+10^8). QPSK keeps no false slip and 100% of injected slips at -3 dB and
+misses the injected-slip bar at +3 dB (97.54%, 295 natural slips). 16QAM
+misses it at -1.5 dB (66.63%) and at +1.5 dB (95.88%, with one false slip),
+and its BER at -1 and +1 dB is already 50% and 23% above the BER at 0 dB.
+
+At the edges of both ranges, -3 and +2 dB in QPSK and -1 and +1 dB in
+16QAM, the false-slip runs were repeated over 10^9 symbols
+(``--symbols 1000000000 --chunks 20``) and the injected runs with 10,000
+slips (``--slips 10000 --chunks 50``). None gave a false slip (95% bound
+3.0e-9 per symbol), and 99.94%, 99.89%, 99.61% and 99.61% of injected slips
+were localized and corrected. 16QAM then has 308 (-1 dB) and 151 (+1 dB)
+natural slips in 10^9 symbols, against 2 at 0 dB, and 13 and 4 of them
+move two quadrants, which no decision corrects.
+
+These limits fall inside the level error that a gain control can plausibly
+leave, and the 16QAM range in particular is narrow. Two causes set them:
+
+- The blind phase search slices at 0 and +-64 and the outer-level LLR is
+  ``64 - |y|`` (see the specification, sections Blind phase search and
+  Derotation and demapper), both fixed for the nominal levels. A 16QAM
+  constellation below its nominal scale moves the outer level towards the
+  slice, the estimate loses its minimum and slips, and the outer-level bits
+  are decided against the wrong threshold. This sets the lower 16QAM limit.
+- The input is 8 bits. Above the nominal scale, noise peaks saturate at
+  -128 and 127, which bends the fourth-power estimate (QPSK) and the search
+  distances (16QAM) until the estimate slips. This sets the upper limit of
+  both variants. With the input range widened in a scratch copy of the
+  model, QPSK showed no natural slip at +2 and +3 dB, and 16QAM at +2 dB
+  fell from 8,687 natural slips to 42.
+
+The slip detector corrects the natural slips while they are rare, and it
+is the estimator that fails first. Note that QPSK at +2 dB already has 16
+natural slips in 10^8 symbols, 2 of them over two quadrants, which no
+decision corrects, so you should aim the QPSK level at +1 dB or below.
+
+The ``LLR_SCALE`` of the operating points needs no change over the level
+range. It keeps at least 99.8% of the best mutual information of a scale
+sweep at every level error from -2 to +2 dB:
+
+.. code-block:: text
+
+   demod_model scale --variant qpsk --point 0 --symbols 500000 --from 4 --to 252 --step 4 --seed 1 --gain-db G
+
+If you take the sign bits of the QPSK LLRs as hard decisions, a lower level
+gives more zero LLRs, which count as bit 0. Scaling ``LLR_SCALE`` by
+10^(-g/20) removes that (2.72e-2 instead of 2.81e-2 at -2 dB with
+``--llr-scale 50``).
+
+SNR range
+~~~~~~~~~
+
+The lower end of the range is the noisiest operating point of each variant,
+whose BER and slip statistics the operating points document gives. At clear
+sky, 25 and 30 dB at the point with the lowest linewidth, nothing is lost:
+
+.. code-block:: text
+
+   demod_model ber   --variant qam16 --point 2 --symbols 100000000 --chunks 10 --seed 1 --es-n0 30
+   demod_model stats --variant qam16 --point 2 --mode false --symbols 100000000 --chunks 10 --seed 1 --es-n0 30
+   demod_model stats --variant qam16 --point 2 --mode inject --slips 2000 --chunks 10 --seed 1 --es-n0 30
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, Es/N0
+     - Bit errors in 10^8 symbols
+     - Decisions in 10^8 symbols
+     - Injected slips localized and corrected
+   * - QPSK, 25 and 30 dB
+     - 0
+     - 0
+     - 100%
+   * - 16QAM, 25 and 30 dB
+     - 0
+     - 0
+     - 99.95%
+
+The 16QAM estimator carries the rises of its interpolation modulo 16 (see
+the specification, section Blind phase search). Over 10^8 windows at every
+16QAM operating point, at 25 and 30 dB, and at level errors of -2 to +2 dB,
+the largest rise was 10 and none reached 16
+(``demod_model rises --variant qam16 --point all --symbols 100000000 --seed 1``).
+Above 30 dB nothing was measured. The clear-sky runs keep the point's
+``LLR_SCALE`` (160 and 254), because the scale rule of the operating points
+document asks for more than the 8-bit register holds above 15 dB in QPSK
+and 19 dB in 16QAM.
+
+Residual offset
+~~~~~~~~~~~~~~~
+
+The slip detector of release 1.2 removes a constant residual offset (see
+the specification, section Drift term). Both bars hold at every operating
+point at -10 kHz, 0 and +10 kHz, with 10,000 injected slips per point and
+10^9 symbols at the noisiest points, and the offset margin table of the
+operating points document (section Release 1.2 detector) shows where each
+bar is first missed and what limits there. Both bars hold to
++-80 kHz in runs of 10,000 injected slips and 10^8 symbols, and the
+injected-slip bar is first missed at +-100 kHz at the noisiest points (98.88%
+at ``qpsk-long`` and 98.53% at ``qam16-noisy``), where the estimator limits
+and the detector fed the channel phase still meets it. The requirement of
++-10 kHz leaves a factor of eight.
+
+The drift term follows a change of the offset over its history, about 68
+blocks of N entries. A square-wave step of the offset every 3.3 ms, far
+more often than a front end would retune, meets the false-slip bar at
+steps of up to 2.5 kHz at ``qpsk-long`` and 4 kHz at ``qam16-noisy``, and
+misses it at 3 and 5 kHz (runs/model-offset-steps-1.2.md):
+
+.. code-block:: text
+
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 --offset-step STEP --offset-step-period 262144
+
+The same limit applies to a change across a fade, because the detector
+decides with the drift term held from before the fade until it has
+measured the offset again.
+
+Linewidth
+~~~~~~~~~
+
+The linewidth limit is that of the noisiest operating point of each
+variant, where both bars hold with release 1.2 (10^9 symbols and 2,000
+injected slips):
+
+.. code-block:: text
+
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 20 --seed 1 --linewidth X
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, linewidth x T
+     - False slips in 10^9 symbols
+     - Injected slips localized and corrected
+   * - QPSK, 1e-6
+     - 0
+     - 100%
+   * - QPSK, 3e-6
+     - 3 (95% bound 7.8e-9 per symbol)
+     - 100%
+   * - 16QAM, 8e-6
+     - 0
+     - 99.85%
+   * - 16QAM, 9e-6
+     - 5 (95% bound 1.05e-8 per symbol)
+     - 99.80%
+
+QPSK keeps a factor of three in linewidth. At 9e-6 the 16QAM false-slip
+rate is no longer shown to meet the bar, so the 16QAM linewidth keeps less
+than 12.5% of margin over its operating point. Release 1.1 also gives 5 false
+slips in this run (``--revision 1.1``), four of them at the same entries,
+so the drift term does not cost linewidth margin.
+
 Transmit link
 -------------
 

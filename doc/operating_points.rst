@@ -1175,3 +1175,389 @@ decide the false-slip bar.
 
 The run record ``runs/model-stats-1.1-envelope.md`` lists every run with its
 result lines.
+
+Release 1.2 detector
+--------------------
+
+The release 1.2 detector subtracts a measured drift term from D and restarts
+only at a declared carrier loss (the specification, sections Drift term and
+Slip detector). Both bars hold at every operating point with residual offsets
+of -10 kHz, 0 and +10 kHz. The runs use
+``--revision 1.2``, the model's default, seed 1, 50 chunks for injected runs
+and 60 for 10^9 symbols. A drop is declared from its entry 79
+(``--declare-after 78``), the latest that the specification gives (section
+Carrier loss and return). The run record of the release 1.2 statistics gives
+the causes in more detail.
+
+Injected slips
+~~~~~~~~~~~~~~
+
+Each cell gives the slips localized and corrected and the range of
+k0 - k0_true of the localized slips (10 kHz is 1.25e-4 cycles per symbol).
+The first slip of every chunk lies in the blind zone after reset, before the
+first drift term. These 50 to 52 slips per point are listed apart, and 0 to 2
+of them are localized, so every point is 0.5% lower when you count them as
+missed (16QAM 3 at 99.19 to 99.21% of 10,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - -10 kHz
+     - 0
+     - +10 kHz
+     - 400 Hz
+     - Release 1.1, 0
+   * - QPSK 0
+     - 99.93%, -20 to +11
+     - 99.95%, -20 to +9
+     - 99.96%, -20 to +11
+     - 99.91%, -20 to +10
+     - 100.00%, -7 to +9
+   * - QPSK 1
+     - 99.89%, -21 to +10
+     - 99.95%, -21 to +10
+     - 99.95%, -21 to +10
+     - 99.97%, -21 to +10
+     - 100.00%, -5 to +5
+   * - QPSK 2
+     - 99.95%, -23 to +6
+     - 99.97%, -23 to +6
+     - 99.97%, -23 to +6
+     - 99.96%, -23 to +6
+     - 100.00%, -3 to +4
+   * - 16QAM 0
+     - 99.97%, -23 to +8
+     - 99.93%, -23 to +8
+     - 99.97%, -23 to +8
+     - 99.96%, -23 to +8
+     - 100.00%, -4 to +6
+   * - 16QAM 1
+     - 99.94%, -17 to +9
+     - 99.94%, -17 to +9
+     - 99.96%, -17 to +9
+     - 99.95%, -17 to +9
+     - 100.00%, -3 to +3
+   * - 16QAM 2
+     - 99.99%, -3 to +5
+     - 99.99%, -3 to +5
+     - 99.99%, -3 to +5
+     - 99.99%, -3 to +5
+     - 100.00%, -2 to +2
+   * - 16QAM 3
+     - 99.72%, -13 to +14
+     - 99.71%, -13 to +13
+     - 99.73%, -13 to +12
+     - 99.73%, -13 to +13
+     - 99.90%, -10 to +13
+
+Release 1.2 loses 1 to 11 slips per point that release 1.1 localizes, each
+placed more than 32 entries early, and its spread is wider on the early
+side. The drift term causes both. A new drift term takes effect at the entry
+with ``k mod N = 16`` even while a candidate is armed, so a candidate that
+has just armed can be decided at once, about N entries early, and a step just
+before the peak moves best_c early. A slip that is never decided, such as
+the blind-zone slip of each chunk, stays in the history for 64 blocks and
+biases P by Q*N over the history length, which makes these steps larger.
+Both bars still hold. At 16QAM 3, 12 slips per offset (10 at 400 Hz) had no
+decision, as in release 1.1.
+
+False slips
+~~~~~~~~~~~
+
+In 10^9 symbols at the noisiest points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Offset
+     - Natural slips, localized and corrected
+     - False slips
+     - Upper bound
+   * - QPSK 0
+     - -10 kHz, 0, +10 kHz
+     - 5, 5; 5, 5; 4, 3
+     - 0, 0, 0
+     - 3.0e-9 each
+   * - 16QAM 3
+     - -10 kHz, 0, +10 kHz
+     - 1, 1; 2, 2; 2, 2
+     - 0, 1, 1
+     - 3.0e-9, 4.7e-9, 4.7e-9
+
+The uncorrected natural slip at QPSK 0, +10 kHz moved three quadrants in 12
+entries, and one decision can correct only one of them.
+
+Offset margin
+~~~~~~~~~~~~~
+
+The table steps the offset outwards at the two noisiest points (10,000
+injected slips and 10^8 symbols without injection per step, + / - offset).
+The false-slip count leaves out every decision within W of a natural slip or
+a shorter excursion, so the natural slips that are not localized and corrected
+are given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - QPSK 0 injected
+     - QPSK 0 false, uncorrected natural in 10^8
+     - 16QAM 3 injected
+     - 16QAM 3 false, uncorrected natural in 10^8
+   * - 40 kHz
+     - 99.91 / 99.97%
+     - 0, 0 / 0, 0
+     - 99.68 / 99.76%
+     - 0, 0 / 0, 0
+   * - 80 kHz
+     - 99.80 / 99.82%
+     - 0, 1 / 0, 0
+     - 99.41 / 99.58%
+     - 0, 5 / 0, 5
+   * - 90 kHz
+     - 99.58 / 99.58%
+     - 0, 1 / 0, 0
+     - 99.24 / 99.37%
+     - 0, 6 / 0, 2
+   * - 100 kHz
+     - 98.88 / 98.96%
+     - 0, 3 / 0, 3
+     - 98.53 / 98.76%
+     - 0, 16 / 0, 12
+   * - 120 kHz
+     - 93.71 / 94.24%
+     - 0, 46 / 0, 36
+     - 94.32 / 94.20%
+     - 0, 111 / 0, 68
+   * - 160 kHz
+     - 15.97 / 16.21%
+     - 17, 5,391 / 4, 5,573
+     - 20.21 / 27.55%
+     - 1, 9,473 / 0, 7,085
+
+The injected-slip bar is first missed at 100 kHz at both points and both
+signs, ten times the 10 kHz target. The false-slip count first misses at 160
+kHz in QPSK and never in 16QAM up to 160 kHz, but uncorrected natural slips
+exceed one in 10^8 from 80 kHz in 16QAM and from 100 kHz in QPSK. At 160 kHz about
+two thirds of the symbols lie within W of a natural slip or an excursion,
+where no decision counts as false. The estimator
+limits. With ``--detector-input channel`` the detector localizes the same
+slips at 100 kHz and 120 kHz as at any offset (9,947 of 9,950 and 9,926 of
+9,948), so the drift term removes the offset from the detector, and the
+misses follow the natural slips of the estimate (146 to 407 in 10^8 at 100
+kHz, against at most 3 at 40 kHz). At 80 kHz the other five points localize
+and correct at least 99.77% of their injected slips, so no point misses the
+injected-slip bar before the noisiest ones. Their false-slip runs were not
+repeated at the margin.
+
+Erasure runs up to the longest undeclared run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs add erasure bursts of 1 to 475 entries, starting 4,000 entries
+apart on average (about 6% of the entries erased), and a drop after every
+fourth injected slip (``--erasures --burst-longest 475 --declare-after 78``).
+No burst restarts the detector. The release 1.2 model holds the QPSK estimate
+while its window holds fewer than 32 symbols, as the 16QAM estimate has been
+held since release 1.1. Without that hold the bursts caused 4,486 natural
+slips in the QPSK 0 injected run at 0 Hz and only 82.06% of the injected
+slips were localized and corrected (78.37% and 78.92% at the 10 kHz offsets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - -10 kHz
+     - 0
+     - +10 kHz
+   * - QPSK 0
+     - 99.43%
+     - 99.46%
+     - 99.49%
+   * - QPSK 1
+     - 99.60%
+     - 99.62%
+     - 99.60%
+   * - QPSK 2
+     - 99.79%
+     - 99.83%
+     - 99.76%
+   * - 16QAM 0
+     - 99.98%
+     - 99.98%
+     - 99.99%
+   * - 16QAM 1
+     - 99.98%
+     - 99.98%
+     - 99.98%
+   * - 16QAM 2
+     - 99.99%
+     - 99.99%
+     - 99.99%
+   * - 16QAM 3
+     - 99.70%
+     - 99.77%
+     - 99.69%
+
+Every point meets the bar, QPSK 0 by less than half a percent. The misses
+are slips placed more than 32 entries away (49 to 57 at QPSK 0, against 5
+without erasures), which were not traced one by one. If you count
+the 50 blind-zone slips per point as missed, QPSK 0 falls to 98.93 to 98.99%
+of 10,000. The localized spread reaches -32 and +32 entries in QPSK and -23 to
++31 in 16QAM. No injected slip was decided at a declaration once the QPSK
+estimate was held (182 of them at QPSK 0 before).
+
+In 10^9 symbols with the same bursts and 3,780 drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Offset
+     - Natural slips, localized and corrected
+     - False slips
+     - Upper bound
+   * - QPSK 0
+     - -10 kHz, 0, +10 kHz
+     - 66, 64; 12, 11; 88, 76
+     - 0, 0, 0
+     - 3.1e-9 each
+   * - 16QAM 3
+     - -10 kHz, 0, +10 kHz
+     - 214, 121; 17, 10; 334, 219
+     - 3, 1, 1
+     - 7.9e-9, 4.8e-9, 4.8e-9
+
+Both bars hold, and no decision at a declaration was false. Note that the
+natural slips at the 10 kHz offsets leave 93 and 115 uncorrected slips in
+10^9 symbols at 16QAM 3, about ten times the rate that the false-slip bar
+allows. A 475-entry burst holds the phase while a 10 kHz offset turns the
+channel by 974 units, about half of the half quadrant that the unwrap
+resolves, so with phase noise the unwrap can land on the next quadrant when
+symbols return. Every one of the 40 natural slips that each run lists moved
+against the offset (-1 at +10 kHz, +1 at -10 kHz), as this predicts.
+
+Fades
+~~~~~
+
+A fade is a drop of a fixed length (``--drop-length``, 80,000 entries per
+ms), declared at its entry 79, after which the carrier returns on a random
+quadrant. The runs use bursts of 1 to 475 entries one in 10^6 entries
+(``--burst-spacing 1000000``) so that the fades dominate. Each run gave 147
+fades of 1 ms, 27 of 10 ms, 6 of 100 ms and 3 of 1 s (6x10^7, 6x10^7,
+1.2x10^8 and 5.1x10^8 symbols in 3 chunks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - 400 Hz
+     - -10 kHz
+     - +10 kHz
+   * - QPSK 0
+     - 0 false, 3 decisions
+     - 0 false, 1 decision
+     - 0 false, 2 decisions
+   * - QPSK 2
+     - 0 false, no decision
+     - 0 false, no decision
+     - 0 false, no decision
+   * - 16QAM 2
+     - 0 false, no decision
+     - 0 false, no decision
+     - 0 false, no decision
+   * - 16QAM 3
+     - 0 false, no decision
+     - 0 false, no decision
+     - 0 false, 2 decisions
+
+Each cell sums the four fade lengths, 183 fades in all. Every decision was
+at a natural slip, which it localized and corrected, and no decision was
+made at a declaration. The held drift term therefore
+carries the detector through a fade of up to 1 s at either 10 kHz offset.
+
+A rate nearer a real radio
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The erasure runs above erase about 6% of the entries. These runs keep the
+bursts of 1 to 475 entries but start one in 10^6 entries, with a drop every
+10^8 entries (``--burst-spacing 1000000 --drop-spacing 100000000``), at
+0 Hz. The injected runs have no drops (``--slips-per-drop 0``), and each
+10^9-symbol run got 6 drops, because it places them within each of its 3
+chunks. Every point meets both bars, and the injected figures equal those
+without erasures at 0 Hz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Injected slips localized and corrected
+     - Natural slips in 10^9, localized and corrected
+     - False slips in 10^9
+   * - QPSK 0
+     - 99.95%
+     - 5, 4
+     - 0
+   * - QPSK 1
+     - 99.95%
+     - 0
+     - 0
+   * - QPSK 2
+     - 99.97%
+     - 0
+     - 0
+   * - 16QAM 0
+     - 99.93%
+     - 1, 1
+     - 0
+   * - 16QAM 1
+     - 99.94%
+     - 0
+     - 0
+   * - 16QAM 2
+     - 99.99%
+     - 0
+     - 0
+   * - 16QAM 3
+     - 99.71%
+     - 1, 1
+     - 0
+
+Each 10^9-symbol run had about 1,000 bursts, and every false-slip bound is
+3.0e-9. The uncorrected natural slip at QPSK 0 moved more than one quadrant.
+
+At the stress rate of the erasure runs above (bursts starting 4,000 entries
+apart, 3,780 drops), the other five points gave no false slip in 10^9
+symbols either (bounds 3.1e-9). They had 5 natural slips at 16QAM 0 (4
+localized and corrected, one placed 400 entries late) and none elsewhere,
+besides 0 to 3 per point in the first N entries after a return, which are
+listed apart and never decided.
+
+Commands
+~~~~~~~~
+
+Build the model with ``make -C model``. Each run below takes up to about
+three minutes on three threads, and the whole set took about two and a half
+hours.
+
+.. code-block:: text
+
+   demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 3 --seed 1 --offset -1.25e-4
+   demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 3 --seed 1 --offset 0 --revision 1.1
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 1000000000 --chunks 60 --threads 3 --seed 1 --offset 1.25e-4
+   demod_model stats --variant qam16 --point 3 --mode inject --slips 10000 --chunks 50 --threads 3 --seed 1 --offset 1.25e-3 --detector-input channel
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 100000000 --chunks 6 --threads 3 --seed 1 --offset 1.25e-3
+   demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 3 --seed 1 --offset 0 --erasures --burst-longest 475 --declare-after 78
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 1000000000 --chunks 60 --threads 3 --seed 1 --offset 0 --erasures --burst-longest 475 --declare-after 78
+   demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 3 --seed 1 --offset 0 --erasures --burst-longest 475 --burst-spacing 1000000 --declare-after 78 --slips-per-drop 0
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 1000000000 --chunks 3 --threads 3 --seed 1 --offset 0 --erasures --burst-longest 475 --burst-spacing 1000000 --drop-spacing 100000000 --declare-after 78
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 60000000 --chunks 3 --threads 3 --seed 1 --erasures --burst-longest 475 --burst-spacing 1000000 --declare-after 78 --drop-length 80000 --drop-spacing 400000
+
+Replace the variant, point and offset as the tables need. The fades of 10
+ms, 100 ms and 1 s use ``--drop-length 800000 --drop-spacing 2000000``,
+``8000000`` with ``12000000`` and 1.2x10^8 symbols, and ``80000000`` with
+``110000000`` and 5.1x10^8 symbols. ``--slips-per-drop 0`` leaves the drops
+out of an injected run, and a false-slip run places its drops every
+``--drop-spacing`` entries within each chunk, so the chunk count sets how
+many drops a run gets.

@@ -380,7 +380,10 @@ never enter it. A drift term already formed when the loss is declared still
 takes effect at its entry. A loss declared before P is valid empties the
 history too, so the blind zone starts again at the return r: the first block
 sum is taken at the end of the first block b whose last entry is r + 2N - 1
-or later, and P is valid from entry (b + 12)N + 16.
+or later, and P is valid from entry (b + 12)N + 16. This is also the usual
+case after a core reset, because the carriers are declared down while their
+receivers lock again, so the blind zone counts from the first entry after
+that declared run rather than from entry 0.
 
 The drift term follows a change of the residual offset only as the history
 takes in new blocks, over about 68 blocks (1.7 ms in QPSK, 0.9 ms in 16QAM).
@@ -738,9 +741,12 @@ empty.
      - about 104 us
      - about 53 us
 
-The limit is 200 us. The latency of one carrier varies only by the wait for
-its region (up to one frame, 427 ns), the synchronizer jitter of the two
-FIFO crossings (a few cycles) and the position of the symbol in its region.
+The limit is 200 us. While the receive clock of a carrier runs, its latency
+varies only by the wait for its region (up to one frame, 427 ns), the
+synchronizer jitter of the two FIFO crossings (a few cycles) and the
+position of the symbol in its region. A symbol that waits in the receiver
+and input FIFO through a pause of the clock leaves later by up to the pause,
+and the latency is back at its fixed value once those symbols have left.
 The measured nominal latency and variation of each carrier are given in the
 README with the run that measured them.
 
@@ -753,6 +759,12 @@ therefore the release 1.0 figure plus 44 ns. Release 1.0 measured 52.546 to
 52.590 to 53.301 us (means 52.760 to 53.084 us, at most 394 ns of spread on
 a carrier). The latency stays fixed, because the added stages are a fixed
 number of cycles.
+
+Release 1.2 adds no stage to the path of the symbols. The drift term adds a
+stage to the detector's decision path only, and the QPSK estimate hold loads the existing output register. The
+latency is therefore that of release 1.1 in both images: about 104 us in
+QPSK and 53 us in 16QAM. The long runs of release 1.2 measure it, and the
+README gives their figures.
 
 Clock domains and resets
 ------------------------
@@ -825,7 +837,10 @@ the run spans at most 538 cycles when the last real symbol is written 3 edges
 after the toggle before it. The pacer loses 6 cycles after every issued
 group and one cycle in 9 from 46 cycles after it, and the 15 bad symbols
 need at least two groups. This counting allows at most 477 entries, and the
-longest run that the RTL gives is 475. A clock that stops for good gives at
+longest run that the RTL gives is 475. That run ends in a declaration: its
+last good symbol never leaves the FIFO, and ``up = 0`` follows the 475th
+erasure. A run of the same pattern that ends with a real symbol, so that the
+carrier stays up throughout, has 472 erasures. A clock that stops for good gives at
 most 78 erasures with ``up = 1``, and ``up = 0`` reaches the slip detector at
 entry 74 to 79 of the run. A clock that pauses for just under 1 us again and
 again is never declared down, but each return writes symbols, so a run still
