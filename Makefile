@@ -201,10 +201,14 @@ check-shell-constraints:
 	$(PYTHON) flow/check_shell.py \
 	  $(foreach variant,$(VARIANTS),--constraints $(variant)=$(BUILD)/$(variant)/seed$(PNR_SEED)/shell_constraints.txt)
 
+# The two full captures set the wall clock, and a third job runs the link
+# runs and short captures in less time
+LONG_JOBS ?= 3
+
 long-sim:
 	@test -f $(LONG_RUNNER) || { echo "[long-sim] FAILED: $(LONG_RUNNER) is missing"; exit 1; }
 	@mkdir -p $(BUILD)/long
-	bash $(LONG_RUNNER) -b $(BUILD)/long/top | tee $(BUILD)/long/long.log
+	bash $(LONG_RUNNER) -j $(LONG_JOBS) -b $(BUILD)/long/top | tee $(BUILD)/long/long.log
 	@bash flow/count_ok.sh long-sim $(BUILD)/long/long.log
 
 # The runner writes one coverage file per test into the folder given with -c

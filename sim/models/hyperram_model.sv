@@ -13,7 +13,8 @@ module hyperram_model #(
   parameter real T_CKD_MAX_NS = 7.0,
   parameter real T_DSS_NS = 0.8,              // RWDS to DQ skew, either way
   parameter real T_RP_NS = 200.0,             // RESET_N low, minimum
-  parameter real T_VCS_NS = 150000.0          // RESET_N high to the first access
+  parameter real T_VCS_NS = 150000.0,         // RESET_N high to the first access
+  parameter real T_RFH_NS = 40.0              // refresh of one row
 ) (
   input  wire       ck,
   input  wire       ck_n,
@@ -38,6 +39,23 @@ module hyperram_model #(
 
   // Leave RWDS still during reads, to exercise the read timeout
   bit  mute_reads = 1'b0;
+
+  // Refresh collisions (+hyperram_worst_refresh)
+  // The device refreshes only while CS_N is high and asks for the doubled
+  // latency when a transaction starts during a refresh. The worst case that
+  // the data sheet allows is a refresh started just before every CS_N fall,
+  // so every transaction collides and the first latency count must cover
+  // the whole refresh. +hyperram_refresh_ns sets another refresh time.
+  bit  worst_refresh = 1'b0;
+  real refresh_ns = T_RFH_NS;
+  int  refresh_collisions = 0;
+  int  write_collisions = 0;
+  real refresh_margin_min_ns = 1.0e9;
+
+  initial begin
+    worst_refresh = $test$plusargs("hyperram_worst_refresh");
+    void'($value$plusargs("hyperram_refresh_ns=%f", refresh_ns));
+  end
 
   // Bus drivers
   logic       rwds_enable = 1'b0;
@@ -65,6 +83,8 @@ module hyperram_model #(
   realtime     last_dq_change = -1.0e9;
   realtime     last_rwds_change = -1.0e9;
   realtime     last_sample_edge = -1.0e9;
+  realtime     first_ck_time;
+  realtime     ca_end_time;
 
   function automatic void report(input string message);
     errors++;
@@ -166,6 +186,23 @@ module hyperram_model #(
           report("first CK edge of a transaction is falling");
         if ($realtime - cs_fall_time < T_CSS_NS)
           report("CK rose too soon after CS_N, below tCSS");
+        first_ck_time = $realtime;
+      end
+      if (half_edge == 6) ca_end_time = $realtime;
+
+      // Check that the first latency count, which ends at the rising edge of
+      // cycle LATENCY + 2, covers a refresh begun at the CS_N fall
+      if (worst_refresh && half_edge == 2 * (DATA_CYCLE - 1)) begin : collision
+        real period_ns;
+        real margin_ns;
+        period_ns = (ca_end_time - first_ck_time) / 3.0;
+        margin_ns = first_ck_time + (LATENCY + 1) * period_ns - cs_fall_time - refresh_ns;
+        refresh_collisions++;
+        if (!reading) write_collisions++;
+        if (margin_ns < refresh_margin_min_ns) refresh_margin_min_ns = margin_ns;
+        if (margin_ns < 0.0)
+          report($sformatf("%0.1f ns refresh not covered by the first latency count, %0.1f ns short",
+                           refresh_ns, -margin_ns));
       end
 
       if (rising != (ck === 1'b1))

@@ -2,6 +2,18 @@
 
   localparam longint CAPTURE_MEMORY_SYMBOLS = 64'd1 << 22;
   localparam real    LINK_CAPACITY_BPS = 12.0 * 600.0e6;
+  localparam int     CAPTURE_FIFO_DEPTH = 1 << capture_pkg::FIFO_DEPTH_LOG2;
+  localparam int     CAPTURE_BURST = capture_pkg::WRITE_BURST_WORDS;
+
+  // Entries the capture keeps free in its FIFO before it refuses a write
+  localparam int     CAPTURE_FIFO_ROOM = 9;
+
+  // A clock stop gives at most 78 erasures before the carrier is declared
+  // down, and 73 with the least favourable phase of the clock-activity
+  // divider. The stalls ask for 76. Longer undeclared runs, up to 475
+  // entries, need short clock bursts with failed markers between the stops.
+  localparam int     LONGEST_UNDECLARED_STOP = 78;
+  localparam int     STALL_ENTRIES = 76;
 
   // A planted fault (+long_fault=name) makes one check expect a wrong value or
   // gives it a bad input, so a short run shows that the check fails
@@ -22,13 +34,143 @@
     entries = link_entries[0] + link_entries[1] + link_entries[2] + link_entries[3];
   endtask
 
-  // Link run: all carriers for a long stretch, slips on every carrier, one carrier dropped
+  // Residual offset of the operating points, 400 Hz at 80 MBd, in cycles per symbol
+  localparam real NOMINAL_OFFSET = 5.0e-6;
+
+  // Offsets of the long runs in units of 10 kHz, turned by the seed so that
+  // each carrier meets the nominal offset and both signs across the seeds
+  localparam int OFFSET_PATTERN [4] = '{0, 1, -1, 1};
+
+  function automatic void long_offsets(output int sign [4]);
+    for (int c = 0; c < 4; c++) sign[c] = OFFSET_PATTERN[(c + seed - 1) % 4];
+
+    // Carriers left at the nominal offset are a deliberately bad input for
+    // the drift term check
+    if (!planted("offset")) set_offsets(sign);
+    note($sformatf("residual offsets %0d, %0d, %0d and %0d x 10 kHz, 0 being the nominal 400 Hz",
+                   sign[0], sign[1], sign[2], sign[3]));
+  endfunction
+
+  // Drop two carriers at the same time for duration_ns and wait for both to
+  // return, each within 1 ms of its clock
+  task automatic drop_together(int pair [2], real duration_ns);
+    realtime     returned [2];
+    longint      erasures_before [2];
+    logic [31:0] drops_before [2];
+    logic [31:0] drops_after;
+    logic [31:0] value;
+    longint      erasures;
+    for (int n = 0; n < 2; n++) begin
+      reg_read(carrier_register(pair[n], DROP_COUNT), drops_before[n]);
+      erasures_before[n] = erasures_tapped[pair[n]];
+      allow_loss[pair[n]] = 1'b1;
+    end
+
+    // A second drop 50 us after the first is a deliberately bad input
+    for (int n = 0; n < 2; n++) begin
+      if (n == 1 && planted("together")) wait_us(50.0);
+      source_command(pair[n], COMMAND_DROP, duration_ns);
+      returned[n] = command_time[pair[n]];
+    end
+    note($sformatf("carriers %0d and %0d: clocks drop together for %0.1f us", pair[0], pair[1],
+                   duration_ns / 1000.0));
+
+    // Both down at once while the others stay up
+    wait_us(5.0);
+    reg_read(STATUS, value);
+    check(value[pair[0]] == 1'b0 && value[pair[1]] == 1'b0
+          && (value[3:0] | 4'((1 << pair[0]) | (1 << pair[1]))) == 4'hF,
+          $sformatf("carriers %0d and %0d not down together, STATUS %h", pair[0], pair[1], value));
+
+    for (int n = 0; n < 2; n++) begin
+      wait ($realtime >= returned[n]);
+      wait_return(pair[n], returned[n], "its clock returned");
+      allow_loss[pair[n]] = 1'b0;
+    end
+    for (int n = 0; n < 2; n++) begin
+      erasures = erasures_tapped[pair[n]] - erasures_before[n];
+      reg_read(carrier_register(pair[n], DROP_COUNT), drops_after);
+      note($sformatf("carrier %0d: %0d erasures for a %0.1f us dropout, DROP_COUNT moved by %0d", pair[n], erasures,
+                     duration_ns / 1000.0, drops_after - drops_before[n]));
+      check(drops_after == drops_before[n] + 1,
+            $sformatf("carrier %0d: DROP_COUNT moved by %0d for one drop", pair[n], drops_after - drops_before[n]));
+      check(erasures >= longint'(duration_ns / SYMBOL_NS) - 2 && erasures <= longint'((duration_ns + 1.0e6) / SYMBOL_NS),
+            $sformatf("carrier %0d: %0d erasures for %0d missing symbols", pair[n], erasures,
+                      longint'(duration_ns / SYMBOL_NS)));
+    end
+  endtask
+
+  // Quadrants by which the model's unwrapped phase moved against the
+  // channel phase from entry first to entry last, corrections included.
+  // Both entries must be real symbols that the model has estimated.
+  function automatic int quadrant_move(int c, longint first, longint last);
+    longint corrections;
+    real    moved;
+    if (model_phase_k[c][first % RING] != first || model_phase_k[c][last % RING] != last
+        || tap_symbol_k[c][first % RING] != first || tap_symbol_k[c][last % RING] != last)
+      return 0;
+    corrections = 0;
+    for (longint k = first + 1; k <= last; k++)
+      if (model_phase_k[c][k % RING] == k) corrections += model_correction[c][k % RING];
+    moved = real'(int'(model_phase[c][last % RING] - model_phase[c][first % RING])) + corrections * QUADRANT
+            - (tap_phase[c][last % RING] - tap_phase[c][first % RING]);
+    return int'(moved / QUADRANT);
+  endfunction
+
+  // Wait until the model has estimated entry last and the source resolved it
+  task automatic stall_jump_wait(int c, longint last);
+    while (model_estimated[c] < last || entries_tapped[c] < last + 64) #(SYMBOL_NS);
+  endtask
+
+  function automatic int stall_jump_note(int c, longint first, longint last);
+    int moved;
+    moved = quadrant_move(c, first, last);
+    note($sformatf("carrier %0d: unwrapped phase moved %0d quadrants against the channel from entry %0d to %0d, across the stall",
+                   c, moved, first, last));
+    return moved;
+  endfunction
+
+  // Latency, pins to pins, with a spread limit for each carrier
+  task automatic report_latency_each(real spread_limit_ns [4]);
+    for (int c = 0; c < 4; c++) begin
+      if (latency_count[c] == 0) begin
+        fail_check($sformatf("carrier %0d: no latency measured", c));
+        continue;
+      end
+      note($sformatf("latency carrier %0d: min %0.1f ns, mean %0.1f ns, max %0.1f ns, spread %0.1f ns over %0d symbols, limit %0.1f ns",
+                     c, latency_min[c], latency_sum[c] / latency_count[c], latency_max[c],
+                     latency_max[c] - latency_min[c], latency_count[c], spread_limit_ns[c]));
+      check(latency_max[c] <= 200000.0, $sformatf("carrier %0d latency %0.1f ns above 200 us", c, latency_max[c]));
+      check(latency_sum[c] / latency_count[c] >= D * SYMBOL_NS
+            && latency_sum[c] / latency_count[c] <= D * SYMBOL_NS + NOMINAL_EXTRA_NS,
+            $sformatf("carrier %0d mean latency %0.1f ns outside the nominal %0.1f to %0.1f ns", c,
+                      latency_sum[c] / latency_count[c], D * SYMBOL_NS, D * SYMBOL_NS + NOMINAL_EXTRA_NS));
+      check(latency_max[c] - latency_min[c] <= spread_limit_ns[c] - 1000.0 * planted("spread"),
+            $sformatf("carrier %0d latency spread %0.1f ns above %0.1f ns", c,
+                      latency_max[c] - latency_min[c], spread_limit_ns[c]));
+    end
+  endtask
+
+  // Link run: all carriers for a long stretch at three residual offsets,
+  // slips on every carrier, two carriers dropped together, clock stalls just
+  // short of a declaration between slips and their decisions
   task automatic test_long_link();
     longint  traffic_symbols;
     real     dropout_ns;
-    int      drop_carrier;
+    int      drop_pair [2] = '{2, 3};
     int      drop_round;
     int      round;
+    int      offset_sign [4];
+    int      stall_length;
+    int      stalled;
+    int      stalls;
+    int      stall_jumps;
+    longint  stall_at;
+    longint  stall_restart;
+    longint  stall_offset [4];
+    longint  stall_erasures [4];
+    real     stall_ns;
+    real     latency_limit [4];
     longint  ks [4];
     longint  decisions_before [4];
     longint  awaited [4];
@@ -43,25 +185,44 @@
     real     mean_ppm;
     bit      dropped;
     bit      done;
+    bit      stays_up;
     int      sign;
     int      log2_ramp;
     longint  lost;
 
     traffic_symbols = 160000;
-    dropout_ns = 200000.0;
-    drop_carrier = 3;
-    drop_round = planted("dropout") ? 1000 : 3;
+    dropout_ns = 1.0e6;
+    drop_round = 3;
+    void'($value$plusargs("drop_round=%d", drop_round));
+    if (planted("dropout")) drop_round = 1000;
     void'($value$plusargs("long_symbols=%d", traffic_symbols));
     void'($value$plusargs("dropout_ns=%f", dropout_ns));
     if (!$test$plusargs("timeout_us="))
       timeout_us = 1.6 * traffic_symbols * SYMBOL_NS / 1000.0 + dropout_ns / 1000.0 + 1500.0;
+
+    // A stall longer than the longest undeclared stop is a deliberately bad input
+    stall_length = STALL_ENTRIES;
+    void'($value$plusargs("stall_entries=%d", stall_length));
+    stall_length += 40 * planted("stall");
+
+    // The stall starts N/4, 5N/8, N - 48 or 5N/4 entries after the slip:
+    // before the step arms, where it arms, at its peak and while it falls
+    stall_offset = '{HALF_WINDOW / 4, 5 * HALF_WINDOW / 8, HALF_WINDOW - 48, 5 * HALF_WINDOW / 4};
+    stall_erasures = '{default: 0};
+    stall_ns = 32.0 * SYMBOL_NS;
+    stalls = 0;
+    stall_jumps = 0;
+
     default_carriers();
+    long_offsets(offset_sign);
     start_up(1'b0);
+    for (int c = 0; c < 2; c++) measure_stall_overhead(c);
     mark_real();
     for (int c = 0; c < 4; c++) erasures_at_mark[c] = erasures_tapped[c];
     link_sample(time_start, entries_start);
-    note($sformatf("link run: %0d real symbols a carrier, carrier %0d dropped for %0.1f us after round %0d, operating point %0d",
-                   traffic_symbols, drop_carrier, dropout_ns / 1000.0, drop_round, operating_point));
+    note($sformatf("link run: %0d real symbols a carrier, carriers %0d and %0d dropped together for %0.1f us after round %0d, stalls of %0d entries, operating point %0d",
+                   traffic_symbols, drop_pair[0], drop_pair[1], dropout_ns / 1000.0, drop_round, stall_length,
+                   operating_point));
 
     // Rounds of one slip per carrier, spaced two windows apart
     round = 0;
@@ -76,6 +237,28 @@
         injected_center[c].push_back(ks[c] + (1 << log2_ramp) / 2 - 1);
       end
 
+      // Stall carrier 0 or 1 between its slip and the decision, which must
+      // not restart the detector
+      stalled = round % 2;
+      if (stall_length > 0) begin
+        stall_at = injected_center[stalled][$] + stall_offset[(round / 2) % 4];
+        while (entries_tapped[stalled] < stall_at - 6) #(SYMBOL_NS);
+        stall_restart = restart_k[stalled];
+        stall(stalled, stall_length);
+        stall_erasures[stalled] += last_run_length[stalled];
+        stalls++;
+        check(!last_run_declared[stalled] && restart_k[stalled] == stall_restart,
+              $sformatf("carrier %0d: the stall of %0d entries was declared", stalled, last_run_length[stalled]));
+        check(last_run_length[stalled] >= LONGEST_UNDECLARED_STOP - 6 && last_run_length[stalled] <= LONGEST_UNDECLARED_STOP,
+              $sformatf("carrier %0d: stall of %0d erasures, not %0d to %0d", stalled, last_run_length[stalled],
+                        LONGEST_UNDECLARED_STOP - 6, LONGEST_UNDECLARED_STOP));
+        if ((stall_length - stall_overhead[stalled]) * SYMBOL_NS > stall_ns)
+          stall_ns = (stall_length - stall_overhead[stalled]) * SYMBOL_NS;
+        stall_jump_wait(stalled, last_run_first[stalled] + last_run_length[stalled] + 128);
+        stall_jumps += stall_jump_note(stalled, last_run_first[stalled] - 1,
+                                       last_run_first[stalled] + last_run_length[stalled] + 128) != 0;
+      end
+
       // Wait for each decision and two windows past the slip
       for (int c = 0; c < 4; c++) begin
         while (decision_k0[c].size() == decisions_before[c] && entries_tapped[c] < ks[c] + 4 * DETECT_WINDOW)
@@ -87,21 +270,27 @@
       end
       round++;
 
-      // Drop one carrier between two rounds
+      // Drop two carriers together between two rounds
       if (round == drop_round && !dropped) begin
-        dropout(drop_carrier, dropout_ns);
+        drop_together(drop_pair, dropout_ns);
         dropped = 1'b1;
       end
 
       done = $realtime - time_start >= traffic_symbols * SYMBOL_NS;
       for (int c = 0; c < 4; c++)
-        if (c != drop_carrier && link_real[c] - real_mark[c] < traffic_symbols) done = 1'b0;
+        if (c != drop_pair[0] && c != drop_pair[1] && link_real[c] - real_mark[c] < traffic_symbols) done = 1'b0;
       if (round % 4 == 0)
         note($sformatf("link run: round %0d, real symbols compared %0d/%0d/%0d/%0d", round,
                        link_real[0] - real_mark[0], link_real[1] - real_mark[1],
                        link_real[2] - real_mark[2], link_real[3] - real_mark[3]));
     end while (!done);
-    check(dropped, "link run ended before the carrier was dropped");
+    check(dropped, "link run ended before the carriers were dropped");
+
+    // Drift terms against the offsets, the model's and the design's
+    for (int c = 0; c < 4; c++) begin
+      check_drift(c, offset_sign[c] != 0 ? offset_sign[c] * OFFSET_10KHZ : NOMINAL_OFFSET);
+      check_design_drift(c);
+    end
 
     // Let the last corrected spans leave the link
     for (int c = 0; c < 4; c++)
@@ -140,28 +329,34 @@
       check_last_slip(c);
     end
 
-    // Lost LLRs on the carriers that stayed up
+    // Lost LLRs on the carriers that stayed up, whose only erasures are the stalls
+    note($sformatf("link run: %0d stalls of the longest undeclared clock stop, %0d and %0d erasures on carriers 0 and 1, %0d moved the unwrapped phase by a quadrant",
+                   stalls, stall_erasures[0], stall_erasures[1], stall_jumps));
     for (int c = 0; c < 4; c++) begin
       string role;
-      if (c == drop_carrier) role = "dropped";
-      else role = "up";
+      stays_up = c != drop_pair[0] && c != drop_pair[1];
+      if (stays_up) role = "up";
+      else role = "dropped";
       lost = link_dropped[c] + link_mismatches[c] + planted("lost");
-      note($sformatf("carrier %0d (%s): %0d real symbols compared, %0d slip windows, %0d span buffer turns, %0d LLRs lost or wrong, %0d erasures",
-                     c, role, link_real[c] - real_mark[c], (link_real[c] - real_mark[c]) / DETECT_WINDOW,
-                     (link_real[c] - real_mark[c]) / D, lost, erasures_tapped[c] - erasures_at_mark[c]));
-      if (c != drop_carrier) begin
+      note($sformatf("carrier %0d (%s, offset %0d x 10 kHz): %0d real symbols compared, %0d slip windows, %0d span buffer turns, %0d LLRs lost or wrong, %0d erasures",
+                     c, role, offset_sign[c], link_real[c] - real_mark[c],
+                     (link_real[c] - real_mark[c]) / DETECT_WINDOW, (link_real[c] - real_mark[c]) / D, lost,
+                     erasures_tapped[c] - erasures_at_mark[c]));
+      if (stays_up) begin
         check(lost == 0, $sformatf("carrier %0d: %0d LLRs lost or wrong", c, lost));
-        check(erasures_tapped[c] == erasures_at_mark[c] + planted("erasures"),
-              $sformatf("carrier %0d: %0d erasures on a carrier that stayed up", c,
-                        erasures_tapped[c] - erasures_at_mark[c]));
+        check(erasures_tapped[c] == erasures_at_mark[c] + stall_erasures[c] + planted("erasures"),
+              $sformatf("carrier %0d: %0d erasures on a carrier that stayed up, %0d from its stalls", c,
+                        erasures_tapped[c] - erasures_at_mark[c], stall_erasures[c]));
         check(link_real[c] - real_mark[c] >= traffic_symbols + 1000000 * planted("traffic"),
               $sformatf("carrier %0d: %0d real symbols compared, %0d required", c, link_real[c] - real_mark[c],
                         traffic_symbols));
       end
     end
 
-    report_latency(spread_limit());
-    check_counters(4'(1 << drop_carrier), 4'b0000);
+    // A symbol whose bits straddle a stall leaves the pins that much later
+    for (int c = 0; c < 4; c++) latency_limit[c] = spread_limit() + (c < 2 ? stall_ns : 0.0);
+    report_latency_each(latency_limit);
+    check_counters(4'((1 << drop_pair[0]) | (1 << drop_pair[1])), 4'b0000);
     finish_test();
   endtask
 
@@ -173,6 +368,8 @@
   realtime     capture_stop_time = 0.0;
   int          capture_level_max = 0;
   bit          bus_watch = 1'b0;
+  bit          drain_watch = 1'b0;
+  realtime     drain_falls [$];
   realtime     bus_rise_time = -1.0;
   realtime     bus_first_fall = -1.0;
   realtime     bus_low_total = 0.0;
@@ -203,13 +400,19 @@
       end
       if (capture_counting && int'(dut.host.capture.command_write_level) > capture_level_max)
         capture_level_max = int'(dut.host.capture.command_write_level);
+
+      // A backlog drains in back-to-back bursts until less than two wait
+      if (drain_watch && int'(dut.host.capture.command_write_level) < 2 * CAPTURE_BURST) drain_watch = 1'b0;
     end
   end
 
   // Count write bursts only, the window fill after a capture reads
   realtime     bus_fall_candidate = 0.0;
 
-  always @(negedge hram_cs_n) bus_fall_candidate = $realtime;
+  always @(negedge hram_cs_n) begin
+    bus_fall_candidate = $realtime;
+    if (drain_watch) drain_falls.push_back($realtime);
+  end
 
   always @(posedge hram_cs_n) begin
     if (bus_watch && !hyperram.reading) begin
@@ -254,6 +457,18 @@
                    base, words, mismatches));
   endtask
 
+  // Keep the controller from starting write bursts for hold_us, then watch
+  // the bursts that drain the backlog
+  task automatic hold_controller(real hold_us);
+    note($sformatf("controller write bursts held for %0.1f us", hold_us));
+    force dut.host.capture.controller.burst_waiting = 1'b0;
+    wait_us(hold_us);
+    drain_falls.delete();
+    drain_watch = 1'b1;
+    release dut.host.capture.controller.burst_waiting;
+    note($sformatf("controller released, command FIFO at %0d entries", dut.host.capture.command_write_level));
+  endtask
+
   // Capture run: one carrier into the HyperRAM until the memory is full
   task automatic test_long_capture();
     longint      stop_after;
@@ -271,6 +486,14 @@
     real         occupancy;
     bit          stop_sent;
     longint      base;
+    int          offset_sign [4];
+    real         hold_us;
+    bit          held;
+    int          fifo_depth;
+    int          collisions_before;
+    int          collisions;
+    int          backlog_peak;
+    real         highest_rate;
 
     // Stop by register after this many entries, or let the memory fill
     stop_after = 0;
@@ -280,7 +503,18 @@
     if (!$test$plusargs("timeout_us="))
       timeout_us = 1.01 * (stop_after > 0 ? stop_after : CAPTURE_MEMORY_SYMBOLS) * SYMBOL_NS / 1000.0
                    + 300.0 * (extra_windows + 3) + 2000.0;
+
+    // Hold the controller's write bursts for a while, to build a backlog and
+    // measure the rate at which the controller drains it
+    hold_us = 0.0;
+    void'($value$plusargs("capture_hold_us=%f", hold_us));
+    held = 1'b0;
+
+    // A smaller FIFO is a deliberately bad expectation for the peak check
+    fifo_depth = planted("fifo_depth") ? CAPTURE_FIFO_DEPTH / 8 : CAPTURE_FIFO_DEPTH;
+
     default_carriers();
+    long_offsets(offset_sign);
     start_up(1'b0);
 
     // Wait for the HyperRAM and the first window fill
@@ -295,6 +529,7 @@
     capture_carrier = 1;
     bus_watch = 1'b1;
     words_before = hyperram.words_written;
+    collisions_before = hyperram.write_collisions;
     reg_write(CAPTURE_CTRL, 32'h1 | (32'(planted("arm")) << 1) | (32'(capture_carrier) << 4));
     reg_read(CAPTURE_STATUS, value);
     check(value[0] && capture_counting, $sformatf("capture not armed, CAPTURE_STATUS %h", value));
@@ -308,6 +543,10 @@
     next_note = $realtime + 5.0e6;
     forever begin
       wait_us(100.0);
+      if (hold_us > 0.0 && !held) begin
+        hold_controller(hold_us);
+        held = 1'b1;
+      end
       if (stop_after > 0 && !stop_sent && capture_stream.size() >= stop_after) begin
         reg_write(CAPTURE_CTRL, 32'h2 | (32'(capture_carrier) << 4));
         stop_sent = 1'b1;
@@ -357,15 +596,47 @@
     note($sformatf("HyperRAM bus: %0.1f MB/s while CS_N is low, write rate %0.1f%% of 186 MB/s usable and %0.1f%% of 227 MB/s",
                    burst_rate / 1.0e6, 100.0 * write_rate / 186.0e6,
                    100.0 * write_rate / 227.0e6));
-    note($sformatf("capture command FIFO peak %0d of 1,024 entries", capture_level_max));
+    note($sformatf("capture command FIFO peak %0d of %0d entries", capture_level_max, CAPTURE_FIFO_DEPTH));
     check(bus_transactions == words_written / 128 + planted("bursts"),
           $sformatf("%0d write bursts for %0d words", bus_transactions, words_written));
     check(write_rate >= 159.0e6 + 2.0e6 * planted("write_rate") && write_rate <= 161.0e6, $sformatf("write rate %0.2f MB/s", write_rate / 1.0e6));
     check(hyperram.longest_write_ns <= 4000.0 - 4000.0 * planted("tcsm"), $sformatf("CS_N low %0.1f ns", hyperram.longest_write_ns));
+
+    // The FIFO must never reach the fill at which the capture refuses writes
+    check(capture_level_max <= fifo_depth - CAPTURE_FIFO_ROOM,
+          $sformatf("capture command FIFO peak %0d of %0d entries, above the %0d that leave room", capture_level_max,
+                    fifo_depth, fifo_depth - CAPTURE_FIFO_ROOM));
+
     // A controller slower than the carrier would let the command FIFO grow
     // beyond the burst it is waiting for
-    check(capture_level_max < 2 * 128 - 200 * planted("fifo_peak"),
-          $sformatf("capture command FIFO peak %0d, more than two bursts", capture_level_max));
+    if (hold_us == 0.0)
+      check(capture_level_max < 2 * 128 - 200 * planted("fifo_peak"),
+            $sformatf("capture command FIFO peak %0d, more than two bursts", capture_level_max));
+
+    // Every write burst met a refresh when the model takes the worst case
+    collisions = hyperram.write_collisions - collisions_before;
+    if (hyperram.worst_refresh) begin
+      note($sformatf("HyperRAM refresh: %0d of %0d write bursts met a %0.1f ns refresh, smallest margin %0.1f ns",
+                     collisions, bus_transactions, hyperram.refresh_ns, hyperram.refresh_margin_min_ns));
+      check(collisions == bus_transactions + planted("collisions"),
+            $sformatf("%0d refresh collisions in %0d write bursts", collisions, bus_transactions));
+    end else begin
+      note("HyperRAM refresh: no collisions modelled");
+    end
+
+    // The rate of back-to-back bursts after the hold, the controller's highest
+    if (hold_us > 0.0) begin
+      backlog_peak = capture_level_max;
+      highest_rate = drain_falls.size() > 1
+                     ? 2.0 * CAPTURE_BURST * (drain_falls.size() - 1) / ((drain_falls[$] - drain_falls[0]) * 1.0e-9) : 0.0;
+      note($sformatf("backlog after a %0.1f us hold: %0d entries, drained in %0d back-to-back bursts at %0.1f MB/s, %0.1f%% of 227 MB/s",
+                     hold_us, backlog_peak, drain_falls.size(), highest_rate / 1.0e6, 100.0 * highest_rate / 227.0e6));
+      check(backlog_peak >= int'(0.9 * hold_us * 80.0) * (1 + planted("backlog")),
+            $sformatf("backlog of %0d entries after a %0.1f us hold", backlog_peak, hold_us));
+      check(drain_falls.size() >= 3 && highest_rate >= 186.0e6 + 100.0e6 * planted("highest_rate"),
+            $sformatf("highest write rate %0.1f MB/s over %0d bursts, below 186 MB/s", highest_rate / 1.0e6,
+                      drain_falls.size()));
+    end
 
     // Read out the first, a middle and the last window, then some at random
     check_capture_window(0, length);

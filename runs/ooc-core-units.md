@@ -143,3 +143,42 @@ itself exits with an error then), and a path without yosys gave
 Out-of-context timing has no input or output delays, so paths from and to
 the unit's ports are not timed, and the units see none of the placement
 regions of the full image. Only seeds 1 to 3 were run.
+
+## After the QPSK estimate hold (commit e1c2b5e)
+
+The QPSK estimate hold changes `phase_estimator` and, through it,
+`carrier_pipeline`, so both were timed again on commit 6d3e051, in both
+variants, with the same script and settings:
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc-hold -j 3 phase_estimator carrier_pipeline
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| phase_estimator | qpsk | 668 | 517 | 1,355 | 1 | 20 | 4 | 182.8 | 183.3 | 186.3 | 182.8 | met |
+| phase_estimator | 16qam | 686 | 1,084 | 3,415 | 6 | 20 | 16 | 169.1 | 168.1 | 162.2 | 162.2 | met |
+| carrier_pipeline | qpsk | 3,473 | 1,379 | 5,048 | 14 | 52 | 10 | 130.3 | 126.5 | 122.4 | 122.4 | met |
+| carrier_pipeline | 16qam | 3,702 | 2,057 | 7,294 | 16 | 52 | 24 | 133.4 | 125.9 | 105.4 | 105.4 | MISSED, 105.4 MHz on seed 3 |
+
+The hold adds 11 LUT4 and 94 FF to the QPSK estimator (the symbol count of
+the window). The 16QAM carrier pipeline, whose logic changed by three LUT4,
+missed 120 MHz on seed 3 of this run, where the run above gave 130.0 MHz on
+the same seed. Its worst path runs from `estimator.est_valid` to
+`detector.ramp_active` (9.49 ns, of which 7.36 ns is routing), a high-fanout
+valid spread over a placement that nextpnr packs differently from seed to
+seed. The full 16QAM image is not affected in the same way (core_clk of
+113 MHz or more on every seed, runs/release-1.2.md). The unit keeps less
+than a third of margin out of context on one seed, and this is listed in
+the README's known issues.
+
+`demod_core` now synthesizes alone with the shell's receive units and the
+ECP5 cell library, but nextpnr cannot place it out of context, because its
+DELAYF and IDDRX1F cells must connect to top-level pins (`ERROR: DELAYF
+... must be connected directly to top level input or output`). Its timing is
+that of the full images, and its row stays a failure:
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Result |
+|---|---|---:|---:|---:|---:|---:|---:|---|
+| demod_core | qpsk | 15,285 | 5,844 | 22,800 | 60 | 208 | 40 | not placed out of context (I/O cells) |
+| demod_core | 16qam | 16,269 | 8,560 | 31,784 | 68 | 208 | 96 | not placed out of context (I/O cells) |
