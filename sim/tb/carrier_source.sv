@@ -17,6 +17,7 @@ module carrier_source import demod_model_dpi::*; #(
                                                            input int unsigned seed, input real linewidth,
                                                            input real offset);
   import "DPI-C" function void dm_channel_turn(input chandle channel, input real turns);
+  import "DPI-C" function void dm_channel_set_gain_db(input chandle channel, input real gain_db);
 
   // Link settings, written by the testbench before start()
   real         ppm_base = 0.0;
@@ -29,6 +30,7 @@ module carrier_source import demod_model_dpi::*; #(
   real         linewidth = 0.0;              // the point's own if zero
   bit          offset_set = 1'b0;            // else the point's own offset
   real         residual_offset = 0.0;        // cycles per symbol
+  real         gain_db = 0.0;                // level error of the received symbol
   int unsigned seed = 1;
 
   // Sent symbols, index m at sent_i[m - sent_base]
@@ -153,6 +155,13 @@ module carrier_source import demod_model_dpi::*; #(
     if (offset_set) channel = dm_channel_create_offset(qam16, operating_point, seed, linewidth, residual_offset);
     else if (linewidth > 0.0) channel = dm_channel_create_linewidth(qam16, operating_point, seed, linewidth);
     else channel = dm_channel_create(qam16, operating_point, seed);
+
+    // Take a level error, from the test or +carrier<c>_gain_db
+    void'($value$plusargs($sformatf("carrier%0d_gain_db=%%f", CARRIER), gain_db));
+    if (gain_db != 0.0) begin
+      dm_channel_set_gain_db(channel, gain_db);
+      $display("carrier %0d: level error %.2f dB", CARRIER, gain_db);
+    end
     start_time = $realtime + offset_ns;
     started = 1'b1;
   endtask

@@ -9,17 +9,26 @@ phase search for 16QAM), unwrapped, checked for quadrant slips over a window
 of 4,096 or 2,048 symbols, and the affected span of differential 5-bit LLRs
 is re-encoded before the LLRs leave on twelve 600 Mb/s lanes.
 
-This is release 1.1. Its RTL, model, constraints and flow settings are
-those of commit 5773014, on which `make release` passed from a clean
-checkout (runs/release-1.1.md). Release 1.1 grows the 16QAM estimator to
-track a noisier oscillator (interpolation between test phases, an estimate
-held over short windows, a 16QAM detector threshold of 2,560) and closes the
-16QAM image inside the unchanged shell of release 1.0.1. Release 1.0.1, the
-shell update, is commit b02be25 (runs/release-1.0.1.md): the shell units are
-synthesized alone and placed by hierarchy, the register file has a region
-of its own, and `make release` fails when the shell moves. Release 1.0 is
-commit eb173ee (runs/release-1.0.md). Later commits change documents and
-run records only.
+This is release 1.2. Its RTL, model, constraints and flow settings are
+those of commit 778df87, on which `make release` passed from a clean
+checkout (runs/release-1.2.md). Release 1.2 makes the slip detector of both
+variants insensitive to a constant residual carrier offset (it tests the
+step less a drift term measured over 32 windows) and keeps its window over
+every erasure run in which the carrier stays up, restarting only at a
+declared carrier loss. The card tolerates a residual offset of -10 to +10
+kHz with both slip bars met at every operating point, and the bars hold to
++-80 kHz before the estimator limits. The QPSK estimate now holds over short
+windows, as the 16QAM one does. Both images close again inside the
+unchanged shell of release 1.0.1. The interface document states the input
+requirements (level error, SNR, offset, offset changes and linewidth).
+
+Release 1.1 (commit 5773014, runs/release-1.1.md) grew the 16QAM estimator
+to track a noisier oscillator. Release 1.0.1, the shell update, is commit
+b02be25 (runs/release-1.0.1.md): the shell units are synthesized alone and
+placed by hierarchy, the register file has a region of its own, and `make
+release` fails when the shell moves. Release 1.0 is commit eb173ee
+(runs/release-1.0.md). Later commits change documents, run records and the
+testbench's level-error option only.
 
 ## Documents
 
@@ -49,8 +58,9 @@ make test
 ```
 
 It lints both images, runs the model's unit tests, the unit testbenches
-(estimator, slip path, receive, transmit, host port, ECP5 cell models), the
-25 short top-level tests of both images and two more of the 16QAM image at
+(estimator, slip path, carrier monitor, receive, transmit, host port, ECP5
+cell models), the
+29 short top-level tests of both images and two more of the 16QAM image at
 qam16-noisy, the flow script tests, the region and register file case
 tests, the four-state run, synthesizes and packs both images, compares the
 shell units with their committed fingerprints, checks the pin plan and PLL
@@ -63,48 +73,52 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth\|pack\|pnr VARIANT=qpsk\|16qam [SEED=n]` | one image; `pnr` runs the timing summary, the crossing check and ecppack |
-| `make long-sim` | full-length runs of both images (about an hour) |
+| `make long-sim` | full-length runs of both images at three seeds, every operating point, offsets, drops and stalls (about 45 minutes on three cores) |
 | `make coverage` | line coverage of the top-level tests, at least 90% required |
 | `make netlist-sim VARIANT=...` | the basic top-level test on the synthesized netlist |
 | `make four-state` | the Icarus run of both images from power-up |
 | `make synth-units VARIANT=...` | each shell unit synthesized alone (part of `make synth`) |
 | `make check-shell` | shell unit fingerprints against the committed file, and the shell constraints of both images |
 | `make shell-fingerprints` | rewrite the committed fingerprints after an intended shell change |
-| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, and all the runs above, with a summary |
+| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, all the runs above and the planted inputs of the qam16-noisy and limit tests, with a summary (59 minutes on 15 cores for release 1.2) |
 | `make -C model`, `make -C model test` | the bit-exact model and its unit tests |
 
 The tools are those installed on the build machine: Yosys 0.69 (read_slang),
 nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and g++ 12.
 
-## Status of release 1.1
+## Status of release 1.2
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and at least one of three others, all four reported | all clocks met, hold included, on all four seeds of both images, in release 1.1 and in release 1.0.1 | runs/release-1.1.md, runs/release-1.0.1.md |
-| The 16QAM estimator grown by at most a tenth, closed inside the unchanged shell | each count within a tenth of release 1.0 (682 of 691 LUT4, 3,415 of 3,587 FF, 6 EBR, 16 MULT18X18D); the shell check of release 1.1 found every shell unit of both images and the whole QPSK netlist equal to release 1.0.1, and the same shell constraints in both images | runs/estimator-1.1.md, runs/release-1.1.md |
-| Shell placement independent of the core | shell regions by hierarchy, one rule for both images, checked by `make release` and CI | runs/release-1.0.1.md, runs/shell-check.md |
-| core_clk with 5% margin (94.5 MHz) on every seed | release 1.1: QPSK 109.97 to 114.00 MHz and 16QAM 108.03 to 119.75 MHz on seeds 1 to 4, every shell path 108.03 MHz or more; release 1.0.1: 109.97 to 115.67 MHz | runs/release-1.1.md, runs/release-1.0.1.md |
-| Every crossing listed, synchronized and bounded in the routed delays | 38 of 38 entries matched and within bound on all eight runs of each release, nothing unlisted | runs/release-1.1.md |
-| The bitstream packs | both images, every seed | runs/release-1.1.md |
-| 99% of injected slips localized within 32 symbols and corrected | 100% at the three QPSK points and 16QAM points 0 to 2, 99.86% at qam16-noisy (release 1.1); with erasures up to 48 entries and carrier drops 99.89% (QPSK), 100% and 99.88% (16QAM points 0 and 3) | runs/model-stats-qpsk.md, runs/model-stats-erasures.md, runs/model-stats-qam16-noisy.md |
-| At most one false slip per 10^8 symbols at the noisiest point | QPSK 0 in 10^9; 16QAM at qam16-noisy 0 in 10^9 (95% bound 3.0x10^-9), 1 in 5x10^9 over all runs | same |
+| Every clock met, hold too, on the committed seed and at least one of three others, all four reported | all clocks met, hold included, on all four seeds of both images | runs/release-1.2.md |
+| The shell unchanged | the shell check found every shell unit of both images equal to release 1.0.1 and the same shell constraints in both images; only the whole QPSK netlist moved, and its fingerprint was written again in a commit of its own (dae998c) | runs/release-1.2.md |
+| core_clk with 5% margin (94.5 MHz) on every seed | QPSK 108.73 to 112.07 MHz and 16QAM 109.72 to 115.17 MHz on seeds 1 to 4; the worst path of every seed ends in the shell, in the capture unit's fill state or the QSPI response register | runs/release-1.2.md |
+| Every crossing listed, synchronized and bounded in the routed delays | 38 of 38 entries matched and within bound on all eight runs, nothing unlisted | runs/release-1.2.md |
+| The bitstream packs | both images, every seed | runs/release-1.2.md |
+| DSP rows of at most 33, 34 and 33 of 52, EBR stated against release 1.1 | 16/8/16 (QPSK) and 32/32/32 (16QAM) placed, 33/34/33 of 52 with one more per estimator; EBR 76 and 88, as in release 1.1, because the drift history sits in LUT RAM | runs/release-1.2.md |
+| 99% of injected slips localized within 32 symbols and corrected, at every point, at -10 kHz, 0 and +10 kHz | 99.89 to 99.99% at the QPSK points and 16QAM points 0 to 2, 99.71 to 99.73% at qam16-noisy (10,000 slips each, blind-zone slips listed apart) | doc/operating_points.rst, section Release 1.2 detector; runs/model-stats-1.2.md |
+| At most one false slip per 10^8 symbols at the noisiest points, 10^9 symbols at each offset | QPSK 0, 0 and 0; 16QAM 0, 1 and 1 (95% bound 4.7e-9) at -10 kHz, 0 and +10 kHz | same |
+| Both bars with erasure runs of 1 to the longest undeclared run (475) and drops, at 0 and +-10 kHz | QPSK 99.43 to 99.83%, 16QAM 99.69 to 99.99% injected; 0 to 3 false slips in 10^9 (bound 7.9e-9 or less) | same |
+| Fades of 1 ms to 1 s at 400 Hz and +-10 kHz with no false slip after the return | 2,196 fades at four points, no false slip and no decision at a declaration | same |
+| Offset margin known | both bars hold to +-80 kHz (10^8 symbols); the injected bar is first missed at +-100 kHz, where the estimator limits | same |
 | Both images match the model bit for bit | every LLR of every top-level, long and netlist run compared | below |
-| Full-length runs at the stated rates | 6.40 Gb/s on the 16QAM link at qam16-low and at qam16-noisy and 3.20 Gb/s on the QPSK link, 2 ms of four drifting carriers with slips and a drop, 0 LLRs lost; a 52.4 ms capture at 160 MB/s read back without error | runs/release-1.1.md |
-| Latency at most 200 us, fixed | QPSK 103.8 to 104.5 us, 16QAM 52.6 to 53.3 us (44 ns more than release 1.0), spread under 420 ns | runs/release-1.1.md |
-| A dropped carrier costs the others nothing and resumes within 1 ms | 0 lost or erased entries on the other carriers in the long runs | runs/long-sim.md, runs/release-1.1.md |
-| Line coverage at least 90% | 95.3% (2,020 of 2,120 lines) | runs/release-1.1.md |
-| Smoke test on the synthesized netlist | passes on both images (172,427 and 117,591 checks) | runs/release-1.1.md |
-| No unknown control output after reset (four-state) | 96 of 96 checks | runs/release-1.1.md |
-| DSP rows with room for the estimator's growth | 16/8/16 (QPSK) and 32/32/32 (16QAM) multipliers in R10/R34/R58, 33/34/33 with one more per estimator, limit 46 of 52 | runs/release-1.1.md |
-| CI plants at least three bugs, one in constraints or flow settings | 10 rows: 7 RTL, 2 constraint, 1 flow; M2 equivalent, all others caught | mutation/table.csv |
-| CI in about 20 minutes | `.ci/run` on a clean clone of f577332 with an empty HOME: `72 passed, 0 failed` in 1,283 s, beside a release run on the same machine | this README |
+| Full-length runs at the stated rates | 3.2001 Gb/s on the QPSK link and 6.4002 Gb/s on the 16QAM link at every operating point and seeds 1 to 3, carriers at 0 and +-10 kHz with slips, stalls and a two-carrier 1 ms drop, 0 LLRs lost; two 52.4 ms captures at 159.97 MB/s during the worst HyperRAM refresh, read back without error; the controller's highest write rate 223.1 MB/s | runs/long-sim-1.2.md, runs/release-1.2.md |
+| Latency at most 200 us, fixed | QPSK 103.78 to 105.25 us, 16QAM 52.58 to 53.94 us, the same stages as release 1.1; spread at most 421 ns while the clock runs, up to 1.33 us on a carrier whose clock paused (specification, section Latency) | runs/release-1.2.md |
+| A dropped carrier costs the others nothing and resumes within 1 ms | two carriers dropped together for 1 ms, each up again 18 to 19 us after its clock returned, 0 LLRs lost or wrong on any carrier | runs/long-sim-1.2.md |
+| Line coverage at least 90% | 95.5% (2,147 of 2,247 lines) | runs/release-1.2.md |
+| Smoke test on the synthesized netlist | passes on both images (172,427 and 117,591 checks) | runs/release-1.2.md |
+| No unknown control output after reset (four-state) | 96 of 96 checks | runs/release-1.2.md |
+| CI plants at least three bugs, one in constraints or flow settings | 11 rows: 8 RTL, 2 constraint, 1 flow; M2 equivalent, all others caught; M11 drawn from the release 1.2 detector lines | mutation/table.csv |
+| CI in about 20 minutes | `.ci/run` on a clean clone of 6d3e051 with an empty HOME: `74 passed, 0 failed` in 694 s, beside other runs on the same machine | this README |
 
 ### Place and route
 
 | Release, commit | Image | LUT4 | FF | EBR | MULT18X18D | Worst core_clk (90) | Worst rx_clk (160) | Worst tx_sclk (150) | Worst hram_clk (133.3) | Hold violations |
 |---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| 1.2, 778df87 | QPSK | 37,776 | 28,350 | 76 | 40 | 108.73 | 201.41 | 172.32 | 148.15 | 0 |
+| 1.2, 778df87 | 16QAM | 46,626 | 37,406 | 88 | 96 | 109.72 | 198.61 | 170.13 | 150.22 | 0 |
 | 1.1, 5773014 | QPSK | 32,062 | 24,878 | 76 | 40 | 109.97 | 195.08 | 179.28 | 162.39 | 0 |
 | 1.1, 5773014 | 16QAM | 41,000 | 34,322 | 88 | 96 | 108.03 | 198.14 | 172.53 | 146.09 | 0 |
 | 1.0.1, b02be25 | QPSK | 32,062 | 24,878 | 76 | 40 | 109.97 | 195.08 | 179.28 | 162.39 | 0 |
@@ -115,87 +129,185 @@ nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and g++ 12.
 Resources are seed 1; Fmax figures are the worst of the four seeds. The
 customer's estimates were 45,300 and 54,900 LUTs; the design was neither
 padded nor cut to meet them. Placement pictures: runs/placement-qpsk.png and
-runs/placement-16qam.png (seed 1 of the release 1.1 run).
+runs/placement-16qam.png (seed 1 of the release 1.2 run).
 
 ### Simulation
 
 | Testbench | Result | Where |
 |---|---|---|
-| Top level, 25 tests per image and 2 more at qam16-noisy on the 16QAM image, every LLR and header flag compared with the model | 52 of 52 runs clean, 22,854,044 checks (release 1.1 run, coverage build) | sim/run_top.sh |
-| Full-length runs | 6.40 Gb/s on the 16QAM link at qam16-low and at qam16-noisy and 3.20 Gb/s on the QPSK link, 2 ms of four drifting carriers with slips and a drop, 0 LLRs lost; a 52.4 ms capture at 160 MB/s read back without errorCHECKS | runs/release-1.1.md |
-| Transmit reset at 62 points of a frame | 62 of 62 on both images at release 1.0, not repeated since the FIFO read side changed | runs/tx-reset-sweep.md |
-| Phase estimators against the model | 0 mismatches, 16QAM at the four 16QAM points with erasure runs of 32 to 63 | sim/unit/estimator |
-| Slip path, demapper, span buffer against the model | 17 of 17 scenarios per variant and mode | sim/unit/pipeline |
+| Top level, 29 tests per image and 2 more at qam16-noisy on the 16QAM image, every LLR and header flag compared with the model | 60 of 60 runs clean, 41,382,036 checks (release 1.2 run, coverage build) | sim/run_top.sh, runs/top-level-1.2.md |
+| Release 1.2 detector tests (offset_slips, undeclared_stall, fade_return, blind_zone) | pass on both images, each shown failing on a planted fault | runs/top-level-1.2.md |
+| Full-length runs | 27 of 27 runs clean, 164,524,181 checks, 2,868 s on three cores in the release run | runs/long-sim-1.2.md |
+| Planted inputs of the qam16-noisy and limit tests | 6 of 6 and 4 of 4 planted inputs caught, every clean run passes (release run) | runs/fault-runners.md |
+| Transmit reset at 62 points of a frame | 62 of 62 on both images at seeds 1 and 2, with the shell of release 1.1 (after the FIFO read side changed) | runs/tx-reset-sweep.md |
+| Phase estimators against the model | 0 mismatches at model revision 1.2, both variants with erasure runs (197,185 QPSK and 236,318 16QAM checks); the QPSK run fails at revision 1.1, which has no QPSK hold | sim/unit/estimator |
+| Slip path, demapper, span buffer against the model | 21 of 21 scenarios per variant and mode, with +-10 kHz, undeclared runs to 475 and a drop while armed | sim/unit/pipeline |
+| Carrier monitor and pacer, longest undeclared run | 21 checks: clock stops give 73 to 78 erasures with up = 1, the chained worst pattern 475, one step longer declared | sim/unit/monitor |
 | Receive, FIFOs, pacer | passes | sim/unit/receive |
 | Transmit and framer | passes | sim/unit/transmit |
 | Register port and capture, request meetings | 461 checks (short), planted faults caught | sim/unit/host |
 | Register file counters and the output FIFO reset skew | passes, six planted faults caught | tests/cases/regfile |
 | ECP5 cell models (CLKDIVF, DP16KD, MULT18X18D and others) | passes, planted model faults caught | sim/unit/primitives |
-| Model unit tests | 26 passed | model/tests |
+| Model unit tests | 34 passed | model/tests |
 
 ### Out of context (120 MHz unit target)
 
-One 16QAM phase_estimator of release 1.1 reaches 163.3 to 172.3 MHz on
-seeds 1 to 4, against 162.0 to 172.7 MHz for release 1.0
-(runs/estimator-1.1.md). The register file reaches 193 to 206 MHz on seeds 1
-to 3 (doc/host_port.rst). The other units were timed alone at commit
-1fba497 (runs/pnr-final-1fba497.md) and not since: unwrap_detector 142.3
-and 137.1 MHz, carrier_pipeline 128.4 and 128.9 MHz (QPSK and 16QAM, worst
-of three seeds), with flow/ooc/run_ooc.sh and flow/ooc/run_ooc_slip.sh.
+Every module of rtl/core was timed alone at 120 MHz, a third above the
+90 MHz core clock, on seeds 1 to 3 in both variants with
+flow/ooc/run_all_units.sh (runs/ooc-core-units.md). Counts are those of
+yosys, Fmax the worst of the three seeds. The estimator and the carrier
+pipeline are the figures after the QPSK estimate hold.
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | LUT RAM (DPR16X4) | MULT18X18D | Worst Fmax (MHz) |
+|---|---|---:|---:|---:|---:|---:|---:|---:|
+| phase_estimator | QPSK | 668 | 517 | 1,355 | 1 | 20 | 4 | 182.8 |
+| phase_estimator | 16QAM | 686 | 1,084 | 3,415 | 6 | 20 | 16 | 162.2 |
+| fourth_power_estimator | QPSK | 580 | 499 | 1,161 | 1 | 0 | 4 | 182.0 |
+| blind_phase_search | 16QAM | 608 | 1,070 | 3,324 | 6 | 0 | 16 | 162.1 |
+| unwrap_detector | QPSK | 1,898 | 616 | 2,566 | 6 | 32 | 0 | 130.0 |
+| unwrap_detector | 16QAM | 1,887 | 612 | 2,546 | 3 | 32 | 0 | 122.5 |
+| drift_history | QPSK | 649 | 231 | 595 | 0 | 32 | 0 | 200.0 |
+| drift_history | 16QAM | 647 | 231 | 595 | 0 | 32 | 0 | 189.9 |
+| derotate_demap | QPSK | 85 | 94 | 556 | 1 | 0 | 6 | 154.2 |
+| derotate_demap | 16QAM | 129 | 152 | 622 | 1 | 0 | 8 | 156.2 |
+| span_buffer | QPSK | 818 | 162 | 837 | 6 | 0 | 0 | 134.3 |
+| span_buffer | 16QAM | 1,016 | 235 | 981 | 6 | 0 | 0 | 133.7 |
+| carrier_pipeline | QPSK | 3,473 | 1,379 | 5,048 | 14 | 52 | 10 | 122.4 |
+| carrier_pipeline | 16QAM | 3,702 | 2,057 | 7,294 | 16 | 52 | 24 | 105.4 (missed on one seed) |
+| pacer | both | 26 | 4 | 33 | 0 | 0 | 0 | 333.8 |
+| carrier_monitor | both | 34 | 12 | 26 | 0 | 0 | 0 | 238.3 |
+| cordic_vectoring (defaults) | both | 575 | 420 | 817 | 0 | 0 | 0 | 236.2 |
+| window_sum (defaults) | both | 7 | 48 | 196 | 1 | 0 | 0 | 197.0 |
+
+The changed unwrap and detector, before and after release 1.2 (commit
+b3021d6 against the release 1.2 RTL, seeds 1 to 3, worst Fmax): QPSK 1,271
+to 1,898 LUT4, 1,774 to 2,566 FF, 6 EBR both, 0 to 32 LUT RAM, 131.6 to 130.0
+MHz; 16QAM 1,263 to 1,887 LUT4, 1,755 to 2,546 FF, 3 EBR both, 0 to 32 LUT
+RAM, 135.1 to 122.5 MHz. `demod_core` cannot be placed alone, because its
+receive side holds the shell's I/O cells. The register file reaches 193 to
+206 MHz on seeds 1 to 3 (doc/host_port.rst).
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
-1. **Erasure runs of 64 to 80 entries lose slips.** The detector restarts at
-   the 64th erasure of a run (RESTART_RUN), and a slip within the next 2,048
-   entries is then lost. Erasure runs of 1 to 80 entries, which a clock
-   stall under the 1 us loss detection can give, leave 92.4 to 92.8% of
-   injected slips localized in release 1.1 (about 91% in release 1.0)
-   against the bar of 99%. Up to 63 entries the bar holds. A fix changes
-   the restart rule of the architecture (runs/model-stats-qam16-noisy.md).
-2. **Little phase-noise margin at qam16-noisy.** Release 1.1 meets the
-   false-slip bar at 9e-6 (0 in 10^9 symbols) and misses it at 1.0e-5 (11
-   in 10^9), a margin of 1.125 to 1.25 in linewidth. A larger threshold
-   cannot buy more, because injected slips are then missed.
-3. **Natural slips of two quadrants.** With erasures, 9 of 168 and 7 of 200
-   natural slips at qam16-low and qam16-noisy moved two quadrants, which
-   one decision cannot correct.
-4. **Receive capture not timed by nextpnr.** nextpnr-ecp5 0.11.1 gives the
+1. **Drift term updates while a candidate is armed.** A new drift term
+   takes effect at its entry in any state, so a candidate that has just armed
+   can be decided at once, about N entries early, and the correction then
+   arms the opposite sign. A slip that is never decided (inside the blind
+   zone after a reset) stays in the history for 64 blocks and makes these
+   steps larger. Release 1.2 loses 1 to 11 of 10,000 injected slips per
+   point that release 1.1 localizes, and its k0 spread reaches -23 where
+   release 1.1 reached -10; the bar still holds at every point. Holding an
+   update while a candidate is armed would remove it (design review RR-8,
+   doc/operating_points.rst, section Release 1.2 detector).
+2. **Little phase-noise margin at qam16-noisy.** With release 1.2, 10^9
+   symbols at a linewidth x T of 8e-6 give no false slip, and 9e-6 gives 5
+   (95% bound 1.05e-8), so the bar is not shown there; release 1.1 gives the
+   same 5 in that run, four at the same entries
+   (runs/input-envelope-1.2.md). The margin is therefore below 1.125 in
+   linewidth. Release 1.1's record of 0 false slips at 9e-6 came from
+   another chunking of the same seed. A larger threshold cannot buy more,
+   because injected slips are then missed.
+3. **Narrow 16QAM level range.** The 16QAM slicer and demapper levels are
+   fixed and the input is 8 bits, so both bars hold at qam16-noisy only from
+   -1 to +1 dB of level error, and the injected bar is missed at -1.5 dB
+   (66.6%) and +1.5 dB (95.9%). QPSK holds from -3 to +2 dB. A gain control
+   can plausibly leave more than 1 dB (interface document, section Input
+   requirements; runs/input-envelope-1.2.md).
+4. **Offset changes.** The drift term follows a change of the residual
+   offset over about 68 blocks, so a step of more than 2.5 kHz (QPSK) or
+   4 kHz (16QAM) within 1.7 ms or 0.9 ms, or across a fade, gives false
+   slips at the noisiest points (runs/model-offset-steps-1.2.md, design
+   review RR-5). Injected slips were not run with steps.
+5. **Natural slips in long undeclared runs at qam16-noisy.** At +-10 kHz
+   with erasure bursts of 1 to 475 entries, 93 and 115 natural slips in 10^9
+   symbols are not corrected, about one per 10^8, because the held phase
+   lags 21 degrees over a 475-entry run. One QPSK natural slip of three
+   quadrants at +10 kHz and one of two in the realistic-rate runs could be
+   corrected by one quadrant only (runs/model-stats-1.2.md).
+6. **Natural slips of two quadrants.** With erasure bursts of 1 to 80
+   entries, release 1.1 made 1 and 6 natural slips in 10^9 symbols
+   at qam16-low and qam16-noisy, and one of these 7 moved two quadrants,
+   which one decision cannot correct (`demod_model stats --variant qam16
+   --point 0|3 --mode false --symbols 1000000000 --chunks 60 --seed 1
+   --revision 1.1 --erasures --burst-longest 80`,
+   runs/model-stats-qam16-noisy.md, section Erasure bursts and the estimate
+   hold). Without the estimate hold, bursts of 1 to 48 entries gave 9 of
+   168 and 7 of 200.
+7. **The longest undeclared run is measured, not proven.** The counting
+   of the specification bounds it by 477 entries, and the RTL gives at most
+   475 over 1,176 patterns (sim/unit/monitor); 476 and 477 were not
+   reached. A receive clock that pauses for just under 1 us again and
+   again, or glitches, is never declared down, because the monitor checks
+   activity and not rate (design review RR-7).
+8. **Blind zone after a core reset.** No slip is decided until the drift
+   term holds eight block sums: slips at entries below 12N + 17 (307 us in
+   QPSK, 154 us in 16QAM), counted from the end of the declared run while
+   the receivers lock again, are not localized. The statistics list 50 to
+   52 such slips per point apart; counted as misses, qam16-noisy is at
+   99.19% of 10,000.
+9. **16QAM carrier pipeline out of context.** It reached 105.4 MHz on one
+   of three seeds at 120 MHz in the run after the QPSK hold, against 130.0
+   MHz on the same seed before, with a routing-dominated path from the
+   estimator's valid to the injection ramp (runs/ooc-core-units.md). The
+   full images meet core_clk on every seed.
+10. **Receive capture not timed by nextpnr.** nextpnr-ecp5 0.11.1 gives the
    I/O buffers and the primary clock network no delay and times only
    placeholder arcs at the IDDRX1F, so flow/rx_capture_timing.py fails on
    both images and the receive budget rests on the marker sweep and data
    sheet figures (runs/rx-capture-timing.md).
-5. **ODDRX1F and CLKDIVF behaviour assumed.** The QSPI and HyperRAM output
+11. **ODDRX1F and CLKDIVF behaviour assumed.** The QSPI and HyperRAM output
    timing takes the ODDRX1F latency from public simulation models. The
    CLKDIVF model refuses any ALIGNWD but 0, because the technical note
    gives no timing for it, so planted bug M4 is caught by that refusal
    and its effect on the device is not established.
-6. **DP16KD and MULT18X18D models from the synthesis mapping rules.** The
+12. **DP16KD and MULT18X18D models from the synthesis mapping rules.** The
    models of the netlist smoke test follow yosys's mapping of the cells
    and cover only the modes the netlists use; the Lattice memory and DSP
    guides were not found by the document search.
-7. **LLR_SCALE change entry not readable.** A mid-traffic write takes
+13. **LLR_SCALE change entry not readable.** A mid-traffic write takes
    effect at a fixed core cycle, which the specification gives and the
    test `llr_scale_change` checks, but the host can only bound the first
    entry scaled with the new value (ENTRY_INDEX - 96 before the write to
    ENTRY_INDEX - 32 after it).
-8. **Dropped write during a core reset not reachable from the pins.** The
+14. **Dropped write during a core reset not reachable from the pins.** The
    core reset lasts 16 core cycles and a QSPI write word takes longer, so
    the sticky error path is covered by the host port unit bench only.
-9. **Coverage gaps.** 95.3% (2,020 of 2,120 lines)_GAPS
-10. **Transmit reset on silicon.** Flops with their own copy of the
+15. **Coverage gaps.** 95.5% (2,147 of 2,247 lines) in release 1.2. Every
+    line of the drift history, the detector and the phase estimator is hit,
+    and every other file leaves as many lines unhit as in release 1.1, whose
+    95.3% (2,020 of 2,120 lines) is analysed here. 76 of the 100 unhit
+   lines run but cannot be counted by Verilator (a return inside a case
+   branch, or a function called with constant arguments only), 8 run only
+   during elaboration and 6 are case defaults that no state reaches. 2
+   lines should be reached by a test and are not (two overlapping
+   same-sign spans in span_buffer.sv, a FIFO side reset again in
+   mid-handshake). The 5 HyperRAM link-drop lines are reached by the unit
+   bench only, whose coverage is not merged, and the 3 lines of the capture
+   FIFO overflow are not reached in operation (runs/coverage.md, section
+   Release 1.1).
+16. **Transmit reset on silicon.** Flops with their own copy of the
     transmit reset could take it a cycle apart on the device, which
-    simulation cannot show; the PLL-unlock reset of the serializers and a
-    second seed of the sweep were not simulated.
-11. **Long runs narrow.** Seed 1, one operating point per image plus
-    qam16-noisy on the 16QAM link, and one 200 us dropout only; the
-    HyperRAM controller's highest write rate was not measured, a FIFO-peak
-    check stands in for it.
-12. **Statistics with erasures at few points.** QPSK point 0 and 16QAM
-    points 0 and 3, with a drop rate far above real rain fades.
-13. **Checks with known gaps.** The four-state run watches pins only from
+    simulation cannot show; the PLL-unlock reset of the serializers was
+    not simulated. The sweep of the reset over a frame passes at two seeds
+    (runs/tx-reset-sweep.md).
+17. **Gaps of the long runs.** The stalls of the long runs are plain clock
+    stops of 75 to 76 erasures; the 475-entry pattern runs in the top-level
+    test `undeclared_stall` only. The HyperRAM controller always uses the
+    fixed doubled latency, so a refresh collision costs it nothing, and its
+    highest write rate (223.1 MB/s) is shown with a testbench hold of the
+    controller. The planted faults of the long runs run on the QPSK image
+    only, and each seed uses one pattern of offsets (runs/long-sim-1.2.md).
+18. **HyperRAM tCSM at high junction temperature.** A write burst holds
+    CS_N low for 1,065 ns. The runs assume the 4 us tCSM of the industrial
+    range; at a junction temperature of 85 to 125 degrees C the data sheet
+    gives 1 us, which such a burst would exceed.
+19. **Statistics on one seed.** Every statistics run uses seed 1. The false
+   runs place a drop only where a whole spacing fits in a chunk, so the
+   realistic-rate 10^9 runs had 6 drops instead of about 10.
+20. **Checks with known gaps.** The four-state run watches pins only from
     the first edge of their clock; `hram_cs_n` is low for two hram_clk
     edges after configuration while `hram_reset_n` is low. The crossing
     check does not prove Gray coding, adds no clock insertion delay and
@@ -208,8 +320,10 @@ with its reason.
     placing wrongly, if that changes. The run summaries name the start of
     the critical path only, so the worst path of the other side is named
     by its endpoint.
-14. **Planted-bug table history.** The first six rows were planted in
+21. **Planted-bug table history.** The first six rows were planted in
     trial runs before the table was committed. M2 (a wider stored phase)
     is listed as equivalent with its reason.
-15. **Front-end, decoder, board and host figures assumed.** The link
+22. **Front-end, decoder, board and host figures assumed.** The link
     budgets mark every such figure as assumed.
+23. **Estimator candidate table not reproducible.** The candidate table of
+   runs/estimator-1.1.md came from a harness that is not in the repository.

@@ -322,3 +322,14 @@ met at 9e-6.
   16QAM levels and the 8-bit limit stay.
 - The top-level testbench does not yet drive a carrier with
   `dm_channel_set_gain_db`.
+
+## Level error in the top-level testbench
+
+The carrier source of the top-level testbench takes a level error per
+carrier, set by a test or by the plusarg `+carrier<c>_gain_db=G`, through
+`dm_channel_set_gain_db`. The QPSK image's `basic` test with carrier 1 at
++1.5 dB and carrier 2 at -2 dB passed with every LLR compared with the model
+(172,427 passed, 0 failed; `demod_tb +test=basic +seed=1
++carrier1_gain_db=1.5 +carrier2_gain_db=-2` on the binary of
+`sim/run_top.sh -i qpsk basic`). No test of the default list sets a level
+error.

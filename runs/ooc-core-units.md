@@ -168,7 +168,7 @@ the same seed. Its worst path runs from `estimator.est_valid` to
 `detector.ramp_active` (9.49 ns, of which 7.36 ns is routing), a high-fanout
 valid spread over a placement that nextpnr packs differently from seed to
 seed. The full 16QAM image is not affected in the same way (core_clk of
-113 MHz or more on every seed, runs/release-1.2.md). The unit keeps less
+109.7 MHz or more on every seed, runs/release-1.2.md). The unit keeps less
 than a third of margin out of context on one seed, and this is listed in
 the README's known issues.
 
