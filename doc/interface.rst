@@ -524,6 +524,10 @@ so carrier c (0 to 3) has its block at 0x100 + 0x100 c.
      - ENTRY_INDEX
      - R
      - entries issued by the pacer since core reset (k of the next entry)
+   * - 0x0180 + 0x100 c + 4n
+     - CORE_WINDOW n (n = 0..31)
+     - core
+     - carrier c's registers in the core (see Core register window)
    * - 0x0800
      - CAPTURE_CTRL
      - RW
@@ -547,6 +551,19 @@ so carrier c (0 to 3) has its block at 0x100 + 0x100 c.
      - R
      - 2,048 captured symbols from CAPTURE_READ_BASE, two per word
        (bits [15:0] the first: I in [7:0], Q in [15:8])
+
+Core register window
+~~~~~~~~~~~~~~~~~~~~
+
+Words 0x180 to 0x1FC of each carrier block are passed to the core, which
+decodes them itself, so registers added to the core never change the
+register file. A write in the window reaches the core in the cycle that
+the register file takes it, and a read returns what the core drives one
+core cycle after the read. As for every register, a write while the core is
+in reset is dropped and sets the sticky error bit, and a read while the core
+is in reset returns zero with ready clear and never reaches the core.
+Release 1.2's core answers every word of the window with zero and ignores
+writes.
 
 FIFO error counts
 ~~~~~~~~~~~~~~~~~

@@ -64,7 +64,8 @@ Hierarchy
      - shift logic, toggle handshake to the core domain, request registers
    * - ``register_file``
      - core
-     - request decode registers, registers, counters, interrupt
+     - request decode registers, registers, counters, interrupt, core
+       register window
    * - ``hyperram_capture``
      - core, hram_clk
      - capture and read-out FIFOs, ``hyperram_controller`` and its I/O
@@ -290,6 +291,16 @@ so a read of a register is one AND-OR tree and a write enable one LUT.
 ``request_valid``. Its parameter ``MIN_RESPONSE_AGE`` (3 core cycles) is
 used only by a simulation check that each response was written that long
 before the host samples it.
+
+A request to words 32 to 63 of a carrier block goes to that carrier's core
+register window. ``register_file`` drives ``core_register_address`` (the
+word, 0 to 31) and ``core_register_write_data`` from its own decode
+registers, and raises ``core_register_read[c]`` or ``core_register_write[c]``
+in the cycle of ``request_valid``, never while the core is in reset. The
+core must drive ``core_register_read_data[c]`` from a register in the next
+cycle, whatever the word, because the register file takes it into the
+response then. ``demod_core`` also gets ``reg_rst``, so core registers that
+the host sets can keep their values over a core reset.
 
 Simulation-only index start
 ---------------------------

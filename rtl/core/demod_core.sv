@@ -2,6 +2,9 @@
 
 module demod_core import demod_pkg::*; (
   input  logic core_clk, core_rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic reg_rst,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic global_reset,
   input  logic [NUM_CARRIERS-1:0] rx_clk,
   input  logic [NUM_CARRIERS-1:0] rx_marker,
@@ -14,7 +17,13 @@ module demod_core import demod_pkg::*; (
   output logic [NUM_CARRIERS-1:0][SYMBOL_LLR_BITS-1:0] out_llr,
   output logic [NUM_CARRIERS-1:0] out_up, out_slip, out_gap,
   output logic [NUM_CARRIERS-1:0] tap_valid, tap_erased,
-  output logic [NUM_CARRIERS-1:0][15:0] tap_symbol
+  output logic [NUM_CARRIERS-1:0][15:0] tap_symbol,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [4:0] core_register_address,
+  input  logic [31:0] core_register_write_data,
+  input  logic [NUM_CARRIERS-1:0] core_register_read, core_register_write,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [NUM_CARRIERS-1:0][31:0] core_register_read_data
 );
 
   localparam int FIFO_DEPTH_LOG2 = 9;
@@ -186,6 +195,9 @@ module demod_core import demod_pkg::*; (
 
     always_ff @(posedge core_clk)
       carrier_status[c] <= status;
+
+    // Register window, not used by this core
+    assign core_register_read_data[c] = '0;
   end
 
 endmodule

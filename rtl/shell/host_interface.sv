@@ -19,7 +19,10 @@ module host_interface import demod_pkg::*; #(
   input  carrier_status_t [3:0] carrier_status,
   input  logic [2:0] pll_lock,
   input  logic [31:0] frame_count_gray,
-  input  logic [3:0] tap_valid, tap_erased, input logic [3:0][15:0] tap_symbol);
+  input  logic [3:0] tap_valid, tap_erased, input logic [3:0][15:0] tap_symbol,
+  output logic [4:0] core_register_address, output logic [31:0] core_register_write_data,
+  output logic [3:0] core_register_read, core_register_write,
+  input  logic [3:0][31:0] core_register_read_data);
 
   // QSPI target
   logic        request_valid;
@@ -55,7 +58,9 @@ module host_interface import demod_pkg::*; #(
     .carrier_cfg, .llr_scale, .soft_core_reset, .soft_tx_reset, .soft_hram_reset, .soft_rx_reset, .irq_n,
     .carrier_status, .pll_lock, .frame_count_gray,
     .capture_arm, .capture_stop, .capture_carrier, .capture_read_base, .capture_read_base_write,
-    .capture_status, .capture_length, .window_address, .window_data
+    .capture_status, .capture_length, .window_address, .window_data,
+    .core_register_address, .core_register_write_data, .core_register_read, .core_register_write,
+    .core_register_read_data
   );
 
   // Capture

@@ -40,7 +40,14 @@ module register_file import demod_pkg::*; #(
   input  logic [6:0]             capture_status,
   input  logic [LENGTH_BITS-1:0] capture_length,
   output logic [9:0]             window_address,
-  input  logic [31:0]            window_data
+  input  logic [31:0]            window_data,
+
+  // Core register window of each carrier
+  output logic [4:0]             core_register_address,
+  output logic [31:0]            core_register_write_data,
+  output logic [3:0]             core_register_read,
+  output logic [3:0]             core_register_write,
+  input  logic [3:0][31:0]       core_register_read_data
 );
 
   // Word addresses
@@ -67,6 +74,7 @@ module register_file import demod_pkg::*; #(
   localparam logic [5:0] OFFSET_LAST_SLIP_KD   = 6'd25;
   localparam logic [5:0] OFFSET_LAST_SLIP_SIGN = 6'd26;
   localparam logic [5:0] OFFSET_ENTRY_INDEX    = 6'd27;
+  localparam logic [5:0] OFFSET_CORE_WINDOW    = 6'd32;   // to 63
 
   localparam logic [31:0] ID_VALUE = 32'h0DE0_0000 + 32'(QAM16);
   localparam int WINDOW_READY_BIT = 3;                     // of CAPTURE_STATUS
@@ -82,6 +90,7 @@ module register_file import demod_pkg::*; #(
   logic [4:0]  counter_index;
   logic [31:0] counter_select;
   logic        request_in_block;
+  logic [3:0]  in_core_window;
 
   assign request_in_block = request_address[13:10] == 4'h0 && request_address[9:6] >= 4'd1
                             && request_address[9:6] <= 4'd4;
@@ -95,7 +104,14 @@ module register_file import demod_pkg::*; #(
                        && request_address[5:0] < OFFSET_LAST_SLIP_K0;
     counter_index   <= {2'(request_address[9:6] - 4'd1), request_address[2:0]};
     counter_select  <= 32'(1) << {2'(request_address[9:6] - 4'd1), request_address[2:0]};
+
+    core_register_address <= request_address[4:0];
+    for (int c = 0; c < 4; c++)
+      in_core_window[c] <= request_address[13:10] == 4'h0 && request_address[9:6] == 4'(c + 1)
+                           && request_address[5:0] >= OFFSET_CORE_WINDOW;
   end
+
+  assign core_register_write_data = data;
 
   // Register words
   // Every word that a read returns or a write reaches has a select, set in
@@ -198,6 +214,13 @@ module register_file import demod_pkg::*; #(
 
   assign write_enable  = request_valid && write_request && !core_in_reset;
   assign write_dropped = request_valid && write_request && core_in_reset;
+
+  // Pass window requests to the core
+  // The strobes are one LUT after registers, and the core returns the read
+  // data from a register of its own in the next cycle, in time for the
+  // second read stage below.
+  assign core_register_read  = {4{request_valid && !write_request && !core_in_reset}} & in_core_window;
+  assign core_register_write = {4{write_enable}} & in_core_window;
 
   function automatic logic writes(input logic [13:0] target);
     return write_enable && address_select[global_word(target)];
@@ -569,6 +592,7 @@ module register_file import demod_pkg::*; #(
   logic        take_counter;
   logic        take_window;
   logic        take_value;
+  logic [3:0]  take_core;
 
   // Decide the source here, so that the counter sum passes one LUT
   always_ff @(posedge core_clk) begin
@@ -578,12 +602,22 @@ module register_file import demod_pkg::*; #(
     take_counter   <= !core_in_reset && counter_address;
     take_window    <= !core_in_reset && in_window && capture_status[WINDOW_READY_BIT];
     take_value     <= !core_in_reset && !in_window && !counter_address;
+    take_core      <= {4{!core_in_reset}} & in_core_window;
     read_value     <= selected_value;
+  end
+
+  // Merge the core windows
+  logic [31:0] core_value;
+
+  always_comb begin
+    core_value = '0;
+    for (int c = 0; c < 4; c++)
+      core_value |= take_core[c] ? core_register_read_data[c] : 32'b0;
   end
 
   // Read, second stage
   assign response_status = {read_in_reset, sticky_error, read_ready};
   assign response_data   = ({32{take_counter}} & writeback_sum) | ({32{take_window}} & window_data)
-                           | ({32{take_value}} & read_value);
+                           | ({32{take_value}} & read_value) | core_value;
 
 endmodule

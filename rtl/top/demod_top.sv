@@ -87,10 +87,15 @@ module demod_top import demod_pkg::*; (
   logic            [NUM_CARRIERS-1:0][SYMBOL_LLR_BITS-1:0] out_llr;
   logic            [NUM_CARRIERS-1:0]                      tap_valid, tap_erased;
   logic            [NUM_CARRIERS-1:0][15:0]                tap_symbol;
+  logic            [4:0]                                   core_register_address;
+  logic            [31:0]                                  core_register_write_data;
+  logic            [NUM_CARRIERS-1:0]                      core_register_read, core_register_write;
+  logic            [NUM_CARRIERS-1:0][31:0]                core_register_read_data;
 
   demod_core core (
     .core_clk,
     .core_rst,
+    .reg_rst,
     .global_reset,
     .rx_clk,
     .rx_marker,
@@ -106,7 +111,12 @@ module demod_top import demod_pkg::*; (
     .out_gap,
     .tap_valid,
     .tap_erased,
-    .tap_symbol
+    .tap_symbol,
+    .core_register_address,
+    .core_register_write_data,
+    .core_register_read,
+    .core_register_write,
+    .core_register_read_data
   );
 
   // Output FIFOs
@@ -230,7 +240,12 @@ module demod_top import demod_pkg::*; (
     .frame_count_gray,
     .tap_valid,
     .tap_erased,
-    .tap_symbol
+    .tap_symbol,
+    .core_register_address,
+    .core_register_write_data,
+    .core_register_read,
+    .core_register_write,
+    .core_register_read_data
   );
 
   // Tristate pins

@@ -281,7 +281,9 @@ module host_bench import demod_pkg::*; #(
     .carrier_cfg, .llr_scale,
     .soft_core_reset, .soft_tx_reset, .soft_hram_reset, .soft_rx_reset,
     .carrier_status, .pll_lock, .frame_count_gray,
-    .tap_valid, .tap_erased, .tap_symbol
+    .tap_valid, .tap_erased, .tap_symbol,
+    .core_register_address(), .core_register_write_data(), .core_register_read(), .core_register_write(),
+    .core_register_read_data('0)
   );
 
   // Lane settings as plain arrays

@@ -44,7 +44,9 @@ module counter_bench;
     .carrier_status, .pll_lock(3'b111), .frame_count_gray(32'b0),
     .capture_arm(), .capture_stop(), .capture_carrier(), .capture_read_base(),
     .capture_read_base_write(), .capture_status(7'h08), .capture_length(23'd0),
-    .window_address(), .window_data(32'b0)
+    .window_address(), .window_data(32'b0),
+    .core_register_address(), .core_register_write_data(), .core_register_read(), .core_register_write(),
+    .core_register_read_data('0)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
