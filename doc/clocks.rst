@@ -218,8 +218,9 @@ release together, one for the host port and one for the core reset below.
    * - ``hram_rst``
      - ``hram_clk``
      - ``global_reset``, PLL LR unlocked, or ``CONTROL`` bit 2
-     - HyperRAM controller, and one cycle later the HyperRAM side of the
-       capture and read-out FIFOs
+     - HyperRAM controller through a flop of its own in the capture unit,
+       and one cycle later the HyperRAM side of the capture and read-out
+       FIFOs
    * - receive resets
      - ``rx_clk[c]``
      - ``global_reset``, ``core_rst``, ``CONTROL`` bits 7 to 4, the carrier

@@ -43,17 +43,23 @@ module hyperram_capture import capture_pkg::*; #(
   localparam logic [ADDRESS_BITS:0] MEMORY_WORDS = (ADDRESS_BITS + 1)'(1) << ADDRESS_BITS;
   localparam int FIFO_DEPTH = 1 << FIFO_DEPTH_LOG2;
 
-  // Reset the hram_clk sides of both FIFOs from a register of their own
-  // The reset from the clock unit is a long, heavily loaded net, and each
-  // FIFO turns it into its hold flag, which gates the command FIFO's pop.
-  // The FIFOs enter and leave reset one cycle after the controller, which
-  // waits far longer than that before it uses them.
+  // Reset the controller and the hram_clk sides of both FIFOs from registers
+  // of their own
+  // The reset from the clock unit is a long net from wherever the clock unit
+  // is placed, so the controller takes it through a flop inside this unit.
+  // Each FIFO turns its reset into its hold flag, which gates the command
+  // FIFO's pop. The FIFOs enter and leave reset one cycle after the
+  // controller, which waits far longer than that before it uses them.
+  logic hram_controller_rst;
   logic hram_fifo_rst;
 
+  initial hram_controller_rst = 1'b1;
   initial hram_fifo_rst = 1'b1;
 
-  always_ff @(posedge hram_clk)
-    hram_fifo_rst <= hram_rst;
+  always_ff @(posedge hram_clk) begin
+    hram_controller_rst <= hram_rst;
+    hram_fifo_rst       <= hram_controller_rst;
+  end
 
   // Command FIFO, core to hram_clk
   logic                     command_write;
@@ -109,7 +115,7 @@ module hyperram_capture import capture_pkg::*; #(
   hyperram_controller #(
     .ADDRESS_BITS(ADDRESS_BITS), .READ_BURST_WORDS(READ_BURST_WORDS), .POWER_UP_CYCLES(POWER_UP_CYCLES)
   ) controller (
-    .hram_clk, .hram_rst,
+    .hram_clk, .hram_rst(hram_controller_rst),
     .command_data, .command_empty, .command_level, .command_ready(command_read_ready), .command_pop,
     .readout_push, .readout_data(readout_entry), .readout_level(readout_write_level),
     .readout_ready(readout_write_ready),

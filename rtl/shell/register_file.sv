@@ -616,8 +616,14 @@ module register_file import demod_pkg::*; #(
   end
 
   // Read, second stage
+  // The capture window's data leaves an EBR without an output register, so
+  // it enters at the last LUT. The kept net stops the mapper from putting
+  // it at the end of a chain, as it does with a port whose arrival it
+  // takes as zero.
+  (* keep *) logic [31:0] response_rest;
+
+  assign response_rest   = ({32{take_counter}} & writeback_sum) | ({32{take_value}} & read_value) | core_value;
   assign response_status = {read_in_reset, sticky_error, read_ready};
-  assign response_data   = ({32{take_counter}} & writeback_sum) | ({32{take_window}} & window_data)
-                           | ({32{take_value}} & read_value) | core_value;
+  assign response_data   = response_rest | ({32{take_window}} & window_data);
 
 endmodule
