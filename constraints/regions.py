@@ -50,7 +50,7 @@ CORE_REGIONS = [
 # Keep room for one more multiplier per estimator, because the built 16QAM
 # estimator has 16 and may grow by a tenth (17)
 DSP_ROWS = (10, 34, 58)
-ROW_LIMIT = 46
+ROW_LIMIT = 40
 ESTIMATOR_GROWTH = 1
 
 # Fabric cells only, because I/O and clock cells sit where their pins put them

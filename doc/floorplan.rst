@@ -186,7 +186,7 @@ all, against 156 sites. The region script adds the one to whatever count
 the estimator has. The release 1.1 estimator interpolates between test
 phases with no new multiplier, so it keeps 16 and the rows still count 33,
 34 and 33 with the spare. An estimator that did take its 17th multiplier
-would make them 34, 36 and 34, still under the limit of 46.
+would make them 34, 36 and 34, still under the limit of 40.
 
 DSP row split
 -------------
@@ -221,9 +221,9 @@ multiplier groups:
      - 32
      - 33
 
-No row holds more than 34 of its 52 multipliers after the growth, so every
-row keeps at least 18 free sites, 12 more than the limit of 46 that the
-region script checks. This is the split of the architecture. Carrier 1's
+No row holds more than 34 of its 52 multipliers after the growth, 6 under
+the limit of 40 that the region script checks, which keeps 12 sites of every
+row free. This is the split of the architecture. Carrier 1's
 estimator sits on R34 next to its receiver, and its demapper on R10, so its
 unwrapped phase and delayed symbol cross about 20 rows from the slip
 detector to the demapper. Carrier 2 does the same downwards, from R34 to
@@ -291,10 +291,10 @@ small, a carry chain spans two regions, a multiplier region covers more than
 one DSP row, a multiplier lies in no region, or the multipliers do not fit
 with one more per estimator. The multipliers are counted in each region,
 in each set of regions that share multiplier sites against the union of
-their sites, and in each DSP row against the limit of 46. It prints the
+their sites, and in each DSP row against the limit of 40. It prints the
 count of every row and every overlapping set as it runs, for example::
 
-   regions: DSP row R10: 33 of 52 multipliers with growth, limit 46
+   regions: DSP row R10: 33 of 52 multipliers with growth, limit 40
    regions: demapper_0, estimator_0 share multiplier sites: 25 with growth on 30 sites
 
 ``constraints/test_regions.py`` (``make test-regions``) runs the row check
