@@ -70,6 +70,7 @@ step fault-tests bash sim/run_top.sh -b "$build/faults/top" -j "$jobs" -i both \
   noisy_slips noisy_natural_slip index_wrap llr_scale_change
 step faults-noisy bash tests/cases/noisy/run_faults.sh "$build/faults/top" &
 step faults-limits bash tests/cases/limits/run_faults.sh "$build/faults/top" &
+step faults-window bash tests/cases/window/run_faults.sh "$build/faults/window" &
 wait
 
 # Judge timing closure: the committed seed and at least one other for each image

@@ -568,11 +568,12 @@
   `include "coverage_tests.svh"
   `include "noisy_tests.svh"
   `include "detector_tests.svh"
+  `include "window_tests.svh"
 `endif
 
   // Select the test. Each test has its own process, so the simulator
   // compiles every test as a separate function.
-  localparam int TESTS = 33;
+  localparam int TESTS = 34;
   localparam string TEST_NAMES [TESTS] = '{"basic", "slip", "slip_overlap", "reset_rx", "reset_core", "reset_tx",
                                            "reset_hram", "dropout_short", "dropout_long", "deskew", "ppm200",
                                            "core_reset_access", "marker_burst", "capture",
@@ -581,7 +582,8 @@
                                            "reset_together", "lane_cfg_stepping", "lane_apply_down",
                                            "bit_slip_apply", "core_reset_capture", "dropout_acquire",
                                            "capture_read_error", "noisy_slips", "noisy_natural_slip",
-                                           "offset_slips", "undeclared_stall", "fade_return", "blind_zone"};
+                                           "offset_slips", "undeclared_stall", "fade_return", "blind_zone",
+                                           "core_window"};
 
   initial begin
     bit known;
@@ -630,4 +632,5 @@
   initial begin #2; if (test_name == "undeclared_stall") test_undeclared_stall(); end
   initial begin #2; if (test_name == "fade_return") test_fade_return(); end
   initial begin #2; if (test_name == "blind_zone") test_blind_zone(); end
+  initial begin #2; if (test_name == "core_window") test_core_window(); end
 `endif
