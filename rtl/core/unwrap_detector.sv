@@ -74,6 +74,26 @@ module unwrap_detector import demod_pkg::*; (
   logic [2:0] e0_log2;
   logic [INDEX_WIDTH-1:0] e0_index;
 
+  // Register the estimator outputs
+  // The estimator's output register sits beside its multipliers, which can
+  // be far from this unit, and its valid flag fans out to every index and
+  // ramp register here. Take every output into a register here first, so
+  // that only one flop per bit crosses that distance. This adds one core
+  // cycle to the pipeline and changes no entry.
+  logic entry_valid, entry_erased, entry_up, entry_ok;
+  logic [7:0] entry_i, entry_q;
+  logic [11:0] entry_phase;
+
+  always_ff @(posedge clk) begin
+    entry_valid <= rst ? 1'b0 : est_valid;
+    entry_erased <= est_erased;
+    entry_up <= est_up;
+    entry_i <= est_i;
+    entry_q <= est_q;
+    entry_ok <= est_ok;
+    entry_phase <= est_phase;
+  end
+
   // Clamp the ramp length to 2^2 .. 2^5
   always_comb begin
     log2_armed = inject_log2;
@@ -91,25 +111,34 @@ module unwrap_detector import demod_pkg::*; (
 
   // Start the ramp at the armed index. The compare is registered against
   // the index the next entry will have, so a new index takes effect one
-  // cycle after the register file writes it.
+  // cycle after the register file writes it. Both indices are compared and
+  // the valid flag selects the result, which keeps the flag off the compare.
   logic [INDEX_WIDTH-1:0] following_index;
   logic index_match;
 
   always_ff @(posedge clk) begin
-    index_match <= (est_valid ? following_index : next_index) == inject_index;
-    if (est_valid) following_index <= following_index + 1'b1;
+    index_match <= entry_valid ? following_index == inject_index : next_index == inject_index;
+    if (entry_valid) following_index <= following_index + 1'b1;
     if (rst) begin
       following_index <= index_start + 1'b1;
       index_match <= inject_index == index_start;
     end
   end
 
-  assign inject_start = est_valid && inject_arm && index_match;
+  assign inject_start = entry_valid && inject_arm && index_match;
   assign active_now = inject_start || ramp_active;
   assign step_now = inject_start ? 5'd1 : ramp_step;
   assign sign_now = inject_start ? inject_sign : ramp_sign;
   assign log2_now = inject_start ? log2_armed : ramp_log2;
-  assign last_step = 6'(step_now) == (6'd1 << log2_now) - 6'd1;
+
+  // Find the last step from the ramp registers alone
+  // A ramp has at least four steps, so its first step is never its last.
+  // Leaving the start out keeps the shift and compare off the path from the
+  // valid flag.
+  logic ramp_last;
+
+  assign ramp_last = 6'(ramp_step) == (6'd1 << ramp_log2) - 6'd1;
+  assign last_step = !inject_start && ramp_last;
 
   // Find the correction whose kd is the next index
   logic [SLOTS-1:0] kd_match;
@@ -121,25 +150,25 @@ module unwrap_detector import demod_pkg::*; (
   assign kd_sign_now = (kd_match & slot_sign) != '0;
 
   always_ff @(posedge clk) begin
-    e0_valid <= est_valid;
+    e0_valid <= entry_valid;
     inject_started <= inject_start;
-    if (est_valid) begin
+    if (entry_valid) begin
       next_index <= next_index + 1'b1;
       if (active_now) begin
         ramp_active <= !last_step;
-        ramp_step <= step_now + 1'b1;
+        ramp_step <= inject_start ? 5'd2 : ramp_step + 1'b1;
         ramp_sign <= sign_now;
         ramp_log2 <= log2_now;
       end
     end
     e0_index <= next_index;
-    e0_erased <= est_erased;
-    e0_up <= est_up;
-    e0_i <= est_i;
-    e0_q <= est_q;
-    e0_ok <= est_ok;
-    e0_phase <= est_phase;
-    e0_ramp <= active_now && !est_erased;
+    e0_erased <= entry_erased;
+    e0_up <= entry_up;
+    e0_i <= entry_i;
+    e0_q <= entry_q;
+    e0_ok <= entry_ok;
+    e0_phase <= entry_phase;
+    e0_ramp <= active_now && !entry_erased;
     e0_step <= step_now;
     e0_sign <= sign_now;
     e0_log2 <= log2_now;
