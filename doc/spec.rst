@@ -766,6 +766,16 @@ latency is therefore that of release 1.1 in both images: about 104 us in
 QPSK and 53 us in 16QAM. The long runs of release 1.2 measure it, and the
 README gives their figures.
 
+Release 1.3 adds one register stage at the input of the unwrap and
+detector in both images, so that the estimator's outputs reach the detector
+from registers placed beside it. Every entry therefore leaves the demapper
+one core cycle (11.1 ns) later than in release 1.2. Counted from the core
+cycle in which the entry that completes its estimator window enters the
+carrier pipeline, the entry leaves the unwrap after 29 core cycles in QPSK
+and 24 in 16QAM (28 and 23 before), and the demapper after 37 and 32 (36
+and 31 before). The estimator keeps its own cycle count. The latency stays
+fixed, and the nominal totals stay about 104 us in QPSK and 53 us in 16QAM.
+
 Clock domains and resets
 ------------------------
 
