@@ -182,3 +182,37 @@ that of the full images, and its row stays a failure:
 |---|---|---:|---:|---:|---:|---:|---:|---|
 | demod_core | qpsk | 15,285 | 5,844 | 22,800 | 60 | 208 | 40 | not placed out of context (I/O cells) |
 | demod_core | 16qam | 16,269 | 8,560 | 31,784 | 68 | 208 | 96 | not placed out of context (I/O cells) |
+
+## After the injection path change (release 1.3, commit cb5f0c2)
+
+The detector now takes the estimator outputs into a register stage of its
+own and forms the injection ramp's last step from the ramp registers alone
+(runs/timing-carrier-pipeline-1.3.md). This changes `unwrap_detector` and,
+through it, `carrier_pipeline`, so both were timed again in both variants
+with the same script and settings:
+
+```
+bash flow/ooc/run_all_units.sh -b build/after1 -j 3 carrier_pipeline
+bash flow/ooc/run_all_units.sh -b build/after-detector -j 1 unwrap_detector
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| carrier_pipeline | qpsk | 3,469 | 1,379 | 5,080 | 14 | 52 | 10 | 125.9 | 120.2 | 133.9 | 120.2 | met |
+| carrier_pipeline | 16qam | 3,743 | 2,058 | 7,322 | 16 | 52 | 24 | 130.7 | 129.8 | 131.0 | 129.8 | met |
+| unwrap_detector | qpsk | 1,903 | 616 | 2,598 | 6 | 32 | 0 | 135.4 | 128.5 | 133.0 | 128.5 | met |
+| unwrap_detector | 16qam | 1,884 | 612 | 2,578 | 3 | 32 | 0 | 133.7 | 124.8 | 129.9 | 124.8 | met |
+
+The 16QAM carrier pipeline now meets 120 MHz on every seed, and the
+injection path is the worst path of no run. A run of commit 9c2e321 just
+before the change repeated the figures of the section above to the last
+digit. The register stage adds 32 FF to the detector. The worst QPSK
+carrier pipeline seed fell from 122.4 to 120.2 MHz, limited now by the
+detector's decision recursion:
+
+| Unit | Variant | Seed | Path |
+|---|---|---:|---|
+| carrier_pipeline | qpsk | 2 | `detector.margin_fresh` to `detector.best_c`, 8.32 ns, 5.74 ns routing |
+| carrier_pipeline | 16qam | 2 | `buffer.b3_metric0` to `buffer.b4_change`, 7.70 ns, 4.75 ns routing |
+| unwrap_detector | qpsk | 2 | `last_accepted` to `best_c`, 7.78 ns, 5.39 ns routing |
+| unwrap_detector | 16qam | 2 | `c2_step` to `best_c`, 8.01 ns, 5.53 ns routing |
