@@ -1,0 +1,422 @@
+// Gain stage unit testbench
+
+module tb_level;
+  import demod_pkg::*;
+
+  import "DPI-C" function chandle lm_create(input int qam16);
+  import "DPI-C" function void lm_destroy(input chandle h);
+  import "DPI-C" function void lm_set_gain_start(input chandle h, input int code);
+  import "DPI-C" function void lm_reset(input chandle h);
+  import "DPI-C" function void lm_set_registers_from(input chandle h, input longint index, input int control, input int gain_manual);
+  import "DPI-C" function int lm_apply(input chandle h, input longint index, input int erased, input int up, input int i, input int q,
+                                       output int out_i, output int out_q);
+  import "DPI-C" function int lm_scaled_by(input chandle h);
+  import "DPI-C" function int lm_gain(input chandle h);
+  import "DPI-C" function int lm_fast(input chandle h);
+  import "DPI-C" function int lm_held(input chandle h);
+  import "DPI-C" function int lm_position(input chandle h);
+  import "DPI-C" function longint lm_blocks(input chandle h);
+
+  localparam int REPORT_LIMIT = 8;
+  localparam int LATENCY = 4;
+  localparam int BLOCK = 128;
+  localparam int FAST_BLOCK = 32;
+
+  // ---------------------------------------------------------------------
+  // Design under test
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  logic in_valid = 1'b0, in_erased = 1'b0, in_up = 1'b0;
+  logic [7:0] in_i = '0, in_q = '0;
+  logic freeze = 1'b0, manual = 1'b0;
+  logic [15:0] gain_start = '0, gain_manual = '0;
+  logic out_valid, out_erased, out_up, fast, held;
+  logic [7:0] out_i, out_q;
+  logic [15:0] gain;
+
+  level_control dut (.*);
+
+  // ---------------------------------------------------------------------
+  // Expected entries from the model
+
+  typedef struct {
+    bit erased, up, freeze, manual, block_end;
+    int i, q, out_i, out_q, gain, scaled_by, fast, held;
+    int gain_manual;
+    longint index;
+  } entry_t;
+
+  entry_t drive_queue[$], expect_queue[$];
+  longint sent_cycle[$];
+
+  chandle model;
+  int errors, passed, failed;
+  int output_errors, gain_errors;
+  longint index;
+  longint cycle;
+  int drive_rate;
+
+  // Registers as the model sees them from the next entry on
+  bit next_freeze, next_manual;
+  int next_gain_manual;
+
+  // Coverage of the scenario
+  int count_entries, count_blocks, count_held, count_fast_after_hold, count_saturated, count_changes;
+  int count_frozen_ends, count_manual_ends;
+  bit seen_hold;
+  int first_gain, lowest_gain, highest_gain;
+
+  function automatic void fail(input string message);
+    if (errors < REPORT_LIMIT) $display("  mismatch: %s", message);
+    errors++;
+  endfunction
+
+  function automatic void require(input bit condition, input string what);
+    if (!condition) fail($sformatf("stimulus did not reach %s", what));
+  endfunction
+
+  function automatic int clip(input int x);
+    return x > 127 ? 127 : (x < -128 ? -128 : x);
+  endfunction
+
+  // Push one pacer entry into the model and queue it for the design
+  function automatic void push(input bit erased, input bit up, input int i, input int q);
+    entry_t entry;
+    int out_i_model, out_q_model;
+    entry.erased = erased;
+    entry.up = up;
+    entry.i = erased ? int'($urandom_range(255)) - 128 : i;
+    entry.q = erased ? int'($urandom_range(255)) - 128 : q;
+    entry.freeze = next_freeze;
+    entry.manual = next_manual;
+    entry.gain_manual = next_gain_manual;
+    entry.index = index;
+    entry.block_end = lm_apply(model, index, erased, up, i, q, out_i_model, out_q_model) != 0;
+    entry.out_i = out_i_model;
+    entry.out_q = out_q_model;
+    entry.scaled_by = lm_scaled_by(model);
+    entry.gain = lm_gain(model);
+    entry.fast = lm_fast(model);
+    entry.held = lm_held(model);
+    drive_queue.push_back(entry);
+    index++;
+
+    // Count what the stimulus reached
+    count_entries++;
+    if (entry.block_end) begin
+      count_blocks++;
+      if (entry.freeze && !entry.manual) count_frozen_ends++;
+      if (entry.manual) count_manual_ends++;
+    end
+    if (entry.held) begin
+      count_held++;
+      seen_hold = 1'b1;
+    end
+    if (seen_hold && !entry.held && entry.fast != 0) count_fast_after_hold++;
+    if (!erased && (out_i_model == 127 || out_i_model == -128 || out_q_model == 127 || out_q_model == -128)) count_saturated++;
+    if (entry.gain != first_gain) count_changes++;
+    if (entry.gain < lowest_gain) lowest_gain = entry.gain;
+    if (entry.gain > highest_gain) highest_gain = entry.gain;
+  endfunction
+
+  // Change the host controls from the next entry on
+  function automatic void set_controls(input bit freeze_value, input bit manual_value, input int manual_code);
+    next_freeze = freeze_value;
+    next_manual = manual_value;
+    next_gain_manual = manual_code & 16'hFFFF;
+    lm_set_registers_from(model, index, {30'b0, manual_value, freeze_value}, int'(signed'(16'(manual_code))));
+  endfunction
+
+  // Push one channel symbol at a level in dB from nominal, with noise
+  function automatic void push_symbol(input real level_db, input int noise);
+    real amplitude;
+    int i, q;
+    amplitude = 10.0 ** (level_db / 20.0);
+    if (QAM16) begin
+      i = int'($urandom_range(3)) * 64 - 96;
+      q = int'($urandom_range(3)) * 64 - 96;
+    end else begin
+      i = $urandom_range(1) ? 64 : -64;
+      q = $urandom_range(1) ? 64 : -64;
+    end
+    i = clip(int'(amplitude * (real'(i) + real'(int'($urandom_range(2 * noise)) - noise))));
+    q = clip(int'(amplitude * (real'(q) + real'(int'($urandom_range(2 * noise)) - noise))));
+    push(1'b0, 1'b1, i, q);
+  endfunction
+
+  // Push channel symbols with erasures at a given percentage
+  function automatic void push_channel(input int count, input real level_db, input int erasure_percent);
+    for (int n = 0; n < count; n++)
+      if (int'($urandom_range(99)) < erasure_percent) push(1'b1, 1'b1, 0, 0);
+      else push_symbol(level_db, 12);
+  endfunction
+
+  // Push uniform random entries, some of them erased
+  function automatic void push_random(input int count, input int erasure_percent);
+    for (int n = 0; n < count; n++)
+      push(int'($urandom_range(99)) < erasure_percent, 1'b1, int'($urandom_range(255)) - 128, int'($urandom_range(255)) - 128);
+  endfunction
+
+  // Push real symbols at the rails
+  function automatic void push_rails(input int count);
+    for (int n = 0; n < count; n++)
+      push(1'b0, 1'b1, $urandom_range(1) ? 127 : -128, $urandom_range(1) ? 127 : -128);
+  endfunction
+
+  // Push a declared loss: erasures and real symbols with up clear
+  function automatic void push_down(input int count);
+    for (int n = 0; n < count; n++)
+      push($urandom_range(3) != 0, 1'b0, int'($urandom_range(255)) - 128, int'($urandom_range(255)) - 128);
+  endfunction
+
+  // Push real symbols until the next one lies `ahead` symbols before the
+  // end of the current block (0: the next symbol ends the block)
+  function automatic void push_to_block_end(input int ahead, input real level_db);
+    int block_size;
+    block_size = lm_fast(model) != 0 ? FAST_BLOCK : BLOCK;
+    while (lm_position(model) != block_size - 1 - ahead) push_symbol(level_db, 12);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Drive and compare
+
+  always @(posedge clk) begin
+    cycle++;
+    in_valid <= 1'b0;
+    if (!rst && drive_queue.size() > 0 && int'($urandom_range(99)) < drive_rate) begin
+      entry_t entry;
+      entry = drive_queue.pop_front();
+      in_valid <= 1'b1;
+      in_erased <= entry.erased;
+      in_up <= entry.up;
+      in_i <= 8'(entry.i);
+      in_q <= 8'(entry.q);
+      freeze <= entry.freeze;
+      manual <= entry.manual;
+      gain_manual <= 16'(entry.gain_manual);
+      expect_queue.push_back(entry);
+      sent_cycle.push_back(cycle);
+    end
+  end
+
+  always @(posedge clk)
+    if (!rst && out_valid) begin
+      entry_t expected;
+      longint sent;
+      if (expect_queue.size() == 0) fail("extra output entry");
+      else begin
+        expected = expect_queue.pop_front();
+        sent = sent_cycle.pop_front();
+        if (cycle - sent != LATENCY)
+          fail($sformatf("entry %0d left after %0d cycles", expected.index, cycle - sent));
+        if (out_erased != expected.erased || out_up != expected.up ||
+            (!expected.erased && (int'(signed'(out_i)) != expected.out_i || int'(signed'(out_q)) != expected.out_q)) ||
+            (expected.erased && (out_i != 0 || out_q != 0)))
+          begin
+            output_errors++;
+            fail($sformatf("entry %0d erased %0d up %0d (%0d, %0d), expected %0d %0d (%0d, %0d) from (%0d, %0d) with code %0d",
+                         expected.index, out_erased, out_up, signed'(out_i), signed'(out_q),
+                         expected.erased, expected.up, expected.out_i, expected.out_q, expected.i, expected.q, expected.scaled_by));
+          end
+        if (int'(signed'(gain)) != expected.gain || fast != (expected.fast != 0) || held != (expected.held != 0)) begin
+          gain_errors++;
+          fail($sformatf("entry %0d gain %0d fast %0d held %0d, expected %0d %0d %0d (code %0d scaled it)",
+                         expected.index, signed'(gain), fast, held, expected.gain, expected.fast, expected.held, expected.scaled_by));
+        end
+      end
+    end
+
+  // ---------------------------------------------------------------------
+  // Scenarios
+
+  int qam16;
+
+  task automatic reset_design(input int start_code, input int early_code);
+    rst = 1'b1;
+    gain_start = 16'(early_code);
+    repeat (3) @(posedge clk);
+    gain_start = 16'(start_code);
+    @(posedge clk);
+    rst = 1'b0;
+    lm_set_gain_start(model, int'(signed'(16'(start_code))));
+    lm_reset(model);
+  endtask
+
+  task automatic start(input string name, input int rate, input int start_code);
+    $display("scenario %s: drive rate %0d%%, GAIN_START %0d", name, rate, signed'(16'(start_code)));
+    $fflush();
+    errors = 0;
+    output_errors = 0;
+    gain_errors = 0;
+    drive_rate = rate;
+    model = lm_create(qam16);
+    count_entries = 0;
+    count_blocks = 0;
+    count_held = 0;
+    count_fast_after_hold = 0;
+    count_saturated = 0;
+    count_changes = 0;
+    count_frozen_ends = 0;
+    count_manual_ends = 0;
+    seen_hold = 1'b0;
+    first_gain = 0;
+    lowest_gain = 0;
+    highest_gain = 0;
+    drive_queue.delete();
+    expect_queue.delete();
+    sent_cycle.delete();
+    set_controls(1'b0, 1'b0, 0);
+    reset_design(start_code, start_code);
+  endtask
+
+  // Run the design until every entry has come out
+  task automatic drain();
+    int idle = 0;
+    int limit = 200 * (drive_queue.size() + 16);
+    while ((drive_queue.size() > 0 || expect_queue.size() > 0) && idle < limit) begin
+      @(posedge clk);
+      idle++;
+    end
+    repeat (8) @(posedge clk);
+    if (idle >= limit) fail("time-out waiting for the design");
+  endtask
+
+  task automatic finish();
+    drain();
+    $display("  %0d entries, %0d block ends (%0d frozen, %0d manual), %0d held, %0d fast after a hold, %0d saturated, codes %0d to %0d",
+             count_entries, count_blocks, count_frozen_ends, count_manual_ends, count_held, count_fast_after_hold,
+             count_saturated, lowest_gain, highest_gain);
+    if (errors == 0) begin
+      passed++;
+      $display("  pass");
+    end else begin
+      failed++;
+      $display("  FAIL (%0d mismatches, %0d entries with wrong output, %0d with wrong gain, fast or held)",
+               errors, output_errors, gain_errors);
+    end
+    $fflush();
+    lm_destroy(model);
+  endtask
+
+  initial begin
+    int seed;
+    passed = 0;
+    failed = 0;
+    cycle = 0;
+    index = 0;
+    qam16 = int'(QAM16);
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("level control unit test, %s", QAM16 ? "16QAM" : "QPSK");
+
+    // Random entries with erasures
+    start("random input", 70, 0);
+    push_random(12000, 10);
+    require(count_changes > 0, "a gain change");
+    finish();
+
+    // Inputs at the rails, then zeros, then the channel
+    start("extreme input", 100, 3072);
+    push_rails(6000);
+    for (int n = 0; n < 3000; n++) push(1'b0, 1'b1, 0, 0);
+    push_channel(4000, -9.0, 2);
+    require(lowest_gain < 0, "a gain below 0 dB from the top of the range");
+    require(count_saturated > 500, "saturated outputs");
+    finish();
+
+    // Level steps in mid-stream
+    start("level steps", 90, 0);
+    push_channel(6000, 0.0, 2);
+    push_channel(6000, -6.0, 2);
+    push_channel(5000, 3.0, 2);
+    push_channel(8000, -10.0, 2);
+    push_channel(3000, -3.0, 0);
+    require(highest_gain > 1500, "a large positive gain");
+    finish();
+
+    // Carrier down and return, in fast mode, after a block end and in the
+    // middle of a block
+    start("carrier down and return", 80, 0);
+    push_channel(2000, -4.0, 2);
+    push_down(150);
+    push_channel(6000, -4.0, 2);
+    push_to_block_end(0, -4.0);
+    push_symbol(-4.0, 12);
+    push_down(300);
+    push_channel(5000, -1.0, 2);
+    push_to_block_end(40, -1.0);
+    push_down(1);
+    push_channel(5000, -1.0, 2);
+    require(count_held > 400, "held entries");
+    require(count_fast_after_hold > 4000, "fast mode after a return");
+    finish();
+
+    // Core resets with start codes, one out of range, and a start code
+    // changed in mid-stream, which waits for the next reset
+    start("core reset and GAIN_START", 90, -1000);
+    push_channel(5000, -6.0, 2);
+    gain_start = 16'd1500;
+    push_channel(1000, -6.0, 2);
+    drain();
+    reset_design(16'h9000, 16'h1234);
+    push_channel(5000, 6.0, 2);
+    drain();
+    reset_design(2500, 0);
+    push_channel(5000, -8.0, 2);
+    require(lowest_gain == -3072, "the clamped start code");
+    finish();
+
+    // Freeze and manual gain at a block end, one symbol before and one
+    // after, in fast mode and after it, with back-to-back entries
+    start("freeze and manual at block ends", 100, 0);
+    push_to_block_end(0, -3.0);
+    set_controls(1'b1, 1'b0, 0);
+    push_symbol(-3.0, 12);
+    push_to_block_end(0, -3.0);
+    push_symbol(-3.0, 12);
+    set_controls(1'b0, 1'b0, 0);
+    push_channel(4600, -3.0, 0);
+    push_to_block_end(0, -3.0);
+    set_controls(1'b1, 1'b0, 0);
+    push_symbol(-3.0, 12);
+    push_channel(600, -3.0, 0);
+    push_to_block_end(1, -3.0);
+    set_controls(1'b1, 1'b1, 16'h7FFF);
+    push_symbol(-3.0, 12);
+    push_to_block_end(0, -3.0);
+    push_symbol(-3.0, 12);
+    set_controls(1'b0, 1'b1, -700);
+    push_channel(600, -3.0, 0);
+    push_to_block_end(0, -3.0);
+    set_controls(1'b0, 1'b1, 16'h8000);
+    push_symbol(-3.0, 12);
+    push_channel(600, -3.0, 0);
+    push_to_block_end(0, -3.0);
+    push_symbol(-3.0, 12);
+    set_controls(1'b0, 1'b0, 0);
+    push_channel(2000, -3.0, 1);
+    push_down(40);
+    set_controls(1'b0, 1'b1, 321);
+    push_channel(300, -3.0, 0);
+    set_controls(1'b0, 1'b0, 321);
+    push_channel(2000, -3.0, 0);
+    require(count_frozen_ends > 4, "frozen block ends");
+    require(count_manual_ends > 8, "manual block ends");
+    require(highest_gain == 3072 && lowest_gain == -3072, "both clamped manual codes");
+    finish();
+
+    // Sparse entries with random control changes
+    start("sparse entries, random controls", 20, 200);
+    for (int n = 0; n < 40; n++) begin
+      push_channel(int'($urandom_range(300)) + 20, -2.0, 5);
+      set_controls($urandom_range(1), $urandom_range(3) == 0, int'($urandom_range(8000)) - 4000);
+    end
+    finish();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
