@@ -363,6 +363,78 @@ term is ``H >>> log2(count)``. It takes effect at the entry with
 from then on the drift term is valid. The latency of 17 entries leaves the
 RTL time to form it.
 
+From release 1.3 two rules change this. First, a final block sum that
+stands out from its neighbours is left out of the history. Second, a new
+drift term takes effect only while no candidate is armed.
+
+**Outlier test.** At the last entry of block b, the sum of block b - 4 is
+tested before it enters the history. Its reference is the median M of five
+block sums: E(b - 4) itself, the young sums E(b - 3), E(b - 2) and E(b - 1)
+as they stand at that entry (corrected by every decision up to and
+including it, and by no later one), and E(b) of that entry. Every sum is
+read as a signed 32-bit value, and the differences are exact in 33 bits.
+
+.. code-block:: text
+
+   refused = |E(b-4) - M| > REFUSE_LIMIT       REFUSE_LIMIT = Q*N/2
+
+A refused sum is counted and left out: the ring, H and the history count
+stay as they were, so no drift term is formed at that block. The test needs
+no sort, because E(b - 4) lies more than the limit above M exactly when at
+least three of its four neighbours lie more than the limit below it, and
+the same holds below. The RTL evaluates it in that form, one neighbour per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice
+     - Value
+     - Reason
+   * - Reference
+     - median of the tested sum and its four younger neighbours
+     - A constant offset or an offset change moves every sum alike, so the
+       median follows it at once. The drift term cannot serve, because
+       after a core reset it is 0 while a block sum at +10 kHz is about
+       Q*N in QPSK, and after a return it is the held value while the
+       offset may have changed across the fade. The younger sums exist for
+       every final sum, including the first after a reset or a return,
+       because sums are taken at every block end while ``fill = 2N`` and a
+       declared entry empties them all.
+   * - Sums in the median
+     - 5
+     - A slip at k0 moves two consecutive sums, E by Q*(N - k0 mod N) and
+       the next by Q*(k0 mod N), so one slip moves at most two of the five
+       and the median stays on an unmoved sum. Three sums would not hold
+       against two moved ones.
+   * - Limit
+     - Q*N/2 (one half of a quadrant times N)
+     - The larger of a slip's two parts is at least Q*N/2, so every slip
+       but one at exactly k0 mod N = N/2 has a part above the limit. A
+       lower limit would approach the changes that the input requirements
+       allow (a step of 2.5 kHz in QPSK moves a sum by 0.26 Q*N, and 4 kHz
+       in 16QAM by 0.20 Q*N) plus the phase noise of a sum (a standard
+       deviation of about 0.12 Q*N at ``qam16-noisy``).
+
+The smaller part of a slip (at most Q*N/2) passes, so an undecided slip
+biases P by at most Q*N/(2 * count) instead of Q*N / count. A slip that is
+decided never reaches the test, because its correction reaches the young
+sums before they become final.
+
+**Drift term while armed.** A new drift term is due at the entry with
+``k mod N = 16`` after it is formed. It takes effect there, before that
+entry's state machine step, only when no candidate is armed after the step
+of the entry before. When a candidate is armed, the new term is dropped and
+P keeps its value. Once the history holds 64 sums a term is formed at every
+block, so the next one is due N entries later. The first term can never be
+dropped, because nothing is armed while P is not valid. A term due at a
+declared entry follows the same rule. The alternative, a term that waits
+until the first entry after the decision or disarm, gave the same
+statistics (9,894 against 9,893 of 9,906 at ``qam16-noisy``, equal counts
+at the other points run), but it changes D' at any entry, so a waiting and
+a newly due term could meet inside the pipeline that forms D'. Dropping
+keeps every change of P at ``k mod N = 16``.
+
 After a core reset the history is empty, P is 0 and not valid, and no
 decision is made until it is valid. The first block sum is taken at entry
 2N - 1, the eighth becomes final at entry 13N - 1, and P is valid from entry
@@ -370,7 +442,10 @@ decision is made until it is valid. The first block sum is taken at entry
 peak, at x + N - 1, falls in that time or later, so the blind zone after a core
 reset covers slips at ``x < 12N + 17`` (24,593 entries or 307 us in QPSK,
 12,305 entries or 154 us in 16QAM). The statistics report slips inside it
-apart.
+apart. From release 1.3 each sum refused before P is valid delays
+the first drift term, and the end of the blind zone, by N entries, so an
+undecided slip inside the blind zone extends it by N (or 2N when both of its
+parts are refused).
 
 At every declared entry the young sums and the history are emptied, and P
 and its validity are kept. After a carrier return the detector decides with
@@ -407,7 +482,9 @@ per entry, after A and B include entry k. ``THRESHOLD_PHASE`` is 2,048 (half
 a quadrant of mean phase step) in QPSK. In 16QAM it is 2,560 (five eighths of
 a quadrant) from release 1.1, and it was 2,048 in release 1.0. The operating
 points document derives the 16QAM value. Up to release 1.1 the state machine
-tested D, with no drift term and no valid flag.
+tested D, with no drift term and no valid flag. From release 1.3, D' of the
+entry with ``k mod N = 16`` uses the new drift term only when the state
+before this step is IDLE (see `Drift term`_).
 
 .. code-block:: text
 

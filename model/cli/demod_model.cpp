@@ -90,21 +90,33 @@ OperatingPoint point_from(const Options &options, bool qam16, int index) {
 
 // Take the model revision and the detector options of the statistics runs
 Config config_from(const Options &options, bool qam16) {
-  std::string revision = options.text("revision", "1.2");
-  if (revision != "1.0" && revision != "1.1" && revision != "1.2") fail("--revision must be 1.0, 1.1 or 1.2");
-  Config config = Config::for_variant(qam16, revision == "1.2" ? 2 : (revision == "1.1" ? 1 : 0));
+  std::string revision = options.text("revision", "1.3");
+  if (revision != "1.0" && revision != "1.1" && revision != "1.2" && revision != "1.3")
+    fail("--revision must be 1.0, 1.1, 1.2 or 1.3");
+  Config config = Config::for_variant(qam16, revision == "1.3" ? 3 : (revision == "1.2" ? 2 : (revision == "1.1" ? 1 : 0)));
   config.threshold_phase = int(options.number("threshold", config.threshold_phase));
   config.est_hold_below = int(options.number("hold-below", config.est_hold_below));
   std::string input = options.text("detector-input", "estimate");
   if (input != "estimate" && input != "channel") fail("--detector-input must be estimate or channel");
   config.detect_channel_phase = input == "channel";
+  if (config.revision >= 3) {
+    config.refuse_limit = int(options.number("refuse-limit", config.refuse_limit));
+    std::string armed = options.text("drift-armed", "drop");
+    if (armed != "wait" && armed != "drop") fail("--drift-armed must be wait or drop");
+    config.drift_drop_armed = armed == "drop";
+  }
   return config;
 }
 
 void print_config(const Config &config) {
+  static const char *const names[] = {"1.0", "1.1", "1.2", "1.3"};
   std::printf("  revision %s, THRESHOLD_PHASE %d, estimate held below %d symbols, detector fed the %s\n",
-              config.revision == 2 ? "1.2" : (config.revision ? "1.1" : "1.0"), config.threshold_phase, std::max(1, config.est_hold_below),
+              names[config.revision], config.threshold_phase, std::max(1, config.est_hold_below),
               config.detect_channel_phase ? "channel phase" : "estimate");
+  if (config.revision >= 3)
+    std::printf("  drift history refuses a final sum more than %d/16 of Q*N from the median of 5; a drift term that "
+                "meets an armed candidate %s\n",
+                config.refuse_limit, config.drift_drop_armed ? "is dropped" : "waits for IDLE");
 }
 
 // Channel phase in detector units, modulo a turn
@@ -327,6 +339,7 @@ struct ErasureOptions {
   int drop_longest = 3000;
   int declare_after = 90;         // entries of a drop before up falls
   int slips_per_drop = 4;         // injected runs, 0 for no drops
+  bool drops_at_steps = false;    // false-slip runs, a drop across every offset step
 };
 
 ErasureOptions erasures_from(const Options &options) {
@@ -339,6 +352,7 @@ ErasureOptions erasures_from(const Options &options) {
   erasures.drop_spacing = options.number("drop-spacing", erasures.drop_spacing);
   erasures.declare_after = int(options.number("declare-after", erasures.declare_after));
   erasures.slips_per_drop = int(options.number("slips-per-drop", erasures.slips_per_drop));
+  erasures.drops_at_steps = options.has("drops-at-steps");
   long long drop_length = options.number("drop-length", 0);
   if (drop_length > 0) erasures.drop_shortest = erasures.drop_longest = int(drop_length);
   if (erasures.declare_after < 0) fail("--declare-after must not be negative");
@@ -765,6 +779,9 @@ struct InjectChunk {
   long long burst_entries = 0;
   long long drops = 0;
   long long drop_entries = 0;
+  long long final_sums = 0;               // block sums that became final
+  long long refused = 0;                  // of those, left out of the drift history
+  long long refused_at_slips = 0;         // refused blocks holding an injected slip's k0_true
 };
 
 // Pause the natural-slip count across a drop and until the estimator window
@@ -836,6 +853,8 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
   std::vector<Decision> reference_all;
   std::vector<std::pair<int64_t, long long>> offset_at_kd;
   std::vector<int64_t> declaration_trigs;
+  std::vector<int64_t> refused_blocks;
+  uint64_t refused_before = 0;
   int64_t ready_from = config.revision >= 2 ? -1 : 0;
   int64_t total = first + slips * spacing + config.span_depth + 64;
   for (int64_t n = 0; n < total; ++n) {
@@ -875,6 +894,12 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
     }
     if (ready_from < 0 && injected.detector().drift_valid()) ready_from = k;
 
+    // Note each refused block of the injected run, four blocks back
+    if (injected.detector().refused_count() != refused_before) {
+      refused_before = injected.detector().refused_count();
+      refused_blocks.push_back(k / config.half_window - SlipDetector::kYoungBlocks);
+    }
+
     // Compare outputs outside the exempt region of their slip
     const OutputEntry &a = reference.output();
     const OutputEntry &b = injected.output();
@@ -894,6 +919,18 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
   result.burst_entries = erasures.burst_entries();
   result.drops = erasures.drops_done();
   result.drop_entries = erasures.drop_entries();
+  result.final_sums = injected.detector().final_count();
+  result.refused = injected.detector().refused_count();
+
+  // Count the refused blocks that hold an injected slip or follow one
+  for (int64_t block : refused_blocks) {
+    bool at_slip = false;
+    for (const Slip &slip : plan) {
+      int64_t slip_block = (slip.ks + (1 << slip.log2_ramp) / 2 - 1) / config.half_window;
+      at_slip |= block == slip_block || block == slip_block + 1;
+    }
+    result.refused_at_slips += at_slip;
+  }
 
   // Judge every slip, those in a restart zone or in the blind zone after reset apart
   for (const Slip &slip : plan) {
@@ -1003,6 +1040,9 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
     total.burst_entries += part.burst_entries;
     total.drops += part.drops;
     total.drop_entries += part.drop_entries;
+    total.final_sums += part.final_sums;
+    total.refused += part.refused;
+    total.refused_at_slips += part.refused_at_slips;
     for (int n = 0; n < 65; ++n) total.k0_error_histogram[n] += part.k0_error_histogram[n];
     for (int n = 0; n < 65; ++n) total.localized_histogram[n] += part.localized_histogram[n];
     total.longest_span = std::max(total.longest_span, part.longest_span);
@@ -1033,6 +1073,9 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
     std::printf("  before the first drift term after reset (blind zone), judged apart: %lld slips, %lld with a "
                 "decision within 32; slips decided at a declaration %lld, %lld of them within 32\n",
                 total.blind_zone, total.blind_zone_localized, total.at_declaration, total.at_declaration_localized);
+  if (config.revision >= 3)
+    std::printf("  refused block sums %lld of %lld final, %lld of them at an injected slip, %lld elsewhere\n",
+                total.refused, total.final_sums, total.refused_at_slips, total.refused - total.refused_at_slips);
   std::printf("  k0 - k0_true: mean %+.2f, range %d to %d (clipped at +-32), longest kd - k0 %lld\n",
               count ? sum / count : 0.0, low - 32, high - 32, total.longest_span);
 
@@ -1075,11 +1118,13 @@ struct FalseChunk {
   long long false_at_declaration = 0;
   long long false_after_return = 0;    // false, with k0 within 2W after a return
   long long exempt = 0;                // entries where a decision is judged apart, not false
+  long long final_sums = 0;
+  long long refused = 0;
   std::vector<std::string> events;
 };
 
-FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64_t seed, long long symbols,
-                       const ErasureOptions &erasure_options) {
+FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64_t seed, long long first_symbol,
+                       long long symbols, const ErasureOptions &erasure_options) {
   const bool qam16 = config.qam16;
   FalseChunk result;
   const int64_t window = config.detect_window;
@@ -1091,13 +1136,33 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
   NaturalSlipLabeller labels(config.half_window);
   std::vector<std::pair<int64_t, long long>> offset_at_kd;
 
-  // Drop the carrier every drop spacing entries, with up to a quarter of it of jitter
+  // Drop the carrier on a grid of the drop spacing laid over the whole run,
+  // with up to a quarter of it of jitter, so that the run holds one drop per
+  // spacing however it is split into chunks. A drop that would pass the end
+  // of the chunk is moved back to fit.
   ErasureStream erasures(erasure_options, seed);
   Random phase_step(seed ^ 0x7E7E7E7E7E7E7E7Eull);
   Random drop_jitter(seed ^ 0x3C3C3C3C3C3C3C3Cull);
   const int64_t drop_spacing = erasure_options.drop_spacing;
-  for (int64_t start = drop_spacing / 2; start + drop_spacing < symbols; start += drop_spacing)
-    erasures.add_drop(start + int64_t(drop_jitter.next() % uint64_t(drop_spacing / 4)));
+  int64_t free_from = 0;
+  if (erasure_options.drops_at_steps) {
+    // Centre a drop on every offset step instead
+    const int64_t period = point.offset_step_period;
+    if (period <= 0) fail("--drops-at-steps needs --offset-step-period");
+    for (int64_t step = period; step + erasure_options.drop_longest < symbols; step += period)
+      erasures.add_drop(step - erasure_options.drop_longest / 2);
+  } else {
+    int64_t grid = first_symbol <= drop_spacing / 2
+                       ? drop_spacing / 2
+                       : drop_spacing / 2 + (first_symbol - drop_spacing / 2 + drop_spacing - 1) / drop_spacing * drop_spacing;
+    for (; grid < first_symbol + symbols; grid += drop_spacing) {
+      int64_t start = grid - first_symbol + int64_t(drop_jitter.next() % uint64_t(drop_spacing / 4));
+      start = std::min<int64_t>(start, symbols - erasure_options.drop_longest - 2 * window);
+      if (start < free_from) continue;
+      erasures.add_drop(start);
+      free_from = start + erasure_options.drop_longest + 2 * window;
+    }
+  }
   DropTracking drop_tracking;
   int previous_fill = 0;
   std::vector<int64_t> declaration_trigs;
@@ -1128,8 +1193,16 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
     if (pipeline.decision() && pipeline.at_declaration()) declaration_trigs.push_back(pipeline.last_decision().k_trig);
     if (entry.returned) returns.push_back(k);
     result.overflow += pipeline.overflow();
+    if ((long long)pipeline.detector().refused_count() != result.refused && result.events.size() < 20) {
+      char line[160];
+      std::snprintf(line, sizeof line, "block sum of block %lld refused (seed %llu)",
+                    (long long)(k / config.half_window - SlipDetector::kYoungBlocks), (unsigned long long)seed);
+      result.events.push_back(line);
+    }
+    result.refused = (long long)pipeline.detector().refused_count();
   }
   result.symbols = symbols;
+  result.final_sums = pipeline.detector().final_count();
   result.bursts = erasures.bursts();
   result.burst_entries = erasures.burst_entries();
   result.drops = erasures.drops_done();
@@ -1203,7 +1276,8 @@ int stats_false(const Options &options, bool qam16, int point_index) {
 
   std::vector<FalseChunk> parts = run_chunks<FalseChunk>(chunks, threads, [&](int chunk) {
     long long count = symbols / chunks + (chunk < symbols % chunks ? 1 : 0);
-    return false_chunk(config, point, chunk_seed(seed, qam16, point_index, 1000 + chunk), count, erasures);
+    long long first = chunk * (symbols / chunks) + std::min<long long>(chunk, symbols % chunks);
+    return false_chunk(config, point, chunk_seed(seed, qam16, point_index, 1000 + chunk), first, count, erasures);
   });
   FalseChunk total;
   for (const FalseChunk &part : parts) {
@@ -1224,6 +1298,8 @@ int stats_false(const Options &options, bool qam16, int point_index) {
     total.false_at_declaration += part.false_at_declaration;
     total.false_after_return += part.false_after_return;
     total.exempt += part.exempt;
+    total.final_sums += part.final_sums;
+    total.refused += part.refused;
     for (const std::string &event : part.events)
       if (total.events.size() < 40) total.events.push_back(event);
   }
@@ -1235,6 +1311,8 @@ int stats_false(const Options &options, bool qam16, int point_index) {
               qam16 ? "qam16" : "qpsk", point_index, total.symbols, total.exposed, total.decisions,
               total.natural.slips, total.false_slips, bound, total.overflow);
   print_natural(total.natural);
+  if (config.revision >= 3)
+    std::printf("  refused block sums %lld of %lld final\n", total.refused, total.final_sums);
   std::printf("  entries within W of a natural slip or an excursion, where a decision is not judged: %lld (%.2f%% of the "
               "symbols); bound over the other exposed entries %.2e\n",
               total.exempt, 100.0 * double(total.exempt) / double(total.symbols),
@@ -1502,10 +1580,12 @@ void usage() {
       "residual offset every P symbols. --erasures adds erasure bursts\n"
       "and carrier drops, each drop followed by a random carrier phase step. An injected run drops the\n"
       "carrier after every --slips-per-drop slips (default 4, 0 for none). Every command that runs\n"
-      "the pipeline takes --revision 1.0|1.1|1.2 (default 1.2). stats and natural also take --threshold T\n"
+      "the pipeline takes --revision 1.0|1.1|1.2|1.3 (default 1.3). stats and natural also take --threshold T\n"
       "(THRESHOLD_PHASE), --hold-below M (symbols in the estimator window below which the estimate\n"
       "holds) and --detector-input estimate|channel, which feeds the detector the channel phase\n"
-      "instead of the estimate.\n");
+      "instead of the estimate. From revision 1.3 they take --refuse-limit S (the drift history's outlier\n"
+      "limit in sixteenths of Q*N) and --drift-armed wait|drop (what a drift term does that meets an\n"
+      "armed candidate). A false-slip run with --drops-at-steps centres a drop on every offset step.\n");
 }
 
 }  // namespace

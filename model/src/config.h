@@ -12,12 +12,15 @@ constexpr int kQam16HoldBelowRevision1 = 32;
 // QPSK estimator hold from release 1.2, in symbols of the window
 constexpr int kQpskHoldBelowRevision2 = 32;
 
-// Revision that the RTL builds, 2 for release 1.2
-constexpr int kCurrentRevision = 2;
+// Revision that the RTL builds, 3 for release 1.3
+constexpr int kCurrentRevision = 3;
+
+// Drift history refusal limit from release 1.3, in sixteenths of Q * N
+constexpr int kRefuseLimitRevision3 = 8;
 
 struct Config {
   bool qam16 = false;
-  int revision = 0;            // 0 release 1.0, 1 release 1.1, 2 release 1.2
+  int revision = 0;            // 0 release 1.0, 1 release 1.1, 2 release 1.2, 3 release 1.3
   int est_window = 64;         // L
   bool est_interpolate = false;  // interpolate between test phases (16QAM)
   int est_hold_below = 0;      // symbols in the window below which est holds
@@ -27,6 +30,11 @@ struct Config {
   int decision_delay = 16;     // G
   int live_spans = 8;
   int threshold_phase = 2048;  // T = N * THRESHOLD_PHASE
+
+  // Drift history outlier limit in sixteenths of Q * N, and whether a drift
+  // term that meets an armed candidate is dropped instead of waiting
+  int refuse_limit = 0;
+  bool drift_drop_armed = false;
 
   // Feed the detector the channel phase instead of the estimate. Statistics
   // runs use it to split the false slips between detector and estimator.
@@ -49,6 +57,12 @@ struct Config {
 
     // Release 1.2, QPSK
     if (!qam16 && revision >= 2) config.est_hold_below = kQpskHoldBelowRevision2;
+
+    // Release 1.3, both variants
+    if (revision >= 3) {
+      config.refuse_limit = kRefuseLimitRevision3;
+      config.drift_drop_armed = true;
+    }
     return config;
   }
 };

@@ -32,6 +32,11 @@ void SlipDetector::reset() {
   update_pending_ = false;
   declared_run_ = false;
   declared_ = false;
+  drift_formed_ = false;
+  drift_waiting_ = false;
+  drift_waiting_value_ = 0;
+  refused_count_ = 0;
+  final_count_ = 0;
 }
 
 namespace {
@@ -57,8 +62,24 @@ void SlipDetector::push_history(uint32_t block_sum) {
   for (int blocks = kFirstHistory, shift = 3; blocks <= kHistoryBlocks; blocks *= 2, ++shift)
     if (history_count_ == blocks) {
       drift_next_ = int32_t(history_sum_ >> shift);
-      update_pending_ = true;
+      update_pending_ = config_.revision < 3;
+      drift_formed_ = config_.revision >= 3;
     }
+}
+
+// Test a final block sum against the median of itself and its four younger
+// neighbours. It lies more than the limit above that median exactly when at
+// least three neighbours lie more than the limit below it, and the same holds
+// for below, so no sort is needed.
+bool SlipDetector::stands_out(uint32_t tested, const uint32_t *neighbours) const {
+  const int64_t limit = int64_t(config_.refuse_limit) * (kQuadrant / 16) * config_.half_window;
+  int lower = 0, higher = 0;
+  for (int n = 0; n < kMedianSums - 1; ++n) {
+    int64_t difference = int64_t(int32_t(tested)) - int64_t(int32_t(neighbours[n]));
+    lower += difference > limit;
+    higher += -difference > limit;
+  }
+  return lower >= 3 || higher >= 3;
 }
 
 int SlipDetector::correction_at(int64_t k) const {
@@ -101,6 +122,18 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
       drift_ = drift_next_;
       drift_valid_ = true;
       update_pending_ = false;
+    }
+
+    // Take a formed drift term only while no candidate is armed (release 1.3)
+    if (drift_formed_ && position == kApplyEntry) {
+      drift_waiting_ = !(armed_ && config_.drift_drop_armed);
+      drift_waiting_value_ = drift_next_;
+      drift_formed_ = false;
+    }
+    if (drift_waiting_ && !armed_) {
+      drift_ = drift_waiting_value_;
+      drift_valid_ = true;
+      drift_waiting_ = false;
     }
   } else {
     if (!erased && erasure_run_ >= kRestartRun) {
@@ -165,7 +198,20 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
   if (drift_rule && !declared_ && position == n - 1) {
     int64_t block = floor_div(k, n);
     Young &young = young_[block % kYoungBlocks];
-    if (young.valid && young.block == block - kYoungBlocks) push_history(young.sum);
+    if (young.valid && young.block == block - kYoungBlocks) {
+      uint32_t neighbours[kMedianSums - 1] = {young_[(block + 1) % kYoungBlocks].sum,
+                                              young_[(block + 2) % kYoungBlocks].sum,
+                                              young_[(block + 3) % kYoungBlocks].sum, block_sum};
+      bool refuse = config_.refuse_limit > 0 && stands_out(young.sum, neighbours);
+      ++final_count_;
+      if (refuse) {
+        ++refused_count_;
+        result.refused = true;
+        result.refused_block = young.block;
+      } else {
+        push_history(young.sum);
+      }
+    }
     young.valid = fill_ == window_;
     young.block = block;
     young.sum = block_sum;

@@ -16,6 +16,8 @@ class SlipDetector {
     bool decision = false;
     bool overflow = false;
     bool at_declaration = false;
+    bool refused = false;        // a final block sum was left out of the history
+    int64_t refused_block = 0;
     Decision accepted;
   };
 
@@ -28,6 +30,9 @@ class SlipDetector {
   static constexpr int kHistoryBlocks = 64;
   static constexpr int kFirstHistory = 8;
   static constexpr int kApplyEntry = 16;
+
+  // Block sums in the median of the outlier test, release 1.3
+  static constexpr int kMedianSums = 5;
 
   explicit SlipDetector(const Config &config);
   void reset();
@@ -52,6 +57,11 @@ class SlipDetector {
   int history_count() const { return history_count_; }
   int64_t history_sum() const { return history_sum_; }
   bool declared() const { return declared_; }
+
+  // Drift history outlier test, release 1.3
+  uint64_t refused_count() const { return refused_count_; }
+  uint64_t final_count() const { return final_count_; }
+  bool drift_waiting() const { return drift_waiting_; }
   bool window_full() const { return fill_ == window_; }
 
  private:
@@ -77,6 +87,7 @@ class SlipDetector {
   };
   void empty_history();
   void push_history(uint32_t block_sum);
+  bool stands_out(uint32_t tested, const uint32_t *neighbours) const;
   Young young_[kYoungBlocks];
   std::vector<uint32_t> history_;
   int history_count_ = 0;
@@ -88,6 +99,13 @@ class SlipDetector {
   bool update_pending_ = false;
   bool declared_run_ = false;
   bool declared_ = false;
+
+  // Drift term formed, and waiting for IDLE, release 1.3
+  bool drift_formed_ = false;
+  bool drift_waiting_ = false;
+  int32_t drift_waiting_value_ = 0;
+  uint64_t refused_count_ = 0;
+  uint64_t final_count_ = 0;
 
   std::vector<Decision> pending_;
   std::deque<int64_t> live_kd_;

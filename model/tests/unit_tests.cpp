@@ -1175,8 +1175,14 @@ void test_revisions() {
     bool qam16 = variant == 1;
     Config current = Config::for_variant(qam16);
     Config release10 = Config::for_variant(qam16, 0);
-    CHECK(current.revision == 2 && kCurrentRevision == 2 && release10.revision == 0, "default revision %d",
+    CHECK(current.revision == 3 && kCurrentRevision == 3 && release10.revision == 0, "default revision %d",
           current.revision);
+
+    // Add the outlier limit and the dropped drift term in release 1.3 only
+    Config release12_detector = Config::for_variant(qam16, 2);
+    CHECK(current.refuse_limit == kRefuseLimitRevision3 && current.drift_drop_armed &&
+              release12_detector.refuse_limit == 0 && !release12_detector.drift_drop_armed,
+          "release 1.3 refuse limit %d", current.refuse_limit);
     CHECK(release10.threshold_phase == 2048, "release 1.0 threshold %d", release10.threshold_phase);
     Config release11 = Config::for_variant(qam16, 1);
     CHECK(release11.threshold_phase == (qam16 ? kQam16ThresholdRevision1 : 2048), "release 1.1 threshold %d",
@@ -1622,6 +1628,102 @@ void test_armed_at_declaration() {
   }
 }
 
+// Release 1.3: a new drift term meets an armed candidate and is dropped
+void test_drift_dropped_while_armed() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16, 3);
+    const int64_t n = config.half_window;
+    const int64_t change = 70 * n;
+    const int64_t slip = 76 * n + 8 - n * config.threshold_phase / kQuadrant;
+    const char *name = qam16 ? "16QAM" : "QPSK";
+
+    // Raise the offset by 2/16 unit per entry at 70N, so that P moves at
+    // every block, and slip one quadrant just before a drift entry
+    DetectorDrive drive(config);
+    int64_t phase = 0;
+    int64_t changed_armed = 0, changed_elsewhere = 0, dropped = 0, taken = 0;
+    bool armed_at_slip_entry = false;
+    for (int64_t k = 0; k < 80 * n; ++k) {
+      phase += k < change ? kTenKilohertz : kTenKilohertz + 2;
+      bool armed_before = drive.detector.armed();
+      int32_t drift_before = drive.detector.drift();
+      drive.step((phase >> 4) + (k >= slip ? kQuadrant : 0));
+      bool changed = drive.detector.drift() != drift_before;
+      bool at_entry = k % n == SlipDetector::kApplyEntry && k > change + 5 * n;
+      changed_armed += changed && armed_before;
+      changed_elsewhere += changed && k % n != SlipDetector::kApplyEntry;
+      dropped += at_entry && armed_before && !changed;
+      taken += at_entry && !armed_before && changed;
+      if (k == 76 * n + SlipDetector::kApplyEntry) armed_at_slip_entry = armed_before;
+    }
+    std::printf("    %s: drift entries after the change taken %lld, dropped while armed %lld, %zu decisions\n", name,
+                (long long)taken, (long long)dropped, drive.decisions.size());
+    CHECK(armed_at_slip_entry, "%s: candidate not armed at the drift entry", name);
+    CHECK(changed_armed == 0 && changed_elsewhere == 0, "%s: P changed %lld times while armed, %lld off its entry",
+          name, (long long)changed_armed, (long long)changed_elsewhere);
+    CHECK(dropped >= 1 && taken >= 2, "%s: %lld drift terms dropped, %lld taken", name, (long long)dropped,
+          (long long)taken);
+    CHECK(drive.decisions.size() == 1 && drive.decisions[0].sign == 1 && drive.decisions[0].k0 == slip,
+          "%s: %zu decisions, first k0 %lld", name, drive.decisions.size(),
+          drive.decisions.empty() ? -1LL : (long long)drive.decisions[0].k0);
+  }
+}
+
+// Release 1.3: no final sum is refused at an offset, and the larger part of
+// a slip in the blind zone is left out of the history. The smaller part, a
+// third of Q * N here, stays in P.
+void test_refused_block_sums() {
+  for (int test = 0; test < 8; ++test) {
+    bool qam16 = (test & 1) != 0;
+    int sixteenths = (test & 2) ? -kTenKilohertz : kTenKilohertz;
+    bool with_slip = (test & 4) != 0;
+    Config config = Config::for_variant(qam16, 3);
+    const int64_t n = config.half_window;
+    const int64_t slip = 5 * n + n / 3;
+    const char *name = qam16 ? "16QAM" : "QPSK";
+    DetectorDrive drive(config);
+    int64_t first_valid = -1;
+    int32_t first_drift = 0;
+    for (int64_t k = 0; k < 20 * n; ++k) {
+      drive.step(offset_phase(0, sixteenths, k) + (with_slip && k >= slip ? kQuadrant : 0));
+      if (first_valid < 0 && drive.detector.drift_valid()) {
+        first_valid = k;
+        first_drift = drive.detector.drift();
+      }
+    }
+    const int64_t refused = int64_t(drive.detector.refused_count());
+    const int64_t expected = n * n * sixteenths / 16;
+    std::printf("    %s %+d/16%s: %lld of %llu final sums refused, P %d from 13N %+lld\n", name, sixteenths,
+                with_slip ? ", slip at 5N + N/3" : "", (long long)refused,
+                (unsigned long long)drive.detector.final_count(), first_drift, (long long)(first_valid - 13 * n));
+    const int64_t left_in = with_slip ? int64_t(kQuadrant) * (slip % n) / 8 : 0;
+    CHECK(refused == (with_slip ? 1 : 0), "%s: %lld sums refused", name, (long long)refused);
+    CHECK(first_drift == expected + left_in && first_valid == 13 * n + 16 + refused * n, "%s: P %d valid from %lld", name,
+          first_drift, (long long)first_valid);
+    CHECK(drive.decisions.empty(), "%s: %zu decisions", name, drive.decisions.size());
+  }
+
+  // Step the offset as a square wave at the input requirements' limit
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16, 3);
+    const int64_t n = config.half_window;
+    const int step = qam16 ? 13 : 8;
+    DetectorDrive drive(config);
+    int64_t phase = 0;
+    for (int64_t k = 0; k < 200 * n; ++k) {
+      phase += kTenKilohertz + ((k / (20 * n)) % 2 ? step : 0);
+      drive.step(phase >> 4);
+    }
+    std::printf("    %s square wave of %d/16 unit per entry: %llu of %llu final sums refused\n", qam16 ? "16QAM" : "QPSK",
+                step, (unsigned long long)drive.detector.refused_count(),
+                (unsigned long long)drive.detector.final_count());
+    CHECK(drive.detector.refused_count() == 0 && drive.detector.final_count() > 150, "%llu sums refused",
+          (unsigned long long)drive.detector.refused_count());
+  }
+}
+
 // Channel gain error
 
 void test_channel_gain() {
@@ -1749,6 +1851,8 @@ int main() {
       {"armed candidate at a declaration", test_armed_at_declaration},
       {"channel gain error", test_channel_gain},
       {"channel offset step", test_channel_offset_step},
+      {"drift term dropped while armed", test_drift_dropped_while_armed},
+      {"refused block sums", test_refused_block_sums},
   };
 
   int passed = 0, failed = 0;
