@@ -370,8 +370,8 @@ drift term takes effect only while no candidate is armed.
 **Outlier test.** At the last entry of block b, the sum of block b - 4 is
 tested before it enters the history. Its reference is the median M of five
 block sums: E(b - 4) itself, the young sums E(b - 3), E(b - 2) and E(b - 1)
-as they stand at that entry (corrected by every decision up to and
-including it, and by no later one), and E(b) of that entry. Every sum is
+as they stand at that entry (corrected by every decision of the entries
+before it, and not by a decision at that entry), and E(b) of that entry. Every sum is
 read as a signed 32-bit value, and the differences are exact in 33 bits.
 
 .. code-block:: text

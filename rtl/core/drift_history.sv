@@ -17,8 +17,9 @@ module drift_history import demod_pkg::*; #(
   input  logic correct_sign,
   input  logic [$clog2(N)+2:0] correct_k0, correct_trigger,
 
-  // Drift term, taken by the entry at k mod N = DRIFT_APPLY
+  // Drift term, taken or dropped by the entry at k mod N = DRIFT_APPLY
   input  logic apply,
+  input  logic drop,
   output logic pending,
   output logic [31:0] drift_step,
   output logic drift_valid
@@ -28,6 +29,9 @@ module drift_history import demod_pkg::*; #(
   localparam int SUM_BITS = 38;
   localparam int POINTER_BITS = $clog2(DRIFT_HISTORY);
   localparam int COUNT_BITS = POINTER_BITS + 1;
+
+  // A final sum more than Q * N / 2 from the median of five is refused
+  localparam logic signed [32:0] REFUSE_LIMIT = 33'(N) <<< 11;
 
   typedef logic signed [SUM_BITS-1:0] sum_t;
 
@@ -102,29 +106,81 @@ module drift_history import demod_pkg::*; #(
     if (rst) young_valid <= '0;
   end
 
-  // Push the aged block, and keep the pipeline's copy of the history sum so
-  // that a declaration in flight empties the history without losing the
-  // drift term formed before it
+  // Hold the aged block and the history state of the sampling cycle while
+  // the outlier test runs, so that a declaration during the test still
+  // forms the drift term that the push would have formed before it
+  logic [4:1] testing;
+  logic test_stale, test_full;
+  logic [31:0] test_aged, test_leaving;
+  logic [POINTER_BITS-1:0] test_pointer;
+  logic [COUNT_BITS-1:0] test_count;
+  sum_t test_sum;
+
+  always_ff @(posedge clk) begin
+    testing <= {testing[3:1], aging};
+    if (aging) begin
+      test_aged <= young[sampling_slot];
+      test_leaving <= ring[pointer];
+      test_pointer <= pointer;
+      test_full <= full_history;
+      test_count <= count_next;
+      test_sum <= sum;
+      test_stale <= declared;
+    end else if (declared) begin
+      test_stale <= 1'b1;
+    end
+    if (rst) testing <= '0;
+  end
+
+  // Compare the aged block with its four younger neighbours. Two cycles
+  // after sampling the young sums hold every correction of the decisions
+  // before the block's last entry and none of its own.
+  logic signed [32:0] neighbour_difference [YOUNG_BLOCKS];
+  logic [YOUNG_BLOCKS-1:0] lower, higher;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < YOUNG_BLOCKS; slot++) begin
+      if (testing[2]) neighbour_difference[slot] <= 33'(signed'(test_aged)) - 33'(signed'(young[slot]));
+      if (testing[3]) begin
+        lower[slot] <= neighbour_difference[slot] > REFUSE_LIMIT;
+        higher[slot] <= neighbour_difference[slot] < -REFUSE_LIMIT;
+      end
+    end
+  end
+
+  // Refuse the block when three neighbours lie beyond the limit on one side
+  function automatic logic three_of_four(input logic [3:0] bits);
+    return (bits[0] + bits[1] + bits[2] + bits[3]) >= 3;
+  endfunction
+
+  logic accepted, refused;
+
+  assign refused = three_of_four(lower) || three_of_four(higher);
+  assign accepted = testing[4] && !refused;
+
+  // Push the accepted block, and keep the pipeline's copy of the history
+  // sum so that a declaration in flight empties the history without losing
+  // the drift term formed before it
   logic push, push_stale, push_full, added, added_stale, formed, pending_next;
   logic [31:0] push_aged, push_leaving;
   logic [COUNT_BITS-1:0] push_count, added_count, formed_count;
   sum_t push_sum, added_sum, added_difference, total, formed_sum;
 
   always_ff @(posedge clk) begin
-    if (aging) ring[pointer] <= young[sampling_slot];
+    if (accepted) ring[test_pointer] <= test_aged;
   end
 
   always_ff @(posedge clk) begin
-    push <= aging;
-    push_stale <= declared;
-    push_full <= full_history;
-    push_aged <= young[sampling_slot];
-    push_leaving <= ring[pointer];
-    push_count <= count_next;
-    push_sum <= sum;
-    if (aging && !declared) begin
-      pointer <= pointer + 1'b1;
-      count <= count_next;
+    push <= accepted;
+    push_stale <= test_stale || declared;
+    push_full <= test_full;
+    push_aged <= test_aged;
+    push_leaving <= test_leaving;
+    push_count <= test_count;
+    push_sum <= test_sum;
+    if (accepted && !test_stale && !declared) begin
+      pointer <= test_pointer + 1'b1;
+      count <= test_count;
     end
     if (declared) begin
       pointer <= '0;
@@ -185,8 +241,8 @@ module drift_history import demod_pkg::*; #(
     if (apply) begin
       drift <= drift + drift_step;
       drift_valid <= 1'b1;
-      pending <= 1'b0;
     end
+    if (apply || drop) pending <= 1'b0;
     if (rst) begin
       drift <= '0;
       drift_step <= '0;

@@ -263,15 +263,24 @@ module unwrap_detector import demod_pkg::*; (
     end
   end
 
-  // Form both half-window steps from the uncorrected words, less the drift
-  // step at the entry that takes a new drift term
-  logic t_valid, t_erased, t_up, t_drift_valid;
+  // Form both half-window steps from the uncorrected words, and at the
+  // entry due a new drift term also the newer step less the drift step. The
+  // decision stage picks one, because the term is dropped while a candidate
+  // is armed.
+  logic t_valid, t_erased, t_up, t_drift_valid, t_apply;
   logic [INDEX_WIDTH-1:0] t_index;
   logic [STORE_BITS-1:0] t_phase, t_middle;
-  logic signed [31:0] t_newer, t_older;
-  logic drift_apply;
+  logic signed [31:0] t_newer, t_newer_drift, t_older;
+  logic drift_due, drift_seen;
 
-  assign drift_apply = r_valid && r_apply;
+  assign drift_due = r_valid && r_apply;
+
+  // Mark every later entry valid once the first term is due. The first term
+  // always takes effect, because nothing is armed before it.
+  always_ff @(posedge clk) begin
+    if (drift_due) drift_seen <= 1'b1;
+    if (rst) drift_seen <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     logic [STORE_BITS-1:0] middle, oldest;
@@ -283,9 +292,11 @@ module unwrap_detector import demod_pkg::*; (
     t_up <= r_up;
     t_phase <= r_phase;
     t_middle <= middle;
-    t_newer <= widen(r_phase - middle) - signed'(r_drift_step);
+    t_newer <= widen(r_phase - middle);
+    t_newer_drift <= widen(r_phase - middle) - signed'(r_drift_step);
     t_older <= widen(middle - oldest);
-    if (r_valid) t_drift_valid <= drift_valid || drift_apply;
+    t_apply <= r_apply;
+    if (r_valid) t_drift_valid <= drift_valid || drift_seen || drift_due;
     if (rst) begin
       t_valid <= 1'b0;
       t_drift_valid <= 1'b0;
@@ -293,10 +304,10 @@ module unwrap_detector import demod_pkg::*; (
   end
 
   // Take the window step
-  logic c1_valid, c1_erased, c1_up, c1_drift_valid;
+  logic c1_valid, c1_erased, c1_up, c1_drift_valid, c1_apply;
   logic [INDEX_WIDTH-1:0] c1_index;
   logic [STORE_BITS-1:0] c1_phase, c1_middle;
-  logic signed [31:0] c1_step;
+  logic signed [31:0] c1_step, c1_step_drift;
 
   always_ff @(posedge clk) begin
     c1_valid <= t_valid;
@@ -307,6 +318,8 @@ module unwrap_detector import demod_pkg::*; (
     c1_phase <= t_phase;
     c1_middle <= t_middle;
     c1_step <= t_newer - t_older;
+    c1_step_drift <= t_newer_drift - t_older;
+    c1_apply <= t_apply;
     if (rst) c1_valid <= 1'b0;
   end
 
@@ -370,8 +383,9 @@ module unwrap_detector import demod_pkg::*; (
   logic [INDEX_WIDTH-1:0] c2_index;
   logic [STORE_BITS-1:0] c2_phase, c2_middle;
   corr_t c2_entering, c2_corr_middle;
-  logic signed [31:0] c2_step;
-  logic [31:12] c2_step_decided;
+  logic signed [31:0] c2_step, c2_step_drift;
+  logic [31:12] c2_step_decided_drift;
+  logic c2_apply;
 
   always_ff @(posedge clk) begin
     c2_valid <= c1_valid;
@@ -381,7 +395,9 @@ module unwrap_detector import demod_pkg::*; (
     c2_entering <= sel_entering;
     c2_corr_middle <= sel_middle;
     c2_step <= c1_step + (32'(sel_combined) <<< 12);
-    c2_step_decided <= c1_step[31:12] + 20'((N_BITS+2)'(sel_combined) + sel_k1);
+    c2_step_drift <= c1_step_drift + (32'(sel_combined) <<< 12);
+    c2_step_decided_drift <= c1_step_drift[31:12] + 20'((N_BITS+2)'(sel_combined) + sel_k1);
+    c2_apply <= c1_apply;
     if (rst) c2_valid <= 1'b0;
   end
 
@@ -456,29 +472,49 @@ module unwrap_detector import demod_pkg::*; (
   // comparison is the sign of one sum. A wrap of D flips their top bits.
   // A new best value restarts the margin at the next entry, through a flag,
   // which keeps the restart off the path through the sums.
-  logic signed [31:0] window_sum, step, difference;
+  logic signed [31:0] window_sum, difference;
   logic signed [32:0] upper, lower, margin, margin_start;
-  logic signed [32:0] sum_wide, upper_next, lower_next, margin_next;
-  logic wrapped, margin_fresh;
+  logic margin_fresh;
 
-  // Only the whole quadrants differ, so the low bits enter the sum at once
-  assign step = {last_accepted ? c2_step_decided : c2_step[31:12], c2_step[11:0]};
-  assign sum_wide = 33'(window_sum) + 33'(step);
-  assign wrapped = sum_wide[32] != sum_wide[31];
-  assign difference = sum_wide[31:0];
-  assign upper_next = (upper + 33'(step)) ^ {wrapped, 32'd0};
-  assign lower_next = (lower + 33'(step)) ^ {wrapped, 32'd0};
+  // Take the new drift term only while no candidate is armed. The sums are
+  // formed with the step of an armed candidate, which never follows a
+  // decision and never takes the term, and with the step of an idle one,
+  // which does both. The two steps differ only at the entry due a term, so
+  // each comparison reads the sums of its own state, and only the register
+  // inputs choose, after the carry chains. Only the whole quadrants differ
+  // with a decision, so the low bits enter the idle sum at once.
+  logic drift_apply, drift_drop;
+  logic signed [31:0] idle_step, armed_step;
+  logic signed [32:0] idle_sum, armed_sum, idle_upper, idle_lower, armed_upper, armed_lower, margin_next;
+  logic idle_wrapped, armed_wrapped;
+
+  assign drift_apply = c2_valid && c2_apply && !armed;
+  assign drift_drop = c2_valid && c2_apply && armed;
+
+  assign idle_step = {last_accepted ? c2_step_decided_drift : c2_step_drift[31:12], c2_step_drift[11:0]};
+  assign armed_step = c2_step;
+
+  assign idle_sum = 33'(window_sum) + 33'(idle_step);
+  assign idle_wrapped = idle_sum[32] != idle_sum[31];
+  assign idle_upper = (upper + 33'(idle_step)) ^ {idle_wrapped, 32'd0};
+  assign idle_lower = (lower + 33'(idle_step)) ^ {idle_wrapped, 32'd0};
+
+  assign armed_sum = 33'(window_sum) + 33'(armed_step);
+  assign armed_wrapped = armed_sum[32] != armed_sum[31];
+  assign armed_upper = (upper + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
+  assign armed_lower = (lower + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
   assign margin_start = margin_fresh ? (sgn ? 33'sd0 : -33'sd1) : margin;
-  assign margin_next = (margin_start + 33'(step)) ^ {wrapped, 32'd0};
+  assign margin_next = (margin_start + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
+  assign difference = armed ? armed_sum[31:0] : idle_sum[31:0];
 
   logic [INDEX_WIDTH-1:0] best_c;
   logic ready, above, below, beyond, settled;
   logic decide, accept, arm_now, best_now;
 
   assign ready = c2_valid && c2_full;
-  assign above = !upper_next[32];
-  assign below = lower_next[32];
-  assign settled = sgn ? !lower_next[32] : upper_next[32];
+  assign above = !idle_upper[32];
+  assign below = idle_lower[32];
+  assign settled = sgn ? !armed_lower[32] : armed_upper[32];
   assign beyond = margin_next[32] ^ !sgn;
   assign arm_now = ready && !armed && (above || below);
   assign best_now = ready && armed && beyond;
@@ -519,8 +555,8 @@ module unwrap_detector import demod_pkg::*; (
   always_ff @(posedge clk) begin
     if (c2_valid) begin
       window_sum <= difference;
-      upper <= upper_next;
-      lower <= lower_next;
+      upper <= armed ? armed_upper : idle_upper;
+      lower <= armed ? armed_lower : idle_lower;
       margin <= margin_next;
       last_accepted <= accept;
       last_decision <= accept ? (sgn ? -2'sd1 : 2'sd1) : 2'sd0;
@@ -674,6 +710,7 @@ module unwrap_detector import demod_pkg::*; (
     .correct_k0(span_k0[N_BITS+2:0]),
     .correct_trigger(span_trigger),
     .apply(drift_apply),
+    .drop(drift_drop),
     .pending(drift_pending),
     .drift_step,
     .drift_valid

@@ -4,7 +4,7 @@
 # The default test drives the unwrap and slip detector from the model's
 # estimator trace. With "pipeline" it drives carrier_pipeline, estimator
 # included, with pacer entries. PIPELINE_REVISION selects the model revision
-# (default 2, release 1.2), and PIPELINE_CORE another copy of rtl/core.
+# (default 3, release 1.3), and PIPELINE_CORE another copy of rtl/core.
 set -eu
 
 case "${1:-}" in
@@ -15,7 +15,7 @@ esac
 variant=$1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 core=${PIPELINE_CORE:-$root/rtl/core}
-revision=${PIPELINE_REVISION:-2}
+revision=${PIPELINE_REVISION:-3}
 
 case "${2:-}" in
   "")
