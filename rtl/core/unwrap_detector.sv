@@ -470,10 +470,11 @@ module unwrap_detector import demod_pkg::*; (
   // D = A - B is kept with three offset copies, D - (T + 1), D + T and D
   // less the best value (less one more for a positive sign), so that every
   // comparison is the sign of one sum. A wrap of D flips their top bits.
-  // A new best value restarts the margin at the next entry, through a flag,
-  // which keeps the restart off the path through the sums.
+  // A new best value restarts the margin at the next entry, through a flag
+  // that selects after the carry chain, which keeps the restart off the
+  // path through the sums.
   logic signed [31:0] window_sum, difference;
-  logic signed [32:0] upper, lower, margin, margin_start;
+  logic signed [32:0] upper, lower, margin, margin_kept, margin_restarted;
   logic margin_fresh;
 
   // Take the new drift term only while no candidate is armed. The sums are
@@ -503,8 +504,9 @@ module unwrap_detector import demod_pkg::*; (
   assign armed_wrapped = armed_sum[32] != armed_sum[31];
   assign armed_upper = (upper + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
   assign armed_lower = (lower + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
-  assign margin_start = margin_fresh ? (sgn ? 33'sd0 : -33'sd1) : margin;
-  assign margin_next = (margin_start + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
+  assign margin_kept = (margin + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
+  assign margin_restarted = ((sgn ? 33'sd0 : -33'sd1) + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
+  assign margin_next = margin_fresh ? margin_restarted : margin_kept;
   assign difference = armed ? armed_sum[31:0] : idle_sum[31:0];
 
   logic [INDEX_WIDTH-1:0] best_c;
