@@ -136,6 +136,131 @@ each carrier into a different place (the span buffer fill and a slip span,
 an injection ramp, a clock dropout and its detector restart, the overlap of
 two spans) and compares every LLR and header flag with the model.
 
+Level control
+-------------
+
+From model revision 1.3 each carrier has a gain stage between the pacer and
+the phase estimator, so the estimator, the derotation and the demapper see
+the nominal scale whatever the level at the pins. The stage keeps the 8-bit
+width, and the capture still records the raw pacer output. The gain is set
+by a first-order loop in the log domain that measures the power after the
+gain. The host can freeze the loop or set the gain by hand through the core
+register window (words 0 to 3 of each carrier, see the interface document,
+section Core register window).
+
+Gain code and gain word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain code g is a signed 16-bit count of 1/256 dB, positive to amplify.
+Every code that the stage takes (the loop's, ``GAIN_START`` and
+``GAIN_MANUAL``) is first read as a signed 16-bit value and clamped to
+[-3,072, +3,072] (+-12 dB). The code is turned into an unsigned 14-bit gain
+word G in units of 2^-12 by two tables and one product:
+
+.. code-block:: text
+
+   h = (g + 3072 + 8) >> 4                      0 .. 384, 1/16 dB from -12 dB
+   G = (COARSE[h >> 4] * FINE[h & 15] + 32768) >> 16
+   COARSE[a] = round(4096 * 10^((a - 12)/20)),  a = 0 .. 24
+   FINE[f]   = round(65536 * 10^(f/320)),       f = 0 .. 15
+
+G is 4,096 at g = 0, so the stage is exact at 0 dB, and lies within 0.01 dB
+of the code rounded to 1/16 dB. The tables are literal constants in
+``model/src/level_control.h`` and ``rtl/core/level_control.sv``, both
+written by ``model/src/level_control_tables.py``. Running it with
+``--check`` compares both files with its output.
+
+Gain stage
+~~~~~~~~~~
+
+A real symbol (I, Q) leaves the stage as
+
+.. code-block:: text
+
+   m   = (|x| * G + 2048) >> 12
+   out = x >= 0 ? min(m, 127) : -min(m, 128)        for x = I and x = Q
+
+which is ``rsym(x * G, 12)`` saturated to [-128, 127]. An erasure leaves as
+an erasure with I = Q = 0. The ``up`` flag passes unchanged.
+
+Loop
+~~~~
+
+Only real symbols with ``up = 1`` count for the loop. They are numbered by
+their position p in the current block, p = 0 to B - 1, with B = 128. Each
+counts after its gain, with S = S + out_I^2 + out_Q^2. S starts at 0 and is
+at most 2^22. The last symbol of a block (p = B - 1) ends the block, and
+the loop then forms
+
+.. code-block:: text
+
+   top   = index of the highest set bit of S       (0 for S = 0)
+   L(S)  = 64 * top + (((S << 6) >> top) & 63)    (0 for S = 0)
+   e     = L_ref - L(S),  L_ref = 1280 (QPSK), 1296 (16QAM)
+   step  = rsym(12 * e, 1) in fast mode, rsym(12 * e, 5) otherwise,
+           clamped to [-25, +25]
+   g'    = clamp(g + step)                        the loop
+   g'    = g                                      LEVEL_CONTROL.freeze = 1
+   g'    = clamp(GAIN_MANUAL)                     LEVEL_CONTROL.manual = 1 (over freeze)
+
+L(S) is a piecewise-linear log2 of S in 1/64 octave, and L_ref is L of the
+nominal block power, 128 times 8,192 (QPSK) or 10,240 (16QAM), so the error
+e is a power ratio. One unit of e is 0.047 dB, which is 12.04 codes, so the
+loop corrects half the error per block in fast mode and a thirty-second of
+it otherwise, never more than 0.1 dB per block. S and p then return to 0.
+The new code g' is pending, and it replaces g, with its word, from the real
+symbol at p = 64 of the following block on. The symbols of a block before
+p = 64 are scaled with the code of the block before. The code that the
+``GAIN`` word reads is the code in use.
+
+Fast mode holds for the first 128 block ends after a core reset and after
+each declared loss. A block end in fast mode counts one of them down.
+
+Hold at a declared loss. Every entry with ``up = 0`` sets the loop held,
+returns p and S to 0 and sets the fast-mode count to 128 again, so the
+partial block is discarded and the code and word stay as they are. A real
+symbol with ``up = 0`` is scaled with the current word but not counted.
+The first entry with ``up = 1`` clears the hold. A pending code waits over
+the loss and is taken at p = 64 after the return.
+
+Reset and registers
+~~~~~~~~~~~~~~~~~~~
+
+A core reset sets g = 0 (G = 4,096), p = 0, S = 0, the fast-mode count to
+128, and makes ``clamp(GAIN_START)`` the pending code, so the start code
+applies from the 65th real symbol after the reset. The registers
+themselves are reset by the register reset only.
+
+``LEVEL_CONTROL`` and ``GAIN_MANUAL`` act only at block ends. The values
+used at a block end are those that the gain stage holds in the core cycle
+given in `Level control timing`_, and the model takes them from the entry
+index of the block's last real symbol (``dm_set_level_registers_from``). A
+write therefore changes the code at p = 64 of the block after the first
+block end that sees it. With manual set, the loop still counts its blocks
+and fast mode, and g' is the manual code at every block end.
+``GAIN_START`` acts only at the next core reset (``dm_set_gain_start``).
+
+Level control timing
+~~~~~~~~~~~~~~~~~~~~
+
+In the RTL (``rtl/core/level_control.sv``) every entry leaves the stage 4
+core cycles after it is presented, whatever the gaps between entries. The
+loop takes ``freeze``, ``manual`` and ``gain_manual`` in the core cycle 7
+cycles after the block's last real symbol is presented at the stage's input,
+and that block end is attributed to the entry index of that symbol. The
+pending code and word are ready at most 52 cycles after the symbol, and the
+symbol at p = 64 of the next block comes at least 65 cycles after it,
+because the pacer gives at most one entry per cycle. A simulation assertion
+in the stage checks this. ``gain_start`` is taken in the last cycle of the
+core reset.
+
+The power measure is total power, so noise adds to it. The loop settles
+with the signal below nominal by 10 log10(1 + N0/Es): 0.79 dB at 7 dB
+(qpsk-long), 0.17 dB at 14 dB (qam16-noisy) and under 0.02 dB at 25 and 30
+dB. It is not corrected. The level statistics of release 1.3 at these points,
+with the pins at 0 dB and the gain stage in the path, measure the bars and
+the BER with it.
+
 Phase estimator
 ---------------
 
@@ -728,9 +853,9 @@ empty.
    * - Receive, deskew and input FIFO
      - under 0.2 us
      - under 0.2 us
-   * - Estimator window (L/2 = 32 entries) and core pipeline
-     - about 0.6 us
+   * - Gain stage (4 cycles), estimator window (L/2 = 32 entries) and core pipeline
      - about 0.65 us
+     - about 0.7 us
    * - Span buffer (D entries at 80 MBd)
      - 102.4 us
      - 51.2 us
@@ -765,6 +890,11 @@ stage to the detector's decision path only, and the QPSK estimate hold loads the
 latency is therefore that of release 1.1 in both images: about 104 us in
 QPSK and 53 us in 16QAM. The long runs of release 1.2 measure it, and the
 README gives their figures.
+
+Release 1.3 adds the gain stage of `Level control`_ ahead of the
+estimator, 4 core cycles (44 ns) for every entry of both images. The
+latency grows by these 44 ns and stays fixed, at about 104 us in QPSK and
+53 us in 16QAM.
 
 Clock domains and resets
 ------------------------

@@ -85,14 +85,25 @@ OperatingPoint point_from(const Options &options, bool qam16, int index) {
   if (point.offset_step != 0.0 && point.offset_step_period <= 0) fail("--offset-step needs --offset-step-period");
   point.llr_scale = int(options.number("llr-scale", point.llr_scale));
   point.gain_db = options.real("gain-db", point.gain_db);
+
+  // Level steps and ramps, the ramp given in dB/s at 80 MBd
+  point.level_step_db = options.real("level-step", 0.0);
+  point.level_step_period = options.number("level-step-period", 0);
+  if (point.level_step_db != 0.0 && point.level_step_period <= 0) fail("--level-step needs --level-step-period");
+  point.level_ramp_db = options.real("level-ramp", 0.0) / 80.0e6;
+  point.level_ramp_low_db = options.real("level-low", point.gain_db);
+  point.level_ramp_high_db = options.real("level-high", point.gain_db);
+  if (point.level_ramp_db > 0.0 && point.level_ramp_low_db >= point.level_ramp_high_db)
+    fail("--level-ramp needs --level-low below --level-high");
   return point;
 }
 
 // Take the model revision and the detector options of the statistics runs
 Config config_from(const Options &options, bool qam16) {
-  std::string revision = options.text("revision", "1.2");
-  if (revision != "1.0" && revision != "1.1" && revision != "1.2") fail("--revision must be 1.0, 1.1 or 1.2");
-  Config config = Config::for_variant(qam16, revision == "1.2" ? 2 : (revision == "1.1" ? 1 : 0));
+  std::string revision = options.text("revision", "1.3");
+  if (revision != "1.0" && revision != "1.1" && revision != "1.2" && revision != "1.3")
+    fail("--revision must be 1.0, 1.1, 1.2 or 1.3");
+  Config config = Config::for_variant(qam16, revision == "1.3" ? 3 : revision == "1.2" ? 2 : (revision == "1.1" ? 1 : 0));
   config.threshold_phase = int(options.number("threshold", config.threshold_phase));
   config.est_hold_below = int(options.number("hold-below", config.est_hold_below));
   std::string input = options.text("detector-input", "estimate");
@@ -103,7 +114,7 @@ Config config_from(const Options &options, bool qam16) {
 
 void print_config(const Config &config) {
   std::printf("  revision %s, THRESHOLD_PHASE %d, estimate held below %d symbols, detector fed the %s\n",
-              config.revision == 2 ? "1.2" : (config.revision ? "1.1" : "1.0"), config.threshold_phase, std::max(1, config.est_hold_below),
+              config.revision == 3 ? "1.3" : config.revision == 2 ? "1.2" : (config.revision ? "1.1" : "1.0"), config.threshold_phase, std::max(1, config.est_hold_below),
               config.detect_channel_phase ? "channel phase" : "estimate");
 }
 
@@ -113,6 +124,11 @@ int channel_units(const ChannelSymbol &symbol) { return int(std::llround(symbol.
 void print_point(const OperatingPoint &point) {
   std::printf("  Es/N0 %.2f dB, linewidth*T %.2e, offset %.2e cycles/symbol, LLR_SCALE %d, gain error %+.2f dB\n",
               point.es_n0_db, point.linewidth_symbol, point.frequency_offset, point.llr_scale, point.gain_db);
+  if (point.level_step_period > 0)
+    std::printf("  level steps of %+.2f dB every %lld symbols\n", point.level_step_db, point.level_step_period);
+  if (point.level_ramp_db > 0.0)
+    std::printf("  level ramp of %.2f dB/s between %+.2f and %+.2f dB\n", point.level_ramp_db * 80.0e6,
+                point.level_ramp_low_db, point.level_ramp_high_db);
 }
 
 uint64_t chunk_seed(uint64_t seed, bool qam16, int point, int chunk) {
@@ -1482,6 +1498,121 @@ int command_points() {
   return 0;
 }
 
+// level, settling of the gain loop after level steps and fades
+
+struct LevelEvent {
+  int64_t entry;
+  bool fade;
+};
+
+struct LevelSettling {
+  int64_t entries = 0;  // from the event to the first block end near the final code, -1 for none
+  bool fade = false;
+  double final_code = 0.0;
+  double level_db = 0.0;
+  double spread = 0.0;  // mean square of the code about its final value
+};
+
+int command_level(const Options &options) {
+  bool qam16 = variant_of(options);
+  int point_index = point_of(options, qam16);
+  OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
+  if (!config.level_control) fail("level needs --revision 1.3");
+  long long symbols = options.number("symbols", 10000000);
+  uint64_t seed = uint64_t(options.number("seed", 1));
+  long long fade_every = options.number("fade-every", 0);
+  long long fade_length = options.number("fade-length", 80000);
+  double fade_step = options.real("fade-step", 0.0);
+  int tolerance = int(options.number("tolerance", 26));
+
+  std::printf("level: %s point %d (%s), %lld symbols\n", qam16 ? "16QAM" : "QPSK", point_index, point.name, symbols);
+  print_point(point);
+  print_config(config);
+  if (fade_every > 0)
+    std::printf("  fades of %lld entries every %lld symbols, the level stepped by %+.2f dB across each\n",
+                fade_length, fade_every, fade_step);
+
+  // Run the channel into the pipeline, with fades as erasures with up = 0
+  CarrierPipeline pipeline(config, point.llr_scale);
+  Channel channel(qam16, point, chunk_seed(seed, qam16, point_index, 0));
+  std::vector<std::pair<int64_t, int>> codes;
+  std::vector<double> levels;
+  std::vector<LevelEvent> events;
+  bool faded = false;
+  int64_t entry = 0;
+  for (long long n = 0; n < symbols; ++n) {
+    if (fade_every > 0 && n > 0 && n % fade_every == 0) {
+      for (long long m = 0; m < fade_length; ++m, ++entry) pipeline.push(true, false, 0, 0);
+      faded = !faded;
+      channel.set_gain_db(point.gain_db + (faded ? fade_step : 0.0));
+      events.push_back({entry, true});
+    }
+    if (point.level_step_period > 0 && n > 0 && n % point.level_step_period == 0) events.push_back({entry, false});
+    const ChannelSymbol &symbol = channel.next();
+    pipeline.push(false, true, symbol.i, symbol.q);
+    ++entry;
+    if (pipeline.level().position() == 0 && pipeline.level().blocks() > int64_t(codes.size())) {
+      codes.push_back({entry, pipeline.level().gain()});
+      levels.push_back(channel.level_db());
+    }
+    if (n % 50000000 == 49999999) std::printf("  %lld symbols\n", n + 1), std::fflush(stdout);
+  }
+
+  // Settle each interval against the mean code of its last quarter
+  std::vector<LevelSettling> settled;
+  events.insert(events.begin(), {0, true});
+  events.push_back({entry, false});
+  for (size_t e = 0; e + 1 < events.size(); ++e) {
+    std::vector<size_t> blocks;
+    for (size_t b = 0; b < codes.size(); ++b)
+      if (codes[b].first > events[e].entry && codes[b].first <= events[e + 1].entry) blocks.push_back(b);
+    if (blocks.size() < 8) continue;
+    double sum = 0.0;
+    size_t tail = blocks.size() - blocks.size() / 4;
+    for (size_t b = tail; b < blocks.size(); ++b) sum += codes[blocks[b]].second;
+    LevelSettling result;
+    result.fade = events[e].fade;
+    result.final_code = sum / double(blocks.size() - tail);
+    result.level_db = levels[blocks.back()];
+    result.entries = -1;
+    for (size_t b : blocks)
+      if (std::fabs(codes[b].second - result.final_code) <= tolerance) {
+        result.entries = codes[b].first - events[e].entry;
+        break;
+      }
+    for (size_t b = tail; b < blocks.size(); ++b)
+      result.spread += std::pow(codes[blocks[b]].second - result.final_code, 2.0) / double(blocks.size() - tail);
+    settled.push_back(result);
+  }
+
+  // Report the start, the steps and the returns apart
+  const char *kinds[3] = {"after the reset", "after a step", "after a return"};
+  for (int kind = 0; kind < 3; ++kind) {
+    int64_t worst = 0;
+    double mean = 0.0;
+    int count = 0;
+    double worst_error = 0.0;
+    double spread = 0.0;
+    for (size_t e = 0; e < settled.size(); ++e) {
+      int this_kind = e == 0 ? 0 : (settled[e].fade ? 2 : 1);
+      if (this_kind != kind) continue;
+      if (settled[e].entries < 0) fail("an interval never came within the tolerance of its final code");
+      worst = std::max(worst, settled[e].entries);
+      spread = std::max(spread, std::sqrt(settled[e].spread) / 256.0);
+      mean += double(settled[e].entries);
+      worst_error = std::max(worst_error, std::fabs(settled[e].final_code / 256.0 + settled[e].level_db));
+      ++count;
+    }
+    if (count == 0) continue;
+    std::printf("RESULT level variant=%s point=%d %s: %d events, settled within %.2f dB in %.0f entries mean, "
+                "%lld worst (%.1f us), final gain plus level within %.3f dB, gain rms about it %.3f dB\n",
+                qam16 ? "qam16" : "qpsk", point_index, kinds[kind], count, tolerance / 256.0, mean / count,
+                (long long)worst, double(worst) / 80.0, worst_error, spread);
+  }
+  return 0;
+}
+
 void usage() {
   std::printf(
       "usage: demod_model COMMAND [options]\n"
@@ -1495,14 +1626,18 @@ void usage() {
       "        [--drop-spacing N] [--drop-length N] [--declare-after N] [--slips-per-drop N]]\n"
       "  natural --variant V --point P [--symbols N] [--first-seed S] [--seeds N] [--threads T]\n"
       "  rises --variant qam16 --point P|all [--symbols N] [--chunks C] [--threads T] [--seed S]\n"
+      "  level --variant V --point P [--symbols N] [--seed S] [--fade-every N --fade-length N --fade-step DB]\n"
+      "        [--tolerance CODES]   settling of the gain loop after the reset, level steps and fades\n"
       "V is qpsk or qam16. ber, scale, stats, natural and rises also take --es-n0 DB, --linewidth X and\n"
       "--offset F, which replace the table's figures for margin runs, and --gain-db G, a level error\n"
       "on the received symbol ahead of the input rounding (default 0). --offset-step F2 with\n"
       "--offset-step-period P adds F2 to the offset in every other period of P symbols, a step of the\n"
-      "residual offset every P symbols. --erasures adds erasure bursts\n"
+      "residual offset every P symbols. --level-step X with --level-step-period P adds X dB to the level\n"
+      "in every other period of P symbols, and --level-ramp R (dB/s) with --level-low A --level-high B\n"
+      "ramps the level down and up between A and B dB. --erasures adds erasure bursts\n"
       "and carrier drops, each drop followed by a random carrier phase step. An injected run drops the\n"
       "carrier after every --slips-per-drop slips (default 4, 0 for none). Every command that runs\n"
-      "the pipeline takes --revision 1.0|1.1|1.2 (default 1.2). stats and natural also take --threshold T\n"
+      "the pipeline takes --revision 1.0|1.1|1.2|1.3 (default 1.3). stats and natural also take --threshold T\n"
       "(THRESHOLD_PHASE), --hold-below M (symbols in the estimator window below which the estimate\n"
       "holds) and --detector-input estimate|channel, which feeds the detector the channel phase\n"
       "instead of the estimate.\n");
@@ -1525,6 +1660,7 @@ int main(int argc, char **argv) {
   if (command == "stats") return command_stats(options);
   if (command == "natural") return command_natural(options);
   if (command == "rises") return command_rises(options);
+  if (command == "level") return command_level(options);
   usage();
   return 2;
 }

@@ -14,6 +14,13 @@ void  dm_destroy(void *h);
 void  dm_set_llr_scale(void *h, int llr_scale);
 /* Scale from entry index (low 32 bits) on, up to D - 1 entries back; 0 if further back */
 int   dm_set_llr_scale_from(void *h, unsigned index, int llr_scale);
+/* LEVEL_CONTROL (bit 0 freeze, bit 1 manual) and GAIN_MANUAL used by the block
+   ends of entry index (low 32 bits) and later; 0 if index lies before the last entry */
+int   dm_set_level_registers_from(void *h, unsigned index, int level_control, int gain_manual);
+/* GAIN_START of the next reset */
+void  dm_set_gain_start(void *h, int gain_start);
+/* Live gain code [15:0], fast mode bit 16, held bit 17, as the GAIN word */
+int   dm_gain(void *h);
 /* Reset, and number the first entry after every reset start instead of 0 */
 void  dm_set_index_start(void *h, unsigned start);
 void  dm_set_inject(void *h, unsigned index, int sign, int log2_ramp);

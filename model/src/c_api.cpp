@@ -27,6 +27,25 @@ int dm_set_llr_scale_from(void *h, unsigned index, int llr_scale) {
   return pipeline->set_llr_scale_from(pipeline->index_near(index), llr_scale) ? 1 : 0;
 }
 
+int dm_set_level_registers_from(void *h, unsigned index, int level_control, int gain_manual) {
+  CarrierPipeline *pipeline = static_cast<CarrierPipeline *>(h);
+  int64_t reference = pipeline->entries();
+  int64_t entry = reference + int32_t(index - uint32_t(reference));
+  demod::LevelRegisters registers;
+  registers.freeze = (level_control & 1) != 0;
+  registers.manual = (level_control & 2) != 0;
+  registers.gain_manual = gain_manual;
+  pipeline->set_level_registers_from(entry, registers);
+  return entry >= reference - 1 ? 1 : 0;
+}
+
+void dm_set_gain_start(void *h, int gain_start) { static_cast<CarrierPipeline *>(h)->set_gain_start(gain_start); }
+
+int dm_gain(void *h) {
+  const demod::LevelControl &level = static_cast<CarrierPipeline *>(h)->level();
+  return (level.gain() & 0xFFFF) | (level.fast() ? 1 << 16 : 0) | (level.held() ? 1 << 17 : 0);
+}
+
 void dm_set_index_start(void *h, unsigned start) { static_cast<CarrierPipeline *>(h)->set_index_start(start); }
 
 void dm_set_inject(void *h, unsigned index, int sign, int log2_ramp) {

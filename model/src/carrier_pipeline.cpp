@@ -12,6 +12,7 @@ int pack_llrs(int a, int b, int c, int d) {
 CarrierPipeline::CarrierPipeline(const Config &config, int llr_scale)
     : config_(config),
       llr_scale_(llr_scale & 255),
+      level_(config.qam16),
       demap_inputs_(config.span_depth),
       estimator_(config),
       detector_(config),
@@ -56,6 +57,8 @@ bool CarrierPipeline::set_llr_scale_from(int64_t index, int llr_scale) {
 void CarrierPipeline::reset() {
   scale_pending_ = false;
   last_index_ = start_ - 1;
+  entry_index_ = start_;
+  level_.reset();
   estimator_.reset();
   injection_.reset();
   unwrap_.reset();
@@ -82,6 +85,10 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   entry.i = erased ? 0 : i;
   entry.q = erased ? 0 : q;
   entry.channel_phase = channel_phase;
+
+  // Gain stage
+  if (config_.level_control) level_.apply(entry_index_, entry);
+  ++entry_index_;
 
   // Phase estimator
   result_ = SlipDetector::Result();

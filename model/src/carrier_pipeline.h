@@ -7,6 +7,7 @@
 #include "config.h"
 #include "derotate_demap.h"
 #include "entry.h"
+#include "level_control.h"
 #include "phase_estimator.h"
 #include "slip_detector.h"
 #include "slip_injection.h"
@@ -68,6 +69,15 @@ class CarrierPipeline {
   // Nearest 64-bit index with the given low 32 bits
   int64_t index_near(uint32_t index) const;
 
+  // Level registers used by the block ends of entry index and later, and
+  // the start code of the next reset
+  void set_level_registers_from(int64_t index, const LevelRegisters &registers) {
+    level_.set_registers_from(index, registers);
+  }
+  void set_gain_start(int code) { level_.set_gain_start(code); }
+  const LevelControl &level() const { return level_; }
+  int64_t entries() const { return entry_index_; }
+
   void set_inject(uint32_t index, int sign, int log2_ramp) { injection_.arm(index, sign, log2_ramp); }
   void push(bool erased, bool up, int i, int q, int channel_phase = 0);
   int trace(int field) const;
@@ -108,6 +118,8 @@ class CarrierPipeline {
   int64_t scale_from_ = 0;
   int scale_next_ = 0;
   int64_t last_index_ = -1;
+  int64_t entry_index_ = 0;
+  LevelControl level_;
   std::vector<DemapInput> demap_inputs_;
   PhaseEstimator estimator_;
   SlipInjection injection_;

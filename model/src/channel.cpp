@@ -87,11 +87,13 @@ Channel::Channel(bool qam16, const OperatingPoint &point, uint64_t seed)
   noise_sigma_ = std::isinf(point_.es_n0_db) ? 0.0 : std::sqrt(symbol_energy(qam16) / (2.0 * es_n0));
   phase_step_sigma_ = std::sqrt(2.0 * M_PI * point_.linewidth_symbol);
   set_gain_db(point_.gain_db);
+  ramp_db_ = point_.level_ramp_high_db;
   phase_ = 2.0 * M_PI * random_.uniform();
 }
 
 void Channel::set_gain_db(double gain_db) {
   point_.gain_db = gain_db;
+  level_db_ = gain_db;
   gain_ = std::pow(10.0, gain_db / 20.0);
 }
 
@@ -120,6 +122,28 @@ const ChannelSymbol &Channel::next() {
   if (noise_sigma_ > 0.0) {
     i += noise_sigma_ * random_.gaussian();
     q += noise_sigma_ * random_.gaussian();
+  }
+
+  // Step the level every period, and ramp it between its two limits
+  bool level_moves = false;
+  if (point_.level_step_period > 0 && level_symbols_++ % point_.level_step_period == 0 && level_symbols_ > 1) {
+    level_stepped_ = !level_stepped_;
+    level_moves = true;
+  }
+  if (point_.level_ramp_db > 0.0) {
+    ramp_db_ += ramp_direction_ * point_.level_ramp_db;
+    if (ramp_db_ <= point_.level_ramp_low_db) {
+      ramp_db_ = point_.level_ramp_low_db;
+      ramp_direction_ = 1.0;
+    } else if (ramp_db_ >= point_.level_ramp_high_db) {
+      ramp_db_ = point_.level_ramp_high_db;
+      ramp_direction_ = -1.0;
+    }
+    level_moves = true;
+  }
+  if (level_moves) {
+    level_db_ = (point_.level_ramp_db > 0.0 ? ramp_db_ : point_.gain_db) + (level_stepped_ ? point_.level_step_db : 0.0);
+    gain_ = std::pow(10.0, level_db_ / 20.0);
   }
 
   // Apply the level error, exactly 1 at 0 dB

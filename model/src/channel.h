@@ -29,6 +29,11 @@ struct OperatingPoint {
   double gain_db = 0.0;      // front-end level error
   double offset_step = 0.0;  // added to the offset in every other period
   long long offset_step_period = 0;
+  double level_step_db = 0.0;        // added to the level in every other period
+  long long level_step_period = 0;
+  double level_ramp_db = 0.0;        // dB per symbol, a triangle between the two levels
+  double level_ramp_low_db = 0.0;
+  double level_ramp_high_db = 0.0;
 };
 
 int operating_point_count(bool qam16);
@@ -72,6 +77,9 @@ class Channel {
   void set_gain_db(double gain_db);
   double gain_db() const { return point_.gain_db; }
 
+  // Level of the last symbol, with its steps and ramp
+  double level_db() const { return level_db_; }
+
  private:
   bool qam16_;
   OperatingPoint point_;
@@ -83,6 +91,11 @@ class Channel {
   double phase_;  // radians
   long long symbols_ = 0;
   bool stepped_ = false;
+  long long level_symbols_ = 0;
+  bool level_stepped_ = false;
+  double level_db_ = 0.0;
+  double ramp_db_ = 0.0;
+  double ramp_direction_ = -1.0;
   ChannelSymbol symbol_;
 };
 

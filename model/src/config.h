@@ -12,12 +12,12 @@ constexpr int kQam16HoldBelowRevision1 = 32;
 // QPSK estimator hold from release 1.2, in symbols of the window
 constexpr int kQpskHoldBelowRevision2 = 32;
 
-// Revision that the RTL builds, 2 for release 1.2
-constexpr int kCurrentRevision = 2;
+// Revision that the RTL builds, 3 for release 1.3
+constexpr int kCurrentRevision = 3;
 
 struct Config {
   bool qam16 = false;
-  int revision = 0;            // 0 release 1.0, 1 release 1.1, 2 release 1.2
+  int revision = 0;            // 0 release 1.0, 1 release 1.1, 2 release 1.2, 3 release 1.3
   int est_window = 64;         // L
   bool est_interpolate = false;  // interpolate between test phases (16QAM)
   int est_hold_below = 0;      // symbols in the window below which est holds
@@ -31,6 +31,9 @@ struct Config {
   // Feed the detector the channel phase instead of the estimate. Statistics
   // runs use it to split the false slips between detector and estimator.
   bool detect_channel_phase = false;
+
+  // Gain stage and level loop ahead of the estimator, from release 1.3
+  bool level_control = false;
 
   static Config for_variant(bool qam16, int revision = kCurrentRevision) {
     Config config;
@@ -49,6 +52,9 @@ struct Config {
 
     // Release 1.2, QPSK
     if (!qam16 && revision >= 2) config.est_hold_below = kQpskHoldBelowRevision2;
+
+    // Release 1.3, both variants
+    config.level_control = revision >= 3;
     return config;
   }
 };

@@ -213,6 +213,7 @@ void test_estimator_alignment() {
   for (int variant = 0; variant < 2; ++variant) {
     bool qam16 = variant == 1;
     Config config = Config::for_variant(qam16);
+    config.level_control = false;
     double phase = 700.0;
     std::vector<Symbol> symbols = phase_symbols(qam16, std::vector<double>(400, phase), 3);
     CarrierPipeline pipeline(config, 16);
@@ -1175,8 +1176,9 @@ void test_revisions() {
     bool qam16 = variant == 1;
     Config current = Config::for_variant(qam16);
     Config release10 = Config::for_variant(qam16, 0);
-    CHECK(current.revision == 2 && kCurrentRevision == 2 && release10.revision == 0, "default revision %d",
+    CHECK(current.revision == 3 && kCurrentRevision == 3 && release10.revision == 0, "default revision %d",
           current.revision);
+    CHECK(current.level_control && !Config::for_variant(qam16, 2).level_control, "level control from release 1.3");
     CHECK(release10.threshold_phase == 2048, "release 1.0 threshold %d", release10.threshold_phase);
     Config release11 = Config::for_variant(qam16, 1);
     CHECK(release11.threshold_phase == (qam16 ? kQam16ThresholdRevision1 : 2048), "release 1.1 threshold %d",
@@ -1711,6 +1713,158 @@ void test_channel_offset_step() {
   CHECK(wrong == 0, "%lld of 999 phase steps differ from the stepped offset", wrong);
 }
 
+
+// Level control
+
+void test_level_arithmetic() {
+  // Compare the tables with their formulas
+  for (int a = 0; a < 25; ++a)
+    CHECK(LevelControl::kCoarse[a] == int(std::lround(4096.0 * std::pow(10.0, (a - 12) / 20.0))), "coarse %d", a);
+  for (int f = 0; f < 16; ++f)
+    CHECK(LevelControl::kFine[f] == int(std::lround(65536.0 * std::pow(10.0, f / 320.0))), "fine %d", f);
+
+  // Keep every gain word within 0.01 dB of its code, rounded to 1/16 dB
+  CHECK(LevelControl::word_of(0) == 4096, "word of 0 dB %d", LevelControl::word_of(0));
+  double worst = 0.0;
+  for (int code = -LevelControl::kGainLimit; code <= LevelControl::kGainLimit; ++code) {
+    double steps = std::floor((code + LevelControl::kGainLimit + 8) / 16.0);
+    double exact = 20.0 * std::log10(LevelControl::word_of(code) / 4096.0);
+    worst = std::max(worst, std::fabs(exact - (steps * 16.0 - LevelControl::kGainLimit) / 256.0));
+  }
+  CHECK(worst < 0.01, "word off its code by %.4f dB", worst);
+  CHECK(LevelControl::clamp_code(0x8000) == -3072 && LevelControl::clamp_code(5000) == 3072 &&
+            LevelControl::clamp_code(0xFF00) == -256,
+        "code clamp");
+
+  // Round half away from zero and saturate to the 8-bit input
+  CHECK(LevelControl::scale(1, 6144) == 2 && LevelControl::scale(-1, 6144) == -2, "half rounds away");
+  CHECK(LevelControl::scale(127, 4096) == 127 && LevelControl::scale(-128, 4096) == -128, "unity");
+  CHECK(LevelControl::scale(100, 16306) == 127 && LevelControl::scale(-100, 16306) == -128, "saturation");
+  for (int x = -128; x < 128; ++x) CHECK(LevelControl::scale(x, 4096) == x, "unity at %d", x);
+
+  // Take the log at powers of two and between them
+  CHECK(LevelControl::log_of(0) == 0 && LevelControl::log_of(1) == 0 && LevelControl::log_of(2) == 64, "log low");
+  CHECK(LevelControl::log_of(128 * 8192) == LevelControl::reference_log(false), "QPSK reference");
+  CHECK(LevelControl::log_of(128 * 10240) == LevelControl::reference_log(true), "16QAM reference");
+  CHECK(LevelControl::log_of(3 << 20) == 64 * 21 + 32, "log of 3 * 2^20 %d", LevelControl::log_of(3 << 20));
+  CHECK(LevelControl::step_of(1000, true) == 25 && LevelControl::step_of(-1000, false) == -25, "step limit");
+  CHECK(LevelControl::step_of(1, false) == 0 && LevelControl::step_of(2, false) == 1 && LevelControl::step_of(1, true) == 6,
+        "small steps");
+}
+
+// Run QPSK points of one scale through the stage and return the codes at block ends
+std::vector<int> level_codes(LevelControl &level, int amplitude, int blocks, int64_t &index) {
+  std::vector<int> codes;
+  uint64_t random = 12345;
+  while (int(codes.size()) < blocks) {
+    random = random * 6364136223846793005ull + 1442695040888963407ull;
+    PacerEntry entry;
+    entry.erased = false;
+    entry.up = true;
+    entry.i = (random >> 40) & 1 ? amplitude : -amplitude;
+    entry.q = (random >> 41) & 1 ? amplitude : -amplitude;
+    if (level.apply(index++, entry)) codes.push_back(level.gain());
+  }
+  return codes;
+}
+
+void test_level_loop() {
+  // Acquire a level 6 dB low in fast mode, never above 25 codes a block
+  LevelControl level(false);
+  int64_t index = 0;
+  std::vector<int> codes = level_codes(level, 32, 200, index);
+  int largest = 0;
+  for (size_t n = 1; n < codes.size(); ++n) largest = std::max(largest, std::abs(codes[n] - codes[n - 1]));
+  CHECK(largest <= LevelControl::kStepLimit, "step of %d codes", largest);
+  CHECK(std::abs(codes.back() - 1541) <= 24, "code %d after 200 blocks at -6 dB", codes.back());
+  CHECK(!level.fast(), "fast mode after 200 blocks");
+  std::printf("    QPSK at -6.02 dB: code %d after 64 blocks, %d after 200\n", codes[63], codes.back());
+
+  // Apply a new code from block position 64
+  LevelControl step(false);
+  index = 0;
+  PacerEntry entry;
+  entry.erased = false;
+  entry.up = true;
+  int seen_word_change = -1;
+  for (int n = 0; n < 2 * LevelControl::kBlock; ++n) {
+    entry.i = 20;
+    entry.q = -20;
+    int before = step.gain_word();
+    step.apply(index++, entry);
+    if (step.gain_word() != before && seen_word_change < 0) seen_word_change = n;
+  }
+  CHECK(seen_word_change == LevelControl::kBlock + LevelControl::kApplyAt, "new word at entry %d", seen_word_change);
+
+  // Hold through a declared loss, and acquire in fast mode after it
+  int held_code = level.gain();
+  entry.erased = true;
+  entry.up = false;
+  for (int n = 0; n < 1000; ++n) level.apply(index++, entry);
+  CHECK(level.held() && level.fast() && level.gain() == held_code && level.position() == 0, "hold at a loss");
+  codes = level_codes(level, 64, 100, index);
+  CHECK(!level.held() && std::abs(codes.back()) <= 24, "code %d after the return to nominal", codes.back());
+}
+
+void test_level_registers() {
+  // Freeze and manual from an entry, start code after a reset
+  LevelControl level(false);
+  level.set_gain_start(-512);
+  level.reset();
+  int64_t index = 0;
+  std::vector<int> codes = level_codes(level, 64, 1, index);
+  CHECK(level.gain() == -512, "start code %d", level.gain());
+  CHECK(level.gain_word() == LevelControl::word_of(-512), "start word");
+
+  LevelRegisters frozen;
+  frozen.freeze = true;
+  level.set_registers_from(index + 10, frozen);
+  codes = level_codes(level, 64, 5, index);
+  CHECK(codes[1] == codes[0] && codes[4] == codes[0] && codes[0] != -512, "frozen codes %d %d", codes[0], codes[4]);
+
+  LevelRegisters manual;
+  manual.manual = true;
+  manual.gain_manual = 0x0200;
+  level.set_registers_from(index + LevelControl::kBlock - 1, manual);
+  codes = level_codes(level, 64, 3, index);
+  CHECK(codes[0] != 512 && codes[1] == 512 && codes[2] == 512, "manual codes %d %d %d", codes[0], codes[1], codes[2]);
+  CHECK(level.gain() == 512, "manual code live %d", level.gain());
+
+  // Leave the pipeline of revision 1.2 without a gain stage
+  CarrierPipeline before(Config::for_variant(true, 2), 16);
+  for (int n = 0; n < 1000; ++n) before.push(false, true, 10, 10);
+  CHECK(before.level().blocks() == 0, "revision 1.2 ran the loop");
+}
+
+void test_channel_level_steps() {
+  OperatingPoint point = operating_point(false, 0);
+  point.es_n0_db = INFINITY;
+  point.linewidth_symbol = 0.0;
+  point.frequency_offset = 0.0;
+  point.level_step_db = 2.0;
+  point.level_step_period = 100;
+  Channel stepped(false, point, 7);
+  for (int n = 0; n < 400; ++n) {
+    stepped.next();
+    double expected = (n / 100) % 2 ? 2.0 : 0.0;
+    CHECK(stepped.level_db() == expected, "level %.2f at symbol %d", stepped.level_db(), n);
+  }
+
+  point.level_step_period = 0;
+  point.level_ramp_db = 0.01;
+  point.level_ramp_low_db = -1.0;
+  point.level_ramp_high_db = 0.0;
+  Channel ramped(false, point, 7);
+  double lowest = 0.0, highest = -10.0;
+  for (int n = 0; n < 400; ++n) {
+    ramped.next();
+    lowest = std::min(lowest, ramped.level_db());
+    highest = std::max(highest, ramped.level_db());
+    if (n == 49) CHECK(std::fabs(ramped.level_db() + 0.5) < 1e-9, "ramp at 50 symbols %.3f", ramped.level_db());
+  }
+  CHECK(std::fabs(lowest + 1.0) < 1e-9 && highest > -0.02, "ramp range %.3f to %.3f", lowest, highest);
+}
+
 }  // namespace
 
 int main() {
@@ -1749,6 +1903,10 @@ int main() {
       {"armed candidate at a declaration", test_armed_at_declaration},
       {"channel gain error", test_channel_gain},
       {"channel offset step", test_channel_offset_step},
+      {"level control arithmetic", test_level_arithmetic},
+      {"level loop, hold and fast mode", test_level_loop},
+      {"level registers from an entry", test_level_registers},
+      {"channel level steps and ramp", test_channel_level_steps},
   };
 
   int passed = 0, failed = 0;

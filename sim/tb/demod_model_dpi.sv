@@ -14,6 +14,10 @@ package demod_model_dpi;
   import "DPI-C" function int dm_phase(input chandle h);
   import "DPI-C" function int dm_correction(input chandle h);
   import "DPI-C" function int dm_revision(input chandle h);
+  import "DPI-C" function int dm_set_level_registers_from(input chandle h, input int unsigned index,
+                                                          input int level_control, input int gain_manual);
+  import "DPI-C" function void dm_set_gain_start(input chandle h, input int gain_start);
+  import "DPI-C" function int dm_gain(input chandle h);
 
   import "DPI-C" function chandle dm_channel_create(input int qam16, input int operating_point,
                                                     input int unsigned seed);
