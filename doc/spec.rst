@@ -208,9 +208,9 @@ nominal block power, 128 times 8,192 (QPSK) or 10,240 (16QAM), so the error
 e is a power ratio. One unit of e is 0.047 dB, which is 12.04 codes, so the
 loop corrects half the error per block in fast mode and a thirty-second of
 it otherwise, never more than 0.1 dB per block. S and p then return to 0.
-The new code g' is pending, and it replaces g, with its word, from the real
-symbol at p = 64 of the following block on. The symbols of a block before
-p = 64 are scaled with the code of the block before. The code that the
+The new code g' is pending, and it replaces g, with its word, for every
+entry after the real symbol at p = 63 of the following block. The symbols
+of a block up to p = 63 are scaled with the code of the block before. The code that the
 ``GAIN`` word reads is the code in use.
 
 Fast mode holds for the first 128 block ends after a core reset and after
@@ -221,7 +221,7 @@ returns p and S to 0 and sets the fast-mode count to 128 again, so the
 partial block is discarded and the code and word stay as they are. A real
 symbol with ``up = 0`` is scaled with the current word but not counted.
 The first entry with ``up = 1`` clears the hold. A pending code waits over
-the loss and is taken at p = 64 after the return.
+the loss and is taken after the symbol at p = 63 after the return.
 
 Reset and registers
 ~~~~~~~~~~~~~~~~~~~
@@ -235,8 +235,8 @@ themselves are reset by the register reset only.
 used at a block end are those that the gain stage holds in the core cycle
 given in `Level control timing`_, and the model takes them from the entry
 index of the block's last real symbol (``dm_set_level_registers_from``). A
-write therefore changes the code at p = 64 of the block after the first
-block end that sees it. With manual set, the loop still counts its blocks
+write therefore changes the code after p = 63 of the block that follows
+the first block end that sees it. With manual set, the loop still counts its blocks
 and fast mode, and g' is the manual code at every block end.
 ``GAIN_START`` acts only at the next core reset (``dm_set_gain_start``).
 
@@ -249,7 +249,7 @@ loop takes ``freeze``, ``manual`` and ``gain_manual`` in the core cycle 7
 cycles after the block's last real symbol is presented at the stage's input,
 and that block end is attributed to the entry index of that symbol. The
 pending code and word are ready at most 52 cycles after the symbol, and the
-symbol at p = 64 of the next block comes at least 65 cycles after it,
+symbol at p = 63 of the next block comes at least 64 cycles after it,
 because the pacer gives at most one entry per cycle. A simulation assertion
 in the stage checks this. ``gain_start`` is taken in the last cycle of the
 core reset.

@@ -88,6 +88,11 @@ Channel::Channel(bool qam16, const OperatingPoint &point, uint64_t seed)
   phase_step_sigma_ = std::sqrt(2.0 * M_PI * point_.linewidth_symbol);
   set_gain_db(point_.gain_db);
   ramp_db_ = point_.level_ramp_high_db;
+  if (point_.level_ramp_db > 0.0) {
+    // Start each seed's ramp at its own level and direction
+    ramp_db_ = point_.level_ramp_low_db + random_.uniform() * (point_.level_ramp_high_db - point_.level_ramp_low_db);
+    ramp_direction_ = random_.uniform() < 0.5 ? -1.0 : 1.0;
+  }
   phase_ = 2.0 * M_PI * random_.uniform();
 }
 
@@ -137,6 +142,11 @@ const ChannelSymbol &Channel::next() {
       ramp_direction_ = 1.0;
     } else if (ramp_db_ >= point_.level_ramp_high_db) {
       ramp_db_ = point_.level_ramp_high_db;
+  if (point_.level_ramp_db > 0.0) {
+    // Start each seed's ramp at its own level and direction
+    ramp_db_ = point_.level_ramp_low_db + random_.uniform() * (point_.level_ramp_high_db - point_.level_ramp_low_db);
+    ramp_direction_ = random_.uniform() < 0.5 ? -1.0 : 1.0;
+  }
       ramp_direction_ = -1.0;
     }
     level_moves = true;

@@ -81,18 +81,19 @@ bool LevelControl::apply(int64_t index, PacerEntry &entry) {
   held_ = false;
   if (entry.erased) return false;
 
-  // Switch to the new code inside the block
+  // Scale and measure
+  entry.i = scale(entry.i, word_);
+  entry.q = scale(entry.q, word_);
+  sum_ += entry.i * entry.i + entry.q * entry.q;
+  ++position_;
+
+  // Switch to the new code for the entries after this one
   if (position_ == kApplyAt && has_next_) {
     code_ = next_code_;
     word_ = word_of(code_);
     has_next_ = false;
   }
-
-  // Scale and measure
-  entry.i = scale(entry.i, word_);
-  entry.q = scale(entry.q, word_);
-  sum_ += entry.i * entry.i + entry.q * entry.q;
-  if (++position_ < kBlock) return false;
+  if (position_ < kBlock) return false;
 
   // Update the loop at the block end
   last_error_ = reference_log(qam16_) - log_of(sum_);

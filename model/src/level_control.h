@@ -17,7 +17,7 @@ struct LevelRegisters {
 class LevelControl {
  public:
   static constexpr int kBlock = 128;          // real symbols per loop update
-  static constexpr int kApplyAt = 64;         // block position at which a new code applies
+  static constexpr int kApplyAt = 64;         // real symbols of a block after which a new code applies
   static constexpr int kFastBlocks = 128;     // blocks of fast mode after a reset or a return
   static constexpr int kStepLimit = 25;       // codes per update (0.1 dB)
   static constexpr int kGainLimit = 3072;     // codes (12 dB)
