@@ -245,9 +245,9 @@ Level control timing
 
 In the RTL (``rtl/core/level_control.sv``) every entry leaves the stage 4
 core cycles after it is presented, whatever the gaps between entries. The
-loop takes ``freeze``, ``manual`` and ``gain_manual`` in the core cycle 7
-cycles after the block's last real symbol is presented at the stage's input,
-and that block end is attributed to the entry index of that symbol. The
+loop takes ``freeze``, ``manual`` and ``gain_manual`` in the core cycle in
+which the block's last real symbol is presented at the stage's input, so
+that block end belongs to the entry index of that symbol. The
 pending code and word are ready at most 52 cycles after the symbol, and the
 symbol at p = 63 of the next block comes at least 64 cycles after it,
 because the pacer gives at most one entry per cycle. A simulation assertion

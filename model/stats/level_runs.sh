@@ -58,7 +58,7 @@ for variant in qpsk qam16; do
   base="--variant $variant --point $point"
 
   # BER at 0 dB and across the range, the loop's own 0 dB against release 1.2
-  for gain in 0 -12 -11 -10 -9 -8 -6 -4 -2 -1 0.5 1 1.5 2; do
+  for gain in 0 -20 -18 -16 -14 -13 -12 -11 -10 -9 -8 -6 -4 -2 -1 0.5 1 1.5 2 2.5 3; do
     run ber-$variant-$gain ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $gain
   done
   run ber-$variant-0-revision-1.2 ber $base --symbols 20000000 --chunks 4 --seed 1 --revision 1.2

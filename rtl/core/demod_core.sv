@@ -117,6 +117,41 @@ module demod_core import demod_pkg::*; (
       .drop
     );
 
+    // Gain stage. The host controls are tied off until the core register
+    // block drives them.
+    logic        level_valid;
+    logic        level_erased;
+    logic        level_up;
+    logic [7:0]  level_i;
+    logic [7:0]  level_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] gain;
+    logic        gain_fast;
+    logic        gain_held;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    level_control level (
+      .clk(core_clk),
+      .rst(core_rst),
+      .in_valid(entry_valid),
+      .in_erased(entry_erased),
+      .in_up(entry_up),
+      .in_i(entry_i),
+      .in_q(entry_q),
+      .freeze(1'b0),
+      .manual(1'b0),
+      .gain_start(16'd0),
+      .gain_manual(16'd0),
+      .out_valid(level_valid),
+      .out_erased(level_erased),
+      .out_up(level_up),
+      .out_i(level_i),
+      .out_q(level_q),
+      .gain,
+      .fast(gain_fast),
+      .held(gain_held)
+    );
+
     // Carrier pipeline
     logic        inject_started;
     logic        slip_valid;
@@ -128,11 +163,11 @@ module demod_core import demod_pkg::*; (
     carrier_pipeline pipeline (
       .clk(core_clk),
       .rst(core_rst),
-      .in_valid(entry_valid),
-      .in_erased(entry_erased),
-      .in_up(entry_up),
-      .in_i(entry_i),
-      .in_q(entry_q),
+      .in_valid(level_valid),
+      .in_erased(level_erased),
+      .in_up(level_up),
+      .in_i(level_i),
+      .in_q(level_q),
       .llr_scale,
       .inject_arm(carrier_cfg[c].inject_arm),
       .inject_sign(carrier_cfg[c].inject_sign),

@@ -568,6 +568,7 @@
   `include "coverage_tests.svh"
   `include "noisy_tests.svh"
   `include "detector_tests.svh"
+  `include "level_tests.svh"
 `endif
 
   // Select the test. Each test has its own process, so the simulator

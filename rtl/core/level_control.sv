@@ -1,0 +1,360 @@
+// Gain stage and level loop
+
+module level_control import demod_pkg::*; (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Entries from the pacer
+  input  logic        in_valid,
+  input  logic        in_erased,
+  input  logic        in_up,
+  input  logic [7:0]  in_i,
+  input  logic [7:0]  in_q,
+
+  // Host controls
+  input  logic        freeze,
+  input  logic        manual,
+  input  logic [15:0] gain_start,
+  input  logic [15:0] gain_manual,
+
+  // Entries to the estimator, four cycles later
+  output logic        out_valid,
+  output logic        out_erased,
+  output logic        out_up,
+  output logic [7:0]  out_i,
+  output logic [7:0]  out_q,
+
+  // Loop state
+  output logic [15:0] gain,
+  output logic        fast,
+  output logic        held
+);
+
+  localparam int BLOCK = 128;
+  localparam int APPLY_AFTER = 64;
+  localparam int FAST_BLOCKS = 128;
+  localparam int STEP_LIMIT = 25;
+  localparam int GAIN_LIMIT = 3072;
+  localparam logic [10:0] REFERENCE_LOG = QAM16 ? 11'd1296 : 11'd1280;
+
+  // Tables written by level_control_tables.py
+  localparam logic [13:0] COARSE [25] = '{14'd1029, 14'd1154, 14'd1295, 14'd1453, 14'd1631, 14'd1830, 14'd2053, 14'd2303, 14'd2584, 14'd2900, 14'd3254, 14'd3651, 14'd4096, 14'd4596, 14'd5157, 14'd5786, 14'd6492, 14'd7284, 14'd8173, 14'd9170, 14'd10289, 14'd11544, 14'd12953, 14'd14533, 14'd16306};
+  localparam logic [16:0] FINE [16] = '{17'd65536, 17'd66009, 17'd66486, 17'd66966, 17'd67450, 17'd67937, 17'd68427, 17'd68922, 17'd69419, 17'd69921, 17'd70425, 17'd70934, 17'd71446, 17'd71962, 17'd72482, 17'd73005};
+
+  // Clamp a register code to +-12 dB
+  function automatic logic signed [15:0] clamp_code(input logic signed [17:0] code);
+    if (code > 18'sd3072) return 16'sd3072;
+    if (code < -18'sd3072) return -16'sd3072;
+    return code[15:0];
+  endfunction
+
+  // Input side: block position and the code in use
+  logic        real_symbol;
+  logic        lost;
+  logic [6:0]  position;
+  logic        block_end;
+  logic [13:0] word;
+  logic signed [15:0] code;
+  logic        pending;
+  logic signed [15:0] pending_code;
+  logic [13:0] pending_word;
+
+  assign real_symbol = in_valid && !in_erased && in_up;
+  assign lost = in_valid && !in_up;
+  assign block_end = real_symbol && position == 7'(BLOCK - 1);
+
+  logic        word_ready;
+  logic signed [15:0] next_code;
+  logic [13:0] next_word;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      position <= '0;
+      code     <= '0;
+      word     <= 14'd4096;
+      pending  <= 1'b0;
+    end else begin
+      if (lost)
+        position <= '0;
+      else if (real_symbol)
+        position <= position + 1'b1;
+
+      // Take the new code after the 64th real symbol of a block
+      if (real_symbol && position == 7'(APPLY_AFTER - 1) && pending) begin
+        code    <= pending_code;
+        word    <= pending_word;
+        pending <= 1'b0;
+      end else if (word_ready) begin
+        pending <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (word_ready) begin
+      pending_code <= next_code;
+      pending_word <= next_word;
+    end
+
+  assign gain = code;
+
+  // Magnitudes and partial products
+  logic [7:0]  magnitude_i, magnitude_q;
+  logic        negative_i, negative_q;
+
+  assign negative_i  = in_i[7] && !in_erased;
+  assign negative_q  = in_q[7] && !in_erased;
+  assign magnitude_i = in_erased ? 8'd0 : (in_i[7] ? 8'(-in_i) : in_i);
+  assign magnitude_q = in_erased ? 8'd0 : (in_q[7] ? 8'(-in_q) : in_q);
+
+  // Multiply a magnitude by two bits of the word
+  function automatic logic [16:0] pair_product(input logic [1:0] bits, input logic [13:0] value);
+    return (bits[0] ? 17'(value) : 17'd0) + (bits[1] ? {2'b0, value, 1'b0} : 17'd0);
+  endfunction
+
+  // Stage 1: four pair sums per component
+  logic [16:0] pairs_i [4];
+  logic [16:0] pairs_q [4];
+  logic [3:0]  valid_stage;
+  logic [3:0]  erased_stage;
+  logic [3:0]  up_stage;
+  logic [2:0]  negative_i_stage, negative_q_stage;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      pairs_i[n] <= pair_product(magnitude_i[2*n +: 2], word);
+      pairs_q[n] <= pair_product(magnitude_q[2*n +: 2], word);
+    end
+  end
+
+  // Stage 2: two sums per component
+  logic [18:0] halves_i [2];
+  logic [18:0] halves_q [2];
+
+  always_ff @(posedge clk)
+    for (int n = 0; n < 2; n++) begin
+      halves_i[n] <= 19'(pairs_i[2*n]) + {pairs_i[2*n+1], 2'b0};
+      halves_q[n] <= 19'(pairs_q[2*n]) + {pairs_q[2*n+1], 2'b0};
+    end
+
+  // Stage 3: whole product, rounded
+  logic [9:0] rounded_i, rounded_q;
+
+  always_ff @(posedge clk) begin
+    rounded_i <= 10'((23'(halves_i[0]) + {halves_i[1], 4'b0} + 23'd2048) >> 12);
+    rounded_q <= 10'((23'(halves_q[0]) + {halves_q[1], 4'b0} + 23'd2048) >> 12);
+  end
+
+  // Stage 4: sign and saturation
+  always_ff @(posedge clk) begin
+    if (negative_i_stage[2])
+      out_i <= rounded_i > 10'd128 ? 8'h80 : 8'(-rounded_i);
+    else
+      out_i <= rounded_i > 10'd127 ? 8'h7F : rounded_i[7:0];
+    if (negative_q_stage[2])
+      out_q <= rounded_q > 10'd128 ? 8'h80 : 8'(-rounded_q);
+    else
+      out_q <= rounded_q > 10'd127 ? 8'h7F : rounded_q[7:0];
+  end
+
+  // Entry flags along the stages
+  logic [3:0] count_stage;
+  logic [3:0] end_stage;
+  logic [3:0] lost_stage;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      valid_stage <= '0;
+      count_stage <= '0;
+      end_stage   <= '0;
+      lost_stage  <= '0;
+    end else begin
+      valid_stage <= {valid_stage[2:0], in_valid};
+      count_stage <= {count_stage[2:0], real_symbol};
+      end_stage   <= {end_stage[2:0], block_end};
+      lost_stage  <= {lost_stage[2:0], lost};
+    end
+
+  always_ff @(posedge clk) begin
+    erased_stage     <= {erased_stage[2:0], in_erased};
+    up_stage         <= {up_stage[2:0], in_up};
+    negative_i_stage <= {negative_i_stage[1:0], negative_i};
+    negative_q_stage <= {negative_q_stage[1:0], negative_q};
+  end
+
+  assign out_valid  = valid_stage[3];
+  assign out_erased = erased_stage[3];
+  assign out_up     = up_stage[3];
+
+  // Squares of the output, in fabric
+  logic [7:0] output_magnitude_i, output_magnitude_q;
+
+  assign output_magnitude_i = out_i[7] ? 8'(-out_i) : out_i;
+  assign output_magnitude_q = out_q[7] ? 8'(-out_q) : out_q;
+
+  // Square a magnitude from two of its bits
+  function automatic logic [16:0] pair_square(input logic [1:0] bits, input logic [7:0] value);
+    return (bits[0] ? 17'(value) : 17'd0) + (bits[1] ? 17'({value, 1'b0}) : 17'd0);
+  endfunction
+
+  logic [16:0] square_pairs_i [4];
+  logic [16:0] square_pairs_q [4];
+  logic [15:0] square_i, square_q;
+  logic [1:0]  count_square, end_square, lost_square, present_square;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      square_pairs_i[n] <= pair_square(output_magnitude_i[2*n +: 2], output_magnitude_i) << (2 * n);
+      square_pairs_q[n] <= pair_square(output_magnitude_q[2*n +: 2], output_magnitude_q) << (2 * n);
+    end
+    square_i <= 16'((square_pairs_i[0] + square_pairs_i[1]) + (square_pairs_i[2] + square_pairs_i[3]));
+    square_q <= 16'((square_pairs_q[0] + square_pairs_q[1]) + (square_pairs_q[2] + square_pairs_q[3]));
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      count_square   <= '0;
+      end_square     <= '0;
+      lost_square    <= '0;
+      present_square <= '0;
+    end else begin
+      present_square <= {present_square[0], valid_stage[3] && up_stage[3]};
+      count_square <= {count_square[0], count_stage[3]};
+      end_square   <= {end_square[0], end_stage[3]};
+      lost_square  <= {lost_square[0], lost_stage[3]};
+    end
+
+  // Block power, held state and fast-mode count
+  logic [22:0] sum;
+  logic [22:0] block_sum;
+  logic [22:0] sum_next;
+  logic        update_start;
+  logic [7:0]  fast_count;
+  logic        update_fast;
+  logic        update_freeze;
+  logic        update_manual;
+  logic signed [15:0] update_manual_code;
+
+  assign sum_next = sum + 23'(square_i) + 23'(square_q);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sum          <= '0;
+      held         <= 1'b0;
+      fast_count   <= 8'(FAST_BLOCKS);
+      update_start <= 1'b0;
+    end else begin
+      update_start <= 1'b0;
+      if (lost_square[1]) begin
+        sum        <= '0;
+        held       <= 1'b1;
+        fast_count <= 8'(FAST_BLOCKS);
+      end else begin
+        if (present_square[1]) held <= 1'b0;
+        if (count_square[1]) sum <= end_square[1] ? '0 : sum_next;
+        if (end_square[1]) begin
+          update_start <= 1'b1;
+          if (fast_count != '0) fast_count <= fast_count - 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (end_square[1]) begin
+      block_sum   <= sum_next;
+      update_fast <= fast_count != '0;
+    end
+
+  // Take the host controls with the block's last symbol
+  always_ff @(posedge clk)
+    if (block_end) begin
+      update_freeze      <= freeze;
+      update_manual      <= manual;
+      update_manual_code <= clamp_code(18'(signed'(gain_manual)));
+    end
+
+  assign fast = fast_count != '0;
+
+  // Loop update: normalize, step, gain word
+  typedef enum logic [2:0] {IDLE, NORMALIZE, STEP, TABLE, MULTIPLY, ROUND} update_state_t;
+  update_state_t state;
+  logic [22:0] normalized;
+  logic [4:0]  top;
+  logic signed [12:0] error;
+  logic signed [16:0] scaled_error;
+  logic signed [16:0] rounded_step;
+  logic signed [15:0] step;
+  logic [8:0]  steps;
+  logic [13:0] coarse;
+  logic [16:0] fine;
+  logic [30:0] accumulator;
+  logic [3:0]  bit_index;
+
+  assign error        = 13'(REFERENCE_LOG) - 13'({top, 6'b0} + 11'(normalized[21:16]));
+  assign scaled_error = (17'(error) <<< 3) + (17'(error) <<< 2);
+  assign rounded_step = update_fast
+                      ? (scaled_error < 0 ? -((-scaled_error + 17'sd1) >>> 1) : (scaled_error + 17'sd1) >>> 1)
+                      : (scaled_error < 0 ? -((-scaled_error + 17'sd16) >>> 5) : (scaled_error + 17'sd16) >>> 5);
+  assign step = rounded_step > 17'sd25 ? 16'(STEP_LIMIT)
+              : rounded_step < -17'sd25 ? -16'(STEP_LIMIT)
+              : 16'(rounded_step);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state      <= TABLE;
+      word_ready <= 1'b0;
+      next_code  <= clamp_code(18'(signed'(gain_start)));
+    end else begin
+      word_ready <= 1'b0;
+      case (state)
+        IDLE:
+          if (update_start) begin
+            normalized <= block_sum;
+            top        <= 5'd22;
+            state      <= NORMALIZE;
+          end
+        NORMALIZE:
+          if (!normalized[22] && top != '0) begin
+            normalized <= normalized << 1;
+            top        <= top - 1'b1;
+          end else begin
+            state <= STEP;
+          end
+        STEP: begin
+          if (update_manual)
+            next_code <= update_manual_code;
+          else if (!update_freeze)
+            next_code <= clamp_code(18'(code) + 18'(step));
+          else
+            next_code <= code;
+          state <= TABLE;
+        end
+        TABLE: begin
+          coarse      <= COARSE[steps[8:4]];
+          fine        <= FINE[steps[3:0]];
+          accumulator <= '0;
+          bit_index   <= '0;
+          state       <= MULTIPLY;
+        end
+        MULTIPLY: begin
+          if (coarse[bit_index]) accumulator <= accumulator + (31'(fine) << bit_index);
+          bit_index <= bit_index + 1'b1;
+          if (bit_index == 4'd13) state <= ROUND;
+        end
+        default: begin
+          next_word  <= 14'((accumulator + 31'd32768) >> 16);
+          word_ready <= 1'b1;
+          state      <= IDLE;
+        end
+      endcase
+    end
+
+  assign steps = 9'((18'(next_code) + 18'(GAIN_LIMIT) + 18'd8) >> 4);
+
+`ifndef SYNTHESIS
+  // The new word must be ready before the symbol that takes it
+  always_ff @(posedge clk)
+    if (!rst && real_symbol && position == 7'(APPLY_AFTER - 1))
+      assert (state == IDLE && !word_ready) else $error("level update not ready at the 64th symbol");
+`endif
+
+endmodule
