@@ -187,16 +187,17 @@ Loop
 ~~~~
 
 Only real symbols with ``up = 1`` count for the loop. They are numbered by
-their position p in the current block, p = 0 to B - 1, with B = 128. Each
-counts after its gain, with S = S + out_I^2 + out_Q^2. S starts at 0 and is
-at most 2^22. The last symbol of a block (p = B - 1) ends the block, and
-the loop then forms
+their position p in the current block, p = 0 to B - 1, where a block holds
+B = 128 real symbols, or B = 32 in fast mode. Each counts after its gain,
+with S = S + out_I^2 + out_Q^2. S starts at 0 and is at most 2^22. The last
+symbol of a block (p = B - 1) ends the block, and the loop then forms
 
 .. code-block:: text
 
    top   = index of the highest set bit of S       (0 for S = 0)
    L(S)  = 64 * top + (((S << 6) >> top) & 63)    (0 for S = 0)
-   e     = L_ref - L(S),  L_ref = 1280 (QPSK), 1296 (16QAM)
+   e     = L_ref - L(S)
+   L_ref = 1280 (QPSK) or 1296 (16QAM), less 128 in fast mode
    step  = rsym(12 * e, 1) in fast mode, rsym(12 * e, 5) otherwise,
            clamped to [-25, +25]
    g'    = clamp(g + step)                        the loop
@@ -204,39 +205,45 @@ the loop then forms
    g'    = clamp(GAIN_MANUAL)                     LEVEL_CONTROL.manual = 1 (over freeze)
 
 L(S) is a piecewise-linear log2 of S in 1/64 octave, and L_ref is L of the
-nominal block power, 128 times 8,192 (QPSK) or 10,240 (16QAM), so the error
-e is a power ratio. One unit of e is 0.047 dB, which is 12.04 codes, so the
+nominal block power, B times 8,192 (QPSK) or 10,240 (16QAM), so the error e
+is a power ratio. One unit of e is 0.047 dB, which is 12.04 codes, so the
 loop corrects half the error per block in fast mode and a thirty-second of
 it otherwise, never more than 0.1 dB per block. S and p then return to 0.
-The new code g' is pending, and it replaces g, with its word, for every
-entry after the real symbol at p = 63 of the following block. The symbols
-of a block up to p = 63 are scaled with the code of the block before. The code that the
-``GAIN`` word reads is the code in use.
+The new code g' is pending. It replaces g, with its word, for every entry
+after the real symbol at p = 63 of the following block, or in fast mode
+after the last symbol (p = 31) of the following block. Symbols before that
+point are scaled with the code of the block before.
 
-Fast mode holds for the first 128 block ends after a core reset and after
-each declared loss. A block end in fast mode counts one of them down.
+Fast mode holds for the first 128 blocks after a core reset and after each
+declared loss, 4,096 real symbols, in which the loop can slew 12.8 dB. The
+block length and the reference are those of the mode at the block's first
+symbol, and each block end in fast mode counts one fast block down. A
+block of 32 keeps the acquisition from a large level error within the
+first 4,096 entries after a reset, ahead of the slip detector's first
+decisions.
 
 Hold at a declared loss. Every entry with ``up = 0`` sets the loop held,
 returns p and S to 0 and sets the fast-mode count to 128 again, so the
 partial block is discarded and the code and word stay as they are. A real
 symbol with ``up = 0`` is scaled with the current word but not counted.
 The first entry with ``up = 1`` clears the hold. A pending code waits over
-the loss and is taken after the symbol at p = 63 after the return.
+the loss and is taken at the usual point of the first block after the
+return.
 
 Reset and registers
 ~~~~~~~~~~~~~~~~~~~
 
 A core reset sets g = 0 (G = 4,096), p = 0, S = 0, the fast-mode count to
 128, and makes ``clamp(GAIN_START)`` the pending code, so the start code
-applies from the 65th real symbol after the reset. The registers
+applies from the 33rd real symbol after the reset. The registers
 themselves are reset by the register reset only.
 
 ``LEVEL_CONTROL`` and ``GAIN_MANUAL`` act only at block ends. The values
 used at a block end are those that the gain stage holds in the core cycle
 given in `Level control timing`_, and the model takes them from the entry
 index of the block's last real symbol (``dm_set_level_registers_from``). A
-write therefore changes the code after p = 63 of the block that follows
-the first block end that sees it. With manual set, the loop still counts its blocks
+write therefore changes the code in the block that follows the first block
+end that sees it. With manual set, the loop still counts its blocks
 and fast mode, and g' is the manual code at every block end.
 ``GAIN_START`` acts only at the next core reset (``dm_set_gain_start``).
 
@@ -248,9 +255,9 @@ core cycles after it is presented, whatever the gaps between entries. The
 loop takes ``freeze``, ``manual`` and ``gain_manual`` in the core cycle in
 which the block's last real symbol is presented at the stage's input, so
 that block end belongs to the entry index of that symbol. The
-pending code and word are ready at most 52 cycles after the symbol, and the
-symbol at p = 63 of the next block comes at least 64 cycles after it,
-because the pacer gives at most one entry per cycle. A simulation assertion
+pending code and word are ready 26 cycles after that symbol, and the symbol
+after which they apply comes at least 32 cycles after it, because the pacer
+gives at most one entry per cycle. A simulation assertion
 in the stage checks this. ``gain_start`` is taken in the last cycle of the
 core reset.
 

@@ -88,21 +88,22 @@ bool LevelControl::apply(int64_t index, PacerEntry &entry) {
   ++position_;
 
   // Switch to the new code for the entries after this one
-  if (position_ == kApplyAt && has_next_) {
+  const bool fast = fast_blocks_ > 0;
+  if (position_ == (fast ? kFastBlock : kApplyAt) && has_next_) {
     code_ = next_code_;
     word_ = word_of(code_);
     has_next_ = false;
   }
-  if (position_ < kBlock) return false;
+  if (position_ < (fast ? kFastBlock : kBlock)) return false;
 
   // Update the loop at the block end
-  last_error_ = reference_log(qam16_) - log_of(sum_);
+  last_error_ = reference_log(qam16_, fast) - log_of(sum_);
   if (registers_.manual)
     next_code_ = clamp_code(registers_.gain_manual);
   else if (registers_.freeze)
     next_code_ = code_;
   else
-    next_code_ = clamp_code(code_ + step_of(last_error_, fast_blocks_ > 0));
+    next_code_ = clamp_code(code_ + step_of(last_error_, fast));
   has_next_ = true;
   if (fast_blocks_ > 0) --fast_blocks_;
   ++blocks_;

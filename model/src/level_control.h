@@ -18,6 +18,7 @@ class LevelControl {
  public:
   static constexpr int kBlock = 128;          // real symbols per loop update
   static constexpr int kApplyAt = 64;         // real symbols of a block after which a new code applies
+  static constexpr int kFastBlock = 32;       // the same in fast mode, where a new code applies at the block end
   static constexpr int kFastBlocks = 128;     // blocks of fast mode after a reset or a return
   static constexpr int kStepLimit = 25;       // codes per update (0.1 dB)
   static constexpr int kGainLimit = 3072;     // codes (12 dB)
@@ -55,7 +56,7 @@ class LevelControl {
   static int word_of(int code);
   static int scale(int x, int word);
   static int log_of(int64_t sum);
-  static int reference_log(bool qam16) { return qam16 ? 1296 : 1280; }
+  static int reference_log(bool qam16, bool fast = false) { return (qam16 ? 1296 : 1280) - (fast ? 128 : 0); }
   static int step_of(int error, bool fast);
 
  private:

@@ -1778,9 +1778,11 @@ void test_level_loop() {
   CHECK(largest <= LevelControl::kStepLimit, "step of %d codes", largest);
   CHECK(std::abs(codes.back() - 1541) <= 24, "code %d after 200 blocks at -6 dB", codes.back());
   CHECK(!level.fast(), "fast mode after 200 blocks");
+  CHECK(std::abs(codes[LevelControl::kFastBlocks - 1] - 1541) <= 24, "code %d at the end of fast mode",
+        codes[LevelControl::kFastBlocks - 1]);
   std::printf("    QPSK at -6.02 dB: code %d after 64 blocks, %d after 200\n", codes[63], codes.back());
 
-  // Apply a new code after the symbol at block position 63
+  // Apply a new code at the end of the next fast block
   LevelControl step(false);
   index = 0;
   PacerEntry entry;
@@ -1794,7 +1796,7 @@ void test_level_loop() {
     step.apply(index++, entry);
     if (step.gain_word() != before && seen_word_change < 0) seen_word_change = n;
   }
-  CHECK(seen_word_change == LevelControl::kBlock + LevelControl::kApplyAt - 1, "new word at entry %d", seen_word_change);
+  CHECK(seen_word_change == 2 * LevelControl::kFastBlock - 1, "new word at entry %d", seen_word_change);
 
   // Hold through a declared loss, and acquire in fast mode after it
   int held_code = level.gain();
@@ -1804,6 +1806,23 @@ void test_level_loop() {
   CHECK(level.held() && level.fast() && level.gain() == held_code && level.position() == 0, "hold at a loss");
   codes = level_codes(level, 64, 100, index);
   CHECK(!level.held() && std::abs(codes.back()) <= 24, "code %d after the return to nominal", codes.back());
+
+  // Use blocks of 32 in fast mode, 128 after it
+  LevelControl blocks(true);
+  index = 0;
+  entry.erased = false;
+  entry.up = true;
+  entry.i = 32;
+  entry.q = 96;
+  int64_t last_end = 0, fast_length = 0, slow_length = 0;
+  for (int n = 0; n < 200 * LevelControl::kBlock; ++n)
+    if (blocks.apply(index++, entry)) {
+      if (blocks.blocks() == 2) fast_length = index - last_end;
+      if (blocks.blocks() == LevelControl::kFastBlocks + 2) slow_length = index - last_end;
+      last_end = index;
+    }
+  CHECK(fast_length == LevelControl::kFastBlock && slow_length == LevelControl::kBlock, "blocks of %lld and %lld",
+        (long long)fast_length, (long long)slow_length);
 }
 
 void test_level_registers() {
@@ -1812,23 +1831,22 @@ void test_level_registers() {
   level.set_gain_start(-512);
   level.reset();
   int64_t index = 0;
-  std::vector<int> codes = level_codes(level, 64, 1, index);
-  CHECK(level.gain() == -512, "start code %d", level.gain());
-  CHECK(level.gain_word() == LevelControl::word_of(-512), "start word");
+  std::vector<int> codes = level_codes(level, 64, 4, index);
+  CHECK(codes[0] == -512 && codes[3] > -512, "start code %d, then %d", codes[0], codes[3]);
 
   LevelRegisters frozen;
   frozen.freeze = true;
   level.set_registers_from(index + 10, frozen);
   codes = level_codes(level, 64, 5, index);
-  CHECK(codes[1] == codes[0] && codes[4] == codes[0] && codes[0] != -512, "frozen codes %d %d", codes[0], codes[4]);
+  CHECK(codes[1] == codes[0] && codes[4] == codes[0], "frozen codes %d %d", codes[0], codes[4]);
 
   LevelRegisters manual;
   manual.manual = true;
   manual.gain_manual = 0x0200;
-  level.set_registers_from(index + LevelControl::kBlock - 1, manual);
-  codes = level_codes(level, 64, 3, index);
-  CHECK(codes[0] != 512 && codes[1] == 512 && codes[2] == 512, "manual codes %d %d %d", codes[0], codes[1], codes[2]);
-  CHECK(level.gain() == 512, "manual code live %d", level.gain());
+  level.set_registers_from(index + 3 * LevelControl::kFastBlock - 1, manual);
+  codes = level_codes(level, 64, 5, index);
+  CHECK(codes[2] != 512 && codes[3] == 512 && codes[4] == 512, "manual codes %d %d %d", codes[2], codes[3], codes[4]);
+  CHECK(level.gain() == 512 && level.gain_word() == LevelControl::word_of(512), "manual code live %d", level.gain());
 
   // Leave the pipeline of revision 1.2 without a gain stage
   CarrierPipeline before(Config::for_variant(true, 2), 16);
