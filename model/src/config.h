@@ -40,6 +40,9 @@ struct Config {
   // runs use it to split the false slips between detector and estimator.
   bool detect_channel_phase = false;
 
+  // Gain stage and level loop ahead of the estimator, from release 1.3
+  bool level_control = false;
+
   static Config for_variant(bool qam16, int revision = kCurrentRevision) {
     Config config;
     config.qam16 = qam16;
@@ -63,6 +66,7 @@ struct Config {
       config.refuse_limit = kRefuseLimitRevision3;
       config.drift_drop_armed = true;
     }
+    config.level_control = revision >= 3;
     return config;
   }
 };

@@ -569,6 +569,7 @@
   `include "noisy_tests.svh"
   `include "detector_tests.svh"
   `include "window_tests.svh"
+  `include "level_tests.svh"
 `endif
 
   // Select the test. Each test has its own process, so the simulator
