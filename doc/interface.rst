@@ -524,10 +524,67 @@ so carrier c (0 to 3) has its block at 0x100 + 0x100 c.
      - ENTRY_INDEX
      - R
      - entries issued by the pacer since core reset (k of the next entry)
-   * - 0x0180 + 0x100 c + 4n
-     - CORE_WINDOW n (n = 0..31)
-     - core
-     - carrier c's registers in the core (see Core register window)
+   * - 0x0180 + 0x100 c
+     - LEVEL_CONTROL
+     - RW
+     - bit 0 freeze, bit 1 manual. Reset to 0 by the register reset only.
+   * - 0x0184 + 0x100 c
+     - GAIN_START
+     - RW
+     - bits [15:0], the signed gain code that the level loop starts from
+       after a core reset, 1/256 dB, positive amplifies. Reset to 0 (0 dB)
+       by the register reset only.
+   * - 0x0188 + 0x100 c
+     - GAIN_MANUAL
+     - RW
+     - bits [15:0], the signed gain code applied while manual is set. Reset
+       to 0 by the register reset only.
+   * - 0x018C + 0x100 c
+     - GAIN
+     - R
+     - bits [15:0] live signed gain code, bit 16 fast mode, bit 17 held
+       (carrier down)
+   * - 0x0190 + 0x100 c + 4n
+     - reserved (n = 0..3)
+     - R
+     - zero
+   * - 0x01A0 + 0x100 c
+     - SNAPSHOT_BLOCK
+     - R
+     - statistics blocks since the core reset, the count of the newest
+       snapshot. A read latches 0x01A4 to 0x01BC (see Link quality readout).
+   * - 0x01A4 + 0x100 c
+     - LEVEL
+     - R
+     - bits [15:0], the signed input level of the block, 1/256 dB, positive
+       above nominal (the negated gain code)
+   * - 0x01A8 + 0x100 c
+     - CLIPPED
+     - R
+     - bits [17:0], I and Q components of the block at -128 or 127 at the
+       pins
+   * - 0x01AC + 0x100 c
+     - ERROR_SUM
+     - R
+     - squared error of the derotated symbols against the nearest
+       constellation point, summed over the block (32 bits, never wraps)
+   * - 0x01B0 + 0x100 c
+     - OFFSET
+     - R
+     - signed residual carrier offset averaged over the last 16 blocks, in
+       2^-36 cycle per symbol
+   * - 0x01B4 + 0x100 c
+     - READOUT_FLAGS
+     - R
+     - bit 0 offset flagged (bits [12:8] nonzero), bit 1 drift term not
+       valid at the block's end, bit 2 drift term held at the block's end,
+       bit 3 level loop in fast mode and bit 4 level loop held at the
+       block's last symbol, bits [12:8] flagged samples among the 16
+       averaged (0 to 16)
+   * - 0x01B8 + 0x100 c + 4n
+     - reserved (n = 0..17)
+     - R
+     - zero
    * - 0x0800
      - CAPTURE_CTRL
      - RW
@@ -562,8 +619,35 @@ the register file takes it, and a read returns what the core drives one
 core cycle after the read. As for every register, a write while the core is
 in reset is dropped and sets the sticky error bit, and a read while the core
 is in reset returns zero with ready clear and never reaches the core.
-Release 1.2's core answers every word of the window with zero and ignores
-writes.
+
+The core decodes all 32 words of each carrier's window (0x180 + 4n for word
+n). It drives the read data of every word from a register one core cycle
+after the read, reads of reserved words return zero, and it ignores writes
+to read-only and reserved words. The bits of a writable word outside its
+field are ignored and read zero. ``LEVEL_CONTROL``, ``GAIN_START`` and
+``GAIN_MANUAL`` keep their values over a core reset and return to 0 only at
+the register reset (board reset or PLL UL loss of lock). The snapshot words
+are cleared by a core reset.
+
+Link quality readout
+~~~~~~~~~~~~~~~~~~~~
+
+Each carrier ends a statistics block after every 65,536 real symbols and
+takes a snapshot of it (specification, section Link quality). Words 0x1A0
+to 0x1BC of the window read the snapshot through a latch, so that a burst
+read never mixes two blocks. A read of ``SNAPSHOT_BLOCK`` returns the block
+count of the newest snapshot and, in the same core cycle, copies that
+snapshot into the latch. Reads of 0x1A4 to 0x1BC return the latch. Read
+``SNAPSHOT_BLOCK`` first and then the words you need, in any order, and
+compare the count with the one you read before to see how many blocks you
+missed. If a block ends in the cycle of the ``SNAPSHOT_BLOCK`` read, the
+read and the latch both take the snapshot before it, and the next read of
+``SNAPSHOT_BLOCK`` returns the new one.
+
+A core reset clears the snapshot and the latch, so every word reads zero
+until the first block ends, about 0.82 ms after the carrier comes up. While
+a carrier is down no real symbol arrives and no block ends, so
+``SNAPSHOT_BLOCK`` stops counting.
 
 FIFO error counts
 ~~~~~~~~~~~~~~~~~

@@ -608,6 +608,93 @@ Each output entry also carries the flags ``up``, ``slip`` and ``gap``
 (erased) to the framer, which reports them per region in the frame header, so
 a header always describes the symbols of its own frame.
 
+Link quality
+------------
+
+Each carrier measures its link over statistics blocks of 65,536 real
+symbols. Erased entries never count. Block j (j = 1, 2, ...) holds real
+symbols 65,536 (j - 1) to 65,536 j - 1, numbered from 0 at the core reset, so
+a block can span any number of erasures and a carrier loss. Every quantity
+below is taken over the same symbols of the block, at the point of the
+pipeline where it is formed, and the block ends in a snapshot at its last
+real symbol. A block that is cut by a core reset gives no snapshot. The
+readout is present at every model revision. It never changes an LLR.
+
+Input level and clipped count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level of a block is the gain code g that scaled the block's last real
+symbol, negated and saturated to 16 bits (-g, where -32,768 gives
+32,767). It is in 1/256 dB and positive when the input is above nominal. It
+is sampled, not averaged, because the gain moves by at most 25 codes per
+update of its loop. Without a gain stage g is 0.
+
+The clipped count C of a block is the number of components of its real
+symbols, taken at the pacer output before the gain, that equal -128 or 127.
+I and Q count separately, so C runs from 0 to 131,072.
+
+Error power
+~~~~~~~~~~~
+
+The demapper forms an error square for every real entry from the derotated
+symbol (yi, yq) of the section Derotation and demapper:
+
+.. code-block:: text
+
+   e(y) = | |y| - c(|y|) |       c = 64 (QPSK)
+                                 c = 32 if |y| < 64, else 96 (16QAM)
+   s = e(yi)^2 + e(yq)^2
+
+Because ``|y| <= 181``, e is at most 117 (7 bits) and s at most 27,848. The
+squares are formed in fabric. The error sum S of a block is the sum of s over
+its real symbols, 32 bits unsigned. It is at most 1,825,046,528, below 2^31,
+so it never saturates or wraps.
+
+Offset average
+~~~~~~~~~~~~~~
+
+At the block's last real symbol the readout takes a sample of the drift term
+P of the section Drift term, as it stands once the detector has processed
+that entry, with two flags:
+
+- V, P is valid,
+- H, P is held. H is set by every declared entry (section Slip detector) and
+  cleared by an entry that is not declared and at which the detector takes a
+  new drift term. A core reset clears it.
+
+A sample is flagged when ``V = 0`` or ``H = 1``. The last 16 samples are kept
+in a ring, which a core reset fills with samples of 0, each flagged. At
+every snapshot the new sample replaces the oldest, and
+
+.. code-block:: text
+
+   O = sat32(floor(sum of the 16 samples / 16))     (QPSK,  N^2 = 2^22)
+   O = sat32(floor(sum of the 16 samples / 4))      (16QAM, N^2 = 2^20)
+   Fl = number of flagged samples among the 16 (0 to 16)
+
+Since P is N^2 times the phase advance per entry in 2^-14 turn, O is the mean
+residual offset in 2^-36 cycle per symbol in both variants. Over 16 blocks
+(13.1 ms) the average holds samples 65,536 entries apart, which is one drift
+history span in 16QAM and half of one in QPSK. Up to release 1.1 P is never
+valid, so every sample is flagged.
+
+Snapshot
+~~~~~~~~
+
+The snapshot holds the block count j, the level with the level loop's fast and held
+flags at the same symbol, C, S, O, V and H of the newest sample, and Fl. The
+interface document gives its window words and the latch that keeps a burst
+read inside one block. Before the first block ends, and after a core reset,
+every field is 0 (Fl too).
+
+In the RTL each quantity is counted where it is formed: C at the pacer
+output, L at the gain stage output, P and its flags at the detector's first
+stage after the unwrap, and S at the demapper's error output, each with its
+own count of real symbols. The input side ends block j some 63 entries
+before the demapper does (section LLR scale), and the next block ends 65,536 real
+symbols later, so each value waits in a register for its snapshot. The model
+gives the snapshot of every block through ``dm_snapshot_word``.
+
 Operating points and statistics
 -------------------------------
 

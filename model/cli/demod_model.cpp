@@ -1482,6 +1482,88 @@ int command_points() {
   return 0;
 }
 
+// Link quality readout
+
+// Convert the OFFSET word (2^-36 cycle per symbol) to Hz at 80 MBd
+double offset_hz(int32_t word) { return double(word) * 80e6 / 68719476736.0; }
+
+// Es/N0 estimate in dB from the ERROR_SUM word, before calibration
+double estimate_db(uint32_t error_sum, bool qam16) {
+  double mean = double(error_sum) / LinkQuality::kBlockSymbols;
+  return 10.0 * std::log10(Channel::symbol_energy(qam16) / std::max(mean, 1e-9));
+}
+
+int command_readout(const Options &options) {
+  bool qam16 = variant_of(options);
+  int point_index = point_of(options, qam16);
+  OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
+  long long blocks = options.number("blocks", 40);
+  uint64_t seed = uint64_t(options.number("seed", 1));
+  long long fade_at = options.number("fade-at", -1);
+  long long fade_length = options.number("fade-length", 0);
+  bool quiet = options.has("quiet");
+  if (blocks < 1) fail("--blocks must be at least 1");
+  if (fade_at >= 0 && fade_length < 1) fail("--fade-at needs --fade-length");
+
+  std::printf("readout %s point %d (%s), %lld blocks, seed %llu\n", qam16 ? "16QAM" : "QPSK", point_index, point.name,
+              blocks, (unsigned long long)seed);
+  print_point(point);
+  print_config(config);
+  if (fade_at >= 0) std::printf("  fade of %lld entries after block %lld\n", fade_length, fade_at);
+
+  CarrierPipeline pipeline(config, point.llr_scale);
+  Channel channel(qam16, point, chunk_seed(seed, qam16, point_index, 0));
+  Random phase_step(seed ^ 0x7E7E7E7E7E7E7E7Eull);
+  const double true_hz = point.frequency_offset * 80e6;
+
+  // Run the channel until the last snapshot
+  double error_total = 0.0;
+  double square_total = 0.0;
+  long long clean = 0;
+  long long flagged = 0;
+  long long faded = -1;
+  while (pipeline.link_quality().snapshot().block < uint32_t(blocks)) {
+    const ChannelSymbol &symbol = channel.next();
+    pipeline.push(false, true, symbol.i, symbol.q, channel_units(symbol));
+
+    // Drop the carrier once, and return with a random phase
+    if (faded < 0 && fade_at >= 0 && pipeline.link_quality().snapshot().block == uint32_t(fade_at)) {
+      for (long long n = 0; n < fade_length; ++n) {
+        channel.next();
+        pipeline.push(true, false, 0, 0);
+      }
+      channel.turn(phase_step.uniform());
+      faded = fade_at;
+    }
+    if (!pipeline.link_quality().block_ended()) continue;
+
+    const LinkQuality::Snapshot &snapshot = pipeline.link_quality().snapshot();
+    double hz = offset_hz(snapshot.offset);
+    bool flag = snapshot.flagged != 0;
+    if (flag) {
+      ++flagged;
+    } else {
+      ++clean;
+      square_total += (hz - true_hz) * (hz - true_hz);
+    }
+    error_total += snapshot.error_sum;
+    if (!quiet)
+      std::printf("  block %u: LEVEL %d CLIPPED %u ERROR_SUM %u OFFSET %d FLAGS 0x%03x, estimate %.2f dB, offset %+.1f Hz%s\n",
+                  snapshot.block, snapshot.level, snapshot.clipped, snapshot.error_sum, snapshot.offset,
+                  snapshot.word(LinkQuality::kFlags), estimate_db(snapshot.error_sum, qam16), hz,
+                  flag ? " (flagged)" : "");
+    std::fflush(stdout);
+  }
+
+  // Summarize the estimate over all blocks and the offset over clean blocks
+  double mean = error_total / (double(blocks) * LinkQuality::kBlockSymbols);
+  std::printf("summary: channel %.2f dB, estimate %.3f dB over %lld blocks, offset %+.1f Hz, readout rms error %.1f Hz over %lld clean blocks, %lld flagged\n",
+              point.es_n0_db, 10.0 * std::log10(Channel::symbol_energy(qam16) / mean), blocks, true_hz,
+              clean ? std::sqrt(square_total / clean) : 0.0, clean, flagged);
+  return 0;
+}
+
 void usage() {
   std::printf(
       "usage: demod_model COMMAND [options]\n"
@@ -1495,7 +1577,8 @@ void usage() {
       "        [--drop-spacing N] [--drop-length N] [--declare-after N] [--slips-per-drop N]]\n"
       "  natural --variant V --point P [--symbols N] [--first-seed S] [--seeds N] [--threads T]\n"
       "  rises --variant qam16 --point P|all [--symbols N] [--chunks C] [--threads T] [--seed S]\n"
-      "V is qpsk or qam16. ber, scale, stats, natural and rises also take --es-n0 DB, --linewidth X and\n"
+      "  readout --variant V --point P [--blocks B] [--seed S] [--fade-at B --fade-length N] [--quiet]\n"
+      "V is qpsk or qam16. ber, scale, stats, natural, rises and readout also take --es-n0 DB, --linewidth X and\n"
       "--offset F, which replace the table's figures for margin runs, and --gain-db G, a level error\n"
       "on the received symbol ahead of the input rounding (default 0). --offset-step F2 with\n"
       "--offset-step-period P adds F2 to the offset in every other period of P symbols, a step of the\n"
@@ -1525,6 +1608,7 @@ int main(int argc, char **argv) {
   if (command == "stats") return command_stats(options);
   if (command == "natural") return command_natural(options);
   if (command == "rises") return command_rises(options);
+  if (command == "readout") return command_readout(options);
   usage();
   return 2;
 }

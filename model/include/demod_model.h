@@ -25,6 +25,22 @@ int   dm_phase(void *h);
 int   dm_correction(void *h);
 /* Revision of the pipeline's configuration */
 int   dm_revision(void *h);
+/* Demapper error square of the last entry (0 for an erasure) */
+int   dm_error_square(void *h);
+/* Link quality snapshot: live block count, and words 8..15 of a kept block
+   (the last 256 blocks; block 0 reads zero; 0 if not kept) */
+unsigned dm_snapshot_block(void *h);
+int      dm_snapshot_kept(void *h, unsigned block);
+unsigned dm_snapshot_word(void *h, unsigned block, int word);
+
+/* Link quality block alone, for its unit bench */
+void    *dm_link_quality_create(int qam16);
+void     dm_link_quality_destroy(void *l);
+void     dm_link_quality_reset(void *l);
+void     dm_link_quality_input(void *l, int erased, int i, int q, int gain, int fast, int held);
+void     dm_link_quality_output(void *l, int erased, int up, int error_square, int drift, int drift_valid,
+                                int drift_applied);
+unsigned dm_link_quality_word(void *l, int word);
 
 /* Channel simulator */
 void *dm_channel_create(int qam16, int operating_point, unsigned seed);

@@ -3,10 +3,12 @@
 
 #include "carrier_pipeline.h"
 #include "channel.h"
+#include "link_quality.h"
 
 using demod::CarrierPipeline;
 using demod::Channel;
 using demod::Config;
+using demod::LinkQuality;
 
 extern "C" {
 
@@ -46,6 +48,39 @@ int dm_phase(void *h) { return int(static_cast<CarrierPipeline *>(h)->phase()); 
 int dm_correction(void *h) { return static_cast<CarrierPipeline *>(h)->correction(); }
 
 int dm_revision(void *h) { return static_cast<CarrierPipeline *>(h)->config().revision; }
+
+int dm_error_square(void *h) { return static_cast<CarrierPipeline *>(h)->error_square(); }
+
+unsigned dm_snapshot_block(void *h) { return static_cast<CarrierPipeline *>(h)->link_quality().snapshot().block; }
+
+int dm_snapshot_kept(void *h, unsigned block) {
+  LinkQuality::Snapshot snapshot;
+  return static_cast<CarrierPipeline *>(h)->link_quality().find(block, snapshot) ? 1 : 0;
+}
+
+unsigned dm_snapshot_word(void *h, unsigned block, int word) {
+  LinkQuality::Snapshot snapshot;
+  if (!static_cast<CarrierPipeline *>(h)->link_quality().find(block, snapshot)) return 0;
+  return snapshot.word(word);
+}
+
+void *dm_link_quality_create(int qam16) { return new LinkQuality(qam16 != 0); }
+
+void dm_link_quality_destroy(void *l) { delete static_cast<LinkQuality *>(l); }
+
+void dm_link_quality_reset(void *l) { static_cast<LinkQuality *>(l)->reset(); }
+
+void dm_link_quality_input(void *l, int erased, int i, int q, int gain, int fast, int held) {
+  static_cast<LinkQuality *>(l)->input(erased != 0, i, q, gain, fast != 0, held != 0);
+}
+
+void dm_link_quality_output(void *l, int erased, int up, int error_square, int drift, int drift_valid,
+                            int drift_applied) {
+  static_cast<LinkQuality *>(l)->output(erased != 0, up != 0, error_square, drift, drift_valid != 0,
+                                        drift_applied != 0);
+}
+
+unsigned dm_link_quality_word(void *l, int word) { return static_cast<LinkQuality *>(l)->snapshot().word(word); }
 
 void *dm_channel_create(int qam16, int operating_point, unsigned seed) {
   return new Channel(qam16 != 0, operating_point, seed);

@@ -15,7 +15,8 @@ CarrierPipeline::CarrierPipeline(const Config &config, int llr_scale)
       demap_inputs_(config.span_depth),
       estimator_(config),
       detector_(config),
-      span_buffer_(config) {
+      span_buffer_(config),
+      link_quality_(config.qam16) {
   reset();
 }
 
@@ -62,6 +63,8 @@ void CarrierPipeline::reset() {
   channel_unwrap_.reset();
   detector_.reset();
   span_buffer_.reset();
+  link_quality_.reset();
+  error_square_ = 0;
   est_valid_ = false;
   estimate_ = EstimatorOutput();
   est_injected_ = 0;
@@ -82,6 +85,9 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   entry.i = erased ? 0 : i;
   entry.q = erased ? 0 : q;
   entry.channel_phase = channel_phase;
+
+  // Input level and clipped count, gain 0 without a gain stage
+  link_quality_.input(entry.erased, entry.i, entry.q, 0, false, false);
 
   // Phase estimator
   result_ = SlipDetector::Result();
@@ -122,6 +128,11 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   absolute_ = AbsoluteLlrs();
   if (!current.erased) absolute_ = demapper_.demap(theta(), current.i, current.q, llr_scale_, config_.qam16);
   demap_inputs_[k % config_.span_depth] = {theta(), current.i, current.q, current.erased};
+
+  // Error square and drift term for the readout
+  error_square_ = current.erased ? 0 : demapper_.error_square(theta(), current.i, current.q, config_.qam16);
+  link_quality_.output(current.erased, current.up, error_square_, detector_.drift(), detector_.drift_valid(),
+                       detector_.drift_applied());
   last_index_ = k;
 
   // Span buffer and re-encode

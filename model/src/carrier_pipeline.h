@@ -7,6 +7,7 @@
 #include "config.h"
 #include "derotate_demap.h"
 #include "entry.h"
+#include "link_quality.h"
 #include "phase_estimator.h"
 #include "slip_detector.h"
 #include "slip_injection.h"
@@ -92,6 +93,8 @@ class CarrierPipeline {
   const Config &config() const { return config_; }
   int llr_scale() const { return llr_scale_; }
   int64_t index_start() const { return start_; }
+  const LinkQuality &link_quality() const { return link_quality_; }
+  int error_square() const { return error_square_; }
 
  private:
   struct DemapInput {
@@ -116,6 +119,8 @@ class CarrierPipeline {
   SlipDetector detector_;
   DerotateDemap demapper_;
   SpanBuffer span_buffer_;
+  LinkQuality link_quality_;
+  int error_square_ = 0;
 
   bool est_valid_ = false;
   EstimatorOutput estimate_;

@@ -49,6 +49,21 @@ AbsoluteLlrs DerotateDemap::demap(uint32_t theta, int i, int q, int llr_scale, b
   return llrs;
 }
 
+int DerotateDemap::error_magnitude(int64_t y, bool qam16) {
+  int64_t magnitude = y < 0 ? -y : y;
+  int64_t level = qam16 && magnitude >= 64 ? 96 : (qam16 ? 32 : 64);
+  int64_t error = magnitude - level;
+  return int(error < 0 ? -error : error);
+}
+
+int DerotateDemap::error_square(uint32_t theta, int i, int q, bool qam16) const {
+  int64_t yi, yq;
+  derotate(theta, i, q, yi, yq);
+  int error_i = error_magnitude(yi, qam16);
+  int error_q = error_magnitude(yq, qam16);
+  return error_i * error_i + error_q * error_q;
+}
+
 AbsoluteLlrs DerotateDemap::rotate(const AbsoluteLlrs &llrs, int quadrants) {
   AbsoluteLlrs out = llrs;
   for (int n = 0; n < (quadrants & 3); ++n) {

@@ -29,6 +29,7 @@ void SlipDetector::reset() {
   drift_ = 0;
   drift_next_ = 0;
   drift_valid_ = false;
+  drift_applied_ = false;
   update_pending_ = false;
   declared_run_ = false;
   declared_ = false;
@@ -91,6 +92,7 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
   // Restart on a declared run and at the symbol after it (release 1.2),
   // or from the 64th erasure of a run (up to release 1.1)
   bool restart_symbol = false;
+  drift_applied_ = false;
   if (drift_rule) {
     declared_ = !up || (declared_run_ && erased);
     restart_symbol = declared_run_ && !declared_;
@@ -100,6 +102,7 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
     if (update_pending_ && position == kApplyEntry) {
       drift_ = drift_next_;
       drift_valid_ = true;
+      drift_applied_ = true;
       update_pending_ = false;
     }
   } else {

@@ -49,6 +49,7 @@ class SlipDetector {
   // Drift term P = N * N * F, release 1.2
   int32_t drift() const { return drift_; }
   bool drift_valid() const { return drift_valid_; }
+  bool drift_applied() const { return drift_applied_; }
   int history_count() const { return history_count_; }
   int64_t history_sum() const { return history_sum_; }
   bool declared() const { return declared_; }
@@ -85,6 +86,7 @@ class SlipDetector {
   int32_t drift_ = 0;
   int32_t drift_next_ = 0;
   bool drift_valid_ = false;
+  bool drift_applied_ = false;
   bool update_pending_ = false;
   bool declared_run_ = false;
   bool declared_ = false;

@@ -14,6 +14,7 @@
 #include "channel.h"
 #include "demod_model.h"
 #include "derotate_demap.h"
+#include "link_quality.h"
 #include "natural_slips.h"
 #include "phase_estimator.h"
 
@@ -1713,6 +1714,154 @@ void test_channel_offset_step() {
 
 }  // namespace
 
+// Link quality readout
+
+void test_error_magnitude() {
+  struct Case {
+    bool qam16;
+    int y;
+    int expected;
+  };
+  const Case cases[] = {{false, 64, 0},  {false, 0, 64},   {false, -1, 63},  {false, 181, 117}, {false, -181, 117},
+                        {false, -70, 6}, {true, 0, 32},    {true, 63, 31},   {true, 64, 32},    {true, -64, 32},
+                        {true, 96, 0},   {true, -100, 4},  {true, 181, 85},  {true, -33, 1},    {true, 31, 1}};
+  for (const Case &item : cases)
+    CHECK(DerotateDemap::error_magnitude(item.y, item.qam16) == item.expected, "%s y %d: %d, expected %d",
+          item.qam16 ? "16QAM" : "QPSK", item.y, DerotateDemap::error_magnitude(item.y, item.qam16), item.expected);
+
+  // Cover every input at every angle step for the widest error
+  DerotateDemap demapper;
+  int widest = 0;
+  for (int qam16 = 0; qam16 < 2; ++qam16)
+    for (uint32_t theta = 0; theta < 16384; theta += 16)
+      for (int i = -128; i < 128; i += 5)
+        for (int q = -128; q < 128; q += 3) {
+          int64_t yi, yq;
+          demapper.derotate(theta, i, q, yi, yq);
+          widest = std::max({widest, DerotateDemap::error_magnitude(yi, qam16), DerotateDemap::error_magnitude(yq, qam16)});
+          int square = demapper.error_square(theta, i, q, qam16);
+          int ei = DerotateDemap::error_magnitude(yi, qam16), eq = DerotateDemap::error_magnitude(yq, qam16);
+          if (square != ei * ei + eq * eq) CHECK(false, "error square %d at theta %u", square, theta);
+        }
+  CHECK(widest <= 127, "error magnitude %d does not fit 7 bits", widest);
+  std::printf("    widest error magnitude %d\n", widest);
+}
+
+// Feed one block of real symbols with an erasure after every seventh
+void feed_block(LinkQuality &readout, int gain, int error_square, int32_t drift, bool valid, bool applied_first) {
+  for (int n = 0; n < LinkQuality::kBlockSymbols; ++n) {
+    int i = n % 1000 == 0 ? 127 : 5;
+    int q = n % 1000 == 1 ? -128 : (n % 1000 == 2 ? 127 : -5);
+    readout.input(false, i, q, gain, n & 1, false);
+    readout.output(false, true, error_square, drift, valid, applied_first && n == 0);
+    if (n % 7 == 6) {
+      readout.input(true, 127, 127, gain, false, false);
+      readout.output(true, true, 9999, drift, valid, false);
+    }
+  }
+}
+
+void test_link_quality_block() {
+  LinkQuality readout(false);
+  CHECK(readout.snapshot().word(LinkQuality::kSnapshotBlock) == 0, "block count after reset");
+  for (int n = 8; n < 16; ++n) CHECK(readout.snapshot().word(n) == 0, "word %d after reset", n);
+
+  // Check one block word by word
+  feed_block(readout, -300, 5, 1 << 20, true, true);
+  const LinkQuality::Snapshot &snapshot = readout.snapshot();
+  CHECK(readout.block_ended(), "no block end at the last real symbol");
+  CHECK(snapshot.word(8) == 1, "block count %u", snapshot.word(8));
+  CHECK(snapshot.word(9) == 300, "level %u", snapshot.word(9));
+  CHECK(snapshot.word(10) == 198, "clipped %u", snapshot.word(10));
+  CHECK(snapshot.word(11) == 5u * 65536u, "error sum %u", snapshot.word(11));
+  CHECK(snapshot.word(12) == (1u << 16), "offset %u", snapshot.word(12));
+  CHECK(snapshot.word(13) == ((15u << 8) | 1u | 8u), "flags 0x%x", snapshot.word(13));
+  CHECK(snapshot.word(14) == 0 && snapshot.word(15) == 0, "reserved words");
+
+  // Fill the average, then hold and invalidate the drift term
+  for (int b = 2; b <= 16; ++b) feed_block(readout, 256, 1, 1 << 20, true, false);
+  CHECK(readout.snapshot().word(12) == (1u << 20), "full average %u", readout.snapshot().word(12));
+  CHECK(readout.snapshot().word(13) == 8u, "flags 0x%x after 16 blocks", readout.snapshot().word(13));
+  CHECK(readout.snapshot().word(9) == 0xFF00, "level -256 as 0x%x", readout.snapshot().word(9));
+  readout.output(true, false, 0, 1 << 20, true, false);
+  feed_block(readout, 0, 1, 3 << 20, true, false);
+  CHECK(readout.snapshot().word(13) == ((1u << 8) | 1u | 4u | 8u), "held flags 0x%x", readout.snapshot().word(13));
+  CHECK(readout.snapshot().word(12) == (18u << 16), "average with one new sample %u", readout.snapshot().word(12));
+  feed_block(readout, 0, 1, 3 << 20, true, true);
+  CHECK(readout.snapshot().word(13) == ((1u << 8) | 1u | 8u), "flags 0x%x after a new term", readout.snapshot().word(13));
+  feed_block(readout, 0, 1, 0, false, false);
+  CHECK(readout.snapshot().word(13) == ((2u << 8) | 1u | 2u | 8u), "invalid flags 0x%x", readout.snapshot().word(13));
+
+  // Check the kept history and the reset
+  LinkQuality::Snapshot kept;
+  CHECK(readout.find(3, kept) && kept.block == 3, "block 3 not kept");
+  CHECK(!readout.find(40, kept), "block 40 found");
+  readout.reset();
+  CHECK(readout.snapshot().word(8) == 0 && readout.snapshot().word(13) == 0, "snapshot after reset");
+  CHECK(!readout.find(3, kept), "history after reset");
+}
+
+void test_link_quality_saturation() {
+  LinkQuality readout(true);
+  feed_block(readout, -32768, 27848, INT32_MAX, true, true);
+  for (int b = 2; b <= 16; ++b) feed_block(readout, -32768, 27848, INT32_MAX, true, false);
+  CHECK(readout.snapshot().word(9) == 32767, "level %u", readout.snapshot().word(9));
+  CHECK(readout.snapshot().word(11) == 27848u * 65536u, "error sum %u", readout.snapshot().word(11));
+  CHECK(readout.snapshot().word(12) == uint32_t(INT32_MAX), "offset 0x%x", readout.snapshot().word(12));
+  for (int b = 0; b < 16; ++b) feed_block(readout, 0, 0, INT32_MIN, true, false);
+  CHECK(readout.snapshot().word(12) == uint32_t(INT32_MIN), "offset 0x%x", readout.snapshot().word(12));
+
+  // Take the average of a 16QAM term as sum >> 2
+  LinkQuality small(true);
+  feed_block(small, 0, 0, -7, true, true);
+  CHECK(int32_t(small.snapshot().word(12)) == -2, "offset %d, expected floor(-7/4)", int32_t(small.snapshot().word(12)));
+}
+
+void test_link_quality_pipeline() {
+  for (int qam16 = 0; qam16 < 2; ++qam16) {
+    Config config = Config::for_variant(qam16);
+    const OperatingPoint &point = operating_point(qam16, qam16 ? 3 : 0);
+    CarrierPipeline pipeline(config, point.llr_scale);
+    Channel channel(qam16, point, 11);
+    uint64_t error_sum = 0;
+    int64_t real_outputs = 0, real_inputs = 0, clipped = 0;
+    uint32_t blocks = 0;
+    bool sums_match = true;
+    for (int64_t n = 0; blocks < 3; ++n) {
+      const ChannelSymbol &symbol = channel.next();
+      bool erased = n % 97 < 3;
+      pipeline.push(erased, true, symbol.i, symbol.q);
+      if (!erased && real_inputs < 3 * LinkQuality::kBlockSymbols) {
+        ++real_inputs;
+        clipped += (symbol.i == -128 || symbol.i == 127) + (symbol.q == -128 || symbol.q == 127);
+      }
+      if (!pipeline.est_valid() || pipeline.estimate().entry.erased) continue;
+      ++real_outputs;
+      error_sum += pipeline.error_square();
+      if (!pipeline.link_quality().block_ended()) continue;
+      ++blocks;
+      const LinkQuality::Snapshot &snapshot = pipeline.link_quality().snapshot();
+      sums_match = sums_match && snapshot.error_sum == uint32_t(error_sum);
+      CHECK(real_outputs == int64_t(blocks) * LinkQuality::kBlockSymbols, "block %u after %lld real entries", blocks,
+            (long long)real_outputs);
+      error_sum = 0;
+    }
+    CHECK(sums_match, "%s error sums differ from the summed squares", qam16 ? "16QAM" : "QPSK");
+    LinkQuality::Snapshot first, second, third;
+    pipeline.link_quality().find(1, first);
+    pipeline.link_quality().find(2, second);
+    pipeline.link_quality().find(3, third);
+    CHECK(int64_t(first.clipped) + second.clipped + third.clipped == clipped, "clipped %u + %u + %u against %lld",
+          first.clipped, second.clipped, third.clipped, (long long)clipped);
+    std::printf("    %s: 3 blocks, clipped %u %u %u, error sums %u %u %u\n", qam16 ? "16QAM" : "QPSK", first.clipped,
+                second.clipped, third.clipped, first.error_sum, second.error_sum, third.error_sum);
+
+    // Clear the snapshot on a reset
+    pipeline.reset();
+    CHECK(pipeline.link_quality().snapshot().block == 0, "block count after a pipeline reset");
+  }
+}
+
 int main() {
   const std::vector<std::pair<std::string, std::function<void()>>> tests = {
       {"rsym symmetry", test_rsym_symmetry},
@@ -1749,6 +1898,10 @@ int main() {
       {"armed candidate at a declaration", test_armed_at_declaration},
       {"channel gain error", test_channel_gain},
       {"channel offset step", test_channel_offset_step},
+      {"demapper error magnitude and square", test_error_magnitude},
+      {"link quality block words", test_link_quality_block},
+      {"link quality saturation", test_link_quality_saturation},
+      {"link quality in the pipeline", test_link_quality_pipeline},
   };
 
   int passed = 0, failed = 0;

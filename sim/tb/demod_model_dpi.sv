@@ -14,6 +14,20 @@ package demod_model_dpi;
   import "DPI-C" function int dm_phase(input chandle h);
   import "DPI-C" function int dm_correction(input chandle h);
   import "DPI-C" function int dm_revision(input chandle h);
+  import "DPI-C" function int dm_error_square(input chandle h);
+  import "DPI-C" function int unsigned dm_snapshot_block(input chandle h);
+  import "DPI-C" function int dm_snapshot_kept(input chandle h, input int unsigned block);
+  import "DPI-C" function int unsigned dm_snapshot_word(input chandle h, input int unsigned block, input int word);
+
+  import "DPI-C" function chandle dm_link_quality_create(input int qam16);
+  import "DPI-C" function void dm_link_quality_destroy(input chandle l);
+  import "DPI-C" function void dm_link_quality_reset(input chandle l);
+  import "DPI-C" function void dm_link_quality_input(input chandle l, input int erased, input int i, input int q,
+                                                     input int gain, input int fast, input int held);
+  import "DPI-C" function void dm_link_quality_output(input chandle l, input int erased, input int up,
+                                                      input int error_square, input int drift,
+                                                      input int drift_valid, input int drift_applied);
+  import "DPI-C" function int unsigned dm_link_quality_word(input chandle l, input int word);
 
   import "DPI-C" function chandle dm_channel_create(input int qam16, input int operating_point,
                                                     input int unsigned seed);
