@@ -577,7 +577,7 @@ so carrier c (0 to 3) has its block at 0x100 + 0x100 c.
      - READOUT_FLAGS
      - R
      - bit 0 offset flagged (bits [12:8] nonzero), bit 1 drift term not
-       valid at the block's end, bit 2 drift term held at the block's end,
+       valid in part of the block, bit 2 drift term held in part of the block,
        bit 3 level loop in fast mode and bit 4 level loop held at the
        block's last symbol, bits [12:8] flagged samples among the 16
        averaged (0 to 16)

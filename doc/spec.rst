@@ -655,14 +655,18 @@ Offset average
 
 At the block's last real symbol the readout takes a sample of the drift term
 P of the section Drift term, as it stands once the detector has processed
-that entry, with two flags:
+that entry. Two flags go with it, each set when its condition held after any
+entry of the block, erased entries included, from the entry after the
+previous block's last real symbol up to this block's last:
 
-- V, P is valid,
-- H, P is held. H is set by every declared entry (section Slip detector) and
-  cleared by an entry that is not declared and at which the detector takes a
-  new drift term. A core reset clears it.
+- I, P was not valid,
+- H, P was held. The held state is set by every declared entry (section
+  Slip detector) and cleared by an entry that is not declared and at which
+  the detector takes a new drift term. A core reset clears it.
 
-A sample is flagged when ``V = 0`` or ``H = 1``. The last 16 samples are kept
+A sample is flagged when I or H is set. A block across a carrier loss is
+therefore flagged even though the detector has measured P again before the
+block ends, because its average still holds samples from before the loss. The last 16 samples are kept
 in a ring, which a core reset fills with samples of 0, each flagged. At
 every snapshot the new sample replaces the oldest, and
 
@@ -681,10 +685,10 @@ valid, so every sample is flagged.
 Snapshot
 ~~~~~~~~
 
-The snapshot holds the block count j, the level with the level loop's fast and held
-flags at the same symbol, C, S, O, V and H of the newest sample, and Fl. The
-interface document gives its window words and the latch that keeps a burst
-read inside one block. Before the first block ends, and after a core reset,
+The snapshot holds the block count j, the level with the level loop's fast
+and held flags at the same symbol, C, S, O, the flags I and H of the newest
+sample, and Fl. The interface document gives its window words and the latch
+that keeps a burst read inside one block. Before the first block ends, and after a core reset,
 every field is 0 (Fl too).
 
 In the RTL each quantity is counted where it is formed: C at the pacer

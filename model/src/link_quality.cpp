@@ -36,6 +36,8 @@ void LinkQuality::reset() {
   error_sum_ = 0;
   declared_run_ = false;
   held_ = false;
+  invalid_seen_ = false;
+  held_seen_ = false;
 
   // Start the average from samples of zero, each flagged
   for (int n = 0; n < kOffsetBlocks; ++n) {
@@ -78,6 +80,8 @@ void LinkQuality::output(bool erased, bool up, int error_square, int32_t drift, 
     held_ = true;
   else if (drift_applied)
     held_ = false;
+  invalid_seen_ = invalid_seen_ || !drift_valid;
+  held_seen_ = held_seen_ || held_;
   if (erased) return;
 
   error_sum_ += uint32_t(error_square);
@@ -85,7 +89,7 @@ void LinkQuality::output(bool erased, bool up, int error_square, int32_t drift, 
   output_count_ = 0;
 
   // Average the drift term over the last 16 blocks
-  bool flag = !drift_valid || held_;
+  bool flag = invalid_seen_ || held_seen_;
   offset_sum_ += int64_t(drift) - samples_[sample_pointer_];
   flagged_ += int(flag) - int(sample_flags_[sample_pointer_]);
   samples_[sample_pointer_] = drift;
@@ -100,8 +104,10 @@ void LinkQuality::output(bool erased, bool up, int error_square, int32_t drift, 
   live_.clipped = block_clipped_;
   live_.error_sum = error_sum_;
   live_.offset = saturate32(offset_sum_ >> (qam16_ ? 2 : 4));
-  live_.drift_invalid = !drift_valid;
-  live_.drift_held = held_;
+  live_.drift_invalid = invalid_seen_;
+  live_.drift_held = held_seen_;
+  invalid_seen_ = false;
+  held_seen_ = false;
   live_.flagged = flagged_;
   error_sum_ = 0;
   block_ended_ = true;

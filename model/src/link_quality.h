@@ -71,6 +71,8 @@ class LinkQuality {
   uint32_t error_sum_ = 0;
   bool declared_run_ = false;
   bool held_ = false;
+  bool invalid_seen_ = false;
+  bool held_seen_ = false;
 
   // Offset average
   int32_t samples_[kOffsetBlocks];
