@@ -1527,8 +1527,9 @@ int command_readout(const Options &options) {
     const ChannelSymbol &symbol = channel.next();
     pipeline.push(false, true, symbol.i, symbol.q, channel_units(symbol));
 
-    // Drop the carrier once, and return with a random phase
-    if (faded < 0 && fade_at >= 0 && pipeline.link_quality().snapshot().block == uint32_t(fade_at)) {
+    // Drop the carrier once after a block, and return with a random phase
+    if (faded < 0 && fade_at >= 0 && pipeline.link_quality().snapshot().block == uint32_t(fade_at) &&
+        !pipeline.link_quality().block_ended()) {
       for (long long n = 0; n < fade_length; ++n) {
         channel.next();
         pipeline.push(true, false, 0, 0);
