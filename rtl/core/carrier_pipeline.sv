@@ -14,7 +14,13 @@ module carrier_pipeline import demod_pkg::*; (
   output logic out_up, out_slip, out_gap,
   output logic slip_valid, slip_sign,
   output logic [31:0] slip_k0, slip_kd,
-  output logic slip_overflow
+  output logic slip_overflow,
+  output logic drift_entry_valid, drift_entry_erased, drift_entry_up,
+  output logic drift_update,
+  output logic [31:0] drift_update_step,
+  output logic drift_term_valid,
+  output logic error_valid, error_erased,
+  output logic [14:0] error_square
 );
 
   // Phase estimator
@@ -41,7 +47,8 @@ module carrier_pipeline import demod_pkg::*; (
     .est_valid, .est_erased, .est_up, .est_i, .est_q, .est_ok, .est_phase,
     .inject_arm, .inject_sign, .inject_log2, .inject_index, .inject_started,
     .unw_valid, .unw_erased, .unw_up, .unw_i, .unw_q, .unw_theta, .unw_index,
-    .span_valid, .span_sign, .span_k0, .span_kd, .slip_overflow
+    .span_valid, .span_sign, .span_k0, .span_kd, .slip_overflow,
+    .drift_entry_valid, .drift_entry_erased, .drift_entry_up, .drift_update, .drift_update_step, .drift_term_valid
   );
 
   assign slip_valid = span_valid;
@@ -58,7 +65,8 @@ module carrier_pipeline import demod_pkg::*; (
     .clk, .rst,
     .unw_valid, .unw_erased, .unw_up, .unw_i, .unw_q, .unw_theta, .unw_index,
     .llr_scale,
-    .abs_valid, .abs_erased, .abs_up, .abs_index, .abs_llr
+    .abs_valid, .abs_erased, .abs_up, .abs_index, .abs_llr,
+    .error_valid, .error_erased, .error_square
   );
 
   // Span buffer and re-encode

@@ -2,9 +2,7 @@
 
 module demod_core import demod_pkg::*; (
   input  logic core_clk, core_rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic reg_rst,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic global_reset,
   input  logic [NUM_CARRIERS-1:0] rx_clk,
   input  logic [NUM_CARRIERS-1:0] rx_marker,
@@ -18,11 +16,9 @@ module demod_core import demod_pkg::*; (
   output logic [NUM_CARRIERS-1:0] out_up, out_slip, out_gap,
   output logic [NUM_CARRIERS-1:0] tap_valid, tap_erased,
   output logic [NUM_CARRIERS-1:0][15:0] tap_symbol,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0] core_register_address,
   input  logic [31:0] core_register_write_data,
   input  logic [NUM_CARRIERS-1:0] core_register_read, core_register_write,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [NUM_CARRIERS-1:0][31:0] core_register_read_data
 );
 
@@ -124,6 +120,15 @@ module demod_core import demod_pkg::*; (
     logic [31:0] slip_k0;
     logic [31:0] slip_kd;
     logic        slip_overflow;
+    logic        drift_entry_valid;
+    logic        drift_entry_erased;
+    logic        drift_entry_up;
+    logic        drift_update;
+    logic [31:0] drift_update_step;
+    logic        drift_term_valid;
+    logic        error_valid;
+    logic        error_erased;
+    logic [14:0] error_square;
 
     carrier_pipeline pipeline (
       .clk(core_clk),
@@ -148,7 +153,16 @@ module demod_core import demod_pkg::*; (
       .slip_sign,
       .slip_k0,
       .slip_kd,
-      .slip_overflow
+      .slip_overflow,
+      .drift_entry_valid,
+      .drift_entry_erased,
+      .drift_entry_up,
+      .drift_update,
+      .drift_update_step,
+      .drift_term_valid,
+      .error_valid,
+      .error_erased,
+      .error_square
     );
 
     // Entries since core reset, from 0 in hardware, as in the unwrap
@@ -196,8 +210,83 @@ module demod_core import demod_pkg::*; (
     always_ff @(posedge core_clk)
       carrier_status[c] <= status;
 
-    // Register window, not used by this core
-    assign core_register_read_data[c] = '0;
+    // Gain stage outputs, a gain of 0 dB until the stage is placed here
+    logic [15:0] gain;
+    logic        gain_fast;
+    logic        gain_held;
+
+    assign gain      = '0;
+    assign gain_fast = 1'b0;
+    assign gain_held = 1'b0;
+
+    // Link quality readout
+    logic [31:0] snapshot_block;
+    logic [15:0] snapshot_level;
+    logic [17:0] snapshot_clipped;
+    logic [31:0] snapshot_error_sum;
+    logic [31:0] snapshot_offset;
+    logic [12:0] snapshot_flags;
+
+    link_quality readout (
+      .clk(core_clk),
+      .rst(core_rst),
+      .input_valid(entry_valid),
+      .input_erased(entry_erased),
+      .input_i(entry_i),
+      .input_q(entry_q),
+      .level_valid(entry_valid),
+      .level_erased(entry_erased),
+      .level_gain(gain),
+      .level_fast(gain_fast),
+      .level_held(gain_held),
+      .drift_entry_valid,
+      .drift_entry_erased,
+      .drift_entry_up,
+      .drift_update,
+      .drift_update_step,
+      .drift_term_valid,
+      .error_valid,
+      .error_erased,
+      .error_square,
+      .snapshot_block,
+      .snapshot_level,
+      .snapshot_clipped,
+      .snapshot_error_sum,
+      .snapshot_offset,
+      .snapshot_flags
+    );
+
+    // Core register window
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        freeze;
+    logic        manual;
+    logic [15:0] gain_start;
+    logic [15:0] gain_manual;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    carrier_registers registers (
+      .clk(core_clk),
+      .rst(core_rst),
+      .reg_rst,
+      .address(core_register_address),
+      .write_data(core_register_write_data),
+      .read(core_register_read[c]),
+      .write(core_register_write[c]),
+      .read_data(core_register_read_data[c]),
+      .freeze,
+      .manual,
+      .gain_start,
+      .gain_manual,
+      .gain,
+      .fast(gain_fast),
+      .held(gain_held),
+      .snapshot_block,
+      .snapshot_level,
+      .snapshot_clipped,
+      .snapshot_error_sum,
+      .snapshot_offset,
+      .snapshot_flags
+    );
   end
 
 endmodule

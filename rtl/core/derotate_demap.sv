@@ -12,7 +12,9 @@ module derotate_demap import demod_pkg::*; (
   input  logic [7:0] llr_scale,
   output logic abs_valid, abs_erased, abs_up,
   output logic [INDEX_WIDTH-1:0] abs_index,
-  output logic [SYMBOL_LLR_BITS-1:0] abs_llr
+  output logic [SYMBOL_LLR_BITS-1:0] abs_llr,
+  output logic error_valid, error_erased,
+  output logic [14:0] error_square
 );
 
   localparam int STAGES = 8;
@@ -152,6 +154,69 @@ module derotate_demap import demod_pkg::*; (
   always_ff @(posedge clk)
     for (int n = 0; n < LLRS; n++)
       abs_llr[LLR_WIDTH*n +: LLR_WIDTH] <= erased_pipe[STAGES-2] ? '0 : sat15(round_drop8(product_7[n]));
+
+  // Error magnitude against the nearest level
+  localparam int ERROR_STAGES = 5;
+
+  logic [ERROR_STAGES-1:0] error_valid_pipe, error_erased_pipe;
+  logic [8:0] magnitude_i_6, magnitude_q_6;
+  logic [6:0] error_i_7, error_q_7;
+
+  function automatic logic [8:0] magnitude(input logic signed [9:0] y);
+    return 9'(y < 0 ? -y : y);
+  endfunction
+
+  // The derotated value stays within 181, so the error fits 7 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [6:0] distance(input logic [8:0] value);
+    logic [8:0] level, difference;
+    level = !QAM16 ? 9'd64 : (value >= 9'd64 ? 9'd96 : 9'd32);
+    difference = value >= level ? value - level : level - value;
+    return 7'(difference);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    error_valid_pipe <= {error_valid_pipe[ERROR_STAGES-2:0], valid_pipe[4]};
+    error_erased_pipe <= {error_erased_pipe[ERROR_STAGES-2:0], erased_pipe[4]};
+    magnitude_i_6 <= magnitude(yi_5);
+    magnitude_q_6 <= magnitude(yq_5);
+    error_i_7 <= distance(magnitude_i_6);
+    error_q_7 <= distance(magnitude_q_6);
+    if (rst) error_valid_pipe <= '0;
+  end
+
+  // Square in fabric as shifted rows, in two halves, to keep the multipliers free
+  function automatic logic [13:0] rows(input logic [6:0] value, input int first, input int last);
+    logic [13:0] sum;
+    sum = '0;
+    for (int k = first; k <= last; k++)
+      if (value[k]) sum = sum + (14'(value) << k);
+    return sum;
+  endfunction
+
+  logic [13:0] low_i_8, high_i_8, low_q_8, high_q_8;
+  logic [13:0] square_i_9, square_q_9;
+
+  always_ff @(posedge clk) begin
+    low_i_8 <= rows(error_i_7, 0, 3);
+    high_i_8 <= rows(error_i_7, 4, 6);
+    low_q_8 <= rows(error_q_7, 0, 3);
+    high_q_8 <= rows(error_q_7, 4, 6);
+    square_i_9 <= low_i_8 + high_i_8;
+    square_q_9 <= low_q_8 + high_q_8;
+    error_square <= 15'(square_i_9) + 15'(square_q_9);
+  end
+
+  assign error_valid = error_valid_pipe[ERROR_STAGES-1];
+  assign error_erased = error_erased_pipe[ERROR_STAGES-1];
+
+`ifndef SYNTHESIS
+  // Check the error bound
+  always_ff @(posedge clk)
+    if (!rst && valid_pipe[5] && !erased_pipe[5])
+      assert (magnitude_i_6 <= 9'd181 && magnitude_q_6 <= 9'd181) else $error("derotated value beyond 181");
+`endif
 
   assign abs_valid = valid_pipe[STAGES-1];
   assign abs_erased = erased_pipe[STAGES-1];

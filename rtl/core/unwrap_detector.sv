@@ -16,7 +16,11 @@ module unwrap_detector import demod_pkg::*; (
   output logic [INDEX_WIDTH-1:0] unw_index,
   output logic span_valid, span_sign,
   output logic [INDEX_WIDTH-1:0] span_k0, span_kd,
-  output logic slip_overflow
+  output logic slip_overflow,
+  output logic drift_entry_valid, drift_entry_erased, drift_entry_up,
+  output logic drift_update,
+  output logic [31:0] drift_update_step,
+  output logic drift_term_valid
 );
 
   localparam int N = HALF_WINDOW;
@@ -678,6 +682,14 @@ module unwrap_detector import demod_pkg::*; (
     .drift_step,
     .drift_valid
   );
+
+  // Drift term for the readout, at the entry that takes it
+  assign drift_entry_valid = r_valid;
+  assign drift_entry_erased = r_erased;
+  assign drift_entry_up = r_up;
+  assign drift_update = drift_apply;
+  assign drift_update_step = drift_step;
+  assign drift_term_valid = drift_valid;
 
 `ifndef SYNTHESIS
   // Check the span slots
