@@ -16,7 +16,8 @@ CarrierPipeline::CarrierPipeline(const Config &config, int llr_scale)
       demap_inputs_(config.span_depth),
       estimator_(config),
       detector_(config),
-      span_buffer_(config) {
+      span_buffer_(config),
+      link_quality_(config.qam16) {
   reset();
 }
 
@@ -65,6 +66,8 @@ void CarrierPipeline::reset() {
   channel_unwrap_.reset();
   detector_.reset();
   span_buffer_.reset();
+  link_quality_.reset();
+  error_square_ = 0;
   est_valid_ = false;
   estimate_ = EstimatorOutput();
   est_injected_ = 0;
@@ -86,9 +89,15 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   entry.q = erased ? 0 : q;
   entry.channel_phase = channel_phase;
 
-  // Gain stage
+  // Gain stage, with the raw entry and the code that scaled it kept for the readout
+  const PacerEntry raw = entry;
+  const int gain_used = config_.level_control ? level_.gain() : 0;
   if (config_.level_control) level_.apply(entry_index_, entry);
   ++entry_index_;
+
+  // Input level and clipped count
+  link_quality_.input(raw.erased, raw.i, raw.q, gain_used, config_.level_control && level_.fast(),
+                      config_.level_control && level_.held());
 
   // Phase estimator
   result_ = SlipDetector::Result();
@@ -129,6 +138,11 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   absolute_ = AbsoluteLlrs();
   if (!current.erased) absolute_ = demapper_.demap(theta(), current.i, current.q, llr_scale_, config_.qam16);
   demap_inputs_[k % config_.span_depth] = {theta(), current.i, current.q, current.erased};
+
+  // Error square and drift term for the readout
+  error_square_ = current.erased ? 0 : demapper_.error_square(theta(), current.i, current.q, config_.qam16);
+  link_quality_.output(current.erased, current.up, error_square_, detector_.drift(), detector_.drift_valid(),
+                       detector_.drift_applied());
   last_index_ = k;
 
   // Span buffer and re-encode
