@@ -1591,18 +1591,6 @@ struct LevelSettling {
 };
 
 int command_level(const Options &options) {
-// Link quality readout
-
-// Convert the OFFSET word (2^-36 cycle per symbol) to Hz at 80 MBd
-double offset_hz(int32_t word) { return double(word) * 80e6 / 68719476736.0; }
-
-// Es/N0 estimate in dB from the ERROR_SUM word, before calibration
-double estimate_db(uint32_t error_sum, bool qam16) {
-  double mean = double(error_sum) / LinkQuality::kBlockSymbols;
-  return 10.0 * std::log10(Channel::symbol_energy(qam16) / std::max(mean, 1e-9));
-}
-
-int command_readout(const Options &options) {
   bool qam16 = variant_of(options);
   int point_index = point_of(options, qam16);
   OperatingPoint point = point_from(options, qam16, point_index);
@@ -1699,6 +1687,25 @@ int command_readout(const Options &options) {
                 qam16 ? "qam16" : "qpsk", point_index, kinds[kind], count, tolerance / 256.0, mean / count,
                 (long long)worst, double(worst) / 80.0, worst_error, spread);
   }
+  return 0;
+}
+
+// Link quality readout
+
+// Convert the OFFSET word (2^-36 cycle per symbol) to Hz at 80 MBd
+double offset_hz(int32_t word) { return double(word) * 80e6 / 68719476736.0; }
+
+// Es/N0 estimate in dB from the ERROR_SUM word, before calibration
+double estimate_db(uint32_t error_sum, bool qam16) {
+  double mean = double(error_sum) / LinkQuality::kBlockSymbols;
+  return 10.0 * std::log10(Channel::symbol_energy(qam16) / std::max(mean, 1e-9));
+}
+
+int command_readout(const Options &options) {
+  bool qam16 = variant_of(options);
+  int point_index = point_of(options, qam16);
+  OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
   long long blocks = options.number("blocks", 40);
   uint64_t seed = uint64_t(options.number("seed", 1));
   long long fade_at = options.number("fade-at", -1);
@@ -1781,7 +1788,6 @@ void usage() {
       "  rises --variant qam16 --point P|all [--symbols N] [--chunks C] [--threads T] [--seed S]\n"
       "  level --variant V --point P [--symbols N] [--seed S] [--fade-every N --fade-length N --fade-step DB]\n"
       "        [--tolerance CODES]   settling of the gain loop after the reset, level steps and fades\n"
-      "V is qpsk or qam16. ber, scale, stats, natural and rises also take --es-n0 DB, --linewidth X and\n"
       "  readout --variant V --point P [--blocks B] [--seed S] [--fade-at B --fade-length N] [--quiet]\n"
       "V is qpsk or qam16. ber, scale, stats, natural, rises and readout also take --es-n0 DB, --linewidth X and\n"
       "--offset F, which replace the table's figures for margin runs, and --gain-db G, a level error\n"
