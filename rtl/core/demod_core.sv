@@ -113,18 +113,19 @@ module demod_core import demod_pkg::*; (
       .drop
     );
 
-    // Gain stage. The host controls are tied off until the core register
-    // block drives them.
+    // Gain stage, controlled from the core register window
     logic        level_valid;
     logic        level_erased;
     logic        level_up;
     logic [7:0]  level_i;
     logic [7:0]  level_q;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] gain;
     logic        gain_fast;
     logic        gain_held;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic        freeze;
+    logic        manual;
+    logic [15:0] gain_start;
+    logic [15:0] gain_manual;
 
     level_control level (
       .clk(core_clk),
@@ -134,10 +135,10 @@ module demod_core import demod_pkg::*; (
       .in_up(entry_up),
       .in_i(entry_i),
       .in_q(entry_q),
-      .freeze(1'b0),
-      .manual(1'b0),
-      .gain_start(16'd0),
-      .gain_manual(16'd0),
+      .freeze,
+      .manual,
+      .gain_start,
+      .gain_manual,
       .out_valid(level_valid),
       .out_erased(level_erased),
       .out_up(level_up),
@@ -245,15 +246,6 @@ module demod_core import demod_pkg::*; (
     always_ff @(posedge core_clk)
       carrier_status[c] <= status;
 
-    // Gain stage outputs, a gain of 0 dB until the stage is placed here
-    logic [15:0] gain;
-    logic        gain_fast;
-    logic        gain_held;
-
-    assign gain      = '0;
-    assign gain_fast = 1'b0;
-    assign gain_held = 1'b0;
-
     // Link quality readout
     logic [31:0] snapshot_block;
     logic [15:0] snapshot_level;
@@ -292,12 +284,6 @@ module demod_core import demod_pkg::*; (
     );
 
     // Core register window
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        freeze;
-    logic        manual;
-    logic [15:0] gain_start;
-    logic [15:0] gain_manual;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     carrier_registers registers (
       .clk(core_clk),
