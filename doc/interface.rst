@@ -649,6 +649,195 @@ until the first block ends, about 0.82 ms after the carrier comes up. While
 a carrier is down no real symbol arrives and no block ends, so
 ``SNAPSHOT_BLOCK`` stops counting.
 
+Reading the link quality
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Convert the snapshot words as below. Read ``LEVEL`` and ``OFFSET`` as
+two's complement values of 16 and 32 bits. f_s is the symbol rate (80 MBd),
+and E_s the nominal symbol energy at the pins, 8,192 in QPSK (levels +-64)
+and 10,240 in 16QAM (levels +-32 and +-96).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+   * - Input level (dB, 0 at nominal)
+     - ``LEVEL / 256``
+   * - Clipped fraction of the components
+     - ``CLIPPED / 131072``
+   * - Error vector magnitude (rms, of the nominal symbol)
+     - ``sqrt(ERROR_SUM / (65536 * E_s))``
+   * - Raw Es/N0 estimate (dB)
+     - ``10 * log10(65536 * E_s / ERROR_SUM)``
+   * - Es/N0 (dB)
+     - the raw estimate taken through the calibration table below
+   * - Residual carrier offset (Hz)
+     - ``OFFSET * f_s / 2^36``, which is ``OFFSET * 0.0011642`` Hz at 80 MBd
+
+The error is measured against the nearest constellation point, so a symbol
+that noise has carried past a decision boundary adds too little error, and
+the raw estimate reads high at low SNR. Take it through the table below by
+linear interpolation between the rows that enclose it. The table comes from
+the bit-exact model at nominal level, 64 blocks per row, at the linewidth
+and offset of ``qpsk-short`` (QPSK) and ``qam16-low`` (16QAM). In 16QAM the
+estimate of one block varies by several tenths of a dB above 20 dB, because
+the phase noise and the corner points that clip at the pins move the error
+from block to block, so average ``ERROR_SUM`` over 4 snapshots (3.3 ms)
+before you convert it. Taken through the table, such a mean was within 0.04
+dB (QPSK) and 0.44 dB (16QAM) of the channel's Es/N0 from the noisiest point
+to 25 dB, at every operating point's linewidth (runs/model-readout-1.3.md).
+A single block was within 0.09 dB in QPSK, and within 0.5 dB in 16QAM up to
+24 dB but 0.58 dB low at 25 dB with the phase noise of ``qam16-noisy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel Es/N0 (dB)
+     - QPSK raw estimate (dB)
+     - 16QAM raw estimate (dB)
+   * - 7
+     - 7.42
+     -
+   * - 8
+     - 8.26
+     -
+   * - 9
+     - 9.15
+     -
+   * - 10
+     - 10.09
+     -
+   * - 11
+     - 11.05
+     -
+   * - 12
+     - 12.03
+     -
+   * - 13
+     - 13.03
+     -
+   * - 14
+     - 14.02
+     - 14.52
+   * - 15
+     - 15.02
+     - 15.34
+   * - 16
+     - 16.02
+     - 16.23
+   * - 17
+     - 17.02
+     - 17.17
+   * - 18
+     - 18.01
+     - 18.12
+   * - 19
+     - 19.01
+     - 19.09
+   * - 20
+     - 20.01
+     - 20.04
+   * - 21
+     - 21.00
+     - 20.99
+   * - 22
+     - 22.00
+     - 21.93
+   * - 23
+     - 22.99
+     - 22.85
+   * - 24
+     - 23.98
+     - 23.75
+   * - 25
+     - 24.96
+     - 24.64
+
+The offset is the slip detector's drift term averaged over the last 16
+blocks (13.1 ms). Use it only while ``READOUT_FLAGS`` bit 0 is clear. The
+bit is set for the first 16 blocks after a core reset, and for 16 blocks
+after any block in which the drift term was held over a carrier loss or not
+yet valid, because the average then holds samples that do not describe the
+present offset. At the noisiest points the averaged readout was within 34
+Hz rms (QPSK) and 91 Hz rms (16QAM) of the channel offset at -10 kHz, 0 and
++10 kHz.
+
+Setting the front-end level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins set the upper edge of the level range. A level above nominal has
+already clipped at the 8-bit input, and the gain stage behind the pins
+cannot undo it. Its loop measures the clipped power, so ``LEVEL`` can read
+near 0 dB while noise peaks are cut off. ``CLIPPED`` shows that overload.
+Set the front end's gain from both registers, for each carrier:
+
+1. Wait for a snapshot with ``READOUT_FLAGS`` bit 4 (level loop held) and
+   bit 3 (fast mode) clear, then read ``SNAPSHOT_BLOCK`` and the words
+   after it.
+2. Find the Es/N0 from ``ERROR_SUM`` and the calibration table.
+3. If ``CLIPPED`` is above the figure of the clipped count table for +1 dB
+   at the nearest Es/N0 row, the input is hot. Lower the front end's gain
+   by 1 dB and go back to step 1.
+4. Otherwise compare ``LEVEL / 256`` with the front-end set point that the
+   section Level error recommends, which lies below nominal. Step the front
+   end's gain by the difference, rounded to whole dB, and go back to step 1
+   until the difference is under 1 dB.
+
+Each step waits for a snapshot whose block began after the change, which is
+two snapshots (about 1.6 ms) after it. The clipped count table gives the
+mean ``CLIPPED`` of a block from the model, for a level error applied at the
+pins, at the noisiest point of each variant and at 25 dB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Es/N0 (dB)
+     - -3 dB
+     - -2 dB
+     - -1 dB
+     - 0 dB
+     - +1 dB
+     - +2 dB
+     - +3 dB
+   * - qpsk-long
+     - 7
+     - 28
+     - 240
+     - 1,245
+     - 4,044
+     - 9,658
+     - 18,028
+     - 28,442
+   * - qpsk-long
+     - 25
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 19
+     - 9,904
+   * - qam16-noisy
+     - 14
+     - 6
+     - 252
+     - 2,354
+     - 7,362
+     - 14,532
+     - 24,318
+     - 35,308
+   * - qam16-noisy
+     - 25
+     - 0
+     - 0
+     - 151
+     - 7,470
+     - 12,183
+     - 20,344
+     - 37,217
+
 FIFO error counts
 ~~~~~~~~~~~~~~~~~
 
@@ -751,6 +940,20 @@ on one.
      - Event in the cycle a core reset starts
      - The reset wins, and the counter reads 0 after the reset.
      - ``reset_core``
+   * - ``SNAPSHOT_BLOCK``
+     - Read in the cycle a statistics block ends
+     - The read returns the older block's count and latches the older
+       snapshot. The next read of ``SNAPSHOT_BLOCK`` returns the new one.
+     - not yet tested
+   * - Snapshot words 0x1A4 to 0x1BC
+     - Read while a statistics block ends
+     - The latch is unchanged, so the words of one latch always belong to
+       one block.
+     - not yet tested
+   * - ``LEVEL_CONTROL``, ``GAIN_START``, ``GAIN_MANUAL``
+     - Core reset
+     - The words keep their values. Only the register reset clears them.
+     - not yet tested
    * - ``FRAME_COUNT``
      - Host read as the framer starts a frame
      - Order free. The old or the new count is returned, never a mix of

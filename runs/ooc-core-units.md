@@ -182,3 +182,45 @@ that of the full images, and its row stays a failure:
 |---|---|---:|---:|---:|---:|---:|---:|---|
 | demod_core | qpsk | 15,285 | 5,844 | 22,800 | 60 | 208 | 40 | not placed out of context (I/O cells) |
 | demod_core | 16qam | 16,269 | 8,560 | 31,784 | 68 | 208 | 96 | not placed out of context (I/O cells) |
+
+## Release 1.3 readout units
+
+The link quality readout (`link_quality`) and the core register window of
+one carrier (`carrier_registers`) were timed alone in the same way, both
+variants, seeds 1 to 3 at 120 MHz, from the working tree of commit d079077:
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc-readout -j 1 link_quality carrier_registers
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| link_quality | qpsk | 244 | 118 | 413 | 0 | 9 | 0 | 207.8 | 200.2 | 203.7 | 200.2 | met |
+| link_quality | 16qam | 278 | 118 | 413 | 0 | 9 | 0 | 208.0 | 211.0 | 200.0 | 200.0 | met |
+| carrier_registers | qpsk | 212 | 0 | 177 | 0 | 0 | 0 | 350.9 | 367.4 | 370.1 | 350.9 | met |
+| carrier_registers | 16qam | 212 | 0 | 177 | 0 | 0 | 0 | 350.9 | 367.4 | 370.1 | 350.9 | met |
+
+The worst paths run from `ring_full` through the oldest sample of the
+offset ring to `offset_sum` (5.00 ns, 2.72 to 2.89 ns of routing) and, in
+the register block, from `gain_manual` to `read_data` (2.85 ns). Neither
+unit uses a multiplier. Both are small against a carrier pipeline, and
+four of each sit in an image.
+
+The demapper with its new error square was timed the same way, to show
+that the squares stay in fabric:
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc-readout -j 3 derotate_demap
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| derotate_demap | qpsk | 207 | 160 | 677 | 1 | 0 | 6 | 125.0 | 126.2 | 128.9 | 125.0 | met |
+| derotate_demap | 16qam | 229 | 196 | 743 | 1 | 0 | 8 | 124.7 | 128.4 | 130.4 | 124.7 | met |
+
+The multiplier count is that of release 1.2 (6 and 8). The unit grows by
+122 and 100 LUT4 and its worst figure falls from 154.2 and 156.2 MHz to 125.0
+and 124.7 MHz. The worst path is now the first adder rows of a square
+(`error_i_7` to `low_i_8`, 8.00 ns of which 4.76 ns routing), which still
+meets 120 MHz on every seed but with a margin of 4%. Splitting the rows over
+one more stage would restore it, and was not done.
