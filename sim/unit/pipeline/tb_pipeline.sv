@@ -64,7 +64,9 @@ module tb_pipeline;
     .clk, .rst, .in_valid, .in_erased, .in_up, .in_i, .in_q, .llr_scale,
     .inject_arm, .inject_sign, .inject_log2, .inject_index, .inject_started,
     .out_valid, .out_llr, .out_up, .out_slip, .out_gap,
-    .slip_valid, .slip_sign(span_sign), .slip_k0(span_k0), .slip_kd(span_kd), .slip_overflow
+    .slip_valid, .slip_sign(span_sign), .slip_k0(span_k0), .slip_kd(span_kd), .slip_overflow,
+    .drift_entry_valid(), .drift_entry_erased(), .drift_entry_up(), .drift_update(), .drift_update_step(),
+    .drift_term_valid(), .error_valid(), .error_erased(), .error_square()
   );
 
   assign span_valid = slip_valid;
@@ -78,6 +80,12 @@ module tb_pipeline;
   assign abs_llr = pipeline.abs_llr;
 `define DETECTOR pipeline.detector
 `else
+  // Readout outputs, not checked here
+  logic drift_entry_valid, drift_entry_erased, drift_entry_up, drift_update, drift_term_valid;
+  logic [31:0] drift_update_step;
+  logic error_valid, error_erased;
+  logic [14:0] error_square;
+
   unwrap_detector detector (.*);
   derotate_demap demapper (.*);
   span_buffer buffer (.*);
