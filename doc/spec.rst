@@ -136,6 +136,138 @@ each carrier into a different place (the span buffer fill and a slip span,
 an injection ramp, a clock dropout and its detector restart, the overlap of
 two spans) and compares every LLR and header flag with the model.
 
+Level control
+-------------
+
+From model revision 1.3 each carrier has a gain stage between the pacer and
+the phase estimator, so the estimator, the derotation and the demapper see
+the nominal scale whatever the level at the pins. The stage keeps the 8-bit
+width, and the capture still records the raw pacer output. The gain is set
+by a first-order loop in the log domain that measures the power after the
+gain. The host can freeze the loop or set the gain by hand through the core
+register window (words 0 to 3 of each carrier, see the interface document,
+section Core register window).
+
+Gain code and gain word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain code g is a signed 16-bit count of 1/256 dB, positive to amplify.
+Every code that the stage takes (the loop's, ``GAIN_START`` and
+``GAIN_MANUAL``) is first read as a signed 16-bit value and clamped to
+[-3,072, +3,072] (+-12 dB). The code is turned into an unsigned 14-bit gain
+word G in units of 2^-12 by two tables and one product:
+
+.. code-block:: text
+
+   h = (g + 3072 + 8) >> 4                      0 .. 384, 1/16 dB from -12 dB
+   G = (COARSE[h >> 4] * FINE[h & 15] + 32768) >> 16
+   COARSE[a] = round(4096 * 10^((a - 12)/20)),  a = 0 .. 24
+   FINE[f]   = round(65536 * 10^(f/320)),       f = 0 .. 15
+
+G is 4,096 at g = 0, so the stage is exact at 0 dB, and lies within 0.01 dB
+of the code rounded to 1/16 dB. The tables are literal constants in
+``model/src/level_control.h`` and ``rtl/core/level_control.sv``, both
+written by ``model/src/level_control_tables.py``. Running it with
+``--check`` compares both files with its output.
+
+Gain stage
+~~~~~~~~~~
+
+A real symbol (I, Q) leaves the stage as
+
+.. code-block:: text
+
+   m   = (|x| * G + 2048) >> 12
+   out = x >= 0 ? min(m, 127) : -min(m, 128)        for x = I and x = Q
+
+which is ``rsym(x * G, 12)`` saturated to [-128, 127]. An erasure leaves as
+an erasure with I = Q = 0. The ``up`` flag passes unchanged.
+
+Loop
+~~~~
+
+Only real symbols with ``up = 1`` count for the loop. They are numbered by
+their position p in the current block, p = 0 to B - 1, where a block holds
+B = 128 real symbols, or B = 32 in fast mode. Each counts after its gain,
+with S = S + out_I^2 + out_Q^2. S starts at 0 and is at most 2^22. The last
+symbol of a block (p = B - 1) ends the block, and the loop then forms
+
+.. code-block:: text
+
+   top   = index of the highest set bit of S       (0 for S = 0)
+   L(S)  = 64 * top + (((S << 6) >> top) & 63)    (0 for S = 0)
+   e     = L_ref - L(S)
+   L_ref = 1280 (QPSK) or 1296 (16QAM), less 128 in fast mode
+   step  = rsym(12 * e, 1) in fast mode, rsym(12 * e, 5) otherwise,
+           clamped to [-25, +25]
+   g'    = clamp(g + step)                        the loop
+   g'    = g                                      LEVEL_CONTROL.freeze = 1
+   g'    = clamp(GAIN_MANUAL)                     LEVEL_CONTROL.manual = 1 (over freeze)
+
+L(S) is a piecewise-linear log2 of S in 1/64 octave, and L_ref is L of the
+nominal block power, B times 8,192 (QPSK) or 10,240 (16QAM), so the error e
+is a power ratio. One unit of e is 0.047 dB, which is 12.04 codes, so the
+loop corrects half the error per block in fast mode and a thirty-second of
+it otherwise, never more than 0.1 dB per block. S and p then return to 0.
+The new code g' is pending. It replaces g, with its word, for every entry
+after the real symbol at p = 63 of the following block, or in fast mode
+after the last symbol (p = 31) of the following block. Symbols before that
+point are scaled with the code of the block before.
+
+Fast mode holds for the first 128 blocks after a core reset and after each
+declared loss, 4,096 real symbols, in which the loop can slew 12.8 dB. The
+block length and the reference are those of the mode at the block's first
+symbol, and each block end in fast mode counts one fast block down. A
+block of 32 keeps the acquisition from a large level error within the
+first 4,096 entries after a reset, ahead of the slip detector's first
+decisions.
+
+Hold at a declared loss. Every entry with ``up = 0`` sets the loop held,
+returns p and S to 0 and sets the fast-mode count to 128 again, so the
+partial block is discarded and the code and word stay as they are. A real
+symbol with ``up = 0`` is scaled with the current word but not counted.
+The first entry with ``up = 1`` clears the hold. A pending code waits over
+the loss and is taken at the usual point of the first block after the
+return.
+
+Reset and registers
+~~~~~~~~~~~~~~~~~~~
+
+A core reset sets g = 0 (G = 4,096), p = 0, S = 0, the fast-mode count to
+128, and makes ``clamp(GAIN_START)`` the pending code, so the start code
+applies from the 33rd real symbol after the reset. The registers
+themselves are reset by the register reset only.
+
+``LEVEL_CONTROL`` and ``GAIN_MANUAL`` act only at block ends. The values
+used at a block end are those that the gain stage holds in the core cycle
+given in `Level control timing`_, and the model takes them from the entry
+index of the block's last real symbol (``dm_set_level_registers_from``). A
+write therefore changes the code in the block that follows the first block
+end that sees it. With manual set, the loop still counts its blocks
+and fast mode, and g' is the manual code at every block end.
+``GAIN_START`` acts only at the next core reset (``dm_set_gain_start``).
+
+Level control timing
+~~~~~~~~~~~~~~~~~~~~
+
+In the RTL (``rtl/core/level_control.sv``) every entry leaves the stage 4
+core cycles after it is presented, whatever the gaps between entries. The
+loop takes ``freeze``, ``manual`` and ``gain_manual`` in the core cycle in
+which the block's last real symbol is presented at the stage's input, so
+that block end belongs to the entry index of that symbol. The
+pending code and word are ready 26 cycles after that symbol, and the symbol
+after which they apply comes at least 32 cycles after it, because the pacer
+gives at most one entry per cycle. A simulation assertion
+in the stage checks this. ``gain_start`` is taken in the last cycle of the
+core reset.
+
+The power measure is total power, so noise adds to it. The loop settles
+with the signal below nominal by 10 log10(1 + N0/Es): 0.79 dB at 7 dB
+(qpsk-long), 0.17 dB at 14 dB (qam16-noisy) and under 0.02 dB at 25 and 30
+dB. It is not corrected. The level statistics of release 1.3 at these points,
+with the pins at 0 dB and the gain stage in the path, measure the bars and
+the BER with it.
+
 Phase estimator
 ---------------
 
@@ -363,6 +495,78 @@ term is ``H >>> log2(count)``. It takes effect at the entry with
 from then on the drift term is valid. The latency of 17 entries leaves the
 RTL time to form it.
 
+From release 1.3 two rules change this. First, a final block sum that
+stands out from its neighbours is left out of the history. Second, a new
+drift term takes effect only while no candidate is armed.
+
+**Outlier test.** At the last entry of block b, the sum of block b - 4 is
+tested before it enters the history. Its reference is the median M of five
+block sums: E(b - 4) itself, the young sums E(b - 3), E(b - 2) and E(b - 1)
+as they stand at that entry (corrected by every decision of the entries
+before it, and not by a decision at that entry), and E(b) of that entry. Every sum is
+read as a signed 32-bit value, and the differences are exact in 33 bits.
+
+.. code-block:: text
+
+   refused = |E(b-4) - M| > REFUSE_LIMIT       REFUSE_LIMIT = Q*N/2
+
+A refused sum is counted and left out: the ring, H and the history count
+stay as they were, so no drift term is formed at that block. The test needs
+no sort, because E(b - 4) lies more than the limit above M exactly when at
+least three of its four neighbours lie more than the limit below it, and
+the same holds below. The RTL evaluates it in that form, one neighbour per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice
+     - Value
+     - Reason
+   * - Reference
+     - median of the tested sum and its four younger neighbours
+     - A constant offset or an offset change moves every sum alike, so the
+       median follows it at once. The drift term cannot serve, because
+       after a core reset it is 0 while a block sum at +10 kHz is about
+       Q*N in QPSK, and after a return it is the held value while the
+       offset may have changed across the fade. The younger sums exist for
+       every final sum, including the first after a reset or a return,
+       because sums are taken at every block end while ``fill = 2N`` and a
+       declared entry empties them all.
+   * - Sums in the median
+     - 5
+     - A slip at k0 moves two consecutive sums, E by Q*(N - k0 mod N) and
+       the next by Q*(k0 mod N), so one slip moves at most two of the five
+       and the median stays on an unmoved sum. Three sums would not hold
+       against two moved ones.
+   * - Limit
+     - Q*N/2 (one half of a quadrant times N)
+     - The larger of a slip's two parts is at least Q*N/2, so every slip
+       but one at exactly k0 mod N = N/2 has a part above the limit. A
+       lower limit would approach the changes that the input requirements
+       allow (a step of 2.5 kHz in QPSK moves a sum by 0.26 Q*N, and 4 kHz
+       in 16QAM by 0.20 Q*N) plus the phase noise of a sum (a standard
+       deviation of about 0.12 Q*N at ``qam16-noisy``).
+
+The smaller part of a slip (at most Q*N/2) passes, so an undecided slip
+biases P by at most Q*N/(2 * count) instead of Q*N / count. A slip that is
+decided never reaches the test, because its correction reaches the young
+sums before they become final.
+
+**Drift term while armed.** A new drift term is due at the entry with
+``k mod N = 16`` after it is formed. It takes effect there, before that
+entry's state machine step, only when no candidate is armed after the step
+of the entry before. When a candidate is armed, the new term is dropped and
+P keeps its value. Once the history holds 64 sums a term is formed at every
+block, so the next one is due N entries later. The first term can never be
+dropped, because nothing is armed while P is not valid. A term due at a
+declared entry follows the same rule. The alternative, a term that waits
+until the first entry after the decision or disarm, gave the same
+statistics (9,894 against 9,893 of 9,906 at ``qam16-noisy``, equal counts
+at the other points run), but it changes D' at any entry, so a waiting and
+a newly due term could meet inside the pipeline that forms D'. Dropping
+keeps every change of P at ``k mod N = 16``.
+
 After a core reset the history is empty, P is 0 and not valid, and no
 decision is made until it is valid. The first block sum is taken at entry
 2N - 1, the eighth becomes final at entry 13N - 1, and P is valid from entry
@@ -370,7 +574,10 @@ decision is made until it is valid. The first block sum is taken at entry
 peak, at x + N - 1, falls in that time or later, so the blind zone after a core
 reset covers slips at ``x < 12N + 17`` (24,593 entries or 307 us in QPSK,
 12,305 entries or 154 us in 16QAM). The statistics report slips inside it
-apart.
+apart. From release 1.3 each sum refused before P is valid delays
+the first drift term, and the end of the blind zone, by N entries, so an
+undecided slip inside the blind zone extends it by N (or 2N when both of its
+parts are refused).
 
 At every declared entry the young sums and the history are emptied, and P
 and its validity are kept. After a carrier return the detector decides with
@@ -407,7 +614,9 @@ per entry, after A and B include entry k. ``THRESHOLD_PHASE`` is 2,048 (half
 a quadrant of mean phase step) in QPSK. In 16QAM it is 2,560 (five eighths of
 a quadrant) from release 1.1, and it was 2,048 in release 1.0. The operating
 points document derives the 16QAM value. Up to release 1.1 the state machine
-tested D, with no drift term and no valid flag.
+tested D, with no drift term and no valid flag. From release 1.3, D' of the
+entry with ``k mod N = 16`` uses the new drift term only when the state
+before this step is IDLE (see `Drift term`_).
 
 .. code-block:: text
 
@@ -608,6 +817,97 @@ Each output entry also carries the flags ``up``, ``slip`` and ``gap``
 (erased) to the framer, which reports them per region in the frame header, so
 a header always describes the symbols of its own frame.
 
+Link quality
+------------
+
+Each carrier measures its link over statistics blocks of 65,536 real
+symbols. Erased entries never count. Block j (j = 1, 2, ...) holds real
+symbols 65,536 (j - 1) to 65,536 j - 1, numbered from 0 at the core reset, so
+a block can span any number of erasures and a carrier loss. Every quantity
+below is taken over the same symbols of the block, at the point of the
+pipeline where it is formed, and the block ends in a snapshot at its last
+real symbol. A block that is cut by a core reset gives no snapshot. The
+readout is present at every model revision. It never changes an LLR.
+
+Input level and clipped count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level of a block is the gain code g that scaled the block's last real
+symbol, negated and saturated to 16 bits (-g, where -32,768 gives
+32,767). It is in 1/256 dB and positive when the input is above nominal. It
+is sampled, not averaged, because the gain moves by at most 25 codes per
+update of its loop. Without a gain stage g is 0.
+
+The clipped count C of a block is the number of components of its real
+symbols, taken at the pacer output before the gain, that equal -128 or 127.
+I and Q count separately, so C runs from 0 to 131,072.
+
+Error power
+~~~~~~~~~~~
+
+The demapper forms an error square for every real entry from the derotated
+symbol (yi, yq) of the section Derotation and demapper:
+
+.. code-block:: text
+
+   e(y) = | |y| - c(|y|) |       c = 64 (QPSK)
+                                 c = 32 if |y| < 64, else 96 (16QAM)
+   s = e(yi)^2 + e(yq)^2
+
+Because ``|y| <= 181``, e is at most 117 (7 bits) and s at most 27,848. The
+squares are formed in fabric. The error sum S of a block is the sum of s over
+its real symbols, 32 bits unsigned. It is at most 1,825,046,528, below 2^31,
+so it never saturates or wraps.
+
+Offset average
+~~~~~~~~~~~~~~
+
+At the block's last real symbol the readout takes a sample of the drift term
+P of the section Drift term, as it stands once the detector has processed
+that entry. Two flags go with it, each set when its condition held after any
+entry of the block, erased entries included, from the entry after the
+previous block's last real symbol up to this block's last:
+
+- I, P was not valid,
+- H, P was held. The held state is set by every declared entry (section
+  Slip detector) and cleared by an entry that is not declared and at which
+  the detector takes a new drift term. A core reset clears it.
+
+A sample is flagged when I or H is set. A block across a carrier loss is
+therefore flagged even though the detector has measured P again before the
+block ends, because its average still holds samples from before the loss. The last 16 samples are kept
+in a ring, which a core reset fills with samples of 0, each flagged. At
+every snapshot the new sample replaces the oldest, and
+
+.. code-block:: text
+
+   O = sat32(floor(sum of the 16 samples / 16))     (QPSK,  N^2 = 2^22)
+   O = sat32(floor(sum of the 16 samples / 4))      (16QAM, N^2 = 2^20)
+   Fl = number of flagged samples among the 16 (0 to 16)
+
+Since P is N^2 times the phase advance per entry in 2^-14 turn, O is the mean
+residual offset in 2^-36 cycle per symbol in both variants. Over 16 blocks
+(13.1 ms) the average holds samples 65,536 entries apart, which is one drift
+history span in 16QAM and half of one in QPSK. Up to release 1.1 P is never
+valid, so every sample is flagged.
+
+Snapshot
+~~~~~~~~
+
+The snapshot holds the block count j, the level with the level loop's fast
+and held flags at the same symbol, C, S, O, the flags I and H of the newest
+sample, and Fl. The interface document gives its window words and the latch
+that keeps a burst read inside one block. Before the first block ends, and after a core reset,
+every field is 0 (Fl too).
+
+In the RTL each quantity is counted where it is formed: C at the pacer
+output, L at the gain stage output, P and its flags at the detector's first
+stage after the unwrap, and S at the demapper's error output, each with its
+own count of real symbols. The input side ends block j some 63 entries
+before the demapper does (section LLR scale), and the next block ends 65,536 real
+symbols later, so each value waits in a register for its snapshot. The model
+gives the snapshot of every block through ``dm_snapshot_word``.
+
 Operating points and statistics
 -------------------------------
 
@@ -728,9 +1028,9 @@ empty.
    * - Receive, deskew and input FIFO
      - under 0.2 us
      - under 0.2 us
-   * - Estimator window (L/2 = 32 entries) and core pipeline
-     - about 0.6 us
+   * - Gain stage (4 cycles), estimator window (L/2 = 32 entries) and core pipeline
      - about 0.65 us
+     - about 0.7 us
    * - Span buffer (D entries at 80 MBd)
      - 102.4 us
      - 51.2 us
@@ -775,6 +1075,11 @@ carrier pipeline, the entry leaves the unwrap after 29 core cycles in QPSK
 and 24 in 16QAM (28 and 23 before), and the demapper after 37 and 32 (36
 and 31 before). The estimator keeps its own cycle count. The latency stays
 fixed, and the nominal totals stay about 104 us in QPSK and 53 us in 16QAM.
+
+Release 1.3 also adds the gain stage of `Level control`_ ahead of the
+estimator, 4 core cycles (44 ns) for every entry of both images. With the
+detector's input stage the latency grows by 5 core cycles (56 ns) against
+release 1.2 and stays fixed, at about 104 us in QPSK and 53 us in 16QAM.
 
 Clock domains and resets
 ------------------------

@@ -12,10 +12,12 @@ int pack_llrs(int a, int b, int c, int d) {
 CarrierPipeline::CarrierPipeline(const Config &config, int llr_scale)
     : config_(config),
       llr_scale_(llr_scale & 255),
+      level_(config.qam16),
       demap_inputs_(config.span_depth),
       estimator_(config),
       detector_(config),
-      span_buffer_(config) {
+      span_buffer_(config),
+      link_quality_(config.qam16) {
   reset();
 }
 
@@ -56,12 +58,16 @@ bool CarrierPipeline::set_llr_scale_from(int64_t index, int llr_scale) {
 void CarrierPipeline::reset() {
   scale_pending_ = false;
   last_index_ = start_ - 1;
+  entry_index_ = start_;
+  level_.reset();
   estimator_.reset();
   injection_.reset();
   unwrap_.reset();
   channel_unwrap_.reset();
   detector_.reset();
   span_buffer_.reset();
+  link_quality_.reset();
+  error_square_ = 0;
   est_valid_ = false;
   estimate_ = EstimatorOutput();
   est_injected_ = 0;
@@ -82,6 +88,16 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   entry.i = erased ? 0 : i;
   entry.q = erased ? 0 : q;
   entry.channel_phase = channel_phase;
+
+  // Gain stage, with the raw entry and the code that scaled it kept for the readout
+  const PacerEntry raw = entry;
+  const int gain_used = config_.level_control ? level_.gain() : 0;
+  if (config_.level_control) level_.apply(entry_index_, entry);
+  ++entry_index_;
+
+  // Input level and clipped count
+  link_quality_.input(raw.erased, raw.i, raw.q, gain_used, config_.level_control && level_.fast(),
+                      config_.level_control && level_.held());
 
   // Phase estimator
   result_ = SlipDetector::Result();
@@ -122,6 +138,11 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   absolute_ = AbsoluteLlrs();
   if (!current.erased) absolute_ = demapper_.demap(theta(), current.i, current.q, llr_scale_, config_.qam16);
   demap_inputs_[k % config_.span_depth] = {theta(), current.i, current.q, current.erased};
+
+  // Error square and drift term for the readout
+  error_square_ = current.erased ? 0 : demapper_.error_square(theta(), current.i, current.q, config_.qam16);
+  link_quality_.output(current.erased, current.up, error_square_, detector_.drift(), detector_.drift_valid(),
+                       detector_.drift_applied());
   last_index_ = k;
 
   // Span buffer and re-encode
