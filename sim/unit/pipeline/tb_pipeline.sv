@@ -19,7 +19,7 @@ module tb_pipeline;
   localparam int THETA = 9, DECISION = 10, K0 = 11, KD = 12, SIGN = 13, OVERFLOW = 14, ABS_LLR = 15;
   localparam int OUT_VALID = 16, OUT_LLR = 17, OUT_UP = 18, OUT_SLIP = 19, OUT_GAP = 20;
   localparam int INJECT_STARTED = 21;
-  localparam int DRIFT = 23;
+  localparam int DRIFT = 23, DRIFT_VALID = 24, HISTORY_COUNT = 26;
 
   localparam int N = HALF_WINDOW;
   localparam int W = DETECT_WINDOW;
@@ -188,6 +188,8 @@ module tb_pipeline;
     pushed++;
     if (dm_trace(model, EST_VALID) != 0) begin
       drift_queue.push_back(dm_trace(model, DRIFT));
+      watch_drift(dm_trace(model, INDEX), dm_trace(model, DRIFT), dm_trace(model, DRIFT_VALID) != 0,
+                  dm_trace(model, HISTORY_COUNT));
       drive.erased = dm_trace(model, ERASED) != 0;
       drive.up = dm_trace(model, UP) != 0;
       drive.i = dm_trace(model, I);
@@ -239,6 +241,28 @@ module tb_pipeline;
       out_queue.push_back(out);
       outputs++;
     end
+  endfunction
+
+  // Watch the model's drift term: the entry at which it first becomes valid
+  // after a reset, and the entries with k mod N = 16 at which a term was due
+  // (the history reached 8, 16, 32 or holds 64) but the term kept its value,
+  // which the release 1.3 rule gives while a candidate is armed
+  int first_valid_index, kept_terms, last_count, last_drift;
+
+  function automatic void watch_drift(input int index, input int drift, input bit valid, input int count);
+    if (valid && first_valid_index < 0) first_valid_index = index;
+    if (index % N == 16) begin
+      if (valid && drift == last_drift && (count >= 64 || (count != last_count && (count == 8 || count == 16 || count == 32))))
+        kept_terms++;
+      last_count = count;
+    end
+    last_drift = drift;
+  endfunction
+
+  function automatic void watch_reset();
+    first_valid_index = -1;
+    last_count = 0;
+    last_drift = 0;
   endfunction
 
   // Turn a channel symbol by the carrier offset, which advances at every entry
@@ -603,6 +627,8 @@ module tb_pipeline;
     decided_k0.delete();
     decided_trigger.delete();
     pushed = 0;
+    kept_terms = 0;
+    watch_reset();
     offset = 0.0;
     offset_turns = 0.0;
     shadow_checks = 0;
@@ -674,6 +700,7 @@ module tb_pipeline;
     expect_case = -1;
     $display("  %0d decisions (%0d at a declaration), %0d with overlapping spans, %0d overflows, %0d outputs, %0d slow sum checks",
              decisions, declared_decisions, overlaps, overflows, outputs, shadow_checks);
+    if (revision >= 2) $display("  drift term valid from entry %0d, %0d due terms that kept the held value", first_valid_index, kept_terms);
     if (errors == 0) begin
       passed++;
       $display("  pass");
@@ -893,6 +920,72 @@ module tb_pipeline;
     require(decided(slip + 1, slip), "the slip after the return");
     require(decisions == 2, "two decisions");
     finish();
+
+    // Release 1.3 drift term. A slip placed so that its candidate is armed
+    // over the entry 21N + 16, where the term formed from 16 sums is due,
+    // and another over 37N + 16 (32 sums). Both terms are dropped.
+    if (revision >= 3) begin
+      start("drift term due while armed", 1, 90, scale_of(1));
+      queue_slip(20 * N + 16, 1, 2);
+      queue_slip(36 * N + 16, -1, 3);
+      arm_injection(0);
+      push_channel(44 * N, 0);
+      require(kept_terms >= 2, "two drift terms dropped while armed");
+      require(decided(20 * N + 17, 0) && decided(36 * N + 17, 0), "both slips decided");
+      finish();
+
+      // An undecided slip in the blind zone at 8N + N/4. Its larger part
+      // (3QN/4) is refused, which moves the first drift term from 13N + 16
+      // to 14N + 16. A slip after the longer blind zone is decided.
+      start("undecided slip in the blind zone", 2, 90, scale_of(2));
+      queue_slip(8 * N + N / 4, 1, 2);
+      queue_slip(16 * N + 300, -1, 2);
+      arm_injection(0);
+      push_channel(24 * N, 0);
+      require(first_valid_index == 14 * N + 16, $sformatf("the first drift term at 14N + 16 (at %0d)", first_valid_index));
+      require(decisions == 1 && decided(16 * N + 301, 0), "one decision, of the slip after the blind zone");
+      finish();
+
+      // Core reset at +10 kHz, where each block sum is about QN in QPSK, and
+      // a slip just after the blind zone (12N + 17)
+      start("core reset at +10 kHz", 1, 90, scale_of(1));
+      offset = 1.25e-4;
+      push_channel(lead + W, 0);
+      drain();
+      dm_reset(model);
+      latest_kd = 0;
+      watch_reset();
+      reset_design();
+      decisions = 0;
+      decided_k0.delete();
+      decided_trigger.delete();
+      pushed = 0;
+      slip = 12 * N + 17 + 64;
+      queue_slip(slip, 1, 2);
+      arm_injection(0);
+      push_channel(slip + 4 * N, 0);
+      require(first_valid_index == 13 * N + 16, $sformatf("the first drift term at 13N + 16 (at %0d)", first_valid_index));
+      require(decisions == 1 && decided(slip + 1, 0), "one decision, of the slip after the blind zone");
+      finish();
+
+      // Fade return with the offset changed by 2.5 kHz, from +7.5 to +10 kHz.
+      // The detector decides with the held term after the return, and a slip
+      // 2N + 300 entries after it is decided.
+      start("fade return with an offset change", 1, 90, scale_of(1));
+      offset = 9.375e-5;
+      push_channel(lead + 4 * W, 0);
+      push_erasures(40, 1'b1);
+      push_erasures(400, 1'b0);
+      push_erasures(1600, 1'b1);
+      offset = 1.25e-4;
+      offset_turns += 0.2;
+      slip = pushed + 2 * N + 300;
+      queue_slip(slip, -1, 2);
+      arm_injection(0);
+      push_channel(16 * N + D, 0);
+      require(decisions == 1 && decided(slip + 1, slip), "one decision, of the slip after the return");
+      finish();
+    end
 
     $display("decision cases: %0d at once, %0d within three entries, %0d later, %0d with k0 limited",
              cover_at_once, cover_soon, cover_late, cover_clamped);
