@@ -430,8 +430,8 @@ block, so the next one is due N entries later. The first term can never be
 dropped, because nothing is armed while P is not valid. A term due at a
 declared entry follows the same rule. The alternative, a term that waits
 until the first entry after the decision or disarm, gave the same
-statistics (9,894 against 9,893 of 9,906 at ``qam16-noisy``, equal counts
-at the other points run), but it changes D' at any entry, so a waiting and
+statistics (9,894 against 9,893 of 9,906 injected slips at ``qam16-noisy``
+and 9,903 of 9,903 at ``qpsk-long``, at 0 Hz), but it changes D' at any entry, so a waiting and
 a newly due term could meet inside the pipeline that forms D'. Dropping
 keeps every change of P at ``k mod N = 16``.
 
