@@ -223,7 +223,12 @@ of four neighbours (61,973 mismatches) and with the drift term taken while
 armed (three scenarios failed). The slip path bench's own scenarios for
 these cases are written from the specification elsewhere.
 
-TOP_TABLE
+| Test, RTL of commit fda338f | QPSK | 16QAM |
+|---|---|---|
+| `offset_slips` | 832,121 checks, 0 failed | 476,959 checks, 0 failed |
+| `fade_return` | 6,975,682 checks, 0 failed | 6,636,849 checks, 0 failed |
+| `blind_zone` | 733,473 checks, 0 failed | 400,360 checks, 0 failed |
+| Slip path bench | 21 of 21 | 21 of 21 |
 
 ## Commands
 
