@@ -13,6 +13,8 @@ struct Bench {
   explicit Bench(bool qam16) : level(qam16) {}
   LevelControl level;
   int scaled_by = 0;
+  bool fast_before = false;
+  bool held_before = false;
 };
 
 }  // namespace
@@ -44,6 +46,8 @@ int lm_apply(void *h, long long index, int erased, int up, int i, int q, int *ou
   entry.i = entry.erased ? 0 : i;
   entry.q = entry.erased ? 0 : q;
   bench->scaled_by = bench->level.gain();
+  bench->fast_before = bench->level.fast();
+  bench->held_before = bench->level.held();
   bool ended = bench->level.apply(index, entry);
   *out_i = entry.i;
   *out_q = entry.q;
@@ -51,6 +55,8 @@ int lm_apply(void *h, long long index, int erased, int up, int i, int q, int *ou
 }
 
 int lm_scaled_by(void *h) { return static_cast<Bench *>(h)->scaled_by; }
+int lm_fast_before(void *h) { return static_cast<Bench *>(h)->fast_before ? 1 : 0; }
+int lm_held_before(void *h) { return static_cast<Bench *>(h)->held_before ? 1 : 0; }
 int lm_gain(void *h) { return static_cast<Bench *>(h)->level.gain(); }
 int lm_fast(void *h) { return static_cast<Bench *>(h)->level.fast() ? 1 : 0; }
 int lm_held(void *h) { return static_cast<Bench *>(h)->level.held() ? 1 : 0; }

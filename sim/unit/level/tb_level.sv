@@ -11,13 +11,14 @@ module tb_level;
   import "DPI-C" function int lm_apply(input chandle h, input longint index, input int erased, input int up, input int i, input int q,
                                        output int out_i, output int out_q);
   import "DPI-C" function int lm_scaled_by(input chandle h);
+  import "DPI-C" function int lm_fast_before(input chandle h);
+  import "DPI-C" function int lm_held_before(input chandle h);
   import "DPI-C" function int lm_gain(input chandle h);
   import "DPI-C" function int lm_fast(input chandle h);
   import "DPI-C" function int lm_held(input chandle h);
   import "DPI-C" function int lm_position(input chandle h);
   import "DPI-C" function longint lm_blocks(input chandle h);
 
-  localparam int REPORT_LIMIT = 8;
   localparam int LATENCY = 4;
   localparam int BLOCK = 128;
   localparam int FAST_BLOCK = 32;
@@ -44,17 +45,18 @@ module tb_level;
 
   typedef struct {
     bit erased, up, freeze, manual, block_end;
-    int i, q, out_i, out_q, gain, scaled_by, fast, held;
+    int i, q, out_i, out_q, gain, scaled_by, fast, held, fast_before, held_before;
     int gain_manual;
     longint index;
   } entry_t;
 
-  entry_t drive_queue[$], expect_queue[$];
+  entry_t drive_queue[$], expect_queue[$], input_queue[$];
   longint sent_cycle[$];
 
   chandle model;
   int errors, passed, failed;
-  int output_errors, gain_errors;
+  int report_limit = 8;
+  int output_errors, gain_errors, gain_errors_fast;
   longint index;
   longint cycle;
   int drive_rate;
@@ -70,7 +72,7 @@ module tb_level;
   int first_gain, lowest_gain, highest_gain;
 
   function automatic void fail(input string message);
-    if (errors < REPORT_LIMIT) $display("  mismatch: %s", message);
+    if (errors < report_limit) $display("  mismatch: %s", message);
     errors++;
   endfunction
 
@@ -101,6 +103,8 @@ module tb_level;
     entry.gain = lm_gain(model);
     entry.fast = lm_fast(model);
     entry.held = lm_held(model);
+    entry.fast_before = lm_fast_before(model);
+    entry.held_before = lm_held_before(model);
     drive_queue.push_back(entry);
     index++;
 
@@ -198,6 +202,7 @@ module tb_level;
       manual <= entry.manual;
       gain_manual <= 16'(entry.gain_manual);
       expect_queue.push_back(entry);
+      input_queue.push_back(entry);
       sent_cycle.push_back(cycle);
     end
   end
@@ -214,17 +219,30 @@ module tb_level;
           fail($sformatf("entry %0d left after %0d cycles", expected.index, cycle - sent));
         if (out_erased != expected.erased || out_up != expected.up ||
             (!expected.erased && (int'(signed'(out_i)) != expected.out_i || int'(signed'(out_q)) != expected.out_q)) ||
-            (expected.erased && (out_i != 0 || out_q != 0)))
-          begin
-            output_errors++;
-            fail($sformatf("entry %0d erased %0d up %0d (%0d, %0d), expected %0d %0d (%0d, %0d) from (%0d, %0d) with code %0d",
+            (expected.erased && (out_i != 0 || out_q != 0))) begin
+          output_errors++;
+          fail($sformatf("entry %0d erased %0d up %0d (%0d, %0d), expected %0d %0d (%0d, %0d) from (%0d, %0d) with code %0d",
                          expected.index, out_erased, out_up, signed'(out_i), signed'(out_q),
                          expected.erased, expected.up, expected.out_i, expected.out_q, expected.i, expected.q, expected.scaled_by));
-          end
-        if (int'(signed'(gain)) != expected.gain || fast != (expected.fast != 0) || held != (expected.held != 0)) begin
+        end
+      end
+    end
+
+  // The gain, fast and held outputs belong to the entry at the input, as
+  // the readout takes them with the pacer entry
+  always @(posedge clk)
+    if (!rst && in_valid) begin
+      entry_t presented;
+      if (input_queue.size() == 0) fail("input entry not queued");
+      else begin
+        presented = input_queue.pop_front();
+        if (int'(signed'(gain)) != presented.scaled_by || fast != (presented.fast_before != 0) ||
+            held != (presented.held_before != 0)) begin
           gain_errors++;
-          fail($sformatf("entry %0d gain %0d fast %0d held %0d, expected %0d %0d %0d (code %0d scaled it)",
-                         expected.index, signed'(gain), fast, held, expected.gain, expected.fast, expected.held, expected.scaled_by));
+          if (presented.fast_before != 0) gain_errors_fast++;
+          fail($sformatf("entry %0d at the input with gain %0d fast %0d held %0d, expected %0d %0d %0d",
+                         presented.index, signed'(gain), fast, held, presented.scaled_by, presented.fast_before,
+                         presented.held_before));
         end
       end
     end
@@ -251,6 +269,7 @@ module tb_level;
     errors = 0;
     output_errors = 0;
     gain_errors = 0;
+    gain_errors_fast = 0;
     drive_rate = rate;
     model = lm_create(qam16);
     count_entries = 0;
@@ -267,6 +286,7 @@ module tb_level;
     highest_gain = 0;
     drive_queue.delete();
     expect_queue.delete();
+    input_queue.delete();
     sent_cycle.delete();
     set_controls(1'b0, 1'b0, 0);
     reset_design(start_code, start_code);
@@ -294,8 +314,8 @@ module tb_level;
       $display("  pass");
     end else begin
       failed++;
-      $display("  FAIL (%0d mismatches, %0d entries with wrong output, %0d with wrong gain, fast or held)",
-               errors, output_errors, gain_errors);
+      $display("  FAIL (%0d mismatches, %0d entries with wrong output, %0d with wrong gain, fast or held, %0d of them in fast mode)",
+               errors, output_errors, gain_errors, gain_errors_fast);
     end
     $fflush();
     lm_destroy(model);
@@ -309,6 +329,7 @@ module tb_level;
     index = 0;
     qam16 = int'(QAM16);
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("report=%d", report_limit));
     $display("level control unit test, %s", QAM16 ? "16QAM" : "QPSK");
 
     // Random entries with erasures
