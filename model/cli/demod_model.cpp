@@ -1547,8 +1547,9 @@ int command_level(const Options &options) {
       faded = !faded;
       channel.set_gain_db(point.gain_db + (faded ? fade_step : 0.0));
       events.push_back({entry, true});
+    } else if (point.level_step_period > 0 && n > 0 && n % point.level_step_period == 0) {
+      events.push_back({entry, false});
     }
-    if (point.level_step_period > 0 && n > 0 && n % point.level_step_period == 0) events.push_back({entry, false});
     const ChannelSymbol &symbol = channel.next();
     pipeline.push(false, true, symbol.i, symbol.q);
     ++entry;

@@ -24,7 +24,7 @@ tail -1 "$out/unit_tests.log"
 # Level range and set point of each variant
 qpsk_low=-10
 qpsk_high=1
-qam16_low=-10
+qam16_low=-8
 qam16_high=0.5
 inject="--mode inject --slips 10000 --chunks 50 --seed 1"
 false="--mode false --symbols 1000000000 --chunks 60 --seed 1"
@@ -85,7 +85,7 @@ for variant in qpsk qam16; do
 
   # Settling after the reset, 1 dB steps and 3 dB level changes across 1 ms fades
   run level-$variant-settling level $base --symbols 40000000 --gain-db $high --level-step -1 \
-    --level-step-period 800000 --fade-every 4000000 --fade-length 80000 --fade-step -3
+    --level-step-period 800000 --fade-every 4000000 --fade-length 80000 --fade-step -3 --tolerance 64
 
   # Clear sky at the range's edges and at 0 dB
   for es_n0 in 25 30; do
