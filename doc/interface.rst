@@ -71,9 +71,9 @@ seed 1, and the command that produced it is given with it.
    * - Nominal scale at the pins
      - points at (+-64, +-64)
      - levels +-32 and +-96 on each axis
-   * - Level error against the nominal scale
-     - -3 to +2 dB
-     - -1 to +1 dB
+   * - Level error against the nominal scale (release 1.3, gain stage in the path)
+     - -10 to +1 dB, set point -4 dB
+     - -8 to +0.5 dB, set point -4 dB
    * - Es/N0
      - 7 to 30 dB
      - 14 to 30 dB
@@ -93,7 +93,47 @@ Level error
 
 The level error is the ratio of the received constellation scale to the
 nominal one, signal and noise together, as an automatic gain control in the
-front end leaves it. It was measured at the noisiest point of each variant
+front end leaves it. From release 1.3 each carrier has a gain stage and
+level loop ahead of the estimator (see the specification, section Level
+control), so the estimator and demapper see the nominal scale over a wide
+range below nominal. The stage sits behind the 8-bit pins, so a level above
+nominal has already clipped and no gain undoes it. The pins therefore set
+the upper edge, and you should aim the front end below nominal. Set it to
+-4 dB, near the middle of both ranges, which leaves 5 dB (QPSK) or 4.5 dB
+(16QAM) of margin above and 6 dB or 4 dB below. If you also set ``GAIN_START`` to
++4 dB (1,024), the loop starts near its final gain after a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, noisiest point
+     - Range
+     - BER at the edges against 0 dB
+     - First level missed below, above
+   * - QPSK, qpsk-long (7 dB)
+     - -10 to +1 dB
+     - +0.1% and +1.5%
+     - none down to -12 dB and up to +2 dB by the BER, bars not searched
+   * - 16QAM, qam16-noisy (14 dB)
+     - -8 to +0.5 dB
+     - +1.3% and +2.8%
+     - -10 dB marginal (see the run record), +1 dB (BER +12%)
+
+Both bars and the BER, within 10% of its value at 0 dB, hold over the
+range at 0 Hz. At the 16QAM lower edge the 6 false slips in 10^9 meet the
+bar, but 5 of them follow a core reset while the loop acquires. The bars at
+-10 and +10 kHz and at clear sky were not yet measured with the stage.
+After a 1 dB step the gain settles within 0.25 dB in at most 162 us, and
+after a fade across which the level moved 3 dB in at most 20 us.
+
+These figures come from the release 1.3 model with seed 1 and
+``model/stats/level_runs.sh``, which rebuilds the model and reruns each of
+them. The run record of the level statistics of release 1.3 gives every
+figure and what was not run. They were measured before the slip detector
+refinements of release 1.3 and are measured again with them.
+
+The measurements of release 1.2 below were made without the gain stage
+(model revision 1.2). They were measured at the noisiest point of each variant
 (QPSK 7 dB, 16QAM 14 dB at a linewidth x T of 8e-6) with the point's
 ``LLR_SCALE``, 10^8 symbols per BER and false-slip run and 2,000 injected
 slips, of which 1,990 are judged:

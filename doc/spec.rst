@@ -255,7 +255,7 @@ core cycles after it is presented, whatever the gaps between entries. The
 loop takes ``freeze``, ``manual`` and ``gain_manual`` in the core cycle in
 which the block's last real symbol is presented at the stage's input, so
 that block end belongs to the entry index of that symbol. The
-pending code and word are ready 26 cycles after that symbol, and the symbol
+pending code and word are ready 28 cycles after that symbol, and the symbol
 after which they apply comes at least 32 cycles after it, because the pacer
 gives at most one entry per cycle. A simulation assertion
 in the stage checks this. ``gain_start`` is taken in the last cycle of the

@@ -32,6 +32,7 @@ module level_control import demod_pkg::*; (
 
   localparam int BLOCK = 128;
   localparam int APPLY_AFTER = 64;
+  localparam int FAST_BLOCK = 32;
   localparam int FAST_BLOCKS = 128;
   localparam int STEP_LIMIT = 25;
   localparam int GAIN_LIMIT = 3072;
@@ -59,9 +60,14 @@ module level_control import demod_pkg::*; (
   logic signed [15:0] pending_code;
   logic [13:0] pending_word;
 
+  logic [7:0]  fast_count;
+  logic        apply_point;
+
   assign real_symbol = in_valid && !in_erased && in_up;
   assign lost = in_valid && !in_up;
-  assign block_end = real_symbol && position == 7'(BLOCK - 1);
+  assign fast = fast_count != '0;
+  assign block_end = real_symbol && position == (fast ? 7'(FAST_BLOCK - 1) : 7'(BLOCK - 1));
+  assign apply_point = real_symbol && position == (fast ? 7'(FAST_BLOCK - 1) : 7'(APPLY_AFTER - 1));
 
   logic        word_ready;
   logic signed [15:0] next_code;
@@ -69,18 +75,28 @@ module level_control import demod_pkg::*; (
 
   always_ff @(posedge clk)
     if (rst) begin
-      position <= '0;
-      code     <= '0;
-      word     <= 14'd4096;
-      pending  <= 1'b0;
+      position   <= '0;
+      fast_count <= 8'(FAST_BLOCKS);
+      code       <= '0;
+      word       <= 14'd4096;
+      pending    <= 1'b0;
     end else begin
       if (lost)
+        position <= '0;
+      else if (block_end)
         position <= '0;
       else if (real_symbol)
         position <= position + 1'b1;
 
-      // Take the new code after the 64th real symbol of a block
-      if (real_symbol && position == 7'(APPLY_AFTER - 1) && pending) begin
+      // Count the fast blocks, again from a declared loss
+      if (lost)
+        fast_count <= 8'(FAST_BLOCKS);
+      else if (block_end && fast)
+        fast_count <= fast_count - 1'b1;
+
+      // Take the new code after the 64th real symbol of a block, or at the
+      // end of a fast block
+      if (apply_point && pending) begin
         code    <= pending_code;
         word    <= pending_word;
         pending <= 1'b0;
@@ -223,12 +239,11 @@ module level_control import demod_pkg::*; (
       lost_square  <= {lost_square[0], lost_stage[3]};
     end
 
-  // Block power, held state and fast-mode count
+  // Block power and held state
   logic [22:0] sum;
   logic [22:0] block_sum;
   logic [22:0] sum_next;
   logic        update_start;
-  logic [7:0]  fast_count;
   logic        update_fast;
   logic        update_freeze;
   logic        update_manual;
@@ -240,63 +255,67 @@ module level_control import demod_pkg::*; (
     if (rst) begin
       sum          <= '0;
       held         <= 1'b0;
-      fast_count   <= 8'(FAST_BLOCKS);
       update_start <= 1'b0;
     end else begin
       update_start <= 1'b0;
       if (lost_square[1]) begin
-        sum        <= '0;
-        held       <= 1'b1;
-        fast_count <= 8'(FAST_BLOCKS);
+        sum  <= '0;
+        held <= 1'b1;
       end else begin
         if (present_square[1]) held <= 1'b0;
         if (count_square[1]) sum <= end_square[1] ? '0 : sum_next;
-        if (end_square[1]) begin
-          update_start <= 1'b1;
-          if (fast_count != '0) fast_count <= fast_count - 1'b1;
-        end
+        if (end_square[1]) update_start <= 1'b1;
       end
     end
 
   always_ff @(posedge clk)
-    if (end_square[1]) begin
-      block_sum   <= sum_next;
-      update_fast <= fast_count != '0;
-    end
+    if (end_square[1]) block_sum <= sum_next;
 
-  // Take the host controls with the block's last symbol
+  // Take the mode and the host controls with the block's last symbol
   always_ff @(posedge clk)
     if (block_end) begin
+      update_fast        <= fast;
       update_freeze      <= freeze;
       update_manual      <= manual;
       update_manual_code <= clamp_code(18'(signed'(gain_manual)));
     end
 
-  assign fast = fast_count != '0;
-
   // Loop update: normalize, step, gain word
-  typedef enum logic [2:0] {IDLE, NORMALIZE, STEP, TABLE, MULTIPLY, ROUND} update_state_t;
+  typedef enum logic [3:0] {IDLE, NORMALIZE, ERROR, SCALE, ROUND_STEP, LIMIT, NEXT, TABLE, MULTIPLY, ROUND} update_state_t;
   update_state_t state;
-  logic [22:0] normalized;
+  logic [31:0] normalized;
+  logic [4:0]  leading_zeros;
+  logic [2:0]  shift_index;
+  logic [4:0]  shift;
+  logic        shift_zero;
   logic [4:0]  top;
   logic signed [12:0] error;
-  logic signed [16:0] scaled_error;
-  logic signed [16:0] rounded_step;
+  logic        error_negative;
+  logic [15:0] error_magnitude;
+  logic [15:0] scaled_magnitude;
+  logic [10:0] rounded_magnitude;
   logic signed [15:0] step;
   logic [8:0]  steps;
   logic [13:0] coarse;
-  logic [16:0] fine;
+  logic [30:0] addend;
   logic [30:0] accumulator;
-  logic [3:0]  bit_index;
+  logic [2:0]  pair_index;
 
-  assign error        = 13'(REFERENCE_LOG) - 13'({top, 6'b0} + 11'(normalized[21:16]));
-  assign scaled_error = (17'(error) <<< 3) + (17'(error) <<< 2);
-  assign rounded_step = update_fast
-                      ? (scaled_error < 0 ? -((-scaled_error + 17'sd1) >>> 1) : (scaled_error + 17'sd1) >>> 1)
-                      : (scaled_error < 0 ? -((-scaled_error + 17'sd16) >>> 5) : (scaled_error + 17'sd16) >>> 5);
-  assign step = rounded_step > 17'sd25 ? 16'(STEP_LIMIT)
-              : rounded_step < -17'sd25 ? -16'(STEP_LIMIT)
-              : 16'(rounded_step);
+  // Count leading zeros by halves, 16 then 8, 4, 2 and 1
+  logic [31:0] shifted;
+
+  always_comb
+    case (shift_index)
+      3'd0:    begin shift = 5'd16; shift_zero = normalized[31:16] == '0; shifted = {normalized[15:0], 16'd0}; end
+      3'd1:    begin shift = 5'd8;  shift_zero = normalized[31:24] == '0; shifted = {normalized[23:0], 8'd0}; end
+      3'd2:    begin shift = 5'd4;  shift_zero = normalized[31:28] == '0; shifted = {normalized[27:0], 4'd0}; end
+      3'd3:    begin shift = 5'd2;  shift_zero = normalized[31:30] == '0; shifted = {normalized[29:0], 2'd0}; end
+      default: begin shift = 5'd1;  shift_zero = !normalized[31];          shifted = {normalized[30:0], 1'd0}; end
+    endcase
+
+  assign top = 5'd31 - leading_zeros;
+  assign error_magnitude = error < 0 ? 16'(-error) : 16'(error);
+
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -308,18 +327,41 @@ module level_control import demod_pkg::*; (
       case (state)
         IDLE:
           if (update_start) begin
-            normalized <= block_sum;
-            top        <= 5'd22;
-            state      <= NORMALIZE;
+            normalized    <= 32'(block_sum);
+            leading_zeros <= '0;
+            shift_index   <= '0;
+            state         <= NORMALIZE;
           end
-        NORMALIZE:
-          if (!normalized[22] && top != '0) begin
-            normalized <= normalized << 1;
-            top        <= top - 1'b1;
-          end else begin
-            state <= STEP;
+        NORMALIZE: begin
+          if (shift_zero) begin
+            normalized    <= shifted;
+            leading_zeros <= leading_zeros + shift;
           end
-        STEP: begin
+          shift_index <= shift_index + 1'b1;
+          if (shift_index == 3'd4) state <= ERROR;
+        end
+        ERROR: begin
+          error <= (update_fast ? 13'(REFERENCE_LOG) - 13'd128 : 13'(REFERENCE_LOG))
+                 - 13'({top, 6'b0} + 11'(normalized[30:25]));
+          state <= SCALE;
+        end
+        SCALE: begin
+          error_negative   <= error < 0;
+          scaled_magnitude <= (error_magnitude << 3) + (error_magnitude << 2);
+          state            <= ROUND_STEP;
+        end
+        ROUND_STEP: begin
+          rounded_magnitude <= update_fast ? 11'((scaled_magnitude + 16'd1) >> 1) : 11'((scaled_magnitude + 16'd16) >> 5);
+          state             <= LIMIT;
+        end
+        LIMIT: begin
+          if (rounded_magnitude > 11'(STEP_LIMIT))
+            step <= error_negative ? -16'(STEP_LIMIT) : 16'(STEP_LIMIT);
+          else
+            step <= error_negative ? -16'(rounded_magnitude) : 16'(rounded_magnitude);
+          state <= NEXT;
+        end
+        NEXT: begin
           if (update_manual)
             next_code <= update_manual_code;
           else if (!update_freeze)
@@ -330,21 +372,24 @@ module level_control import demod_pkg::*; (
         end
         TABLE: begin
           coarse      <= COARSE[steps[8:4]];
-          fine        <= FINE[steps[3:0]];
+          addend      <= 31'(FINE[steps[3:0]]);
           accumulator <= '0;
-          bit_index   <= '0;
+          pair_index  <= '0;
           state       <= MULTIPLY;
         end
         MULTIPLY: begin
-          if (coarse[bit_index]) accumulator <= accumulator + (31'(fine) << bit_index);
-          bit_index <= bit_index + 1'b1;
-          if (bit_index == 4'd13) state <= ROUND;
+          accumulator <= accumulator + (coarse[0] ? addend : 31'd0) + (coarse[1] ? addend << 1 : 31'd0);
+          addend      <= addend << 2;
+          coarse      <= coarse >> 2;
+          pair_index  <= pair_index + 1'b1;
+          if (pair_index == 3'd6) state <= ROUND;
         end
-        default: begin
+        ROUND: begin
           next_word  <= 14'((accumulator + 31'd32768) >> 16);
           word_ready <= 1'b1;
           state      <= IDLE;
         end
+        default: state <= IDLE;
       endcase
     end
 
@@ -353,8 +398,8 @@ module level_control import demod_pkg::*; (
 `ifndef SYNTHESIS
   // The new word must be ready before the symbol that takes it
   always_ff @(posedge clk)
-    if (!rst && real_symbol && position == 7'(APPLY_AFTER - 1))
-      assert (state == IDLE && !word_ready) else $error("level update not ready at the 64th symbol");
+    if (!rst && apply_point)
+      assert (state == IDLE && !word_ready) else $error("level update not ready where the new word applies");
 `endif
 
 endmodule
