@@ -66,9 +66,9 @@ are expected to hold, but those runs were not repeated.
 | False slips in 10^9, lower edge | 0, 6 natural slips all corrected (128) | 6 (rate 6.0e-9, 95% bound 1.18e-8) |
 | False slips in 10^9, upper edge | 0, 12 natural slips all corrected (128) | 1 (95% bound 4.7e-9) |
 | Ramp of 10 dB/s across the range, injected | 9,991 of 9,996 (99.95%) (128) | 9,986 of 9,996 (99.90%) |
-| Ramp, false slips in 10^9 | 0 (128) | not run |
-| 1 dB steps every 10 ms below the upper edge, injected | 9,940 of 9,950 (99.90%) (128) | not run |
-| Steps, false slips in 10^9 | 0 (128) | not run |
+| Ramp, false slips in 10^9 | 0 (128) | 0, but 6 natural slips, none corrected |
+| 1 dB steps every 10 ms below the upper edge, injected | 9,940 of 9,950 (99.90%) (128) | 9,926 of 9,948 (99.78%) |
+| Steps, false slips in 10^9 | 0 (128) | 1 (95% bound 4.7e-9), 3 natural slips all corrected |
 
 The BER is that of 2x10^7 symbols per level (4 chunks), which puts its
 statistical spread well under 1%. The 16QAM false slips at -8 dB are five
@@ -112,8 +112,10 @@ RESULT level variant=qam16 point=3 after a return: 9 events, settled within 0.25
 
 These settling runs were made with `build/model` at the state of the
 record's commit, after the script run had started. The script's own
-settling run used an earlier binary that merged a fade with the step at the
-same symbol and gave no return figure, so its log is not used.
+settling runs used an earlier binary that merged a fade with the step at the
+same symbol and gave no return figure, so their logs are not used. The
+script file was also edited while that run read it, so its last line failed
+after the count `106 runs, 0 failed`.
 
 ## RTL
 
@@ -154,8 +156,6 @@ Not run, because the time ran out. The script holds each of them:
 
 - Both bars at the edges at -10 and +10 kHz (`--offset +-1.25e-4`) in
   either variant.
-- At 16QAM, the false-slip runs of the ramp and the 1 dB steps, and the
-  injected run of the steps.
 - The QPSK false-slip runs at the edges, the ramp and the steps with the
   loop of blocks of 32 (they were run with blocks of 128 only).
 - Clear sky at 25 and 30 dB at the edges. Only the settling runs show the
@@ -164,6 +164,17 @@ Not run, because the time ran out. The script holds each of them:
   to -12 dB, the end of the gain range) and above it (within 10% at +2 dB).
   The bars were not searched beyond the edges in either variant.
 - A second seed.
+
+Weakness: the 16QAM ramp run (4 chunks of 2.5x10^8 symbols) has no false
+slip, but 6 natural slips that no decision corrected, 5 of them over more
+than one quadrant (for example entry 137,740,250 of chunk seed 1531024, a
+step of -4 quadrants). The static runs at the edges show none of these
+outside the acquisition after a reset. They were not traced to a level.
+
+```
+RESULT false variant=qam16 point=3 symbols=1000000000 exposed=999991688 decisions=16 natural=6 false=0 bound95=3.00e-09 overflow=0
+  natural slips 6 (held N entries), localized 0, corrected 0, over one quadrant 5; ...
+```
 
 Failed: the 16QAM lower edge at -10 dB with the first loop (98.99% of
 injected slips, 119 false slips), which led to the fast blocks of 32. At -10
