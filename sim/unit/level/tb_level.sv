@@ -358,7 +358,7 @@ module tb_level;
     finish();
 
     // Carrier down and return, in fast mode, after a block end and in the
-    // middle of a block
+    // middle of a block, and manual gain set over a return
     start("carrier down and return", 80, 0);
     push_channel(2000, -4.0, 2);
     push_down(150);
@@ -370,6 +370,11 @@ module tb_level;
     push_to_block_end(40, -1.0);
     push_down(1);
     push_channel(5000, -1.0, 2);
+    push_down(40);
+    set_controls(1'b0, 1'b1, 321);
+    push_channel(300, -3.0, 0);
+    set_controls(1'b0, 1'b0, 321);
+    push_channel(2000, -3.0, 0);
     require(count_held > 400, "held entries");
     require(count_fast_after_hold > 4000, "fast mode after a return");
     finish();
@@ -418,11 +423,6 @@ module tb_level;
     push_symbol(-3.0, 12);
     set_controls(1'b0, 1'b0, 0);
     push_channel(2000, -3.0, 1);
-    push_down(40);
-    set_controls(1'b0, 1'b1, 321);
-    push_channel(300, -3.0, 0);
-    set_controls(1'b0, 1'b0, 321);
-    push_channel(2000, -3.0, 0);
     require(count_frozen_ends > 4, "frozen block ends");
     require(count_manual_ends > 8, "manual block ends");
     require(highest_gain == 3072 && lowest_gain == -3072, "both clamped manual codes");
