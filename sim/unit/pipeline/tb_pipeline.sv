@@ -823,6 +823,10 @@ module tb_pipeline;
       // Retune the 16QAM falls of release 1.2, where the drift term of the
       // estimator's start (300 units) moves each decision by two entries
       if (QAM16 && revision >= 2) falls = '{0.000394, 0.0003949, 0.0003951, 0.0003954, 0.00015};
+
+      // Retune them again for release 1.3, whose drift term rules move the
+      // decisions of cases 1 to 3
+      if (QAM16 && revision >= 3) falls = '{0.000394, 0.00039435, 0.0003946, 0.0003949, 0.00015};
       start($sformatf("chirp, case %0d", c), 0, c % 2 == 0 ? 90 : 40, 20);
       expect_case = c;
       if (QAM16) push_chirp(quiet + (c == 4 ? 6 * W : 3 * W), quiet + 3000, 3.2, 256, falls[c]);

@@ -34,7 +34,7 @@ same bench on the earlier gain stage and on this one.
 |---|---|---|---|
 | sim/unit/level | 6 of 7 scenarios, 105,370 entries, 0 wrong outputs, 28 entries with a wrong held output | 6 of 7, the same 28 | under 20 s with the build |
 | sim/unit/readout | 5 of 5, 84 blocks, 5,524,040 real entries, about 25,000 reads | 5 of 5, 84 blocks | under 15 s with the build |
-| sim/unit/pipeline | 25 of 25 | 22 of 25 | under 30 s with the build |
+| sim/unit/pipeline | 25 of 25 | 25 of 25 | under 30 s with the build |
 
 The level bench failed at first on every scenario, because the gain stage
 then kept blocks of 128 in fast mode while the model and the specification
@@ -111,11 +111,14 @@ in one burst starting at 0x1A0, or to stop the register file fetching ahead
 into 0x1A0.
 
 **16QAM chirp cases at revision 1.3.** Chirp cases 1, 2 and 3 of the slip
-path bench fail in 16QAM at revision 1.3 because no decision falls at 1, 2
-or 3 entries remaining. They pass at revision 1.2 with the same falls. The
-chirps were tuned for the release 1.2 drift term, and the release 1.3 rules
-move the decisions. The four new scenarios pass in both variants. These
-three stay listed as misses until their falls are tuned again.
+path bench failed in 16QAM at revision 1.3, because no decision fell at 1, 2
+or 3 entries remaining. They passed at revision 1.2 with the same falls, so
+the release 1.3 drift term rules had moved the decisions. A sweep of the
+fall from 0.0003935 to 0.0003965 per entry at revision 1.3 gave case 1 from
+0.0003943 to 0.0003944, case 2 from 0.00039445 to 0.0003947 and case 3 from
+0.00039475 to 0.000395. The bench now takes 0.00039435, 0.0003946 and
+0.0003949 at revision 1.3, and all 25 scenarios pass in 16QAM (22 of 25
+before).
 
 ## Not checked
 
