@@ -61,6 +61,5 @@ int lm_gain(void *h) { return static_cast<Bench *>(h)->level.gain(); }
 int lm_fast(void *h) { return static_cast<Bench *>(h)->level.fast() ? 1 : 0; }
 int lm_held(void *h) { return static_cast<Bench *>(h)->level.held() ? 1 : 0; }
 int lm_position(void *h) { return static_cast<Bench *>(h)->level.position(); }
-long long lm_blocks(void *h) { return static_cast<Bench *>(h)->level.blocks(); }
 
 }

@@ -17,7 +17,6 @@ module tb_level;
   import "DPI-C" function int lm_fast(input chandle h);
   import "DPI-C" function int lm_held(input chandle h);
   import "DPI-C" function int lm_position(input chandle h);
-  import "DPI-C" function longint lm_blocks(input chandle h);
 
   localparam int LATENCY = 4;
   localparam int BLOCK = 128;
@@ -69,7 +68,7 @@ module tb_level;
   int count_entries, count_blocks, count_held, count_fast_after_hold, count_saturated, count_changes;
   int count_frozen_ends, count_manual_ends;
   bit seen_hold;
-  int first_gain, lowest_gain, highest_gain;
+  int lowest_gain, highest_gain;
 
   function automatic void fail(input string message);
     if (errors < report_limit) $display("  mismatch: %s", message);
@@ -121,7 +120,7 @@ module tb_level;
     end
     if (seen_hold && !entry.held && entry.fast != 0) count_fast_after_hold++;
     if (!erased && (out_i_model == 127 || out_i_model == -128 || out_q_model == 127 || out_q_model == -128)) count_saturated++;
-    if (entry.gain != first_gain) count_changes++;
+    if (entry.gain != 0) count_changes++;
     if (entry.gain < lowest_gain) lowest_gain = entry.gain;
     if (entry.gain > highest_gain) highest_gain = entry.gain;
   endfunction
@@ -281,7 +280,6 @@ module tb_level;
     count_frozen_ends = 0;
     count_manual_ends = 0;
     seen_hold = 1'b0;
-    first_gain = 0;
     lowest_gain = 0;
     highest_gain = 0;
     drive_queue.delete();

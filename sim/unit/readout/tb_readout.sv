@@ -81,7 +81,7 @@ module tb_readout;
 
   // Stimulus settings of the running scenario
   int drive_rate, erasure_percent, rail_percent, down_left, error_mode;
-  bit pause, gain_extreme;
+  bit pause, gain_extreme, gain_walk;
   int drift_extreme;
   int update_percent;
 
@@ -136,7 +136,7 @@ module tb_readout;
 
     // Gain of the level loop, held through a loss
     gain_held = down;
-    if (!down && $urandom_range(127) == 0) gain_code += int'($urandom_range(50)) - 25;
+    if (gain_walk && !down && $urandom_range(127) == 0) gain_code += int'($urandom_range(50)) - 25;
     if (gain_extreme && $urandom_range(1023) == 0) gain_code = $urandom_range(1) ? -32768 : 32767;
     if (gain_code > 32767) gain_code = 32767;
     if (gain_code < -32768) gain_code = -32768;
@@ -240,7 +240,6 @@ module tb_readout;
   // Snapshot against the model
 
   longint seen_block;
-  longint change_cycle;
   int snapshot_latency, latest_latency;
   int snapshots;
   int seen_held, seen_invalid, seen_unflagged, seen_all_flagged, seen_rails, seen_saturated, seen_level_limit;
@@ -248,7 +247,6 @@ module tb_readout;
   always @(posedge clk)
     if (rst) begin
       seen_block = 0;
-      change_cycle = -1;
     end else if (longint'(snapshot_block) != seen_block) begin
       longint block;
       block = snapshot_block;
@@ -273,7 +271,6 @@ module tb_readout;
       if (snapshot_offset == 32'h7FFF_FFFF || snapshot_offset == 32'h8000_0000) seen_saturated++;
       if (snapshot_level == 16'h7FFF) seen_level_limit++;
       seen_block = block;
-      change_cycle = cycle;
       snapshots++;
     end
 
@@ -299,10 +296,7 @@ module tb_readout;
   bit read_waiting;
   bit [31:0] read_expected;
   int read_word;
-  int reads, writes, reads_at_boundary, bursts_across, latch_moves_by_prefetch;
-  int burst_words_left;
-  longint burst_block;
-  bit burst_crossed;
+  int reads, writes, reads_at_boundary;
 
   function automatic void queue_access(input longint at, input bit is_write, input int word, input bit [31:0] data);
     access_t access;
@@ -459,6 +453,7 @@ module tb_readout;
     update_percent = 80;
     drift_extreme = 0;
     gain_extreme = 1'b0;
+    gain_walk = 1'b1;
     host_percent = 20;
     gain_code = -200;
     gain_held = 1'b0;
@@ -541,7 +536,13 @@ module tb_readout;
     error_mode = 0;
     gain_extreme = 1'b1;
     run_blocks(2);
+    gain_extreme = 1'b0;
+    gain_walk = 1'b0;
+    gain_code = -32768;
+    run_blocks(1);
+    drain();
     require(seen_rails > 0, "a block of inputs at the rails");
+    require(seen_level_limit > 0, "a level of 32,767 from a gain of -32,768");
     finish();
 
     // The offset average across a hold and a term that is not valid, over
@@ -558,6 +559,7 @@ module tb_readout;
     run_blocks(17);
     drift_extreme = 2;
     run_blocks(17);
+    drain();
     require(seen_held > 0 && seen_invalid > 0, "held and not valid terms");
     require(seen_unflagged > 0 && seen_all_flagged > 0, "offset averages with no flagged sample and with 16");
     if (QAM16) require(seen_saturated > 0, "a saturated offset average");
@@ -591,6 +593,7 @@ module tb_readout;
       endcase
       run_blocks(1);
     end
+    drain();
     require(reads_at_boundary >= 2, "reads of SNAPSHOT_BLOCK in the cycle of a block end");
     finish();
 

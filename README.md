@@ -145,7 +145,7 @@ runs/placement-16qam.png (seed 1 of the release 1.2 run).
 | Slip path, demapper, span buffer against the model | 21 of 21 scenarios per variant and mode, with +-10 kHz, undeclared runs to 475 and a drop while armed | sim/unit/pipeline |
 | Release 1.3 drift term in the slip path (term due while armed, undecided slip in the blind zone, core reset at +10 kHz, fade return with a 2.5 kHz change) | 4 of 4 new scenarios per variant at model revision 1.3, two planted faults caught; with them 25 of 25 scenarios per variant, the 16QAM chirps tuned again for revision 1.3 | sim/unit/pipeline, runs/unit-benches-1.3.md |
 | Gain stage and level loop against the model | 6 of 7 scenarios per variant, every output entry of 105,370 clean, 28 entries with the held output late at a loss and a return; two planted faults caught | sim/unit/level, runs/unit-benches-1.3.md |
-| Link quality block and core register window against the model | 5 of 5 scenarios per variant, 84 statistics blocks, about 25,000 window reads, reads of SNAPSHOT_BLOCK at a block end; three planted faults caught | sim/unit/readout, runs/unit-benches-1.3.md |
+| Link quality block and core register window against the model | 5 of 5 scenarios per variant, 85 statistics blocks, 25,922 window reads, reads of SNAPSHOT_BLOCK at a block end; three planted faults caught | sim/unit/readout, runs/unit-benches-1.3.md |
 | Carrier monitor and pacer, longest undeclared run | 21 checks: clock stops give 73 to 78 erasures with up = 1, the chained worst pattern 475, one step longer declared | sim/unit/monitor |
 | Receive, FIFOs, pacer | passes | sim/unit/receive |
 | Transmit and framer | passes | sim/unit/transmit |

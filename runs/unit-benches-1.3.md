@@ -33,7 +33,7 @@ same bench on the earlier gain stage and on this one.
 | Bench | QPSK | 16QAM | Time per variant |
 |---|---|---|---|
 | sim/unit/level | 6 of 7 scenarios, 105,370 entries, 0 wrong outputs, 28 entries with a wrong held output | 6 of 7, the same 28 | under 20 s with the build |
-| sim/unit/readout | 5 of 5, 84 blocks, 5,524,040 real entries, about 25,000 reads | 5 of 5, 84 blocks | under 15 s with the build |
+| sim/unit/readout | 5 of 5, 85 blocks, 5,589,518 real entries, 25,922 reads | 5 of 5, 85 blocks | under 15 s with the build |
 | sim/unit/pipeline | 25 of 25 | 25 of 25 | under 30 s with the build |
 
 The level bench failed at first on every scenario, because the gain stage
@@ -51,7 +51,7 @@ take 32. The stage with fast blocks of 32 clears every output entry.
 `tests/cases/benches13/run_faults.sh` copies rtl/core, plants one fault per
 copy and runs the bench of that fault. A fault is caught when its target
 scenario fails with more mismatches than the unchanged copy gives. The run
-below took 80 s on three cores (QPSK, the variant that the release run
+below took 138 s on three cores (QPSK, the variant that the release run
 uses).
 
 | Fault | File | Change | Target scenario | Mismatches unchanged / planted | Result |
@@ -60,14 +60,14 @@ uses).
 | level-freeze | level_control.sv | freeze ignored at a block end | freeze and manual at block ends | 0 / 2,119 | caught |
 | readout-clipped | link_quality.sv | 127 no longer counted as clipped | clipped counts and error sums | 0 / 159 | caught |
 | readout-gain-word | carrier_registers.sv | fast and held swapped in `GAIN` | register window | 0 / 41 | caught |
-| readout-latch | carrier_registers.sv | a read of `LEVEL` also latches | snapshot latch at block ends | 0 / 16 | caught |
+| readout-latch | carrier_registers.sv | a read of `LEVEL` also latches | snapshot latch at block ends | 0 / 27 | caught |
 | drift-armed | unwrap_detector.sv | the drift term taken while armed | drift term due while armed | 0 / 47,363 | caught |
 | drift-outlier | drift_history.sv | refuse limit raised from QN/2 to 2QN | undecided slip in the blind zone | 0 / 22,863 | caught |
 
 ```
 level-saturation caught: 'extreme input' 0 mismatches unchanged, 1941 planted; 2 passed, 5 failed
   mismatch: entry 12032 erased 0 up 1 (127, 126), expected 0 1 (127, 127) from (127, 127) with code 3072
-readout-latch caught: 'snapshot latch at block ends' 0 mismatches unchanged, 16 planted; 0 passed, 5 failed
+readout-latch caught: 'snapshot latch at block ends' 0 mismatches unchanged, 27 planted; 0 passed, 5 failed
   mismatch: word 12 read 00c74342, expected 00e52c65
 drift-outlier caught: 'undecided slip in the blind zone' 0 mismatches unchanged, 22863 planted; 24 passed, 1 failed
   mismatch: entry 26640 D' -639610, shadow 440686
