@@ -41,11 +41,24 @@ Hierarchy
    * - ``demod_core``
      - core
      - per carrier: ``rx_carrier``, ``pacer``, ``carrier_monitor``,
-       ``carrier_pipeline``, entry index, registered carrier status
+       ``level_control``, ``carrier_pipeline``, ``link_quality``,
+       ``carrier_registers``, entry index, registered carrier status
+   * - ``level_control``
+     - core
+     - gain stage (fabric multipliers, rounding and saturation to 8 bits)
+       and the level loop with its power measure, fast mode and hold
+   * - ``link_quality``
+     - core
+     - statistics block of 2^16 real symbols: level, clipped count, error
+       sum, offset average and flags, snapshot
+   * - ``carrier_registers``
+     - core
+     - one carrier's core register window: level registers, snapshot latch,
+       read data registered one cycle after the strobe
    * - ``carrier_pipeline``
      - core
-     - ``phase_estimator``, ``unwrap_detector``, ``derotate_demap``,
-       ``span_buffer``
+     - ``phase_estimator``, ``unwrap_detector`` (with ``drift_history``),
+       ``derotate_demap`` (with the error square), ``span_buffer``
    * - ``phase_estimator``
      - core
      - ``fourth_power_estimator`` (QPSK) or ``blind_phase_search`` (16QAM)
