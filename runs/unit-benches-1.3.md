@@ -77,10 +77,10 @@ drift-outlier caught: 'undecided slip in the blind zone' 0 mismatches unchanged,
 ## Findings
 
 **Held output of the gain stage.** `gain` and `fast` change with the entry
-at the stage input, but `held` follows the entries at the output, 4 cycles
-later. It is set 1 to 5 entries after the first entry with up = 0 reaches
-the input, and cleared 1 to 5 entries late after the return (28 entries in the loss
-scenario, both variants). The core takes all three with the pacer entry for
+at the stage input, but `held` is set 1 to 5 entries after the first entry
+with up = 0 reaches the input, and cleared 1 to 5 entries late after the
+return (28 entries in the loss scenario, both variants). This fits a flag
+that follows the entries at the output, 4 cycles after the input. The core takes all three with the pacer entry for
 the readout, so the snapshot's held flag (`READOUT_FLAGS` bit 4) can differ
 from the model when a block's last real symbol lies within a few entries of
 a loss or a return. The proposed fix is to drive `held` from the same stage
@@ -95,8 +95,8 @@ open. It should state which one, and the model or the core should follow it.
 No bench runs the two together, so this was found by reading, not by a
 mismatch.
 
-**Fetch ahead into `SNAPSHOT_BLOCK`.** The host port document (section on
-the QSPI target) says that a read fetches the next word while the host
+**Fetch ahead into `SNAPSHOT_BLOCK`.** The Host port and capture document
+(section Requests) says that a read fetches the next word while the host
 shifts out the current one and that reads have no side effects. A read of
 `SNAPSHOT_BLOCK` does have one, so a burst that ends at word 7 (0x19C) also
 fetches word 8 and latches a newer snapshot, which the host never sees
