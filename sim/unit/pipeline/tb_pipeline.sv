@@ -60,8 +60,22 @@ module tb_pipeline;
   logic [7:0] in_i, in_q;
   logic slip_valid;
 
+  // Scale the pacer entries as the core does from revision 1.3. Before it
+  // the loop is frozen at its start code of 0 dB, where the stage is exact.
+  logic level_valid, level_erased, level_up;
+  logic [7:0] level_i, level_q;
+  int revision_seen;
+
+  level_control level (
+    .clk, .rst, .in_valid, .in_erased, .in_up, .in_i, .in_q,
+    .freeze(revision_seen < 3), .manual(1'b0), .gain_start(16'd0), .gain_manual(16'd0),
+    .out_valid(level_valid), .out_erased(level_erased), .out_up(level_up), .out_i(level_i), .out_q(level_q),
+    .gain(), .fast(), .held()
+  );
+
   carrier_pipeline pipeline (
-    .clk, .rst, .in_valid, .in_erased, .in_up, .in_i, .in_q, .llr_scale,
+    .clk, .rst, .in_valid(level_valid), .in_erased(level_erased), .in_up(level_up), .in_i(level_i), .in_q(level_q),
+    .llr_scale,
     .inject_arm, .inject_sign, .inject_log2, .inject_index, .inject_started,
     .out_valid, .out_llr, .out_up, .out_slip, .out_gap,
     .slip_valid, .slip_sign(span_sign), .slip_k0(span_k0), .slip_kd(span_kd), .slip_overflow,
@@ -722,7 +736,10 @@ module tb_pipeline;
     failed = 0;
     if (!$value$plusargs("revision=%d", revision))
       revision = 2;
-    $display("model revision %s", revision == 2 ? "1.2" : (revision != 0 ? "1.1" : "1.0"));
+`ifdef FULL_PIPELINE
+    revision_seen = revision;
+`endif
+    $display("model revision %s", revision == 3 ? "1.3" : (revision == 2 ? "1.2" : (revision != 0 ? "1.1" : "1.0")));
     expect_case = -1;
 
     // From release 1.2 no decision is made before entry 13N + 16, so every

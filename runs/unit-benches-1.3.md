@@ -120,6 +120,17 @@ fall from 0.0003935 to 0.0003965 per entry at revision 1.3 gave case 1 from
 0.0003949 at revision 1.3, and all 25 scenarios pass in 16QAM (22 of 25
 before).
 
+**Full pipeline mode of the slip path bench.** With the mode's
+`FULL_PIPELINE` define the bench drives `carrier_pipeline` with pacer
+entries. At revision 1.3 it failed 20 of 25 scenarios in QPSK, the first
+mismatch at entry 33 with theta off by one, because the model scales every
+entry by the gain stage and the bench fed the pipeline raw entries. The
+bench now places `level_control` in front of the pipeline as the core does,
+frozen at its start code of 0 dB below revision 1.3, where the stage is
+exact. The mode then passes 25 of 25 scenarios in both variants
+(`sim/unit/pipeline/run.sh qpsk pipeline` and `16qam pipeline`), which also
+runs the gain stage with its loop in a closed pipeline against the model.
+
 ## Not checked
 
 - The gain stage, the readout and the register block were not run together
@@ -133,6 +144,6 @@ before).
   this was measured, not judged.
 - The blind zone extended by 2N, with both parts of an undecided slip
   refused, was not run.
-- The new slip path scenarios run with the detector fed from the model's
-  estimator trace, not in the bench's full pipeline mode.
+- The bench's full pipeline mode, which `make test` does not run, was run
+  once per variant and not timed against the limit of a minute.
 - Only seed 1 was run.
