@@ -80,7 +80,9 @@ current one, and otherwise sends a status and data of zero.
 
 A read fetches the next word while the host shifts out the current one.
 Reads have no side effects, so the word fetched after the last one the host
-takes is simply discarded. A write word that CS_N cuts short is dropped.
+takes is simply discarded. The one exception is ``SNAPSHOT_BLOCK`` in a
+carrier's core register window, whose read latches a snapshot (Demodulator
+interface, section Link quality readout). A write word that CS_N cuts short is dropped.
 A command other than ``0x02`` or ``0x0B`` is ignored until CS_N rises.
 
 While the core is in reset (``core_in_reset``), a read returns a status with

@@ -684,6 +684,12 @@ missed. If a block ends in the cycle of the ``SNAPSHOT_BLOCK`` read, the
 read and the latch both take the snapshot before it, and the next read of
 ``SNAPSHOT_BLOCK`` returns the new one.
 
+The register port fetches up to two words ahead of the word that you take,
+so a read that ends at 0x198 or 0x19C also fetches ``SNAPSHOT_BLOCK`` and
+latches the newest snapshot without showing you its count. Read
+``SNAPSHOT_BLOCK`` and the snapshot words you need in one burst, and do not
+end another read at 0x198 or 0x19C between them.
+
 A core reset clears the snapshot and the latch, so every word reads zero
 until the first block ends, about 0.82 ms after the carrier comes up. While
 a carrier is down no real symbol arrives and no block ends, so

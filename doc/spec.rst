@@ -259,7 +259,9 @@ pending code and word are ready 28 cycles after that symbol, and the symbol
 after which they apply comes at least 32 cycles after it, because the pacer
 gives at most one entry per cycle. A simulation assertion
 in the stage checks this. ``gain_start`` is taken in the last cycle of the
-core reset.
+core reset. The outputs ``gain``, ``fast`` and ``held`` give, in every
+cycle, the state that the entry presented at the input in that cycle meets,
+which is the state left by the entries before it.
 
 The power measure is total power, so noise adds to it. The loop settles
 with the signal below nominal by 10 log10(1 + N0/Es): 0.79 dB at 7 dB
@@ -895,8 +897,9 @@ Snapshot
 ~~~~~~~~
 
 The snapshot holds the block count j, the level with the level loop's fast
-and held flags at the same symbol, C, S, O, the flags I and H of the newest
-sample, and Fl. The interface document gives its window words and the latch
+and held flags as that symbol found them on entering the gain stage (the
+state left by the entries before it), C, S, O, the flags I and H of the
+newest sample, and Fl. The interface document gives its window words and the latch
 that keeps a burst read inside one block. Before the first block ends, and after a core reset,
 every field is 0 (Fl too).
 

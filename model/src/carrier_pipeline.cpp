@@ -92,12 +92,13 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   // Gain stage, with the raw entry and the code that scaled it kept for the readout
   const PacerEntry raw = entry;
   const int gain_used = config_.level_control ? level_.gain() : 0;
+  const bool fast_used = config_.level_control && level_.fast();
+  const bool held_used = config_.level_control && level_.held();
   if (config_.level_control) level_.apply(entry_index_, entry);
   ++entry_index_;
 
-  // Input level and clipped count
-  link_quality_.input(raw.erased, raw.i, raw.q, gain_used, config_.level_control && level_.fast(),
-                      config_.level_control && level_.held());
+  // Input level and clipped count, with the loop state that the entry met
+  link_quality_.input(raw.erased, raw.i, raw.q, gain_used, fast_used, held_used);
 
   // Phase estimator
   result_ = SlipDetector::Result();

@@ -113,6 +113,13 @@ module level_control import demod_pkg::*; (
 
   assign gain = code;
 
+  // Mark the hold from the entries at the input, as gain and fast are
+  always_ff @(posedge clk)
+    if (rst)
+      held <= 1'b0;
+    else if (in_valid)
+      held <= !in_up;
+
   // Magnitudes and partial products
   logic [7:0]  magnitude_i, magnitude_q;
   logic        negative_i, negative_q;
@@ -215,7 +222,7 @@ module level_control import demod_pkg::*; (
   logic [16:0] square_pairs_i [4];
   logic [16:0] square_pairs_q [4];
   logic [15:0] square_i, square_q;
-  logic [1:0]  count_square, end_square, lost_square, present_square;
+  logic [1:0]  count_square, end_square, lost_square;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
@@ -231,9 +238,7 @@ module level_control import demod_pkg::*; (
       count_square   <= '0;
       end_square     <= '0;
       lost_square    <= '0;
-      present_square <= '0;
     end else begin
-      present_square <= {present_square[0], valid_stage[3] && up_stage[3]};
       count_square <= {count_square[0], count_stage[3]};
       end_square   <= {end_square[0], end_stage[3]};
       lost_square  <= {lost_square[0], lost_stage[3]};
@@ -254,15 +259,12 @@ module level_control import demod_pkg::*; (
   always_ff @(posedge clk)
     if (rst) begin
       sum          <= '0;
-      held         <= 1'b0;
       update_start <= 1'b0;
     end else begin
       update_start <= 1'b0;
       if (lost_square[1]) begin
         sum  <= '0;
-        held <= 1'b1;
       end else begin
-        if (present_square[1]) held <= 1'b0;
         if (count_square[1]) sum <= end_square[1] ? '0 : sum_next;
         if (end_square[1]) update_start <= 1'b1;
       end

@@ -8,12 +8,15 @@
   // Carrier c of testbench seed s runs channel seed 4 * s + c, and the symbol
   // is the first one at the new quadrant offset. A linewidth of zero is the
   // point's own. The first channel has its slip in release 1.0 only, the
-  // second in releases 1.1 and 1.2, whose estimators are the same.
-  localparam int          NATURAL_REVISIONS = 3;
-  localparam int unsigned NATURAL_SEED [NATURAL_REVISIONS] = '{525, 2218, 2218};
-  localparam int          NATURAL_CARRIER [NATURAL_REVISIONS] = '{0, 1, 1};
-  localparam longint      NATURAL_SYMBOL [NATURAL_REVISIONS] = '{67427, 122164, 122164};
-  localparam real         NATURAL_LINEWIDTH [NATURAL_REVISIONS] = '{0.0, 0.0, 0.0};
+  // second in releases 1.1 and 1.2, whose estimators are the same. Release
+  // 1.3's gain stage moves the estimates, and none of 12,000 channels at the
+  // point's own linewidth gave a decided natural slip within 200,000
+  // symbols, so its channel runs at a linewidth x T of 1.2e-5.
+  localparam int          NATURAL_REVISIONS = 4;
+  localparam int unsigned NATURAL_SEED [NATURAL_REVISIONS] = '{525, 2218, 2218, 5186};
+  localparam int          NATURAL_CARRIER [NATURAL_REVISIONS] = '{0, 1, 1, 0};
+  localparam longint      NATURAL_SYMBOL [NATURAL_REVISIONS] = '{67427, 122164, 122164, 57680};
+  localparam real         NATURAL_LINEWIDTH [NATURAL_REVISIONS] = '{0.0, 0.0, 0.0, 1.2e-5};
 
   // A planted fault (+noisy_fault=name) gives one check a bad input, so a
   // run shows that the check fails
