@@ -16,7 +16,9 @@ specification by a reviewer who had the requirements and that
 specification only. Rows RR-1 to RR-4 come from the review of the plan for
 the input envelope change (release 1.2), and rows RR-5 to RR-9 were found
 while its specification was written and its statistics and benches were
-run. The status of each covering test is in the README's known issues.
+run. Rows LQ-1 to LQ-5 come from the review of the plan for level control
+and link quality (release 1.3). The status of each covering test is in the
+README's known issues.
 Top-level tests run with ``sim/run_top.sh`` and model unit tests with
 ``make -C model test``.
 
@@ -456,3 +458,49 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
      - model unit test "estimate hold on a short window"; estimator unit
        bench (sim/unit/estimator) at revision 1.2, which fails at revision
        1.1; erasure statistics at every point
+   * - LQ-1
+     - An outlier test of the drift history against P refuses every block
+       sum after a core reset at +10 kHz in QPSK, where P is 0 and each sum
+       is about a quadrant times N, so the history never fills. After a
+       return the held P refuses an offset change that the interface
+       allows.
+     - high
+     - Each final sum is tested against the median of itself and its four
+       younger neighbours, from the first sum after a reset or a return,
+       with a limit of Q N / 2 (specification, section Drift term).
+     - refused-sum counts at constant +-10 kHz, 2.5 kHz steps, core resets
+       and fade returns (runs/model-stats-1.3-detector.md); slip path bench
+       scenarios of a reset at +10 kHz and a return with a 2.5 kHz change
+   * - LQ-2
+     - At qam16-noisy +2 dB about a third of the outer samples saturate at
+       the 8-bit pins, and a gain after the pins cannot undo it.
+     - high
+     - The level range extends below nominal, the interface recommends a
+       set point below nominal, and each statistics block counts the
+       clipped inputs.
+     - level range at the noisiest points (runs/model-level-1.3.md);
+       top-level test clipped_input; readout bench
+   * - LQ-3
+     - Over the drift term's own span the phase noise of qam16-noisy moves
+       the offset estimate by about 350 Hz rms.
+     - medium
+     - The readout averages the drift term over 16 statistics blocks and
+       flags the average while the drift term is held or not valid.
+     - offset readout at -10, 0 and +10 kHz at both noisiest points and the
+       flag across a fade (runs/model-readout-1.3.md); readout bench
+   * - LQ-4
+     - Gain multipliers and squares in MULT18X18D cells put the 16QAM rows
+       at 41, 42 and 41, above the limit of 40.
+     - medium
+     - The gain stage, its power measure and the error square are in
+       fabric, and the region check's row limit is 40 of 52.
+     - DSP rows of both images in the release run and the region check
+   * - LQ-5
+     - Registers added to the register file before the model fixed them
+       would reopen the shell, and a burst read can mix two statistics
+       blocks.
+     - high
+     - The shell passes a generic register window per carrier to the core,
+       and the level registers, the snapshot and its latch are in the core.
+     - shell check after the core change; top-level tests core_window and
+       snapshot_boundary; readout bench
