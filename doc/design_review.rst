@@ -441,9 +441,12 @@ Top-level tests run with ``sim/run_top.sh`` and model unit tests with
      - None in release 1.2. The statistics count every slip after the
        blind zone, so the slips this moves are inside their figures (3 to
        11 of 9,950 at the QPSK points, where release 1.1 misses none), which
-       meet the bar. Holding an update while a candidate is armed would
-       remove it.
-     - injected statistics at every point (section Release 1.2 detector)
+       meet the bar. From release 1.3 a new drift term is dropped while a
+       candidate is armed, and a final block sum far from the median of its
+       neighbours is left out of the history (LQ-1).
+     - injected statistics at every point (sections Release 1.2 detector
+       and Release 1.3); slip path bench scenarios of a drift update while
+       armed and an undecided slip in the blind zone
    * - RR-9
      - QPSK has no estimate hold. Once the detector keeps its window over
        erasure runs of up to 475 entries, windows with a few noisy
