@@ -71,6 +71,7 @@ step fault-tests bash sim/run_top.sh -b "$build/faults/top" -j "$jobs" -i both \
 step faults-noisy bash tests/cases/noisy/run_faults.sh "$build/faults/top" &
 step faults-limits bash tests/cases/limits/run_faults.sh "$build/faults/top" &
 step faults-window bash tests/cases/window/run_faults.sh "$build/faults/window" &
+step faults-level bash tests/cases/level/run_faults.sh "$build/faults/level" &
 wait
 
 # Judge timing closure: the committed seed and at least one other for each image
