@@ -85,26 +85,48 @@ OperatingPoint point_from(const Options &options, bool qam16, int index) {
   if (point.offset_step != 0.0 && point.offset_step_period <= 0) fail("--offset-step needs --offset-step-period");
   point.llr_scale = int(options.number("llr-scale", point.llr_scale));
   point.gain_db = options.real("gain-db", point.gain_db);
+
+  // Level steps and ramps, the ramp given in dB/s at 80 MBd
+  point.level_step_db = options.real("level-step", 0.0);
+  point.level_step_period = options.number("level-step-period", 0);
+  if (point.level_step_db != 0.0 && point.level_step_period <= 0) fail("--level-step needs --level-step-period");
+  point.level_ramp_db = options.real("level-ramp", 0.0) / 80.0e6;
+  point.level_ramp_low_db = options.real("level-low", point.gain_db);
+  point.level_ramp_high_db = options.real("level-high", point.gain_db);
+  if (point.level_ramp_db > 0.0 && point.level_ramp_low_db >= point.level_ramp_high_db)
+    fail("--level-ramp needs --level-low below --level-high");
   return point;
 }
 
 // Take the model revision and the detector options of the statistics runs
 Config config_from(const Options &options, bool qam16) {
-  std::string revision = options.text("revision", "1.2");
-  if (revision != "1.0" && revision != "1.1" && revision != "1.2") fail("--revision must be 1.0, 1.1 or 1.2");
-  Config config = Config::for_variant(qam16, revision == "1.2" ? 2 : (revision == "1.1" ? 1 : 0));
+  std::string revision = options.text("revision", "1.3");
+  if (revision != "1.0" && revision != "1.1" && revision != "1.2" && revision != "1.3")
+    fail("--revision must be 1.0, 1.1, 1.2 or 1.3");
+  Config config = Config::for_variant(qam16, revision == "1.3" ? 3 : (revision == "1.2" ? 2 : (revision == "1.1" ? 1 : 0)));
   config.threshold_phase = int(options.number("threshold", config.threshold_phase));
   config.est_hold_below = int(options.number("hold-below", config.est_hold_below));
   std::string input = options.text("detector-input", "estimate");
   if (input != "estimate" && input != "channel") fail("--detector-input must be estimate or channel");
   config.detect_channel_phase = input == "channel";
+  if (config.revision >= 3) {
+    config.refuse_limit = int(options.number("refuse-limit", config.refuse_limit));
+    std::string armed = options.text("drift-armed", "drop");
+    if (armed != "wait" && armed != "drop") fail("--drift-armed must be wait or drop");
+    config.drift_drop_armed = armed == "drop";
+  }
   return config;
 }
 
 void print_config(const Config &config) {
+  static const char *const names[] = {"1.0", "1.1", "1.2", "1.3"};
   std::printf("  revision %s, THRESHOLD_PHASE %d, estimate held below %d symbols, detector fed the %s\n",
-              config.revision == 2 ? "1.2" : (config.revision ? "1.1" : "1.0"), config.threshold_phase, std::max(1, config.est_hold_below),
+              names[config.revision], config.threshold_phase, std::max(1, config.est_hold_below),
               config.detect_channel_phase ? "channel phase" : "estimate");
+  if (config.revision >= 3)
+    std::printf("  drift history refuses a final sum more than %d/16 of Q*N from the median of 5; a drift term that "
+                "meets an armed candidate %s\n",
+                config.refuse_limit, config.drift_drop_armed ? "is dropped" : "waits for IDLE");
 }
 
 // Channel phase in detector units, modulo a turn
@@ -113,6 +135,11 @@ int channel_units(const ChannelSymbol &symbol) { return int(std::llround(symbol.
 void print_point(const OperatingPoint &point) {
   std::printf("  Es/N0 %.2f dB, linewidth*T %.2e, offset %.2e cycles/symbol, LLR_SCALE %d, gain error %+.2f dB\n",
               point.es_n0_db, point.linewidth_symbol, point.frequency_offset, point.llr_scale, point.gain_db);
+  if (point.level_step_period > 0)
+    std::printf("  level steps of %+.2f dB every %lld symbols\n", point.level_step_db, point.level_step_period);
+  if (point.level_ramp_db > 0.0)
+    std::printf("  level ramp of %.2f dB/s between %+.2f and %+.2f dB\n", point.level_ramp_db * 80.0e6,
+                point.level_ramp_low_db, point.level_ramp_high_db);
 }
 
 uint64_t chunk_seed(uint64_t seed, bool qam16, int point, int chunk) {
@@ -327,6 +354,7 @@ struct ErasureOptions {
   int drop_longest = 3000;
   int declare_after = 90;         // entries of a drop before up falls
   int slips_per_drop = 4;         // injected runs, 0 for no drops
+  bool drops_at_steps = false;    // false-slip runs, a drop across every offset step
 };
 
 ErasureOptions erasures_from(const Options &options) {
@@ -339,6 +367,7 @@ ErasureOptions erasures_from(const Options &options) {
   erasures.drop_spacing = options.number("drop-spacing", erasures.drop_spacing);
   erasures.declare_after = int(options.number("declare-after", erasures.declare_after));
   erasures.slips_per_drop = int(options.number("slips-per-drop", erasures.slips_per_drop));
+  erasures.drops_at_steps = options.has("drops-at-steps");
   long long drop_length = options.number("drop-length", 0);
   if (drop_length > 0) erasures.drop_shortest = erasures.drop_longest = int(drop_length);
   if (erasures.declare_after < 0) fail("--declare-after must not be negative");
@@ -765,6 +794,9 @@ struct InjectChunk {
   long long burst_entries = 0;
   long long drops = 0;
   long long drop_entries = 0;
+  long long final_sums = 0;               // block sums that became final
+  long long refused = 0;                  // of those, left out of the drift history
+  long long refused_at_slips = 0;         // refused blocks holding an injected slip's k0_true
 };
 
 // Pause the natural-slip count across a drop and until the estimator window
@@ -836,6 +868,8 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
   std::vector<Decision> reference_all;
   std::vector<std::pair<int64_t, long long>> offset_at_kd;
   std::vector<int64_t> declaration_trigs;
+  std::vector<int64_t> refused_blocks;
+  uint64_t refused_before = 0;
   int64_t ready_from = config.revision >= 2 ? -1 : 0;
   int64_t total = first + slips * spacing + config.span_depth + 64;
   for (int64_t n = 0; n < total; ++n) {
@@ -875,6 +909,12 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
     }
     if (ready_from < 0 && injected.detector().drift_valid()) ready_from = k;
 
+    // Note each refused block of the injected run, four blocks back
+    if (injected.detector().refused_count() != refused_before) {
+      refused_before = injected.detector().refused_count();
+      refused_blocks.push_back(k / config.half_window - SlipDetector::kYoungBlocks);
+    }
+
     // Compare outputs outside the exempt region of their slip
     const OutputEntry &a = reference.output();
     const OutputEntry &b = injected.output();
@@ -894,6 +934,18 @@ InjectChunk inject_chunk(const Config &config, const OperatingPoint &point, uint
   result.burst_entries = erasures.burst_entries();
   result.drops = erasures.drops_done();
   result.drop_entries = erasures.drop_entries();
+  result.final_sums = injected.detector().final_count();
+  result.refused = injected.detector().refused_count();
+
+  // Count the refused blocks that hold an injected slip or follow one
+  for (int64_t block : refused_blocks) {
+    bool at_slip = false;
+    for (const Slip &slip : plan) {
+      int64_t slip_block = (slip.ks + (1 << slip.log2_ramp) / 2 - 1) / config.half_window;
+      at_slip |= block == slip_block || block == slip_block + 1;
+    }
+    result.refused_at_slips += at_slip;
+  }
 
   // Judge every slip, those in a restart zone or in the blind zone after reset apart
   for (const Slip &slip : plan) {
@@ -1003,6 +1055,9 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
     total.burst_entries += part.burst_entries;
     total.drops += part.drops;
     total.drop_entries += part.drop_entries;
+    total.final_sums += part.final_sums;
+    total.refused += part.refused;
+    total.refused_at_slips += part.refused_at_slips;
     for (int n = 0; n < 65; ++n) total.k0_error_histogram[n] += part.k0_error_histogram[n];
     for (int n = 0; n < 65; ++n) total.localized_histogram[n] += part.localized_histogram[n];
     total.longest_span = std::max(total.longest_span, part.longest_span);
@@ -1033,6 +1088,9 @@ int stats_inject(const Options &options, bool qam16, int point_index) {
     std::printf("  before the first drift term after reset (blind zone), judged apart: %lld slips, %lld with a "
                 "decision within 32; slips decided at a declaration %lld, %lld of them within 32\n",
                 total.blind_zone, total.blind_zone_localized, total.at_declaration, total.at_declaration_localized);
+  if (config.revision >= 3)
+    std::printf("  refused block sums %lld of %lld final, %lld of them at an injected slip, %lld elsewhere\n",
+                total.refused, total.final_sums, total.refused_at_slips, total.refused - total.refused_at_slips);
   std::printf("  k0 - k0_true: mean %+.2f, range %d to %d (clipped at +-32), longest kd - k0 %lld\n",
               count ? sum / count : 0.0, low - 32, high - 32, total.longest_span);
 
@@ -1075,11 +1133,13 @@ struct FalseChunk {
   long long false_at_declaration = 0;
   long long false_after_return = 0;    // false, with k0 within 2W after a return
   long long exempt = 0;                // entries where a decision is judged apart, not false
+  long long final_sums = 0;
+  long long refused = 0;
   std::vector<std::string> events;
 };
 
-FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64_t seed, long long symbols,
-                       const ErasureOptions &erasure_options) {
+FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64_t seed, long long first_symbol,
+                       long long symbols, const ErasureOptions &erasure_options) {
   const bool qam16 = config.qam16;
   FalseChunk result;
   const int64_t window = config.detect_window;
@@ -1091,13 +1151,33 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
   NaturalSlipLabeller labels(config.half_window);
   std::vector<std::pair<int64_t, long long>> offset_at_kd;
 
-  // Drop the carrier every drop spacing entries, with up to a quarter of it of jitter
+  // Drop the carrier on a grid of the drop spacing laid over the whole run,
+  // with up to a quarter of it of jitter, so that the run holds one drop per
+  // spacing however it is split into chunks. A drop that would pass the end
+  // of the chunk is moved back to fit.
   ErasureStream erasures(erasure_options, seed);
   Random phase_step(seed ^ 0x7E7E7E7E7E7E7E7Eull);
   Random drop_jitter(seed ^ 0x3C3C3C3C3C3C3C3Cull);
   const int64_t drop_spacing = erasure_options.drop_spacing;
-  for (int64_t start = drop_spacing / 2; start + drop_spacing < symbols; start += drop_spacing)
-    erasures.add_drop(start + int64_t(drop_jitter.next() % uint64_t(drop_spacing / 4)));
+  int64_t free_from = 0;
+  if (erasure_options.drops_at_steps) {
+    // Centre a drop on every offset step instead
+    const int64_t period = point.offset_step_period;
+    if (period <= 0) fail("--drops-at-steps needs --offset-step-period");
+    for (int64_t step = period; step + erasure_options.drop_longest < symbols; step += period)
+      erasures.add_drop(step - erasure_options.drop_longest / 2);
+  } else {
+    int64_t grid = first_symbol <= drop_spacing / 2
+                       ? drop_spacing / 2
+                       : drop_spacing / 2 + (first_symbol - drop_spacing / 2 + drop_spacing - 1) / drop_spacing * drop_spacing;
+    for (; grid < first_symbol + symbols; grid += drop_spacing) {
+      int64_t start = grid - first_symbol + int64_t(drop_jitter.next() % uint64_t(drop_spacing / 4));
+      start = std::min<int64_t>(start, symbols - erasure_options.drop_longest - 2 * window);
+      if (start < free_from) continue;
+      erasures.add_drop(start);
+      free_from = start + erasure_options.drop_longest + 2 * window;
+    }
+  }
   DropTracking drop_tracking;
   int previous_fill = 0;
   std::vector<int64_t> declaration_trigs;
@@ -1128,8 +1208,16 @@ FalseChunk false_chunk(const Config &config, const OperatingPoint &point, uint64
     if (pipeline.decision() && pipeline.at_declaration()) declaration_trigs.push_back(pipeline.last_decision().k_trig);
     if (entry.returned) returns.push_back(k);
     result.overflow += pipeline.overflow();
+    if ((long long)pipeline.detector().refused_count() != result.refused && result.events.size() < 20) {
+      char line[160];
+      std::snprintf(line, sizeof line, "block sum of block %lld refused (seed %llu)",
+                    (long long)(k / config.half_window - SlipDetector::kYoungBlocks), (unsigned long long)seed);
+      result.events.push_back(line);
+    }
+    result.refused = (long long)pipeline.detector().refused_count();
   }
   result.symbols = symbols;
+  result.final_sums = pipeline.detector().final_count();
   result.bursts = erasures.bursts();
   result.burst_entries = erasures.burst_entries();
   result.drops = erasures.drops_done();
@@ -1203,7 +1291,8 @@ int stats_false(const Options &options, bool qam16, int point_index) {
 
   std::vector<FalseChunk> parts = run_chunks<FalseChunk>(chunks, threads, [&](int chunk) {
     long long count = symbols / chunks + (chunk < symbols % chunks ? 1 : 0);
-    return false_chunk(config, point, chunk_seed(seed, qam16, point_index, 1000 + chunk), count, erasures);
+    long long first = chunk * (symbols / chunks) + std::min<long long>(chunk, symbols % chunks);
+    return false_chunk(config, point, chunk_seed(seed, qam16, point_index, 1000 + chunk), first, count, erasures);
   });
   FalseChunk total;
   for (const FalseChunk &part : parts) {
@@ -1224,6 +1313,8 @@ int stats_false(const Options &options, bool qam16, int point_index) {
     total.false_at_declaration += part.false_at_declaration;
     total.false_after_return += part.false_after_return;
     total.exempt += part.exempt;
+    total.final_sums += part.final_sums;
+    total.refused += part.refused;
     for (const std::string &event : part.events)
       if (total.events.size() < 40) total.events.push_back(event);
   }
@@ -1235,6 +1326,8 @@ int stats_false(const Options &options, bool qam16, int point_index) {
               qam16 ? "qam16" : "qpsk", point_index, total.symbols, total.exposed, total.decisions,
               total.natural.slips, total.false_slips, bound, total.overflow);
   print_natural(total.natural);
+  if (config.revision >= 3)
+    std::printf("  refused block sums %lld of %lld final\n", total.refused, total.final_sums);
   std::printf("  entries within W of a natural slip or an excursion, where a decision is not judged: %lld (%.2f%% of the "
               "symbols); bound over the other exposed entries %.2e\n",
               total.exempt, 100.0 * double(total.exempt) / double(total.symbols),
@@ -1482,6 +1575,204 @@ int command_points() {
   return 0;
 }
 
+// level, settling of the gain loop after level steps and fades
+
+struct LevelEvent {
+  int64_t entry;
+  bool fade;
+};
+
+struct LevelSettling {
+  int64_t entries = 0;  // from the event to the first block end near the final code, -1 for none
+  bool fade = false;
+  double final_code = 0.0;
+  double level_db = 0.0;
+  double spread = 0.0;  // mean square of the code about its final value
+};
+
+int command_level(const Options &options) {
+  bool qam16 = variant_of(options);
+  int point_index = point_of(options, qam16);
+  OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
+  if (!config.level_control) fail("level needs --revision 1.3");
+  long long symbols = options.number("symbols", 10000000);
+  uint64_t seed = uint64_t(options.number("seed", 1));
+  long long fade_every = options.number("fade-every", 0);
+  long long fade_length = options.number("fade-length", 80000);
+  double fade_step = options.real("fade-step", 0.0);
+  int tolerance = int(options.number("tolerance", 26));
+
+  std::printf("level: %s point %d (%s), %lld symbols\n", qam16 ? "16QAM" : "QPSK", point_index, point.name, symbols);
+  print_point(point);
+  print_config(config);
+  if (fade_every > 0)
+    std::printf("  fades of %lld entries every %lld symbols, the level stepped by %+.2f dB across each\n",
+                fade_length, fade_every, fade_step);
+
+  // Run the channel into the pipeline, with fades as erasures with up = 0
+  CarrierPipeline pipeline(config, point.llr_scale);
+  Channel channel(qam16, point, chunk_seed(seed, qam16, point_index, 0));
+  std::vector<std::pair<int64_t, int>> codes;
+  std::vector<double> levels;
+  std::vector<LevelEvent> events;
+  bool faded = false;
+  int64_t entry = 0;
+  for (long long n = 0; n < symbols; ++n) {
+    if (fade_every > 0 && n > 0 && n % fade_every == 0) {
+      for (long long m = 0; m < fade_length; ++m, ++entry) pipeline.push(true, false, 0, 0);
+      faded = !faded;
+      channel.set_gain_db(point.gain_db + (faded ? fade_step : 0.0));
+      events.push_back({entry, true});
+    }
+    if (point.level_step_period > 0 && n > 0 && n % point.level_step_period == 0) events.push_back({entry, false});
+    const ChannelSymbol &symbol = channel.next();
+    pipeline.push(false, true, symbol.i, symbol.q);
+    ++entry;
+    if (pipeline.level().position() == 0 && pipeline.level().blocks() > int64_t(codes.size())) {
+      codes.push_back({entry, pipeline.level().gain()});
+      levels.push_back(channel.level_db());
+    }
+    if (n % 50000000 == 49999999) std::printf("  %lld symbols\n", n + 1), std::fflush(stdout);
+  }
+
+  // Settle each interval against the mean code of its last quarter
+  std::vector<LevelSettling> settled;
+  events.insert(events.begin(), {0, true});
+  events.push_back({entry, false});
+  for (size_t e = 0; e + 1 < events.size(); ++e) {
+    std::vector<size_t> blocks;
+    for (size_t b = 0; b < codes.size(); ++b)
+      if (codes[b].first > events[e].entry && codes[b].first <= events[e + 1].entry) blocks.push_back(b);
+    if (blocks.size() < 8) continue;
+    double sum = 0.0;
+    size_t tail = blocks.size() - blocks.size() / 4;
+    for (size_t b = tail; b < blocks.size(); ++b) sum += codes[blocks[b]].second;
+    LevelSettling result;
+    result.fade = events[e].fade;
+    result.final_code = sum / double(blocks.size() - tail);
+    result.level_db = levels[blocks.back()];
+    result.entries = -1;
+    for (size_t b : blocks)
+      if (std::fabs(codes[b].second - result.final_code) <= tolerance) {
+        result.entries = codes[b].first - events[e].entry;
+        break;
+      }
+    for (size_t b = tail; b < blocks.size(); ++b)
+      result.spread += std::pow(codes[blocks[b]].second - result.final_code, 2.0) / double(blocks.size() - tail);
+    settled.push_back(result);
+  }
+
+  // Report the start, the steps and the returns apart
+  const char *kinds[3] = {"after the reset", "after a step", "after a return"};
+  for (int kind = 0; kind < 3; ++kind) {
+    int64_t worst = 0;
+    double mean = 0.0;
+    int count = 0;
+    double worst_error = 0.0;
+    double spread = 0.0;
+    for (size_t e = 0; e < settled.size(); ++e) {
+      int this_kind = e == 0 ? 0 : (settled[e].fade ? 2 : 1);
+      if (this_kind != kind) continue;
+      if (settled[e].entries < 0) fail("an interval never came within the tolerance of its final code");
+      worst = std::max(worst, settled[e].entries);
+      spread = std::max(spread, std::sqrt(settled[e].spread) / 256.0);
+      mean += double(settled[e].entries);
+      worst_error = std::max(worst_error, std::fabs(settled[e].final_code / 256.0 + settled[e].level_db));
+      ++count;
+    }
+    if (count == 0) continue;
+    std::printf("RESULT level variant=%s point=%d %s: %d events, settled within %.2f dB in %.0f entries mean, "
+                "%lld worst (%.1f us), final gain plus level within %.3f dB, gain rms about it %.3f dB\n",
+                qam16 ? "qam16" : "qpsk", point_index, kinds[kind], count, tolerance / 256.0, mean / count,
+                (long long)worst, double(worst) / 80.0, worst_error, spread);
+  }
+  return 0;
+}
+
+// Link quality readout
+
+// Convert the OFFSET word (2^-36 cycle per symbol) to Hz at 80 MBd
+double offset_hz(int32_t word) { return double(word) * 80e6 / 68719476736.0; }
+
+// Es/N0 estimate in dB from the ERROR_SUM word, before calibration
+double estimate_db(uint32_t error_sum, bool qam16) {
+  double mean = double(error_sum) / LinkQuality::kBlockSymbols;
+  return 10.0 * std::log10(Channel::symbol_energy(qam16) / std::max(mean, 1e-9));
+}
+
+int command_readout(const Options &options) {
+  bool qam16 = variant_of(options);
+  int point_index = point_of(options, qam16);
+  OperatingPoint point = point_from(options, qam16, point_index);
+  Config config = config_from(options, qam16);
+  long long blocks = options.number("blocks", 40);
+  uint64_t seed = uint64_t(options.number("seed", 1));
+  long long fade_at = options.number("fade-at", -1);
+  long long fade_length = options.number("fade-length", 0);
+  bool quiet = options.has("quiet");
+  if (blocks < 1) fail("--blocks must be at least 1");
+  if (fade_at >= 0 && fade_length < 1) fail("--fade-at needs --fade-length");
+
+  std::printf("readout %s point %d (%s), %lld blocks, seed %llu\n", qam16 ? "16QAM" : "QPSK", point_index, point.name,
+              blocks, (unsigned long long)seed);
+  print_point(point);
+  print_config(config);
+  if (fade_at >= 0) std::printf("  fade of %lld entries after block %lld\n", fade_length, fade_at);
+
+  CarrierPipeline pipeline(config, point.llr_scale);
+  Channel channel(qam16, point, chunk_seed(seed, qam16, point_index, 0));
+  Random phase_step(seed ^ 0x7E7E7E7E7E7E7E7Eull);
+  const double true_hz = point.frequency_offset * 80e6;
+
+  // Run the channel until the last snapshot
+  double error_total = 0.0;
+  double square_total = 0.0;
+  long long clean = 0;
+  long long flagged = 0;
+  long long faded = -1;
+  while (pipeline.link_quality().snapshot().block < uint32_t(blocks)) {
+    const ChannelSymbol &symbol = channel.next();
+    pipeline.push(false, true, symbol.i, symbol.q, channel_units(symbol));
+
+    // Drop the carrier once after a block, and return with a random phase
+    if (faded < 0 && fade_at >= 0 && pipeline.link_quality().snapshot().block == uint32_t(fade_at) &&
+        !pipeline.link_quality().block_ended()) {
+      for (long long n = 0; n < fade_length; ++n) {
+        channel.next();
+        pipeline.push(true, false, 0, 0);
+      }
+      channel.turn(phase_step.uniform());
+      faded = fade_at;
+    }
+    if (!pipeline.link_quality().block_ended()) continue;
+
+    const LinkQuality::Snapshot &snapshot = pipeline.link_quality().snapshot();
+    double hz = offset_hz(snapshot.offset);
+    bool flag = snapshot.flagged != 0;
+    if (flag) {
+      ++flagged;
+    } else {
+      ++clean;
+      square_total += (hz - true_hz) * (hz - true_hz);
+    }
+    error_total += snapshot.error_sum;
+    if (!quiet)
+      std::printf("  block %u: LEVEL %d CLIPPED %u ERROR_SUM %u OFFSET %d FLAGS 0x%03x, estimate %.2f dB, offset %+.1f Hz%s\n",
+                  snapshot.block, snapshot.level, snapshot.clipped, snapshot.error_sum, snapshot.offset,
+                  snapshot.word(LinkQuality::kFlags), estimate_db(snapshot.error_sum, qam16), hz,
+                  flag ? " (flagged)" : "");
+    std::fflush(stdout);
+  }
+
+  // Summarize the estimate over all blocks and the offset over clean blocks
+  double mean = error_total / (double(blocks) * LinkQuality::kBlockSymbols);
+  std::printf("summary: channel %.2f dB, estimate %.3f dB over %lld blocks, offset %+.1f Hz, readout rms error %.1f Hz over %lld clean blocks, %lld flagged\n",
+              point.es_n0_db, 10.0 * std::log10(Channel::symbol_energy(qam16) / mean), blocks, true_hz,
+              clean ? std::sqrt(square_total / clean) : 0.0, clean, flagged);
+  return 0;
+}
+
 void usage() {
   std::printf(
       "usage: demod_model COMMAND [options]\n"
@@ -1495,17 +1786,24 @@ void usage() {
       "        [--drop-spacing N] [--drop-length N] [--declare-after N] [--slips-per-drop N]]\n"
       "  natural --variant V --point P [--symbols N] [--first-seed S] [--seeds N] [--threads T]\n"
       "  rises --variant qam16 --point P|all [--symbols N] [--chunks C] [--threads T] [--seed S]\n"
-      "V is qpsk or qam16. ber, scale, stats, natural and rises also take --es-n0 DB, --linewidth X and\n"
+      "  level --variant V --point P [--symbols N] [--seed S] [--fade-every N --fade-length N --fade-step DB]\n"
+      "        [--tolerance CODES]   settling of the gain loop after the reset, level steps and fades\n"
+      "  readout --variant V --point P [--blocks B] [--seed S] [--fade-at B --fade-length N] [--quiet]\n"
+      "V is qpsk or qam16. ber, scale, stats, natural, rises and readout also take --es-n0 DB, --linewidth X and\n"
       "--offset F, which replace the table's figures for margin runs, and --gain-db G, a level error\n"
       "on the received symbol ahead of the input rounding (default 0). --offset-step F2 with\n"
       "--offset-step-period P adds F2 to the offset in every other period of P symbols, a step of the\n"
-      "residual offset every P symbols. --erasures adds erasure bursts\n"
+      "residual offset every P symbols. --level-step X with --level-step-period P adds X dB to the level\n"
+      "in every other period of P symbols, and --level-ramp R (dB/s) with --level-low A --level-high B\n"
+      "ramps the level down and up between A and B dB. --erasures adds erasure bursts\n"
       "and carrier drops, each drop followed by a random carrier phase step. An injected run drops the\n"
       "carrier after every --slips-per-drop slips (default 4, 0 for none). Every command that runs\n"
-      "the pipeline takes --revision 1.0|1.1|1.2 (default 1.2). stats and natural also take --threshold T\n"
+      "the pipeline takes --revision 1.0|1.1|1.2|1.3 (default 1.3). stats and natural also take --threshold T\n"
       "(THRESHOLD_PHASE), --hold-below M (symbols in the estimator window below which the estimate\n"
       "holds) and --detector-input estimate|channel, which feeds the detector the channel phase\n"
-      "instead of the estimate.\n");
+      "instead of the estimate. From revision 1.3 they take --refuse-limit S (the drift history's outlier\n"
+      "limit in sixteenths of Q*N) and --drift-armed wait|drop (what a drift term does that meets an\n"
+      "armed candidate). A false-slip run with --drops-at-steps centres a drop on every offset step.\n");
 }
 
 }  // namespace
@@ -1525,6 +1823,8 @@ int main(int argc, char **argv) {
   if (command == "stats") return command_stats(options);
   if (command == "natural") return command_natural(options);
   if (command == "rises") return command_rises(options);
+  if (command == "level") return command_level(options);
+  if (command == "readout") return command_readout(options);
   usage();
   return 2;
 }

@@ -14,6 +14,13 @@ void  dm_destroy(void *h);
 void  dm_set_llr_scale(void *h, int llr_scale);
 /* Scale from entry index (low 32 bits) on, up to D - 1 entries back; 0 if further back */
 int   dm_set_llr_scale_from(void *h, unsigned index, int llr_scale);
+/* LEVEL_CONTROL (bit 0 freeze, bit 1 manual) and GAIN_MANUAL used by the block
+   ends of entry index (low 32 bits) and later; 0 if index lies before the last entry */
+int   dm_set_level_registers_from(void *h, unsigned index, int level_control, int gain_manual);
+/* GAIN_START of the next reset */
+void  dm_set_gain_start(void *h, int gain_start);
+/* Live gain code [15:0], fast mode bit 16, held bit 17, as the GAIN word */
+int   dm_gain(void *h);
 /* Reset, and number the first entry after every reset start instead of 0 */
 void  dm_set_index_start(void *h, unsigned start);
 void  dm_set_inject(void *h, unsigned index, int sign, int log2_ramp);
@@ -25,6 +32,22 @@ int   dm_phase(void *h);
 int   dm_correction(void *h);
 /* Revision of the pipeline's configuration */
 int   dm_revision(void *h);
+/* Demapper error square of the last entry (0 for an erasure) */
+int   dm_error_square(void *h);
+/* Link quality snapshot: live block count, and words 8..15 of a kept block
+   (the last 256 blocks; block 0 reads zero; 0 if not kept) */
+unsigned dm_snapshot_block(void *h);
+int      dm_snapshot_kept(void *h, unsigned block);
+unsigned dm_snapshot_word(void *h, unsigned block, int word);
+
+/* Link quality block alone, for its unit bench */
+void    *dm_link_quality_create(int qam16);
+void     dm_link_quality_destroy(void *l);
+void     dm_link_quality_reset(void *l);
+void     dm_link_quality_input(void *l, int erased, int i, int q, int gain, int fast, int held);
+void     dm_link_quality_output(void *l, int erased, int up, int error_square, int drift, int drift_valid,
+                                int drift_applied);
+unsigned dm_link_quality_word(void *l, int word);
 
 /* Channel simulator */
 void *dm_channel_create(int qam16, int operating_point, unsigned seed);

@@ -14,6 +14,7 @@
 #include "channel.h"
 #include "demod_model.h"
 #include "derotate_demap.h"
+#include "link_quality.h"
 #include "natural_slips.h"
 #include "phase_estimator.h"
 
@@ -213,6 +214,7 @@ void test_estimator_alignment() {
   for (int variant = 0; variant < 2; ++variant) {
     bool qam16 = variant == 1;
     Config config = Config::for_variant(qam16);
+    config.level_control = false;
     double phase = 700.0;
     std::vector<Symbol> symbols = phase_symbols(qam16, std::vector<double>(400, phase), 3);
     CarrierPipeline pipeline(config, 16);
@@ -1175,8 +1177,15 @@ void test_revisions() {
     bool qam16 = variant == 1;
     Config current = Config::for_variant(qam16);
     Config release10 = Config::for_variant(qam16, 0);
-    CHECK(current.revision == 2 && kCurrentRevision == 2 && release10.revision == 0, "default revision %d",
+    CHECK(current.revision == 3 && kCurrentRevision == 3 && release10.revision == 0, "default revision %d",
           current.revision);
+
+    // Add the outlier limit and the dropped drift term in release 1.3 only
+    Config release12_detector = Config::for_variant(qam16, 2);
+    CHECK(current.refuse_limit == kRefuseLimitRevision3 && current.drift_drop_armed &&
+              release12_detector.refuse_limit == 0 && !release12_detector.drift_drop_armed,
+          "release 1.3 refuse limit %d", current.refuse_limit);
+    CHECK(current.level_control && !Config::for_variant(qam16, 2).level_control, "level control from release 1.3");
     CHECK(release10.threshold_phase == 2048, "release 1.0 threshold %d", release10.threshold_phase);
     Config release11 = Config::for_variant(qam16, 1);
     CHECK(release11.threshold_phase == (qam16 ? kQam16ThresholdRevision1 : 2048), "release 1.1 threshold %d",
@@ -1622,6 +1631,102 @@ void test_armed_at_declaration() {
   }
 }
 
+// Release 1.3: a new drift term meets an armed candidate and is dropped
+void test_drift_dropped_while_armed() {
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16, 3);
+    const int64_t n = config.half_window;
+    const int64_t change = 70 * n;
+    const int64_t slip = 76 * n + 8 - n * config.threshold_phase / kQuadrant;
+    const char *name = qam16 ? "16QAM" : "QPSK";
+
+    // Raise the offset by 2/16 unit per entry at 70N, so that P moves at
+    // every block, and slip one quadrant just before a drift entry
+    DetectorDrive drive(config);
+    int64_t phase = 0;
+    int64_t changed_armed = 0, changed_elsewhere = 0, dropped = 0, taken = 0;
+    bool armed_at_slip_entry = false;
+    for (int64_t k = 0; k < 80 * n; ++k) {
+      phase += k < change ? kTenKilohertz : kTenKilohertz + 2;
+      bool armed_before = drive.detector.armed();
+      int32_t drift_before = drive.detector.drift();
+      drive.step((phase >> 4) + (k >= slip ? kQuadrant : 0));
+      bool changed = drive.detector.drift() != drift_before;
+      bool at_entry = k % n == SlipDetector::kApplyEntry && k > change + 5 * n;
+      changed_armed += changed && armed_before;
+      changed_elsewhere += changed && k % n != SlipDetector::kApplyEntry;
+      dropped += at_entry && armed_before && !changed;
+      taken += at_entry && !armed_before && changed;
+      if (k == 76 * n + SlipDetector::kApplyEntry) armed_at_slip_entry = armed_before;
+    }
+    std::printf("    %s: drift entries after the change taken %lld, dropped while armed %lld, %zu decisions\n", name,
+                (long long)taken, (long long)dropped, drive.decisions.size());
+    CHECK(armed_at_slip_entry, "%s: candidate not armed at the drift entry", name);
+    CHECK(changed_armed == 0 && changed_elsewhere == 0, "%s: P changed %lld times while armed, %lld off its entry",
+          name, (long long)changed_armed, (long long)changed_elsewhere);
+    CHECK(dropped >= 1 && taken >= 2, "%s: %lld drift terms dropped, %lld taken", name, (long long)dropped,
+          (long long)taken);
+    CHECK(drive.decisions.size() == 1 && drive.decisions[0].sign == 1 && drive.decisions[0].k0 == slip,
+          "%s: %zu decisions, first k0 %lld", name, drive.decisions.size(),
+          drive.decisions.empty() ? -1LL : (long long)drive.decisions[0].k0);
+  }
+}
+
+// Release 1.3: no final sum is refused at an offset, and the larger part of
+// a slip in the blind zone is left out of the history. The smaller part, a
+// third of Q * N here, stays in P.
+void test_refused_block_sums() {
+  for (int test = 0; test < 8; ++test) {
+    bool qam16 = (test & 1) != 0;
+    int sixteenths = (test & 2) ? -kTenKilohertz : kTenKilohertz;
+    bool with_slip = (test & 4) != 0;
+    Config config = Config::for_variant(qam16, 3);
+    const int64_t n = config.half_window;
+    const int64_t slip = 5 * n + n / 3;
+    const char *name = qam16 ? "16QAM" : "QPSK";
+    DetectorDrive drive(config);
+    int64_t first_valid = -1;
+    int32_t first_drift = 0;
+    for (int64_t k = 0; k < 20 * n; ++k) {
+      drive.step(offset_phase(0, sixteenths, k) + (with_slip && k >= slip ? kQuadrant : 0));
+      if (first_valid < 0 && drive.detector.drift_valid()) {
+        first_valid = k;
+        first_drift = drive.detector.drift();
+      }
+    }
+    const int64_t refused = int64_t(drive.detector.refused_count());
+    const int64_t expected = n * n * sixteenths / 16;
+    std::printf("    %s %+d/16%s: %lld of %llu final sums refused, P %d from 13N %+lld\n", name, sixteenths,
+                with_slip ? ", slip at 5N + N/3" : "", (long long)refused,
+                (unsigned long long)drive.detector.final_count(), first_drift, (long long)(first_valid - 13 * n));
+    const int64_t left_in = with_slip ? int64_t(kQuadrant) * (slip % n) / 8 : 0;
+    CHECK(refused == (with_slip ? 1 : 0), "%s: %lld sums refused", name, (long long)refused);
+    CHECK(first_drift == expected + left_in && first_valid == 13 * n + 16 + refused * n, "%s: P %d valid from %lld", name,
+          first_drift, (long long)first_valid);
+    CHECK(drive.decisions.empty(), "%s: %zu decisions", name, drive.decisions.size());
+  }
+
+  // Step the offset as a square wave at the input requirements' limit
+  for (int variant = 0; variant < 2; ++variant) {
+    bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16, 3);
+    const int64_t n = config.half_window;
+    const int step = qam16 ? 13 : 8;
+    DetectorDrive drive(config);
+    int64_t phase = 0;
+    for (int64_t k = 0; k < 200 * n; ++k) {
+      phase += kTenKilohertz + ((k / (20 * n)) % 2 ? step : 0);
+      drive.step(phase >> 4);
+    }
+    std::printf("    %s square wave of %d/16 unit per entry: %llu of %llu final sums refused\n", qam16 ? "16QAM" : "QPSK",
+                step, (unsigned long long)drive.detector.refused_count(),
+                (unsigned long long)drive.detector.final_count());
+    CHECK(drive.detector.refused_count() == 0 && drive.detector.final_count() > 150, "%llu sums refused",
+          (unsigned long long)drive.detector.refused_count());
+  }
+}
+
 // Channel gain error
 
 void test_channel_gain() {
@@ -1711,7 +1816,324 @@ void test_channel_offset_step() {
   CHECK(wrong == 0, "%lld of 999 phase steps differ from the stepped offset", wrong);
 }
 
+
+// Level control
+
+void test_level_arithmetic() {
+  // Compare the tables with their formulas
+  for (int a = 0; a < 25; ++a)
+    CHECK(LevelControl::kCoarse[a] == int(std::lround(4096.0 * std::pow(10.0, (a - 12) / 20.0))), "coarse %d", a);
+  for (int f = 0; f < 16; ++f)
+    CHECK(LevelControl::kFine[f] == int(std::lround(65536.0 * std::pow(10.0, f / 320.0))), "fine %d", f);
+
+  // Keep every gain word within 0.01 dB of its code, rounded to 1/16 dB
+  CHECK(LevelControl::word_of(0) == 4096, "word of 0 dB %d", LevelControl::word_of(0));
+  double worst = 0.0;
+  for (int code = -LevelControl::kGainLimit; code <= LevelControl::kGainLimit; ++code) {
+    double steps = std::floor((code + LevelControl::kGainLimit + 8) / 16.0);
+    double exact = 20.0 * std::log10(LevelControl::word_of(code) / 4096.0);
+    worst = std::max(worst, std::fabs(exact - (steps * 16.0 - LevelControl::kGainLimit) / 256.0));
+  }
+  CHECK(worst < 0.01, "word off its code by %.4f dB", worst);
+  CHECK(LevelControl::clamp_code(0x8000) == -3072 && LevelControl::clamp_code(5000) == 3072 &&
+            LevelControl::clamp_code(0xFF00) == -256,
+        "code clamp");
+
+  // Round half away from zero and saturate to the 8-bit input
+  CHECK(LevelControl::scale(1, 6144) == 2 && LevelControl::scale(-1, 6144) == -2, "half rounds away");
+  CHECK(LevelControl::scale(127, 4096) == 127 && LevelControl::scale(-128, 4096) == -128, "unity");
+  CHECK(LevelControl::scale(100, 16306) == 127 && LevelControl::scale(-100, 16306) == -128, "saturation");
+  for (int x = -128; x < 128; ++x) CHECK(LevelControl::scale(x, 4096) == x, "unity at %d", x);
+
+  // Take the log at powers of two and between them
+  CHECK(LevelControl::log_of(0) == 0 && LevelControl::log_of(1) == 0 && LevelControl::log_of(2) == 64, "log low");
+  CHECK(LevelControl::log_of(128 * 8192) == LevelControl::reference_log(false), "QPSK reference");
+  CHECK(LevelControl::log_of(128 * 10240) == LevelControl::reference_log(true), "16QAM reference");
+  CHECK(LevelControl::log_of(3 << 20) == 64 * 21 + 32, "log of 3 * 2^20 %d", LevelControl::log_of(3 << 20));
+  CHECK(LevelControl::step_of(1000, true) == 25 && LevelControl::step_of(-1000, false) == -25, "step limit");
+  CHECK(LevelControl::step_of(1, false) == 0 && LevelControl::step_of(2, false) == 1 && LevelControl::step_of(1, true) == 6,
+        "small steps");
+}
+
+// Run QPSK points of one scale through the stage and return the codes at block ends
+std::vector<int> level_codes(LevelControl &level, int amplitude, int blocks, int64_t &index) {
+  std::vector<int> codes;
+  uint64_t random = 12345;
+  while (int(codes.size()) < blocks) {
+    random = random * 6364136223846793005ull + 1442695040888963407ull;
+    PacerEntry entry;
+    entry.erased = false;
+    entry.up = true;
+    entry.i = (random >> 40) & 1 ? amplitude : -amplitude;
+    entry.q = (random >> 41) & 1 ? amplitude : -amplitude;
+    if (level.apply(index++, entry)) codes.push_back(level.gain());
+  }
+  return codes;
+}
+
+void test_level_loop() {
+  // Acquire a level 6 dB low in fast mode, never above 25 codes a block
+  LevelControl level(false);
+  int64_t index = 0;
+  std::vector<int> codes = level_codes(level, 32, 200, index);
+  int largest = 0;
+  for (size_t n = 1; n < codes.size(); ++n) largest = std::max(largest, std::abs(codes[n] - codes[n - 1]));
+  CHECK(largest <= LevelControl::kStepLimit, "step of %d codes", largest);
+  CHECK(std::abs(codes.back() - 1541) <= 24, "code %d after 200 blocks at -6 dB", codes.back());
+  CHECK(!level.fast(), "fast mode after 200 blocks");
+  CHECK(std::abs(codes[LevelControl::kFastBlocks - 1] - 1541) <= 24, "code %d at the end of fast mode",
+        codes[LevelControl::kFastBlocks - 1]);
+  std::printf("    QPSK at -6.02 dB: code %d after 64 blocks, %d after 200\n", codes[63], codes.back());
+
+  // Apply a new code at the end of the next fast block
+  LevelControl step(false);
+  index = 0;
+  PacerEntry entry;
+  entry.erased = false;
+  entry.up = true;
+  int seen_word_change = -1;
+  for (int n = 0; n < 2 * LevelControl::kBlock; ++n) {
+    entry.i = 20;
+    entry.q = -20;
+    int before = step.gain_word();
+    step.apply(index++, entry);
+    if (step.gain_word() != before && seen_word_change < 0) seen_word_change = n;
+  }
+  CHECK(seen_word_change == 2 * LevelControl::kFastBlock - 1, "new word at entry %d", seen_word_change);
+
+  // Hold through a declared loss, and acquire in fast mode after it
+  int held_code = level.gain();
+  entry.erased = true;
+  entry.up = false;
+  for (int n = 0; n < 1000; ++n) level.apply(index++, entry);
+  CHECK(level.held() && level.fast() && level.gain() == held_code && level.position() == 0, "hold at a loss");
+  codes = level_codes(level, 64, 100, index);
+  CHECK(!level.held() && std::abs(codes.back()) <= 24, "code %d after the return to nominal", codes.back());
+
+  // Use blocks of 32 in fast mode, 128 after it
+  LevelControl blocks(true);
+  index = 0;
+  entry.erased = false;
+  entry.up = true;
+  entry.i = 32;
+  entry.q = 96;
+  int64_t last_end = 0, fast_length = 0, slow_length = 0;
+  for (int n = 0; n < 200 * LevelControl::kBlock; ++n)
+    if (blocks.apply(index++, entry)) {
+      if (blocks.blocks() == 2) fast_length = index - last_end;
+      if (blocks.blocks() == LevelControl::kFastBlocks + 2) slow_length = index - last_end;
+      last_end = index;
+    }
+  CHECK(fast_length == LevelControl::kFastBlock && slow_length == LevelControl::kBlock, "blocks of %lld and %lld",
+        (long long)fast_length, (long long)slow_length);
+}
+
+void test_level_registers() {
+  // Freeze and manual from an entry, start code after a reset
+  LevelControl level(false);
+  level.set_gain_start(-512);
+  level.reset();
+  int64_t index = 0;
+  std::vector<int> codes = level_codes(level, 64, 4, index);
+  CHECK(codes[0] == -512 && codes[3] > -512, "start code %d, then %d", codes[0], codes[3]);
+
+  LevelRegisters frozen;
+  frozen.freeze = true;
+  level.set_registers_from(index + 10, frozen);
+  codes = level_codes(level, 64, 5, index);
+  CHECK(codes[1] == codes[0] && codes[4] == codes[0], "frozen codes %d %d", codes[0], codes[4]);
+
+  LevelRegisters manual;
+  manual.manual = true;
+  manual.gain_manual = 0x0200;
+  level.set_registers_from(index + 3 * LevelControl::kFastBlock - 1, manual);
+  codes = level_codes(level, 64, 5, index);
+  CHECK(codes[2] != 512 && codes[3] == 512 && codes[4] == 512, "manual codes %d %d %d", codes[2], codes[3], codes[4]);
+  CHECK(level.gain() == 512 && level.gain_word() == LevelControl::word_of(512), "manual code live %d", level.gain());
+
+  // Leave the pipeline of revision 1.2 without a gain stage
+  CarrierPipeline before(Config::for_variant(true, 2), 16);
+  for (int n = 0; n < 1000; ++n) before.push(false, true, 10, 10);
+  CHECK(before.level().blocks() == 0, "revision 1.2 ran the loop");
+}
+
+void test_channel_level_steps() {
+  OperatingPoint point = operating_point(false, 0);
+  point.es_n0_db = INFINITY;
+  point.linewidth_symbol = 0.0;
+  point.frequency_offset = 0.0;
+  point.level_step_db = 2.0;
+  point.level_step_period = 100;
+  Channel stepped(false, point, 7);
+  for (int n = 0; n < 400; ++n) {
+    stepped.next();
+    double expected = (n / 100) % 2 ? 2.0 : 0.0;
+    CHECK(stepped.level_db() == expected, "level %.2f at symbol %d", stepped.level_db(), n);
+  }
+
+  point.level_step_period = 0;
+  point.level_ramp_db = 0.01;
+  point.level_ramp_low_db = -1.0;
+  point.level_ramp_high_db = 0.0;
+  Channel ramped(false, point, 7);
+  double lowest = 0.0, highest = -10.0;
+  for (int n = 0; n < 400; ++n) {
+    ramped.next();
+    lowest = std::min(lowest, ramped.level_db());
+    highest = std::max(highest, ramped.level_db());
+  }
+  CHECK(lowest >= -1.0 && lowest < -0.98 && highest <= 0.0 && highest > -0.02, "ramp range %.3f to %.3f", lowest, highest);
+}
+
 }  // namespace
+
+// Link quality readout
+
+void test_error_magnitude() {
+  struct Case {
+    bool qam16;
+    int y;
+    int expected;
+  };
+  const Case cases[] = {{false, 64, 0},  {false, 0, 64},   {false, -1, 63},  {false, 181, 117}, {false, -181, 117},
+                        {false, -70, 6}, {true, 0, 32},    {true, 63, 31},   {true, 64, 32},    {true, -64, 32},
+                        {true, 96, 0},   {true, -100, 4},  {true, 181, 85},  {true, -33, 1},    {true, 31, 1}};
+  for (const Case &item : cases)
+    CHECK(DerotateDemap::error_magnitude(item.y, item.qam16) == item.expected, "%s y %d: %d, expected %d",
+          item.qam16 ? "16QAM" : "QPSK", item.y, DerotateDemap::error_magnitude(item.y, item.qam16), item.expected);
+
+  // Cover every input at every angle step for the widest error
+  DerotateDemap demapper;
+  int widest = 0;
+  for (int qam16 = 0; qam16 < 2; ++qam16)
+    for (uint32_t theta = 0; theta < 16384; theta += 16)
+      for (int i = -128; i < 128; i += 5)
+        for (int q = -128; q < 128; q += 3) {
+          int64_t yi, yq;
+          demapper.derotate(theta, i, q, yi, yq);
+          widest = std::max({widest, DerotateDemap::error_magnitude(yi, qam16), DerotateDemap::error_magnitude(yq, qam16)});
+          int square = demapper.error_square(theta, i, q, qam16);
+          int ei = DerotateDemap::error_magnitude(yi, qam16), eq = DerotateDemap::error_magnitude(yq, qam16);
+          if (square != ei * ei + eq * eq) CHECK(false, "error square %d at theta %u", square, theta);
+        }
+  CHECK(widest <= 127, "error magnitude %d does not fit 7 bits", widest);
+  std::printf("    widest error magnitude %d\n", widest);
+}
+
+// Feed one block of real symbols with an erasure after every seventh
+void feed_block(LinkQuality &readout, int gain, int error_square, int32_t drift, bool valid, bool applied_first) {
+  for (int n = 0; n < LinkQuality::kBlockSymbols; ++n) {
+    int i = n % 1000 == 0 ? 127 : 5;
+    int q = n % 1000 == 1 ? -128 : (n % 1000 == 2 ? 127 : -5);
+    readout.input(false, i, q, gain, n & 1, false);
+    readout.output(false, true, error_square, drift, valid, applied_first && n == 0);
+    if (n % 7 == 6) {
+      readout.input(true, 127, 127, gain, false, false);
+      readout.output(true, true, 9999, drift, valid, false);
+    }
+  }
+}
+
+void test_link_quality_block() {
+  LinkQuality readout(false);
+  CHECK(readout.snapshot().word(LinkQuality::kSnapshotBlock) == 0, "block count after reset");
+  for (int n = 8; n < 16; ++n) CHECK(readout.snapshot().word(n) == 0, "word %d after reset", n);
+
+  // Check one block word by word
+  feed_block(readout, -300, 5, 1 << 20, true, true);
+  const LinkQuality::Snapshot &snapshot = readout.snapshot();
+  CHECK(readout.block_ended(), "no block end at the last real symbol");
+  CHECK(snapshot.word(8) == 1, "block count %u", snapshot.word(8));
+  CHECK(snapshot.word(9) == 300, "level %u", snapshot.word(9));
+  CHECK(snapshot.word(10) == 198, "clipped %u", snapshot.word(10));
+  CHECK(snapshot.word(11) == 5u * 65536u, "error sum %u", snapshot.word(11));
+  CHECK(snapshot.word(12) == (1u << 16), "offset %u", snapshot.word(12));
+  CHECK(snapshot.word(13) == ((15u << 8) | 1u | 8u), "flags 0x%x", snapshot.word(13));
+  CHECK(snapshot.word(14) == 0 && snapshot.word(15) == 0, "reserved words");
+
+  // Fill the average, then hold and invalidate the drift term
+  for (int b = 2; b <= 16; ++b) feed_block(readout, 256, 1, 1 << 20, true, false);
+  CHECK(readout.snapshot().word(12) == (1u << 20), "full average %u", readout.snapshot().word(12));
+  CHECK(readout.snapshot().word(13) == 8u, "flags 0x%x after 16 blocks", readout.snapshot().word(13));
+  CHECK(readout.snapshot().word(9) == 0xFF00, "level -256 as 0x%x", readout.snapshot().word(9));
+  readout.output(true, false, 0, 1 << 20, true, false);
+  feed_block(readout, 0, 1, 3 << 20, true, false);
+  CHECK(readout.snapshot().word(13) == ((1u << 8) | 1u | 4u | 8u), "held flags 0x%x", readout.snapshot().word(13));
+  CHECK(readout.snapshot().word(12) == (18u << 16), "average with one new sample %u", readout.snapshot().word(12));
+  feed_block(readout, 0, 1, 3 << 20, true, true);
+  CHECK(readout.snapshot().word(13) == ((1u << 8) | 1u | 8u), "flags 0x%x after a new term", readout.snapshot().word(13));
+  feed_block(readout, 0, 1, 0, false, false);
+  CHECK(readout.snapshot().word(13) == ((2u << 8) | 1u | 2u | 8u), "invalid flags 0x%x", readout.snapshot().word(13));
+
+  // Check the kept history and the reset
+  LinkQuality::Snapshot kept;
+  CHECK(readout.find(3, kept) && kept.block == 3, "block 3 not kept");
+  CHECK(!readout.find(40, kept), "block 40 found");
+  readout.reset();
+  CHECK(readout.snapshot().word(8) == 0 && readout.snapshot().word(13) == 0, "snapshot after reset");
+  CHECK(!readout.find(3, kept), "history after reset");
+}
+
+void test_link_quality_saturation() {
+  LinkQuality readout(true);
+  feed_block(readout, -32768, 27848, INT32_MAX, true, true);
+  for (int b = 2; b <= 16; ++b) feed_block(readout, -32768, 27848, INT32_MAX, true, false);
+  CHECK(readout.snapshot().word(9) == 32767, "level %u", readout.snapshot().word(9));
+  CHECK(readout.snapshot().word(11) == 27848u * 65536u, "error sum %u", readout.snapshot().word(11));
+  CHECK(readout.snapshot().word(12) == uint32_t(INT32_MAX), "offset 0x%x", readout.snapshot().word(12));
+  for (int b = 0; b < 16; ++b) feed_block(readout, 0, 0, INT32_MIN, true, false);
+  CHECK(readout.snapshot().word(12) == uint32_t(INT32_MIN), "offset 0x%x", readout.snapshot().word(12));
+
+  // Take the average of a 16QAM term as sum >> 2
+  LinkQuality small(true);
+  feed_block(small, 0, 0, -7, true, true);
+  CHECK(int32_t(small.snapshot().word(12)) == -2, "offset %d, expected floor(-7/4)", int32_t(small.snapshot().word(12)));
+}
+
+void test_link_quality_pipeline() {
+  for (int qam16 = 0; qam16 < 2; ++qam16) {
+    Config config = Config::for_variant(qam16);
+    const OperatingPoint &point = operating_point(qam16, qam16 ? 3 : 0);
+    CarrierPipeline pipeline(config, point.llr_scale);
+    Channel channel(qam16, point, 11);
+    uint64_t error_sum = 0;
+    int64_t real_outputs = 0, real_inputs = 0, clipped = 0;
+    uint32_t blocks = 0;
+    bool sums_match = true;
+    for (int64_t n = 0; blocks < 3; ++n) {
+      const ChannelSymbol &symbol = channel.next();
+      bool erased = n % 97 < 3;
+      pipeline.push(erased, true, symbol.i, symbol.q);
+      if (!erased && real_inputs < 3 * LinkQuality::kBlockSymbols) {
+        ++real_inputs;
+        clipped += (symbol.i == -128 || symbol.i == 127) + (symbol.q == -128 || symbol.q == 127);
+      }
+      if (!pipeline.est_valid() || pipeline.estimate().entry.erased) continue;
+      ++real_outputs;
+      error_sum += pipeline.error_square();
+      if (!pipeline.link_quality().block_ended()) continue;
+      ++blocks;
+      const LinkQuality::Snapshot &snapshot = pipeline.link_quality().snapshot();
+      sums_match = sums_match && snapshot.error_sum == uint32_t(error_sum);
+      CHECK(real_outputs == int64_t(blocks) * LinkQuality::kBlockSymbols, "block %u after %lld real entries", blocks,
+            (long long)real_outputs);
+      error_sum = 0;
+    }
+    CHECK(sums_match, "%s error sums differ from the summed squares", qam16 ? "16QAM" : "QPSK");
+    LinkQuality::Snapshot first, second, third;
+    pipeline.link_quality().find(1, first);
+    pipeline.link_quality().find(2, second);
+    pipeline.link_quality().find(3, third);
+    CHECK(int64_t(first.clipped) + second.clipped + third.clipped == clipped, "clipped %u + %u + %u against %lld",
+          first.clipped, second.clipped, third.clipped, (long long)clipped);
+    std::printf("    %s: 3 blocks, clipped %u %u %u, error sums %u %u %u\n", qam16 ? "16QAM" : "QPSK", first.clipped,
+                second.clipped, third.clipped, first.error_sum, second.error_sum, third.error_sum);
+
+    // Clear the snapshot on a reset
+    pipeline.reset();
+    CHECK(pipeline.link_quality().snapshot().block == 0, "block count after a pipeline reset");
+  }
+}
 
 int main() {
   const std::vector<std::pair<std::string, std::function<void()>>> tests = {
@@ -1749,6 +2171,16 @@ int main() {
       {"armed candidate at a declaration", test_armed_at_declaration},
       {"channel gain error", test_channel_gain},
       {"channel offset step", test_channel_offset_step},
+      {"drift term dropped while armed", test_drift_dropped_while_armed},
+      {"refused block sums", test_refused_block_sums},
+      {"level control arithmetic", test_level_arithmetic},
+      {"level loop, hold and fast mode", test_level_loop},
+      {"level registers from an entry", test_level_registers},
+      {"channel level steps and ramp", test_channel_level_steps},
+      {"demapper error magnitude and square", test_error_magnitude},
+      {"link quality block words", test_link_quality_block},
+      {"link quality saturation", test_link_quality_saturation},
+      {"link quality in the pipeline", test_link_quality_pipeline},
   };
 
   int passed = 0, failed = 0;
