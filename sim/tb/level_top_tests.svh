@@ -49,6 +49,8 @@
   int          straddles_burst [4] = '{default: 0};
   int          straddles_single [4] = '{default: 0};
   longint      level_writes_checked = 0;
+  longint      design_update_real [4] = '{default: -1};
+  logic [31:0] design_block_last [4] = '{default: 0};
 
   // Real symbols and clipped components of each statistics block at the tap
   longint      level_real [4] = '{default: 0};
@@ -80,6 +82,12 @@
       if (model[c] != null && int'(dm_snapshot_block(model[c])) != snapshot_model_last[c]) begin
         snapshot_model_last[c] = int'(dm_snapshot_block(model[c]));
         snapshot_model_changed_k[c] = entries_tapped[c];
+      end
+
+      // Note the real symbol count at which the design's snapshot changes
+      if (dut.core.carriers[c].readout.snapshot_block != design_block_last[c]) begin
+        design_block_last[c] = dut.core.carriers[c].readout.snapshot_block;
+        design_update_real[c] = level_real[c];
       end
 
       // Check that a level write reaches the gain stage in the next cycle
@@ -197,7 +205,7 @@
 
   // Wait until carrier c has tapped count real symbols since the core reset
   task automatic wait_real(int c, longint count);
-    while (level_real[c] < count) core_cycles(8);
+    while (level_real[c] < count) core_cycles(1);
   endtask
 
   // Wait until every carrier has tapped entry k
@@ -461,9 +469,18 @@
 
   // Snapshot reads across the end of the first statistics block. The
   // carriers start 20 us apart, so that one boundary at a time is read.
+  // Carriers 0 and 2 are read by single reads back to back. Carriers 1 and 3
+  // are read by bursts, timed from the lag of carrier 0's snapshot behind
+  // its input and from the strobe times of a burst, so that the block ends
+  // between the strobes of words 8 and 13.
   task automatic test_snapshot_boundary();
     logic [31:0] words [16];
     bit          burst;
+    longint      called;
+    longint      strobe_first;
+    longint      strobe_last;
+    longint      lag;
+    longint      start;
 
     default_carriers();
     for (int c = 0; c < 4; c++) carrier_offset_ns[c] = 50.0 + 20000.0 * c;
@@ -471,14 +488,22 @@
 
     // Every word reads zero before the first block ends
     for (int c = 0; c < 4; c++) begin
-      snapshot_read(c, c % 2 == 0, words);
+      called = entries_tapped[c];
+      snapshot_read(c, 1'b1, words);
+      strobe_first = read_strobe_k[c][8] - called;
+      strobe_last = read_strobe_k[c][13] - called;
       check(words[8] == 0, $sformatf("carrier %0d: SNAPSHOT_BLOCK %0d before the first block end", c, words[8]));
+      snapshot_read(c, 1'b0, words);
     end
+    note($sformatf("a burst read strobes word 8 %0d entries and word 13 %0d entries after it is called",
+                   strobe_first, strobe_last));
 
     // Read carrier by carrier until a read has crossed the block end
+    lag = 0;
     for (int c = 0; c < 4; c++) begin
-      burst = c % 2 == 0;
-      wait_real(c, STATISTICS_BLOCK - 60);
+      burst = c % 2 == 1;
+      start = burst ? STATISTICS_BLOCK + lag - (strobe_first + strobe_last) / 2 : STATISTICS_BLOCK - 60;
+      wait_real(c, start);
       do snapshot_read(c, burst, words);
       while ((burst ? straddles_burst[c] : straddles_single[c]) == 0 && level_real[c] < STATISTICS_BLOCK + 800);
       check((burst ? straddles_burst[c] : straddles_single[c]) > 0,
@@ -486,6 +511,10 @@
       snapshot_read(c, burst, words);
       check(words[8] == 1, $sformatf("carrier %0d: SNAPSHOT_BLOCK %0d after the first block end", c, words[8]));
       snapshot_read(c, !burst, words);
+      if (c == 0) begin
+        lag = design_update_real[0] - STATISTICS_BLOCK;
+        note($sformatf("carrier 0: the design's snapshot changed %0d real symbols after the block's last", lag));
+      end
     end
     mark_real();
     run_until_compared(target_real);
