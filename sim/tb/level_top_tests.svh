@@ -311,6 +311,7 @@
       reg_write(carrier_register(c, GAIN_START_WORD), {16'hA5A5, start_code[c]});
       check_window_word(c, GAIN_START_WORD, {16'd0, start_code[c]}, "GAIN_START");
       dm_set_gain_start(model[c], int'($signed(start_code[c])));
+      reg_write(carrier_register(c, GAIN_MANUAL_WORD), 32'h0000_1234 + 32'(c));
     end
     for (int c = 0; c < 4; c++) check_gain(c, "after GAIN_START", value);
 
@@ -329,6 +330,8 @@
     // The start code is kept and the loop starts from it in fast mode
     for (int c = 0; c < 4; c++) begin
       check_window_word(c, GAIN_START_WORD, {16'd0, start_code[c]}, "GAIN_START after the core reset");
+      check_window_word(c, GAIN_MANUAL_WORD, 32'h0000_1234 + 32'(c), "GAIN_MANUAL after the core reset");
+      check_window_word(c, LEVEL_CONTROL_WORD, 32'd0, "LEVEL_CONTROL after the core reset");
       check_gain(c, "after the core reset", first[c]);
       check(first[c][16] == 1'b1, $sformatf("carrier %0d: fast mode clear after the core reset", c));
     end
@@ -393,7 +396,10 @@
       allow_loss[c] = 1'b0;
     end
 
-    // The loop acquires the new level in fast mode after the return
+    // The loop acquires the new level in fast mode after the return. It
+    // measures the clipped total power, so its gain moves by the level
+    // change only to within the change of the clipped and noise shares,
+    // 0.5 dB at the operating points.
     for (int c = 1; c < 3; c++) begin
       check_gain(c, "after the return", value);
       check(value[17:16] == 2'b01, $sformatf("carrier %0d: GAIN flags %b after the return", c, value[17:16]));
@@ -401,8 +407,8 @@
     for (int c = 1; c < 3; c++) wait_real(c, level_real[c] + FAST_SYMBOLS + 1500);
     for (int c = 1; c < 3; c++) begin
       check_gain(c, "settled after the return", value);
-      check(value[17:16] == 2'b00 && gain_code(value) - gain_code(gain_before[c]) + int'(across_db[c] * 256.0) <= 64
-            && gain_code(value) - gain_code(gain_before[c]) + int'(across_db[c] * 256.0) >= -64,
+      check(value[17:16] == 2'b00 && gain_code(value) - gain_code(gain_before[c]) + int'(across_db[c] * 256.0) <= 128
+            && gain_code(value) - gain_code(gain_before[c]) + int'(across_db[c] * 256.0) >= -128,
             $sformatf("carrier %0d: GAIN %h after the return, %h before a %0.1f dB change", c, value[17:0],
                       gain_before[c][17:0], across_db[c]));
     end
