@@ -12,11 +12,11 @@ coverage=""
 netlist=""
 
 # The long tests come first, so they overlap the short tests
-default_tests="dropout_long fade_return noisy_natural_slip basic slip slip_overlap reset_rx reset_core reset_tx
+default_tests="dropout_long fade_return noisy_natural_slip snapshot_boundary clipped_input basic slip slip_overlap reset_rx reset_core reset_tx
 reset_hram dropout_short deskew ppm200 core_reset_access marker_burst capture reset_hram_capture qspi_abort
 index_wrap llr_scale_change reset_together lane_cfg_stepping lane_apply_down
 bit_slip_apply core_reset_capture dropout_acquire capture_read_error noisy_slips
-offset_slips undeclared_stall blind_zone core_window"
+offset_slips undeclared_stall blind_zone core_window level_step_ramp level_start level_fade level_host"
 
 # Tests of the 16QAM image only, skipped on the QPSK image
 qam16_tests="noisy_slips noisy_natural_slip"
