@@ -989,11 +989,11 @@ on one.
      - Read while a statistics block ends
      - The latch is unchanged, so the words of one latch always belong to
        one block.
-     - not yet tested
+     - ``snapshot_boundary``
    * - ``LEVEL_CONTROL``, ``GAIN_START``, ``GAIN_MANUAL``
      - Core reset
      - The words keep their values. Only the register reset clears them.
-     - not yet tested
+     - ``level_start``
    * - ``FRAME_COUNT``
      - Host read as the framer starts a frame
      - Order free. The old or the new count is returned, never a mix of
