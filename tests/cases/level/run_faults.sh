@@ -9,12 +9,13 @@ images=${*:-qpsk 16qam}
 image_option=$images
 [ "$(echo $images | wc -w)" -gt 1 ] && image_option=both
 parallel=${LEVEL_FAULT_JOBS:-2}
+selected=${LEVEL_FAULTS:-}
 
 # Name, test, file, the failure it must give, then the sed expressions that plant it
 faults=(
   "slow_rise@level_step_ramp@rtl/core/level_control.sv@FAIL .*(core output entry|GAIN|gain moved)@s/(scaled_magnitude + 16'd16) >> 5)/(scaled_magnitude + 16'd16) >> 6)/"
   "no_start@level_start@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@s/next_code  <= clamp_code(18'(signed'(gain_start)));/next_code  <= '0;/"
-  "no_reacquire@level_fade@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@/^        fast_count <= 8'(FAST_BLOCKS);\$/d"
+  "no_reacquire@level_fade@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@/^        fast_count <= 8'(FAST_BLOCKS);\$/s/8'(FAST_BLOCKS)/fast_count/"
   "no_freeze@level_host@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@s/update_freeze      <= freeze;/update_freeze      <= 1'b0;/"
   "swapped_controls@level_host@rtl/core/carrier_registers.sv@FAIL .*LEVEL_CONTROL [0-9]+ written@s/{manual, freeze} <= write_data\[1:0\]/{freeze, manual} <= write_data[1:0]/"
   "live_error_sum@snapshot_boundary@rtl/core/carrier_registers.sv@FAIL .*word 11 of block@s/ERROR_SUM: read_data <= latched_error_sum;/ERROR_SUM: read_data <= snapshot_error_sum;/"
@@ -49,6 +50,7 @@ for fault in "${faults[@]}"; do
   IFS='@' read -r -a fields <<< "$fault"
   name=${fields[0]}
   test=${fields[1]}
+  [ -z "$selected" ] || [[ " $selected " == *" $name "* ]] || continue
   if plant "$name" "${fields[2]}" "${fields[@]:4}"; then
     while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do sleep 5; done
     echo "running $test on the copy with $name"
@@ -66,6 +68,7 @@ for fault in "${faults[@]}"; do
   name=${fields[0]}
   test=${fields[1]}
   pattern=${fields[3]}
+  [ -z "$selected" ] || [[ " $selected " == *" $name "* ]] || continue
   [ -f "$work/$name/run.log" ] || continue
   for image in $images; do
     log=$work/$name/build/$image/$test.log
