@@ -207,7 +207,35 @@ builds the testbench on the copy and runs the one test named for it. It
 passes only when that test fails with the message of its fault on every
 image. `flow/release.sh` runs it as the step `faults-level` on both images.
 
-FAULTS_RESULTS
+The runner was run on a copy of the branch with the RTL of the later
+integration, with one fault at a time on each image
+(`LEVEL_FAULT_JOBS=1 bash tests/cases/level/run_faults.sh <work> qpsk`, and
+the same with `16qam`). The 16QAM runner was stopped after its second fault
+to free cores, so five faults were not run on that image.
+
+```
+qpsk slow_rise:     741650 passed, 99070 failed   carrier 1 core output entry 6316: LLR 31b ..., model 31a
+16qam slow_rise:    379271 passed, 108857 failed  carrier 1 core output entry 5899: LLR c9e27 ..., model c2228
+qpsk no_start:      288275 passed, 12356 failed   carrier 0 when every carrier is up: GAIN 10064 at entry 1514, the model's word there 000102ce
+16qam no_start:     203498 passed, 17496 failed   carrier 0 when every carrier is up: GAIN 10064 at entry 1515, the model's word there 00010325
+qpsk no_freeze:     387366 passed, 41108 failed   carrier 0 frozen: GAIN 0016d at entry 9880, the model's word there 0000018c
+qpsk swapped_controls: 428466 passed, 8 failed    carrier 0: LEVEL_CONTROL 1 written, the gain stage has manual 1 freeze 0 in the next cycle
+qpsk live_error_sum: 942732 passed, 8 failed      carrier 0 single snapshot reads: word 11 of block 0 reads 052f7f8d, the model's 00000000
+```
+
+| Fault | Planted | Test | QPSK | 16QAM |
+|---|---|---|---|---|
+| `slow_rise` | the loop's normal-mode step rounded with a shift of 6, not 5 | `level_step_ramp` | caught | caught |
+| `no_start` | a core reset starts the loop from 0, not from `GAIN_START` | `level_start` | caught | caught |
+| `no_reacquire` | a declared loss does not set fast mode again | `level_fade` | first plant did not build (the deleted line left an `if` without a statement), replanted as a held count, run not finished at the time of this record | not run |
+| `no_freeze` | the loop never sees freeze | `level_host` | caught | not run |
+| `swapped_controls` | freeze and manual swapped in the register block | `level_host` | caught, only by the check of the gain stage's inputs, because the level follower tells the model the swapped values | not run |
+| `live_error_sum` | `ERROR_SUM` read from the live snapshot, not the latch | `snapshot_boundary` | caught, only by the reads across the block end | not run |
+| `clip_high_only` | only 127 counted as clipped | `clipped_input` | run not finished at the time of this record | not run |
+
+`snapshot_boundary` (QPSK) and `clipped_input` fail on the clean design
+too, because of `OFFSET`, so the runner asks for the message of the fault
+itself, not only for a failure.
 
 ## Not checked
 
