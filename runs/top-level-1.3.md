@@ -211,7 +211,8 @@ The runner was run on a copy of the branch with the RTL of the later
 integration, with one fault at a time on each image
 (`LEVEL_FAULT_JOBS=1 bash tests/cases/level/run_faults.sh <work> qpsk`, and
 the same with `16qam`). The 16QAM runner was stopped after its second fault
-to free cores, so five faults were not run on that image.
+to free cores, so four faults were not run on that image. The re-arm fault was run again
+on both images after its plant was corrected.
 
 ```
 qpsk slow_rise:     741650 passed, 99070 failed   carrier 1 core output entry 6316: LLR 31b ..., model 31a
@@ -221,13 +222,15 @@ qpsk no_start:      288275 passed, 12356 failed   carrier 0 when every carrier i
 qpsk no_freeze:     387366 passed, 41108 failed   carrier 0 frozen: GAIN 0016d at entry 9880, the model's word there 0000018c
 qpsk swapped_controls: 428466 passed, 8 failed    carrier 0: LEVEL_CONTROL 1 written, the gain stage has manual 1 freeze 0 in the next cycle
 qpsk live_error_sum: 942732 passed, 8 failed      carrier 0 single snapshot reads: word 11 of block 0 reads 052f7f8d, the model's 00000000
+qpsk no_reacquire:  300605 passed, 28836 failed   carrier 1 while down: GAIN 2022f at entry 7445, the model's word there 0003022f
+16qam no_reacquire: 284381 passed, 45095 failed   carrier 1 while down: GAIN 202b9 at entry 7445, the model's word there 000302b9
 ```
 
 | Fault | Planted | Test | QPSK | 16QAM |
 |---|---|---|---|---|
 | `slow_rise` | the loop's normal-mode step rounded with a shift of 6, not 5 | `level_step_ramp` | caught | caught |
 | `no_start` | a core reset starts the loop from 0, not from `GAIN_START` | `level_start` | caught | caught |
-| `no_reacquire` | a declared loss does not set fast mode again | `level_fade` | first plant did not build (the deleted line left an `if` without a statement), replanted as a held count, run not finished at the time of this record | not run |
+| `no_reacquire` | a declared loss does not set fast mode again | `level_fade` | caught (the first plant did not build, because the deleted line left an `if` without a statement, so it is now a held count) | caught |
 | `no_freeze` | the loop never sees freeze | `level_host` | caught | not run |
 | `swapped_controls` | freeze and manual swapped in the register block | `level_host` | caught, only by the check of the gain stage's inputs, because the level follower tells the model the swapped values | not run |
 | `live_error_sum` | `ERROR_SUM` read from the live snapshot, not the latch | `snapshot_boundary` | caught, only by the reads across the block end | not run |
