@@ -138,7 +138,7 @@ runs/placement-16qam.png (seed 1 of the release 1.2 run).
 | Top level, 29 tests per image and 2 more at qam16-noisy on the 16QAM image, every LLR and header flag compared with the model | 60 of 60 runs clean, 41,382,036 checks (release 1.2 run, coverage build) | sim/run_top.sh, runs/top-level-1.2.md |
 | Release 1.2 detector tests (offset_slips, undeclared_stall, fade_return, blind_zone) | pass on both images, each shown failing on a planted fault | runs/top-level-1.2.md |
 | Core register window test (core_window), every word of every carrier through the QSPI pins | not yet shown clean (QPSK, last clean run failed on link checks after a core reset, since fixed), three planted register file faults caught | runs/top-level-1.3.md |
-| Level control and readout tests (level_step_ramp, level_start, level_fade, level_host, snapshot_boundary, clipped_input), every LLR, GAIN word and snapshot word compared with the model | 9 of 12 runs clean on both images, 7,038,305 checks; snapshot_boundary (QPSK) and clipped_input (both) miss on OFFSET of block 1; every one of the 9 finished fault runs caught, clip_high_only (QPSK) and 4 faults on 16QAM not finished | runs/top-level-1.3.md |
+| Level control and readout tests (level_step_ramp, level_start, level_fade, level_host, snapshot_boundary, clipped_input), every LLR, GAIN word and snapshot word compared with the model | 9 of 12 runs clean on both images, 7,038,305 checks; snapshot_boundary (QPSK) and clipped_input (both) miss on OFFSET of block 1; all 7 faults caught on QPSK, 3 of 7 run and caught on 16QAM | runs/top-level-1.3.md |
 | Full-length runs | 27 of 27 runs clean, 164,524,181 checks, 2,868 s on three cores in the release run | runs/long-sim-1.2.md |
 | Planted inputs of the qam16-noisy and limit tests | 6 of 6 and 4 of 4 planted inputs caught, every clean run passes (release run) | runs/fault-runners.md |
 | Transmit reset at 62 points of a frame | 62 of 62 on both images at seeds 1 and 2, with the shell of release 1.1 (after the FIFO read side changed) | runs/tx-reset-sweep.md |

@@ -223,6 +223,7 @@ qpsk no_freeze:     387366 passed, 41108 failed   carrier 0 frozen: GAIN 0016d a
 qpsk swapped_controls: 428466 passed, 8 failed    carrier 0: LEVEL_CONTROL 1 written, the gain stage has manual 1 freeze 0 in the next cycle
 qpsk live_error_sum: 942732 passed, 8 failed      carrier 0 single snapshot reads: word 11 of block 0 reads 052f7f8d, the model's 00000000
 qpsk no_reacquire:  300605 passed, 28836 failed   carrier 1 while down: GAIN 2022f at entry 7445, the model's word there 0003022f
+qpsk clip_high_only: 893204 passed, 9 failed    carrier 0 burst snapshot read: word 10 of block 1 reads 00007327, the model's 0000e4ed
 16qam no_reacquire: 284381 passed, 45095 failed   carrier 1 while down: GAIN 202b9 at entry 7445, the model's word there 000302b9
 ```
 
@@ -234,7 +235,7 @@ qpsk no_reacquire:  300605 passed, 28836 failed   carrier 1 while down: GAIN 202
 | `no_freeze` | the loop never sees freeze | `level_host` | caught | not run |
 | `swapped_controls` | freeze and manual swapped in the register block | `level_host` | caught, only by the check of the gain stage's inputs, because the level follower tells the model the swapped values | not run |
 | `live_error_sum` | `ERROR_SUM` read from the live snapshot, not the latch | `snapshot_boundary` | caught, only by the reads across the block end | not run |
-| `clip_high_only` | only 127 counted as clipped | `clipped_input` | run not finished at the time of this record | not run |
+| `clip_high_only` | only 127 counted as clipped | `clipped_input` | caught | not run |
 
 `snapshot_boundary` (QPSK) and `clipped_input` fail on the clean design
 too, because of `OFFSET`, so the runner asks for the message of the fault
