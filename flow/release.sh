@@ -72,6 +72,7 @@ step faults-noisy bash tests/cases/noisy/run_faults.sh "$build/faults/top" &
 step faults-limits bash tests/cases/limits/run_faults.sh "$build/faults/top" &
 step faults-window bash tests/cases/window/run_faults.sh "$build/faults/window" &
 step faults-benches13 bash tests/cases/benches13/run_faults.sh "$build/faults/benches13" &
+step faults-level bash tests/cases/level/run_faults.sh "$build/faults/level" &
 wait
 
 # Judge timing closure: the committed seed and at least one other for each image

@@ -419,9 +419,12 @@ module unwrap_detector import demod_pkg::*; (
   logic signed [31:0] c2_step, c2_step_drift;
   logic [31:12] c2_step_decided_drift;
   logic c2_apply;
+  logic c2_erased, c2_up;
 
   always_ff @(posedge clk) begin
     c2_valid <= c1_valid;
+    c2_erased <= c1_erased;
+    c2_up <= c1_up;
     c2_index <= c1_index;
     c2_phase <= c1_phase;
     c2_middle <= c1_middle;
@@ -752,9 +755,10 @@ module unwrap_detector import demod_pkg::*; (
   );
 
   // Drift term for the readout, at the entry that takes it
-  assign drift_entry_valid = r_valid;
-  assign drift_entry_erased = r_erased;
-  assign drift_entry_up = r_up;
+  // Give the readout each entry in the cycle of its drift term update
+  assign drift_entry_valid = c2_valid;
+  assign drift_entry_erased = c2_erased;
+  assign drift_entry_up = c2_up;
   assign drift_update = drift_apply;
   assign drift_update_step = drift_step;
   assign drift_term_valid = drift_valid;
