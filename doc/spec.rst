@@ -258,8 +258,11 @@ that block end belongs to the entry index of that symbol. The
 pending code and word are ready 28 cycles after that symbol, and the symbol
 after which they apply comes at least 32 cycles after it, because the pacer
 gives at most one entry per cycle. A simulation assertion
-in the stage checks this. ``gain_start`` is taken in the last cycle of the
-core reset. The outputs ``gain``, ``fast`` and ``held`` give, in every
+in the stage checks this. The stage and the readout are reset from a
+register of ``core_rst`` and take the pacer output from a register, so
+both see the core reset and every entry one cycle late. ``gain_start`` is
+taken in the last cycle of that reset, the first cycle after the core
+reset, so a write in that cycle does not reach the start. The outputs ``gain``, ``fast`` and ``held`` give, in every
 cycle, the state that the entry presented at the input in that cycle meets,
 which is the state left by the entries before it.
 
@@ -1080,9 +1083,11 @@ and 31 before). The estimator keeps its own cycle count. The latency stays
 fixed, and the nominal totals stay about 104 us in QPSK and 53 us in 16QAM.
 
 Release 1.3 also adds the gain stage of `Level control`_ ahead of the
-estimator, 4 core cycles (44 ns) for every entry of both images. With the
-detector's input stage the latency grows by 5 core cycles (56 ns) against
-release 1.2 and stays fixed, at about 104 us in QPSK and 53 us in 16QAM.
+estimator, 4 core cycles (44 ns) for every entry of both images, and a
+register stage in front of it that takes the pacer output, 1 core cycle.
+With the detector's input stage the latency grows by 6 core cycles (67 ns)
+against release 1.2 and stays fixed, at about 104 us in QPSK and 53 us in
+16QAM.
 
 Clock domains and resets
 ------------------------

@@ -127,14 +127,35 @@ module demod_core import demod_pkg::*; (
     logic [15:0] gain_start;
     logic [15:0] gain_manual;
 
+    // Stage the entries and the reset of the gain stage and the readout
+    // Both units take the pacer output and core_rst from registers of their
+    // own, so neither net crosses the die into them. The staged reset ends
+    // one cycle after core_rst, in the cycle that the first staged entry can
+    // arrive, so no entry meets a unit in reset.
+    logic       stage_rst;
+    logic       stage_valid;
+    logic       stage_erased;
+    logic       stage_up;
+    logic [7:0] stage_i;
+    logic [7:0] stage_q;
+
+    always_ff @(posedge core_clk) begin
+      stage_rst    <= core_rst;
+      stage_valid  <= entry_valid && !core_rst;
+      stage_erased <= entry_erased;
+      stage_up     <= entry_up;
+      stage_i      <= entry_i;
+      stage_q      <= entry_q;
+    end
+
     level_control level (
       .clk(core_clk),
-      .rst(core_rst),
-      .in_valid(entry_valid),
-      .in_erased(entry_erased),
-      .in_up(entry_up),
-      .in_i(entry_i),
-      .in_q(entry_q),
+      .rst(stage_rst),
+      .in_valid(stage_valid),
+      .in_erased(stage_erased),
+      .in_up(stage_up),
+      .in_i(stage_i),
+      .in_q(stage_q),
       .freeze,
       .manual,
       .gain_start,
@@ -256,13 +277,13 @@ module demod_core import demod_pkg::*; (
 
     link_quality readout (
       .clk(core_clk),
-      .rst(core_rst),
-      .input_valid(entry_valid),
-      .input_erased(entry_erased),
-      .input_i(entry_i),
-      .input_q(entry_q),
-      .level_valid(entry_valid),
-      .level_erased(entry_erased),
+      .rst(stage_rst),
+      .input_valid(stage_valid),
+      .input_erased(stage_erased),
+      .input_i(stage_i),
+      .input_q(stage_q),
+      .level_valid(stage_valid),
+      .level_erased(stage_erased),
       .level_gain(gain),
       .level_fast(gain_fast),
       .level_held(gain_held),
