@@ -3,13 +3,15 @@
 #
 # Usage: model/run_detector_stats.sh [OUTPUT_FOLDER] [GROUP...]
 # GROUP is one of inject13 false13 inject11 steps steps12 wait drops seed2 linewidth inject12
-# (all of them when none is given). THREADS sets the worker threads (3).
+# check12 (all of them but check12 when none is given). THREADS sets the worker threads (3).
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/stats13}
 shift || true
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
 groups=("$@")
 [ ${#groups[@]} -eq 0 ] && groups=(inject13 false13 inject11 steps steps12 wait drops seed2 linewidth inject12)
 threads=${THREADS:-3}
@@ -45,6 +47,9 @@ for group in "${groups[@]}"; do
             --offset $offset --revision $revision
         done
       done ;;
+    check12)
+      # One release 1.2 point, to show that the merge left revision 1.2 unchanged
+      add "inject-1.2-qam16-3-0" --variant qam16 --point 3 $inject_common --seed 1 --offset 0 --revision 1.2 ;;
     false13)
       for offset in "${offsets[@]}"; do
         add "false-qpsk-0-$offset" --variant qpsk --point 0 $false_common --seed 1 --offset $offset

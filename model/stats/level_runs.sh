@@ -4,15 +4,18 @@
 # Usage: model/stats/level_runs.sh [output folder] [threads]
 # Builds the model from a clean folder, runs every level run and fails when
 # a run fails or leaves no RESULT line. Set RUNS to a space-separated list
-# of run names to repeat only those.
+# of run names to repeat only those, and GROUPS to a list of range, search
+# and clear to run only those groups (all three by default).
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/level-stats}
 threads=${2:-3}
-model=$out/model/demod_model
+groups=${GROUPS:-range search clear}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+model=$out/model/demod_model
 
 # Build the model from clean
 echo "building the model in $out/model"
@@ -53,11 +56,59 @@ run() {
   fi
 }
 
+# Print a figure of one log, or fail when it is missing
+figure() {
+  value=$(sed -n "$2" "$out/$1.log" 2>/dev/null | head -1)
+  if [ -z "$value" ]; then
+    echo "    FAILED, no figure in $1.log" >&2
+    return 1
+  fi
+  echo "$value"
+}
+ber_of() { figure "$1" 's/^operating point: BER \([0-9.e+-]*\).*/\1/p'; }
+corrected_of() { figure "$1" 's/^RESULT inject .*corrected=[0-9]* (\([0-9.]*\)%).*/\1/p'; }
+false_of() { figure "$1" 's/^RESULT false .* false=\([0-9]*\) .*/\1/p'; }
+
+# Step outwards from an edge until the first level that misses a bar. The
+# false-slip runs here have 10^8 symbols, so a level that keeps at most one
+# false slip is reported as held over 10^8 only.
+search() {
+  variant=$1
+  side=$2
+  shift 2
+  [ -f "$out/ber-$variant-0.log" ] || run ber-$variant-0 ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db 0
+  reference=$(ber_of ber-$variant-0) || { failed=$((failed + 1)); return; }
+  for gain in "$@"; do
+    name=search-$variant-$gain
+    run $name-ber ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $gain
+    ber=$(ber_of $name-ber) || { failed=$((failed + 1)); return; }
+    if awk -v b="$ber" -v r="$reference" 'BEGIN { exit !(b > 1.1 * r) }'; then
+      echo "FIRST MISSED $variant $side: $gain dB, BER $ber against $reference at 0 dB"
+      return
+    fi
+    run $name-inject stats $base $inject --gain-db $gain --offset 0
+    corrected=$(corrected_of $name-inject) || { failed=$((failed + 1)); return; }
+    if awk -v c="$corrected" 'BEGIN { exit !(c < 99) }'; then
+      echo "FIRST MISSED $variant $side: $gain dB, $corrected% of injected slips corrected"
+      return
+    fi
+    run $name-false stats $base --mode false --symbols 100000000 --chunks 10 --seed 1 --gain-db $gain --offset 0
+    false_count=$(false_of $name-false) || { failed=$((failed + 1)); return; }
+    if [ "$false_count" -gt 1 ]; then
+      echo "FIRST MISSED $variant $side: $gain dB, $false_count false slips in 10^8"
+      return
+    fi
+    echo "HELD $variant $side: $gain dB, BER $ber, $corrected% corrected, $false_count false slips in 10^8"
+  done
+  echo "FIRST MISSED $variant $side: none up to $gain dB"
+}
+
 for variant in qpsk qam16; do
   if [ $variant = qpsk ]; then point=0; low=$qpsk_low; high=$qpsk_high; else point=3; low=$qam16_low; high=$qam16_high; fi
   base="--variant $variant --point $point"
 
   # BER at 0 dB and across the range, the loop's own 0 dB against release 1.2
+  case " $groups " in *" range "*)
   for gain in 0 -20 -18 -16 -14 -13 -12 -11 -10 -9 -8 -6 -4 -2 -1 0.5 1 1.5 2 2.5 3; do
     run ber-$variant-$gain ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $gain
   done
@@ -86,15 +137,32 @@ for variant in qpsk qam16; do
   # Settling after the reset, 1 dB steps and 3 dB level changes across 1 ms fades
   run level-$variant-settling level $base --symbols 40000000 --gain-db $high --level-step -1 \
     --level-step-period 800000 --fade-every 4000000 --fade-length 80000 --fade-step -3 --tolerance 64
+  ;; esac
 
-  # Clear sky at the range's edges and at 0 dB
+  # First missed level below and above the range
+  case " $groups " in *" search "*)
+    if [ $variant = qpsk ]; then
+      search qpsk below -11 -12 -13 -14 -15 -16 -18 -20
+      search qpsk above 1.5 2 2.5 3 3.5 4
+    else
+      search qam16 below -9 -10 -11 -12 -13 -14
+      search qam16 above 1 1.5 2
+    fi
+  ;; esac
+
+  # Clear sky at the range's edges and at 0 dB, with injected slips at the edges
+  case " $groups " in *" clear "*)
   for es_n0 in 25 30; do
     for gain in $low 0 $high; do
       run ber-$variant-clear$es_n0-$gain ber $base --es-n0 $es_n0 --symbols 20000000 --chunks 4 --seed 1 --gain-db $gain
       run false-$variant-clear$es_n0-$gain stats $base --es-n0 $es_n0 --mode false --symbols 100000000 --chunks 10 \
         --seed 1 --gain-db $gain
+      if [ $gain != 0 ]; then
+        run inject-$variant-clear$es_n0-$gain stats $base --es-n0 $es_n0 $inject --gain-db $gain --offset 0
+      fi
     done
   done
+  ;; esac
 done
 
 echo "$count runs, $failed failed"
