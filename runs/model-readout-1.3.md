@@ -7,19 +7,22 @@ section Link quality). These runs fix the calibration of the error-vector
 estimate and check targets 3 and 4 of the release: the calibrated estimate
 within 0.5 dB of the channel's Es/N0 from the noisiest point to 25 dB, and
 the averaged offset readout within 200 Hz rms at -10, 0 and +10 kHz at both
-noisiest points. A fade checks the offset flag. The gain stage is not in
-this model yet, so the level reads 0 and the level flags stay clear.
+noisiest points. A fade checks the offset flag.
 
 Every figure below comes from one script, which builds the model from
 clean, runs the `readout` command of the model and fails on a missing
 result or a missed target:
 
 ```
-python3 flow/readout_runs.py --build build/readout-model --jobs 3 --out readout-tables.md
+python3 flow/readout_runs.py --build build/readout13-model --jobs 4 --out build/readout-tables.md
 ```
 
-It printed `readout runs: 0 failures` in about 3 minutes on three cores
-(model of commit 8d3f8c9 with the script of this commit). One case by hand:
+The figures were first taken on the readout branch, with the revision 1.2
+detector and no gain stage (model of commit 8d3f8c9, `readout runs: 0
+failures`). They were all run again after the merge, at model revision 1.3
+(the default) of the integration at commit d383cf0, in about 3 minutes on
+four cores. That run printed `readout runs: 2 failures`, both the fade
+check below, and the tables here are its own. One case by hand:
 
 ```
 build/model/demod_model readout --variant qam16 --point 3 --offset 1.25e-4 --blocks 60 \
@@ -29,35 +32,66 @@ build/model/demod_model readout --variant qam16 --point 3 --offset 1.25e-4 --blo
 ## Calibration
 
 The first table was made at the noisiest point's own linewidth. It met the
-target along that sweep (worst single block 0.09 dB in QPSK and 0.24 dB in
-16QAM), but taken to the other 16QAM points at 25 dB it read 0.63 to 0.83 dB
-high, because the phase noise of `qam16-noisy` (8e-6) adds error that a
-lower linewidth does not have. A table from `qam16-high` (2e-7) missed the
-other way, with single blocks 0.53 to 0.60 dB low at 24.5 and 25 dB at the
-linewidths of `qam16-low` and `qam16-noisy`. Single blocks of 16QAM also
-move by up to 0.8 dB from block to block at 25 dB (24.07 to 24.88 dB raw over
-16 blocks of `qam16-low`), where the phase noise and the corner points that
-clip at the pins (7,470 clipped components per block at nominal level)
-change the error. The final tables are taken at `qpsk-short` and
-`qam16-low`, and the target is judged on the mean of 4 blocks (3.3 ms),
-which the register guide tells you to take. Single blocks are reported
-beside it.
+target along that sweep, but taken to the other 16QAM points at 25 dB it
+read 0.63 to 0.83 dB high, because the phase noise of `qam16-noisy` (8e-6)
+adds error that a lower linewidth does not have. A table from `qam16-high`
+(2e-7) missed the other way. The tables are therefore taken at
+`qpsk-short` and `qam16-low`, and the readout owner judged the target on
+the mean of 4 blocks (3.3 ms), which the register guide tells you to take,
+because single 16QAM blocks read 0.53 to 0.58 dB low at 24.5 to 25 dB
+before the merge. Both are given here.
 
-| Variant | Table point | Worst 4-block mean error, table linewidth | Same, noisiest point's linewidth | Worst single block | Target |
-|---|---|---:|---:|---:|---|
-| QPSK | qpsk-short | 0.02 dB | 0.01 dB (0.04 dB at 25 dB) | 0.09 dB | met |
-| 16QAM | qam16-low | 0.21 dB | 0.44 dB at 25 dB | 0.58 dB (qam16-noisy at 25 dB) | met on 4-block means, single blocks missed above 24 dB |
+After the merge the gain stage sits ahead of the demapper, and the loop
+holds the signal below nominal by the noise that its power measure counts
+(0.68 dB at 7 dB in QPSK, 0.13 to 0.15 dB at 14 dB in 16QAM). The raw
+estimates moved with it, and 16QAM spreads more from block to block at
+high Es/N0.
 
-Raw estimates of the tables (seed 1, 64 blocks per row), which the register
-guide in the interface document repeats:
+| Variant, sweep linewidth | Worst 4-block mean error | Worst single block | Target (0.5 dB) |
+|---|---:|---:|---|
+| QPSK, qpsk-short (table) | 0.03 dB | 0.09 dB | met |
+| QPSK, qpsk-long (7 to 25 dB) | 0.06 dB at 25 dB | 0.11 dB at 25 dB | met |
+| 16QAM, qam16-low (table) | 0.44 dB at 25 dB | 0.97 dB low at 25 dB | met on 4-block means, single blocks missed from 22 dB |
+| 16QAM, qam16-noisy (14 to 25 dB) | 0.46 dB at 25 dB | 0.64 dB low at 25 dB | met on 4-block means, single blocks missed from 24.5 dB |
+
+Before the merge the same sweeps gave 0.21 and 0.44 dB on 4-block means
+and 0.58 dB on single blocks in 16QAM. A single 16QAM block now reads 0.50
+to 0.64 dB low at 24 to 25 dB at the linewidth of `qam16-noisy`, and 0.51
+to 0.97 dB low at 22 to 25 dB at that of `qam16-low`. The likely cause is
+the level loop's own wander (0.09 to 0.12 dB rms about its final gain, in
+the level record), which scales the constellation and adds error power
+that is comparable to the noise at 25 dB. This was not traced, for example
+with the loop frozen.
+
+Raw estimates of the tables (seed 1, 64 blocks per row) after the merge,
+with the figures before it:
 
 | Channel Es/N0 (dB) | 7 | 10 | 14 | 17 | 20 | 22 | 25 |
 |---|---:|---:|---:|---:|---:|---:|---:|
-| QPSK raw (dB) | 7.42 | 10.09 | 14.02 | 17.02 | 20.01 | 22.00 | 24.96 |
-| 16QAM raw (dB) | | | 14.52 | 17.17 | 20.04 | 21.93 | 24.64 |
+| QPSK raw (dB) | 7.90 | 10.34 | 14.11 | 17.07 | 19.99 | 21.93 | 24.84 |
+| QPSK raw before the merge | 7.42 | 10.09 | 14.02 | 17.02 | 20.01 | 22.00 | 24.96 |
+| 16QAM raw (dB) | | | 14.52 | 17.10 | 19.91 | 21.74 | 24.29 |
+| 16QAM raw before the merge | | | 14.52 | 17.17 | 20.04 | 21.93 | 24.64 |
 
-At every operating point's own Es/N0 the 4-block error was within 0.03 dB,
-and at 25 dB within 0.21 dB in 16QAM.
+The register guide in the interface document still gives the raw
+estimates from before the merge, so its table no longer calibrates the
+release 1.3 model. It must take the rows above.
+
+Applied at the other operating points (seed 2, 16 blocks), the 4-block
+error is within 0.07 dB at each point's own Es/N0. At 25 dB it is 0.03 dB
+(QPSK), 0.44 dB (`qam16-low`), 0.50 dB (`qam16-medium`, on the limit) and
+0.11 dB (`qam16-high`), and the single blocks read up to 1.01 dB low
+(`qam16-medium`).
+
+```
+qpsk: worst error of a 4-block mean 0.03 dB at the linewidth of qpsk-short and 0.01 dB at qpsk-long itself, against 0.5 dB, met. Worst single block 0.11 dB.
+qam16: worst error of a 4-block mean 0.44 dB at the linewidth of qam16-low and 0.05 dB at qam16-noisy itself, against 0.5 dB, met. Worst single block 0.97 dB.
+| qam16-medium | 5e-07 | 25.0 | -1.01 | -0.50 |
+```
+
+The script's line "at qpsk-long itself" and "at qam16-noisy itself"
+checks only the noisiest point's own Es/N0. The sweep columns give the
+errors up to 25 dB, quoted in the table above.
 
 ## Offset readout
 
@@ -69,25 +103,26 @@ samples with their neighbours):
 |---|---:|---:|---:|---:|
 | qpsk-long | 1 | 33.4 Hz | 33.4 Hz | 33.4 Hz |
 | qpsk-long | 2 | 29.3 Hz | 29.3 Hz | 29.3 Hz |
-| qam16-noisy | 1 | 90.2 Hz | 90.2 Hz | 90.2 Hz |
-| qam16-noisy | 2 | 81.0 Hz | 81.0 Hz | 81.0 Hz |
+| qam16-noisy | 1 | 90.5 Hz | 90.3 Hz | 90.4 Hz |
+| qam16-noisy | 2 | 80.9 Hz | 80.9 Hz | 81.0 Hz |
 
-Target 4 is met with a factor of two at `qam16-noisy`. The error is the same
-at every offset of one seed, because the channel draws the same noise and
-phase noise for each offset and the detector removes a constant offset
-exactly. The runs therefore show two independent samples per point, not
-six.
+Target 4 is met with a factor of two at `qam16-noisy`. Before the merge
+the 16QAM figures were 90.2 and 81.0 Hz at every offset. The error is
+nearly the same at every offset of one seed, because the channel draws the
+same noise and phase noise for each offset and the detector removes a
+constant offset. The runs therefore show two independent samples per
+point, not six.
 
 ## Flag across a fade
 
 A fade of 4,000,000 entries (50 ms) after block 30, at +10 kHz, with a
 random carrier phase at the return. The first model flagged only a sample
-whose drift term was held at the block's last symbol. The detector measures
-the drift term again within 12 blocks of N entries after the return, well
-inside the next statistics block, so that block was not flagged although
-its average still held 15 samples from before the fade. The flags are now
-set when the drift term was held or not valid at any entry of the block
-(commit f6296c4). Both noisiest points then give:
+whose drift term was held at the block's last symbol, so the block after
+the return was not flagged although its average still held 15 samples from
+before the fade. The flags were then set when the drift term was held or
+not valid at any entry of the block (commit f6296c4), and with the
+revision 1.2 detector both noisiest points gave the sequence below, which
+the merged model still gives with `--revision 1.2`.
 
 | Block | READOUT_FLAGS | Meaning |
 |---:|---|---|
@@ -96,8 +131,26 @@ set when the drift term was held or not valid at any entry of the block
 | 32 to 46 | 0x101 | the flagged sample still in the average |
 | 47 | 0x000 | clean again |
 
-The readout before and after the fade stays within 150 Hz of +10 kHz,
-because the offset did not change across it.
+This check fails after the merge, at both noisiest points. From block 31
+to the last block (60) the flags read 0x105, 0x205 and so on up to 0x1005,
+so bit 2 (drift term held) never clears after the return and the offset
+stays flagged:
+
+```
+FAIL qpsk fade: offset still flagged 30 blocks after the return
+FAIL qam16 fade: offset still flagged 30 blocks after the return
+  block 47: LEVEL 150 CLIPPED 4192 ERROR_SUM 86705198 OFFSET 8592969 FLAGS 0x1005, estimate 7.92 dB, offset +10003.5 Hz (flagged)
+```
+
+The cause is in the model. The readout clears its held state when the
+detector reports a newly applied drift term (`drift_applied()`), and the
+detector sets that only on its revision 1.2 path. At revision 1.3 a new
+term is taken through the path that drops or holds it while a candidate is
+armed, which never sets it, so after the first carrier loss the offset is
+flagged until the next core reset. The offset value itself stays right
+(within 150 Hz of +10 kHz across the fade). The model was not changed in
+this work. The detector's RTL at revision 1.3 was not checked for the same
+gap.
 
 ## Level and clipping
 
@@ -111,7 +164,8 @@ The clipped count against a level error at the pins, mean per block (seed
 | qam16-noisy | 14 | 6 | 252 | 2,354 | 7,362 | 14,532 | 24,318 | 35,308 |
 | qam16-noisy | 25 | 0 | 0 | 151 | 7,470 | 12,183 | 20,344 | 37,217 |
 
-16QAM clips at nominal level even at 25 dB, because a corner point (96, 96)
+These counts are those from before the merge, because the count is taken
+at the pins, ahead of the gain stage. 16QAM clips at nominal level even at 25 dB, because a corner point (96, 96)
 turned by the carrier phase reaches 136 on one component.
 
 ## RTL against the model
@@ -128,15 +182,19 @@ them reads the window yet.
 
 ## What failed or went unchecked
 
-- A single 16QAM block above 24 dB misses 0.5 dB (0.58 dB low at 25 dB),
-  so the guide asks for a mean of 4 blocks.
-- The tables are made at nominal level with no gain stage. The effect of
-  a gain code on the error power is not measured.
-- At the linewidth of `qam16-noisy` above 20 dB, which is no operating
-  point, the 4-block error grows to 0.44 dB at 25 dB.
+- The offset flag across a fade fails at revision 1.3. After any
+  carrier loss the offset stays flagged until a core reset, because the
+  detector's revision 1.3 path never reports a newly applied drift term.
+- A single 16QAM block misses 0.5 dB above 24 dB at the linewidth of
+  `qam16-noisy` (0.64 dB low at 25 dB) and above 22 dB at that of
+  `qam16-low` (0.97 dB low), so the guide's mean of 4 blocks is needed.
+  The 4-block mean at `qam16-medium` and 25 dB sits on the limit (0.50 dB).
+- The register guide's calibration table gives the raw estimates from
+  before the merge and must take those above.
+- The tables are made at nominal level. The effect of a level error on the
+  error power, with the loop at another gain, is not measured.
 - The offset runs hold only the operating points' offsets and no offset
   step. A change of the offset is seen after the drift term's own history
   (64 blocks of N) plus the 16-block average.
-- Everything here is at model revision 1.2 of the detector. The final
-  figures must be run again once the detector's and the level control's
-  changes are merged.
+- The RTL was checked against the readout before the merge only (section
+  RTL against the model).

@@ -16,48 +16,77 @@ neighbours is left out of the history. With both, every QPSK point and
 +10 kHz, and the localized spread equals release 1.1's at 0 Hz at every
 point. qam16-noisy misses 13 of 9,906 where release 1.1 misses 10 of 10,000.
 
-These figures come from the detector branch before the level control of
-release 1.3 was merged. They are rerun after that merge with
-`model/run_detector_stats.sh`, which builds the model from clean, runs every
-run below, prints its progress and fails on a missing or unparsed result.
+Every figure below was measured again after the level control and the
+link quality readout were merged, with model revision 1.3 (the default) of
+the integration at commit d383cf0, built from clean by
+`model/run_detector_stats.sh` into `build/stats13/model`. The script runs
+every run below, prints its progress and fails on a missing or unparsed
+result. Its first run after the merge failed all 48 runs in a second,
+because `make -C model` took the relative output folder `build/stats13` as
+`model/build/stats13`, so the binary was not where the script looked. The
+script now turns the folder into an absolute path first.
+
+The merge changes the symbols that the estimator sees even at 0 dB, because
+the level loop settles with the signal 0.68 dB (qpsk-long) and 0.13 to
+0.15 dB (qam16-noisy) below nominal, the noise that the power measure
+counts (record of the level statistics of release 1.3). QPSK gives the same injected-slip
+figures as the detector branch alone at every point, while three 16QAM
+cells move by one entry of spread or one slip, and the false-slip runs
+decide at other natural slips. The cells that changed are listed under each
+table.
 
 ## Inputs
 
 | Input | Value |
 |---|---|
-| Model | commit a1c8838, built by `model/run_detector_stats.sh` into `build/stats13/model` |
+| Model | integration commit d383cf0, revision 1.3, built by `model/run_detector_stats.sh` into `build/stats13/model` |
 | Offsets | `--offset -1.25e-4`, `0`, `1.25e-4` (-10 kHz, 0, +10 kHz) |
 | Injected runs | 10,000 slips, 50 chunks, seed 1 (seed 2 where stated) |
 | False-slip runs | 10^9 symbols, 60 chunks |
-| Threads | 3, on a shared machine |
+| Threads | 4, on a shared machine (load 15 to 48) |
 
 ## Injected slips
 
 Each cell gives the slips localized and corrected of those judged, and the
 range of k0 - k0_true of the localized slips. Release 1.1 has no drift term,
 so at 10 kHz it sees a permanent slip and localizes about half the slips in
-16QAM and none in QPSK. Release 1.2's figures are those of the release 1.2
-record (same commands and seed). Its rerun was cut short for time after the
-QPSK points at -10 kHz, which gave the record's figures exactly (9,943 of
-9,950, -20 to +11 at QPSK 0).
+16QAM and none in QPSK. The columns of releases 1.1 and 1.2 are those of the
+release 1.2 record (same commands and seed), because neither revision has
+the gain stage or the readout. The merged model gives qam16-noisy at 0 Hz
+with `--revision 1.2` exactly as that record does (9,919 of 9,948, -13 to
++13, group `check12`), and before the merge the QPSK points at -10 kHz gave
+the record's figures too.
 
 | Point | 1.1, 0 | 1.1, -10 / +10 kHz | 1.2, 0 | 1.3, -10 kHz | 1.3, 0 | 1.3, +10 kHz |
 |---|---|---|---|---|---|---|
 | QPSK 0 | 10,000 of 10,000, -7 to +9 | 0 / 1 of 10,000 | 9,945 of 9,950, -20 to +9 | 9,902 of 9,902, -8 to +8 | 9,903 of 9,903, -7 to +9 | 9,902 of 9,902, -9 to +8 |
 | QPSK 1 | 10,000 of 10,000, -5 to +5 | 0 / 0 | 9,945 of 9,950, -21 to +10 | 9,900 of 9,900, -4 to +5 | 9,901 of 9,901, -5 to +5 | 9,901 of 9,901, -5 to +6 |
 | QPSK 2 | 10,000 of 10,000, -3 to +4 | 0 / 0 | 9,946 of 9,949, -23 to +6 | 9,902 of 9,902, -3 to +3 | 9,902 of 9,902, -3 to +4 | 9,902 of 9,902, -3 to +3 |
-| 16QAM 0 | 10,000 of 10,000, -4 to +6 | 5,080 / 4,922 | 9,943 of 9,950, -23 to +8 | 9,906 of 9,906, -4 to +6 | 9,905 of 9,905, -4 to +6 | 9,905 of 9,905, -4 to +5 |
-| 16QAM 1 | 10,000 of 10,000, -3 to +3 | 5,099 / 4,901 | 9,944 of 9,950, -17 to +9 | 9,902 of 9,902, -3 to +4 | 9,901 of 9,901, -3 to +3 | 9,901 of 9,901, -3 to +4 |
-| 16QAM 2 | 10,000 of 10,000, -2 to +2 | 4,987 / 5,013 | 9,949 of 9,950, -3 to +5 | 9,900 of 9,900, -1 to +3 | 9,900 of 9,900, -2 to +2 | 9,900 of 9,900, -2 to +3 |
-| 16QAM 3 | 9,990 of 10,000, -10 to +13 | 5,482 / 5,468 | 9,919 of 9,948, -13 to +13 | 9,891 of 9,904, -11 to +14 | 9,893 of 9,906, -10 to +13 | 9,893 of 9,906, -10 to +12 |
+| 16QAM 0 | 10,000 of 10,000, -4 to +6 | 5,080 / 4,922 | 9,943 of 9,950, -23 to +8 | 9,906 of 9,906, -4 to +6 | 9,905 of 9,905, -3 to +6 | 9,904 of 9,904, -4 to +5 |
+| 16QAM 1 | 10,000 of 10,000, -3 to +3 | 5,099 / 4,901 | 9,944 of 9,950, -17 to +9 | 9,902 of 9,902, -3 to +4 | 9,901 of 9,901, -3 to +4 | 9,901 of 9,901, -3 to +4 |
+| 16QAM 2 | 10,000 of 10,000, -2 to +2 | 4,987 / 5,013 | 9,949 of 9,950, -3 to +5 | 9,900 of 9,900, -1 to +3 | 9,900 of 9,900, -2 to +2 | 9,900 of 9,900, -2 to +2 |
+| 16QAM 3 | 9,990 of 10,000, -10 to +13 | 5,482 / 5,468 | 9,919 of 9,948, -13 to +13 | 9,891 of 9,904, -11 to +14 | 9,893 of 9,906, -10 to +13 | 9,892 of 9,906, -10 to +12 |
+
+Against the detector branch alone, 16QAM 0 at 0 Hz moved from -4 to -3,
+16QAM 0 at +10 kHz judges one slip fewer (9,905 before), 16QAM 1 at 0 Hz
+now reaches +4 (+3 before), 16QAM 2 at +10 kHz narrowed from +3 to +2, and
+qam16-noisy at +10 kHz misses 14 instead of 13.
 
 No judged slip is missed at the first six points. At qam16-noisy every miss
 is a slip with no decision at all, as in release 1.1 (13 at 0 Hz against
 10), and none is placed more than 32 entries away. Scaled to 10,000, 13 of
-9,906 is 3.1 more than release 1.1, so the target of at most 2 is missed
-there by about one slip. The likely cause is the noise of P itself (the mean
-of 64 block sums, each with a phase-noise spread of about 0.12 Q*N), which
-release 1.1 does not subtract. This was not traced slip by slip.
+9,906 is 3.1 more than release 1.1 (4.1 at +10 kHz), so the RR-8 target of
+at most 2 is missed there by one to two slips. The likely cause is the
+noise of P itself (the mean of 64 block sums, each with a phase-noise spread
+of about 0.12 Q*N), which release 1.1 does not subtract. This was not traced
+slip by slip. The localized spread is within release 1.1's at every point
+but 16QAM 1, which now reaches +4 where release 1.1 reached +3, one entry
+wider on the late side.
+
+Counted over all 10,000 injected slips, with the blind zone after each
+reset as misses, release 1.3 localizes 9,891 to 9,906 per point against
+9,990 to 10,000 for release 1.1, which has no blind zone. The plan judges
+the blind zone apart, and the figures above follow it.
 
 ```
 RESULT inject variant=qam16 point=3 slips=9906 localized=9893 (99.8688%) corrected=9893 (99.8688%)
@@ -66,7 +95,7 @@ RESULT inject variant=qam16 point=3 slips=9906 localized=9893 (99.8688%) correct
   refused block sums 91 of 80150 final, 78 of them at an injected slip, 13 elsewhere
 ```
 
-The blind zone now holds 94 to 100 slips per point, against 50 to 52 in
+The blind zone holds 94 to 100 slips per point, against 50 to 52 in
 release 1.2. The first slip of every chunk lies inside the blind zone by
 construction of the harness. Its larger part is refused, so the first drift
 term comes one block later, and the second slip of the chunk (at 12N to
@@ -93,16 +122,26 @@ next term there.
 
 | Point, offset | Decisions | Natural slips, corrected | False slips | Bound (95%) | Refused sums of final |
 |---|---|---|---|---|---|
-| QPSK 0, -10 kHz | 5 | 5, 5 | 0 | 3.0e-9 | 0 of 487,980 |
+| QPSK 0, -10 kHz | 6 | 6, 6 | 0 | 3.0e-9 | 0 of 487,980 |
 | QPSK 0, 0 | 5 | 5, 5 | 0 | 3.0e-9 | 0 of 487,980 |
 | QPSK 0, +10 kHz | 4 | 4, 3 | 0 | 3.0e-9 | 1 of 487,980 |
 | 16QAM 3, -10 kHz | 1 | 1, 1 | 0 | 3.0e-9 | 79 of 976,260 |
-| 16QAM 3, 0 | 3 | 2, 2 | 1 | 4.7e-9 | 88 of 976,260 |
-| 16QAM 3, +10 kHz | 3 | 2, 2 | 1 | 4.7e-9 | 79 of 976,260 |
+| 16QAM 3, 0 | 3 | 2, 2 | 1 | 4.7e-9 | 90 of 976,260 |
+| 16QAM 3, +10 kHz | 2 | 1, 1 | 1 | 4.7e-9 | 81 of 976,260 |
 
-The decisions are those of release 1.2 at the same seed. The single QPSK
+Both bars hold at both noisiest points at every offset. Against the
+detector branch alone, QPSK at -10 kHz gains one natural slip (6, all
+corrected), and 16QAM at +10 kHz loses one (2 decisions, 1 natural), with
+2 and 2 refused sums more at 16QAM 0 Hz and +10 kHz. The single QPSK
 refusal is the undecided remainder of the natural slip of -3 quadrants at
-+10 kHz (block 3,264 of chunk seed 1001019, the slip at entry 6,684,372).
++10 kHz, as before the merge.
+
+```
+RESULT false variant=qam16 point=3 symbols=1000000000 exposed=999875320 decisions=2 natural=1 false=1 bound95=4.74e-09 overflow=0
+  refused block sums 81 of 976260 final
+RESULT false variant=qpsk point=0 symbols=1000000000 exposed=999752440 decisions=6 natural=6 false=0 bound95=3.00e-09 overflow=0
+  refused block sums 0 of 487980 final
+```
 
 ## Refused sums
 
@@ -141,31 +180,33 @@ Hz.
 | Point, offset | Injected, localized of judged, spread | False slips in 10^9, bound | Refused sums (false run) |
 |---|---|---|---|
 | QPSK 0, -10 kHz | 9,904 of 9,904, -6 to +8 | 0 (5 natural, 5 corrected), 3.0e-9 | 0 |
-| QPSK 0, 0 | 9,904 of 9,904, -7 to +8 | 0 (5 natural, 4 corrected), 3.0e-9 | 1 |
-| QPSK 0, +10 kHz | 9,904 of 9,904, -7 to +7 | 0 (5 natural, 5 corrected), 3.0e-9 | 0 |
-| 16QAM 3, -10 kHz | 9,892 of 9,906 (99.86%), -12 to +12 | 0, 3.0e-9 | 105 |
-| 16QAM 3, 0 | 9,891 of 9,906 (99.85%), -10 to +13 | 0, 3.0e-9 | 96 |
-| 16QAM 3, +10 kHz | 9,889 of 9,905 (99.84%), -10 to +13 | 0 (2 natural, 2 corrected), 3.0e-9 | 95 |
+| QPSK 0, 0 | 9,904 of 9,904, -7 to +8 | 0 (6 natural, 5 corrected), 3.0e-9 | 1 |
+| QPSK 0, +10 kHz | 9,904 of 9,904, -7 to +7 | 0 (6 natural, 6 corrected), 3.0e-9 | 0 |
+| 16QAM 3, -10 kHz | 9,892 of 9,906 (99.86%), -12 to +12 | 0 (1 natural, 1 corrected), 3.0e-9 | 107 |
+| 16QAM 3, 0 | 9,891 of 9,906 (99.85%), -11 to +13 | 0, 3.0e-9 | 97 |
+| 16QAM 3, +10 kHz | 9,889 of 9,905 (99.84%), -10 to +13 | 0 (3 natural, 3 corrected), 3.0e-9 | 94 |
 
-Both bars hold at both noisiest points on seed 2.
+Both bars hold at both noisiest points on seed 2. qam16-noisy misses 14 to
+16 of about 9,906 judged slips on this seed.
 
 ## Phase-noise margin at qam16-noisy
 
 The linewidth x T of qam16-noisy was raised from 8e-6 (`--linewidth`), at
-0 Hz, seed 1.
+the point's own offset of 400 Hz, seed 1.
 
-| Linewidth x T | Injected, localized of judged | False slips in 10^9 | Bound (95%) | Refused sums |
+| Linewidth x T | Injected, localized of judged | False slips in 10^9 | Bound (95%) | Refused sums (false run) |
 |---|---|---|---|---|
-| 8e-6 (the point) | 9,893 of 9,906 (99.87%) | 1 | 4.7e-9 | 88 |
+| 8e-6 (the point, at 0 Hz) | 9,893 of 9,906 (99.87%) | 1 | 4.7e-9 | 90 |
 | 9e-6 | 9,888 of 9,907 (99.81%) | 2 | 6.3e-9 | 186 |
-| 1e-5 | 9,875 of 9,908 (99.67%) | 10 | 1.7e-8, fails | 393 |
+| 1e-5 | 9,875 of 9,908 (99.67%) | 10 | 1.7e-8, fails | 390 |
 
-Release 1.2 gave 5 false slips at 9e-6 in the same run (bound 1.05e-8), so
-release 1.3 shows the bar met at 9e-6, a margin of at least 1.125 in
-linewidth, and misses it at 1e-5. Two of the 10 false slips at 1e-5 are
-one phase-noise excursion decided twice (k0 3,482,112 and 3,482,116, chunk
-seed 1531025). The refusals double with each step of linewidth, as phase
-noise predicts.
+The merged model gives the figures of the detector branch alone, but for
+390 refused sums at 1e-5 (393 before). Release 1.2 gave 5 false slips at
+9e-6 in the same run (bound 1.05e-8), so release 1.3 shows the bar met at
+9e-6, a margin of at least 1.125 in linewidth, and misses it at 1e-5. The
+log at 1e-5 lists the first false decisions at k0 3,482,114 (chunk seed
+1531025) and 5,981,048 (1531026). The refusals double with each step of
+linewidth, as phase noise predicts.
 
 ## Drop placement
 
