@@ -113,6 +113,9 @@ the same and every change of P stays at `k mod N = 16`, which the RTL needs:
 a waiting term can become due within the pipeline that forms D' and meet the
 next term there.
 
+These two runs come from the detector branch before the merge and were not
+run again (group `wait`), for time.
+
 | Point, 0 Hz, seed 1 | Dropped (revision 1.3) | Waiting (`--drift-armed wait`) |
 |---|---|---|
 | QPSK 0 | 9,903 of 9,903, -7 to +9 | 9,903 of 9,903, -7 to +9 |
@@ -164,11 +167,15 @@ centre a 1 ms fade (80,000 entries, declared at entry 79) on every change of
 |---|---|---|---|
 | Steps at -10 kHz | 0, 0 | 11, 2 | 2 |
 | Steps at +10 kHz | 0, 0 | 14, 5 | 5 |
-| Fades at -10 kHz | 0, 0 | 9, 0 | not run |
+| Fades at -10 kHz | 0, 0 | 8, 0 | not run |
 | Fades at +10 kHz | 0, 0 | 8, 0 | not run |
 
-The 16QAM refusals at steps (11 and 14 in 10^8) match the rate at a constant
-offset (8 to 9 in 10^8), so the steps themselves refuse nothing. The false
+The merged model gives the figures of the detector branch alone in every
+step and fade run, but for 8 refusals instead of 9 in the fades at -10 kHz.
+The release 1.2 column was not run again, because revision 1.2 has no level
+control or readout. The 16QAM refusals at steps (11 and 14 in 10^8) match
+the rate at a constant offset (8 to 9 in 10^8), so the steps themselves
+refuse nothing. The false
 slips at the 16QAM steps are a finding of their own: release 1.2 gives the
 same decisions at the same entries, so they do not come from this change,
 but 4 kHz steps at the 10 kHz edge miss the false-slip bar at qam16-noisy
@@ -221,13 +228,18 @@ of the release 1.2 record would get their drops in other places.
 
 | Point | Drops | Natural slips in 10^9, corrected | False slips | Bound |
 |---|---|---|---|---|
-| QPSK 0 | 10 | 3, 2 (one of -2 quadrants) | 0 | 3.0e-9 |
+| QPSK 0 | 10 | 4, 3 (one of -2 quadrants) | 0 | 3.0e-9 |
 | QPSK 1 | 10 | 0 | 0 | 3.0e-9 |
 | QPSK 2 | 10 | 0 | 0 | 3.0e-9 |
 | 16QAM 0 | 10 | 1, 1 | 0 | 3.0e-9 |
 | 16QAM 1 | 10 | 0 | 0 | 3.0e-9 |
 | 16QAM 2 | 10 | 0 | 0 | 3.0e-9 |
-| 16QAM 3 | 10 | 2, 1 (one decided 426 entries early) | 0 | 3.0e-9 |
+| 16QAM 3 | 10 | 4, 3 (one decided 426 entries early) | 0 | 3.0e-9 |
+
+Both bars hold at every point. Against the detector branch alone, the
+merged model gives one more natural slip at QPSK 0 and two more at 16QAM 3,
+all but the two named above localized and corrected. qam16-noisy refused
+74 final sums in this run.
 
 ## RTL out of context
 
@@ -274,33 +286,40 @@ these cases are written from the specification elsewhere.
 ## Commands
 
 ```
-model/run_detector_stats.sh build/stats13
-THREADS=2 model/run_detector_stats.sh build/stats13b steps steps12 wait
+THREADS=4 model/run_detector_stats.sh build/stats13 inject13 false13 seed2 linewidth check12 drops steps wait steps12
+THREADS=4 model/run_detector_stats.sh build/stats13c steps
 ```
 
-The script fails on a run that exits with an error, gives fewer result
-lines than points, or has a result without its closing lines. Both cases
-were planted once with a stand-in for the model (a result without its
-spread lines, and a run without a result) and each failed the script.
+The first invocation was stopped after the group `drops`, so that the level
+statistics could have its threads, and the group `steps` ran in the second.
+The groups `wait` and `steps12` were not run after the merge. Before the
+merge the script was seen to fail on a run that exits with an error, gives
+fewer result lines than points, or has a result without its closing lines,
+with a stand-in for the model. After the merge it failed all 48 runs on the
+relative output folder (above), which is now fixed.
 
 The script's groups give each command. Typical ones:
 
 ```
-demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 3 --seed 1 --offset -1.25e-4 --revision 1.3
-demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --threads 3 --seed 2 --offset 0
-demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 --chunks 6 --threads 3 --seed 1 --offset 1.25e-4 --offset-step -3.125e-5 --offset-step-period 2000000 --erasures --drops-at-steps --drop-length 80000 --burst-longest 475 --burst-spacing 1000000 --declare-after 78
-demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 3 --threads 3 --seed 1 --offset 0 --erasures --burst-longest 475 --burst-spacing 1000000 --declare-after 78 --drop-spacing 100000000
+demod_model stats --variant qpsk --point all --mode inject --slips 10000 --chunks 50 --threads 4 --seed 1 --offset -1.25e-4 --revision 1.3
+demod_model stats --variant qam16 --point 3 --mode inject --slips 10000 --chunks 50 --threads 4 --seed 1 --offset 0 --revision 1.2
+demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --threads 4 --seed 2 --offset 0
+demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 --chunks 6 --threads 4 --seed 1 --offset 1.25e-4 --offset-step -3.125e-5 --offset-step-period 2000000 --erasures --drops-at-steps --drop-length 80000 --burst-longest 475 --burst-spacing 1000000 --declare-after 78
+demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 3 --threads 4 --seed 1 --offset 0 --erasures --burst-longest 475 --burst-spacing 1000000 --declare-after 78 --drop-spacing 100000000
 ```
 
 ## What failed or was not run
 
 | Item | Figure | Cause |
 |---|---|---|
-| Injected slips at qam16-noisy against release 1.1 | 13 of 9,906 missed against 10 of 10,000 (3.1 per 10,000, target 2) | probably the noise of P, not traced |
+| Injected slips at qam16-noisy against release 1.1 (RR-8 target) | 13 and 14 of 9,906 missed against 10 of 10,000 (3.1 and 4.1 more per 10,000, target 2); 14 to 16 on seed 2 | probably the noise of P, not traced |
+| Localized spread back to release 1.1's (RR-8 target) | 16QAM 1 at 0 Hz reaches +4 against +3 | one entry, not traced; the merge moved it (+3 on the detector branch) |
+| Script run after the merge | all 48 runs failed at once | relative output folder; the folder is now made absolute |
 | No refused sum at qam16-noisy | about 1 in 10^4 final sums refused at every offset, 0 Hz included | phase noise of the point; the limit cannot rise above Q*N/2 without letting a slip at mid-block through |
 | Longer blind zone | 94 to 100 blind-zone slips per point against 50 to 52 | the first slip of each chunk is refused and delays the first drift term |
 | unwrap_detector at 120 MHz out of context | QPSK seed 2 116.81 MHz, 16QAM seed 3 114.08 MHz | routing of paths of release 1.2 in a larger unit |
-| Release 1.2 injected runs | only QPSK at -10 kHz rerun (equal to the record) | cut short for time; the script's group `inject12` runs them all |
+| Release 1.2 injected runs | only qam16-noisy at 0 Hz after the merge (equal to the record), QPSK at -10 kHz before it | for time; the script's group `inject12` runs them all |
+| Groups `wait` and `steps12` after the merge | not run | for time; both keep the figures from before the merge |
 | Phase-noise margin | the false-slip bar is missed at a linewidth x T of 1e-5 (10 in 10^9) | phase noise against the threshold, as in release 1.2 |
 | 4 kHz offset steps at the 10 kHz edge, qam16-noisy | 2 and 5 false slips in 10^8, equal in release 1.2 | the drift term follows a step over about 68 blocks; the input requirements' step limit was set at 400 Hz |
 | The first steps runs | square-wave steps above the offset (to 14 kHz) | outside the input requirements; rerun with steps towards 0, and the first runs discarded |
