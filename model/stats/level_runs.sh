@@ -4,7 +4,7 @@
 # Usage: model/stats/level_runs.sh [output folder] [threads]
 # Builds the model from a clean folder, runs every level run and fails when
 # a run fails or leaves no RESULT line. Set RUNS to a space-separated list
-# of run names to repeat only those, and GROUPS to a list of range, search
+# of run names to repeat only those, and LEVEL_GROUPS to a list of range, search
 # and clear to run only those groups (all three by default).
 
 set -u
@@ -12,7 +12,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/level-stats}
 threads=${2:-3}
-groups=${GROUPS:-range search clear}
+groups=${LEVEL_GROUPS:-range search clear}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 model=$out/model/demod_model
@@ -71,7 +71,8 @@ false_of() { figure "$1" 's/^RESULT false .* false=\([0-9]*\) .*/\1/p'; }
 
 # Step outwards from an edge until the first level that misses a bar. The
 # false-slip runs here have 10^8 symbols, so a level that keeps at most one
-# false slip is reported as held over 10^8 only.
+# false slip is reported as held over 10^8 only. The run names are kept in
+# level_name, because run sets name.
 search() {
   variant=$1
   side=$2
@@ -79,21 +80,21 @@ search() {
   [ -f "$out/ber-$variant-0.log" ] || run ber-$variant-0 ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db 0
   reference=$(ber_of ber-$variant-0) || { failed=$((failed + 1)); return; }
   for gain in "$@"; do
-    name=search-$variant-$gain
-    run $name-ber ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $gain
-    ber=$(ber_of $name-ber) || { failed=$((failed + 1)); return; }
+    level_name=search-$variant-$gain
+    run $level_name-ber ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $gain
+    ber=$(ber_of $level_name-ber) || { failed=$((failed + 1)); return; }
     if awk -v b="$ber" -v r="$reference" 'BEGIN { exit !(b > 1.1 * r) }'; then
       echo "FIRST MISSED $variant $side: $gain dB, BER $ber against $reference at 0 dB"
       return
     fi
-    run $name-inject stats $base $inject --gain-db $gain --offset 0
-    corrected=$(corrected_of $name-inject) || { failed=$((failed + 1)); return; }
+    run $level_name-inject stats $base $inject --gain-db $gain --offset 0
+    corrected=$(corrected_of $level_name-inject) || { failed=$((failed + 1)); return; }
     if awk -v c="$corrected" 'BEGIN { exit !(c < 99) }'; then
       echo "FIRST MISSED $variant $side: $gain dB, $corrected% of injected slips corrected"
       return
     fi
-    run $name-false stats $base --mode false --symbols 100000000 --chunks 10 --seed 1 --gain-db $gain --offset 0
-    false_count=$(false_of $name-false) || { failed=$((failed + 1)); return; }
+    run $level_name-false stats $base --mode false --symbols 100000000 --chunks 10 --seed 1 --gain-db $gain --offset 0
+    false_count=$(false_of $level_name-false) || { failed=$((failed + 1)); return; }
     if [ "$false_count" -gt 1 ]; then
       echo "FIRST MISSED $variant $side: $gain dB, $false_count false slips in 10^8"
       return
@@ -142,7 +143,7 @@ for variant in qpsk qam16; do
   # First missed level below and above the range
   case " $groups " in *" search "*)
     if [ $variant = qpsk ]; then
-      search qpsk below -11 -12 -13 -14 -15 -16 -18 -20
+      search qpsk below -11 -12 -13 -14 -15 -16 -17 -18 -20
       search qpsk above 1.5 2 2.5 3 3.5 4
     else
       search qam16 below -9 -10 -11 -12 -13 -14
