@@ -59,8 +59,9 @@ The carrier recovery meets its bars only while the symbols at the receive
 link stay inside the limits below: at least 99% of injected slips localized
 within 32 symbols and corrected, and at most one false slip per 10^8
 symbols. You must set up the front-end device so that every carrier stays
-inside them. Each figure comes from the bit-exact model of release 1.2 with
-seed 1, and the command that produced it is given with it.
+inside them. Each figure comes from the bit-exact model with seed 1, of
+release 1.3 for the level error and the linewidth and of release 1.2
+elsewhere, and the command that produced it is given with it.
 
 .. list-table::
    :header-rows: 1
@@ -113,24 +114,47 @@ the upper edge, and you should aim the front end below nominal. Set it to
    * - QPSK, qpsk-long (7 dB)
      - -10 to +1 dB
      - +0.1% and +1.5%
-     - none down to -12 dB and up to +2 dB by the BER, bars not searched
+     - -18 dB (BER +13%), +2.5 dB (BER +14%)
    * - 16QAM, qam16-noisy (14 dB)
      - -8 to +0.5 dB
      - +1.3% and +2.8%
-     - -10 dB marginal (see the run record), +1 dB (BER +12%)
+     - -13 dB (BER +50%), +1 dB (BER +12%)
 
 Both bars and the BER, within 10% of its value at 0 dB, hold over the
-range at 0 Hz. At the 16QAM lower edge the 6 false slips in 10^9 meet the
-bar, but 5 of them follow a core reset while the loop acquires. The bars at
--10 and +10 kHz and at clear sky were not yet measured with the stage.
-After a 1 dB step the gain settles within 0.25 dB in at most 162 us, and
-after a fade across which the level moved 3 dB in at most 20 us.
+range at -10 kHz, 0 and +10 kHz, with 10,000 injected slips and 10^9
+symbols at each edge. At least 99.86% of injected slips are localized and
+corrected, and no run has more than one false slip in 10^9. The first
+missed level comes from runs at 0 Hz with 10,000 injected slips and 10^8
+symbols per level, 1 dB apart below and 0.5 dB apart above the range, so
+the levels between the range and the first miss hold on 10^8 symbols only.
+A ramp of 10 dB/s across the range and 1 dB steps every 10 ms hold both
+bars. After a 1 dB step the gain settles within 0.25 dB in at most 162 us,
+and after a fade across which the level moved 3 dB in at most 20 us. At
+clear sky (25 and 30 dB) no bit is lost and no decision is
+made at either edge, except at the 16QAM lower edge, where each core reset
+costs bits and often a slip while the loop acquires (BER 1.07e-4 over 4
+resets in 2x10^7 symbols).
 
-These figures come from the release 1.3 model with seed 1 and
-``model/stats/level_runs.sh``, which rebuilds the model and reruns each of
-them. The run record of the level statistics of release 1.3 gives every
-figure and what was not run. They were measured before the slip detector
-refinements of release 1.3 and are measured again with them.
+At the 16QAM lower edge the estimator slips during the loop's acquisition
+after about four core resets in five, within the first 2,200 symbols and
+inside the detector's blind zone, so no decision corrects these slips.
+Setting ``GAIN_START`` near the gain that the loop settles to, as above,
+is meant to avoid them, but it was not measured.
+
+.. code-block:: text
+
+   model/stats/level_runs.sh build/level13 4
+   demod_model stats --variant qam16 --point 3 --mode inject --slips 10000 --chunks 50 --seed 1 --gain-db G --offset F
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --seed 1 --gain-db G --offset F
+   demod_model ber --variant qam16 --point 3 --symbols 20000000 --chunks 4 --seed 1 --gain-db G
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 4 --seed 1 --level-ramp 10 --level-low -8 --level-high 0.5
+   demod_model level --variant qam16 --point 3 --symbols 40000000 --gain-db 0.5 --level-step -1 --level-step-period 800000 --fade-every 4000000 --fade-length 80000 --fade-step -3 --tolerance 64
+
+These figures come from model revision 1.3 with seed 1, built from clean at
+integration commit d383cf0 with the slip detector refinements of release
+1.3, and from ``model/stats/level_runs.sh``, which rebuilds the model and
+reruns each of them (F is 0, -1.25e-4 or 1.25e-4). The run record of the
+level statistics of release 1.3 gives every figure and what was not run.
 
 The measurements of release 1.2 below were made without the gain stage
 (model revision 1.2). They were measured at the noisiest point of each variant
@@ -297,16 +321,32 @@ The same limit applies to a change across a fade, because the detector
 decides with the drift term held from before the fade until it has
 measured the offset again.
 
+These step limits were measured around the operating points' offset of 400
+Hz. At the edge of the offset range they do not hold at ``qam16-noisy``.
+Steps of 4 kHz every 3.3 ms between 10 kHz and 6 kHz give 2 false slips in
+10^8 symbols at -10 kHz and 5 at +10 kHz with release 1.3, as with release
+1.2, while QPSK with 2.5 kHz steps gives none (run record of the release
+1.3 detector statistics, integration commit d383cf0):
+
+.. code-block:: text
+
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 100000000 --chunks 6 --seed 1 --offset 1.25e-4 --offset-step -5e-5 --offset-step-period 262144
+
+The step that holds at the 10 kHz edge was not measured.
+
 Linewidth
 ~~~~~~~~~
 
 The linewidth limit is that of the noisiest operating point of each
-variant, where both bars hold with release 1.2 (10^9 symbols and 2,000
-injected slips):
+variant. Both bars hold there with release 1.3 (10^9 symbols and 10,000
+injected slips at the 16QAM point, run record of the release 1.3 detector
+statistics, integration commit d383cf0) and with release 1.2 (10^9 symbols
+and 2,000 injected slips):
 
 .. code-block:: text
 
-   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 20 --seed 1 --linewidth X
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --seed 1 --linewidth X
+   demod_model stats --variant qam16 --point 3 --mode inject --slips 10000 --chunks 50 --seed 1 --linewidth X
 
 .. list-table::
    :header-rows: 1
@@ -314,24 +354,26 @@ injected slips):
    * - Variant, linewidth x T
      - False slips in 10^9 symbols
      - Injected slips localized and corrected
-   * - QPSK, 1e-6
+   * - QPSK, 1e-6 (release 1.2)
      - 0
      - 100%
-   * - QPSK, 3e-6
+   * - QPSK, 3e-6 (release 1.2)
      - 3 (95% bound 7.8e-9 per symbol)
      - 100%
-   * - 16QAM, 8e-6
-     - 0
-     - 99.85%
-   * - 16QAM, 9e-6
-     - 5 (95% bound 1.05e-8 per symbol)
-     - 99.80%
+   * - 16QAM, 8e-6 (release 1.3, 0 Hz)
+     - 1 (95% bound 4.7e-9 per symbol)
+     - 99.87%
+   * - 16QAM, 9e-6 (release 1.3)
+     - 2 (95% bound 6.3e-9 per symbol)
+     - 99.81%
+   * - 16QAM, 1e-5 (release 1.3)
+     - 10 (95% bound 1.7e-8 per symbol)
+     - 99.67%
 
-QPSK keeps a factor of three in linewidth. At 9e-6 the 16QAM false-slip
-rate is no longer shown to meet the bar, so the 16QAM linewidth keeps less
-than 12.5% of margin over its operating point. Release 1.1 also gives 5 false
-slips in this run (``--revision 1.1``), four of them at the same entries,
-so the drift term does not cost linewidth margin.
+QPSK keeps a factor of three in linewidth, measured with release 1.2. With
+release 1.3 the 16QAM bars hold at 9e-6 and the false-slip bar is missed at
+1e-5, so the 16QAM linewidth keeps a margin of at least 12.5% over its
+operating point. Release 1.2 gave 5 false slips at 9e-6 in the same run.
 
 Transmit link
 -------------

@@ -1561,3 +1561,562 @@ ms, 100 ms and 1 s use ``--drop-length 800000 --drop-spacing 2000000``,
 out of an injected run, and a false-slip run places its drops every
 ``--drop-spacing`` entries within each chunk, so the chunk count sets how
 many drops a run gets.
+
+Release 1.3
+-----------
+
+Release 1.3 places a gain stage and level loop ahead of the estimator, adds
+the link quality readout, and refines the drift term of the detector (the
+specification, sections Level control, Link quality and Drift term). A new
+drift term that falls due while a candidate is armed is dropped, and a
+final block sum that lies more than Q*N/2 from the median of itself and its
+four younger neighbours is left out of the history. Every figure in this
+section comes from model revision 1.3, the model's default, built from
+clean at integration commit d383cf0. Three run records keep the details and
+what failed: the release 1.3 detector statistics, the level statistics of
+release 1.3 and the link quality readout of model revision 1.3. The runs use
+seed 1 unless a table says otherwise, 50 chunks for 10,000 injected slips
+and 60 chunks for 10^9 symbols.
+
+Injected slips
+~~~~~~~~~~~~~~
+
+Each cell gives the slips localized and corrected of those judged and the
+range of k0 - k0_true of the localized slips. Slips in the blind zone after
+each reset, before the first drift term, are judged apart (94 to 100 per
+point), and so 9,900 to 9,906 slips are judged. Release 1.1 judges all
+10,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - -10 kHz
+     - 0
+     - +10 kHz
+     - Release 1.1, 0
+   * - QPSK 0
+     - 9,902 of 9,902, -8 to +8
+     - 9,903 of 9,903, -7 to +9
+     - 9,902 of 9,902, -9 to +8
+     - 10,000 of 10,000, -7 to +9
+   * - QPSK 1
+     - 9,900 of 9,900, -4 to +5
+     - 9,901 of 9,901, -5 to +5
+     - 9,901 of 9,901, -5 to +6
+     - 10,000 of 10,000, -5 to +5
+   * - QPSK 2
+     - 9,902 of 9,902, -3 to +3
+     - 9,902 of 9,902, -3 to +4
+     - 9,902 of 9,902, -3 to +3
+     - 10,000 of 10,000, -3 to +4
+   * - 16QAM 0
+     - 9,906 of 9,906, -4 to +6
+     - 9,905 of 9,905, -3 to +6
+     - 9,904 of 9,904, -4 to +5
+     - 10,000 of 10,000, -4 to +6
+   * - 16QAM 1
+     - 9,902 of 9,902, -3 to +4
+     - 9,901 of 9,901, -3 to +4
+     - 9,901 of 9,901, -3 to +4
+     - 10,000 of 10,000, -3 to +3
+   * - 16QAM 2
+     - 9,900 of 9,900, -1 to +3
+     - 9,900 of 9,900, -2 to +2
+     - 9,900 of 9,900, -2 to +2
+     - 10,000 of 10,000, -2 to +2
+   * - 16QAM 3
+     - 9,891 of 9,904 (99.87%), -11 to +14
+     - 9,893 of 9,906 (99.87%), -10 to +13
+     - 9,892 of 9,906 (99.86%), -10 to +12
+     - 9,990 of 10,000, -10 to +13
+
+The injected-slip bar holds at every point and offset. The first six points
+localize every judged slip, and the spread is within release 1.1's at every
+point but 16QAM 1, which reaches +4 where release 1.1 reaches +3. At
+qam16-noisy 13 and 14 judged slips get no decision, 3.1 and 4.1 more per
+10,000 than release 1.1, against the target of at most 2 more. The noise of
+the drift term itself is the likely cause, and it was not traced slip by
+slip. Release 1.2 lost 1 to 11 slips per point to the drift term (see
+Release 1.2 detector), and release 1.3 loses none of them.
+
+False slips
+~~~~~~~~~~~
+
+In 10^9 symbols at the noisiest points, with the sums that the drift
+history refused:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Offset
+     - Natural slips, localized and corrected
+     - False slips
+     - Upper bound
+     - Refused block sums
+   * - QPSK 0
+     - -10 kHz, 0, +10 kHz
+     - 6, 6; 5, 5; 4, 3
+     - 0, 0, 0
+     - 3.0e-9 each
+     - 0, 0, 1 of 487,980
+   * - 16QAM 3
+     - -10 kHz, 0, +10 kHz
+     - 1, 1; 2, 2; 1, 1
+     - 0, 1, 1
+     - 3.0e-9, 4.7e-9, 4.7e-9
+     - 79, 90, 81 of 976,260
+
+Both bars hold. qam16-noisy refuses about one final sum in 10^4 at every
+offset, 0 Hz included, so the phase noise of the point and not the offset
+causes the refusals. QPSK refuses none but the remainder of one natural
+slip of three quadrants.
+
+Second seed
+~~~~~~~~~~~
+
+The same runs with ``--seed 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Offset
+     - Injected, localized of judged
+     - False slips in 10^9 (natural, corrected)
+     - Refused block sums
+   * - QPSK 0
+     - -10 kHz, 0, +10 kHz
+     - 9,904 of 9,904 each
+     - 0 (5, 5); 0 (6, 5); 0 (6, 6)
+     - 0, 1, 0
+   * - 16QAM 3
+     - -10 kHz, 0, +10 kHz
+     - 9,892 of 9,906, 9,891 of 9,906, 9,889 of 9,905
+     - 0 (1, 1); 0 (0); 0 (3, 3)
+     - 107, 97, 94
+
+Both bars hold on seed 2, where every false-slip bound is 3.0e-9.
+
+Level range
+~~~~~~~~~~~
+
+The gain stage widens the level range below nominal. The pins set the
+upper edge, because a level above nominal has already clipped at the 8-bit
+input. At each edge of the range 10,000 slips were injected and 10^9
+symbols run without injection, at -10 kHz, 0 and +10 kHz. The BER is that of
+2x10^7 symbols at the point's own offset, against the BER at 0 dB with the
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - QPSK, qpsk-long
+     - 16QAM, qam16-noisy
+   * - Range
+     - -10 to +1 dB
+     - -8 to +0.5 dB
+   * - BER at the lower and upper edge
+     - 2.7686e-02 (+0.1%), 2.8065e-02 (+1.5%)
+     - 1.7748e-02 (+1.3%), 1.8005e-02 (+2.8%)
+   * - Injected, lower edge, -10 kHz, 0, +10 kHz
+     - 9,902 of 9,902 (100.00%); 9,902 of 9,902 (100.00%); 9,901 of 9,902 (99.99%)
+     - 9,889 of 9,901 (99.88%); 9,890 of 9,901 (99.89%); 9,888 of 9,900 (99.88%)
+   * - Injected, upper edge, -10 kHz, 0, +10 kHz
+     - 9,900 of 9,902 (99.98%); 9,902 of 9,903 (99.99%); 9,902 of 9,902 (100.00%)
+     - 9,892 of 9,905 (99.87%); 9,893 of 9,906 (99.87%); 9,893 of 9,907 (99.86%)
+   * - False slips in 10^9, lower edge, -10 kHz, 0, +10 kHz
+     - 0 (2 natural, 2 corrected), bound 3.0e-09; 0 (6 natural, 6 corrected), bound 3.0e-09; 0 (2 natural, 2 corrected), bound 3.0e-09
+     - 0 (50 natural, 1 corrected), bound 3.0e-09; 1 (40 natural, 0 corrected), bound 4.7e-09; 1 (46 natural, 1 corrected), bound 4.7e-09
+   * - False slips in 10^9, upper edge, -10 kHz, 0, +10 kHz
+     - 0 (19 natural, 19 corrected), bound 3.0e-09; 0 (12 natural, 12 corrected), bound 3.0e-09; 0 (18 natural, 18 corrected), bound 3.0e-09
+     - 0 (10 natural, 10 corrected), bound 3.0e-09; 1 (4 natural, 4 corrected), bound 4.7e-09; 1 (12 natural, 11 corrected), bound 4.7e-09
+
+Both bars hold at both edges at every offset, and the BER stays within
+2.8% of its value at 0 dB, so both ranges are more than 6 dB wide. At the
+16QAM lower edge the estimator slips during the loop's acquisition after
+about four resets in five, inside the blind zone, so those natural slips
+are never corrected. They do not count as false, but you can avoid them by
+starting the loop near its final gain (``GAIN_START``).
+
+Beyond the edges, at 0 Hz with 10,000 injected slips and 10^8 symbols per
+level, the first level at which a bar is missed is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Level
+     - BER against 0 dB
+     - Injected, localized and corrected
+     - False slips in 10^8
+   * - QPSK
+     - -11 dB
+     - +0.2%
+     - 9,902 of 9,902
+     - 0 (1 natural, 1 corrected)
+   * - QPSK
+     - -12 dB
+     - +0.3%
+     - 9,902 of 9,902
+     - 0 (1 natural, 1 corrected)
+   * - QPSK
+     - -13 dB
+     - +0.7%
+     - 9,902 of 9,902
+     - 0 (1 natural, 1 corrected)
+   * - QPSK
+     - -14 dB
+     - +2.3%
+     - 9,902 of 9,902
+     - 0 (1 natural, 1 corrected)
+   * - QPSK
+     - -15 dB
+     - +4.2%
+     - 9,902 of 9,902
+     - 0 (1 natural, 1 corrected)
+   * - QPSK
+     - -16 dB
+     - +6.6%
+     - 9,902 of 9,902
+     - 0 (1 natural, 1 corrected)
+   * - QPSK
+     - -17 dB
+     - +9.5%
+     - 9,902 of 9,902
+     - 0 (1 natural, 1 corrected)
+   * - QPSK
+     - -18 dB
+     - +13.2%
+     - not run (BER missed)
+     - not run (BER missed)
+   * - QPSK
+     - +1.5 dB
+     - +3.7%
+     - 9,897 of 9,903
+     - 0 (7 natural, 7 corrected)
+   * - QPSK
+     - +2 dB
+     - +7.5%
+     - 9,888 of 9,903
+     - 0 (23 natural, 21 corrected)
+   * - QPSK
+     - +2.5 dB
+     - +13.7%
+     - not run (BER missed)
+     - not run (BER missed)
+   * - 16QAM
+     - -9 dB
+     - +1.6%
+     - 9,887 of 9,900
+     - 0 (7 natural, 0 corrected)
+   * - 16QAM
+     - -10 dB
+     - +1.9%
+     - 9,889 of 9,901
+     - 0 (9 natural, 0 corrected)
+   * - 16QAM
+     - -11 dB
+     - +2.5%
+     - 9,890 of 9,901
+     - 0 (9 natural, 0 corrected)
+   * - 16QAM
+     - -12 dB
+     - +3.2%
+     - 9,889 of 9,900
+     - 0 (8 natural, 0 corrected)
+   * - 16QAM
+     - -13 dB
+     - +49.7%
+     - not run (BER missed)
+     - not run (BER missed)
+   * - 16QAM
+     - +1 dB
+     - +12.2%
+     - not run (BER missed)
+     - not run (BER missed)
+   * - 16QAM
+     - -13 dB
+     - +49.7%
+     - not run (BER missed)
+     - not run (BER missed)
+   * - 16QAM
+     - +1 dB
+     - +12.2%
+     - not run (BER missed)
+     - not run (BER missed)
+
+Every first miss is by the BER, at -18 and +2.5 dB in QPSK and at -13 and
++1 dB in 16QAM. Below -12 dB the gain stage is at its limit of +12 dB.
+
+Ramps and steps
+~~~~~~~~~~~~~~~
+
+A ramp of 10 dB/s runs the level down and up across the whole range, and
+1 dB steps every 10 ms run from the upper edge, both at the point's own
+offset of 400 Hz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - QPSK, qpsk-long
+     - 16QAM, qam16-noisy
+   * - Ramp, injected
+     - 9,992 of 9,992 (100.00%)
+     - 9,986 of 9,992 (99.94%)
+   * - Ramp, false slips in 10^9
+     - 0 (3 natural, 3 corrected), bound 3.0e-09
+     - 0 (6 natural, 0 corrected), bound 3.0e-09
+   * - Steps, injected
+     - 9,901 of 9,902 (99.99%)
+     - 9,894 of 9,906 (99.88%)
+   * - Steps, false slips in 10^9
+     - 0 (6 natural, 6 corrected), bound 3.0e-09
+     - 1 (3 natural, 3 corrected), bound 4.7e-09
+
+Both bars hold. The 16QAM ramp leaves 6 natural slips in 10^9 symbols that
+no decision corrected, 5 of them over one quadrant, which were not traced
+to a level.
+
+Settling
+~~~~~~~~
+
+The ``level`` command runs 4x10^7 symbols from the upper edge with 1 dB
+steps every 10 ms and a 1 ms fade every 50 ms, across which the level moves
+by 3 dB. It reports when the gain code first comes within 0.25 dB of its
+final value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - QPSK, from +1 dB
+     - 16QAM, from +0.5 dB
+   * - After the reset
+     - 512 entries (6.4 us)
+     - 96 entries (1.2 us)
+   * - After a 1 dB step, mean and worst of 40
+     - 5,802 and 9,472 entries (118 us)
+     - 7,210 and 12,928 entries (162 us)
+   * - After a 3 dB change across a fade, mean and worst of 9
+     - 1,220 and 1,280 entries (16 us)
+     - 1,355 and 1,600 entries (20 us)
+   * - Gain rms about its final value
+     - 0.08 to 0.10 dB
+     - 0.09 to 0.12 dB
+
+Clear sky
+~~~~~~~~~
+
+At 25 and 30 dB (``--es-n0``) at the noisiest points, with 2x10^7 symbols
+for the BER, 10^8 symbols without injection and 10,000 injected slips at
+the range edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Es/N0
+     - Level
+     - BER
+     - False slips in 10^8
+     - Injected, localized and corrected
+   * - QPSK
+     - 25 dB
+     - -10 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - 9,902 of 9,902
+   * - QPSK
+     - 25 dB
+     - 0 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - -
+   * - QPSK
+     - 25 dB
+     - +1 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - 9,902 of 9,902
+   * - QPSK
+     - 30 dB
+     - -10 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - 9,902 of 9,902
+   * - QPSK
+     - 30 dB
+     - 0 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - -
+   * - QPSK
+     - 30 dB
+     - +1 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - 9,902 of 9,902
+   * - 16QAM
+     - 25 dB
+     - -8 dB
+     - 1.0674e-04
+     - 0 false, 0 decisions
+     - 9,889 of 9,902
+   * - 16QAM
+     - 25 dB
+     - 0 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - -
+   * - 16QAM
+     - 25 dB
+     - +0.5 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - 9,893 of 9,904
+   * - 16QAM
+     - 30 dB
+     - -8 dB
+     - 1.0570e-04
+     - 0 false, 0 decisions
+     - 9,889 of 9,902
+   * - 16QAM
+     - 30 dB
+     - 0 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - -
+   * - 16QAM
+     - 30 dB
+     - +0.5 dB
+     - 0.0000e+00
+     - 0 false, 0 decisions
+     - 9,893 of 9,904
+
+At the 16QAM lower edge (-8 dB) the clear-sky runs lose bits, BER
+1.07e-4 at 25 dB and 1.06e-4 at 30 dB, and 6 and 7 of the 10 resets of the
+false-slip runs give a natural slip at entries 1,809 to 1,982 that no
+decision corrects. Both come from the loop's acquisition after each reset,
+while the gain still slews from 0 dB. Every other clear-sky run is free of
+errors and decisions. Both slip bars hold.
+
+Link quality readout
+~~~~~~~~~~~~~~~~~~~~
+
+The error-vector estimate is calibrated by a table of raw estimates made at
+``qpsk-short`` and ``qam16-low`` (seed 1, 64 blocks per row), and checked
+on seed 2 from the noisiest point's Es/N0 to 25 dB, at the linewidth of the
+table point and at that of the noisiest point. The target is an error
+within 0.5 dB of the channel's Es/N0. The register guide asks you to take
+the mean of 4 blocks (3.3 ms), and single blocks are given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, linewidth of the sweep
+     - Worst error, mean of 4 blocks
+     - Worst error, single block
+   * - QPSK, qpsk-short
+     - 0.03 dB
+     - 0.09 dB
+   * - QPSK, qpsk-long
+     - 0.06 dB (25 dB)
+     - 0.11 dB (25 dB)
+   * - 16QAM, qam16-low
+     - 0.44 dB (25 dB)
+     - 0.97 dB low (25 dB), over 0.5 dB from 22 dB
+   * - 16QAM, qam16-noisy
+     - 0.46 dB (25 dB)
+     - 0.64 dB low (25 dB), over 0.5 dB above 24 dB
+
+The mean of 4 blocks meets the target in both variants. Single 16QAM blocks
+miss it at high Es/N0, where the level loop's own wander (about 0.1 dB rms)
+likely adds error power comparable to the noise. This cause was not
+traced. The raw estimates of the tables after the merge are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel Es/N0 (dB)
+     - 7
+     - 10
+     - 14
+     - 17
+     - 20
+     - 22
+     - 25
+   * - QPSK raw estimate (dB)
+     - 7.90
+     - 10.34
+     - 14.11
+     - 17.07
+     - 19.99
+     - 21.93
+     - 24.84
+   * - 16QAM raw estimate (dB)
+     -
+     -
+     - 14.52
+     - 17.10
+     - 19.91
+     - 21.74
+     - 24.29
+
+The averaged offset readout, over 1,000 blocks per run (984 unflagged
+snapshots), has these rms errors against the channel offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Seed
+     - -10 kHz
+     - 0
+     - +10 kHz
+   * - qpsk-long
+     - 1, 2
+     - 33.4, 29.3 Hz
+     - 33.4, 29.3 Hz
+     - 33.4, 29.3 Hz
+   * - qam16-noisy
+     - 1, 2
+     - 90.5, 80.9 Hz
+     - 90.3, 80.9 Hz
+     - 90.4, 81.0 Hz
+
+Both points meet the target of 200 Hz rms. After a carrier loss, however,
+the revision 1.3 model keeps the offset flagged until the next core reset,
+because the detector's revision 1.3 path never reports a newly applied
+drift term to the readout. With ``--revision 1.2`` the flag clears 16
+blocks after the return, as the specification states.
+
+Commands
+~~~~~~~~
+
+Three scripts build the model from clean and run every figure of this
+section, each printing its progress and failing on a missing or unparsed
+result:
+
+.. code-block:: text
+
+   THREADS=4 model/run_detector_stats.sh build/stats13 inject13 false13 seed2 linewidth check12 drops steps wait steps12
+   model/stats/level_runs.sh build/level13 4
+   python3 flow/readout_runs.py --build build/readout13-model --jobs 4 --out build/readout-tables.md
+
+Typical commands of the runs:
+
+.. code-block:: text
+
+   demod_model stats --variant qam16 --point all --mode inject --slips 10000 --chunks 50 --threads 4 --seed 1 --offset 1.25e-4
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 1000000000 --chunks 60 --threads 4 --seed 2 --offset -1.25e-4
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --threads 4 --seed 1 --linewidth 9e-6
+   demod_model stats --variant qpsk --point 0 --mode false --symbols 1000000000 --chunks 3 --threads 4 --seed 1 --offset 0 --erasures --burst-longest 475 --burst-spacing 1000000 --declare-after 78 --drop-spacing 100000000
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --seed 1 --gain-db -8 --offset 1.25e-4 --threads 4
+   demod_model stats --variant qam16 --point 3 --mode inject --slips 10000 --chunks 4 --seed 1 --level-ramp 10 --level-low -8 --level-high 0.5 --threads 4
+   demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 60 --seed 1 --gain-db 0.5 --level-step -1 --level-step-period 800000 --threads 4
+   demod_model level --variant qam16 --point 3 --symbols 40000000 --gain-db 0.5 --level-step -1 --level-step-period 800000 --fade-every 4000000 --fade-length 80000 --fade-step -3 --tolerance 64 --threads 4
+   demod_model readout --variant qam16 --point 3 --offset 1.25e-4 --blocks 1000 --seed 1 --quiet

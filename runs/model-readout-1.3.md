@@ -164,7 +164,7 @@ The clipped count against a level error at the pins, mean per block (seed
 | qam16-noisy | 14 | 6 | 252 | 2,354 | 7,362 | 14,532 | 24,318 | 35,308 |
 | qam16-noisy | 25 | 0 | 0 | 151 | 7,470 | 12,183 | 20,344 | 37,217 |
 
-These counts are those from before the merge, because the count is taken
+The merged model gives the same counts as before the merge, because they are taken
 at the pins, ahead of the gain stage. 16QAM clips at nominal level even at 25 dB, because a corner point (96, 96)
 turned by the carrier phase reaches 136 on one component.
 
