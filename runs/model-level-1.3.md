@@ -19,8 +19,9 @@ The script now also runs what was not run before: the bars beyond each edge
 until the first missed level (group `search`), and injected slips at clear
 sky at the range edges (group `clear`). The groups can be run alone with
 `LEVEL_GROUPS`. The output folder is made absolute first, because `make -C model`
-would take a relative one inside `model/`. With every figure log missing
-(`GROUPS=search RUNS=none`, run from dash, which passes `GROUPS` on) the script reported 4 failed and exited 1.
+would take a relative one inside `model/`. With every run left out (`RUNS=none`), so that
+no figure log exists, the script reported 4 failed, one per search, and
+exited 1.
 
 For time on a shared machine, the merged runs were split over four
 invocations of the same runs, each building its own model from clean. The
