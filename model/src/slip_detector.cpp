@@ -136,6 +136,7 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
     if (drift_waiting_ && !armed_) {
       drift_ = drift_waiting_value_;
       drift_valid_ = true;
+      drift_applied_ = true;
       drift_waiting_ = false;
     }
   } else {
