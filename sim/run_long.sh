@@ -76,7 +76,7 @@ if [ "$plants" -eq 1 ]; then
     exit 1
   fi
   mkdir -p "$build/plants"
-  link_short="+test=long_link +seed=2 +long_symbols=20000 +dropout_ns=20000 +drop_round=1"
+  link_short="+test=long_link +seed=2 +long_symbols=20000 +dropout_ns=20000 +drop_round=1 +level_step_us=200 +long_stall_round=0"
   capture_short="+test=long_capture +seed=1 +capture_symbols=20000 +capture_windows=1 +hyperram_worst_refresh"
   backlog_short="$capture_short +capture_hold_us=10"
 
@@ -95,6 +95,10 @@ plant_offset|drift term -?[0-9]+, not within|1800|$link_short +long_fault=offset
 plant_together|not down together|1800|$link_short +long_fault=together
 plant_stall|the stall of [0-9]+ entries was declared|1800|$link_short +long_fault=stall
 plant_spread|latency spread [0-9.]+ ns above|1800|$link_short +long_fault=spread
+plant_level|not within 1 dB of the level error|1800|$link_short +long_fault=level
+plant_level_step|gain moved -?[0-9.]+ dB for a level step|1800|$link_short +long_fault=level_step
+plant_level_settle|after a level step, limit|1800|$link_short +level_settle_us=20
+plant_long_stall|worst-case pattern of [0-9]+ entries was declared|1800|$link_short +long_fault=long_stall
 plant_clean_capture|-|1800|$capture_short
 plant_hram_ready|HyperRAM not ready|1800|$capture_short +long_fault=hram_ready
 plant_arm|capture not armed|1800|$capture_short +long_fault=arm
@@ -180,7 +184,7 @@ while IFS='|' read -r image name rest; do
     echo "no log"
     continue
   fi
-  grep -E 'residual offsets|payload rate|latency carrier|slips injected|LLRs lost|up again|dropout, DROP_COUNT|stalls of the longest|quadrants against|drift term|capture ended|write rate|HyperRAM bus|HyperRAM refresh|command FIFO peak|backlog after|capture window at|FAIL' "$log" | head -80
+  grep -E 'residual offsets|level errors|level step|GAIN|worst-case monitor pattern|payload rate|latency carrier|slips injected|LLRs lost|up again|dropout, DROP_COUNT|stalls of the longest|quadrants against|drift term|capture ended|write rate|HyperRAM bus|HyperRAM refresh|command FIFO peak|backlog after|capture window at|FAIL' "$log" | head -120
   simulated=$(grep -oE '^ *[0-9]+\.[0-9]+ us' "$log" | tail -1 | tr -d ' us')
   wall=$(grep -E "^$image $name:" "$build/summary-long.txt" | grep -oE '\(([0-9]+) s\)' | tr -dc '0-9')
   echo "simulated ${simulated:-?} us in ${wall:-?} s of wall clock"

@@ -31,6 +31,8 @@ module carrier_source import demod_model_dpi::*; #(
   bit          offset_set = 1'b0;            // else the point's own offset
   real         residual_offset = 0.0;        // cycles per symbol
   real         gain_db = 0.0;                // level error of the received symbol
+  real         level_step_db = 0.0;          // level step, added and removed in turn
+  longint      level_step_symbols = 0;       // symbols between steps, none if zero
   int unsigned seed = 1;
 
   // Sent symbols, index m at sent_i[m - sent_base]
@@ -60,6 +62,9 @@ module carrier_source import demod_model_dpi::*; #(
   int          data_errors_pending = 0;
   longint      marker_errors_sent = 0;
   longint      data_errors_sent = 0;
+  int          level_steps = 0;
+  real         level_db = 0.0;               // level error of the next symbol
+  longint      level_step_symbol = -1;       // symbol of the last step
   chandle      channel;
 
   logic [5:0]  pins = '0;
@@ -100,6 +105,15 @@ module carrier_source import demod_model_dpi::*; #(
       if (turn_symbol >= 0 && symbols_generated >= turn_symbol) begin
         dm_channel_turn(channel, turn_pending);
         turn_symbol = -1;
+      end
+      // Step the level error up or down
+      if (level_step_symbols > 0 && symbols_generated > 0 && symbols_generated % level_step_symbols == 0) begin
+        level_steps++;
+        level_db = gain_db + (level_steps % 2 == 1 ? level_step_db : 0.0);
+        level_step_symbol = symbols_generated;
+        dm_channel_set_gain_db(channel, level_db);
+        $display("%10.3f us  carrier %0d: level error %.2f dB from symbol %0d", $realtime / 1000.0, CARRIER,
+                 level_db, symbols_generated);
       end
       dm_channel_next_phase(channel, i, q, phase);
       marker_bad = 1'b0;
@@ -162,6 +176,17 @@ module carrier_source import demod_model_dpi::*; #(
       dm_channel_set_gain_db(channel, gain_db);
       $display("carrier %0d: level error %.2f dB", CARRIER, gain_db);
     end
+    level_db = gain_db;
+
+    // Take a level step, from the test or +carrier<c>_step_db and
+    // +carrier<c>_step_symbols. The level error moves by the step at every
+    // odd multiple of the period and back at every even one.
+    void'($value$plusargs($sformatf("carrier%0d_step_db=%%f", CARRIER), level_step_db));
+    void'($value$plusargs($sformatf("carrier%0d_step_symbols=%%d", CARRIER), level_step_symbols));
+    if (level_step_db != 0.0 && level_step_symbols > 0)
+      $display("carrier %0d: level steps of %.2f dB every %0d symbols", CARRIER, level_step_db, level_step_symbols);
+    else
+      level_step_symbols = 0;
     start_time = $realtime + offset_ns;
     started = 1'b1;
   endtask

@@ -51,6 +51,175 @@
                    sign[0], sign[1], sign[2], sign[3]));
   endfunction
 
+  // Level errors of the long runs in dB, inside the level range of each
+  // image and turned by the seed, so that each carrier meets both edges of
+  // the range across the seeds
+  localparam real LEVEL_PATTERN_QPSK [4] = '{-4.0, -10.0, 1.0, -7.0};
+  localparam real LEVEL_PATTERN_16QAM [4] = '{-4.0, -8.0, 0.5, -6.0};
+
+  // The gain must stand within 1 dB of the negated level error. The loop
+  // settles on total power, which leaves the signal 0.79 dB low at 7 dB.
+  localparam int  LEVEL_TOLERANCE = 256;
+
+  // After a step the gain must reach its new value within 0.25 dB, in the
+  // settling time that the interface guide gives for a 1 dB step
+  localparam int  SETTLED_BAND = 64;
+  real            level_settle_limit_us = 162.0;
+
+  real     long_level_db [4] = '{default: 0.0};
+  real     long_step_db [4] = '{default: 0.0};
+  longint  long_step_symbols [4] = '{default: 0};
+  int      long_level_serial = 0;
+
+  // Gain of each carrier's stage, its changes since the last level step,
+  // and the level steps that the source made
+  logic [15:0] design_gain [4];
+  logic        design_gain_fast [4];
+  logic        design_gain_held [4];
+  realtime     gain_change_time [4][$];
+  int          gain_change_code [4][$];
+  real         level_now_db [4] = '{default: 0.0};
+  realtime     level_step_time [4] = '{default: -1.0};
+  int          level_step_gain [4] = '{default: 0};
+  real         level_step_size [4] = '{default: 0.0};
+  int          level_steps_judged [4] = '{default: 0};
+  real         level_settle_max_us [4] = '{default: 0.0};
+  bit          level_follow_on = 1'b0;
+  realtime     level_back_time [4] = '{default: 0.0};
+
+  for (genvar c = 0; c < 4; c++) begin : level_followers
+    assign design_gain[c] = dut.core.carriers[c].level.gain;
+    assign design_gain_fast[c] = dut.core.carriers[c].level.fast;
+    assign design_gain_held[c] = dut.core.carriers[c].level.held;
+
+    // Give the source its level before it starts
+    always @(long_level_serial) begin
+      carrier[c].source.gain_db = long_level_db[c];
+      carrier[c].source.level_step_db = long_step_db[c];
+      carrier[c].source.level_step_symbols = long_step_symbols[c];
+      level_now_db[c] = long_level_db[c];
+    end
+
+    always @(design_gain[c])
+      if (level_follow_on) begin
+        gain_change_time[c].push_back($realtime);
+        gain_change_code[c].push_back(int'($signed(design_gain[c])));
+      end
+
+    always @(carrier[c].source.level_steps)
+      if (level_follow_on) level_step(c, carrier[c].source.level_db);
+  end
+
+  function automatic real gain_db(int code);
+    return real'(code) / 256.0;
+  endfunction
+
+  // Check a gain against the level error that it must undo
+  function automatic void check_gain_level(int c, int code, real level_db, string when);
+    real expected_db;
+    expected_db = level_db + 2.0 * planted("level");
+    check(code + int'(256.0 * expected_db) <= LEVEL_TOLERANCE && -code - int'(256.0 * expected_db) <= LEVEL_TOLERANCE,
+          $sformatf("carrier %0d: gain %0.2f dB %s, not within 1 dB of the level error %0.2f dB", c, gain_db(code),
+                    when, expected_db));
+  endfunction
+
+  // Judge the gain since the last step: its change against the step, and the
+  // time after which it stayed within 0.25 dB of the gain at the end
+  function automatic void judge_level_step(int c, realtime now);
+    int      final_code;
+    realtime settled;
+    real     settle_us;
+    final_code = int'($signed(design_gain[c]));
+    settled = level_step_time[c];
+    foreach (gain_change_code[c][n]) begin
+      if (gain_change_code[c][n] - final_code > SETTLED_BAND || final_code - gain_change_code[c][n] > SETTLED_BAND)
+        settled = n + 1 < gain_change_code[c].size() ? gain_change_time[c][n + 1] : now;
+    end
+    settle_us = (settled - level_step_time[c]) / 1000.0;
+    note($sformatf("carrier %0d: level step of %0.2f dB, gain %0.2f dB to %0.2f dB, within 0.25 dB of it after %0.1f us",
+                   c, level_step_size[c], gain_db(level_step_gain[c]), gain_db(final_code), settle_us));
+    check(final_code - level_step_gain[c] + int'(256.0 * level_step_size[c] * (1 + planted("level_step"))) <= SETTLED_BAND
+          && level_step_gain[c] - final_code - int'(256.0 * level_step_size[c] * (1 + planted("level_step"))) <= SETTLED_BAND,
+          $sformatf("carrier %0d: gain moved %0.2f dB for a level step of %0.2f dB", c,
+                    gain_db(final_code - level_step_gain[c]), level_step_size[c]));
+    check(settle_us <= level_settle_limit_us,
+          $sformatf("carrier %0d: gain within 0.25 dB of its new value %0.1f us after a level step, limit %0.1f us", c,
+                    settle_us, level_settle_limit_us));
+    if (settle_us > level_settle_max_us[c]) level_settle_max_us[c] = settle_us;
+    level_steps_judged[c]++;
+  endfunction
+
+  // A level step of the source: judge the last one and check the gain,
+  // settled at the level before, against that level
+  function automatic void level_step(int c, real new_level_db);
+    int code;
+    code = int'($signed(design_gain[c]));
+    if (level_step_time[c] >= 0.0) judge_level_step(c, $realtime);
+    check_gain_level(c, code, level_now_db[c], "before a level step");
+    level_step_size[c] = new_level_db - level_now_db[c];
+    level_now_db[c] = new_level_db;
+    level_step_time[c] = $realtime;
+    level_step_gain[c] = code;
+    gain_change_time[c].delete();
+    gain_change_code[c].delete();
+  endfunction
+
+  // Set the level error of every carrier from the pattern, and steps on one
+  function automatic void long_levels(output int stepped);
+    real    step_us;
+    int     step_seed;
+    for (int c = 0; c < 4; c++) begin
+      long_level_db[c] = QAM ? LEVEL_PATTERN_16QAM[(c + seed) % 4] : LEVEL_PATTERN_QPSK[(c + seed) % 4];
+      long_step_db[c] = 0.0;
+      long_step_symbols[c] = 0;
+    end
+
+    // Step carrier 0 or 1 by 1 dB, or by 4 dB at seed 2, up and back
+    step_us = 500.0;
+    void'($value$plusargs("level_step_us=%f", step_us));
+    void'($value$plusargs("level_settle_us=%f", level_settle_limit_us));
+    stepped = (seed + 1) % 2;
+    long_step_db[stepped] = (seed % 3 == 2) ? 4.0 : 1.0;
+    long_step_symbols[stepped] = longint'(step_us * 1000.0 / SYMBOL_NS);
+    long_level_serial++;
+    note($sformatf("level errors %0.1f, %0.1f, %0.1f and %0.1f dB, carrier %0d stepping by %0.1f dB every %0.1f us",
+                   long_level_db[0], long_level_db[1], long_level_db[2], long_level_db[3], stepped,
+                   long_step_db[stepped], step_us));
+  endfunction
+
+  // Check the gain of every carrier at the end against its level, through
+  // the GAIN word of the core window and the stage itself. The stepped
+  // carrier's last step is judged when it has had time to settle.
+  task automatic check_levels(int stepped);
+    logic [31:0] value;
+    logic [15:0] gain_before;
+    int          code;
+    level_follow_on = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      // Skip a carrier that came back too recently to leave fast mode
+      if ($realtime - level_back_time[c] < 200000.0) begin
+        note($sformatf("carrier %0d: gain not checked at the end, up again only %0.1f us", c,
+                       ($realtime - level_back_time[c]) / 1000.0));
+        continue;
+      end
+      gain_before = design_gain[c];
+      reg_read(carrier_register(c, 16'h018C), value);
+      code = int'($signed(value[15:0]));
+      note($sformatf("carrier %0d: GAIN %h, gain %0.2f dB, level error %0.2f dB, fast %b, held %b", c, value,
+                     gain_db(code), level_now_db[c], value[16], value[17]));
+      check(value[15:0] == gain_before || value[15:0] == design_gain[c],
+            $sformatf("carrier %0d: GAIN reads %h, the stage holds %h", c, value[15:0], design_gain[c]));
+      check(!value[16] && !value[17], $sformatf("carrier %0d: gain in fast mode or held at the end, GAIN %h", c, value));
+      if (c != stepped || $realtime - level_step_time[c] >= (level_settle_limit_us + 50.0) * 1000.0) begin
+        check_gain_level(c, code, level_now_db[c], "at the end");
+        if (c == stepped && level_step_time[c] >= 0.0) judge_level_step(c, $realtime);
+      end
+    end
+    note($sformatf("carrier %0d: %0d level steps judged, the slowest within 0.25 dB after %0.1f us", stepped,
+                   level_steps_judged[stepped], level_settle_max_us[stepped]));
+    check(level_steps_judged[stepped] > 0, $sformatf("carrier %0d: no level step judged", stepped));
+  endtask
+
   // Drop two carriers at the same time for duration_ns and wait for both to
   // return, each within 1 ms of its clock
   task automatic drop_together(int pair [2], real duration_ns);
@@ -151,6 +320,38 @@
     end
   endtask
 
+  // The worst-case pattern of the carrier monitor on carrier c, the longest
+  // undeclared erasure run, which must end in one run of 470 to 472 entries
+  // with the carrier up throughout. Returns the time that the pattern took.
+  localparam int LONG_STALL_ROUND [3] = '{1, 2, 5};
+
+  task automatic long_stall(int c, output real duration_ns);
+    realtime begun;
+    longint  restart_before;
+    restart_before = restart_k[c];
+    allow_loss[c] = 1'b1;
+    longest_run_length[c] = 0;
+    runs_declared[c] = 1'b0;
+    runs_ended[c] = 0;
+    begun = $realtime;
+    stall_request[c]++;
+    wait (stall_done[c] == stall_request[c]);
+    duration_ns = $realtime - begun;
+    wait_us(1.0);
+    while (run_length[c] != 0) wait_us(0.5);
+    allow_loss[c] = 1'b0;
+    note($sformatf("carrier %0d: worst-case monitor pattern of gap %0d over %0.1f ns, %0d runs of erasures, the longest %0d from entry %0d%s",
+                   c, stall_gap[c], duration_ns, runs_ended[c], longest_run_length[c], longest_run_first[c],
+                   runs_declared[c] ? ", declared" : ""));
+    check(stall_aligned[c], $sformatf("carrier %0d: symbol w0 not found, or the clock did not stop after it", c));
+    check(!runs_declared[c] && restart_k[c] == restart_before,
+          $sformatf("carrier %0d: the worst-case pattern of %0d entries was declared", c, longest_run_length[c]));
+    check(runs_ended[c] == 1 && longest_run_length[c] <= LONGEST_KEPT_RUN
+          && longest_run_length[c] >= LONGEST_KEPT_RUN - KEPT_RUN_PHASE_SLACK,
+          $sformatf("carrier %0d: worst-case pattern of %0d runs, the longest %0d erasures, not one of %0d to %0d", c,
+                    runs_ended[c], longest_run_length[c], LONGEST_KEPT_RUN - KEPT_RUN_PHASE_SLACK, LONGEST_KEPT_RUN));
+  endtask
+
   // Link run: all carriers for a long stretch at three residual offsets,
   // slips on every carrier, two carriers dropped together, clock stalls just
   // short of a declaration between slips and their decisions
@@ -165,6 +366,10 @@
     int      stalled;
     int      stalls;
     int      stall_jumps;
+    int      long_round;
+    int      long_stalled;
+    real     long_stall_ns;
+    int      stepped;
     longint  stall_at;
     longint  stall_restart;
     longint  stall_offset [4];
@@ -213,8 +418,19 @@
     stalls = 0;
     stall_jumps = 0;
 
+    // One round stalls with the worst-case monitor pattern instead, a later
+    // release of which is a deliberately bad input
+    long_round = LONG_STALL_ROUND[(seed + 2) % 3];
+    void'($value$plusargs("long_stall_round=%d", long_round));
+    long_stalled = -1;
+    long_stall_ns = 0.0;
+    stall_fine_ns += 40 * planted("long_stall");
+
     default_carriers();
     long_offsets(offset_sign);
+    long_levels(stepped);
+    level_follow_on = 1'b1;
+    #1;
     start_up(1'b0);
     for (int c = 0; c < 2; c++) measure_stall_overhead(c);
     mark_real();
@@ -244,16 +460,22 @@
         stall_at = injected_center[stalled][$] + stall_offset[(round / 2) % 4];
         while (entries_tapped[stalled] < stall_at - 6) #(SYMBOL_NS);
         stall_restart = restart_k[stalled];
-        stall(stalled, stall_length);
-        stall_erasures[stalled] += last_run_length[stalled];
-        stalls++;
-        check(!last_run_declared[stalled] && restart_k[stalled] == stall_restart,
-              $sformatf("carrier %0d: the stall of %0d entries was declared", stalled, last_run_length[stalled]));
-        check(last_run_length[stalled] >= LONGEST_UNDECLARED_STOP - 6 && last_run_length[stalled] <= LONGEST_UNDECLARED_STOP,
-              $sformatf("carrier %0d: stall of %0d erasures, not %0d to %0d", stalled, last_run_length[stalled],
-                        LONGEST_UNDECLARED_STOP - 6, LONGEST_UNDECLARED_STOP));
-        if ((stall_length - stall_overhead[stalled]) * SYMBOL_NS > stall_ns)
-          stall_ns = (stall_length - stall_overhead[stalled]) * SYMBOL_NS;
+        if (round == long_round) begin
+          long_stall(stalled, long_stall_ns);
+          long_stalled = stalled;
+          stall_erasures[stalled] += longest_run_length[stalled];
+        end else begin
+          stall(stalled, stall_length);
+          stall_erasures[stalled] += last_run_length[stalled];
+          stalls++;
+          check(!last_run_declared[stalled] && restart_k[stalled] == stall_restart,
+                $sformatf("carrier %0d: the stall of %0d entries was declared", stalled, last_run_length[stalled]));
+          check(last_run_length[stalled] >= LONGEST_UNDECLARED_STOP - 6 && last_run_length[stalled] <= LONGEST_UNDECLARED_STOP,
+                $sformatf("carrier %0d: stall of %0d erasures, not %0d to %0d", stalled, last_run_length[stalled],
+                          LONGEST_UNDECLARED_STOP - 6, LONGEST_UNDECLARED_STOP));
+          if ((stall_length - stall_overhead[stalled]) * SYMBOL_NS > stall_ns)
+            stall_ns = (stall_length - stall_overhead[stalled]) * SYMBOL_NS;
+        end
         stall_jump_wait(stalled, last_run_first[stalled] + last_run_length[stalled] + 128);
         stall_jumps += stall_jump_note(stalled, last_run_first[stalled] - 1,
                                        last_run_first[stalled] + last_run_length[stalled] + 128) != 0;
@@ -274,6 +496,7 @@
       if (round == drop_round && !dropped) begin
         drop_together(drop_pair, dropout_ns);
         dropped = 1'b1;
+        for (int n = 0; n < 2; n++) level_back_time[drop_pair[n]] = $realtime;
       end
 
       done = $realtime - time_start >= traffic_symbols * SYMBOL_NS;
@@ -285,6 +508,8 @@
                        link_real[2] - real_mark[2], link_real[3] - real_mark[3]));
     end while (!done);
     check(dropped, "link run ended before the carriers were dropped");
+    check(long_stalled >= 0 || stall_length == 0,
+          $sformatf("link run ended before round %0d, which stalls with the worst-case monitor pattern", long_round));
 
     // Drift terms against the offsets, the model's and the design's
     for (int c = 0; c < 4; c++) begin
@@ -354,7 +579,9 @@
     end
 
     // A symbol whose bits straddle a stall leaves the pins that much later
-    for (int c = 0; c < 4; c++) latency_limit[c] = spread_limit() + (c < 2 ? stall_ns : 0.0);
+    for (int c = 0; c < 4; c++)
+      latency_limit[c] = spread_limit() + (c < 2 ? (c == long_stalled && long_stall_ns > stall_ns ? long_stall_ns : stall_ns) : 0.0);
+    check_levels(stepped);
     report_latency_each(latency_limit);
     check_counters(4'((1 << drop_pair[0]) | (1 << drop_pair[1])), 4'b0000);
     finish_test();
