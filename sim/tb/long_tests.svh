@@ -11,7 +11,8 @@
   // A clock stop gives at most 78 erasures before the carrier is declared
   // down, and 73 with the least favourable phase of the clock-activity
   // divider. The stalls ask for 76. Longer undeclared runs, up to 475
-  // entries, need short clock bursts with failed markers between the stops.
+  // entries, need short clock bursts with failed markers between the stops,
+  // which one round of each link run makes (long_stall).
   localparam int     LONGEST_UNDECLARED_STOP = 78;
   localparam int     STALL_ENTRIES = 76;
 

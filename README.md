@@ -73,7 +73,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth\|pack\|pnr VARIANT=qpsk\|16qam [SEED=n]` | one image; `pnr` runs the timing summary, the crossing check and ecppack |
-| `make long-sim` | full-length runs of both images at three seeds, every operating point, offsets, drops and stalls (about 45 minutes on three cores) |
+| `make long-sim` | full-length runs of both images at three seeds, every operating point, offsets, level errors across the level range with a level step, drops, stalls and the worst-case monitor pattern (about 50 minutes on three cores) |
 | `make coverage` | line coverage of the top-level tests, at least 90% required |
 | `make netlist-sim VARIANT=...` | the basic top-level test on the synthesized netlist |
 | `make four-state` | the Icarus run of both images from power-up |
@@ -294,13 +294,14 @@ with its reason.
     simulation cannot show; the PLL-unlock reset of the serializers was
     not simulated. The sweep of the reset over a frame passes at two seeds
     (runs/tx-reset-sweep.md).
-17. **Gaps of the long runs.** The stalls of the long runs are plain clock
-    stops of 75 to 76 erasures; the 475-entry pattern runs in the top-level
-    test `undeclared_stall` only. The HyperRAM controller always uses the
+17. **Gaps of the long runs.** Most stalls of the long runs are plain clock
+    stops of 75 to 76 erasures, and one round of each link run makes the
+    worst-case monitor pattern. The HyperRAM controller always uses the
     fixed doubled latency, so a refresh collision costs it nothing, and its
     highest write rate (223.1 MB/s) is shown with a testbench hold of the
     controller. The planted faults of the long runs run on the QPSK image
-    only, and each seed uses one pattern of offsets (runs/long-sim-1.2.md).
+    only, and each seed uses one pattern of offsets and level errors
+    (runs/long-sim-1.2.md, runs/long-sim-1.3.md).
 18. **HyperRAM tCSM at high junction temperature.** A write burst holds
     CS_N low for 1,065 ns. The runs assume the 4 us tCSM of the industrial
     range; at a junction temperature of 85 to 125 degrees C the data sheet
