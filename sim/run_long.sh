@@ -76,7 +76,7 @@ if [ "$plants" -eq 1 ]; then
     exit 1
   fi
   mkdir -p "$build/plants"
-  link_short="+test=long_link +seed=2 +long_symbols=20000 +dropout_ns=20000 +drop_round=1 +level_step_us=200 +long_stall_round=0"
+  link_short="+test=long_link +seed=2 +long_symbols=20000 +dropout_ns=20000 +drop_round=1 +level_step_us=200 +level_step_db=1 +long_stall_round=0"
   capture_short="+test=long_capture +seed=1 +capture_symbols=20000 +capture_windows=1 +hyperram_worst_refresh"
   backlog_short="$capture_short +capture_hold_us=10"
 

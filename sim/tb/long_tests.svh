@@ -62,8 +62,11 @@
   // settles on total power, which leaves the signal 0.79 dB low at 7 dB.
   localparam int  LEVEL_TOLERANCE = 256;
 
-  // After a step the gain must reach its new value within 0.25 dB, in the
-  // settling time that the interface guide gives for a 1 dB step
+  // After a step the gain must first come within 0.25 dB of its settled
+  // value in the time that the interface guide gives for a 1 dB step, the
+  // measure of the level statistics. The settled value is the gain's mean
+  // over the later half of the time to the next step, at most 200 us,
+  // because the gain moves about it by 0.1 dB rms.
   localparam int  SETTLED_BAND = 64;
   real            level_settle_limit_us = 162.0;
 
@@ -80,7 +83,9 @@
   realtime     gain_change_time [4][$];
   int          gain_change_code [4][$];
   real         level_now_db [4] = '{default: 0.0};
-  realtime     level_step_time [4] = '{default: -1.0};
+  realtime     level_step_time [4] = '{default: 0.0};
+  int          level_steps_seen [4] = '{default: 0};
+  real         level_settled_before [4] = '{default: 0.0};
   int          level_step_gain [4] = '{default: 0};
   real         level_step_size [4] = '{default: 0.0};
   int          level_steps_judged [4] = '{default: 0};
@@ -124,43 +129,76 @@
                     when, expected_db));
   endfunction
 
-  // Judge the gain since the last step: its change against the step, and the
-  // time after which it stayed within 0.25 dB of the gain at the end
-  function automatic void judge_level_step(int c, realtime now);
-    int      final_code;
-    realtime settled;
-    real     settle_us;
-    final_code = int'($signed(design_gain[c]));
-    settled = level_step_time[c];
-    foreach (gain_change_code[c][n]) begin
-      if (gain_change_code[c][n] - final_code > SETTLED_BAND || final_code - gain_change_code[c][n] > SETTLED_BAND)
-        settled = n + 1 < gain_change_code[c].size() ? gain_change_time[c][n + 1] : now;
+  // Mean gain code from time first to now, from the code at the start of
+  // the interval and its changes since
+  function automatic real mean_gain(int c, realtime first, realtime now);
+    real     sum;
+    realtime t;
+    realtime next;
+    int      code;
+    sum = 0.0;
+    t = level_step_time[c];
+    code = level_step_gain[c];
+    for (int n = 0; n <= gain_change_code[c].size(); n++) begin
+      next = n < gain_change_code[c].size() ? gain_change_time[c][n] : now;
+      if (next > first) sum += real'(code) * (next - (t > first ? t : first));
+      if (n < gain_change_code[c].size()) begin
+        t = next;
+        code = gain_change_code[c][n];
+      end
     end
-    settle_us = (settled - level_step_time[c]) / 1000.0;
-    note($sformatf("carrier %0d: level step of %0.2f dB, gain %0.2f dB to %0.2f dB, within 0.25 dB of it after %0.1f us",
-                   c, level_step_size[c], gain_db(level_step_gain[c]), gain_db(final_code), settle_us));
-    check(final_code - level_step_gain[c] + int'(256.0 * level_step_size[c] * (1 + planted("level_step"))) <= SETTLED_BAND
-          && level_step_gain[c] - final_code - int'(256.0 * level_step_size[c] * (1 + planted("level_step"))) <= SETTLED_BAND,
+    return sum / (now - first);
+  endfunction
+
+  function automatic real settled_gain(int c, realtime now);
+    realtime window;
+    window = (now - level_step_time[c]) / 2.0;
+    if (window > 200000.0) window = 200000.0;
+    return mean_gain(c, now - window, now);
+  endfunction
+
+  // Judge the gain since the last step: its settled value against the one
+  // before the step, and the time at which it first came within 0.25 dB
+  function automatic void judge_level_step(int c, realtime now);
+    real     settled;
+    realtime reached;
+    real     settle_us;
+    real     expected;
+    settled = settled_gain(c, now);
+    reached = -1.0;
+    if ($abs(real'(level_step_gain[c]) - settled) <= SETTLED_BAND) reached = level_step_time[c];
+    foreach (gain_change_code[c][n])
+      if (reached < 0.0 && $abs(real'(gain_change_code[c][n]) - settled) <= SETTLED_BAND) reached = gain_change_time[c][n];
+    settle_us = ((reached < 0.0 ? now : reached) - level_step_time[c]) / 1000.0;
+    note($sformatf("carrier %0d: level step of %0.2f dB, settled gain %0.2f dB to %0.2f dB, within 0.25 dB of it after %0.1f us%s",
+                   c, level_step_size[c], level_settled_before[c] / 256.0, settled / 256.0, settle_us,
+                   reached < 0.0 ? " (never)" : ""));
+    expected = level_settled_before[c] - 256.0 * level_step_size[c] * (1 + planted("level_step"));
+    check($abs(settled - expected) <= SETTLED_BAND,
           $sformatf("carrier %0d: gain moved %0.2f dB for a level step of %0.2f dB", c,
-                    gain_db(final_code - level_step_gain[c]), level_step_size[c]));
-    check(settle_us <= level_settle_limit_us,
+                    (settled - level_settled_before[c]) / 256.0, level_step_size[c]));
+    // The guide's settling time holds for steps of up to 1 dB. A larger step
+    // slews at 0.1 dB a block first, so only its settling is required.
+    check(reached >= 0.0 && (settle_us <= level_settle_limit_us || $abs(level_step_size[c]) > 1.0),
           $sformatf("carrier %0d: gain within 0.25 dB of its new value %0.1f us after a level step, limit %0.1f us", c,
                     settle_us, level_settle_limit_us));
     if (settle_us > level_settle_max_us[c]) level_settle_max_us[c] = settle_us;
     level_steps_judged[c]++;
   endfunction
 
-  // A level step of the source: judge the last one and check the gain,
-  // settled at the level before, against that level
+  // A level step of the source: judge the last one and check the settled
+  // gain before it against the level before
   function automatic void level_step(int c, real new_level_db);
-    int code;
-    code = int'($signed(design_gain[c]));
-    if (level_step_time[c] >= 0.0) judge_level_step(c, $realtime);
-    check_gain_level(c, code, level_now_db[c], "before a level step");
+    real settled;
+    settled = settled_gain(c, $realtime);
+    if (level_steps_seen[c] > 0) judge_level_step(c, $realtime);
+    check_gain_level(c, int'(settled), level_now_db[c], "settled before a level step");
+    level_steps_seen[c]++;
+    level_settled_before[c] = settled;
     level_step_size[c] = new_level_db - level_now_db[c];
     level_now_db[c] = new_level_db;
     level_step_time[c] = $realtime;
-    level_step_gain[c] = code;
+    level_step_gain[c] = int'($signed(design_gain[c]));
     gain_change_time[c].delete();
     gain_change_code[c].delete();
   endfunction
@@ -181,6 +219,7 @@
     void'($value$plusargs("level_settle_us=%f", level_settle_limit_us));
     stepped = (seed + 1) % 2;
     long_step_db[stepped] = (seed % 3 == 2) ? 4.0 : 1.0;
+    void'($value$plusargs("level_step_db=%f", long_step_db[stepped]));
     long_step_symbols[stepped] = longint'(step_us * 1000.0 / SYMBOL_NS);
     long_level_serial++;
     note($sformatf("level errors %0.1f, %0.1f, %0.1f and %0.1f dB, carrier %0d stepping by %0.1f dB every %0.1f us",
@@ -211,10 +250,10 @@
       check(value[15:0] == gain_before || value[15:0] == design_gain[c],
             $sformatf("carrier %0d: GAIN reads %h, the stage holds %h", c, value[15:0], design_gain[c]));
       check(!value[16] && !value[17], $sformatf("carrier %0d: gain in fast mode or held at the end, GAIN %h", c, value));
-      if (c != stepped || $realtime - level_step_time[c] >= (level_settle_limit_us + 50.0) * 1000.0) begin
-        check_gain_level(c, code, level_now_db[c], "at the end");
-        if (c == stepped && level_step_time[c] >= 0.0) judge_level_step(c, $realtime);
-      end
+      if (c != stepped)
+        check_gain_level(c, int'(settled_gain(c, $realtime)), level_now_db[c], "settled at the end");
+      else if ($realtime - level_step_time[c] >= 400000.0 && level_steps_seen[c] > 0)
+        judge_level_step(c, $realtime);
     end
     note($sformatf("carrier %0d: %0d level steps judged, the slowest within 0.25 dB after %0.1f us", stepped,
                    level_steps_judged[stepped], level_settle_max_us[stepped]));
