@@ -129,6 +129,10 @@
                     when, expected_db));
   endfunction
 
+  function automatic real magnitude(real x);
+    return x < 0.0 ? -x : x;
+  endfunction
+
   // Mean gain code from time first to now, from the code at the start of
   // the interval and its changes since
   function automatic real mean_gain(int c, realtime first, realtime now);
@@ -166,20 +170,20 @@
     real     expected;
     settled = settled_gain(c, now);
     reached = -1.0;
-    if ($abs(real'(level_step_gain[c]) - settled) <= SETTLED_BAND) reached = level_step_time[c];
+    if (magnitude(real'(level_step_gain[c]) - settled) <= SETTLED_BAND) reached = level_step_time[c];
     foreach (gain_change_code[c][n])
-      if (reached < 0.0 && $abs(real'(gain_change_code[c][n]) - settled) <= SETTLED_BAND) reached = gain_change_time[c][n];
+      if (reached < 0.0 && magnitude(real'(gain_change_code[c][n]) - settled) <= SETTLED_BAND) reached = gain_change_time[c][n];
     settle_us = ((reached < 0.0 ? now : reached) - level_step_time[c]) / 1000.0;
     note($sformatf("carrier %0d: level step of %0.2f dB, settled gain %0.2f dB to %0.2f dB, within 0.25 dB of it after %0.1f us%s",
                    c, level_step_size[c], level_settled_before[c] / 256.0, settled / 256.0, settle_us,
                    reached < 0.0 ? " (never)" : ""));
     expected = level_settled_before[c] - 256.0 * level_step_size[c] * (1 + planted("level_step"));
-    check($abs(settled - expected) <= SETTLED_BAND,
+    check(magnitude(settled - expected) <= SETTLED_BAND,
           $sformatf("carrier %0d: gain moved %0.2f dB for a level step of %0.2f dB", c,
                     (settled - level_settled_before[c]) / 256.0, level_step_size[c]));
     // The guide's settling time holds for steps of up to 1 dB. A larger step
     // slews at 0.1 dB a block first, so only its settling is required.
-    check(reached >= 0.0 && (settle_us <= level_settle_limit_us || $abs(level_step_size[c]) > 1.0),
+    check(reached >= 0.0 && (settle_us <= level_settle_limit_us || magnitude(level_step_size[c]) > 1.0),
           $sformatf("carrier %0d: gain within 0.25 dB of its new value %0.1f us after a level step, limit %0.1f us", c,
                     settle_us, level_settle_limit_us));
     if (settle_us > level_settle_max_us[c]) level_settle_max_us[c] = settle_us;
