@@ -99,6 +99,7 @@ plant_level|not within 1 dB of the level error|1800|$link_short +long_fault=leve
 plant_level_step|gain moved -?[0-9.]+ dB for a level step|1800|$link_short +long_fault=level_step
 plant_level_settle|after a level step, limit|1800|$link_short +level_settle_us=20
 plant_long_stall|worst-case pattern of [0-9]+ entries was declared|1800|$link_short +long_fault=long_stall
+plant_long_stall_missing|which stalls with the worst-case monitor pattern|1800|${link_short% +long_stall_round=0}
 plant_clean_capture|-|1800|$capture_short
 plant_hram_ready|HyperRAM not ready|1800|$capture_short +long_fault=hram_ready
 plant_arm|capture not armed|1800|$capture_short +long_fault=arm
