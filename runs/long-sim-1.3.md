@@ -1,0 +1,203 @@
+# Full-length simulation runs, release 1.3
+
+`make long-sim` runs the same 27 runs as in release 1.2 (record Full-length
+simulation runs, release 1.2): a basic run of each image, 21 link runs (QPSK
+points 0 to 2 and 16QAM points 0 to 3 at seeds 1 to 3), a capture of each
+image that fills the HyperRAM with the worst refresh, and a backlog capture
+of each image. Every LLR is compared with the bit-exact model, revision 1.3,
+which holds the gain stage and level loop. This release adds level errors,
+level steps and the worst-case pattern of the carrier monitor to the link
+runs. The captures are unchanged.
+
+## What the link runs add
+
+**Level errors.** Every carrier runs with a level error inside the level
+range of its image (interface guide, section Level error). The pattern is
+turned by the seed, so that each carrier meets both edges across the seeds.
+The offsets (0, +10 kHz, -10 kHz, +10 kHz, turned by the seed) are those of
+release 1.2.
+
+| Seed | QPSK, carriers 0 to 3 | 16QAM, carriers 0 to 3 | Stepped carrier and step |
+|---|---|---|---|
+| 1 | -10, +1, -7, -4 dB | -8, +0.5, -6, -4 dB | carrier 0, 1 dB up and back |
+| 2 | +1, -7, -4, -10 dB | +0.5, -6, -4, -8 dB | carrier 1, 4 dB up and back |
+| 3 | -7, -4, -10, +1 dB | -6, -4, -8, +0.5 dB | carrier 0, 1 dB up and back |
+
+**Level step.** The carrier source takes a step (`+carrier<c>_step_db`,
+`+carrier<c>_step_symbols`, or the test's settings). The level error moves
+by the step every 40,000 symbols (500 us) and back at the next, four steps
+in a run, while the other carriers keep their offsets and levels. The test
+follows the stage's gain code. The settled gain before each step must stand
+within 1 dB of the negated level error, and so must the gain of every other
+carrier at the end, read through the `GAIN` word of the core window. The
+settled gain after a step must differ from the one before by the step
+within 0.25 dB. After a step of 1 dB the gain must first come within 0.25
+dB of its settled value within 162 us, the figure of the interface guide
+and the measure of the level statistics. The settled value is the mean
+gain over the later half of the time to the next step, at most 200 us.
+
+**Worst-case monitor pattern.** In one round of each link run the stalled
+carrier gets the worst-case pattern of the top-level test
+`undeclared_stall` instead of a plain clock stop. That round is 1 at seed 1
+(carrier 1, N/4 after the slip), 2 at seed 2 (carrier 0, 5N/8) and 5 at
+seed 3 (carrier 1, N - 48). The run must be one run of 470 to 472 erasures,
+not declared, with the detector not restarted, and the slip before it must
+still be decided once within 32 symbols. This is the longest undeclared run
+that the source can make (the 475 of the monitor less up to 2 entries of
+receive phase and the last real symbol, record of the release 1.2 detector
+tests). The latency spread limit of that carrier grows by the time that
+the pattern held the clock.
+
+## Run of record
+
+```
+make long-sim LONG_JOBS=3
+```
+
+on commit 014c66e (branch of this change, on the release 1.3 RTL and
+model). It started at 22:04 UTC on 2026-12-22 and ended
+
+```
+14 of 27 runs clean
+wall clock 3098 s
+165424897 passed, 154 failed
+```
+
+`flow/count_ok.sh` judges it `[long-sim] FAILED`. No LLR was lost or
+wrong on any carrier of any run, so the design matched the model bit for
+bit throughout. The 154 failures have three causes.
+
+1. **The first slip at the lower 16QAM levels (a miss).** In 8 of the 12
+   16QAM link runs, the carrier at -6 or -8 dB got no decision for the
+   slip of round 0, the first after the blind zone, at entry 14,854 to
+   14,868 (`carrier 3 round 0: 0 model decisions for one slip`). The end
+   check pairs decisions with slips in order, so one miss gives 13 or 14
+   failures, and the later decisions lie on their own slips. The same run
+   with that carrier at 0 dB or -4 dB decides it (scratch runs below), and
+   QPSK decided every slip at every level. The model made the miss and the
+   design matched it, so this is the behaviour of model revision 1.3 at
+   the lower edge of the 16QAM range after a start, not a testbench or RTL
+   fault. It is left open for the level loop and the detector.
+2. **False decisions after the 4 dB step in 16QAM (a miss).** At seed 2
+   the 16QAM carrier 1 steps between -6 and -2 dB. It made 6, 1, 1 and 6
+   decisions more than its injected slips in the four runs (18, 13, 13
+   and 18 decisions for 12 slips, with round 0 missed at points 1 and 2).
+   The rounds that the test flagged with two decisions (3, 4, 10 and 11)
+   each began within about 140 us of a step. With a 1 dB step at the same
+   seed and point (scratch run below) there was no extra decision. A 4 dB
+   step inside the range therefore makes false slips in 16QAM while the
+   gain settles. QPSK took the same 4 dB step without one.
+3. **The first measure of settling (a testbench fault, fixed).** The run
+   judged a step by the last time that the gain left 0.25 dB of its value
+   at the next step. The gain moves about its mean by 0.1 dB rms (record
+   Level statistics of release 1.3), so this measure exceeded 162 us in
+   16QAM at 1 dB (up to 316.7 us) and the single sample at the next step
+   missed the step size by 0.31 dB once. Both QPSK 4 dB runs failed only
+   here (180 to 204 us). The test now uses the mean and the first entry
+   into the band, as the level statistics do, and applies the 162 us to
+   steps of 1 dB. The link runs were run again with it (below).
+
+| Run | Failed | Causes |
+|---|---:|---|
+| QPSK, seeds 1 and 3, every point | 0 | |
+| QPSK, seed 2, every point | 2 each | 3 (4 dB step, 180 to 204 us) |
+| 16QAM point 0, seed 1 | 2 | 3 |
+| 16QAM point 1, seed 1 | 17 | 1 (carrier 0, -8 dB), 3 |
+| 16QAM point 2, seed 1 | 1 | 3 (step size 1.25 dB) |
+| 16QAM point 3, seed 1 | 14 | 1 (carrier 2, -6 dB) |
+| 16QAM point 0, seed 2 | 28 | 1 (carrier 3, -8 dB), 2, 3 |
+| 16QAM point 1, seed 2 | 10 | 1 (carrier 1, -6 dB), 2, 3 |
+| 16QAM point 2, seed 2 | 18 | 1 (carrier 1, -6 dB), 2, 3 |
+| 16QAM point 3, seed 2 | 30 | 1 (carrier 3, -8 dB), 2, 3 |
+| 16QAM points 1 and 2, seed 3 | 14 each | 1 (carrier 2, -8 dB) |
+| 16QAM points 0 and 3, seed 3 | 0 | |
+| Captures and backlog captures | 0 | |
+
+### Link runs
+
+Every link run gave the stated payload rate (QPSK 3.2001 Gb/s, 16QAM
+6.4002 Gb/s), 0 LLRs lost or wrong on every carrier, and only the stall
+erasures on carriers 0 and 1. The 21 worst-case patterns each gave one run
+of 471 erasures, undeclared, over 5,992 to 6,020 ns. The slip before each
+was decided once within 32 symbols, except where cause 1 had already
+shifted the count on another carrier. Each 1 ms drop moved `DROP_COUNT` by
+one. The design's drift term equalled the model's on every carrier.
+
+| Image, seed | Checks per run | Worst-case pattern | Latency spread, carriers 0 / 1 / 2 / 3 |
+|---|---:|---|---|
+| QPSK, 1 | 2,019,243 | carrier 1, 471 | 1,300.8 / 2,099.1 / 413.7 / 412.3 ns |
+| QPSK, 2 | 2,146,828 | carrier 0, 471 | 2,055.4 / 1,262.7 / 419.5 / 412.3 ns |
+| QPSK, 3 | 2,019,253 | carrier 1, 471 | 1,335.0 / 2,058.1 / 421.3 / 423.5 ns |
+| 16QAM, 1 | 1,957,509 to 2,011,142 | carrier 1, 471 | 1,223.9 to 1,235.1 / 2,193.8 to 2,215.5 / 371.6 to 381.0 / 374.4 to 376.8 ns |
+| 16QAM, 2 | 2,011,159 to 2,021,374 | carrier 0, 471 | 2,216.0 / 1,230.7 / 376.4 / 374.4 ns |
+| 16QAM, 3 | 1,957,565 to 2,011,189 | carrier 1, 471 | 1,259.1 to 1,260.0 / 2,238.1 to 2,254.7 / 374.9 to 390.8 / 376.0 to 378.5 ns |
+
+The `GAIN` word read at the end gave gain plus level error of -0.74 to
+-0.10 dB in QPSK, where the noise bias of the power measure is 0.68 dB at
+7 dB, and -0.37 to +0.21 dB in 16QAM. Fast mode and hold were clear on
+every carrier. By the first measure of cause 3, the gain after a 1 dB
+step stayed within 0.25 dB of its value at the next step from 56 to 95 us
+on in QPSK and, where it passed, from 62 to 156 us on in 16QAM.
+
+The carrier with the worst-case pattern shows about 2.1 us of latency
+spread, against its limit of the usual spread plus the 6 us that the
+pattern held the clock. The other figures are those of release 1.2.
+
+### Captures
+
+The captures ran as in release 1.2, at 0 dB of level error, and gave the
+same figures: 4,194,304 entries in 52,438.8 us at 159.97 MB/s, 32,768 of
+32,768 write bursts with a refresh collision, smallest margin 21.9 ns over
+the 40 ns refresh, FIFO peak 143 of 1,024, every window equal to the
+tapped stream. The backlog captures drained 915 entries in 18 back-to-back
+bursts at 223.1 MB/s. QPSK 54,288,894 and 16QAM 54,288,627 checks passed,
+backlog captures 7,035,755 and 7,035,797.
+
+## Scratch runs
+
+Single link runs on the 16QAM binary of the run of record, with one
+carrier's level set by plusarg (`+carrier<c>_gain_db`, which overrides the
+test's level, so that carrier's level check fails as expected).
+
+| Run | Change | Round 0 on that carrier | Extra decisions |
+|---|---|---|---|
+| point 1, seed 2 | carrier 1 at 0 dB, no step | decided | none |
+| point 1, seed 2 | carrier 1 at -4 dB, no step | decided | none |
+| point 3, seed 2 | carrier 3 at 0 dB | decided | carrier 1 (4 dB steps), rounds 5 and 11 |
+| point 3, seed 2 | carrier 1 steps by 1 dB | carrier 3 (-8 dB) missed, as in the run of record | none |
+
+RERUN_SECTION
+
+## Cost
+
+| Step | Release 1.3, -j 3 | Release 1.2, -j 3 |
+|---|---:|---:|
+| Build of both images, with the two basic runs | 666 s | 510 s |
+| Full capture, QPSK / 16QAM | 2,424 / 2,353 s | 2,091 / 2,062 s |
+| Backlog capture, QPSK / 16QAM | 283 / 278 s | 258 / 259 s |
+| Link run, each of 21 | 69 to 104 s | 64 to 75 s |
+| `sim/run_long.sh` in total | 3,098 s (51 min 38 s) | 2,607 s (43 min 27 s) |
+
+The machine carried a load average of 15 to 40 on 15 cores during the run,
+against 9 to 20 for release 1.2, and the build alone took 156 s longer.
+The link runs simulated 24.8 to 32.3 us a second, against 28 to 34
+for release 1.2, and their simulated length is that of release 1.2. The wall time is still set by the two
+full captures, so the added checks leave it near that of release 1.2 on
+an equally loaded machine.
+
+## Not run or open
+
+- Causes 1 and 2 above are open and are misses of this run. They are
+  behaviours of the model revision 1.3 that the design reproduces bit for
+  bit, found only because the long runs now run at the edges of the level
+  range with slips.
+- A clean `make long-sim` with the corrected settling measure was not
+  made. Only the link runs were repeated (above). The captures did not
+  change.
+- The captures run at 0 dB of level error, and the level statistics are
+  those of the model, not of these runs.
+- A run of `make long-sim` on the tree before this change was not made, so
+  the before column is release 1.2's record.
+- The planted faults ran on the QPSK binary, and only those of the link
+  test (the capture test did not change).
+- `make release` was not run with this change.
