@@ -76,6 +76,8 @@ if [ "$plants" -eq 1 ]; then
     exit 1
   fi
   mkdir -p "$build/plants"
+  # Round 0 of the short link run, its only round, makes the worst-case
+  # pattern, except in the plant of a plain stall
   link_short="+test=long_link +seed=2 +long_symbols=20000 +dropout_ns=20000 +drop_round=1 +level_step_us=200 +level_step_db=1 +long_stall_round=0"
   capture_short="+test=long_capture +seed=1 +capture_symbols=20000 +capture_windows=1 +hyperram_worst_refresh"
   backlog_short="$capture_short +capture_hold_us=10"
@@ -93,7 +95,7 @@ plant_traffic|real symbols compared, [0-9]+ required|1800|$link_short +long_faul
 plant_dropout|ended before the carriers were dropped|1800|$link_short +long_fault=dropout
 plant_offset|drift term -?[0-9]+, not within|1800|$link_short +long_fault=offset
 plant_together|not down together|1800|$link_short +long_fault=together
-plant_stall|the stall of [0-9]+ entries was declared|1800|$link_short +long_fault=stall
+plant_stall|the stall of [0-9]+ entries was declared|1800|${link_short% +long_stall_round=0} +long_fault=stall
 plant_spread|latency spread [0-9.]+ ns above|1800|$link_short +long_fault=spread
 plant_level|not within 1 dB of the level error|1800|$link_short +long_fault=level
 plant_level_step|gain moved -?[0-9.]+ dB for a level step|1800|$link_short +long_fault=level_step
