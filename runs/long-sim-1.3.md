@@ -166,7 +166,63 @@ test's level, so that carrier's level check fails as expected).
 | point 3, seed 2 | carrier 3 at 0 dB | decided | carrier 1 (4 dB steps), rounds 5 and 11 |
 | point 3, seed 2 | carrier 1 steps by 1 dB | carrier 3 (-8 dB) missed, as in the run of record | none |
 
-RERUN_SECTION
+## Link runs with the corrected settling measure
+
+The 21 link runs ran again on binaries of commit 391c379 (the measure of
+cause 3, otherwise the same test), three at a time, from 23:14 UTC, each
+with the arguments of the runner (`+test=long_link +op=P +seed=S`). They
+ended 11 of 21 clean with 135 failures, against 154 in the run of record.
+No LLR was lost or wrong on any carrier. Causes 1 and 2 gave the same 130
+failures as before. Every QPSK run is now clean, and the 4 dB steps of
+QPSK first came within 0.25 dB in 120.0 to 197.6 us (no limit applies).
+Five failures remain of the level step checks, all on the 16QAM carrier 0
+at seed 1, which steps between -8 and -7 dB, the lower edge.
+
+```
+16qam long_link_point0_seed1: 1957509 passed, 2 failed (73 s)
+  carrier 0: gain within 0.25 dB of its new value 180.7 us after a level step, limit 162.0 us
+  carrier 0: gain within 0.25 dB of its new value 189.8 us after a level step, limit 162.0 us
+16qam long_link_point1_seed1: 2011140 passed, 16 failed (71 s)
+  carrier 0: gain within 0.25 dB of its new value 184.7 us after a level step, limit 162.0 us
+  carrier 0: gain within 0.25 dB of its new value 169.5 us after a level step, limit 162.0 us
+16qam long_link_point2_seed1: 1957510 passed, 1 failed (73 s)
+  carrier 0: gain moved -1.31 dB for a level step of 1.00 dB
+```
+
+There the settled gain (mean of 200 us) before a step stood 0.06 to 0.30
+dB above the level error, so it wanders more at the lower edge than the
+0.09 to 0.12 dB rms of the level statistics, which were measured from the
+upper edge. The 1 dB steps first came within 0.25 dB in 57.6 to 96.7 us in
+QPSK and 44.9 to 189.8 us in 16QAM. These five are misses against the
+interface guide's 162 us and are left open with causes 1 and 2.
+
+| Run | Run of record | Corrected measure |
+|---|---|---|
+| QPSK, all 9 | 6 failed (seed 2, measure) | 0 failed |
+| 16QAM seed 1, points 0 to 3 | 2 / 17 / 1 / 14 failed | 2 / 16 / 1 / 14 failed |
+| 16QAM seed 2, points 0 to 3 | 28 / 10 / 18 / 30 failed | 25 / 7 / 15 / 27 failed |
+| 16QAM seed 3, points 0 to 3 | 0 / 14 / 14 / 0 failed | 0 / 14 / 14 / 0 failed |
+| Runs clean | 9 of 21 | 11 of 21 |
+
+## Planted faults
+
+The link plants ran on the QPSK binary of the corrected test, as the
+runner's `-f` list does, through a scratch loop with the same arguments
+(the capture plants were not run, the capture test did not change). The
+short link run now steps carrier 1 by 1 dB every 200 us and makes the
+worst-case pattern in its only round.
+
+| Fault | Check that must fail | Result |
+|---|---|---|
+| none, link run | all pass | 505,820 passed, 0 failed |
+| `round_decisions`, `rate`, `decisions`, `k0`, `lost`, `erasures`, `traffic`, `dropout`, `offset`, `together`, `spread`, `+model_llr_scale=15` | as in release 1.2 | each caught |
+| `stall` | plain stall not declared, 72 to 78 erasures | missed at first, because the only round now made the worst-case pattern. Run without it, caught, 7 failed |
+| `level` (level 2 dB higher expected) | settled gain within 1 dB of the level error | caught, 3 failed |
+| `level_step` (twice the step expected) | settled gain moved by the step within 0.25 dB | caught, 1 failed |
+| `+level_settle_us=20` | within 0.25 dB inside the settling limit | caught, 1 failed (72.0 us) |
+| `long_stall` (releases 40 ns later) | worst-case pattern not declared, 470 to 472 erasures | caught, 6 failed (a declared run of 1,828) |
+| no `+long_stall_round=0` (round 2 never reached) | the run reached its worst-case round | caught, 1 failed |
+
 
 ## Cost
 
@@ -191,9 +247,11 @@ an equally loaded machine.
   behaviours of the model revision 1.3 that the design reproduces bit for
   bit, found only because the long runs now run at the edges of the level
   range with slips.
-- A clean `make long-sim` with the corrected settling measure was not
-  made. Only the link runs were repeated (above). The captures did not
-  change.
+- Causes 1 and 2 and the five level step failures at the 16QAM lower
+  edge remain, so no run of this change is clean. A full `make long-sim`
+  with the corrected measure was not made. Only the link runs were
+  repeated, and the plain stall plant was repeated alone after its fix.
+  The captures did not change.
 - The captures run at 0 dB of level error, and the level statistics are
   those of the model, not of these runs.
 - A run of `make long-sim` on the tree before this change was not made, so
