@@ -138,7 +138,7 @@ runs/placement-16qam.png (seed 1 of the release 1.2 run).
 | Top level, 29 tests per image and 2 more at qam16-noisy on the 16QAM image, every LLR and header flag compared with the model | 60 of 60 runs clean, 41,382,036 checks (release 1.2 run, coverage build) | sim/run_top.sh, runs/top-level-1.2.md |
 | Release 1.2 detector tests (offset_slips, undeclared_stall, fade_return, blind_zone) | pass on both images, each shown failing on a planted fault | runs/top-level-1.2.md |
 | Core register window test (core_window), every word of every carrier through the QSPI pins | not yet shown clean (QPSK, last clean run failed on link checks after a core reset, since fixed), three planted register file faults caught | runs/top-level-1.3.md |
-| Full-length runs | 27 of 27 runs clean, 164,524,181 checks, 2,868 s on three cores in the release run | runs/long-sim-1.2.md |
+| Full-length runs | release 1.3 with level errors, a level step and the worst-case monitor pattern: 14 of 27 runs clean, 165,424,897 passed and 154 failed in 3,098 s on three cores, no LLR lost or wrong; the misses are missed first slips at -6 and -8 dB and false slips after a 4 dB step in 16QAM (release 1.2: 27 of 27 clean) | runs/long-sim-1.3.md |
 | Planted inputs of the qam16-noisy and limit tests | 6 of 6 and 4 of 4 planted inputs caught, every clean run passes (release run) | runs/fault-runners.md |
 | Transmit reset at 62 points of a frame | 62 of 62 on both images at seeds 1 and 2, with the shell of release 1.1 (after the FIFO read side changed) | runs/tx-reset-sweep.md |
 | Phase estimators against the model | 0 mismatches at model revision 1.2, both variants with erasure runs (197,185 QPSK and 236,318 16QAM checks); the QPSK run fails at revision 1.1, which has no QPSK hold | sim/unit/estimator |

@@ -189,8 +189,8 @@ at seed 1, which steps between -8 and -7 dB, the lower edge.
   carrier 0: gain moved -1.31 dB for a level step of 1.00 dB
 ```
 
-There the settled gain (mean of 200 us) before a step stood 0.06 to 0.30
-dB above the level error, so it wanders more at the lower edge than the
+There the settled gain (mean of 200 us) before a step stood -0.13 to
++0.30 dB from the negated level error, so it wanders more at the lower edge than the
 0.09 to 0.12 dB rms of the level statistics, which were measured from the
 upper edge. The 1 dB steps first came within 0.25 dB in 57.6 to 96.7 us in
 QPSK and 44.9 to 189.8 us in 16QAM. These five are misses against the
