@@ -73,7 +73,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth\|pack\|pnr VARIANT=qpsk\|16qam [SEED=n]` | one image; `pnr` runs the timing summary, the crossing check and ecppack |
-| `make long-sim` | full-length runs of both images at three seeds, every operating point, offsets, drops and stalls (about 45 minutes on three cores) |
+| `make long-sim` | full-length runs of both images at three seeds, every operating point, offsets, level errors across the level range with a level step, drops, stalls and the worst-case monitor pattern (about 50 minutes on three cores) |
 | `make coverage` | line coverage of the top-level tests, at least 90% required |
 | `make netlist-sim VARIANT=...` | the basic top-level test on the synthesized netlist |
 | `make four-state` | the Icarus run of both images from power-up |
@@ -139,7 +139,7 @@ runs/placement-16qam.png (seed 1 of the release 1.2 run).
 | Release 1.2 detector tests (offset_slips, undeclared_stall, fade_return, blind_zone) | pass on both images, each shown failing on a planted fault | runs/top-level-1.2.md |
 | Core register window test (core_window), every word of every carrier through the QSPI pins | not yet shown clean (QPSK, last clean run failed on link checks after a core reset, since fixed), three planted register file faults caught | runs/top-level-1.3.md |
 | Level control and readout tests (level_step_ramp, level_start, level_fade, level_host, snapshot_boundary, clipped_input), every LLR, GAIN word and snapshot word compared with the model | 9 of 12 runs clean on both images, 7,038,305 checks; snapshot_boundary (QPSK) and clipped_input (both) miss on OFFSET of block 1; all 7 faults caught on QPSK, 3 of 7 run and caught on 16QAM | runs/top-level-1.3.md |
-| Full-length runs | 27 of 27 runs clean, 164,524,181 checks, 2,868 s on three cores in the release run | runs/long-sim-1.2.md |
+| Full-length runs | release 1.3 with level errors, a level step and the worst-case monitor pattern: 14 of 27 runs clean, 165,424,897 passed and 154 failed in 3,098 s on three cores, no LLR lost or wrong; the misses are missed first slips at -6 and -8 dB and false slips after a 4 dB step in 16QAM (release 1.2: 27 of 27 clean) | runs/long-sim-1.3.md |
 | Planted inputs of the qam16-noisy and limit tests | 6 of 6 and 4 of 4 planted inputs caught, every clean run passes (release run) | runs/fault-runners.md |
 | Transmit reset at 62 points of a frame | 62 of 62 on both images at seeds 1 and 2, with the shell of release 1.1 (after the FIFO read side changed) | runs/tx-reset-sweep.md |
 | Phase estimators against the model | 0 mismatches at model revision 1.2, both variants with erasure runs (197,185 QPSK and 236,318 16QAM checks); the QPSK run fails at revision 1.1, which has no QPSK hold | sim/unit/estimator |
@@ -298,13 +298,14 @@ with its reason.
     simulation cannot show; the PLL-unlock reset of the serializers was
     not simulated. The sweep of the reset over a frame passes at two seeds
     (runs/tx-reset-sweep.md).
-17. **Gaps of the long runs.** The stalls of the long runs are plain clock
-    stops of 75 to 76 erasures; the 475-entry pattern runs in the top-level
-    test `undeclared_stall` only. The HyperRAM controller always uses the
+17. **Gaps of the long runs.** Most stalls of the long runs are plain clock
+    stops of 75 to 76 erasures, and one round of each link run makes the
+    worst-case monitor pattern. The HyperRAM controller always uses the
     fixed doubled latency, so a refresh collision costs it nothing, and its
     highest write rate (223.1 MB/s) is shown with a testbench hold of the
     controller. The planted faults of the long runs run on the QPSK image
-    only, and each seed uses one pattern of offsets (runs/long-sim-1.2.md).
+    only, and each seed uses one pattern of offsets and level errors
+    (runs/long-sim-1.2.md, runs/long-sim-1.3.md).
 18. **HyperRAM tCSM at high junction temperature.** A write burst holds
     CS_N low for 1,065 ns. The runs assume the 4 us tCSM of the industrial
     range; at a junction temperature of 85 to 125 degrees C the data sheet
