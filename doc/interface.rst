@@ -772,11 +772,14 @@ and offset of ``qpsk-short`` (QPSK) and ``qam16-low`` (16QAM). In 16QAM the
 estimate of one block varies by several tenths of a dB above 20 dB, because
 the phase noise and the corner points that clip at the pins move the error
 from block to block, so average ``ERROR_SUM`` over 4 snapshots (3.3 ms)
-before you convert it. Taken through the table, such a mean was within 0.04
-dB (QPSK) and 0.44 dB (16QAM) of the channel's Es/N0 from the noisiest point
-to 25 dB, at every operating point's linewidth (runs/model-readout-1.3.md).
-A single block was within 0.09 dB in QPSK, and within 0.5 dB in 16QAM up to
-24 dB but 0.58 dB low at 25 dB with the phase noise of ``qam16-noisy``.
+before you convert it. Taken through the table, such a mean was within 0.06
+dB (QPSK) and 0.46 dB (16QAM) of the channel's Es/N0 from the noisiest point
+to 25 dB at the linewidths of the table point and the noisiest point, and
+0.50 dB at ``qam16-medium`` and 25 dB (runs/model-readout-1.3.md). A single
+block was within 0.11 dB in QPSK. A single 16QAM block reads more than 0.5
+dB low from 24 dB up at the linewidth of ``qam16-noisy`` (0.64 dB at 25 dB)
+and from 22 dB up at that of ``qam16-low`` (0.97 dB at 25 dB), so the mean
+of 4 snapshots is required there.
 
 .. list-table::
    :header-rows: 1
@@ -785,62 +788,62 @@ A single block was within 0.09 dB in QPSK, and within 0.5 dB in 16QAM up to
      - QPSK raw estimate (dB)
      - 16QAM raw estimate (dB)
    * - 7
-     - 7.42
+     - 7.90
      -
    * - 8
-     - 8.26
+     - 8.65
      -
    * - 9
-     - 9.15
+     - 9.47
      -
    * - 10
-     - 10.09
+     - 10.34
      -
    * - 11
-     - 11.05
+     - 11.26
      -
    * - 12
-     - 12.03
+     - 12.19
      -
    * - 13
-     - 13.03
+     - 13.13
      -
    * - 14
-     - 14.02
+     - 14.11
      - 14.52
    * - 15
-     - 15.02
-     - 15.34
+     - 15.11
+     - 15.31
    * - 16
-     - 16.02
-     - 16.23
+     - 16.10
+     - 16.19
    * - 17
-     - 17.02
-     - 17.17
+     - 17.07
+     - 17.10
    * - 18
-     - 18.01
-     - 18.12
+     - 18.04
+     - 18.04
    * - 19
-     - 19.01
-     - 19.09
+     - 19.02
+     - 18.98
    * - 20
-     - 20.01
-     - 20.04
+     - 19.99
+     - 19.91
    * - 21
-     - 21.00
-     - 20.99
+     - 20.96
+     - 20.83
    * - 22
-     - 22.00
      - 21.93
+     - 21.74
    * - 23
-     - 22.99
-     - 22.85
+     - 22.90
+     - 22.61
    * - 24
-     - 23.98
-     - 23.75
+     - 23.87
+     - 23.46
    * - 25
-     - 24.96
-     - 24.64
+     - 24.84
+     - 24.29
 
 The offset is the slip detector's drift term averaged over the last 16
 blocks (13.1 ms). Use it only while ``READOUT_FLAGS`` bit 0 is clear. The
