@@ -73,9 +73,8 @@ with the figures before it:
 | 16QAM raw (dB) | | | 14.52 | 17.10 | 19.91 | 21.74 | 24.29 |
 | 16QAM raw before the merge | | | 14.52 | 17.17 | 20.04 | 21.93 | 24.64 |
 
-The register guide in the interface document still gives the raw
-estimates from before the merge, so its table no longer calibrates the
-release 1.3 model. It must take the rows above.
+The register guide in the interface document now gives the raw estimates
+of the merged model for every dB.
 
 Applied at the other operating points (seed 2, 16 blocks), the 4-block
 error is within 0.07 dB at each point's own Es/N0. At 25 dB it is 0.03 dB
@@ -182,15 +181,17 @@ them reads the window yet.
 
 ## What failed or went unchecked
 
-- The offset flag across a fade fails at revision 1.3. After any
-  carrier loss the offset stays flagged until a core reset, because the
-  detector's revision 1.3 path never reports a newly applied drift term.
+- The offset flag across a fade failed at revision 1.3. After any
+  carrier loss the offset stayed flagged until a core reset, because the
+  detector's revision 1.3 path never reported a newly applied drift term.
+  The model now marks every applied term, and the readout command then
+  clears the flag 16 blocks after the return (qam16-noisy, 40 blocks, a
+  fade of 80,000 entries after block 5); the fade run of this record was
+  not repeated.
 - A single 16QAM block misses 0.5 dB above 24 dB at the linewidth of
   `qam16-noisy` (0.64 dB low at 25 dB) and above 22 dB at that of
   `qam16-low` (0.97 dB low), so the guide's mean of 4 blocks is needed.
   The 4-block mean at `qam16-medium` and 25 dB sits on the limit (0.50 dB).
-- The register guide's calibration table gives the raw estimates from
-  before the merge and must take those above.
 - The tables are made at nominal level. The effect of a level error on the
   error power, with the loop at another gain, is not measured.
 - The offset runs hold only the operating points' offsets and no offset
