@@ -9,26 +9,25 @@ phase search for 16QAM), unwrapped, checked for quadrant slips over a window
 of 4,096 or 2,048 symbols, and the affected span of differential 5-bit LLRs
 is re-encoded before the LLRs leave on twelve 600 Mb/s lanes.
 
-This is release 1.2. Its RTL, model, constraints and flow settings are
+The last release is 1.2. Its RTL, model, constraints and flow settings are
 those of commit 778df87, on which `make release` passed from a clean
 checkout (runs/release-1.2.md). Release 1.2 makes the slip detector of both
-variants insensitive to a constant residual carrier offset (it tests the
-step less a drift term measured over 32 windows) and keeps its window over
-every erasure run in which the carrier stays up, restarting only at a
-declared carrier loss. The card tolerates a residual offset of -10 to +10
-kHz with both slip bars met at every operating point, and the bars hold to
-+-80 kHz before the estimator limits. The QPSK estimate now holds over short
-windows, as the 16QAM one does. Both images close again inside the
-unchanged shell of release 1.0.1. The interface document states the input
-requirements (level error, SNR, offset, offset changes and linewidth).
+variants insensitive to a constant residual carrier offset of -10 to +10
+kHz and keeps its window over every erasure run in which the carrier stays
+up. Release 1.1 (commit 5773014, runs/release-1.1.md) grew the 16QAM
+estimator to track a noisier oscillator. Release 1.0.1, the shell update,
+is commit b02be25 (runs/release-1.0.1.md), and release 1.0 is commit
+eb173ee (runs/release-1.0.md).
 
-Release 1.1 (commit 5773014, runs/release-1.1.md) grew the 16QAM estimator
-to track a noisier oscillator. Release 1.0.1, the shell update, is commit
-b02be25 (runs/release-1.0.1.md): the shell units are synthesized alone and
-placed by hierarchy, the register file has a region of its own, and `make
-release` fails when the shell moves. Release 1.0 is commit eb173ee
-(runs/release-1.0.md). Later commits change documents, run records and the
-testbench's level-error option only.
+Main now holds the work of release 1.3, which is not released: `make
+release` has not been run on it and its images do not yet close (see
+below). Release 1.3 adds a gain stage with a level loop to every carrier
+between the pacer and the phase estimator, a link-quality readout (input
+level, clipped inputs, error power and residual offset per block of 2^16
+symbols), and both behind a register window per carrier that the shell
+passes to the core. The slip detector takes a new drift term only while no
+candidate is armed and leaves outlier block sums out of its history. Model
+revision 1.3 is the default.
 
 ## Documents
 
@@ -58,10 +57,10 @@ make test
 ```
 
 It lints both images, runs the model's unit tests, the unit testbenches
-(estimator, slip path, carrier monitor, receive, transmit, host port, ECP5
-cell models), the
-29 short top-level tests of both images and two more of the 16QAM image at
-qam16-noisy, the flow script tests, the region and register file case
+(estimator, slip path, gain stage, readout, carrier monitor, receive,
+transmit, host port, ECP5 cell models), the 36 short top-level tests of
+both images and two more of the 16QAM image at qam16-noisy, the flow script
+tests, the region and register file case
 tests, the four-state run, synthesizes and packs both images, compares the
 shell units with their committed fingerprints, checks the pin plan and PLL
 settings, and plants the bugs of `mutation/table.csv`.
@@ -85,6 +84,28 @@ Other targets:
 
 The tools are those installed on the build machine: Yosys 0.69 (read_slang),
 nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and g++ 12.
+
+## Status of the release 1.3 work
+
+Figures of this section come from the commits named with them, on the way
+to the present main. The records name their runs.
+
+| Item | Result | Record |
+|---|---|---|
+| Shell update: register window per carrier, release 1.2 core answering zeros | every clock met with hold on seeds 1 to 4 of both images, core_clk 101.67 to 113.95 MHz, 38 of 38 crossings, shell constraints equal in both images (commit 527e3dd, after a first run failed hram_clk on one seed) | runs/shell-update-1.3.md |
+| Level range at the noisiest points, both bars and BER within 10% over at least 6 dB, at 0 and +-10 kHz | QPSK -10 to +1 dB, 16QAM -8 to +0.5 dB; first missed QPSK -18 and +2.5 dB, 16QAM -13 and +1 dB (by BER, 10^8 symbols); the pins set the upper edge; set point -4 dB | runs/model-level-1.3.md, doc/operating_points.rst section Release 1.3 |
+| Level ramp of 10 dB/s and 1 dB steps every 10 ms | both bars hold in both variants; settling within 0.25 dB at most 118 us (QPSK) and 162 us (16QAM) after a step, 16 and 20 us after a return | runs/model-level-1.3.md |
+| Error-vector readout within 0.5 dB from the noisiest point to 25 dB | met on the mean of 4 snapshots (0.06 dB QPSK, 0.46 dB 16QAM); single 16QAM snapshots missed from 22 to 24 dB up | runs/model-readout-1.3.md |
+| Offset readout within 200 Hz rms at -10, 0, +10 kHz | 29 to 33 Hz (QPSK), 81 to 91 Hz (16QAM) | runs/model-readout-1.3.md |
+| Injected and false slips at all 7 points, 0 and +-10 kHz, revision 1.3 | injected bar met everywhere (qam16-noisy 9,891 to 9,893 of about 9,905 judged); false slips QPSK 0, qam16-noisy 0, 1 and 1 in 10^9; seed 2 at both noisiest points met | runs/model-stats-1.3-detector.md |
+| RR-8: no point more than 2 of 10,000 below release 1.1 | met at 6 points; missed at qam16-noisy (3.1 to 4.1 more) | runs/model-stats-1.3-detector.md |
+| 16QAM carrier pipeline at 120 MHz out of context | 129.8 MHz worst of three seeds (105.4 before) | runs/timing-carrier-pipeline-1.3.md |
+| New and changed units at 120 MHz out of context | level_control 156.9 (16QAM), link_quality 200.0, carrier_registers 350.9, derotate_demap 124.7 MHz worst; unwrap_detector missed (116.8 QPSK, 114.1 16QAM on one seed each) | runs/ooc-core-units.md |
+| Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught | runs/unit-benches-1.3.md |
+| Top-level tests of the window and the level control | core_window clean on both images (1,287,318 checks); the six level and readout tests clean on both images once the readout took the detector's entries at the stage of its drift update; planted faults caught (all on QPSK, 3 of 7 run on 16QAM) | runs/top-level-1.3.md |
+| Long runs with level errors, a level step and the 475-entry pattern | 14 of 27 clean before the settling measure was fixed, no LLR lost or wrong; open | runs/long-sim-1.3.md |
+| Closure of the release 1.3 images | first QPSK run failed core_clk (89.24 MHz, seed 1); the fix is on main and not yet placed | this README, known issue 24 |
+| `make release` | not run | |
 
 ## Status of release 1.2
 
@@ -137,15 +158,15 @@ runs/placement-16qam.png (seed 1 of the release 1.2 run).
 |---|---|---|
 | Top level, 29 tests per image and 2 more at qam16-noisy on the 16QAM image, every LLR and header flag compared with the model | 60 of 60 runs clean, 41,382,036 checks (release 1.2 run, coverage build) | sim/run_top.sh, runs/top-level-1.2.md |
 | Release 1.2 detector tests (offset_slips, undeclared_stall, fade_return, blind_zone) | pass on both images, each shown failing on a planted fault | runs/top-level-1.2.md |
-| Core register window test (core_window), every word of every carrier through the QSPI pins | not yet shown clean (QPSK, last clean run failed on link checks after a core reset, since fixed), three planted register file faults caught | runs/top-level-1.3.md |
-| Level control and readout tests (level_step_ramp, level_start, level_fade, level_host, snapshot_boundary, clipped_input), every LLR, GAIN word and snapshot word compared with the model | 9 of 12 runs clean on both images, 7,038,305 checks; snapshot_boundary (QPSK) and clipped_input (both) miss on OFFSET of block 1; all 7 faults caught on QPSK, 3 of 7 run and caught on 16QAM | runs/top-level-1.3.md |
+| Core register window test (core_window), every word of every carrier through the QSPI pins | clean on both images, 1,287,318 checks (commit 4ead93b); three planted register file faults caught on QPSK | runs/top-level-1.3.md |
+| Level control and readout tests (level_step_ramp, level_start, level_fade, level_host, snapshot_boundary, clipped_input), every LLR, GAIN word and snapshot word compared with the model | 9 of 12 runs clean at first, 7,038,305 checks; snapshot_boundary (QPSK) and clipped_input (both) missed on OFFSET of block 1, because the readout took the drift update of the detector's decision stage with the entries of its input stage; after the fix 4 of 4 of those runs clean (3,671,935 checks); all 7 faults caught on QPSK, 3 of 7 run and caught on 16QAM | runs/top-level-1.3.md |
 | Full-length runs | release 1.3 with level errors, a level step and the worst-case monitor pattern: 14 of 27 runs clean, 165,424,897 passed and 154 failed in 3,098 s on three cores, no LLR lost or wrong; the misses are missed first slips at -6 and -8 dB and false slips after a 4 dB step in 16QAM (release 1.2: 27 of 27 clean) | runs/long-sim-1.3.md |
 | Planted inputs of the qam16-noisy and limit tests | 6 of 6 and 4 of 4 planted inputs caught, every clean run passes (release run) | runs/fault-runners.md |
 | Transmit reset at 62 points of a frame | 62 of 62 on both images at seeds 1 and 2, with the shell of release 1.1 (after the FIFO read side changed) | runs/tx-reset-sweep.md |
 | Phase estimators against the model | 0 mismatches at model revision 1.2, both variants with erasure runs (197,185 QPSK and 236,318 16QAM checks); the QPSK run fails at revision 1.1, which has no QPSK hold | sim/unit/estimator |
 | Slip path, demapper, span buffer against the model | 21 of 21 scenarios per variant and mode, with +-10 kHz, undeclared runs to 475 and a drop while armed | sim/unit/pipeline |
 | Release 1.3 drift term in the slip path (term due while armed, undecided slip in the blind zone, core reset at +10 kHz, fade return with a 2.5 kHz change) | 4 of 4 new scenarios per variant at model revision 1.3, two planted faults caught; with them 25 of 25 scenarios per variant, the 16QAM chirps tuned again for revision 1.3 | sim/unit/pipeline, runs/unit-benches-1.3.md |
-| Gain stage and level loop against the model | 6 of 7 scenarios per variant, every output entry of 105,370 clean, 28 entries with the held output late at a loss and a return; two planted faults caught | sim/unit/level, runs/unit-benches-1.3.md |
+| Gain stage and level loop against the model | 7 of 7 scenarios per variant after the held output was moved to the stage input (6 of 7 before, 28 entries with held late at a loss and a return); two planted faults caught | sim/unit/level, runs/unit-benches-1.3.md |
 | Link quality block and core register window against the model | 5 of 5 scenarios per variant, 85 statistics blocks, 25,922 window reads, reads of SNAPSHOT_BLOCK at a block end; three planted faults caught | sim/unit/readout, runs/unit-benches-1.3.md |
 | Carrier monitor and pacer, longest undeclared run | 21 checks: clock stops give 73 to 78 erasures with up = 1, the chained worst pattern 475, one step longer declared | sim/unit/monitor |
 | Receive, FIFOs, pacer | passes | sim/unit/receive |
@@ -153,7 +174,7 @@ runs/placement-16qam.png (seed 1 of the release 1.2 run).
 | Register port and capture, request meetings | 461 checks (short), planted faults caught | sim/unit/host |
 | Register file counters and the output FIFO reset skew | passes, six planted faults caught | tests/cases/regfile |
 | ECP5 cell models (CLKDIVF, DP16KD, MULT18X18D and others) | passes, planted model faults caught | sim/unit/primitives |
-| Model unit tests | 34 passed | model/tests |
+| Model unit tests | 44 passed | model/tests |
 
 ### Out of context (120 MHz unit target)
 
@@ -197,35 +218,33 @@ receive side holds the shell's I/O cells. The register file reaches 193 to
 Each entry is a missed target, a failing or missing check, or a weakness,
 with its reason.
 
-1. **Drift term updates while a candidate is armed.** A new drift term
-   takes effect at its entry in any state, so a candidate that has just armed
-   can be decided at once, about N entries early, and the correction then
-   arms the opposite sign. A slip that is never decided (inside the blind
-   zone after a reset) stays in the history for 64 blocks and makes these
-   steps larger. Release 1.2 loses 1 to 11 of 10,000 injected slips per
-   point that release 1.1 localizes, and its k0 spread reaches -23 where
-   release 1.1 reached -10; the bar still holds at every point. Holding an
-   update while a candidate is armed would remove it (design review RR-8,
-   doc/operating_points.rst, section Release 1.2 detector).
-2. **Little phase-noise margin at qam16-noisy.** With release 1.2, 10^9
-   symbols at a linewidth x T of 8e-6 give no false slip, and 9e-6 gives 5
-   (95% bound 1.05e-8), so the bar is not shown there; release 1.1 gives the
-   same 5 in that run, four at the same entries
-   (runs/input-envelope-1.2.md). The margin is therefore below 1.125 in
-   linewidth. Release 1.1's record of 0 false slips at 9e-6 came from
-   another chunking of the same seed. A larger threshold cannot buy more,
-   because injected slips are then missed.
-3. **Narrow 16QAM level range.** The 16QAM slicer and demapper levels are
-   fixed and the input is 8 bits, so both bars hold at qam16-noisy only from
-   -1 to +1 dB of level error, and the injected bar is missed at -1.5 dB
-   (66.6%) and +1.5 dB (95.9%). QPSK holds from -3 to +2 dB. A gain control
-   can plausibly leave more than 1 dB (interface document, section Input
-   requirements; runs/input-envelope-1.2.md).
+1. **RR-8 at qam16-noisy.** Release 1.3 drops a new drift term while a
+   candidate is armed and leaves outlier block sums out of the history.
+   Six points now localize as many slips as release 1.1, but qam16-noisy
+   misses 13 to 14 of about 9,906 judged slips against 10 of 10,000 in
+   release 1.1, 3.1 to 4.1 more per 10,000 where the target allows 2 (14 to
+   16 on seed 2), and the k0 spread of 16QAM point 1 reaches +4 against +3.
+   The likely cause is the noise of the drift term itself; it was not
+   traced (runs/model-stats-1.3-detector.md).
+2. **Phase-noise margin at qam16-noisy.** At revision 1.3, 10^9 symbols at
+   a linewidth x T of 9e-6 give 2 false slips (bar met) and 1e-5 gives 10
+   (bar missed), so the linewidth margin lies between 1.125 and 1.25
+   (runs/model-stats-1.3-detector.md).
+3. **16QAM at the lower level edge.** At -8 dB about four of five core
+   resets let the estimator slip while the level loop acquires, inside the
+   blind zone, so the slip is never corrected (37 to 50 per run), and at
+   clear sky this costs a BER of about 1.07e-4. Starting from a GAIN_START
+   near the level should avoid it and was not run. The long runs see the
+   same at -6 and -8 dB as a missed first slip (runs/model-level-1.3.md,
+   runs/long-sim-1.3.md). The 16QAM ramp run leaves 6 natural slips
+   uncorrected in 10^9 symbols, not traced.
 4. **Offset changes.** The drift term follows a change of the residual
    offset over about 68 blocks, so a step of more than 2.5 kHz (QPSK) or
    4 kHz (16QAM) within 1.7 ms or 0.9 ms, or across a fade, gives false
    slips at the noisiest points (runs/model-offset-steps-1.2.md, design
-   review RR-5). Injected slips were not run with steps.
+   review RR-5). At the 10 kHz edge 4 kHz steps give 2 and 5 false slips in
+   10^8 at qam16-noisy, the same as release 1.2, so the step limit there is
+   below 4 kHz and was not measured.
 5. **Natural slips in long undeclared runs at qam16-noisy.** At +-10 kHz
    with erasure bursts of 1 to 475 entries, 93 and 115 natural slips in 10^9
    symbols are not corrected, about one per 10^8, because the held phase
@@ -248,16 +267,21 @@ with its reason.
    again, or glitches, is never declared down, because the monitor checks
    activity and not rate (design review RR-7).
 8. **Blind zone after a core reset.** No slip is decided until the drift
-   term holds eight block sums: slips at entries below 12N + 17 (307 us in
-   QPSK, 154 us in 16QAM), counted from the end of the declared run while
-   the receivers lock again, are not localized. The statistics list 50 to
-   52 such slips per point apart; counted as misses, qam16-noisy is at
-   99.19% of 10,000.
-9. **16QAM carrier pipeline out of context.** It reached 105.4 MHz on one
-   of three seeds at 120 MHz in the run after the QPSK hold, against 130.0
-   MHz on the same seed before, with a routing-dominated path from the
-   estimator's valid to the injection ramp (runs/ooc-core-units.md). The
-   full images meet core_clk on every seed.
+   term holds eight block sums, and each refused sum delays it by N
+   entries. The statistics of release 1.3 list 94 to 100 slips per point in
+   the blind zone (50 to 52 in release 1.2), because the first slip of a
+   chunk is refused from the history and the second then falls in the
+   longer zone. Counted as misses, the points localize 9,891 to 9,906 of
+   10,000 (specification, section Drift term).
+9. **Slip detector out of context.** The 16QAM carrier pipeline now meets
+   120 MHz (129.8 MHz worst), but unwrap_detector with the release 1.3
+   drift-term rules reaches 116.8 MHz (QPSK, seed 2) and 114.1 MHz (16QAM,
+   seed 3) against 120, on routing-limited decision paths that release 1.2
+   also had. A restart of the margin after its carry chain helped one seed;
+   a retimed decision met 120 MHz on every seed but changed top-level
+   results that the unit bench did not see, and was taken back
+   (runs/timing-detector-1.3.md). The demapper with its error square
+   keeps 4% margin (124.7 MHz).
 10. **Receive capture not timed by nextpnr.** nextpnr-ecp5 0.11.1 gives the
    I/O buffers and the primary clock network no delay and times only
    placeholder arcs at the IDDRX1F, so flow/rx_capture_timing.py fails on
@@ -310,9 +334,11 @@ with its reason.
     CS_N low for 1,065 ns. The runs assume the 4 us tCSM of the industrial
     range; at a junction temperature of 85 to 125 degrees C the data sheet
     gives 1 us, which such a burst would exceed.
-19. **Statistics on one seed.** Every statistics run uses seed 1. The false
-   runs place a drop only where a whole spacing fits in a chunk, so the
-   realistic-rate 10^9 runs had 6 drops instead of about 10.
+19. **Statistics mostly on one seed.** The bars at both noisiest points
+   were repeated on seed 2 at 0 and +-10 kHz and hold; every other run uses
+   seed 1. The drop placement is fixed, and every realistic-rate 10^9 run
+   now gets its 10 drops. The level runs were not repeated on a second
+   seed.
 20. **Checks with known gaps.** The four-state run watches pins only from
     the first edge of their clock; `hram_cs_n` is low for two hram_clk
     edges after configuration while `hram_reset_n` is low. The crossing
@@ -328,8 +354,44 @@ with its reason.
     by its endpoint.
 21. **Planted-bug table history.** The first six rows were planted in
     trial runs before the table was committed. M2 (a wider stored phase)
-    is listed as equivalent with its reason.
+    and M12 (a fine gain step that rounds to the same gain word) are listed
+    as equivalent with their reasons. M13 replaces M12 and was drawn from
+    the whole RTL; M14 was drawn from the release 1.3 readout lines and is
+    caught by the readout bench.
 22. **Front-end, decoder, board and host figures assumed.** The link
     budgets mark every such figure as assumed.
 23. **Estimator candidate table not reproducible.** The candidate table of
    runs/estimator-1.1.md came from a harness that is not in the repository.
+24. **Release 1.3 images not closed.** The first place and route of the
+   integrated QPSK image (seed 1) missed core_clk at 89.24 MHz: core_rst
+   crossed the die from X100 Y9 to carrier 3 (7.41 ns of routing), and the
+   gain stage's first products took the pacer output from across the die
+   (93.02 MHz). Main now stages the pacer output and the core reset in
+   front of the gain stage and the readout; that change has not been placed
+   and routed on all seeds. `make release` has not been run on release 1.3,
+   so the DSP rows, EBR, latency, coverage, netlist smoke test and
+   four-state run of release 1.3 are not yet recorded.
+25. **Long runs of release 1.3 not clean.** With level errors on every
+   carrier, 14 of 27 runs were clean (no LLR lost or wrong): 16QAM carriers
+   at -6 and -8 dB miss the first slip after the reset (issue 3), a 4 dB
+   step gives 1 to 6 false slips in 16QAM, and 1 dB steps between -8 and
+   -7 dB settle in 169.5 to 189.8 us against the 162 us of the level
+   statistics (runs/long-sim-1.3.md).
+26. **Single 16QAM error-vector snapshots.** A single block reads more than
+   0.5 dB low from 24 dB (qam16-noisy linewidth) or 22 dB (qam16-low
+   linewidth) up, 0.97 dB at worst, so the register guide asks for the
+   mean of 4 snapshots, which is within 0.46 dB (0.50 dB at qam16-medium and
+   25 dB). The likely cause is the level loop's own wander (0.09 to 0.12
+   dB rms); not traced (runs/model-readout-1.3.md).
+27. **Refused block sums at qam16-noisy.** The phase noise of the point
+   makes about 1 in 10^4 final block sums stand out by more than Q N / 2 at
+   every offset, so the rule refuses some sums where the offset is
+   constant. QPSK refuses none at constant +-10 kHz, after resets or fade
+   returns with a 2.5 kHz change (runs/model-stats-1.3-detector.md).
+28. **Natural-slip test channel.** No channel at qam16-noisy's own
+   linewidth gave a decided natural slip within 200,000 symbols in 12,000
+   seeds at revision 1.3, so the top-level test noisy_natural_slip runs its
+   revision 1.3 channel at a linewidth x T of 1.2e-5.
+29. **Snapshot latched by fetch-ahead.** The register port fetches up to
+   two words ahead, so a read that ends at window word 6 or 7 latches the
+   snapshot; the interface document tells you to read it in one burst.
