@@ -32,7 +32,9 @@ module tb_monitor import demod_pkg::*;;
     .rx_clk, .rx_marker, .rx_data,
     .rx_soft_reset('0), .carrier_cfg, .llr_scale(8'd16),
     .carrier_status, .out_valid, .out_llr, .out_up, .out_slip, .out_gap,
-    .tap_valid, .tap_erased, .tap_symbol
+    .tap_valid, .tap_erased, .tap_symbol,
+    .reg_rst(core_rst), .core_register_address('0), .core_register_write_data('0),
+    .core_register_read('0), .core_register_write('0), .core_register_read_data()
   );
 
   // Link source

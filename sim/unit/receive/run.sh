@@ -87,6 +87,7 @@ if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCAL
      rtl/core/carrier_pipeline.sv rtl/core/phase_estimator.sv rtl/core/fourth_power_estimator.sv \
      rtl/core/blind_phase_search.sv rtl/core/cordic_vectoring.sv rtl/core/window_sum.sv \
      rtl/core/drift_history.sv rtl/core/unwrap_detector.sv rtl/core/derotate_demap.sv rtl/core/span_buffer.sv \
+     rtl/core/level_control.sv rtl/core/link_quality.sv rtl/core/carrier_registers.sv \
      sim/primitives/DELAYF.v sim/primitives/IDDRX1F.v \
      sim/unit/receive/receive_source.sv sim/unit/receive/receive_tb.sv > "$out/receive_tb_build.log" 2>&1; then
   timeout 1200 "$out/receive_tb/Vreceive_tb" > "$out/receive_tb.log" 2>&1
