@@ -18,11 +18,13 @@ def cpp_lines():
             f"  static constexpr int kFine[16] = {{{', '.join(map(str, FINE))}}};"]
 
 
+# One flat vector per table, because Icarus takes no array parameter. The
+# concatenation lists the last entry first, and entry n is [w n +: w].
 def sv_lines():
-    coarse = ", ".join(f"14'd{v}" for v in COARSE)
-    fine = ", ".join(f"17'd{v}" for v in FINE)
-    return [f"  localparam logic [13:0] COARSE [25] = '{{{coarse}}};",
-            f"  localparam logic [16:0] FINE [16] = '{{{fine}}};"]
+    coarse = ", ".join(f"14'd{v}" for v in reversed(COARSE))
+    fine = ", ".join(f"17'd{v}" for v in reversed(FINE))
+    return [f"  localparam logic [25*14-1:0] COARSE = {{{coarse}}};",
+            f"  localparam logic [16*17-1:0] FINE = {{{fine}}};"]
 
 
 def check():

@@ -39,8 +39,8 @@ module level_control import demod_pkg::*; (
   localparam logic [10:0] REFERENCE_LOG = QAM16 ? 11'd1296 : 11'd1280;
 
   // Tables written by level_control_tables.py
-  localparam logic [13:0] COARSE [25] = '{14'd1029, 14'd1154, 14'd1295, 14'd1453, 14'd1631, 14'd1830, 14'd2053, 14'd2303, 14'd2584, 14'd2900, 14'd3254, 14'd3651, 14'd4096, 14'd4596, 14'd5157, 14'd5786, 14'd6492, 14'd7284, 14'd8173, 14'd9170, 14'd10289, 14'd11544, 14'd12953, 14'd14533, 14'd16306};
-  localparam logic [16:0] FINE [16] = '{17'd65536, 17'd66009, 17'd66486, 17'd66966, 17'd67450, 17'd67937, 17'd68427, 17'd68922, 17'd69419, 17'd69921, 17'd70425, 17'd70934, 17'd71446, 17'd71962, 17'd72482, 17'd73005};
+  localparam logic [25*14-1:0] COARSE = {14'd16306, 14'd14533, 14'd12953, 14'd11544, 14'd10289, 14'd9170, 14'd8173, 14'd7284, 14'd6492, 14'd5786, 14'd5157, 14'd4596, 14'd4096, 14'd3651, 14'd3254, 14'd2900, 14'd2584, 14'd2303, 14'd2053, 14'd1830, 14'd1631, 14'd1453, 14'd1295, 14'd1154, 14'd1029};
+  localparam logic [16*17-1:0] FINE = {17'd73005, 17'd72482, 17'd71962, 17'd71446, 17'd70934, 17'd70425, 17'd69921, 17'd69419, 17'd68922, 17'd68427, 17'd67937, 17'd67450, 17'd66966, 17'd66486, 17'd66009, 17'd65536};
 
   // Clamp a register code to +-12 dB
   function automatic logic signed [15:0] clamp_code(input logic signed [17:0] code);
@@ -373,8 +373,8 @@ module level_control import demod_pkg::*; (
           state <= TABLE;
         end
         TABLE: begin
-          coarse      <= COARSE[steps[8:4]];
-          addend      <= 31'(FINE[steps[3:0]]);
+          coarse      <= COARSE[14 * steps[8:4] +: 14];
+          addend      <= 31'(FINE[17 * steps[3:0] +: 17]);
           accumulator <= '0;
           pair_index  <= '0;
           state       <= MULTIPLY;
