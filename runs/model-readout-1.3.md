@@ -36,7 +36,7 @@ target along that sweep, but taken to the other 16QAM points at 25 dB it
 read 0.63 to 0.83 dB high, because the phase noise of `qam16-noisy` (8e-6)
 adds error that a lower linewidth does not have. A table from `qam16-high`
 (2e-7) missed the other way. The tables are therefore taken at
-`qpsk-short` and `qam16-low`, and the readout owner judged the target on
+`qpsk-short` and `qam16-low`, and the target was judged on
 the mean of 4 blocks (3.3 ms), which the register guide tells you to take,
 because single 16QAM blocks read 0.53 to 0.58 dB low at 24.5 to 25 dB
 before the merge. Both are given here.
