@@ -104,7 +104,7 @@ to the present main. The records name their runs.
 | Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught | runs/unit-benches-1.3.md |
 | Top-level tests of the window and the level control | core_window clean on both images (1,287,318 checks); the six level and readout tests clean on both images once the readout took the detector's entries at the stage of its drift update; planted faults caught (all on QPSK, 3 of 7 run on 16QAM) | runs/top-level-1.3.md |
 | Long runs with level errors, a level step and the 475-entry pattern | 14 of 27 clean before the settling measure was fixed, no LLR lost or wrong; open | runs/long-sim-1.3.md |
-| Closure of the release 1.3 images | QPSK seed 1 failed core_clk at first (89.24 MHz); with the staged input every clock meets with hold, core_clk 98.95 MHz, 51,714 LUT4, 35,732 FF, 76 EBR, DSP rows 16/8/16; 16QAM and the other seeds not finished | runs/pnr-1.3-integration.md, known issue 24 |
+| Closure of the release 1.3 images | QPSK seed 1 failed core_clk at first (89.24 MHz); with the staged input seed 1 meets every clock with hold, core_clk 98.95 MHz, 51,714 LUT4, 35,732 FF, 76 EBR, DSP rows 16/8/16; seed 2 misses core_clk at 89.44 MHz on the readout's clipped count; 16QAM and seeds 3 and 4 not finished | runs/pnr-1.3-integration.md, known issue 24 |
 | `make release` | not run | |
 
 ## Status of release 1.2
@@ -368,8 +368,11 @@ with its reason.
    gain stage's first products took the pacer output from across the die
    (93.02 MHz). Main now stages the pacer output and the core reset in
    front of the gain stage and the readout, and QPSK seed 1 then meets
-   every clock with hold at 98.95 MHz (runs/pnr-1.3-integration.md). The
-   16QAM image and seeds 2 to 4 have not been placed and routed to the end.
+   every clock with hold at 98.95 MHz, but seed 2 misses core_clk at 89.44
+   MHz from the staged input to the readout's clipped count, which adds the
+   rail flags in the cycle they arrive; registering the flags first would
+   cut it and is not done yet (runs/pnr-1.3-integration.md). The 16QAM
+   image and seeds 3 and 4 have not been placed and routed to the end.
    `make release` has not been run on release 1.3,
    so the DSP rows, EBR, latency, coverage, netlist smoke test and
    four-state run of release 1.3 are not yet recorded.

@@ -42,10 +42,18 @@ One core cycle is added to the latency.
 | EBR, MULT18X18D | 76, 40 | 76, 40 |
 | DSP rows | 16/8/16 | 16/8/16 |
 
-Every clock meets with hold, and the crossing check found 38 of 38
+On seed 1 every clock meets with hold, and the crossing check found 38 of 38
 entries within bound with nothing unlisted. The worst core path now runs
 from the staged input to the readout's clipped count (10.11 ns, 98.95
 MHz), which keeps the 5% margin (94.5 MHz) but not the 108 MHz of release
-1.2. Only seed 1 of QPSK is recorded here. The 16QAM image and the other
-seeds were not finished, and the latest commit changes the level tables'
-form (5 cells), so `make release` must place both images again.
+1.2.
+
+QPSK seed 2 of the same netlist failed core_clk at 89.44 MHz on the same
+path (11.18 ns from `stage_i` to the readout's clipped count, which adds the
+two rail flags of a symbol into an 18-bit count in the cycle it arrives);
+every other clock met with hold. Registering the rail flags before the add
+would cut the path, because the block's count is read only at the
+snapshot, which waits for the detector and the demapper. That change is not
+made yet. The 16QAM image and seeds 3 and 4 were not finished, and the
+latest commit changes the level tables' form (5 cells), so `make release`
+must place both images again.
