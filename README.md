@@ -105,6 +105,7 @@ to the present main. The records name their runs.
 | Top-level tests of the window and the level control | core_window clean on both images (1,287,318 checks); the six level and readout tests clean on both images once the readout took the detector's entries at the stage of its drift update; planted faults caught (all on QPSK, 3 of 7 run on 16QAM) | runs/top-level-1.3.md |
 | Long runs with level errors, a level step and the 475-entry pattern | 14 of 27 clean before the settling measure was fixed, no LLR lost or wrong; open | runs/long-sim-1.3.md |
 | Closure of the release 1.3 images | QPSK seed 1 failed core_clk at first (89.24 MHz); with the staged input seed 1 meets every clock with hold, core_clk 98.95 MHz, 51,714 LUT4, 35,732 FF, 76 EBR, DSP rows 16/8/16; seed 2 misses core_clk at 89.44 MHz on the readout's clipped count; 16QAM and seeds 3 and 4 not finished | runs/pnr-1.3-integration.md, known issue 24 |
+| CI in about 20 minutes | `.ci/run` on a clean clone of db59f6f (the later commits change records and this README only) with an empty HOME: `80 passed, 0 failed` in 1,197 s | this README |
 | `make release` | not run | |
 
 ## Status of release 1.2
