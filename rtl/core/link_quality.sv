@@ -41,14 +41,26 @@ module link_quality import demod_pkg::*; (
     return value == 8'h80 || value == 8'h7F;
   endfunction
 
-  // Count the clipped components at the pacer
+  // Count the clipped components at the pacer. The rail flags of an entry
+  // are registered first and added in the next cycle, so that the add does
+  // not follow the compare in the cycle the entry arrives; the block's count
+  // is read only at the snapshot, which comes many cycles after its last
+  // entry (the check at the end of this file holds it).
+  logic rail_valid;
+  logic [1:0] rails;
   logic [BLOCK_BITS-1:0] input_count;
   logic [17:0] clipped, block_clipped;
 
   always_ff @(posedge clk) begin
+    rail_valid <= input_valid && !input_erased;
+    rails <= 2'(at_rail(input_i)) + 2'(at_rail(input_q));
+    if (rst) rail_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
     logic [17:0] total;
-    total = clipped + 18'(at_rail(input_i)) + 18'(at_rail(input_q));
-    if (input_valid && !input_erased) begin
+    total = clipped + 18'(rails);
+    if (rail_valid) begin
       input_count <= input_count + 1'b1;
       clipped <= total;
       if (input_count == '1) begin
@@ -222,7 +234,7 @@ module link_quality import demod_pkg::*; (
   logic [31:0] input_blocks, level_blocks, sample_blocks;
 
   always_ff @(posedge clk) begin
-    if (input_valid && !input_erased && input_count == '1) input_blocks <= input_blocks + 1'b1;
+    if (rail_valid && input_count == '1) input_blocks <= input_blocks + 1'b1;
     if (level_valid && !level_erased && level_count == '1) level_blocks <= level_blocks + 1'b1;
     if (sample_take) sample_blocks <= sample_blocks + 1'b1;
     if (rst) begin
