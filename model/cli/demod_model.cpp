@@ -114,6 +114,9 @@ Config config_from(const Options &options, bool qam16) {
     std::string armed = options.text("drift-armed", "drop");
     if (armed != "wait" && armed != "drop") fail("--drift-armed must be wait or drop");
     config.drift_drop_armed = armed == "drop";
+    config.history_after_fast = options.has("history-after-fast");
+    config.fast_on_error = int(options.number("fast-on-error", 0));
+    config.arm_after_fast = options.has("arm-after-fast");
   }
   return config;
 }
@@ -127,6 +130,10 @@ void print_config(const Config &config) {
     std::printf("  drift history refuses a final sum more than %d/16 of Q*N from the median of 5; a drift term that "
                 "meets an armed candidate %s\n",
                 config.refuse_limit, config.drift_drop_armed ? "is dropped" : "waits for IDLE");
+  if (config.history_after_fast || config.fast_on_error > 0 || config.arm_after_fast)
+    std::printf("  level rules: history from blocks scaled out of fast mode %s, fast mode again at a slow error of %d, "
+                "arming in fast mode %s\n", config.history_after_fast ? "only" : "too", config.fast_on_error,
+                config.arm_after_fast ? "held" : "allowed");
 }
 
 // Channel phase in detector units, modulo a turn
@@ -1804,7 +1811,12 @@ void usage() {
       "holds) and --detector-input estimate|channel, which feeds the detector the channel phase\n"
       "instead of the estimate. From revision 1.3 they take --refuse-limit S (the drift history's outlier\n"
       "limit in sixteenths of Q*N) and --drift-armed wait|drop (what a drift term does that meets an\n"
-      "armed candidate). A false-slip run with --drops-at-steps centres a drop on every offset step.\n");
+      "armed candidate). A false-slip run with --drops-at-steps centres a drop on every offset step.\n"
+      "Three level rules, off by default, can be tried from revision 1.3: --history-after-fast takes into\n"
+      "the drift history only block sums whose window the level loop scaled out of fast mode,\n"
+      "--fast-on-error E puts the loop back in fast mode after a slow block whose error reaches E log\n"
+      "units (64 to a factor of 2 in power), and --arm-after-fast arms no candidate on an entry scaled in\n"
+      "fast mode.\n");
 }
 
 }  // namespace

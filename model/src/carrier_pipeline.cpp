@@ -18,6 +18,7 @@ CarrierPipeline::CarrierPipeline(const Config &config, int llr_scale)
       detector_(config),
       span_buffer_(config),
       link_quality_(config.qam16) {
+  level_.set_fast_on_error(config.fast_on_error);
   reset();
 }
 
@@ -95,6 +96,7 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   const bool fast_used = config_.level_control && level_.fast();
   const bool held_used = config_.level_control && level_.held();
   if (config_.level_control) level_.apply(entry_index_, entry);
+  entry.fast = fast_used;
   ++entry_index_;
 
   // Input level and clipped count, with the loop state that the entry met
@@ -128,7 +130,7 @@ void CarrierPipeline::push(bool erased, bool up, int i, int q, int channel_phase
   }
 
   // Slip detector
-  result_ = detector_.process(k, current.erased, current.up, detector_phase_);
+  result_ = detector_.process(k, current.erased, current.up, detector_phase_, current.fast);
   if (result_.decision) span_buffer_.queue_span(result_.accepted);
 
   // Derotation and demapper

@@ -43,6 +43,15 @@ struct Config {
   // Gain stage and level loop ahead of the estimator, from release 1.3
   bool level_control = false;
 
+  // Level rules after release 1.3, off unless asked for. The drift history
+  // takes only block sums whose whole window the loop scaled out of fast
+  // mode, a slow block whose error reaches fast_on_error (log units, 0 for
+  // never) puts the loop back in fast mode, and no candidate arms on an
+  // entry scaled in fast mode.
+  bool history_after_fast = false;
+  int fast_on_error = 0;
+  bool arm_after_fast = false;
+
   static Config for_variant(bool qam16, int revision = kCurrentRevision) {
     Config config;
     config.qam16 = qam16;

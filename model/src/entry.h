@@ -11,6 +11,7 @@ struct PacerEntry {
   int i = 0;
   int q = 0;
   int channel_phase = 0;  // known to the statistics runs only
+  bool fast = false;      // scaled while the level loop was in fast mode
 };
 
 struct EstimatorOutput {

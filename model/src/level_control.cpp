@@ -106,6 +106,11 @@ bool LevelControl::apply(int64_t index, PacerEntry &entry) {
     next_code_ = clamp_code(code_ + step_of(last_error_, fast));
   has_next_ = true;
   if (fast_blocks_ > 0) --fast_blocks_;
+
+  // Acquire again in fast mode after a large level change
+  const bool looping = !registers_.manual && !registers_.freeze;
+  if (fast_on_error_ > 0 && looping && !fast && std::abs(last_error_) >= fast_on_error_)
+    fast_blocks_ = kFastBlocks;
   ++blocks_;
   position_ = 0;
   sum_ = 0;

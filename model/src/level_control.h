@@ -35,6 +35,9 @@ class LevelControl {
   // Start code of the next reset (GAIN_START)
   void set_gain_start(int code) { gain_start_ = clamp_code(code); }
 
+  // Go back to fast mode after a slow block whose error reaches limit, 0 for never
+  void set_fast_on_error(int limit) { fast_on_error_ = limit; }
+
   // Register values used by the block ends of entry index and later
   void set_registers_from(int64_t index, const LevelRegisters &registers);
   void set_registers(const LevelRegisters &registers) { registers_ = registers; pending_registers_.clear(); }
@@ -67,6 +70,7 @@ class LevelControl {
 
   bool qam16_;
   int gain_start_ = 0;
+  int fast_on_error_ = 0;
   LevelRegisters registers_;
   std::deque<RegisterChange> pending_registers_;
   int code_ = 0;

@@ -38,6 +38,7 @@ void SlipDetector::reset() {
   drift_waiting_value_ = 0;
   refused_count_ = 0;
   final_count_ = 0;
+  settled_ = 0;
 }
 
 namespace {
@@ -103,7 +104,7 @@ void SlipDetector::exact_sums(int64_t k, uint32_t &a, uint32_t &b) const {
   }
 }
 
-SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint32_t phase) {
+SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint32_t phase, bool fast) {
   const int n = config_.half_window;
   const uint32_t quadrant = kQuadrant;
   const bool drift_rule = config_.revision >= 2;
@@ -151,6 +152,7 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
     }
   }
   fill_ = std::min(fill_ + 1, window_);
+  settled_ = fast ? 0 : std::min(settled_ + 1, window_);
 
   // Correct entries unwrapped before a pending kd
   uint32_t stored = phase;
@@ -181,7 +183,7 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
   } else if (fill_ < window_ || (drift_rule && !drift_valid_)) {
     armed_ = false;
   } else if (!armed_) {
-    if (difference > threshold || -difference > threshold) {
+    if ((difference > threshold || -difference > threshold) && !(config_.arm_after_fast && fast)) {
       armed_ = true;
       sgn_ = difference > 0 ? 1 : -1;
       best_ = sgn_ * difference;
@@ -216,7 +218,7 @@ SlipDetector::Result SlipDetector::process(int64_t k, bool erased, bool up, uint
         push_history(young.sum);
       }
     }
-    young.valid = fill_ == window_;
+    young.valid = fill_ == window_ && (!config_.history_after_fast || settled_ == window_);
     young.block = block;
     young.sum = block_sum;
   }

@@ -41,7 +41,7 @@ class SlipDetector {
   // Quadrants to subtract from the unwrap state at entry k
   int correction_at(int64_t k) const;
 
-  Result process(int64_t k, bool erased, bool up, uint32_t phase);
+  Result process(int64_t k, bool erased, bool up, uint32_t phase, bool fast = false);
 
   uint32_t sum_a() const { return sum_a_; }
   uint32_t sum_b() const { return sum_b_; }
@@ -108,6 +108,7 @@ class SlipDetector {
   int32_t drift_waiting_value_ = 0;
   uint64_t refused_count_ = 0;
   uint64_t final_count_ = 0;
+  int settled_ = 0;  // entries since the last one scaled in fast mode, up to W
 
   std::vector<Decision> pending_;
   std::deque<int64_t> live_kd_;

@@ -1928,6 +1928,96 @@ void test_level_loop() {
         (long long)fast_length, (long long)slow_length);
 }
 
+// First entry at which the drift term is valid, with the loop in fast mode
+// for the first fast_entries entries and a quadrant step at step_at (or none)
+int64_t first_drift_entry(const Config &config, int64_t fast_entries, int64_t step_at) {
+  SlipDetector detector(config);
+  const int64_t n = config.half_window;
+  for (int64_t k = 0; k < 24 * n; ++k) {
+    uint32_t phase = step_at >= 0 && k >= step_at ? uint32_t(kQuadrant) : 0u;
+    detector.process(k, false, true, phase, k < fast_entries);
+    if (detector.drift_valid()) return k;
+  }
+  return -1;
+}
+
+void test_level_rules() {
+  // Drift term after a reset, fast mode over the first 4,096 entries
+  const int64_t fast_entries = LevelControl::kFastBlocks * LevelControl::kFastBlock;
+  for (int variant = 0; variant < 2; ++variant) {
+    const bool qam16 = variant == 1;
+    Config config = Config::for_variant(qam16);
+    const int64_t n = config.half_window;
+
+    // Delay the term by N for a refused sum, as release 1.3 does
+    const int64_t early_step = n + n / 4;
+    int64_t plain = first_drift_entry(config, fast_entries, -1);
+    int64_t refused = first_drift_entry(config, fast_entries, early_step);
+    CHECK(plain == 13 * n + 16 && refused == 14 * n + 16, "%s release 1.3: P valid from %lld and %lld",
+          qam16 ? "16QAM" : "QPSK", (long long)plain, (long long)refused);
+
+    // Take sums only from windows scaled out of fast mode, so the step never counts
+    config.history_after_fast = true;
+    const int64_t first_block = (fast_entries + n + n - 1) / n;
+    const int64_t expected = (first_block + 12) * n + 16;
+    int64_t settled = first_drift_entry(config, fast_entries, -1);
+    int64_t stepped = first_drift_entry(config, fast_entries, early_step);
+    std::printf("    %s: P valid from %lld (%lld with a step at %lld), %lld with the history after fast mode\n",
+                qam16 ? "16QAM" : "QPSK", (long long)plain, (long long)refused, (long long)early_step,
+                (long long)settled);
+    CHECK(settled == expected && stepped == expected, "%s history after fast mode: P valid from %lld and %lld, expected %lld",
+          qam16 ? "16QAM" : "QPSK", (long long)settled, (long long)stepped, (long long)expected);
+  }
+
+  // Carry the fast flag with the entry through the estimator
+  Config config = Config::for_variant(true);
+  config.history_after_fast = true;
+  CarrierPipeline pipeline(config, 80);
+  Channel channel(true, 0, 7);
+  int64_t valid_from = -1;
+  for (int64_t entry = 0; entry < 20 * config.half_window && valid_from < 0; ++entry) {
+    const ChannelSymbol &symbol = channel.next();
+    pipeline.push(false, true, symbol.i, symbol.q);
+    if (pipeline.est_valid() && pipeline.detector().drift_valid()) valid_from = pipeline.estimate().index;
+  }
+  CHECK(valid_from == 17 * config.half_window + 16, "pipeline: P valid from %lld, expected 17N + 16",
+        (long long)valid_from);
+
+  // Go back to fast mode after a slow block 4 dB low, not after one 1 dB low
+  const int amplitudes[3] = {40, 57, 40};
+  const int limits[3] = {32, 32, 0};
+  const bool refast[3] = {true, false, false};
+  for (int item = 0; item < 3; ++item) {
+    LevelControl level(false);
+    level.set_fast_on_error(limits[item]);
+    int64_t index = 0;
+    level_codes(level, 64, LevelControl::kFastBlocks + 40, index);
+    bool slow = !level.fast();
+    level_codes(level, amplitudes[item], 3, index);
+    std::printf("    amplitude 64 to %d, limit %d: fast mode %s\n", amplitudes[item], limits[item],
+                level.fast() ? "again" : "not again");
+    CHECK(slow && level.fast() == refast[item], "amplitude %d, limit %d: fast %d", amplitudes[item], limits[item],
+          level.fast());
+  }
+
+  // Hold arming on entries scaled in fast mode
+  for (int hold = 0; hold < 2; ++hold) {
+    Config held = Config::for_variant(true);
+    held.arm_after_fast = hold == 1;
+    SlipDetector detector(held);
+    const int64_t n = held.half_window;
+    int decisions = 0;
+    int64_t corrected = 0;
+    for (int64_t k = 0; k < 20 * n; ++k) {
+      corrected += detector.correction_at(k);
+      int64_t phase = (k >= 15 * n ? kQuadrant : 0) - corrected * kQuadrant;
+      bool fast = k >= 15 * n - 64 && k < 17 * n;
+      decisions += detector.process(k, false, true, uint32_t(phase), fast).decision;
+    }
+    CHECK(decisions == 1 - hold, "arming %s in fast mode: %d decisions", hold ? "held" : "allowed", decisions);
+  }
+}
+
 void test_level_registers() {
   // Freeze and manual from an entry, start code after a reset
   LevelControl level(false);
@@ -2176,6 +2266,7 @@ int main() {
       {"level control arithmetic", test_level_arithmetic},
       {"level loop, hold and fast mode", test_level_loop},
       {"level registers from an entry", test_level_registers},
+      {"level rules after release 1.3", test_level_rules},
       {"channel level steps and ramp", test_channel_level_steps},
       {"demapper error magnitude and square", test_error_magnitude},
       {"link quality block words", test_link_quality_block},
