@@ -1694,6 +1694,15 @@ int command_level(const Options &options) {
                 "%lld worst (%.1f us), final gain plus level within %.3f dB, gain rms about it %.3f dB\n",
                 qam16 ? "qam16" : "qpsk", point_index, kinds[kind], count, tolerance / 256.0, mean / count,
                 (long long)worst, double(worst) / 80.0, worst_error, spread);
+
+    // Give the spread of the settling times as well as the worst
+    std::vector<int64_t> times;
+    for (size_t e = 0; e < settled.size(); ++e)
+      if ((e == 0 ? 0 : (settled[e].fade ? 2 : 1)) == kind) times.push_back(settled[e].entries);
+    std::sort(times.begin(), times.end());
+    auto percentile = [&](double p) { return double(times[size_t(p * double(times.size() - 1) + 0.5)]) / 80.0; };
+    std::printf("  %s: settling time median %.1f us, 90%% %.1f us, 99%% %.1f us\n", kinds[kind], percentile(0.5),
+                percentile(0.9), percentile(0.99));
   }
   return 0;
 }
