@@ -1983,8 +1983,8 @@ void test_level_rules() {
   CHECK(valid_from == 17 * config.half_window + 16, "pipeline: P valid from %lld, expected 17N + 16",
         (long long)valid_from);
 
-  // Go back to fast mode after a slow block 4 dB low, not after one 1 dB low
-  const int amplitudes[3] = {40, 57, 40};
+  // Go back to fast mode after a slow block 1.8 dB low, not after one 1 dB low
+  const int amplitudes[3] = {52, 57, 40};
   const int limits[3] = {32, 32, 0};
   const bool refast[3] = {true, false, false};
   for (int item = 0; item < 3; ++item) {
