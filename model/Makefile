@@ -12,7 +12,7 @@ HEADERS := $(wildcard $(MODEL_DIR)/include/*.h $(MODEL_DIR)/src/*.h)
 
 .PHONY: all test clean
 
-all: $(BUILD)/libdemod_model.a $(BUILD)/libdemod_model.so $(BUILD)/demod_model $(BUILD)/unit_tests
+all: $(BUILD)/libdemod_model.a $(BUILD)/libdemod_model.so $(BUILD)/demod_model $(BUILD)/long_replay $(BUILD)/unit_tests
 
 $(BUILD)/obj/%.o: $(MODEL_DIR)/src/%.cpp $(HEADERS)
 	@mkdir -p $(dir $@)
@@ -27,6 +27,9 @@ $(BUILD)/libdemod_model.so: $(LIBRARY_OBJECTS)
 
 $(BUILD)/demod_model: $(MODEL_DIR)/cli/demod_model.cpp $(BUILD)/libdemod_model.a $(HEADERS)
 	$(CXX) $(CXXFLAGS) $(INCLUDES) $< $(BUILD)/libdemod_model.a -pthread -o $@
+
+$(BUILD)/long_replay: $(MODEL_DIR)/cli/long_replay.cpp $(BUILD)/libdemod_model.a $(HEADERS)
+	$(CXX) $(CXXFLAGS) $(INCLUDES) $< $(BUILD)/libdemod_model.a -o $@
 
 $(BUILD)/unit_tests: $(MODEL_DIR)/tests/unit_tests.cpp $(BUILD)/libdemod_model.a $(HEADERS)
 	$(CXX) $(CXXFLAGS) $(INCLUDES) $< $(BUILD)/libdemod_model.a -o $@
