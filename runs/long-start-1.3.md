@@ -127,6 +127,22 @@ demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --
 The longer blind zone takes in 6 more slips. The bars and the localization
 are unchanged, and the refusals at the lower edge fall by 69.
 
+The rule also acts after every return, where the loop acquires in fast mode
+again and P is held. Two runs with erasure bursts up to 475 entries and a
+drop after every fourth slip, at +10 kHz, show no loss from it.
+
+```
+demod_model stats --variant qam16 --point 3 --mode inject --slips 10000 --chunks 50 --threads 3 --seed 1 --offset 1.25e-4 --erasures --burst-longest 475 --declare-after 78 [--history-after-fast]
+demod_model stats --variant qam16 --point 3 --mode false --symbols 300000000 --chunks 6 --threads 3 --seed 1 --offset 1.25e-4 --erasures --burst-longest 475 --declare-after 78 [--history-after-fast]
+```
+
+| Run, +10 kHz, with drops | b5bca01 | This change, history after fast mode |
+|---|---|---|
+| Injected, localized and corrected | 9,880 of 9,905 (99.7476%) | 9,884 of 9,900 (99.8384%) |
+| Missed, wrong sign, far, extra | 21, 2, 1, 3 | 14, 1, 1, 1 |
+| Final block sums taken | 58,722 | 48,090 |
+| False in 3x10^8, 1,144 drops | 1 (89 decisions, 111 natural, 70 corrected) | 1 (89 decisions, 111 natural, 71 corrected) |
+
 ## Cause 2: the 16QAM estimator slips after a level step
 
 After a step the slow loop follows at 0.1 dB per block of 128 entries at
@@ -274,10 +290,11 @@ level by 4 dB and passed with the limit doubled, so it now steps by 1.8 dB.
 - The replay is not the testbench's stream. Channel seeds, stalls, the drop
   of carriers 2 and 3, the clock drift and the exact lock time (1,400 entries
   here) differ, so its rates are those of the replay.
-- The history rule ran only the injected run at 0 dB and 0 Hz and the
-  false-slip run at -8 dB and 0 Hz. The edges at +-10 kHz, the ramp, the
-  1 dB steps, the fades, the drops and returns (the rule acts after every
-  return too) and QPSK were not run with it.
+- The history rule ran only the injected run at 0 dB and 0 Hz, the
+  false-slip run at -8 dB and 0 Hz, and the two runs with drops at +10 kHz.
+  The false-slip run with drops holds 3x10^8 symbols, too few to judge the
+  bar. The level edges at +-10 kHz, the ramp, the 1 dB steps, the fades of
+  the level statistics and QPSK were not run with it.
 - The fast-mode rule and the arming hold were not run through any
   statistics. The fast-mode rule with the history rule extends the blind
   zone when a step of 1.5 dB or more falls inside it (drift term late in 10
