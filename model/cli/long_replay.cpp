@@ -72,8 +72,7 @@ struct Tally {
   std::vector<long long> natural_after_down;  // entries after a step down
 };
 
-// Entry at which the drift term becomes valid when no sum is refused, from
-// the block ends of the specification's blind zone, and the test's first slip
+// Drift term entry of the blind zone when no sum is refused
 long long nominal_drift_entry(const Settings &settings) {
   const long long n = settings.config.half_window;
   long long first_window = settings.restart + 2 * n - 1;
@@ -297,6 +296,12 @@ int main(int argc, char **argv) {
     bool valued = n + 1 < argc && std::string(argv[n + 1]).rfind("--", 0) != 0;
     options.values[word.substr(2)] = valued ? argv[++n] : "1";
   }
+  const std::vector<std::string> known = {"variant", "point", "offset", "history-after-fast", "fast-on-error",
+                                          "arm-after-fast", "carrier", "gain-db", "step-db", "step-period",
+                                          "step-phase", "restart", "first-ks", "rounds", "round-gap", "trace",
+                                          "first-seed", "seeds", "phases"};
+  for (const auto &item : options.values)
+    if (std::find(known.begin(), known.end(), item.first) == known.end()) fail("unknown option --" + item.first);
 
   // Carrier and rule settings
   Settings settings;
