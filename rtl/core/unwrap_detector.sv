@@ -381,14 +381,24 @@ module unwrap_detector import demod_pkg::*; (
   logic armed, sgn;
   logic last_accepted;
   logic signed [1:0] last_decision;
-  logic [N_BITS-1:0] remaining;
-  logic signed [N_BITS+1:0] k1_now, last_k1;
+  logic [N_BITS-1:0] remaining, remaining_count;
+  logic taken;
+  logic signed [N_BITS+1:0] k1_now, last_k1, negative_now, count_negative;
   corr_t entering_plain, entering_decided, entering_prev, entering_full;
   corr_t middle_plain, middle_decided, middle_prev, middle_full;
   corr_t combined_plain, combined_decided, combined_prev, combined_full;
 
+  // Count down from the best candidate. A new best candidate loads the
+  // count one cycle late, through the flag taken, so that the decision
+  // drives one flop and not the whole count. The flag selects N - 2 here
+  // until the count holds it, so every reader sees what a direct load gives.
+  // The negated count is kept beside it, so that no carry chain comes
+  // ahead of the two that form the decided step.
+  assign remaining = taken ? N_BITS'(N - 2) : remaining_count;
+  assign negative_now = taken ? -(N_BITS+2)'(N - 2) : count_negative;
+
   // Take the adjustment of a decision at the entry now deciding as K1 * Q
-  assign k1_now = sgn ? (N_BITS+2)'(remaining) : -(N_BITS+2)'(remaining);
+  assign k1_now = sgn ? (N_BITS+2)'(remaining) : negative_now;
 
   assign entering_full = last_accepted ? entering_decided : entering_plain;
   assign middle_full = last_accepted ? middle_decided : middle_plain;
@@ -467,6 +477,7 @@ module unwrap_detector import demod_pkg::*; (
   logic [FILL_BITS-1:0] fill;
   logic declared_run, declared, restart;
   logic c2_full, c2_window_full, c2_declared;
+  logic ready, ready_room, ending, ending_room;
 
   assign declared = !c1_up || (declared_run && c1_erased);
   assign restart = declared || declared_run;
@@ -492,13 +503,31 @@ module unwrap_detector import demod_pkg::*; (
   // A decision there needs none at the entry before, so the count after
   // that entry is final here.
   logic [$clog2(SLOTS+1)-1:0] live_count, live_after;
-  logic c2_room, expiring;
+  logic expiring;
 
   assign expiring = expire_hit != '0;
   assign live_after = c2_valid ? live_count - ($bits(live_count))'(expiring) + ($bits(live_count))'(last_accepted)
                                : live_count;
 
-  always_ff @(posedge clk) c2_room <= live_after != ($bits(live_count))'(SLOTS) || c1_expire != '0;
+  // Gate the decision by the entry's own flags a cycle ahead, so that only
+  // the sums and the detector state are left for the decision cycle
+  logic room_next, full_next;
+
+  assign room_next = live_after != ($bits(live_count))'(SLOTS) || c1_expire != '0;
+  assign full_next = !restart && fill >= FILL_BITS'(WINDOW - 1) && c1_drift_valid;
+
+  always_ff @(posedge clk) begin
+    ready <= c1_valid && full_next;
+    ready_room <= c1_valid && full_next && room_next;
+    ending <= c1_valid && declared;
+    ending_room <= c1_valid && declared && room_next;
+    if (rst) begin
+      ready <= 1'b0;
+      ready_room <= 1'b0;
+      ending <= 1'b0;
+      ending_room <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Decision
@@ -521,20 +550,35 @@ module unwrap_detector import demod_pkg::*; (
   // inputs choose, after the carry chains. Only the whole quadrants differ
   // with a decision, so the low bits enter the idle sum at once.
   logic drift_apply, drift_drop;
-  logic signed [31:0] idle_step, armed_step;
-  logic signed [32:0] idle_sum, armed_sum, idle_upper, idle_lower, armed_upper, armed_lower, margin_next;
-  logic idle_wrapped, armed_wrapped;
+  logic signed [31:0] plain_step, decided_step, armed_step;
+  logic signed [32:0] plain_sum, plain_upper, plain_lower, decided_sum, decided_upper, decided_lower;
+  logic signed [31:0] idle_sum;
+  logic signed [32:0] armed_sum, idle_upper, idle_lower, armed_upper, armed_lower, margin_next;
+  logic plain_wrapped, decided_wrapped, armed_wrapped;
 
   assign drift_apply = c2_valid && c2_apply && !armed;
   assign drift_drop = c2_valid && c2_apply && armed;
 
-  assign idle_step = {last_accepted ? c2_step_decided_drift : c2_step_drift[31:12], c2_step_drift[11:0]};
+  // Form the idle sums after no decision and after one at the entry before.
+  // The decision of the entry before selects after the carry chains,
+  // because it is the last flag of the recursion and fans out widely.
+  assign plain_step = c2_step_drift;
+  assign decided_step = {c2_step_decided_drift, c2_step_drift[11:0]};
   assign armed_step = c2_step;
 
-  assign idle_sum = 33'(window_sum) + 33'(idle_step);
-  assign idle_wrapped = idle_sum[32] != idle_sum[31];
-  assign idle_upper = (upper + 33'(idle_step)) ^ {idle_wrapped, 32'd0};
-  assign idle_lower = (lower + 33'(idle_step)) ^ {idle_wrapped, 32'd0};
+  assign plain_sum = 33'(window_sum) + 33'(plain_step);
+  assign plain_wrapped = plain_sum[32] != plain_sum[31];
+  assign plain_upper = (upper + 33'(plain_step)) ^ {plain_wrapped, 32'd0};
+  assign plain_lower = (lower + 33'(plain_step)) ^ {plain_wrapped, 32'd0};
+
+  assign decided_sum = 33'(window_sum) + 33'(decided_step);
+  assign decided_wrapped = decided_sum[32] != decided_sum[31];
+  assign decided_upper = (upper + 33'(decided_step)) ^ {decided_wrapped, 32'd0};
+  assign decided_lower = (lower + 33'(decided_step)) ^ {decided_wrapped, 32'd0};
+
+  assign idle_sum = last_accepted ? decided_sum[31:0] : plain_sum[31:0];
+  assign idle_upper = last_accepted ? decided_upper : plain_upper;
+  assign idle_lower = last_accepted ? decided_lower : plain_lower;
 
   assign armed_sum = 33'(window_sum) + 33'(armed_step);
   assign armed_wrapped = armed_sum[32] != armed_sum[31];
@@ -543,24 +587,22 @@ module unwrap_detector import demod_pkg::*; (
   assign margin_kept = (margin + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
   assign margin_restarted = ((sgn ? 33'sd0 : -33'sd1) + 33'(armed_step)) ^ {armed_wrapped, 32'd0};
   assign margin_next = margin_fresh ? margin_restarted : margin_kept;
-  assign difference = armed ? armed_sum[31:0] : idle_sum[31:0];
+  assign difference = armed ? armed_sum[31:0] : idle_sum;
 
-  logic [INDEX_WIDTH-1:0] best_c;
-  logic ready, above, below, beyond, settled;
+  logic above, below, beyond, settled;
   logic decide, accept, arm_now, best_now;
 
-  assign ready = c2_valid && c2_full;
   assign above = !idle_upper[32];
   assign below = idle_lower[32];
   assign settled = sgn ? !armed_lower[32] : armed_upper[32];
   assign beyond = margin_next[32] ^ !sgn;
   assign arm_now = ready && !armed && (above || below);
   assign best_now = ready && armed && beyond;
-  assign decide = c2_valid && armed && ((c2_full && settled) || c2_declared);
+  assign decide = armed && ((ready && settled) || ending);
 
   // Refuse the decision at the live span limit. The count takes a decision
   // one entry late, which is safe because two decisions are never adjacent.
-  assign accept = decide && c2_room;
+  assign accept = armed && ((ready_room && settled) || ending_room);
 
   // Step the correction sums by this entry's events. A decision reaches the
   // older half window at once when its best candidate is at least N - 1
@@ -611,23 +653,29 @@ module unwrap_detector import demod_pkg::*; (
       middle_decided <= middle_full + event_middle_decided;
       combined_decided <= combined_full + event_combined_decided;
       live_count <= live_count - ($bits(live_count))'(expiring) + ($bits(live_count))'(last_accepted);
+      // Load a queued sign at its count without waiting for the decision.
+      // A decision queued further up was taken at the same count and sign,
+      // and a sign with no decision is never read.
       for (int n = 0; n < SOON; n++) begin
         soon_valid[n] <= (n < SOON - 1 && soon_valid[n+1]) || (accept && remaining == N_BITS'(n + 1));
-        soon_sign[n] <= accept && remaining == N_BITS'(n + 1) ? sgn : (n < SOON - 1 ? soon_sign[n+1] : 1'b0);
+        soon_sign[n] <= remaining == N_BITS'(n + 1) ? sgn : (n < SOON - 1 ? soon_sign[n+1] : 1'b0);
       end
 
       // Step the state machine
       margin_fresh <= arm_now || best_now;
       if (arm_now) sgn <= below;
-      if (arm_now || best_now) begin
-        best_c <= c2_index - INDEX_WIDTH'(N - 1);
-        remaining <= N_BITS'(N - 2);
-      end else if (remaining != '0) begin
-        remaining <= remaining - 1'b1;
+      if (remaining != '0) begin
+        remaining_count <= remaining - 1'b1;
+        count_negative <= negative_now + 1'b1;
       end
       if (!c2_full || (armed && settled)) armed <= 1'b0;
       if (arm_now) armed <= 1'b1;
     end
+    if (!c2_valid) begin
+      remaining_count <= remaining;
+      count_negative <= negative_now;
+    end
+    taken <= c2_valid && (arm_now || best_now);
     if (rst) begin
       window_sum <= '0;
       upper <= -33'(THRESHOLD) - 33'sd1;
@@ -650,7 +698,9 @@ module unwrap_detector import demod_pkg::*; (
       armed <= 1'b0;
       sgn <= 1'b0;
       margin_fresh <= 1'b0;
-      remaining <= '0;
+      remaining_count <= '0;
+      count_negative <= '0;
+      taken <= 1'b0;
     end
   end
 
@@ -700,7 +750,23 @@ module unwrap_detector import demod_pkg::*; (
   // Span record
 
   logic d_valid, d_sign, d_overflow;
-  logic [INDEX_WIDTH-1:0] d_trigger, d_best_c;
+  logic [INDEX_WIDTH-1:0] d_trigger, d_best_c, best_c, best_kept;
+
+  // Take a new best candidate one cycle after the decision stage finds it,
+  // from the index of that entry, which d_trigger then holds. The flag is a
+  // copy of taken kept apart, because the count and K1 read taken ahead
+  // of two carry chains and must not share its fanout to this index. It
+  // leaves out c2_valid, which ready implies, so that synthesis does not
+  // merge the two flops.
+  logic best_taken;
+
+  assign best_c = best_taken ? d_trigger - INDEX_WIDTH'(N - 1) : best_kept;
+
+  always_ff @(posedge clk) begin
+    best_taken <= arm_now || best_now;
+    best_kept <= best_c;
+    if (rst) best_taken <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     d_valid <= accept;
@@ -767,6 +833,21 @@ module unwrap_detector import demod_pkg::*; (
   // Check the span slots
   always_ff @(posedge clk)
     if (!rst && accept) assert (!slot_live[new_slot] || expire_hit[new_slot]) else $error("span slots overflow");
+
+  // Check the queued signs against a queue loaded only by decisions
+  logic [SOON-1:0] queued_sign;
+
+  always_ff @(posedge clk)
+    if (c2_valid)
+      for (int n = 0; n < SOON; n++)
+        queued_sign[n] <= accept && remaining == N_BITS'(n + 1) ? sgn : (n < SOON - 1 ? queued_sign[n+1] : 1'b0);
+
+  always_ff @(posedge clk)
+    if (!rst) assert ((soon_valid & (soon_sign ^ queued_sign)) == '0) else $error("queued sign differs");
+
+  // Check the negated count
+  always_ff @(posedge clk)
+    if (!rst) assert (count_negative == -(N_BITS+2)'(remaining_count)) else $error("negated count differs");
 `endif
 
 endmodule
