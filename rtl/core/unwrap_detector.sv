@@ -848,6 +848,45 @@ module unwrap_detector import demod_pkg::*; (
   // Check the negated count
   always_ff @(posedge clk)
     if (!rst) assert (count_negative == -(N_BITS+2)'(remaining_count)) else $error("negated count differs");
+
+  // Load the count and the best candidate directly, as reference
+  logic [N_BITS-1:0] remaining_direct;
+  logic [INDEX_WIDTH-1:0] best_direct;
+  logic best_loaded;
+
+  always_ff @(posedge clk) begin
+    if (c2_valid) begin
+      if (arm_now || best_now) begin
+        remaining_direct <= N_BITS'(N - 2);
+        best_direct <= c2_index - INDEX_WIDTH'(N - 1);
+        best_loaded <= 1'b1;
+      end else if (remaining_direct != '0) begin
+        remaining_direct <= remaining_direct - 1'b1;
+      end
+    end
+    if (rst) begin
+      remaining_direct <= '0;
+      best_loaded <= 1'b0;
+    end
+  end
+
+  // Check the forwarded count and best candidate
+  always_ff @(posedge clk)
+    if (!rst) assert (remaining == remaining_direct) else $error("forwarded count differs");
+
+  always_ff @(posedge clk)
+    if (!rst && best_loaded) assert (best_c == best_direct) else $error("forwarded best candidate differs");
+
+  // Check the decision gates against the entry's flags in its own cycle
+  logic room_direct;
+
+  always_ff @(posedge clk) room_direct <= room_next;
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (ready == (c2_valid && c2_full) && ending == (c2_valid && c2_declared)
+              && ready_room == (ready && room_direct) && ending_room == (ending && room_direct))
+      else $error("decision gates differ");
 `endif
 
 endmodule
