@@ -100,7 +100,7 @@ to the present main. The records name their runs.
 | Injected and false slips at all 7 points, 0 and +-10 kHz, revision 1.3 | injected bar met everywhere (qam16-noisy 9,891 to 9,893 of about 9,905 judged); false slips QPSK 0, qam16-noisy 0, 1 and 1 in 10^9; seed 2 at both noisiest points met | runs/model-stats-1.3-detector.md |
 | RR-8: no point more than 2 of 10,000 below release 1.1 | met at 6 points; missed at qam16-noisy (3.1 to 4.1 more) | runs/model-stats-1.3-detector.md |
 | 16QAM carrier pipeline at 120 MHz out of context | 129.8 MHz worst of three seeds (105.4 before) | runs/timing-carrier-pipeline-1.3.md |
-| New and changed units at 120 MHz out of context | level_control 156.9 (16QAM), link_quality 200.0, carrier_registers 350.9, derotate_demap 124.7 MHz worst; unwrap_detector missed (116.8 QPSK, 114.1 16QAM on one seed each) | runs/ooc-core-units.md |
+| New and changed units at 120 MHz out of context | level_control 156.9 (16QAM), link_quality 200.0, carrier_registers 350.9, derotate_demap 124.7 MHz worst. unwrap_detector with the retimed decision stage 136.0 (QPSK) and 136.5 MHz (16QAM) worst. carrier_pipeline missed on QPSK seed 2 (119.3 MHz, in the demapper), 124.4 MHz worst in 16QAM | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
 | Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught | runs/unit-benches-1.3.md |
 | Top-level tests of the window and the level control | core_window clean on both images (1,287,318 checks); the six level and readout tests clean on both images once the readout took the detector's entries at the stage of its drift update; planted faults caught (all on QPSK, 3 of 7 run on 16QAM) | runs/top-level-1.3.md |
 | Long runs with level errors, a level step and the 475-entry pattern | 14 of 27 clean before the settling measure was fixed, no LLR lost or wrong; open | runs/long-sim-1.3.md |
@@ -274,15 +274,15 @@ with its reason.
    chunk is refused from the history and the second then falls in the
    longer zone. Counted as misses, the points localize 9,891 to 9,906 of
    10,000 (specification, section Drift term).
-9. **Slip detector out of context.** The 16QAM carrier pipeline now meets
-   120 MHz (129.8 MHz worst), but unwrap_detector with the release 1.3
-   drift-term rules reaches 116.8 MHz (QPSK, seed 2) and 114.1 MHz (16QAM,
-   seed 3) against 120, on routing-limited decision paths that release 1.2
-   also had. A restart of the margin after its carry chain helped one seed;
-   a retimed decision met 120 MHz on every seed but changed top-level
-   results that the unit bench did not see, and was taken back
-   (runs/timing-detector-1.3.md). The demapper with its error square
-   keeps 4% margin (124.7 MHz).
+9. **Carrier pipeline out of context.** With its decision stage retimed,
+   unwrap_detector meets 120 MHz on every seed (136.0 MHz QPSK, 136.5 MHz
+   16QAM worst). The QPSK carrier pipeline misses on seed 2 at 119.3 MHz,
+   in the first adder rows of the demapper's error square, which met there
+   by 0.02 MHz before the change and limits 11 of the 12 pipeline runs.
+   Splitting those rows over one more stage was not tried. An earlier
+   retimed stage was taken back after top-level failures, which came from
+   the gain stage of its base commit and not from the detector
+   (runs/timing-detector-1.3.md).
 10. **Receive capture not timed by nextpnr.** nextpnr-ecp5 0.11.1 gives the
    I/O buffers and the primary clock network no delay and times only
    placeholder arcs at the IDDRX1F, so flow/rx_capture_timing.py fails on

@@ -258,3 +258,35 @@ and 124.7 MHz. The worst path is now the first adder rows of a square
 (`error_i_7` to `low_i_8`, 8.00 ns of which 4.76 ns routing), which still
 meets 120 MHz on every seed but with a margin of 4%. Splitting the rows over
 one more stage would restore it, and was not done.
+
+## Retimed slip detector decision stage (release 1.3)
+
+The decision stage of `unwrap_detector` was retimed (runs/timing-detector-1.3.md),
+and the detector and the carrier pipeline that holds it were timed again
+in both variants, seeds 1 to 3 at 120 MHz. The rows before the change come
+from the same commands on commit b5bca01.
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc-detector -j 1 unwrap_detector
+bash flow/ooc/run_all_units.sh -b build/ooc-pipeline -j 2 carrier_pipeline
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| unwrap_detector, before | qpsk | 2,060 | 809 | 2,940 | 6 | 32 | 0 | 122.4 | 123.2 | 123.7 | 122.4 | met |
+| unwrap_detector | qpsk | 2,146 | 867 | 2,926 | 6 | 32 | 0 | 136.0 | 138.9 | 142.2 | 136.0 | met |
+| unwrap_detector, before | 16qam | 2,059 | 803 | 2,917 | 3 | 32 | 0 | 120.1 | 123.8 | 124.7 | 120.1 | met |
+| unwrap_detector | 16qam | 2,128 | 860 | 2,902 | 3 | 32 | 0 | 150.1 | 146.5 | 136.5 | 136.5 | met |
+| carrier_pipeline, before | qpsk | 3,734 | 1,647 | 5,537 | 14 | 52 | 10 | 126.5 | 120.0 | 124.5 | 120.0 | met |
+| carrier_pipeline | qpsk | 3,824 | 1,706 | 5,523 | 14 | 52 | 10 | 124.9 | 119.3 | 127.6 | 119.3 | MISSED, 119.3 MHz on seed 2 |
+| carrier_pipeline, before | 16qam | 3,979 | 2,312 | 7,776 | 16 | 52 | 24 | 127.1 | 125.1 | 121.7 | 121.7 | met |
+| carrier_pipeline | 16qam | 4,057 | 2,373 | 7,761 | 16 | 52 | 24 | 124.4 | 126.6 | 129.2 | 124.4 | met |
+
+The detector's worst paths are now the decision recursion itself (`taken`
+to `c2_step_decided_drift`, 7.35 ns, and `sgn` to `taken`, 7.33 ns). The
+QPSK carrier pipeline misses on seed 2 in the demapper's error square
+(`demapper.error_q_7` to `demapper.low_q_8`, 8.38 ns, 5.19 ns routing).
+It met on that seed by 0.02 MHz before. The demapper's error square limits
+11 of the 12 carrier pipeline runs. The other is 16QAM seed 2 after the
+change, limited by the detector at 126.6 MHz (`detector.c2_step_drift` to
+the enable of `detector.armed`, 7.90 ns).

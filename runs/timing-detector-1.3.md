@@ -1,158 +1,193 @@
 # Slip detector at 120 MHz out of context (release 1.3)
 
-With the release 1.3 drift term, `unwrap_detector` missed the 120 MHz unit
-target out of context on two of the three 16QAM seeds, and the QPSK
-`carrier_pipeline` missed it on seed 2. Both runs were made on commit
-1de9214 with the unit script and its usual settings:
+Every new or changed core unit must meet 120 MHz out of context on seeds 1
+to 3. With the release 1.3 drift-term rules `unwrap_detector` reached 116.8
+MHz (QPSK, seed 2) and 114.1 MHz (16QAM, seed 3), as recorded in "Slip
+statistics of the release 1.3 detector refinements", section RTL out of
+context. A retimed decision stage then met 120 MHz on every seed, but it was
+taken back because the top-level tests `offset_slips`, `fade_return`,
+`blind_zone` and `noisy_slips` failed with it. This record covers the third
+attempt. The same retimed stage was put on commit b5bca01, the top-level
+failure was traced to its real cause, and the unit and the carrier pipeline
+were timed again.
 
-```
-bash flow/ooc/run_all_units.sh -b build/before -j 3 unwrap_detector
-bash flow/ooc/run_all_units.sh -b build/before-pipeline -j 3 carrier_pipeline
-```
-
-Every worst path of the detector ended in its decision stage, four of six at
-the clock enable of `best_c`:
-
-```
-Info:   clk-to-q  0.40  0.40 Source window_sum_TRELLIS_FF_Q_20.Q
-Info:      logic  0.29  2.86 Source below_..._CCU2C_S0$CCU2_COMB1.F
-Info:      logic  0.18  4.82 Source margin_next_LUT4_Z_14.F
-Info:      logic  0.18  6.93 Source c2_full_LUT4_C_Z_LUT4_C.F
-Info:      logic  0.18  7.84 Source c2_full_LUT4_C_Z_LUT4_C_Z_LUT4_C.F
-Info:      setup  0.00  8.60 Source best_c_TRELLIS_FF_Q_8.CE
-Info: 2.43 ns logic, 6.17 ns routing
-ERROR: Max frequency for clock 'clk': 116.24 MHz (FAIL at 120.00 MHz)
-```
-
-## Cause
+## Decision stage
 
 The decision stage must decide every entry in the cycle it arrives, because
-a decision changes the step of the next entry. Its carry chains are short
-(about 1.5 ns), but four things stood around them.
+a decision changes the step of the next entry. On b5bca01 the worst path of
+every detector run still ended in this stage, three of six at the clock
+enable of `best_c` and three from the count `remaining` to the decided step
+(`c2_step_decided_drift`). The slowest was 16QAM seed 1:
 
-1. A new best candidate loaded the 32-bit `best_c` and the 11-bit count
-   `remaining` in the decision cycle. Their enable was built from the
-   comparison flags in two more LUT levels and then spread to more than 40
-   flops. The last two nets of the path above took 2.7 ns.
-2. The decision of the entry before (`last_accepted`) selected the idle step
-   ahead of three 33-bit carry chains. It drives 44 cell inputs, so on the
-   paths from it (QPSK seed 1 and 16QAM seed 3) the chains ended about 1.1
-   ns later than on the paths from the sums.
-3. The decision and the refusal at the live span limit combined `c2_valid`,
-   `c2_full`, `c2_declared` and `c2_room` with the comparison flags in the
-   decision cycle, which left more inputs to the LUTs after the chains
-   (16QAM seed 1, to `d_valid`).
-4. The decision also drove the load of the queued signs of the short queue,
-   which synthesis maps to their reset inputs (QPSK carrier pipeline seed 2,
-   `detector.c2_step` to `detector.soon_sign`, 8.80 ns).
+```
+Info:   clk-to-q  0.40  0.40 Source last_accepted_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.33 Source best_c_TRELLIS_FF_Q_7.CE
+Info: 2.30 ns logic, 6.02 ns routing
+Info: Max frequency for clock 'clk': 120.11 MHz (PASS at 120.00 MHz)
+```
 
-## Fix
+The change takes four things out of the decision cycle. The decision and
+the cycle of every entry are unchanged.
 
-Every cause was fixed in `unwrap_detector.sv`. The decision still happens
-in the same cycle for every entry, and no latency changes.
+1. A new best candidate sets a flag (`taken`, and its own copy
+   `best_taken`), and `best_c` and the count `remaining` are loaded one
+   cycle later. Until then the flag selects the new value, so every reader
+   sees what a direct load gives. `best_c` is formed from `d_trigger`, which
+   holds the deciding entry's index in that cycle. The negated count is kept
+   in a register of its own, so no carry chain comes ahead of the two adders
+   of the decided step.
+2. The idle sums are formed both without and with a decision at the entry
+   before, and `last_accepted` selects after the carry chains. This adds
+   three 33-bit adders.
+3. The gates of the decision (`ready`, `ending`, and both with the live
+   span check) are registered a cycle ahead from the entry's own flags.
+4. A queued sign of the short queue is loaded at its count whether or not a
+   decision is taken. A decision queued further up was taken at the same
+   count with the same sign, and a sign without a decision is never read.
 
-1. A new best candidate sets a flag, and `best_c` and the count are loaded
-   one cycle later. Until then the flag selects the new value, so every
-   reader sees what the old registers held. `best_c` is formed from
-   `d_trigger`, which holds the entry's index in that cycle. The count keeps
-   its negation in a register beside it, and `best_c` has its own copy of
-   the flag, so the step of the next entry has no carry chain and no large
-   fanout ahead of its two adders.
-2. The idle sums are formed for both steps, without and with a decision at
-   the entry before, and `last_accepted` selects after the carry chains.
-   This adds three 33-bit adders.
-3. The gates of the decision (`ready`, `ending`, and both with the room
-   check) are registered a cycle ahead from the entry's own flags.
-4. A queued sign is loaded at its count whether or not a decision is taken.
-   A decision queued further up was taken at the same count with the same
-   sign, because a new candidate reloads the count, and a sign with no
-   decision is never read.
+The patch of the four commits of that attempt (38c135e, e69122a, d6e12d5
+and 7772111) applied to b5bca01 without conflict. The
+readout's entry stage (`drift_entry_valid` from `c2_valid`), which b5bca01
+has and the earlier base did not, is untouched by it.
 
-Two simulation assertions check the new registers: the negated count
-against the count, and the queued signs against a queue loaded only by
-decisions.
+## Earlier top-level failure
+
+The failure was not caused by the retimed stage. The earlier runs were made
+on commit 1de9214, where the gain stage RTL did not yet have the fast
+blocks of 32 entries that the model's gain stage of revision 1.3 has. Those
+came to the RTL with commit d2c9b73, which b5bca01 contains. In fast mode
+the gain stage of 1de9214 therefore applies a new code at a different entry
+from the model, and an LLR behind it can differ by one step.
+
+Commit 1de9214 was built with only the level follower's index select written
+out for the four carriers, once with its own detector and once with the
+detector of d6e12d5. Both runs gave the same result as the earlier record,
+down to its first failing entry:
+
+```
+bash sim/run_top.sh -j 2 -i qpsk -b <build> offset_slips
+qpsk offset_slips: 804595 passed, 27700 failed (29 s)
+   125.530 us  FAIL  carrier 2 core output entry 1561: LLR 0ea up 1 slip 0 gap 0, model 0e9 1 0 0
+```
+
+A scratch trace in both builds logged every entry at the pipeline input,
+the estimator output and the unwrap output, every span and every core
+output of all four carriers. The two trace sets are identical line by line.
+With the gain stage of d2c9b73 in the same tree and the detector of d6e12d5
+the test passes:
+
+```
+qpsk offset_slips: 832295 passed, 0 failed (28 s)
+```
+
+Between the two gain stages the pipeline input of carrier 2 first differs
+at entry 1,564 after the core reset (I and Q of 4c and 2b with the gain
+stage of 1de9214, 4b and 2a with that of d2c9b73), and the unwrapped phase first differs at entry 1,533, because the
+estimator's window spans the changed entry. The earlier record also reported
+a clean run of 1de9214 in the same setup. That run was not reproduced here,
+and 1de9214 fails as shown above.
+
+Main's testbench takes the entry index of each carrier by a constant scope
+(commit ba3d712), so the top-level testbench builds without a change.
+
+## Assertions
+
+Every new register that forwards or delays a value is checked in
+simulation against a reference register that loads as the old code did.
+The slip path bench runs with `--assert`, and each check was seen to fail
+on a planted fault in a copy of `rtl/core` (`PIPELINE_CORE`), QPSK:
+
+| Check | Planted fault | Result |
+|---|---|---|
+| `forwarded count differs` | forwarded count N - 3 | stopped at 2,041,255 ns |
+| `forwarded count differs` | `taken` never set | stopped at 2,041,255 ns |
+| `forwarded best candidate differs` | forwarded candidate one entry late | stopped at 2,041,255 ns |
+| `forwarded best candidate differs` | `best_taken` never set | stopped at 2,041,255 ns |
+| `decision gates differ` | `ready` without `c1_valid` | stopped at 295,835 ns |
+| `decision gates differ` | `ready_room` without the span check | stopped at 5,247,815 ns |
+| `decision gates differ` | `ending` without `c1_valid` | stopped at 45 ns |
+| `decision gates differ` | `ending_room` without the span check | not caught, 25 of 25 passed |
+| `decision gates differ` | `ending_room` with the span check inverted | stopped at 964,535 ns |
+| `queued sign differs` | queued sign inverted | stopped at 7,156,755 ns |
+| `negated count differs` | negated count stepped by 2 | stopped at 2,041,265 ns |
+
+The bench never reaches a declared decision at the live span limit, so the
+plant that drops the span check from `ending_room` passes. The inverted plant
+shows that the check compares that flag.
 
 ## Result
 
 ```
-bash flow/ooc/run_all_units.sh -b build/after3 -j 3 unwrap_detector
-bash flow/ooc/run_all_units.sh -b build/after3-pipeline -j 3 carrier_pipeline
+bash flow/ooc/run_all_units.sh -b build/ooc-detector -j 1 unwrap_detector
+bash flow/ooc/run_all_units.sh -b build/ooc-pipeline -j 2 carrier_pipeline
 ```
+
+The figures before the change were made with the same commands on b5bca01.
 
 | Unit | Variant | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Worst | Limiting path on the worst seed |
 |---|---|---:|---:|---:|---:|---:|---:|---:|---|
-| unwrap_detector, before | QPSK | 2,056 | 809 | 2,938 | 123.4 | 128.2 | 130.6 | 123.4 | `last_accepted` to `best_c` |
-| unwrap_detector, after | QPSK | 2,166 | 867 | 2,924 | 138.8 | 150.9 | 129.1 | 129.1 | `sgn` to `taken` |
-| unwrap_detector, before | 16QAM | 2,045 | 803 | 2,915 | 120.7 | 116.2 | 117.6 | 116.2 | `window_sum` to `best_c` |
-| unwrap_detector, after | 16QAM | 2,143 | 860 | 2,900 | 143.8 | 138.5 | 143.5 | 138.5 | `taken` to `c2_step_decided_drift` |
-| carrier_pipeline, before | QPSK | 3,746 | 1,647 | 5,537 | 123.7 | 113.6 | 124.2 | 113.6 | `detector.c2_step` to `detector.soon_sign` |
-| carrier_pipeline, after | QPSK | 3,843 | 1,705 | 5,523 | 131.4 | 126.3 | 126.4 | 126.3 | `demapper.error_q_7` to `demapper.low_q_8` |
-| carrier_pipeline, before | 16QAM | 3,965 | 2,314 | 7,776 | 125.1 | 123.2 | 127.1 | 123.2 | `demapper.error_q_7` to `demapper.low_q_8` |
-| carrier_pipeline, after | 16QAM | 4,037 | 2,372 | 7,761 | 127.8 | 122.8 | 129.8 | 122.8 | `demapper.error_q_7` to `demapper.low_q_8` |
+| unwrap_detector, before | QPSK | 2,060 | 809 | 2,940 | 122.4 | 123.2 | 123.7 | 122.4 | `last_accepted` to `best_c`, 8.17 ns |
+| unwrap_detector, after | QPSK | 2,146 | 867 | 2,926 | 136.0 | 138.9 | 142.2 | 136.0 | `taken` to `c2_step_decided_drift`, 7.35 ns |
+| unwrap_detector, before | 16QAM | 2,059 | 803 | 2,917 | 120.1 | 123.8 | 124.7 | 120.1 | `last_accepted` to `best_c`, 8.33 ns |
+| unwrap_detector, after | 16QAM | 2,128 | 860 | 2,902 | 150.1 | 146.5 | 136.5 | 136.5 | `sgn` to `taken`, 7.33 ns |
+| carrier_pipeline, before | QPSK | 3,734 | 1,647 | 5,537 | 126.5 | 120.0 | 124.5 | 120.0 | `demapper.error_q_7` to `demapper.low_q_8`, 8.33 ns |
+| carrier_pipeline, after | QPSK | 3,824 | 1,706 | 5,523 | 124.9 | 119.3 | 127.6 | 119.3, missed | `demapper.error_q_7` to `demapper.low_q_8`, 8.38 ns |
+| carrier_pipeline, before | 16QAM | 3,979 | 2,312 | 7,776 | 127.1 | 125.1 | 121.7 | 121.7 | `demapper.error_q_7` to `demapper.low_q_8`, 8.21 ns |
+| carrier_pipeline, after | 16QAM | 4,057 | 2,373 | 7,761 | 124.4 | 126.6 | 129.2 | 124.4 | `demapper.error_i_7` to `demapper.low_i_8`, 8.04 ns |
 
-EBR, LUT RAM and multipliers are unchanged. Both units meet 120 MHz on
-every seed in both variants. The detector is the worst path of no carrier
-pipeline run, and all six are now limited by the first adder rows of the
-demapper's error square, as in the demapper's own run. The worst detector
-path left is the decision recursion itself (`sgn` through the margin's
-carry chain to the flag `taken`, 7.74 ns with 5.27 ns of routing).
+EBR, LUT RAM and multipliers are unchanged. The detector meets 120 MHz on
+every seed in both variants with 13% margin. Its worst path is now the
+decision recursion itself. On b5bca01 it met by 0.1 MHz (16QAM seed 1),
+and the figures of 116.8 and 114.1 MHz came from an earlier commit.
+
+The QPSK carrier pipeline misses on seed 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source demapper.error_q_7_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  8.38 Source demapper.low_q_8_TRELLIS_FF_Q_6.DI
+Info: 3.18 ns logic, 5.19 ns routing
+ERROR: Max frequency for clock 'clk': 119.35 MHz (FAIL at 120.00 MHz)
+```
+
+The path lies in the first adder rows of the demapper's error square.
+Before the change it met on the same seed by 0.02 MHz (8.33 ns). The error
+square limits 11 of the 12 carrier pipeline runs. The other is 16QAM seed 2
+after the change, limited by the detector at 126.6 MHz (`c2_step_drift` to
+the enable of `armed`, 7.90 ns).
 
 | Check | Command | Result |
 |---|---|---|
-| Slip path against the model | `sim/unit/pipeline/run.sh qpsk` | 21 passed, 0 failed |
-| Slip path against the model | `sim/unit/pipeline/run.sh 16qam` | 18 passed, 3 failed, the same as before the change |
-| Slip path, whole pipeline | `sim/unit/pipeline/run.sh qpsk\|16qam pipeline` | 5 and 0 passed of 21, the same as before the change |
-| Estimator against the model | `sim/unit/estimator/run.sh qpsk` and `16qam` | 197,185 and 236,318 passed, 0 failed, latency 25 and 20 cycles (the estimator is unchanged) |
+| Top-level tests | `bash sim/run_top.sh -j 4 -i both -b build/top-final offset_slips fade_return blind_zone noisy_slips noisy_natural_slip index_wrap` | 10 of 10 runs clean, 18,339,289 checks |
+| Slip path against the model | `sim/unit/pipeline/run.sh qpsk` and `16qam` | 25 of 25 each, logs identical to b5bca01's apart from run times |
+| Slip path, whole pipeline | `sim/unit/pipeline/run.sh qpsk pipeline` and `16qam pipeline` | 25 of 25 each |
+| Estimator against the model | `sim/unit/estimator/run.sh qpsk` and `16qam` | 197,185 and 236,318 passed, 0 failed (the estimator is unchanged) |
 | Lint | `make lint` | both images clean |
+| Detector at the top level against b5bca01 | scratch trace of QPSK `offset_slips`, `blind_zone`, `index_wrap` and `fade_return`, with and without the change | identical line by line on all four carriers, same check counts |
 
-Each run log of the slip path bench, in both modes and both variants, is
-identical line by line to the log of the same bench on the detector of
-commit 1de9214, apart from the simulator's run time. The bench fails with
-the forwarding of either register left out: with `best_c` taken one cycle
-late, 1 of 21 QPSK scenarios fails (`declared drop while armed`, 2,049
-mismatches, among them a `k0` one entry off), and with the count taken one
-cycle late 13 of 21 fail. The
-assertions stopped the QPSK bench with a queued sign planted inverted
-(`queued sign differs`) and with the negated count planted with a step of
-two (`negated count differs`).
+| Top-level test | QPSK | 16QAM |
+|---|---|---|
+| `offset_slips` | 832,287 | 483,757 |
+| `fade_return` | 6,975,805 | 6,636,970 |
+| `blind_zone` | 733,578 | 400,466 |
+| `noisy_slips` | not run on this image | 482,649 |
+| `noisy_natural_slip` | not run on this image | 844,468 |
+| `index_wrap` | 603,807 | 345,502 |
+
+Every run has 0 failed checks. The same counts came from the first run of
+the change before the assertions were added. The scratch trace logged every
+entry at the pipeline input, the estimator output and the unwrap output,
+every entry and drift update that the readout takes, every span, overflow
+and injection start, and every core output. It was not run on the 16QAM
+image.
 
 ## What failed or went unchecked
 
-The three 16QAM chirp scenarios of the slip path bench (cases 1 to 3) fail
-on commit 1de9214 as well, with `stimulus did not reach a decision with 1
-entries remaining` and the like. Their decisions match the model, but the
-stimulus no longer reaches the decision case it aims at. In the whole
-pipeline mode the bench fails 16 QPSK and all 21 16QAM scenarios on both
-commits, with phase mismatches from entry 33, so the detector was checked
-there only for identical logs. Neither was investigated. The bench also
-prints `model revision 1.1` while it runs revision 1.3, because its label
-knows only 1.0 to 1.2.
-
-The top-level tests `offset_slips`, `fade_return`, `blind_zone` and
-`noisy_slips` fail. Neither top-level testbench builds on commit 1de9214,
-because the level tests select `dut.core.carriers[c].entry_index` with a
-variable index, which Verilator refuses. In a scratch copy of commit
-d6e12d5 with that select written out for the four carriers (not
-committed), all seven runs built and failed:
-
-```
-bash sim/run_top.sh -j 3 -i both offset_slips fade_return blind_zone noisy_slips
-16025676 passed, 513267 failed
-   125.530 us  FAIL  carrier 2 core output entry 1561: LLR 0ea up 1 slip 0 gap 0, model 0e9 1 0 0
-```
-
-Every run first fails at an output entry between 1,538 and 1,574, with an
-LLR that differs in one field and no slip flag, where a wrong correction
-would turn the entry by a quadrant. The same scratch run of commit 1de9214
-passes (`offset_slips` and `blind_zone`, both images, 2443500 passed, 0
-failed), so the change alters the top-level behaviour although the unit
-bench logs are identical. The first failing entries lie near k - D + 64 of
-the first decisions, so a decision with a limited k0 differs. The cause
-was not found, and the detector of commit 1de9214 was put back in the
-branch. The figures above stand for the change, which must not be used
-until the top-level tests pass with it.
-
-The 16QAM carrier pipeline keeps only 2.8 MHz over the target on seed 2,
-in the demapper's error square, which this change does not touch. Only
-seeds 1 to 3 were run. Out-of-context timing has no input or output delays,
-and the full images were not placed and routed.
+- The QPSK `carrier_pipeline` misses 120 MHz on seed 2 (119.35 MHz) in the
+  demapper's error square. The change does not touch the demapper, and
+  splitting its adder rows over one more stage was not tried.
+- The top-level testbench is built without `--assert`, so the new checks
+  run only in the slip path bench. No bench reaches a declared decision at
+  the live span limit.
+- Only the six top-level tests above were run, not the whole default list.
+- Only seeds 1 to 3 were run. Out-of-context timing has no input or output
+  delays, and the full images were not placed and routed.
