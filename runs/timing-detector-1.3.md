@@ -46,9 +46,9 @@ the cycle of every entry are unchanged.
    count with the same sign, and a sign without a decision is never read.
 
 The patch of the four commits of that attempt (38c135e, e69122a, d6e12d5
-and 7772111) applied to b5bca01 without conflict. The
-readout's entry stage (`drift_entry_valid` from `c2_valid`), which b5bca01
-has and the earlier base did not, is untouched by it.
+and 7772111) applied to b5bca01 without conflict. The readout's entry stage
+(`drift_entry_valid` from `c2_valid`), which b5bca01 has and the earlier
+base did not, is untouched by it.
 
 ## Earlier top-level failure
 
@@ -82,34 +82,36 @@ qpsk offset_slips: 832295 passed, 0 failed (28 s)
 
 Between the two gain stages the pipeline input of carrier 2 first differs
 at entry 1,564 after the core reset (I and Q of 4c and 2b with the gain
-stage of 1de9214, 4b and 2a with that of d2c9b73), and the unwrapped phase first differs at entry 1,533, because the
-estimator's window spans the changed entry. The earlier record also reported
+stage of 1de9214, 4b and 2a with that of d2c9b73), and the unwrapped phase
+first differs at entry 1,533, because the estimator's window spans the
+changed entry. The earlier record also reported
 a clean run of 1de9214 in the same setup. That run was not reproduced here,
 and 1de9214 fails as shown above.
 
-Main's testbench takes the entry index of each carrier by a constant scope
-(commit ba3d712), so the top-level testbench builds without a change.
+The testbench of b5bca01 takes the entry index of each carrier by a
+constant scope (commit ba3d712), so it builds without a change.
 
 ## Assertions
 
 Every new register that forwards or delays a value is checked in
-simulation against a reference register that loads as the old code did.
+simulation, against a reference register that loads as the old code did or
+against the flags that the old code read.
 The slip path bench runs with `--assert`, and each check was seen to fail
 on a planted fault in a copy of `rtl/core` (`PIPELINE_CORE`), QPSK:
 
 | Check | Planted fault | Result |
 |---|---|---|
-| `forwarded count differs` | forwarded count N - 3 | stopped at 2,041,255 ns |
-| `forwarded count differs` | `taken` never set | stopped at 2,041,255 ns |
-| `forwarded best candidate differs` | forwarded candidate one entry late | stopped at 2,041,255 ns |
-| `forwarded best candidate differs` | `best_taken` never set | stopped at 2,041,255 ns |
-| `decision gates differ` | `ready` without `c1_valid` | stopped at 295,835 ns |
-| `decision gates differ` | `ready_room` without the span check | stopped at 5,247,815 ns |
-| `decision gates differ` | `ending` without `c1_valid` | stopped at 45 ns |
+| `forwarded count differs` | forwarded count N - 3 | stopped the bench |
+| `forwarded count differs` | `taken` never set | stopped the bench |
+| `forwarded best candidate differs` | forwarded candidate one entry off | stopped the bench |
+| `forwarded best candidate differs` | `best_taken` never set | stopped the bench |
+| `decision gates differ` | `ready` without `c1_valid` | stopped the bench |
+| `decision gates differ` | `ready_room` without the span check | stopped the bench |
+| `decision gates differ` | `ending` without `c1_valid` | stopped the bench |
 | `decision gates differ` | `ending_room` without the span check | not caught, 25 of 25 passed |
-| `decision gates differ` | `ending_room` with the span check inverted | stopped at 964,535 ns |
-| `queued sign differs` | queued sign inverted | stopped at 7,156,755 ns |
-| `negated count differs` | negated count stepped by 2 | stopped at 2,041,265 ns |
+| `decision gates differ` | `ending_room` with the span check inverted | stopped the bench |
+| `queued sign differs` | queued sign inverted | stopped the bench |
+| `negated count differs` | negated count stepped by 2 | stopped the bench |
 
 The bench never reaches a declared decision at the live span limit, so the
 plant that drops the span check from `ending_room` passes. The inverted plant
@@ -164,13 +166,13 @@ the enable of `armed`, 7.90 ns).
 | Lint | `make lint` | both images clean |
 | Detector at the top level against b5bca01 | scratch trace of QPSK `offset_slips`, `blind_zone`, `index_wrap` and `fade_return`, with and without the change | identical line by line on all four carriers, same check counts |
 
-| Top-level test | QPSK | 16QAM |
+| Top-level test | Checks, QPSK | Checks, 16QAM |
 |---|---|---|
 | `offset_slips` | 832,287 | 483,757 |
 | `fade_return` | 6,975,805 | 6,636,970 |
 | `blind_zone` | 733,578 | 400,466 |
-| `noisy_slips` | not run on this image | 482,649 |
-| `noisy_natural_slip` | not run on this image | 844,468 |
+| `noisy_slips` | 16QAM only | 482,649 |
+| `noisy_natural_slip` | 16QAM only | 844,468 |
 | `index_wrap` | 603,807 | 345,502 |
 
 Every run has 0 failed checks. The same counts came from the first run of
