@@ -151,6 +151,10 @@ flagged until the next core reset. The offset value itself stays right
 this work. The detector's RTL at revision 1.3 was not checked for the same
 gap.
 
+The model of commit b5bca01 marks the term on the revision 1.3 path too,
+and the check then passes at both noisiest points with the sequence of the
+table above (section Check on the model of commit b5bca01).
+
 ## Level and clipping
 
 The clipped count against a level error at the pins, mean per block (seed
@@ -179,15 +183,65 @@ bench was a scratch file and is not in the repository. The top-level tests
 (`make sim`) pass with the readout in place, 41,382,036 checks, but none of
 them reads the window yet.
 
+## Check on the model of commit b5bca01
+
+Two changes to the model since commit d383cf0 reach the readout. The
+detector marks a drift term taken on its revision 1.3 path as applied, and
+the pipeline hands the readout the fast and held state of the level loop
+that each entry met, read before the gain stage takes the entry. The
+script was run again on the model of commit b5bca01 with the arguments
+above but three jobs, and once more on the model and script of commit
+d383cf0, unpacked into the build folder, to show which change moves what.
+
+```
+python3 flow/readout_runs.py --build build/readout13-model --jobs 3 --out build/readout-tables.md
+git archive d383cf0 model flow | tar -x -C build/old-d383cf0
+python3 build/old-d383cf0/flow/readout_runs.py --build build/readout13-old-model --jobs 3 --out build/readout-tables-old.md
+```
+
+The run at b5bca01 printed `readout runs: 0 failures` after 2 min 27 s on
+three cores, and the run at d383cf0 printed `readout runs: 2 failures`
+after 2 min 29 s, both the fade check, as this record states. The two
+tables differ only in the fade section. Every other line (raw estimates,
+calibrated errors at every Es/N0, the other operating points, clipped
+counts and offset rms errors) is identical between the two runs and equal
+to the figures of this record.
+
+| Figure | Record, commit d383cf0 | Commit b5bca01 |
+|---|---|---|
+| Fade check, both noisiest points | failed | passed |
+| READOUT_FLAGS, block 30 / 31 | 0x000 / 0x105 | 0x000 / 0x105 |
+| READOUT_FLAGS, blocks 32 to 46 | 0x205 rising to 0x1005 | 0x101 |
+| READOUT_FLAGS, blocks 47 to 60 | 0x1005 | 0x000 |
+| Offset readout in blocks 28 to 50 | within 150 Hz of +10 kHz | identical values |
+| Worst 4-block mean error, QPSK / 16QAM | 0.03 / 0.44 dB | identical |
+| Worst single block, QPSK / 16QAM | 0.11 / 0.97 dB | identical |
+| Raw estimates of both tables | as listed in Calibration | identical |
+| Offset rms error, 12 runs | 29.3 to 90.5 Hz | identical |
+| Clipped counts, 28 cells | as listed in Level and clipping | identical |
+
+```
+qpsk-long at +10 kHz, a 50 ms fade after block 30: drift term held in blocks 31 to 31, offset flagged in blocks 31 to 46
+qam16-noisy at +10 kHz, a 50 ms fade after block 30: drift term held in blocks 31 to 31, offset flagged in blocks 31 to 46
+readout runs: 0 failures
+```
+
+The fade now gives at revision 1.3 the sequence that revision 1.2 gave,
+so the flag clears 16 blocks after the return. Bits 3 and 4 of
+READOUT_FLAGS (loop in fast mode, loop held) are clear in every block that
+the script prints in both models. These runs therefore do not exercise the
+second change, which matters only when a block ends on an entry at which
+the loop leaves fast mode or a hold. The RTL against the model and the
+top-level tests were not run again for this check.
+
 ## What failed or went unchecked
 
 - The offset flag across a fade failed at revision 1.3. After any
   carrier loss the offset stayed flagged until a core reset, because the
   detector's revision 1.3 path never reported a newly applied drift term.
-  The model now marks every applied term, and the readout command then
-  clears the flag 16 blocks after the return (qam16-noisy, 40 blocks, a
-  fade of 80,000 entries after block 5); the fade run of this record was
-  not repeated.
+  The model now marks every applied term, and the fade run of this record
+  passes on the model of commit b5bca01, with the flag cleared 16 blocks
+  after the return at both noisiest points.
 - A single 16QAM block misses 0.5 dB above 24 dB at the linewidth of
   `qam16-noisy` (0.64 dB low at 25 dB) and above 22 dB at that of
   `qam16-low` (0.97 dB low), so the guide's mean of 4 blocks is needed.
