@@ -195,8 +195,6 @@ keeps at most one false slip holds over 10^8 only and is not judged over
 | 16QAM | -12 dB | +3.2% | 9,889 of 9,900 | 0 (8 natural, 0 corrected) |
 | 16QAM | -13 dB | +49.7% | not run (BER missed) | not run (BER missed) |
 | 16QAM | +1 dB | +12.2% | not run (BER missed) | not run (BER missed) |
-| 16QAM | -13 dB | +49.7% | not run (BER missed) | not run (BER missed) |
-| 16QAM | +1 dB | +12.2% | not run (BER missed) | not run (BER missed) |
 
 The first missed level is -18 and +2.5 dB in QPSK and -13 and +1 dB in
 16QAM, each by the BER. No slip bar was missed before the BER. Below -12
@@ -299,6 +297,56 @@ the loop through fast mode and into the slow mode. The other top-level
 tests and the long runs were not run, and no planted fault in the stage was
 shown to fail the top-level comparison. The unit tests of the model were
 seen to fail on a planted rounding fault and a moved switch point.
+
+## Check on the model of commit b5bca01
+
+Since commit d383cf0 the pipeline hands the readout the fast and held
+state of the level loop that an entry met, read before the gain stage
+takes the entry instead of after it, and the table generator of the loop
+writes its SystemVerilog tables as flat vectors. Neither reaches the gain
+stage of the model. The new lines only read the loop's state, and the C++
+tables that the generator writes, which the model compiles, are unchanged.
+The third change, a drift term marked as applied on the detector's
+revision 1.3 path, feeds only the readout.
+
+The lower edge of each variant at 0 Hz, where the loop acquires in fast
+mode after every reset, and both settling runs were run again on the model
+of commit b5bca01, with the script's own commands and seed:
+
+```
+LEVEL_GROUPS=range RUNS="inject-qpsk--10-0 false-qpsk--10-0 inject-qam16--8-0 false-qam16--8-0 \
+    level-qpsk-settling level-qam16-settling" model/stats/level_runs.sh build/level13-recheck 3
+```
+
+The script built the model, passed its unit tests (`44 passed, 0 failed`)
+and ran the six runs in 6 min 7 s on three threads. Every figure equals the
+record.
+
+| Run | Record, commit d383cf0 | Commit b5bca01 | Time |
+|---|---|---|---:|
+| QPSK -10 dB, injected | 9,902 of 9,902 | 9,902 of 9,902 | 32 s |
+| QPSK -10 dB, false in 10^9 | 0 (6 natural, 6 corrected), bound 3.0e-09 | 0 (6 natural, 6 corrected), bound 3.0e-09 | 116 s |
+| 16QAM -8 dB, injected | 9,890 of 9,901 | 9,890 of 9,901 | 21 s |
+| 16QAM -8 dB, false in 10^9 | 1 (40 natural, 0 corrected), bound 4.7e-09 | 1 (40 natural, 0 corrected), bound 4.7e-09 | 156 s |
+| QPSK settling after the reset, a step, a return | 512, 5,802 and 9,472, 1,220 and 1,280 entries | identical | 13 s |
+| 16QAM settling after the reset, a step, a return | 96, 7,210 and 12,928, 1,355 and 1,600 entries | identical | 16 s |
+| Gain rms about its final value, QPSK / 16QAM | 0.08 to 0.10 / 0.09 to 0.12 dB | 0.084 to 0.103 / 0.086 to 0.121 dB | |
+
+```
+RESULT false variant=qam16 point=3 symbols=1000000000 exposed=999875320 decisions=1 natural=40 false=1 bound95=4.74e-09 overflow=0
+  natural slips 40 (held N entries), localized 0, corrected 0, over one quadrant 20; ...
+RESULT level variant=qam16 point=3 after a step: 40 events, settled within 0.25 dB in 7210 entries mean, 12928 worst (161.6 us), final gain plus level within 0.131 dB, gain rms about it 0.121 dB
+```
+
+The LLR output of both models was also compared entry by entry on 3x10^6
+symbols of each noisiest point at -8 dB, with two declared fades (record
+of the slip statistics of the release 1.3 detector refinements, section
+Check on the model of commit b5bca01), and it is identical.
+
+The script ends with `82 runs, 0 failed` although `RUNS` let only six run,
+because its count includes the runs that `RUNS` leaves out. The upper
+edges, the edges at -10 and +10 kHz, the BER sweep, the ramp and steps,
+the search beyond the edges and the clear-sky runs were not run again.
 
 ## What failed or was not run
 
