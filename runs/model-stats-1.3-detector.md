@@ -308,6 +308,72 @@ demod_model stats --variant qpsk --point 0 --mode false --symbols 100000000 --ch
 demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --chunks 3 --threads 4 --seed 1 --offset 0 --erasures --burst-longest 475 --burst-spacing 1000000 --declare-after 78 --drop-spacing 100000000
 ```
 
+## Check on the model of commit b5bca01
+
+Three changes to the model followed commit d383cf0. The detector marks a
+drift term taken on its revision 1.3 path as applied (`drift_applied()`),
+the pipeline hands the readout the fast and held state of the level loop
+that an entry met, read before the gain stage takes the entry, and the
+table generator of the level loop writes its SystemVerilog tables as flat
+vectors. The C++ tables that the generator writes are unchanged. The
+applied mark and the loop state go only to the link quality block, and
+nothing in the estimator, the detector's decisions, the demapper or the
+span buffer reads that block, so from the source no decision and no LLR
+can move. A stray copy of the command-line source (`demod_model.cpp.orig`),
+which the build never compiled, was deleted too.
+
+The runs of this record were repeated on the model of commit b5bca01 with
+the script's own commands and seeds, on three threads instead of four.
+Every chunk takes its seed from its own index, so the thread count does not
+change a result.
+
+```
+THREADS=3 model/run_detector_stats.sh build/stats13-recheck inject13 false13
+THREADS=3 model/run_detector_stats.sh build/stats13-recheck2 steps wait check12 linewidth seed2 drops
+```
+
+The first printed `PASS: 12 runs` after 23 min, the second `PASS: 34 runs`
+after 40 min. Every figure equals the record, cell by cell, with the
+refused sums and blind-zone counts that the record gives.
+
+| Runs | Record, commit d383cf0 | Commit b5bca01 | Time per run |
+|---|---|---|---:|
+| QPSK 0 injected, -10 kHz, 0, +10 kHz | 9,902 (-8 to +8), 9,903 (-7 to +9), 9,902 (-9 to +8), all judged slips | identical | 94 to 96 s with QPSK 1 and 2 |
+| 16QAM 3 injected, -10 kHz, 0, +10 kHz | 9,891 of 9,904 (-11 to +14), 9,893 of 9,906 (-10 to +13), 9,892 of 9,906 (-10 to +12) | identical | 83 to 91 s with 16QAM 0 to 2 |
+| Other five points injected, 15 cells | table Injected slips | identical | with the above |
+| QPSK 0 false in 10^9, -10 kHz, 0, +10 kHz | 0 (6, 6), 0 (5, 5), 0 (4, 3), refused 0, 0, 1 | identical | 123 to 129 s |
+| 16QAM 3 false in 10^9, -10 kHz, 0, +10 kHz | 0 (1, 1), 1 (2, 2), 1 (1, 1), refused 79, 90, 81 | identical | 143 to 154 s |
+| Steps and fades, 8 runs of 10^8 | 16QAM 3 refused 11, 14, 8, 8 and false 2, 5, 0, 0, QPSK 0 none | identical | 11 to 15 s |
+| `wait`, QPSK 0 and 16QAM 3 | 9,903 of 9,903 (-7 to +9), 9,894 of 9,906 (-10 to +13) | identical | 32 and 21 s |
+| `check12`, revision 1.2 at 16QAM 3 | 9,919 of 9,948 (-13 to +13) | identical | 20 s |
+| Linewidth 9e-6, injected and false | 9,888 of 9,907, 2 false (6.3e-9), refused 186 | identical | 21 and 146 s |
+| Linewidth 1e-5, injected and false | 9,875 of 9,908, 10 false (1.7e-8), refused 390, first false at k0 3,482,114 | identical | 22 and 143 s |
+| Seed 2, 6 injected and 6 false runs | table Second seed | identical | 20 to 34 s and 116 to 154 s |
+| Drop placement, 7 points | 10 drops each and no false slip, natural slips 4 (3 corrected) at QPSK 0, 1 (1) at 16QAM 0 and 4 (3) at 16QAM 3, refused 74 at 16QAM 3 | identical | 115 to 143 s |
+
+```
+RESULT inject variant=qam16 point=3 slips=9906 localized=9893 (99.8688%) corrected=9893 (99.8688%)
+  refused block sums 91 of 80150 final, 78 of them at an injected slip, 13 elsewhere
+RESULT false variant=qam16 point=3 symbols=1000000000 exposed=999875320 decisions=2 natural=1 false=1 bound95=4.74e-09 overflow=0
+PASS: 12 runs
+```
+
+The group `wait` ran here for the first time since the merge and gives the
+figures of the detector branch alone. As a check that does not rest on the
+statistics, the LLR output of both models was compared entry by entry.
+`demod_model gen` wrote 3x10^6 symbols of each noisiest point (seed 7),
+which were run as written and again scaled to -8 dB with two declared fades
+of 80,000 and 20,000 entries, with three injected slips in every run,
+through `demod_model run` of both models. All four pairs of output files
+are identical (2,999,970 entries each), the clean and scaled inputs give
+different outputs, and a copy with one LLR changed was reported as
+differing. That comparison was a scratch script in the build folder and is
+not in the repository.
+
+The groups `inject11`, `inject12` and `steps12` (revisions 1.1 and 1.2) and
+the RTL runs of this record (out of context, slip path bench and top-level
+tests) were not run again.
+
 ## What failed or was not run
 
 | Item | Figure | Cause |
@@ -319,7 +385,7 @@ demod_model stats --variant qam16 --point 3 --mode false --symbols 1000000000 --
 | Longer blind zone | 94 to 100 blind-zone slips per point against 50 to 52 | the first slip of each chunk is refused and delays the first drift term |
 | unwrap_detector at 120 MHz out of context | QPSK seed 2 116.81 MHz, 16QAM seed 3 114.08 MHz | routing of paths of release 1.2 in a larger unit |
 | Release 1.2 injected runs | only qam16-noisy at 0 Hz after the merge (equal to the record), QPSK at -10 kHz before it | for time; the script's group `inject12` runs them all |
-| Groups `wait` and `steps12` after the merge | not run | for time; both keep the figures from before the merge |
+| Groups `wait` and `steps12` after the merge | not run at commit d383cf0 | for time; `wait` gave the same figures on the model of commit b5bca01, and `steps12` keeps those from before the merge |
 | Phase-noise margin | the false-slip bar is missed at a linewidth x T of 1e-5 (10 in 10^9) | phase noise against the threshold, as in release 1.2 |
 | 4 kHz offset steps at the 10 kHz edge, qam16-noisy | 2 and 5 false slips in 10^8, equal in release 1.2 | the drift term follows a step over about 68 blocks; the input requirements' step limit was set at 400 Hz |
 | The first steps runs | square-wave steps above the offset (to 14 kHz) | outside the input requirements; rerun with steps towards 0, and the first runs discarded |
