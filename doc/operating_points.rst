@@ -1578,6 +1578,14 @@ release 1.3 and the link quality readout of model revision 1.3. The runs use
 seed 1 unless a table says otherwise, 50 chunks for 10,000 injected slips
 and 60 chunks for 10^9 symbols.
 
+The model of commit b5bca01 changes only what the readout receives. On it
+every revision 1.3 run of the detector statistics, the level runs at the
+lower edge of each variant at 0 Hz, both settling runs and every readout
+run were repeated, and each gave the figure of this section. The one
+exception is the offset flag after a fade (Link quality readout), which
+that model corrects. Each run record lists what was repeated and what was
+not, in its section Check on the model of commit b5bca01.
+
 Injected slips
 ~~~~~~~~~~~~~~
 
@@ -1837,16 +1845,6 @@ level, the first level at which a bar is missed is:
      - +12.2%
      - not run (BER missed)
      - not run (BER missed)
-   * - 16QAM
-     - -13 dB
-     - +49.7%
-     - not run (BER missed)
-     - not run (BER missed)
-   * - 16QAM
-     - +1 dB
-     - +12.2%
-     - not run (BER missed)
-     - not run (BER missed)
 
 Every first miss is by the BER, at -18 and +2.5 dB in QPSK and at -13 and
 +1 dB in 16QAM. Below -12 dB the gain stage is at its limit of +12 dB.
@@ -2088,11 +2086,13 @@ snapshots), has these rms errors against the channel offset:
      - 90.3, 80.9 Hz
      - 90.4, 81.0 Hz
 
-Both points meet the target of 200 Hz rms. After a carrier loss, however,
-the revision 1.3 model keeps the offset flagged until the next core reset,
-because the detector's revision 1.3 path never reports a newly applied
-drift term to the readout. With ``--revision 1.2`` the flag clears 16
-blocks after the return, as the specification states.
+Both points meet the target of 200 Hz rms. After a fade of 50 ms at an
+offset of +10 kHz the offset is flagged in the block of the return and the
+15 blocks after it (READOUT_FLAGS 0x105, then 0x101), and it is clear from
+the 16th block after the return, as the specification states. The model of commit
+d383cf0 kept the offset flagged until the next core reset, because its
+detector reported a newly applied drift term to the readout only on the
+revision 1.2 path. The figure above comes from the model of commit b5bca01.
 
 Commands
 ~~~~~~~~
