@@ -144,7 +144,7 @@ pnr: synth
 	@status=0; $(STAGE) --name pnr-$(VARIANT)-seed$(SEED) --stamp $(SDIR)/pnr.stamp --log $(SDIR)/nextpnr.log \
 	  --in $(VDIR)/demod.json $(LPF) $(wildcard $(REGIONS)) --tool nextpnr-ecp5 \
 	  --out $(SDIR)/routed.json $(SDIR)/report.json $(SDIR)/demod.config -- \
-	  env SHELL_CONSTRAINTS=$(SDIR)/shell_constraints.txt nextpnr-ecp5 $(DEVICE_OPTIONS) $(PNR_OPTIONS) --seed $(SEED) --json $(VDIR)/demod.json \
+	  env SHELL_CONSTRAINTS=$(SDIR)/shell_constraints.txt timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_OPTIONS) $(PNR_OPTIONS) --seed $(SEED) --json $(VDIR)/demod.json \
 	  --lpf $(LPF) $(PRE_PLACE) --report $(SDIR)/report.json --detailed-timing-report \
 	  --placed-svg $(SDIR)/placed.svg --write $(SDIR)/routed.json --textcfg $(SDIR)/demod.config || status=$$?; \
 	test -f $(SDIR)/report.json || exit 1; \
