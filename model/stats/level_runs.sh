@@ -3,7 +3,7 @@
 #
 # Usage: model/stats/level_runs.sh [output folder] [threads]
 # Builds the model from a clean folder, runs every level run and fails when
-# a run fails or leaves no RESULT line. Set RUNS to a space-separated list
+# a run fails or leaves no RESULT line, or when no run ran. Set RUNS to a space-separated list
 # of run names to repeat only those, and LEVEL_GROUPS to a list of range, search
 # and clear to run only those groups (all three by default).
 
@@ -32,15 +32,24 @@ qam16_high=0.5
 inject="--mode inject --slips 10000 --chunks 50 --seed 1"
 false="--mode false --symbols 1000000000 --chunks 60 --seed 1"
 failed=0
+index=0
 count=0
+skipped=0
+ran=" "
 
-# Run one command into its log and check its RESULT or BER line
+# Run one command into its log and check its RESULT or BER line. A run left
+# out by RUNS counts as skipped, never as passed.
 run() {
   name=$1
   shift
+  index=$((index + 1))
+  if [ -n "${RUNS:-}" ] && ! echo " $RUNS " | grep -q " $name "; then
+    skipped=$((skipped + 1))
+    return
+  fi
   count=$((count + 1))
-  if [ -n "${RUNS:-}" ] && ! echo " $RUNS " | grep -q " $name "; then return; fi
-  echo "[$count] $name: $*"
+  ran="$ran$name "
+  echo "[$index] $name: $*"
   start=$(date +%s)
   "$model" "$@" --threads "$threads" >"$out/$name.log" 2>&1
   status=$?
@@ -166,5 +175,14 @@ for variant in qpsk qam16; do
   ;; esac
 done
 
-echo "$count runs, $failed failed"
-[ $failed -eq 0 ]
+# A name in RUNS that no run carries fails, so that a mistyped name cannot
+# pass as a run
+for name in ${RUNS:-}; do
+  if ! echo "$ran" | grep -q " $name "; then
+    echo "FAILED, no run is named $name"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$count runs, $failed failed, $skipped skipped"
+[ $failed -eq 0 ] && [ $count -gt 0 ]
