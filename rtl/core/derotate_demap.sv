@@ -156,7 +156,7 @@ module derotate_demap import demod_pkg::*; (
       abs_llr[LLR_WIDTH*n +: LLR_WIDTH] <= erased_pipe[STAGES-2] ? '0 : sat15(round_drop8(product_7[n]));
 
   // Error magnitude against the nearest level
-  localparam int ERROR_STAGES = 5;
+  localparam int ERROR_STAGES = 6;
 
   logic [ERROR_STAGES-1:0] error_valid_pipe, error_erased_pipe;
   logic [8:0] magnitude_i_6, magnitude_q_6;
@@ -186,7 +186,7 @@ module derotate_demap import demod_pkg::*; (
     if (rst) error_valid_pipe <= '0;
   end
 
-  // Square in fabric as shifted rows, in two halves, to keep the multipliers free
+  // Square in fabric as shifted rows, two rows a part, to keep the multipliers free
   function automatic logic [13:0] rows(input logic [6:0] value, input int first, input int last);
     logic [13:0] sum;
     sum = '0;
@@ -195,17 +195,22 @@ module derotate_demap import demod_pkg::*; (
     return sum;
   endfunction
 
-  logic [13:0] low_i_8, high_i_8, low_q_8, high_q_8;
-  logic [13:0] square_i_9, square_q_9;
+  logic [13:0] part_i_8 [4], part_q_8 [4];
+  logic [13:0] low_i_9, high_i_9, low_q_9, high_q_9;
+  logic [13:0] square_i_10, square_q_10;
 
   always_ff @(posedge clk) begin
-    low_i_8 <= rows(error_i_7, 0, 3);
-    high_i_8 <= rows(error_i_7, 4, 6);
-    low_q_8 <= rows(error_q_7, 0, 3);
-    high_q_8 <= rows(error_q_7, 4, 6);
-    square_i_9 <= low_i_8 + high_i_8;
-    square_q_9 <= low_q_8 + high_q_8;
-    error_square <= 15'(square_i_9) + 15'(square_q_9);
+    for (int n = 0; n < 4; n++) begin
+      part_i_8[n] <= rows(error_i_7, 2 * n, n == 3 ? 6 : 2 * n + 1);
+      part_q_8[n] <= rows(error_q_7, 2 * n, n == 3 ? 6 : 2 * n + 1);
+    end
+    low_i_9 <= part_i_8[0] + part_i_8[1];
+    high_i_9 <= part_i_8[2] + part_i_8[3];
+    low_q_9 <= part_q_8[0] + part_q_8[1];
+    high_q_9 <= part_q_8[2] + part_q_8[3];
+    square_i_10 <= low_i_9 + high_i_9;
+    square_q_10 <= low_q_9 + high_q_9;
+    error_square <= 15'(square_i_10) + 15'(square_q_10);
   end
 
   assign error_valid = error_valid_pipe[ERROR_STAGES-1];
