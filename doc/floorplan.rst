@@ -249,17 +249,17 @@ detector, demapper, span buffer.
      - Span buffer
    * - 0
      - X1-50, Y1-24 (R10, R22)
-     - X30-63, Y1-26
+     - X30-85, Y1-22
      - X48-72, Y1-24 (R10, R22)
      - X101-120, Y12-30 (R22)
    * - 1
      - X1-48, Y25-46 (R34, R46)
-     - X30-63, Y24-46
+     - X30-63, Y24-52
      - X72-96, Y3-22 (R10, R22)
      - X86-120, Y33-48 (R46)
    * - 2
-     - X49-100, Y33-46 (R34, R46)
-     - X45-95, Y40-64
+     - X49-120, Y33-52 (R34, R46)
+     - X45-110, Y44-64
      - X72-96, Y50-70 (R58, R70)
      - X80-120, Y60-76 (R70)
    * - 3
@@ -268,7 +268,19 @@ detector, demapper, span buffer.
      - X49-71, Y50-72 (R58, R70)
      - X70-120, Y74-92 (R82)
 
-Every estimator region holds 20 to 23 multiplier sites for at most 17
+The slip detectors of carriers 0 to 2 and carrier 2's estimator were
+widened for release 1.3, whose 16QAM image fills 72% of the device's LUT
+sites. With the release 1.2 boxes (detector 0 X30-63 Y1-26, detector 1
+X30-63 Y24-46, estimator 2 X49-100 Y33-46, detector 2 X45-95 Y40-64) the
+static placer's LUT overlap stayed near 24% for more than 3,000 iterations
+and never legalised, and the heap placer failed legalisation in detector 1
+(record Place and route of the integrated release 1.3 images). A count
+of the LUT sites that the overlapping boxes can share found these three
+regions short by about 1,700 LUTs at 75% fill. The wider boxes take LUT
+sites to the right of the detectors and below carrier 2's estimator, stay
+off the register file's logic tiles, and leave every multiplier on its row.
+
+Every estimator region holds 20 to 32 multiplier sites for at most 17
 multipliers. The regions overlap one another and the shell regions, which
 nextpnr allows. The pacer, carrier monitor and entry counter of each
 carrier have no region.
