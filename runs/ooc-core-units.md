@@ -290,3 +290,33 @@ It met on that seed by 0.02 MHz before. The demapper's error square limits
 11 of the 12 carrier pipeline runs. The other is 16QAM seed 2 after the
 change, limited by the detector at 126.6 MHz (`detector.c2_step_drift` to
 the enable of `detector.armed`, 7.90 ns).
+
+## Demapper error square in four parts (release 1.3)
+
+The QPSK carrier pipeline missed on seed 2 in the first adder rows of the
+demapper's error square. The square now adds its seven shifted rows in four
+registered parts of two rows, then in pairs, one core cycle more on the
+error path only (the LLR path is unchanged). The demapper and the carrier
+pipeline were timed again in both variants, seeds 1 to 3 at 120 MHz, on the
+RTL of commit a9563a1.
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc-ep -j 3 carrier_pipeline
+bash flow/ooc/run_all_units.sh -b build/ooc-dd -j 3 derotate_demap
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| carrier_pipeline | qpsk | 3,822 | 1,702 | 5,594 | 14 | 52 | 10 | 133.6 | 129.0 | 135.9 | 129.0 | met |
+| carrier_pipeline | 16qam | 4,029 | 2,374 | 7,832 | 16 | 52 | 24 | 135.7 | 131.7 | 139.8 | 131.7 | met |
+| derotate_demap | qpsk | 189 | 172 | 749 | 1 | 0 | 6 | 151.1 | 162.0 | 161.7 | 151.1 | met |
+| derotate_demap | 16qam | 216 | 218 | 815 | 1 | 0 | 8 | 163.6 | 163.5 | 166.6 | 163.5 | met |
+
+The worst path of each carrier pipeline now lies in the span buffer
+(`buffer.b3_metric1` to `buffer.b4_change`, 7.75 ns, in QPSK seed 2, and
+`buffer.b4_outer[2]` to `buffer.bit1`, 7.59 ns, in 16QAM seed 2), and that
+of the demapper in its derotation (`xq_4` to `yq_5`, 6.62 ns, QPSK seed 1).
+The demapper rows of the error square no longer limit any run. The top-level
+tests snapshot_boundary, clipped_input, level_fade and offset_slips ran
+clean on both images with the change (5,646,889 checks), and the slip path
+bench passed 25 of 25 scenarios per variant in both of its modes.
