@@ -118,6 +118,19 @@ Config config_from(const Options &options, bool qam16) {
     config.fast_on_error = int(options.number("fast-on-error", 0));
     config.arm_after_fast = options.has("arm-after-fast");
   }
+
+  // Round GAIN_START to the register's 1/256 dB and refuse what the 16-bit field cannot hold
+  if (options.has("gain-start")) {
+    if (!config.level_control) fail("--gain-start needs --revision 1.3");
+    std::string text = options.text("gain-start", "");
+    char *end = nullptr;
+    double decibels = std::strtod(text.c_str(), &end);
+    if (text.empty() || *end != '\0' || !std::isfinite(decibels)) fail("--gain-start takes a gain in dB, not " + text);
+    double code = std::round(decibels * 256.0);
+    if (code < -32768.0 || code > 32767.0)
+      fail("--gain-start " + text + " dB lies outside the GAIN_START register (-128 to +127.996 dB, codes -32768 to 32767)");
+    config.gain_start = int(code);
+  }
   return config;
 }
 
@@ -134,6 +147,12 @@ void print_config(const Config &config) {
     std::printf("  level rules: history from blocks scaled out of fast mode %s, fast mode again at a slow error of %d, "
                 "arming in fast mode %s\n", config.history_after_fast ? "only" : "too", config.fast_on_error,
                 config.arm_after_fast ? "held" : "allowed");
+  if (config.gain_start != 0) {
+    const int taken = LevelControl::clamp_code(config.gain_start);
+    std::printf("  GAIN_START %+.3f dB (code %d)", config.gain_start / 256.0, config.gain_start);
+    if (taken != config.gain_start) std::printf(", clamped by the loop to %+.3f dB (code %d)", taken / 256.0, taken);
+    std::printf("\n");
+  }
 }
 
 // Channel phase in detector units, modulo a turn
@@ -1821,6 +1840,8 @@ void usage() {
       "instead of the estimate. From revision 1.3 they take --refuse-limit S (the drift history's outlier\n"
       "limit in sixteenths of Q*N) and --drift-armed wait|drop (what a drift term does that meets an\n"
       "armed candidate). A false-slip run with --drops-at-steps centres a drop on every offset step.\n"
+      "From revision 1.3 every command that runs the pipeline takes --gain-start DB, the GAIN_START register\n"
+      "of each carrier (default 0): the code, DB * 256 rounded, that the level loop starts from at each reset.\n"
       "Three level rules, off by default, can be tried from revision 1.3: --history-after-fast takes into\n"
       "the drift history only block sums whose window the level loop scaled out of fast mode,\n"
       "--fast-on-error E puts the loop back in fast mode after a slow block whose error reaches E log\n"

@@ -19,6 +19,7 @@ CarrierPipeline::CarrierPipeline(const Config &config, int llr_scale)
       span_buffer_(config),
       link_quality_(config.qam16) {
   level_.set_fast_on_error(config.fast_on_error);
+  level_.set_gain_start(config.gain_start);
   reset();
 }
 

@@ -52,6 +52,10 @@ struct Config {
   int fast_on_error = 0;
   bool arm_after_fast = false;
 
+  // GAIN_START of every core reset, the signed 16-bit register code in
+  // 1/256 dB, which the loop clamps like every other code
+  int gain_start = 0;
+
   static Config for_variant(bool qam16, int revision = kCurrentRevision) {
     Config config;
     config.qam16 = qam16;

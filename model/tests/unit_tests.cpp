@@ -2047,6 +2047,34 @@ void test_level_registers() {
   CHECK(before.level().blocks() == 0, "revision 1.2 ran the loop");
 }
 
+void test_configured_gain_start() {
+  // Start each reset of a pipeline from the configured code
+  Config config = Config::for_variant(true);
+  config.gain_start = 2048;
+  CarrierPipeline pipeline(config, 16);
+  for (int pass = 0; pass < 2; ++pass) {
+    int before = 0;
+    for (int n = 0; n < LevelControl::kFastBlock; ++n) {
+      before = pipeline.level().gain();
+      pipeline.push(false, true, 32, -32);
+    }
+    CHECK(before == 0 && pipeline.level().gain() == 2048, "reset %d: code %d before the 32nd symbol, %d after it", pass,
+          before, pipeline.level().gain());
+    pipeline.reset();
+  }
+
+  // Clamp a code beyond 12 dB, and keep 0 dB by default
+  config.gain_start = 5120;
+  CarrierPipeline clamped(config, 16);
+  CarrierPipeline plain(Config::for_variant(true), 16);
+  for (int n = 0; n < LevelControl::kFastBlock; ++n) {
+    clamped.push(false, true, 32, -32);
+    plain.push(false, true, 32, -32);
+  }
+  CHECK(clamped.level().gain() == LevelControl::kGainLimit, "code 5120 started at %d", clamped.level().gain());
+  CHECK(plain.level().gain() == 0, "default start code %d", plain.level().gain());
+}
+
 void test_channel_level_steps() {
   OperatingPoint point = operating_point(false, 0);
   point.es_n0_db = INFINITY;
@@ -2266,6 +2294,7 @@ int main() {
       {"level control arithmetic", test_level_arithmetic},
       {"level loop, hold and fast mode", test_level_loop},
       {"level registers from an entry", test_level_registers},
+      {"GAIN_START from the pipeline configuration", test_configured_gain_start},
       {"level rules after release 1.3", test_level_rules},
       {"channel level steps and ramp", test_channel_level_steps},
       {"demapper error magnitude and square", test_error_magnitude},
