@@ -175,39 +175,40 @@ for variant in qpsk qam16; do
   ;; esac
 
   # GAIN_START at the level that the readout gives and 2 dB either side of it,
-  # against 0 dB, at the 16QAM edges
+  # against 0 dB, at the 16QAM edges. The start is kept in gain_start, because
+  # run sets start.
   case " $groups " in *" start "*)
   if [ $variant = qam16 ]; then
-    for start in 0 6 8 10; do
+    for gain_start in 0 6 8 10; do
       for es_n0 in 25 30; do
-        run start-ber-qam16-clear$es_n0-$low-$start ber $base --es-n0 $es_n0 --symbols 20000000 --chunks 4 --seed 1 \
-          --gain-db $low --gain-start $start
-        run start-false-qam16-clear$es_n0-$low-$start stats $base --es-n0 $es_n0 --mode false --symbols 100000000 \
-          --chunks 10 --seed 1 --gain-db $low --gain-start $start
+        run start-ber-qam16-clear$es_n0-$low-$gain_start ber $base --es-n0 $es_n0 --symbols 20000000 --chunks 4 --seed 1 \
+          --gain-db $low --gain-start $gain_start
+        run start-false-qam16-clear$es_n0-$low-$gain_start stats $base --es-n0 $es_n0 --mode false --symbols 100000000 \
+          --chunks 10 --seed 1 --gain-db $low --gain-start $gain_start
       done
-      run start-ber-qam16-$low-$start ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $low --gain-start $start
-      run start-inject-qam16-$low-$start stats $base $inject --gain-db $low --offset 0 --gain-start $start
-      run start-false-qam16-$low-$start stats $base $false --gain-db $low --offset 0 --gain-start $start
+      run start-ber-qam16-$low-$gain_start ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $low --gain-start $gain_start
+      run start-inject-qam16-$low-$gain_start stats $base $inject --gain-db $low --offset 0 --gain-start $gain_start
+      run start-false-qam16-$low-$gain_start stats $base $false --gain-db $low --offset 0 --gain-start $gain_start
     done
-    for start in 0 6; do
-      run start-ber-qam16-clear25--6-$start ber $base --es-n0 25 --symbols 20000000 --chunks 4 --seed 1 \
-        --gain-db -6 --gain-start $start
-      run start-false-qam16-clear25--6-$start stats $base --es-n0 25 --mode false --symbols 100000000 --chunks 10 \
-        --seed 1 --gain-db -6 --gain-start $start
+    for gain_start in 0 6; do
+      run start-ber-qam16-clear25--6-$gain_start ber $base --es-n0 25 --symbols 20000000 --chunks 4 --seed 1 \
+        --gain-db -6 --gain-start $gain_start
+      run start-false-qam16-clear25--6-$gain_start stats $base --es-n0 25 --mode false --symbols 100000000 --chunks 10 \
+        --seed 1 --gain-db -6 --gain-start $gain_start
     done
-    for start in 0 -0.5; do
-      run start-ber-qam16-$high-$start ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $high --gain-start $start
-      run start-false8-qam16-$high-$start stats $base --mode false --symbols 100000000 --chunks 10 --seed 1 \
-        --gain-db $high --offset 0 --gain-start $start
-      run start-ber-qam16-clear25-$high-$start ber $base --es-n0 25 --symbols 20000000 --chunks 4 --seed 1 \
-        --gain-db $high --gain-start $start
-      run start-false-qam16-clear25-$high-$start stats $base --es-n0 25 --mode false --symbols 100000000 --chunks 10 \
-        --seed 1 --gain-db $high --gain-start $start
+    for gain_start in 0 -0.5; do
+      run start-ber-qam16-$high-$gain_start ber $base --symbols 20000000 --chunks 4 --seed 1 --gain-db $high --gain-start $gain_start
+      run start-false8-qam16-$high-$gain_start stats $base --mode false --symbols 100000000 --chunks 10 --seed 1 \
+        --gain-db $high --offset 0 --gain-start $gain_start
+      run start-ber-qam16-clear25-$high-$gain_start ber $base --es-n0 25 --symbols 20000000 --chunks 4 --seed 1 \
+        --gain-db $high --gain-start $gain_start
+      run start-false-qam16-clear25-$high-$gain_start stats $base --es-n0 25 --mode false --symbols 100000000 --chunks 10 \
+        --seed 1 --gain-db $high --gain-start $gain_start
     done
     run start-inject-qam16-$high--0.5 stats $base $inject --gain-db $high --offset 0 --gain-start -0.5
     run start-false-qam16-$high--0.5 stats $base $false --gain-db $high --offset 0 --gain-start -0.5
-    for start in 0 8; do
-      run start-level-qam16-$low-$start level $base --symbols 4000000 --gain-db $low --tolerance 64 --gain-start $start
+    for gain_start in 0 8; do
+      run start-level-qam16-$low-$gain_start level $base --symbols 4000000 --gain-db $low --tolerance 64 --gain-start $gain_start
     done
   fi
   ;; esac
