@@ -159,11 +159,13 @@ start of -0.5 dB changes no figure.
 A `GAIN_START` within 2 dB of the level removes the acquisition slips at
 the 16QAM lower edge: none in 60 resets at qam16-noisy at +6, +8 or +10 dB
 (seed 1) and at +8 dB (seed 2), against 40 and 45 with the 0 dB start, none
-at clear sky, and none of the 50 and 46 at -10 and +10 kHz. The clear-sky BER at -8 dB falls from 1.07e-4 to
+at clear sky, and at +8 dB none at -10 and +10 kHz, where the 0 dB start
+gives 50 and 46. The one natural slip at each offset lies millions of entries after
+its reset and is corrected. The clear-sky BER at -8 dB falls from 1.07e-4 to
 1.5e-6, which is the 31 symbols before the start code applies, and both
 slip bars keep their figures. At the upper edge a start of -0.5 dB does no
 harm. A start 2 dB off the level gives a few slips in the first 200
-entries after a reset, as a level 2 dB off nominal does with the 0 dB
+entries after a reset, as a level 2 dB below nominal does with the 0 dB
 start.
 
 ## What failed or was not run
