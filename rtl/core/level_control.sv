@@ -274,13 +274,20 @@ module level_control import demod_pkg::*; (
     if (end_square[1]) block_sum <= sum_next;
 
   // Take the mode and the host controls with the block's last symbol
+  logic [15:0] manual_sample;
+
   always_ff @(posedge clk)
     if (block_end) begin
-      update_fast        <= fast;
-      update_freeze      <= freeze;
-      update_manual      <= manual;
-      update_manual_code <= clamp_code(18'(signed'(gain_manual)));
+      update_fast   <= fast;
+      update_freeze <= freeze;
+      update_manual <= manual;
+      manual_sample <= gain_manual;
     end
+
+  // Clamp the sampled manual code a cycle later, because the host register
+  // may lie across the die. The update reads it at least 10 cycles on.
+  always_ff @(posedge clk)
+    update_manual_code <= clamp_code(18'(signed'(manual_sample)));
 
   // Loop update: normalize, step, gain word
   typedef enum logic [3:0] {IDLE, NORMALIZE, ERROR, SCALE, ROUND_STEP, LIMIT, NEXT, TABLE, MULTIPLY, ROUND} update_state_t;
@@ -402,6 +409,12 @@ module level_control import demod_pkg::*; (
   always_ff @(posedge clk)
     if (!rst && apply_point)
       assert (state == IDLE && !word_ready) else $error("level update not ready where the new word applies");
+
+  // The clamped manual code must have settled when the update reads it
+  always_ff @(posedge clk)
+    if (!rst && state == NEXT && update_manual)
+      assert (update_manual_code == clamp_code(18'(signed'(manual_sample))))
+        else $error("manual gain code read before its clamp settled");
 `endif
 
 endmodule
