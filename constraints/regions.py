@@ -188,8 +188,11 @@ def foreign(context, shell):
 
     Yosys names a LUT after one of its nets, so a LUT that serves another
     unit can carry the name of the core unit whose signal it reads. A core
-    LUT none of whose loads is in its own unit is left free, and so is a
-    LUT that feeds only such LUTs. Shell cells never take part.
+    LUT none of whose loads is in its own unit is not placed in that unit,
+    and neither is a LUT that feeds only such LUTs. Each of them joins the
+    one core unit that all its loads lie in, and stays free otherwise.
+    Shell cells never take part. Returns the set of such LUTs and the map of
+    those that join a unit.
     """
     def unit(name):
         if name in shell:
@@ -224,7 +227,26 @@ def foreign(context, shell):
             if not any(unit(user) == region and user not in outside for user in users):
                 outside.add(name)
                 changed = True
-    return outside
+
+    # A free LUT whose loads all lie in one other core unit joins that unit,
+    # so that it is placed next to the cells it feeds. The comparator of a
+    # span buffer's queue, named after the detector's span_valid, was placed
+    # 22 rows from its buffer when it was left free (record of the release
+    # 1.3 integration). A LUT that feeds such LUTs joins too, once they have.
+    adopted = {}
+    changed = True
+    while changed:
+        changed = False
+        for name in outside:
+            if name in adopted:
+                continue
+            owners = set()
+            for user in loads[name]:
+                owners.add(adopted.get(user) if user in outside else unit(user))
+            if len(owners) == 1 and None not in owners:
+                adopted[name] = owners.pop()
+                changed = True
+    return outside, adopted
 
 
 def check_rows(demand, found):
@@ -328,8 +350,9 @@ def constrain(context):
     found = sites(context)
     root = chains(context)
     empty, full, split = [], [], []
-    outside = foreign(context, shell)
-    print(f"regions: {len(outside)} core LUTs feed only other units and stay free")
+    outside, adopted = foreign(context, shell)
+    print(f"regions: {len(outside)} core LUTs feed only other units, "
+          f"{len(adopted)} of them join the one unit they feed, {len(outside) - len(adopted)} stay free")
     for region, x0, y0, x1, y1, prefixes in REGIONS + CORE_REGIONS:
         context.createRectangularRegion(region, x0, y0, x1, y1)
     for region, x0, y0, x1, y1, prefixes in CORE_REGIONS:
@@ -340,6 +363,17 @@ def constrain(context):
             if cell_type in PLACEABLE and name.startswith(tuple(prefixes)) and name not in outside \
                     and name not in shell:
                 region_of[name] = region
+
+    # A chain takes one region, so a LUT joins another unit only when no
+    # cell of its chain has a region of its own that differs
+    chain_owner = {}
+    for name, region in region_of.items():
+        chain_owner.setdefault(root(name), set()).add(region)
+    for name, region in adopted.items():
+        chain_owner.setdefault(root(name), set()).add(region)
+    for name, region in sorted(adopted.items()):
+        if len(chain_owner[root(name)]) == 1:
+            region_of[name] = region
 
     # Give every chain the region of its cells. A shell chain takes in only
     # the carry cells that the packer added to it, because nextpnr files

@@ -279,6 +279,10 @@ of the LUT sites that the overlapping boxes can share found these three
 regions short by about 1,700 LUTs at 75% fill. The wider boxes take LUT
 sites to the right of the detectors and below carrier 2's estimator, stay
 off the register file's logic tiles, and leave every multiplier on its row.
+Carrier 2's estimator reaches X120, over carrier 1's span buffer and the
+top of the framer region. A trial that kept it at X100 and took rows 53 to
+57 instead legalised more slowly and failed tx_sclk on two of three 16QAM
+seeds, in the Gray decoder of carrier 0's output FIFO.
 
 Every estimator region holds 20 to 32 multiplier sites for at most 17
 multipliers. The regions overlap one another and the shell regions, which
@@ -294,9 +298,13 @@ region, moved away, and its counter flush path failed core_clk on three
 The core units are flattened in synthesis, so a core region takes its cells
 by name. Yosys names a LUT after one of its nets, so a LUT that serves
 another unit can carry the name of the core unit whose signal it reads. The
-script leaves a core LUT free when none of its loads is in its own unit,
-and a LUT that feeds only such LUTs is left free as well. This rule never
-touches a shell cell.
+script keeps a core LUT out of its named unit when none of its loads is in
+that unit, and a LUT that feeds only such LUTs as well. Such a LUT joins
+the one core unit that all its loads lie in, unless its carry chain has
+cells in another region, and stays free otherwise. Release 1.2 left all of
+them free; in release 1.3 the comparator of a span buffer's queue, named
+after the detector's ``span_valid``, was then placed 22 rows from its
+buffer and limited core_clk. This rule never touches a shell cell.
 
 The script stops before placement when a unit has no cells, a region is too
 small, a carry chain spans two regions, a multiplier region covers more than

@@ -9,10 +9,11 @@ REGIONS = constraints/regions.py
 
 # Place and route
 PNR_OPTIONS = --placer static --threads 1
-# Stop a run after 90 minutes, because the static placer never ends when the
+# Stop a run after two hours, because the static placer never ends when the
 # core regions are too dense to legalise (record of the release 1.3
-# closure). The stage then fails with exit status 124.
-PNR_TIMEOUT = 5400
+# closure). A 16QAM seed that converges takes about an hour beside seven
+# others. The stage then fails with exit status 124.
+PNR_TIMEOUT = 7200
 PNR_SEED = 1
 RELEASE_SEEDS = 2 3 4
 
