@@ -875,8 +875,19 @@ Set the front end's gain from both registers, for each carrier:
    end's gain by the difference, rounded to whole dB, and go back to step 1
    until the difference is under 1 dB.
 
+5. Once the level has settled, write ``GAIN_START`` with the negated
+   ``LEVEL`` code, so that the loop starts near its final gain after the
+   next core reset.
+
 Each step waits for a snapshot whose block began after the change, which is
-two snapshots (about 1.6 ms) after it. The clipped count table gives the
+two snapshots (about 1.6 ms) after it. Step 5 matters most at the lower
+edge of the 16QAM range. At -8 dB with ``GAIN_START`` at 0, the estimator
+slipped in the model while the loop acquired after about two resets in
+three, inside the slip detector's blind zone, so those slips are never
+corrected and clear sky at 25 dB showed a BER of 1.07e-4. A start within 2
+dB of the level gave no such slip in 60 resets and a clear-sky BER of
+1.5e-6, from the 32 symbols before the start code applies (model revision
+1.3, record GAIN_START at the 16QAM level edges). The clipped count table gives the
 mean ``CLIPPED`` of a block from the model, for a level error applied at the
 pins, at the noisiest point of each variant and at 25 dB:
 
