@@ -1,4 +1,4 @@
-# First place and route of the release 1.3 images
+# Place and route of the integrated release 1.3 images
 
 The integrated release 1.3 RTL (gain stage, link-quality readout, register
 block, detector rules) was placed and routed on seed 1 with `make synth`
@@ -51,9 +51,128 @@ MHz), which keeps the 5% margin (94.5 MHz) but not the 108 MHz of release
 QPSK seed 2 of the same netlist failed core_clk at 89.44 MHz on the same
 path (11.18 ns from `stage_i` to the readout's clipped count, which adds the
 two rail flags of a symbol into an 18-bit count in the cycle it arrives);
-every other clock met with hold. Registering the rail flags before the add
-would cut the path, because the block's count is read only at the
-snapshot, which waits for the detector and the demapper. That change is not
-made yet. The 16QAM image and seeds 3 and 4 were not finished, and the
-latest commit changes the level tables' form (5 cells), so `make release`
-must place both images again.
+every other clock met with hold. The 16QAM image and seeds 3 and 4 were
+not finished.
+
+## Rail flags registered (commit b5bca01)
+
+The readout now registers the two rail flags of each symbol before the
+clipped count adds them. The count is read only at the snapshot, which
+waits for the detector and the demapper, so the extra cycle changes no
+register value. The readout bench and the top-level tests clipped_input,
+snapshot_boundary and core_window stayed clean on both images.
+
+On the netlist of commit e988a96, with the release 1.2 core regions, QPSK
+seeds 1, 3 and 4 met every clock with hold (core_clk 103.65, 105.29 and
+106.50 MHz). Seed 2 stalled in the router with about 88,000 arcs left for
+more than 20 minutes and was stopped. The logs of these runs were lost with
+the machine that ran them, so only the figures noted at the time remain.
+
+## 16QAM image: the static placer does not legalise
+
+The 16QAM image holds 60,487 TRELLIS_COMB cells before packing (72% of the
+device), 44,776 FF, 88 EBR and 96 multipliers. With the release 1.2 core
+regions the static placer's LUT overlap stayed at about 24% for more than
+3,000 iterations and never ended, and the heap placer stopped with a
+legalisation failure in carrier 1's detector region. A flow count over the
+tiles that the overlapping boxes share found the boxes of detectors 0 and
+1 and carrier 2's estimator short by about 1,700 LUTs at a fill of 75%.
+The stage now stops nextpnr after two hours (`PNR_TIMEOUT`), so that a
+release run ends with exit status 124 instead of hanging; a run with a
+limit of 5 s was seen to fail that way.
+
+## Wider core regions
+
+The slip detectors of carriers 0 to 2 were widened to the right and down,
+and carrier 2's estimator first to X120 (trial C):
+
+| Region | Release 1.2 | Trial C | Committed |
+|---|---|---|---|
+| detector_0 | X30-63 Y1-26 | X30-85 Y1-22 | X30-85 Y1-22 |
+| detector_1 | X30-63 Y24-46 | X30-63 Y24-52 | X30-63 Y24-52 |
+| estimator_2 | X49-100 Y33-46 | X49-120 Y33-52 | X49-100 Y33-57 |
+| detector_2 | X45-95 Y40-64 | X45-110 Y44-64 | X45-110 Y44-64 |
+
+Trial C on the netlist of commit 796a604 (split error square, registered
+rail flags, retimed detector), all eight runs side by side:
+
+| Image, seed | core_clk MHz | Other clocks | Result |
+|---|---:|---|---|
+| QPSK 1 | 99.08 | met | met, hold met |
+| QPSK 2 | 106.76 | met | met, hold met |
+| QPSK 3 | 112.80 | tx_sclk 145.26 | failed tx_sclk |
+| QPSK 4 | 110.53 | met | met, hold met |
+| 16QAM 1 | 90.47 | met | met, hold met |
+| 16QAM 2 | | | stopped in the static placer's final legalisation after 14 minutes there |
+| 16QAM 3 | | | stopped in the router with 78,037 arcs left |
+| 16QAM 4 | 90.08 | met | met, hold met |
+
+The QPSK seed 3 miss lies in the shell's output FIFO of carrier 0 (6.88
+ns from the read-side reset flag through the frame builder's pop back to
+the FIFO head, 5.77 ns of it routing), whose cells spread over rows 30 to
+62 of the framer region. Carrier 2's estimator box reached X120 there and
+crowded that region and carrier 1's span buffer. The 16QAM seed 1 path
+runs from carrier 1's span buffer queue to its `queue_valid`:
+
+```
+routing  2.53  5.14 Net core.carriers[1].pipeline.detector.span_valid_LUT4_B_D_LUT4_D_Z_LUT4_C_1_Z[2] (91,45) -> (105,11)
+11.05 ns, 2.17 ns logic, 8.89 ns routing
+```
+
+The queue's comparator and the LUTs after it carry the detector's name
+`span_valid`, but all their loads lie in the buffer, so the region script
+left them free, and the placer put them at X105 Y11, 22 rows from the
+buffer. Seed 4's path runs from carrier 2's staged input to the gain
+stage's manual-code flops (9.16 ns of routing), which have no region.
+
+Two changes were tried next. In trial E carrier 2's estimator ends at X100
+again and reaches down to Y57 instead, and in both E and G (trial C's boxes)
+a core LUT whose loads all lie in one other core unit joins that unit's
+region (185 of the 569 free LUTs in 16QAM). E ran on all eight seeds, G on
+three, beside each other on the same netlist:
+
+| Image, seed | Trial E core_clk MHz | Trial E other clocks | Trial G core_clk MHz | Trial G other clocks |
+|---|---:|---|---:|---|
+| QPSK 1 | 106.16 | met | | |
+| QPSK 2 | 112.82 | met | | |
+| QPSK 3 | 102.46 | met | 111.37 | met (tx_sclk 177.62) |
+| QPSK 4 | 104.14 | met | | |
+| 16QAM 1 | 85.34, failed | met | 103.09 | met (tx_sclk 168.89) |
+| 16QAM 2 | 104.08 | tx_sclk 141.84, failed | | |
+| 16QAM 3 | 82.54, failed | tx_sclk 127.50, failed | not finished before the release run | |
+| 16QAM 4 | 101.71 | tx_sclk 147.25, failed | | |
+
+Hold was met and the crossing check found 38 of 38 crossings within bound
+in every finished run. In trial E the 16QAM static placer took about 27
+minutes to legalise seeds 1 and 3, against about 15 in G.
+
+Both trial E tx_sclk misses lie in the Gray-to-binary decoder of carrier
+0's output FIFO, a shell path of eight LUTs in a row:
+
+```
+Source output_fifo.carrier[0].fifo.write_pointer_sync.stage[0]_TRELLIS_FF_Q_10.Q
+routing 1.22 Net output_fifo.carrier[0].fifo.wr_gray_seen[8] (102,32) -> (112,35)
+...
+Sink output_fifo.carrier[0].fifo.wr_ptr_seen_TRELLIS_FF_Q_1.DI
+1.65 ns logic, 5.39 ns routing (16QAM seed 2)
+```
+
+Its LUTs bounce between X102 and X115 on rows 32 to 36, next to carrier
+0's span buffer, which writes the FIFO. Trial E's seed 3 also missed
+core_clk in carrier 2's carrier monitor (`monitor.idle` to the reset input
+of `monitor.run`, 84.55 MHz), which has no region either. The shell is fixed, so only the
+core boxes around it can change. With G's boxes the same path met on both
+runs, so G's boxes were kept.
+
+The 16QAM seed 1 miss of trial E runs from carrier 0's `GAIN_MANUAL`
+register to the gain stage's sampled manual code, through the code's clamp
+(a carry chain that nextpnr names, placed at X121, and three LUTs back at
+X59): 11.43 ns, 9.63 ns of it routing. The gain stage has no region, and a
+region for it was not tried, because a flow count over the boxes showed
+that the estimator boxes cannot take the gain stages (a fill of 84%). The
+stage now samples the register at the block end unchanged and clamps it in
+the next cycle, since the update reads the code no earlier than 10 cycles
+after the block end. A simulation assertion checks that the clamped code
+has settled whenever the update reads it; a copy with the clamp 30 cycles
+late failed it in the gain stage bench.
+
