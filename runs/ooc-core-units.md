@@ -320,3 +320,25 @@ The demapper rows of the error square no longer limit any run. The top-level
 tests snapshot_boundary, clipped_input, level_fade and offset_slips ran
 clean on both images with the change (5,646,889 checks), and the slip path
 bench passed 25 of 25 scenarios per variant in both of its modes.
+
+## Gain stage with the manual code clamped a cycle later (release 1.3)
+
+The gain stage (`level_control`) now clamps the sampled `GAIN_MANUAL` code
+in the cycle after the block end. It was timed alone in both variants,
+seeds 1 to 3 at 120 MHz, on the RTL of commit 27ea45c, while the release
+run of commit 974c9a5 used the other cores:
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc-lc -j 2 level_control
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| level_control | qpsk | 984 | 296 | 758 | 0 | 0 | 0 | 160.3 | 164.4 | 159.2 | 159.2 | met |
+| level_control | 16qam | 984 | 296 | 758 | 0 | 0 | 0 | 164.8 | 158.9 | 162.8 | 158.9 | met |
+
+The worst path is the loop's step into the next code (`step` to
+`next_code`, 6.28 ns, 3.64 ns routing). The manual code's clamp does not
+appear among the worst paths. Against the first timing of the stage (record
+Level statistics of release 1.3, section RTL: 156.9 MHz worst on 16QAM) the
+unit gains 14 FF.
