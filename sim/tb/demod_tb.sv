@@ -255,7 +255,9 @@ module demod_tb;
   function automatic void model_push(int c, bit erased, bit up, logic [7:0] i, logic [7:0] q);
     out_entry_t entry;
     longint     estimated;
+`ifndef DEMOD_NETLIST
     level_follow(c);
+`endif
     dm_push(model[c], int'(erased), int'(up), int'($signed(i)), int'($signed(q)));
     if (dm_trace(model[c], DM_EST_VALID) != 0) begin
       estimated = longint'(unsigned'(dm_trace(model[c], DM_INDEX)));

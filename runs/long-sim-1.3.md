@@ -259,3 +259,23 @@ an equally loaded machine.
 - The planted faults ran on the QPSK binary, and only those of the link
   test (the capture test did not change).
 - `make release` was not run with this change.
+
+## Release run of commit 974c9a5
+
+`make release` ran `make long-sim` from a clean checkout of commit 974c9a5
+(registered rail flags, split error square, retimed detector, gain stage
+clamp a cycle later), beside the eight place and route runs:
+
+```
+17 of 27 runs clean
+wall clock 3066 s
+165424708 passed, 135 failed
+```
+
+Every QPSK run and both captures and backlog captures are clean. The 16QAM
+link runs failed 2 / 16 / 1 / 14 (seed 1, points 0 to 3), 25 / 7 / 15 / 27
+(seed 2) and 0 / 14 / 14 / 0 (seed 3) checks, the same counts as the link
+runs with the corrected settling measure above, so causes 1 and 2 and the
+lower-edge settling of carrier 0 at seed 1 are unchanged by the RTL
+changes since. No LLR was lost or wrong. The full captures took 2,214 s
+(QPSK) and 2,294 s (16QAM).
