@@ -176,3 +176,38 @@ after the block end. A simulation assertion checks that the clamped code
 has settled whenever the update reads it; a copy with the clamp 30 cycles
 late failed it in the gain stage bench.
 
+## Release run and trial H
+
+`make release` on commit 974c9a5 placed G's boxes on seeds 1 to 4 (runs/release-1.3.md).
+Seven runs met every clock with hold; 16QAM seed 3 missed tx_sclk at
+141.98 MHz in the output FIFO of carrier 1, whose block RAM sat on R70
+while its control logic sat on rows 33 to 38. On seed 1 the framer held
+only 1 block RAM of R46, against 7 in release 1.2, because R46 right of
+X86 held the block RAMs of carrier 2's estimator and slip detector and of
+carrier 1's span buffer.
+
+Trial H kept G's boxes but let carrier 2's estimator take R46 block RAMs
+only left of X86 (its region built bel by bel with `addBelToRegion`). On
+the same netlist, all eight seeds side by side:
+
+| Image, seed | core_clk MHz | tx_sclk MHz | Result |
+|---|---:|---:|---|
+| QPSK 1 | 103.84 | 158.70 | met, hold met |
+| QPSK 2 | 104.99 | 164.85 | met, hold met |
+| QPSK 3 | 106.92 | 166.22 | met, hold met |
+| QPSK 4 | 103.91 | 162.00 | met, hold met |
+| 16QAM 1 | 97.66 | 160.49 | met, hold met |
+| 16QAM 2 | 93.38 | 154.58 | met, hold met |
+| 16QAM 3 | 98.92 | 144.03 | failed tx_sclk |
+| 16QAM 4 | 105.57 | 168.10 | met, hold met |
+
+16QAM seed 3 failed again in the same FIFO, now with its read-side logic
+spread over rows 31 to 51 at X117 to X121 (6.94 ns, 5.65 ns of it
+routing, into `memory_q_valid`). Trial H changed which path of the FIFO
+is worst but not the miss, so it was not committed. The output FIFOs of
+carriers 0 and 1 lie in the part of the framer region (X86-125, Y30-84)
+that carrier 1's span buffer, carrier 2's estimator and carrier 2's slip
+detector also cover, and in release 1.3 that part is far fuller than in
+release 1.2. Keeping the core boxes off the FIFOs' rows, for example by
+moving carrier 1's span buffer, was not tried.
+
