@@ -355,9 +355,11 @@
     revision = dm_revision(model[0]);
     carrier = revision < NATURAL_REVISIONS ? NATURAL_CARRIER[revision] : 0;
     symbol = revision < NATURAL_REVISIONS ? NATURAL_SYMBOL[revision] : -1;
+    // A planted wrong point takes that point's own linewidth too, since a
+    // linewidth set here would otherwise keep the slip at any point
     if (revision < NATURAL_REVISIONS) begin
       seed = NATURAL_SEED[revision];
-      channel_linewidth = NATURAL_LINEWIDTH[revision];
+      channel_linewidth = noisy_planted("point") ? 0.0 : NATURAL_LINEWIDTH[revision];
     end
     void'($value$plusargs("natural_seed=%d", seed));
     void'($value$plusargs("natural_carrier=%d", carrier));
