@@ -19,15 +19,20 @@ estimator to track a noisier oscillator. Release 1.0.1, the shell update,
 is commit b02be25 (runs/release-1.0.1.md), and release 1.0 is commit
 eb173ee (runs/release-1.0.md).
 
-Main now holds the work of release 1.3, which is not released: `make
-release` has not been run on it and its images do not yet close (see
-below). Release 1.3 adds a gain stage with a level loop to every carrier
-between the pacer and the phase estimator, a link-quality readout (input
-level, clipped inputs, error power and residual offset per block of 2^16
-symbols), and both behind a register window per carrier that the shell
-passes to the core. The slip detector takes a new drift term only while no
-candidate is armed and leaves outlier block sums out of its history. Model
-revision 1.3 is the default.
+Main now holds the work of release 1.3, which is not released. Release 1.3
+adds a gain stage with a level loop to every carrier between the pacer and
+the phase estimator, a link-quality readout (input level, clipped inputs,
+error power and residual offset per block of 2^16 symbols), and both behind
+a register window per carrier that the shell passes to the core. The slip
+detector takes a new drift term only while no candidate is armed and leaves
+outlier block sums out of its history. Model revision 1.3 is the default.
+`make release` ran from a clean checkout of commit 974c9a5
+(runs/release-1.3.md) and did not pass: the 16QAM image missed tx_sclk on
+seed 3 (known issue 24), and the long runs keep the misses of known issue
+25. Three more steps failed on faults of the testbench and of two
+planted-input runners, which later commits fix and whose reruns pass: the
+netlist smoke test did not build, one qam16-noisy planted input was no
+longer caught, and one level fault found no line to plant.
 
 ## Documents
 
@@ -79,7 +84,7 @@ Other targets:
 | `make synth-units VARIANT=...` | each shell unit synthesized alone (part of `make synth`) |
 | `make check-shell` | shell unit fingerprints against the committed file, and the shell constraints of both images |
 | `make shell-fingerprints` | rewrite the committed fingerprints after an intended shell change |
-| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, all the runs above and the planted inputs of the qam16-noisy and limit tests, with a summary (59 minutes on 15 cores for release 1.2) |
+| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, all the runs above and the planted inputs of the qam16-noisy and limit tests, with a summary (59 minutes on 15 cores for release 1.2, 116 for the release 1.3 run) |
 | `make -C model`, `make -C model test` | the bit-exact model and its unit tests |
 
 The tools are those installed on the build machine: Yosys 0.69 (read_slang),
@@ -88,25 +93,34 @@ nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and g++ 12.
 ## Status of the release 1.3 work
 
 Figures of this section come from the commits named with them, on the way
-to the present main. The records name their runs.
+to the present main. The release run is that of commit 974c9a5
+(runs/release-1.3.md). The records name their runs.
 
 | Item | Result | Record |
 |---|---|---|
 | Shell update: register window per carrier, release 1.2 core answering zeros | every clock met with hold on seeds 1 to 4 of both images, core_clk 101.67 to 113.95 MHz, 38 of 38 crossings, shell constraints equal in both images (commit 527e3dd, after a first run failed hram_clk on one seed) | runs/shell-update-1.3.md |
+| Closure of both images on seeds 1 to 4, every clock and hold | release run of 974c9a5: 7 of 8 runs meet every clock with hold. QPSK core_clk 95.37 to 109.36 MHz, tx_sclk 154.44 to 166.39 MHz; 16QAM core_clk 94.15 to 101.63 MHz; 16QAM seed 3 misses tx_sclk at 141.98 MHz (150.01) in the shell's output FIFO of carrier 1, whose block RAM was placed on R70, 37 rows from its control logic; 16QAM tx_sclk 157.70 to 174.25 MHz on the other seeds | runs/release-1.3.md, runs/pnr-1.3-integration.md, known issue 24 |
+| Shell check against the updated shell | every shell unit of both images equal to its fingerprint; the whole QPSK netlist written again in a commit of its own (abdc2fc) | runs/release-1.3.md |
+| Crossing check | 38 of 38 entries matched and within bound on all eight runs, nothing unlisted | runs/release-1.3.md |
+| Region row limit 40 of 52, DSP rows and EBR stated | DSP rows 16/8/16 (QPSK) and 32/32/32 (16QAM) placed, 33/34/33 of 52 with one more multiplier per estimator; EBR 76 and 88 | runs/release-1.3.md |
+| Resources (seed 1) | QPSK 52,506 LUT4 and 36,036 FF, 16QAM 61,252 LUT4 (73.2%) and 45,064 FF | runs/release-1.3.md |
 | Level range at the noisiest points, both bars and BER within 10% over at least 6 dB, at 0 and +-10 kHz | QPSK -10 to +1 dB, 16QAM -8 to +0.5 dB; first missed QPSK -18 and +2.5 dB, 16QAM -13 and +1 dB (by BER, 10^8 symbols); the pins set the upper edge; set point -4 dB | runs/model-level-1.3.md, doc/operating_points.rst section Release 1.3 |
-| Level ramp of 10 dB/s and 1 dB steps every 10 ms | both bars hold in both variants; settling within 0.25 dB at most 118 us (QPSK) and 162 us (16QAM) after a step, 16 and 20 us after a return | runs/model-level-1.3.md |
+| Level ramp of 10 dB/s and 1 dB steps every 10 ms | both bars hold in both variants; settling within 0.25 dB at most 118 us (QPSK) and 162 us (16QAM) after a step from the upper edge, 16 and 20 us after a return; up to 219 us at -4 and -8 dB (known issue 25) | runs/model-level-1.3.md, runs/long-start-1.3.md |
+| GAIN_START near the level at the 16QAM lower edge | a start within 2 dB of the level leaves no acquisition slip in 60 resets at -8 dB (40 with a start at 0 dB) and a clear-sky BER of 1.5e-6 (1.07e-4); the register guide tells you to set it from LEVEL (model only) | runs/model-gain-start-1.3.md |
 | Error-vector readout within 0.5 dB from the noisiest point to 25 dB | met on the mean of 4 snapshots (0.06 dB QPSK, 0.46 dB 16QAM); single 16QAM snapshots missed from 22 to 24 dB up | runs/model-readout-1.3.md |
 | Offset readout within 200 Hz rms at -10, 0, +10 kHz | 29 to 33 Hz (QPSK), 81 to 91 Hz (16QAM) | runs/model-readout-1.3.md |
 | Injected and false slips at all 7 points, 0 and +-10 kHz, revision 1.3 | injected bar met everywhere (qam16-noisy 9,891 to 9,893 of about 9,905 judged); false slips QPSK 0, qam16-noisy 0, 1 and 1 in 10^9; seed 2 at both noisiest points met | runs/model-stats-1.3-detector.md |
 | RR-8: no point more than 2 of 10,000 below release 1.1 | met at 6 points; missed at qam16-noisy (3.1 to 4.1 more) | runs/model-stats-1.3-detector.md |
-| 16QAM carrier pipeline at 120 MHz out of context | 129.8 MHz worst of three seeds (105.4 before) | runs/timing-carrier-pipeline-1.3.md |
-| New and changed units at 120 MHz out of context | level_control 156.9 (16QAM), link_quality 200.0, carrier_registers 350.9, derotate_demap 124.7 MHz worst. unwrap_detector with the retimed decision stage 136.0 (QPSK) and 136.5 MHz (16QAM) worst. carrier_pipeline missed on QPSK seed 2 (119.3 MHz, in the demapper), 124.4 MHz worst in 16QAM | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
-| Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught | runs/unit-benches-1.3.md |
-| Top-level tests of the window and the level control | core_window clean on both images (1,287,318 checks); the six level and readout tests clean on both images once the readout took the detector's entries at the stage of its drift update; planted faults caught (all on QPSK, 3 of 7 run on 16QAM) | runs/top-level-1.3.md |
-| Long runs with level errors, a level step and the 475-entry pattern | 14 of 27 clean before the settling measure was fixed, no LLR lost or wrong; open | runs/long-sim-1.3.md |
-| Closure of the release 1.3 images | QPSK seed 1 failed core_clk at first (89.24 MHz); with the staged input seed 1 meets every clock with hold, core_clk 98.95 MHz, 51,714 LUT4, 35,732 FF, 76 EBR, DSP rows 16/8/16; seed 2 misses core_clk at 89.44 MHz on the readout's clipped count; 16QAM and seeds 3 and 4 not finished | runs/pnr-1.3-integration.md, known issue 24 |
-| CI in about 20 minutes | `.ci/run` on a clean clone of db59f6f (the later commits change records and this README only) with an empty HOME: `80 passed, 0 failed` in 1,197 s | this README |
-| `make release` | not run | |
+| New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 159.2 and 158.9 (commit 27ea45c); link_quality 200.0; carrier_registers 350.9 | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
+| Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught, and the gain stage's new clamp assertion failed by a planted late clamp | runs/unit-benches-1.3.md, runs/pnr-1.3-integration.md |
+| Top-level tests, every LLR and readout word compared with the model | release run of 974c9a5 (coverage build): 74 of 74 runs clean, 48,917,684 checks; core_window and the six level and readout tests among them | runs/release-1.3.md, runs/top-level-1.3.md |
+| Planted inputs of the release run | limits 4 of 4, unit benches 7 of 7, window faults all caught, level faults 12 of 12 runs; qam16-noisy 5 of 6 (the wrong-point plant kept its slip through the test's own linewidth; 6 of 6 after commit 093565a); the level fault no_freeze found no line to plant after the clamp change (fixed, rerun below) | runs/release-1.3.md |
+| Line coverage at least 90% | 96.2% (2,637 of 2,741 lines), release run of 974c9a5 | runs/release-1.3.md |
+| Netlist smoke test | did not build in the release run: the testbench called the level follower, which the netlist build leaves out; with the call left out of netlist builds too (commit 362c530) the basic test passes on the synthesized netlists of both images (172,384 and 117,547 checks) | runs/release-1.3.md |
+| Four-state run | 96 of 96 checks in the release run | runs/release-1.3.md |
+| Long runs with level errors, a level step and the 475-entry pattern | open, see the release record and known issue 25 | runs/long-sim-1.3.md, runs/release-1.3.md |
+| CI in about 20 minutes | `.ci/run` on a clean clone of 36a3f7c with an empty HOME: `80 passed, 0 failed` in 1,032 s | this README |
+| `make release` | ran on 974c9a5 in 6,945 s and failed, `18 passed, 6 failed`: 16QAM seed 3 tx_sclk, long runs, both netlist smoke tests, faults-noisy and faults-level | runs/release-1.3.md |
 
 ## Status of release 1.2
 
@@ -151,7 +165,8 @@ to the present main. The records name their runs.
 Resources are seed 1; Fmax figures are the worst of the four seeds. The
 customer's estimates were 45,300 and 54,900 LUTs; the design was neither
 padded nor cut to meet them. Placement pictures: runs/placement-qpsk.png and
-runs/placement-16qam.png (seed 1 of the release 1.2 run).
+runs/placement-16qam.png, now of seed 1 of the release 1.3 run (commit
+974c9a5); those of release 1.2 are in its commit.
 
 ### Simulation
 
@@ -175,7 +190,7 @@ runs/placement-16qam.png (seed 1 of the release 1.2 run).
 | Register port and capture, request meetings | 461 checks (short), planted faults caught | sim/unit/host |
 | Register file counters and the output FIFO reset skew | passes, six planted faults caught | tests/cases/regfile |
 | ECP5 cell models (CLKDIVF, DP16KD, MULT18X18D and others) | passes, planted model faults caught | sim/unit/primitives |
-| Model unit tests | 44 passed | model/tests |
+| Model unit tests | 46 passed (release 1.3 work) | model/tests |
 
 ### Out of context (120 MHz unit target)
 
@@ -231,14 +246,17 @@ with its reason.
    a linewidth x T of 9e-6 give 2 false slips (bar met) and 1e-5 gives 10
    (bar missed), so the linewidth margin lies between 1.125 and 1.25
    (runs/model-stats-1.3-detector.md).
-3. **16QAM at the lower level edge.** At -8 dB about four of five core
-   resets let the estimator slip while the level loop acquires, inside the
-   blind zone, so the slip is never corrected (37 to 50 per run), and at
-   clear sky this costs a BER of about 1.07e-4. Starting from a GAIN_START
-   near the level should avoid it and was not run. The long runs see the
-   same at -6 and -8 dB as a missed first slip (runs/model-level-1.3.md,
-   runs/long-sim-1.3.md). The 16QAM ramp run leaves 6 natural slips
-   uncorrected in 10^9 symbols, not traced.
+3. **16QAM at the lower level edge.** At -8 dB with `GAIN_START` at 0 dB,
+   about two core resets in three let the estimator slip while the level
+   loop acquires, inside the blind zone, so the slip is never corrected (37
+   to 50 per run), and at clear sky this costs a BER of about 1.07e-4. A
+   `GAIN_START` within 2 dB of the level removes these slips in the model
+   (seeds 1 and 2, 0 and +-10 kHz) and leaves a clear-sky BER of 1.5e-6, so
+   the register guide tells you to set it from the `LEVEL` readout. The RTL
+   and the long runs were not run with such a start (runs/model-level-1.3.md,
+   runs/model-gain-start-1.3.md). The long runs see the same at -6 and -8 dB
+   as a missed first slip (known issue 25). The 16QAM ramp run leaves 6
+   natural slips uncorrected in 10^9 symbols, not traced.
 4. **Offset changes.** The drift term follows a change of the residual
    offset over about 68 blocks, so a step of more than 2.5 kHz (QPSK) or
    4 kHz (16QAM) within 1.7 ms or 0.9 ms, or across a fade, gives false
@@ -274,15 +292,16 @@ with its reason.
    chunk is refused from the history and the second then falls in the
    longer zone. Counted as misses, the points localize 9,891 to 9,906 of
    10,000 (specification, section Drift term).
-9. **Carrier pipeline out of context.** With its decision stage retimed,
-   unwrap_detector meets 120 MHz on every seed (136.0 MHz QPSK, 136.5 MHz
-   16QAM worst). The QPSK carrier pipeline misses on seed 2 at 119.3 MHz,
-   in the first adder rows of the demapper's error square, which met there
-   by 0.02 MHz before the change and limits 11 of the 12 pipeline runs.
-   Splitting those rows over one more stage was not tried. An earlier
-   retimed stage was taken back after top-level failures, which came from
-   the gain stage of its base commit and not from the detector
-   (runs/timing-detector-1.3.md).
+9. **Core units without a region, and no density check.** The pacer,
+   carrier monitor, gain stage, readout and register block of each carrier
+   have no placement region, and in 16QAM trials they limited core_clk when
+   the placer spread them (the monitor of carrier 2 at 84.55 MHz, the gain
+   stage's manual clamp at 85.34 and 90.08 MHz before it moved a cycle). A
+   flow count found that the estimator boxes cannot also take the gain
+   stages (84% fill). Nothing checks before placement that the core boxes
+   leave room: boxes that are too dense show only as a static placer that
+   never legalises, which the flow stops after two hours
+   (runs/pnr-1.3-integration.md).
 10. **Receive capture not timed by nextpnr.** nextpnr-ecp5 0.11.1 gives the
    I/O buffers and the primary clock network no delay and times only
    placeholder arcs at the IDDRX1F, so flow/rx_capture_timing.py fails on
@@ -363,26 +382,41 @@ with its reason.
     budgets mark every such figure as assumed.
 23. **Estimator candidate table not reproducible.** The candidate table of
    runs/estimator-1.1.md came from a harness that is not in the repository.
-24. **Release 1.3 images not closed.** The first place and route of the
-   integrated QPSK image (seed 1) missed core_clk at 89.24 MHz: core_rst
-   crossed the die from X100 Y9 to carrier 3 (7.41 ns of routing), and the
-   gain stage's first products took the pacer output from across the die
-   (93.02 MHz). Main now stages the pacer output and the core reset in
-   front of the gain stage and the readout, and QPSK seed 1 then meets
-   every clock with hold at 98.95 MHz, but seed 2 misses core_clk at 89.44
-   MHz from the staged input to the readout's clipped count, which adds the
-   rail flags in the cycle they arrive; registering the flags first would
-   cut it and is not done yet (runs/pnr-1.3-integration.md). The 16QAM
-   image and seeds 3 and 4 have not been placed and routed to the end.
-   `make release` has not been run on release 1.3,
-   so the DSP rows, EBR, latency, coverage, netlist smoke test and
-   four-state run of release 1.3 are not yet recorded.
+24. **16QAM seed 3 misses tx_sclk.** In the release run of commit 974c9a5
+   seven of the eight runs meet every clock with hold, and 16QAM seed 3
+   reaches 141.98 MHz on tx_sclk (150.01). The path runs in the shell's
+   output FIFO of carrier 1 from its fetch pointer at X122 Y36 to the clock
+   enable of its block RAM at X102 Y70 (2.55 ns of routing on the last
+   net). The block RAM row R46 next to the FIFO is shared with carrier 1's
+   span buffer and carrier 2's estimator, whose box reaches X120, and two
+   other 16QAM seeds show the same FIFO RAM on R70 as their worst tx_sclk
+   path. Four region layouts were tried (runs/pnr-1.3-integration.md):
+   widened boxes (C), carrier 2's estimator kept left of X100 (E), C with
+   the free LUTs joining their units (G, committed), and G with carrier 2's
+   estimator kept off the block RAMs of R46 right of X86 (H, 144.03 MHz on
+   the same seed, in the same FIFO's read-side logic, not committed). The
+   FIFOs of carriers 0 and 1 share rows 30 to 52 of the framer region with
+   three core boxes; moving those boxes off the FIFOs was not tried. tx_sclk
+   margins of the other seeds are 3 to 16%, against 11 to 25% in release
+   1.2. Also
+   core_clk has 4.6% margin at worst (94.15 MHz, 16QAM seed 2, in the
+   shell's capture fill state), below the 5% that release 1.2 kept.
 25. **Long runs of release 1.3 not clean.** With level errors on every
-   carrier, 14 of 27 runs were clean (no LLR lost or wrong): 16QAM carriers
-   at -6 and -8 dB miss the first slip after the reset (issue 3), a 4 dB
-   step gives 1 to 6 false slips in 16QAM, and 1 dB steps between -8 and
-   -7 dB settle in 169.5 to 189.8 us against the 162 us of the level
-   statistics (runs/long-sim-1.3.md).
+   carrier, 14 of 27 runs were clean in the run of record of
+   runs/long-sim-1.3.md (no LLR lost or wrong): 16QAM carriers at -6 and
+   -8 dB miss the first slip after the reset (issue 3), a 4 dB step gives 1
+   to 6 false slips in 16QAM, and 1 dB steps between -8 and -7 dB settle in
+   169.5 to 189.8 us against the 162 us that the interface guide states
+   from the upper edge. A model study (runs/long-start-1.3.md) traced the
+   first to block sums refused during the level acquisition, which delay
+   the drift term; taking only block sums scaled out of fast mode into the
+   history (`--history-after-fast`, off by default) removed it in 900
+   replays but is in neither the specification nor the RTL. The 4 dB steps
+   make the 16QAM estimator slip and are not removed by any rule tried, so
+   1 dB is the largest step shown to hold. The settling time is a
+   distribution: 99% within 142 us from the upper edge and 200 to 206 us at
+   -4 and -8 dB, worst 219 us of 249 steps; the interface guide still gives
+   162 us.
 26. **Single 16QAM error-vector snapshots.** A single block reads more than
    0.5 dB low from 24 dB (qam16-noisy linewidth) or 22 dB (qam16-low
    linewidth) up, 0.97 dB at worst, so the register guide asks for the
