@@ -16,7 +16,7 @@ faults=(
   "slow_rise@level_step_ramp@rtl/core/level_control.sv@FAIL .*(core output entry|GAIN|gain moved)@s/(scaled_magnitude + 16'd16) >> 5)/(scaled_magnitude + 16'd16) >> 6)/"
   "no_start@level_start@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@s/next_code  <= clamp_code(18'(signed'(gain_start)));/next_code  <= '0;/"
   "no_reacquire@level_fade@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@/^        fast_count <= 8'(FAST_BLOCKS);\$/s/8'(FAST_BLOCKS)/fast_count/"
-  "no_freeze@level_host@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@s/update_freeze      <= freeze;/update_freeze      <= 1'b0;/"
+  "no_freeze@level_host@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@s/update_freeze <= freeze;/update_freeze <= 1'b0;/"
   "swapped_controls@level_host@rtl/core/carrier_registers.sv@FAIL .*LEVEL_CONTROL [0-9]+ written@s/{manual, freeze} <= write_data\[1:0\]/{freeze, manual} <= write_data[1:0]/"
   "live_error_sum@snapshot_boundary@rtl/core/carrier_registers.sv@FAIL .*word 11 of block@s/ERROR_SUM: read_data <= latched_error_sum;/ERROR_SUM: read_data <= snapshot_error_sum;/"
   "clip_high_only@clipped_input@rtl/core/link_quality.sv@FAIL .*(CLIPPED|word 10 of block)@s/return value == 8'h80 || value == 8'h7F;/return value == 8'h7F;/"
