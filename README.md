@@ -114,7 +114,7 @@ to the present main. The release run is that of commit 974c9a5
 | New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 159.2 and 158.9 (commit 27ea45c); link_quality 200.0; carrier_registers 350.9 | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
 | Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught, and the gain stage's new clamp assertion failed by a planted late clamp | runs/unit-benches-1.3.md, runs/pnr-1.3-integration.md |
 | Top-level tests, every LLR and readout word compared with the model | release run of 974c9a5 (coverage build): 74 of 74 runs clean, 48,917,684 checks; core_window and the six level and readout tests among them | runs/release-1.3.md, runs/top-level-1.3.md |
-| Planted inputs of the release run | limits 4 of 4, unit benches 7 of 7, window faults all caught, level faults 12 of 12 runs; qam16-noisy 5 of 6 (the wrong-point plant kept its slip through the test's own linewidth; 6 of 6 after commit 093565a); the level fault no_freeze found no line to plant after the clamp change (fixed, rerun below) | runs/release-1.3.md |
+| Planted inputs of the release run | limits 4 of 4, unit benches 7 of 7, window faults all caught, level faults 12 of 12 runs; qam16-noisy 5 of 6 (the wrong-point plant kept its slip through the test's own linewidth; 6 of 6 after commit 093565a); the level fault no_freeze found no line to plant after the clamp change (fixed in commit de48661, then caught on both images) | runs/release-1.3.md |
 | Line coverage at least 90% | 96.2% (2,637 of 2,741 lines), release run of 974c9a5 | runs/release-1.3.md |
 | Netlist smoke test | did not build in the release run: the testbench called the level follower, which the netlist build leaves out; with the call left out of netlist builds too (commit 362c530) the basic test passes on the synthesized netlists of both images (172,384 and 117,547 checks) | runs/release-1.3.md |
 | Four-state run | 96 of 96 checks in the release run | runs/release-1.3.md |

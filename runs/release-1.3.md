@@ -166,7 +166,9 @@ Two planted-input runners missed, both from faults of the runners:
   1,327,117 checks).
 - faults-level: the fault `no_freeze` found no line to plant, because the
   gain stage's clamp change realigned the line it edits. Its expression now
-  matches the new line.
+  matches the new line, and run alone (`LEVEL_FAULTS=no_freeze`, commit
+  de48661) the fault is caught by level_host on both images (41,104 and 55,067
+  failed checks).
 
 The netlist smoke test was run again after the fix, on the synthesized
 netlists of the same RTL (commit 27ea45c, `make netlist-sim` in a build
