@@ -111,7 +111,7 @@ to the present main. The release run is that of commit 974c9a5
 | Offset readout within 200 Hz rms at -10, 0, +10 kHz | 29 to 33 Hz (QPSK), 81 to 91 Hz (16QAM) | runs/model-readout-1.3.md |
 | Injected and false slips at all 7 points, 0 and +-10 kHz, revision 1.3 | injected bar met everywhere (qam16-noisy 9,891 to 9,893 of about 9,905 judged); false slips QPSK 0, qam16-noisy 0, 1 and 1 in 10^9; seed 2 at both noisiest points met | runs/model-stats-1.3-detector.md |
 | RR-8: no point more than 2 of 10,000 below release 1.1 | met at 6 points; missed at qam16-noisy (3.1 to 4.1 more) | runs/model-stats-1.3-detector.md |
-| New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 159.2 and 158.9 (commit 27ea45c); link_quality 200.0; carrier_registers 350.9 | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
+| New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 159.2 and 158.9 (commit 27ea45c); link_quality 192.6 and 187.9 (commit 5be2a5f); carrier_registers 350.9 | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
 | Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught, and the gain stage's new clamp assertion failed by a planted late clamp | runs/unit-benches-1.3.md, runs/pnr-1.3-integration.md |
 | Top-level tests, every LLR and readout word compared with the model | release run of 974c9a5 (coverage build): 74 of 74 runs clean, 48,917,684 checks; core_window and the six level and readout tests among them | runs/release-1.3.md, runs/top-level-1.3.md |
 | Planted inputs of the release run | limits 4 of 4, unit benches 7 of 7, window faults all caught, level faults 12 of 12 runs; qam16-noisy 5 of 6 (the wrong-point plant kept its slip through the test's own linewidth; 6 of 6 after commit 093565a); the level fault no_freeze found no line to plant after the clamp change (fixed in commit de48661, then caught on both images) | runs/release-1.3.md |

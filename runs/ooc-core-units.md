@@ -342,3 +342,25 @@ The worst path is the loop's step into the next code (`step` to
 appear among the worst paths. Against the first timing of the stage (record
 Level statistics of release 1.3, section RTL: 156.9 MHz worst on 16QAM) the
 unit gains 14 FF.
+
+## Readout with registered rail flags (release 1.3)
+
+The readout (`link_quality`) registers the rail flags of each symbol before
+its clipped count adds them (commit b5bca01). It was timed again alone in
+both variants, seeds 1 to 3 at 120 MHz, on the RTL of commit 5be2a5f, while
+a CI run used six other cores:
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc-lq -j 2 link_quality
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| link_quality | qpsk | 245 | 118 | 416 | 0 | 9 | 0 | 209.3 | 192.6 | 208.3 | 192.6 | met |
+| link_quality | 16qam | 309 | 135 | 416 | 0 | 9 | 0 | 187.9 | 189.3 | 188.6 | 187.9 | met |
+
+The worst paths are those of the offset average (`ring_full` to
+`offset_average`, 5.19 ns, and `offset_sum` to `snapshot_offset`, 5.32 ns),
+not the clipped count. The 16QAM unit grew by 31 LUT4 and 17 CCU2C against
+the first timing (commit d079077), and its worst seed fell from 200.0 to
+187.9 MHz.
