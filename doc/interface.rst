@@ -75,6 +75,9 @@ elsewhere, and the command that produced it is given with it.
    * - Level error against the nominal scale (release 1.3, gain stage in the path)
      - -10 to +1 dB, set point -4 dB
      - -8 to +0.5 dB, set point -4 dB
+   * - Instantaneous level step inside that range (release 1.3)
+     - 4 dB
+     - 1 dB
    * - Es/N0
      - 7 to 30 dB
      - 14 to 30 dB
@@ -128,8 +131,41 @@ missed level comes from runs at 0 Hz with 10,000 injected slips and 10^8
 symbols per level, 1 dB apart below and 0.5 dB apart above the range, so
 the levels between the range and the first miss hold on 10^8 symbols only.
 A ramp of 10 dB/s across the range and 1 dB steps every 10 ms hold both
-bars. After a 1 dB step the gain settles within 0.25 dB in at most 162 us,
-and after a fade across which the level moved 3 dB in at most 20 us. At
+bars. After a 1 dB step the gain first comes within 0.25 dB of its settled
+value in a median of 85 to 96 us in 16QAM. 99% of the steps settle within
+206 us and every one within 220 us (249 steps every 10 ms at each of +0.5,
+-4 and -8 dB, worst 219.2 us at -4 dB). In QPSK the median is 64 to 77 us,
+99% settle within 133 us and every one within 154 us (249 steps at each of
++1, -4 and -10 dB, worst 153.6 us at +1 dB). After a fade across which the level
+moved 3 dB the gain settles in at most 20 us.
+
+Keep each instantaneous level step of the 16QAM image within 1 dB. The
+16QAM phase estimator depends on the scale, and after a larger step it
+slips while the gain follows at 0.1 dB a block: at ``qam16-noisy``, -6 dB and
+-10 kHz, 192 instantaneous steps of 1 dB gave no slip, of 1.5 dB 6 slips, of
+2 dB 67 and of 4 dB 240, and the slip detector then also decided on the
+phase excursions that follow them. A change spread over time, such as the
+ramp of 10 dB/s above, holds the bars. The QPSK estimator does not depend on
+the scale and took 192 steps of 4 dB at -7 dB and -10 kHz without a slip.
+
+After a core reset at -6 or -8 dB with ``GAIN_START`` at 0, the loop
+acquires for about 2,000 to 2,600 entries, and the 16QAM phase wanders
+while it does. The slip detector refuses one or two of the first block
+sums in about half the starts, and each refused sum delays the end of its
+blind zone by one block of N entries (see the specification, section Drift
+term), so a slip in that time is not corrected. In 360 replays of such
+starts the drift term came one block late in 163 and two blocks late in 13.
+Setting ``GAIN_START`` as above removes the acquisition, but its effect on
+these refusals was not measured.
+
+.. code-block:: text
+
+   demod_model level --variant qam16 --point 3 --symbols 200000000 --gain-db G --level-step S --level-step-period 800000 --tolerance 64 --seed 1
+   demod_model level --variant qpsk --point 0 --symbols 200000000 --gain-db G --level-step S --level-step-period 800000 --tolerance 64 --seed 1
+   long_replay --point 3 --carrier 1 --gain-db -6 --offset -1.25e-4 --step-db S --rounds 28 --seeds 12 --phases 4
+   long_replay --point 3 --carrier 2 --gain-db G --offset F --seeds 60 --first-ks 18949
+
+At
 clear sky (25 and 30 dB) no bit is lost and no decision is
 made at either edge, except at the 16QAM lower edge, where each core reset
 costs bits and often a slip while the loop acquires (BER 1.07e-4 over 4

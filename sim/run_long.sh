@@ -84,6 +84,7 @@ if [ "$plants" -eq 1 ]; then
 
   cat >"$build/plants/list.txt" <<LIST
 plant_clean_link|-|1800|$link_short
+plant_drift_wait|drift term valid from entry [0-9]+, more than|1800|$link_short +long_fault=drift_wait
 plant_round_decisions|model decisions for one slip|1800|$link_short +long_fault=round_decisions
 plant_rate|FAIL  payload rate|1800|$link_short +long_fault=rate
 plant_decisions|decisions for [0-9]+ injected slips|1800|$link_short +long_fault=decisions

@@ -247,6 +247,15 @@ demod_model level --variant qam16 --point 3 --symbols 200000000 --gain-db G --le
 | -4 dB, +1 dB | 96.0 us | 129.6 us | 206.4 us | 219.2 us | 0.117 dB |
 | -8 dB, +1 dB | 96.0 us | 129.6 us | 200.0 us | 206.4 us | 0.117 dB |
 
+The same runs of QPSK at qpsk-long, on the model of commit c1f07a3
+(`--variant qpsk --point 0`, levels +1, -4 and -10 dB):
+
+| Level, step | Median | 90% | 99% | Worst of 249 | Gain rms |
+|---|---:|---:|---:|---:|---:|
+| +1 dB, -1 dB | 64.0 us | 96.0 us | 132.8 us | 153.6 us | 0.112 dB |
+| -4 dB, +1 dB | 76.8 us | 99.2 us | 112.0 us | 116.8 us | 0.045 dB |
+| -10 dB, +1 dB | 76.8 us | 99.2 us | 112.0 us | 115.2 us | 0.045 dB |
+
 With steps every 40,000 entries, as in the long run (`--symbols 8000000
 --level-step-period 40000`), 199 steps gave a worst of 248.0, 261.6 and
 261.6 us at the same three levels, because the final value is then the mean
