@@ -290,7 +290,7 @@ module level_control import demod_pkg::*; (
     update_manual_code <= clamp_code(18'(signed'(manual_sample)));
 
   // Loop update: normalize, step, gain word
-  typedef enum logic [3:0] {IDLE, NORMALIZE, ERROR, SCALE, ROUND_STEP, LIMIT, NEXT, TABLE, MULTIPLY, ROUND} update_state_t;
+  typedef enum logic [3:0] {IDLE, NORMALIZE, ERROR, SCALE, ROUND_STEP, LIMIT, NEXT, STEPS, TABLE, MULTIPLY, ROUND} update_state_t;
   update_state_t state;
   logic [31:0] normalized;
   logic [4:0]  leading_zeros;
@@ -305,6 +305,7 @@ module level_control import demod_pkg::*; (
   logic [10:0] rounded_magnitude;
   logic signed [15:0] step;
   logic [8:0]  steps;
+  logic [8:0]  steps_q;
   logic [13:0] coarse;
   logic [30:0] addend;
   logic [30:0] accumulator;
@@ -328,7 +329,7 @@ module level_control import demod_pkg::*; (
 
   always_ff @(posedge clk)
     if (rst) begin
-      state      <= TABLE;
+      state      <= STEPS;
       word_ready <= 1'b0;
       next_code  <= clamp_code(18'(signed'(gain_start)));
     end else begin
@@ -377,11 +378,18 @@ module level_control import demod_pkg::*; (
             next_code <= clamp_code(18'(code) + 18'(step));
           else
             next_code <= code;
-          state <= TABLE;
+          state <= STEPS;
+        end
+        // The table index is registered, because the add from the new
+        // code and the coarse table lookup in one cycle limited core_clk
+        // where the placer spread the loop (16QAM, 89.07 MHz in a trial)
+        STEPS: begin
+          steps_q <= steps;
+          state   <= TABLE;
         end
         TABLE: begin
-          coarse      <= COARSE[14 * steps[8:4] +: 14];
-          addend      <= 31'(FINE[17 * steps[3:0] +: 17]);
+          coarse      <= COARSE[14 * steps_q[8:4] +: 14];
+          addend      <= 31'(FINE[17 * steps_q[3:0] +: 17]);
           accumulator <= '0;
           pair_index  <= '0;
           state       <= MULTIPLY;

@@ -364,3 +364,29 @@ The worst paths are those of the offset average (`ring_full` to
 not the clipped count. The 16QAM unit grew by 31 LUT4 and 17 CCU2C against
 the first timing (commit d079077), and its worst seed fell from 200.0 to
 187.9 MHz.
+
+## Gain stage with a registered table index
+
+The gain stage's update now registers the coarse table index (`steps`) in
+a state of its own between the new code and the table lookup, one cycle
+more per update, because the add and the lookup in one cycle limited 16QAM
+core_clk where the placer spread the stage (record Place and route of the
+integrated release 1.3 images, trial I). Timed alone on the working tree
+of that change:
+
+```
+bash flow/ooc/run_all_units.sh -b build/ooc14 -j 3 -f 120 -s "1 2 3" -v "qpsk 16qam" level_control
+```
+
+| Unit | Variant | LUT4 | CCU2C | FF | EBR | DPR16X4 | MULT18X18D | Seed 1 | Seed 2 | Seed 3 | Worst | At 120 MHz |
+|---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|---:|---|
+| level_control | qpsk | 996 | 297 | 795 | 0 | 0 | 0 | 155.7 | 149.6 | 161.3 | 149.6 | met |
+| level_control | 16qam | 994 | 296 | 795 | 0 | 0 | 0 | 158.3 | 163.5 | 165.4 | 158.3 | met |
+
+The worst paths now end at the new code (`step` to `next_code`, 6.69 ns,
+QPSK seed 2; `code` to `next_code`, 6.32 ns, 16QAM seed 1), not at the
+table. The gain stage bench passed 7 of 7 on both variants, and the
+top-level tests level_step_ramp, level_start, level_fade, level_host,
+snapshot_boundary, clipped_input and basic 14 of 14 (7,328,420 checks)
+with the assertion that the new word is ready before the entry that takes
+it.

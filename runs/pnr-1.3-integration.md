@@ -211,3 +211,56 @@ detector also cover, and in release 1.3 that part is far fuller than in
 release 1.2. Keeping the core boxes off the FIFOs' rows, for example by
 moving carrier 1's span buffer, was not tried.
 
+
+## Trials I to P after the release run
+
+All on the netlists of the release run (the same files as the release's
+`demod.json`, md5 1fe48cc0... and d99ab647...), with `--placer static`
+unless named, 8 to 12 runs side by side on 15 cores. The region files
+were scratch copies of the committed one; only I's block RAM columns are
+committed.
+
+**Trial I: block RAM columns.** Carrier 2's estimator and slip detector take
+R46 block RAMs only left of X86, and carrier 1's span buffer only the six
+sites X87 to X98 (its six RAMs), so the ten R46 sites from X100 stay free
+for the output FIFOs of carriers 0 and 1 (regions built bel by bel with
+`addBelToRegion`). 16QAM:
+
+| Seed | core_clk MHz | tx_sclk MHz | Result |
+|---|---:|---:|---|
+| 1 | 102.85 | 162.65 | met, hold met |
+| 2 | 89.07 | 164.42 | failed core_clk |
+| 3 | 94.88 | 167.36 | met, hold met |
+| 4 | 102.76 | 166.11 | met, hold met |
+
+tx_sclk met with 8 to 12% margin on every seed (release run: 141.98 on
+seed 3). Seed 2 failed core_clk inside carrier 0's gain stage, from the
+new code through the add that forms the table index and the coarse table
+lookup (`level.next_code` to `level.coarse`, 2.08 ns logic and 9.15 ns
+routing, with hops from X63 Y20 to X116 Y7 and on to X116 Y86). The gain
+stages have no region: in that run the middle 90% of each stage's cells
+spread over 36 to 51 columns and 24 to 51 rows. The same path limited
+16QAM seed 1 of the release run (101.63 MHz) and of trial H (97.66 MHz).
+
+**Trials K, L, M, N: regions for the gain stages.** Each added a region per
+carrier's `level` instance on top of I.
+
+| Trial | Gain stage boxes | QPSK core_clk / tx_sclk, seeds 1 to 4 | 16QAM |
+|---|---|---|---|
+| K | inside each estimator box | 99.89 / 152.95, 102.46 / 177.02, 98.63 / 152.42, 105.25 / 178.70; all met | LUT overlap still 32% after about 4,200 iterations (40 min); stopped |
+| L | X1-63 Y1-30, X1-63 Y24-52, X45-100 Y33-64, X1-71 Y48-90 | 104.72 / 155.38, 103.86 / 183.39, 106.28 / 162.47, 109.43 / 160.59; all met | overlap 24 to 25% after 6,600 iterations (60 min); stopped |
+| M | X1-100 Y1-22, X1-63 Y24-64, X45-112 Y33-72, X1-80 Y48-94 | 110.78 / 171.20, 105.72 / 152.25, 100.26 / 162.97, 109.97 / 166.11; all met | overlap 20 to 21% after 7,500 to 11,700 iterations, two seeds in strict legalisation after 90 min; stopped |
+| N | half-die boxes (X1-125 Y1-22, X1-63 Y1-94, X1-125 Y33-94, X1-125 Y40-94) | not run | seeds 1 and 3 failed strict legalisation; seeds 2 and 4 met (core_clk 94.89 and 93.62, tx_sclk 169.81 and 172.15) |
+| P | M with `--placer heap` | not run | every seed failed: no legal site for a LUT of carrier 1's slip detector after 10,001 attempts |
+
+The max-flow count of the LUT sites that the overlapping boxes can share
+(the count of the design review's density finding) needs 80.5% fill for L,
+because its boxes overload the upper half, and 73.6% for M, against 73.3%
+with the gain stages free. M passes that count and still did not converge,
+so the count is necessary but not enough for the static placer. The 16QAM
+static placer converged on I in about 1,230 iterations, at a LUT overlap
+near 18%.
+
+**Decision.** The gain stage's table index is now registered in the RTL
+(one more state of the update, next section), and the gain stages stay
+without a region. I's block RAM columns are committed.
