@@ -47,6 +47,15 @@ CORE_REGIONS = [
     ("buffer_3", 70, 74, 120, 92, ["core.carriers[3].pipeline.buffer."]),
 ]
 
+# Block RAM columns of the core regions that cover R46 inside the framer
+# region (X86-125). Carrier 2's estimator and slip detector take R46 block
+# RAMs only left of X86 and carrier 1's span buffer only its six sites at
+# X87 to X98, so the ten sites from X100 stay for the output FIFOs of
+# carriers 0 and 1, whose control logic lies at X117 to X122. Where the core
+# took them, a FIFO's block RAM went to R70 and tx_sclk failed (record of
+# the release 1.3 run).
+EBR_COLUMNS = {"estimator_2": (49, 85), "detector_2": (45, 85), "buffer_1": (86, 99)}
+
 # Keep room for one more multiplier per estimator, because the built 16QAM
 # estimator has 16 and may grow by a tenth (17)
 DSP_ROWS = (10, 34, 58)
@@ -72,9 +81,42 @@ def sites(context):
             continue
         location = context.getBelLocation(bel)
         for region, x0, y0, x1, y1, _ in REGIONS + CORE_REGIONS:
-            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+            if inside(region, bel_type, location, x0, y0, x1, y1):
                 found[region][bel_type].add((location.x, location.y, location.z))
     return found
+
+
+def inside(region, bel_type, location, x0, y0, x1, y1):
+    """Tell whether a site of the given type belongs to a region."""
+    if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+        return False
+    if bel_type == "DP16KD" and region in EBR_COLUMNS:
+        first, last = EBR_COLUMNS[region]
+        return first <= location.x <= last
+    return True
+
+
+def create_regions(context):
+    """Create every region, each a rectangle less the block RAMs it leaves out."""
+    limited = {}
+    for region, x0, y0, x1, y1, _ in REGIONS + CORE_REGIONS:
+        if region not in EBR_COLUMNS:
+            context.createRectangularRegion(region, x0, y0, x1, y1)
+        else:
+            limited[region] = (x0, y0, x1, y1)
+    if not limited:
+        return
+
+    # Build a limited region bel by bel, starting from its corner tile,
+    # which holds no block RAM
+    for region, (x0, y0, x1, y1) in limited.items():
+        context.createRectangularRegion(region, x0, y0, x0, y0)
+    for bel in context.getBels():
+        bel_type = str(context.getBelType(bel))
+        location = context.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in limited.items():
+            if inside(region, bel_type, location, x0, y0, x1, y1):
+                context.addBelToRegion(region, bel)
 
 
 def instances(context):
@@ -353,8 +395,7 @@ def constrain(context):
     outside, adopted = foreign(context, shell)
     print(f"regions: {len(outside)} core LUTs feed only other units, "
           f"{len(adopted)} of them join the one unit they feed, {len(outside) - len(adopted)} stay free")
-    for region, x0, y0, x1, y1, prefixes in REGIONS + CORE_REGIONS:
-        context.createRectangularRegion(region, x0, y0, x1, y1)
+    create_regions(context)
     for region, x0, y0, x1, y1, prefixes in CORE_REGIONS:
         for prefix in prefixes:
             if not any(name.startswith(prefix) for name, _ in names):

@@ -239,7 +239,7 @@ new code through the add that forms the table index and the coarse table
 lookup (`level.next_code` to `level.coarse`, 2.08 ns logic and 9.15 ns
 routing, with hops from X63 Y20 to X116 Y7 and on to X116 Y86). The gain
 stages have no region: in that run the middle 90% of each stage's cells
-spread over 36 to 51 columns and 24 to 51 rows. The same path limited
+spread over 36 to 89 columns and 18 to 51 rows. The same path limited
 16QAM seed 1 of the release run (101.63 MHz) and of trial H (97.66 MHz).
 
 **Trials K, L, M, N: regions for the gain stages.** Each added a region per
