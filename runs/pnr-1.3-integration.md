@@ -264,3 +264,32 @@ near 18%.
 **Decision.** The gain stage's table index is now registered in the RTL
 (one more state of the update, next section), and the gain stages stay
 without a region. I's block RAM columns are committed.
+
+## Closure of commit 9ad8020 (registered table index, I's block RAM columns)
+
+Synthesis and place and route of both images on seeds 1 to 4 through the
+flow (`make BUILD=build/close14 synth|pnr VARIANT=... SEED=n`), eight runs
+side by side with a CI run beside them. The QPSK netlist has 58,722 cells
+(58,563 before). Figures as of 12:00 UTC:
+
+| Image, seed | core_clk MHz | tx_sclk MHz | Result |
+|---|---:|---:|---|
+| QPSK 1 | 90.67 | 172.71 | met |
+| QPSK 2 | 106.03 | 172.15 | met |
+| QPSK 3 | 109.42 | 151.06 | met |
+| QPSK 4 | 104.91 | 170.04 | met |
+| 16QAM 1 | | | strict legalisation not finished after 50 minutes |
+| 16QAM 2 | 86.51 | 168.72 | failed core_clk |
+| 16QAM 3 | | | strict legalisation not finished after 50 minutes |
+| 16QAM 4 | | | strict legalisation not finished after 50 minutes |
+
+The gain stage's path is gone from the worst paths, but the netlist change
+moved the placement, and two reset paths of the shell now limit core_clk:
+16QAM seed 2 from the register file's reset `reg_rst` at X31 Y21 to the
+capture unit's fill pointer at X93 Y78 (5.81 ns on the reset net alone,
+1.65 ns logic and 9.90 ns routing), and QPSK seed 1 from `core_rst` across
+the die to carrier 2's FIFO pop (5.94 ns on that net). Both are nets of the
+shell's clock and reset unit, which has no region. The 16QAM seeds whose
+legalisation had not finished were left running; their outcome is not
+part of this record. Release 1.3 stays open on closure: no layout tried
+so far meets every clock with hold on all eight runs.
