@@ -284,6 +284,15 @@ top of the framer region. A trial that kept it at X100 and took rows 53 to
 57 instead legalised more slowly and failed tx_sclk on two of three 16QAM
 seeds, in the Gray decoder of carrier 0's output FIFO.
 
+Three core regions cover R46 inside the framer region (X86-125), and they
+take only part of its block RAMs: carrier 2's estimator and slip detector
+the sites left of X86, carrier 1's span buffer the six sites X87 to X98.
+The ten sites from X100 stay for the output FIFOs of carriers 0 and 1,
+whose control logic lies at X117 to X122. When the core took them, a FIFO's
+block RAM went to R70 and failed tx_sclk (141.98 MHz, record of the release
+1.3 run). The script builds these regions bel by bel with
+``addBelToRegion``.
+
 Every estimator region holds 20 to 32 multiplier sites for at most 17
 multipliers. The regions overlap one another and the shell regions, which
 nextpnr allows. The pacer, carrier monitor and entry counter of each

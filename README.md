@@ -32,7 +32,14 @@ seed 3 (known issue 24), and the long runs keep the misses of known issue
 25. Three more steps failed on faults of the testbench and of two
 planted-input runners, which later commits fix and whose reruns pass: the
 netlist smoke test did not build, one qam16-noisy planted input was no
-longer caught, and one level fault found no line to plant.
+longer caught, and one level fault found no line to plant. After that run
+the long-run test was corrected where its premises differed from the
+specification (commit cae1bd9, known issue 25), the core regions leave ten
+R46 block RAMs to the output FIFOs (commit 2d70e4d), and the gain stage
+registers its table index (commit fbd422a, QPSK whole-netlist fingerprint
+written again in 9ad8020). A closure of 9ad8020 met every clock on the
+four QPSK seeds and failed 16QAM seed 2 on core_clk (known issue 24);
+`make release` has not been run again.
 
 ## Documents
 
@@ -99,7 +106,7 @@ to the present main. The release run is that of commit 974c9a5
 | Item | Result | Record |
 |---|---|---|
 | Shell update: register window per carrier, release 1.2 core answering zeros | every clock met with hold on seeds 1 to 4 of both images, core_clk 101.67 to 113.95 MHz, 38 of 38 crossings, shell constraints equal in both images (commit 527e3dd, after a first run failed hram_clk on one seed) | runs/shell-update-1.3.md |
-| Closure of both images on seeds 1 to 4, every clock and hold | release run of 974c9a5: 7 of 8 runs meet every clock with hold. QPSK core_clk 95.37 to 109.36 MHz, tx_sclk 154.44 to 166.39 MHz; 16QAM core_clk 94.15 to 101.63 MHz; 16QAM seed 3 misses tx_sclk at 141.98 MHz (150.01) in the shell's output FIFO of carrier 1, whose block RAM was placed on R70, 37 rows from its control logic; 16QAM tx_sclk 157.70 to 174.25 MHz on the other seeds | runs/release-1.3.md, runs/pnr-1.3-integration.md, known issue 24 |
+| Closure of both images on seeds 1 to 4, every clock and hold | closure of 9ad8020: QPSK seeds 1 to 4 met (core_clk 90.67 to 109.42 MHz, tx_sclk 151.06 to 172.71 MHz), 16QAM seed 2 failed core_clk at 86.51 MHz on a shell reset net, 16QAM seeds 1, 3 and 4 not finished when recorded (runs/pnr-1.3-integration.md). Trial I on the netlist of 974c9a5 with the new block RAM columns: 16QAM tx_sclk 162.65 to 167.36 MHz on every seed. Release run of 974c9a5: 7 of 8 runs meet every clock with hold. QPSK core_clk 95.37 to 109.36 MHz, tx_sclk 154.44 to 166.39 MHz; 16QAM core_clk 94.15 to 101.63 MHz; 16QAM seed 3 misses tx_sclk at 141.98 MHz (150.01) in the shell's output FIFO of carrier 1, whose block RAM was placed on R70, 37 rows from its control logic; 16QAM tx_sclk 157.70 to 174.25 MHz on the other seeds | runs/release-1.3.md, runs/pnr-1.3-integration.md, known issue 24 |
 | Shell check against the updated shell | every shell unit of both images equal to its fingerprint; the whole QPSK netlist written again in a commit of its own (abdc2fc) | runs/release-1.3.md |
 | Crossing check | 38 of 38 entries matched and within bound on all eight runs, nothing unlisted | runs/release-1.3.md |
 | Region row limit 40 of 52, DSP rows and EBR stated | DSP rows 16/8/16 (QPSK) and 32/32/32 (16QAM) placed, 33/34/33 of 52 with one more multiplier per estimator; EBR 76 and 88 | runs/release-1.3.md |
@@ -111,7 +118,7 @@ to the present main. The release run is that of commit 974c9a5
 | Offset readout within 200 Hz rms at -10, 0, +10 kHz | 29 to 33 Hz (QPSK), 81 to 91 Hz (16QAM) | runs/model-readout-1.3.md |
 | Injected and false slips at all 7 points, 0 and +-10 kHz, revision 1.3 | injected bar met everywhere (qam16-noisy 9,891 to 9,893 of about 9,905 judged); false slips QPSK 0, qam16-noisy 0, 1 and 1 in 10^9; seed 2 at both noisiest points met | runs/model-stats-1.3-detector.md |
 | RR-8: no point more than 2 of 10,000 below release 1.1 | met at 6 points; missed at qam16-noisy (3.1 to 4.1 more) | runs/model-stats-1.3-detector.md |
-| New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 159.2 and 158.9 (commit 27ea45c); link_quality 192.6 and 187.9 (commit 5be2a5f); carrier_registers 350.9 | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
+| New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 149.6 and 158.3 with the registered table index (commit fbd422a, was 159.2 and 158.9 at 27ea45c); link_quality 192.6 and 187.9 (commit 5be2a5f); carrier_registers 350.9 | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
 | Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught, and the gain stage's new clamp assertion failed by a planted late clamp | runs/unit-benches-1.3.md, runs/pnr-1.3-integration.md |
 | Top-level tests, every LLR and readout word compared with the model | release run of 974c9a5 (coverage build): 74 of 74 runs clean, 48,917,684 checks; core_window and the six level and readout tests among them | runs/release-1.3.md, runs/top-level-1.3.md |
 | Planted inputs of the release run | limits 4 of 4, unit benches 7 of 7, window faults all caught, level faults 12 of 12 runs; qam16-noisy 5 of 6 (the wrong-point plant kept its slip through the test's own linewidth; 6 of 6 after commit 093565a); the level fault no_freeze found no line to plant after the clamp change (fixed in commit de48661, then caught on both images) | runs/release-1.3.md |
@@ -301,7 +308,9 @@ with its reason.
    stages (84% fill). Nothing checks before placement that the core boxes
    leave room: boxes that are too dense show only as a static placer that
    never legalises, which the flow stops after two hours
-   (runs/pnr-1.3-integration.md).
+   (runs/pnr-1.3-integration.md). Four gain stage regions tried after the
+   release run (trials K to N) passed the flow count at 73.6% and still
+   did not converge in 16QAM, so the count is not enough either.
 10. **Receive capture not timed by nextpnr.** nextpnr-ecp5 0.11.1 gives the
    I/O buffers and the primary clock network no delay and times only
    placeholder arcs at the IDDRX1F, so flow/rx_capture_timing.py fails on
@@ -382,25 +391,25 @@ with its reason.
     budgets mark every such figure as assumed.
 23. **Estimator candidate table not reproducible.** The candidate table of
    runs/estimator-1.1.md came from a harness that is not in the repository.
-24. **16QAM seed 3 misses tx_sclk.** In the release run of commit 974c9a5
-   seven of the eight runs meet every clock with hold, and 16QAM seed 3
-   reaches 141.98 MHz on tx_sclk (150.01). The path runs in the shell's
-   output FIFO of carrier 1 from its fetch pointer at X122 Y36 to the clock
-   enable of its block RAM at X102 Y70 (2.55 ns of routing on the last
-   net). The block RAM row R46 next to the FIFO is shared with carrier 1's
-   span buffer and carrier 2's estimator, whose box reaches X120, and two
-   other 16QAM seeds show the same FIFO RAM on R70 as their worst tx_sclk
-   path. Four region layouts were tried (runs/pnr-1.3-integration.md):
-   widened boxes (C), carrier 2's estimator kept left of X100 (E), C with
-   the free LUTs joining their units (G, committed), and G with carrier 2's
-   estimator kept off the block RAMs of R46 right of X86 (H, 144.03 MHz on
-   the same seed, in the same FIFO's read-side logic, not committed). The
-   FIFOs of carriers 0 and 1 share rows 30 to 52 of the framer region with
-   three core boxes; moving those boxes off the FIFOs was not tried. tx_sclk
-   margins of the other seeds are 3 to 16%, against 11 to 25% in release
-   1.2. Also
-   core_clk has 4.6% margin at worst (94.15 MHz, 16QAM seed 2, in the
-   shell's capture fill state), below the 5% that release 1.2 kept.
+24. **Closure of release 1.3 not shown on all eight runs.** In the
+   release run of commit 974c9a5 seven of the eight runs met every clock
+   with hold, and 16QAM seed 3 reached 141.98 MHz on tx_sclk (150.01) in
+   the shell's output FIFO of carrier 1, whose block RAM sat on R70 while
+   R46 beside its control logic was held by core units. Commit 2d70e4d
+   keeps carrier 2's estimator and slip detector off R46 right of X86 and
+   carrier 1's span buffer on X87 to X98; on the same netlist (trial I)
+   every 16QAM seed met tx_sclk at 162.65 to 167.36 MHz, but seed 2 failed
+   core_clk at 89.07 MHz inside carrier 0's gain stage, which has no
+   region and spread over 36 to 89 columns. Regions for the gain stages
+   (trials K to N) made the 16QAM static placer converge too slowly or fail
+   legalisation, and the heap placer failed (P). Commit fbd422a registers
+   the stage's table index instead. The closure of 9ad8020 met every QPSK
+   seed (core_clk down to 90.67 MHz, 0.7% margin) and failed 16QAM seed 2
+   at 86.51 MHz on the shell's reset net `reg_rst` to the capture unit; the
+   other 16QAM seeds had not finished legalising when recorded
+   (runs/pnr-1.3-integration.md). The reset nets of the shell's clock and
+   reset unit, which has no region, cross the die; the core_clk margin is
+   therefore small on several seeds (release run: 4.6% at worst).
 25. **Long runs: late drift term after a low start, 16QAM step limit,
    no release run yet.** The release run of 974c9a5 left 17 of 27 long runs
    clean (runs/long-sim-1.3.md). Commit cae1bd9 corrected the test where
