@@ -126,7 +126,7 @@ to the present main. The release run is that of commit 974c9a5
 | Netlist smoke test | did not build in the release run: the testbench called the level follower, which the netlist build leaves out; with the call left out of netlist builds too (commit 362c530) the basic test passes on the synthesized netlists of both images (172,384 and 117,547 checks) | runs/release-1.3.md |
 | Four-state run | 96 of 96 checks in the release run | runs/release-1.3.md |
 | Long runs with level errors, a level step and the 475-entry pattern | release run of 974c9a5: 17 of 27 clean. Test corrected in cae1bd9 (round 0 after the drift term, 16QAM step 1 dB, settling 220 us, step band 0.5 dB): 26 of 27 clean on that test before the step band, the 27th clean after it; 43 of 43 planted faults on the 16QAM binary; not yet run in a release (known issue 25) | runs/long-sim-1.3.md, runs/release-1.3.md |
-| CI in about 20 minutes | `.ci/run` on a clean clone of f44f0e0 with an empty HOME: `80 passed, 0 failed` in 1,339 s, beside a two-core unit timing run (1,032 s on 36a3f7c alone); the later commits change a release-only fault runner, records and this README | this README |
+| CI in about 20 minutes | `.ci/run` on a clean clone of 9ad8020 with an empty HOME: `80 passed, 0 failed` in 966 s, beside eight place and route runs; the later commits change records, this README and the floorplan document | this README |
 | `make release` | ran on 974c9a5 in 6,945 s and failed, `18 passed, 6 failed`: 16QAM seed 3 tx_sclk, long runs, both netlist smoke tests, faults-noisy and faults-level | runs/release-1.3.md |
 
 ## Status of release 1.2
