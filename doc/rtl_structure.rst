@@ -313,7 +313,34 @@ in the cycle of ``request_valid``, never while the core is in reset. The
 core must drive ``core_register_read_data[c]`` from a register in the next
 cycle, whatever the word, because the register file takes it into the
 response then. ``demod_core`` also gets ``reg_rst``, so core registers that
-the host sets can keep their values over a core reset.
+the host sets can keep their values over a core reset. Each carrier clears
+those words on a copy of ``reg_rst`` registered in the carrier, one cycle
+after ``reg_rst``, so that the shell's ``reg_rst`` net has four loads in the
+core instead of 136 across the die. The host port's first request comes at
+least two cycles after ``reg_rst`` ends, because ``qspi_target`` takes a
+request and raises ``request_valid`` only in cycles with ``reg_rst`` low,
+and a simulation assertion in ``demod_core`` checks that no window write
+meets the added cycle.
+
+Core reset inside a carrier
+---------------------------
+
+The phase estimator, the unwrap and slip detector and the demapper of each
+carrier take ``core_rst`` from flops of their own in ``carrier_pipeline``
+(parameter ``REGISTERED_RESET``), so each unit's reset net starts among its
+loads, about 200, 440 and 120 flops per carrier, instead of crossing the
+die from the shell. The three units enter and leave reset together, one
+cycle after ``core_rst``, as the gain stage and the readout do from the
+staged reset. No entry reaches them in the added cycle, because the gain
+stage, reset from the same cycle, delivers its first entry later; a
+simulation assertion in ``carrier_pipeline`` checks it. The span buffer
+keeps ``core_rst`` itself, so ``out_valid`` stops in the first cycle of the
+reset as before, and what the demapper still delivers in the next cycle
+meets a buffer in reset. The pacer, the carrier monitor, the entry counter
+and the window's snapshot latch stay on ``core_rst``, because they meet the
+shell's input FIFO and register file in the same cycle. Every one of these
+flops carries ``keep``: without it synthesis merged the staged resets of
+the four carriers into one flop, whose net crossed the die.
 
 Simulation-only index start
 ---------------------------

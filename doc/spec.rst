@@ -259,7 +259,7 @@ pending code and word are ready 28 cycles after that symbol, and the symbol
 after which they apply comes at least 32 cycles after it, because the pacer
 gives at most one entry per cycle. A simulation assertion
 in the stage checks this. The stage and the readout are reset from a
-register of ``core_rst`` and take the pacer output from a register, so
+register of ``core_rst``, one per carrier, and take the pacer output from a register, so
 both see the core reset and every entry one cycle late. ``gain_start`` is
 taken in the last cycle of that reset, the first cycle after the core
 reset, so a write in that cycle does not reach the start. The outputs ``gain``, ``fast`` and ``held`` give, in every

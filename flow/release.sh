@@ -73,6 +73,7 @@ step faults-limits bash tests/cases/limits/run_faults.sh "$build/faults/top" &
 step faults-window bash tests/cases/window/run_faults.sh "$build/faults/window" &
 step faults-benches13 bash tests/cases/benches13/run_faults.sh "$build/faults/benches13" &
 step faults-level bash tests/cases/level/run_faults.sh "$build/faults/level" &
+step faults-reset bash tests/cases/reset/run_faults.sh "$build/faults/reset" &
 wait
 
 # Judge timing closure: the committed seed and at least one other for each image
@@ -115,7 +116,7 @@ done
   echo "## Simulation figures"
   echo
   for log in "$logs"/long-sim.log "$logs"/netlist-sim-qpsk.log "$logs"/netlist-sim-16qam.log "$logs"/four-state.log \
-    "$logs"/fault-tests.log "$logs"/faults-noisy.log "$logs"/faults-limits.log "$logs"/faults-benches13.log; do
+    "$logs"/fault-tests.log "$logs"/faults-noisy.log "$logs"/faults-limits.log "$logs"/faults-benches13.log "$logs"/faults-reset.log; do
     echo "$(basename "$log" .log): $(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" 2>/dev/null | tail -n 1)"
   done
   [ -f "$build/coverage/record.md" ] && { echo; cat "$build/coverage/record.md"; }

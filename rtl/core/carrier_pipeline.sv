@@ -1,6 +1,10 @@
 // Carrier pipeline
 
-module carrier_pipeline import demod_pkg::*; (
+module carrier_pipeline import demod_pkg::*; #(
+  // Give the estimator, slip detector and demapper reset flops of their
+  // own, one cycle after rst
+  parameter bit REGISTERED_RESET = 1'b0
+) (
   input  logic clk, rst,
   input  logic in_valid, in_erased, in_up,
   input  logic [7:0] in_i, in_q,
@@ -23,13 +27,58 @@ module carrier_pipeline import demod_pkg::*; (
   output logic [14:0] error_square
 );
 
+  // Unit resets
+  // With REGISTERED_RESET, the estimator, the slip detector and the
+  // demapper each take rst from a flop of their own, so that the core reset
+  // reaches their loads (about 200, 440 and 120 per carrier) from a flop
+  // placed among them and not from the shell across the die. The three
+  // enter and leave reset together, one cycle after rst, and the caller
+  // delays the first entry by the same cycle. The span buffer keeps rst
+  // itself, so that the carrier's output stops in the cycle that the reset
+  // begins, as without the flops; what the demapper still delivers in the
+  // next cycle meets a buffer in reset. keep stops synthesis from merging
+  // the flops, and those of the four carriers, into one.
+  logic estimator_rst, detector_rst, demapper_rst;
+
+  if (REGISTERED_RESET) begin : unit_reset
+    logic estimator_q, detector_q, demapper_q;
+
+    initial begin
+      estimator_q = 1'b1;
+      detector_q  = 1'b1;
+      demapper_q  = 1'b1;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) estimator_q <= rst;
+    (* keep *)
+    always_ff @(posedge clk) detector_q <= rst;
+    (* keep *)
+    always_ff @(posedge clk) demapper_q <= rst;
+
+`ifndef SYNTHESIS
+    // No entry arrives in the cycle that the units stay in reset after rst
+    always_ff @(posedge clk)
+      assert (!(in_valid && estimator_q && !rst))
+        else $error("carrier_pipeline: entry in the registered reset cycle");
+`endif
+
+    assign estimator_rst = estimator_q;
+    assign detector_rst  = detector_q;
+    assign demapper_rst  = demapper_q;
+  end else begin : direct_reset
+    assign estimator_rst = rst;
+    assign detector_rst  = rst;
+    assign demapper_rst  = rst;
+  end
+
   // Phase estimator
   logic est_valid, est_erased, est_up, est_ok;
   logic [7:0] est_i, est_q;
   logic signed [11:0] est_phase;
 
   phase_estimator estimator (
-    .clk, .rst,
+    .clk, .rst(estimator_rst),
     .in_valid, .in_erased, .in_up, .in_i, .in_q,
     .est_valid, .est_erased, .est_up, .est_i, .est_q, .est_ok, .est_phase
   );
@@ -43,7 +92,7 @@ module carrier_pipeline import demod_pkg::*; (
   logic [INDEX_WIDTH-1:0] span_k0, span_kd;
 
   unwrap_detector detector (
-    .clk, .rst,
+    .clk, .rst(detector_rst),
     .est_valid, .est_erased, .est_up, .est_i, .est_q, .est_ok, .est_phase,
     .inject_arm, .inject_sign, .inject_log2, .inject_index, .inject_started,
     .unw_valid, .unw_erased, .unw_up, .unw_i, .unw_q, .unw_theta, .unw_index,
@@ -62,7 +111,7 @@ module carrier_pipeline import demod_pkg::*; (
   logic [SYMBOL_LLR_BITS-1:0] abs_llr;
 
   derotate_demap demapper (
-    .clk, .rst,
+    .clk, .rst(demapper_rst),
     .unw_valid, .unw_erased, .unw_up, .unw_i, .unw_q, .unw_theta, .unw_index,
     .llr_scale,
     .abs_valid, .abs_erased, .abs_up, .abs_index, .abs_llr,

@@ -131,7 +131,10 @@ module demod_core import demod_pkg::*; (
     // Both units take the pacer output and core_rst from registers of their
     // own, so neither net crosses the die into them. The staged reset ends
     // one cycle after core_rst, in the cycle that the first staged entry can
-    // arrive, so no entry meets a unit in reset.
+    // arrive, so no entry meets a unit in reset. The carrier pipeline's
+    // units take registered resets that end in the same cycle. keep stops
+    // synthesis from merging the staged resets of the four carriers into
+    // one flop, whose net would cross the die.
     logic       stage_rst;
     logic       stage_valid;
     logic       stage_erased;
@@ -139,8 +142,12 @@ module demod_core import demod_pkg::*; (
     logic [7:0] stage_i;
     logic [7:0] stage_q;
 
+    initial stage_rst = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge core_clk) stage_rst <= core_rst;
+
     always_ff @(posedge core_clk) begin
-      stage_rst    <= core_rst;
       stage_valid  <= entry_valid && !core_rst;
       stage_erased <= entry_erased;
       stage_up     <= entry_up;
@@ -187,7 +194,9 @@ module demod_core import demod_pkg::*; (
     logic        error_erased;
     logic [14:0] error_square;
 
-    carrier_pipeline pipeline (
+    carrier_pipeline #(
+      .REGISTERED_RESET(1'b1)
+    ) pipeline (
       .clk(core_clk),
       .rst(core_rst),
       .in_valid(level_valid),
@@ -305,11 +314,29 @@ module demod_core import demod_pkg::*; (
     );
 
     // Core register window
+    // The host-set words clear on a copy of reg_rst registered for this
+    // carrier, a cycle after reg_rst, so that the shell's reg_rst net keeps
+    // its loads in the host port (its driver is placed among them) and not
+    // in four windows across the die. No window write comes that early:
+    // the host port takes its first request many cycles after reg_rst ends.
+    logic window_reg_rst;
+
+    initial window_reg_rst = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge core_clk) window_reg_rst <= reg_rst;
+
+`ifndef SYNTHESIS
+    // No window write arrives in the cycle that the delayed clear adds
+    always_ff @(posedge core_clk)
+      assert (!(core_register_write[c] && window_reg_rst && !reg_rst))
+        else $error("demod_core: window write in the delayed reg_rst cycle");
+`endif
 
     carrier_registers registers (
       .clk(core_clk),
       .rst(core_rst),
-      .reg_rst,
+      .reg_rst(window_reg_rst),
       .address(core_register_address),
       .write_data(core_register_write_data),
       .read(core_register_read[c]),
