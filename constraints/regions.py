@@ -24,17 +24,24 @@ MEMBERSHIP_RULE = ("hierarchy 1: every placeable cell inside the listed kept ins
 # Core units: region name, X0, Y0, X1, Y1, instance prefixes
 # Each region that holds multipliers spans exactly one DSP row (Y10, Y34 or
 # Y58) and each span buffer lies on its carrier's EBR row (Y22, Y46, Y70 or
-# Y82). R10 holds carrier 0 and the demapper of carrier 1, R34 the
+# Y82). The slip detectors of carriers 0 and 3 have no region, and that of
+# carrier 1 takes X25-70, Y33-58, because with the boxes
+# of release 1.3's first closure (detector 0 X30-85 Y1-22, detector 1
+# X30-63 Y24-52, detector 3 X30-80 Y66-90) the 16QAM static placer's final
+# legalisation ran past an hour or failed, and the heap placer found no site
+# for a LUT of carrier 1's detector. Carrier 2's detector keeps its box,
+# which holds its block RAMs left of the output FIFOs' sites on R46 (record
+# of the release 1.3 integration, trials Q to RS9).
+# R10 holds carrier 0 and the demapper of carrier 1, R34 the
 # estimators of carriers 1 and 2, and R58 the demapper of carrier 2 and
 # carrier 3. No core box covers the logic tiles of the register file
 # region (X64-100, Y23-32).
 CORE_REGIONS = [
     ("estimator_0", 1, 1, 50, 24, ["core.carriers[0].pipeline.estimator."]),
-    ("detector_0", 30, 1, 85, 22, ["core.carriers[0].pipeline.detector."]),
     ("demapper_0", 48, 1, 72, 24, ["core.carriers[0].pipeline.demapper."]),
     ("buffer_0", 101, 12, 120, 30, ["core.carriers[0].pipeline.buffer."]),
     ("estimator_1", 1, 25, 48, 46, ["core.carriers[1].pipeline.estimator."]),
-    ("detector_1", 30, 24, 63, 52, ["core.carriers[1].pipeline.detector."]),
+    ("detector_1", 25, 33, 70, 58, ["core.carriers[1].pipeline.detector."]),
     ("demapper_1", 72, 3, 96, 22, ["core.carriers[1].pipeline.demapper."]),
     ("buffer_1", 86, 33, 120, 48, ["core.carriers[1].pipeline.buffer."]),
     ("estimator_2", 49, 33, 120, 52, ["core.carriers[2].pipeline.estimator."]),
@@ -42,7 +49,6 @@ CORE_REGIONS = [
     ("demapper_2", 72, 50, 96, 70, ["core.carriers[2].pipeline.demapper."]),
     ("buffer_2", 80, 60, 120, 76, ["core.carriers[2].pipeline.buffer."]),
     ("estimator_3", 1, 50, 48, 72, ["core.carriers[3].pipeline.estimator."]),
-    ("detector_3", 30, 66, 80, 90, ["core.carriers[3].pipeline.detector."]),
     ("demapper_3", 49, 50, 71, 72, ["core.carriers[3].pipeline.demapper."]),
     ("buffer_3", 70, 74, 120, 92, ["core.carriers[3].pipeline.buffer."]),
 ]

@@ -135,8 +135,8 @@ synthesis (about 1,870 LUT sites with the carry cells) fills 63% of them.
 The box includes 16 EBR sites of row R22. It shares tiles only with the
 lightly filled ``qspi`` region, the three top rows of ``framer_transmit``
 and, on row R22, the block RAM sites of carrier 1's demapper. No core box
-covers its logic tiles, because the slip detectors of carriers 0 and 1
-end at X63 and carrier 0's span buffer starts at X101.
+covers its logic tiles, because carrier 0's slip detector has no region,
+carrier 1's starts at Y33 and carrier 0's span buffer starts at X101.
 
 Multipliers and block RAMs per unit
 -----------------------------------
@@ -232,7 +232,8 @@ R58.
 Core regions
 ------------
 
-Each unit of each carrier pipeline has one region. A region that holds
+Each unit of each carrier pipeline has one region, except the slip
+detectors of carriers 0 and 3 (below). A region that holds
 multipliers covers exactly one DSP row, and a span buffer's region covers its
 carrier's EBR row, so the row of every multiplier and every buffer RAM is
 fixed before placement. Within a row, the units follow the data flow from
@@ -249,12 +250,12 @@ detector, demapper, span buffer.
      - Span buffer
    * - 0
      - X1-50, Y1-24 (R10, R22)
-     - X30-85, Y1-22
+     - none
      - X48-72, Y1-24 (R10, R22)
      - X101-120, Y12-30 (R22)
    * - 1
      - X1-48, Y25-46 (R34, R46)
-     - X30-63, Y24-52
+     - X25-70, Y33-58
      - X72-96, Y3-22 (R10, R22)
      - X86-120, Y33-48 (R46)
    * - 2
@@ -264,7 +265,7 @@ detector, demapper, span buffer.
      - X80-120, Y60-76 (R70)
    * - 3
      - X1-48, Y50-72 (R58, R70)
-     - X30-80, Y66-90
+     - none
      - X49-71, Y50-72 (R58, R70)
      - X70-120, Y74-92 (R82)
 
@@ -283,6 +284,19 @@ Carrier 2's estimator reaches X120, over carrier 1's span buffer and the
 top of the framer region. A trial that kept it at X100 and took rows 53 to
 57 instead legalised more slowly and failed tx_sclk on two of three 16QAM
 seeds, in the Gray decoder of carrier 0's output FIFO.
+
+With those boxes the netlist of the gain stage's registered table index
+legalised slowly: three of four 16QAM seeds were still in the static
+placer's final legalisation after 50 minutes, and with carrier 1's box
+alone kept and the other detectors free, two seeds stopped with no legal
+site. Without any detector region every 16QAM seed legalised within about
+ten minutes, but carrier 1's detector then spread from X72 to X117 and
+limited core_clk (89.96 to 100.20 MHz on four seeds). Carrier 1's detector
+now takes X25-70, Y33-58, below the top rows of its estimator box, and
+carrier 2's keeps its box, which holds its block RAMs left of the output
+FIFOs' sites; the detectors of carriers 0 and 3, whose paths never limited
+a run, have no region (record Place and route of the integrated release
+1.3 images, section Core reset tree and detector regions).
 
 Three core regions cover R46 inside the framer region (X86-125), and they
 take only part of its block RAMs: carrier 2's estimator and slip detector
