@@ -29,9 +29,10 @@ MEMBERSHIP_RULE = ("hierarchy 1: every placeable cell inside the listed kept ins
 # of release 1.3's first closure (detector 0 X30-85 Y1-22, detector 1
 # X30-63 Y24-52, detector 3 X30-80 Y66-90) the 16QAM static placer's final
 # legalisation ran past an hour or failed, and the heap placer found no site
-# for a LUT of carrier 1's detector. Carrier 2's detector keeps its box,
-# which holds its block RAMs left of the output FIFOs' sites on R46 (record
-# of the release 1.3 integration, trials Q to RS9).
+# for a LUT of carrier 1's detector. Carrier 2's detector box holds only
+# its block RAMs (CELL_TYPES), left of the output FIFOs' sites on R46; with
+# its logic in the box too, one 16QAM seed was still legalising after 80
+# minutes (record of the release 1.3 integration, trials Q to RS10).
 # R10 holds carrier 0 and the demapper of carrier 1, R34 the
 # estimators of carriers 1 and 2, and R58 the demapper of carrier 2 and
 # carrier 3. No core box covers the logic tiles of the register file
@@ -61,6 +62,11 @@ CORE_REGIONS = [
 # took them, a FIFO's block RAM went to R70 and tx_sclk failed (record of
 # the release 1.3 run).
 EBR_COLUMNS = {"estimator_2": (49, 85), "detector_2": (45, 85), "buffer_1": (86, 99)}
+
+# Core regions that take only the cells of the listed types. The slip
+# detector of carrier 2 keeps its block RAMs off the output FIFOs' R46
+# sites, while its logic is free.
+CELL_TYPES = {"detector_2": {"DP16KD"}}
 
 # Keep room for one more multiplier per estimator, because the built 16QAM
 # estimator has 16 and may grow by a tenth (17)
@@ -407,8 +413,8 @@ def constrain(context):
             if not any(name.startswith(prefix) for name, _ in names):
                 empty.append(f"{region}: {prefix}")
         for name, cell_type in names:
-            if cell_type in PLACEABLE and name.startswith(tuple(prefixes)) and name not in outside \
-                    and name not in shell:
+            if cell_type in CELL_TYPES.get(region, PLACEABLE) and name.startswith(tuple(prefixes)) \
+                    and name not in outside and name not in shell:
                 region_of[name] = region
 
     # A chain takes one region, so a LUT joins another unit only when no
@@ -419,7 +425,7 @@ def constrain(context):
     for name, region in adopted.items():
         chain_owner.setdefault(root(name), set()).add(region)
     for name, region in sorted(adopted.items()):
-        if len(chain_owner[root(name)]) == 1:
+        if len(chain_owner[root(name)]) == 1 and types[name] in CELL_TYPES.get(region, PLACEABLE):
             region_of[name] = region
 
     # Give every chain the region of its cells. A shell chain takes in only

@@ -260,7 +260,7 @@ detector, demapper, span buffer.
      - X86-120, Y33-48 (R46)
    * - 2
      - X49-120, Y33-52 (R34, R46)
-     - X45-110, Y44-64
+     - X45-110, Y44-64, block RAMs only
      - X72-96, Y50-70 (R58, R70)
      - X80-120, Y60-76 (R70)
    * - 3
@@ -292,10 +292,12 @@ alone kept and the other detectors free, two seeds stopped with no legal
 site. Without any detector region every 16QAM seed legalised within about
 ten minutes, but carrier 1's detector then spread from X72 to X117 and
 limited core_clk (89.96 to 100.20 MHz on four seeds). Carrier 1's detector
-now takes X25-70, Y33-58, below the top rows of its estimator box, and
-carrier 2's keeps its box, which holds its block RAMs left of the output
-FIFOs' sites; the detectors of carriers 0 and 3, whose paths never limited
-a run, have no region (record Place and route of the integrated release
+now takes X25-70, Y33-58, below the top rows of its estimator box.
+Carrier 2's box holds only its three block RAMs (``CELL_TYPES`` in the
+script), left of the output FIFOs' sites, because with its logic inside
+too one 16QAM seed was still legalising 80 minutes after it began. The
+detectors of carriers 0 and 3, whose paths never limited a run, have no
+region (record Place and route of the integrated release
 1.3 images, section Core reset tree and detector regions).
 
 Three core regions cover R46 inside the framer region (X86-125), and they
