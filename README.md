@@ -9,37 +9,26 @@ phase search for 16QAM), unwrapped, checked for quadrant slips over a window
 of 4,096 or 2,048 symbols, and the affected span of differential 5-bit LLRs
 is re-encoded before the LLRs leave on twelve 600 Mb/s lanes.
 
-The last release is 1.2. Its RTL, model, constraints and flow settings are
-those of commit 778df87, on which `make release` passed from a clean
-checkout (runs/release-1.2.md). Release 1.2 makes the slip detector of both
-variants insensitive to a constant residual carrier offset of -10 to +10
-kHz and keeps its window over every erasure run in which the carrier stays
-up. Release 1.1 (commit 5773014, runs/release-1.1.md) grew the 16QAM
+The last release is 1.3. Its RTL, model, constraints and flow settings are
+those of commit c29501c, on which `make release` passed from a clean
+checkout (runs/release-1.3.md, section Release run of commit c29501c).
+Release 1.3 adds a gain stage with a level loop to every carrier between
+the pacer and the phase estimator, a link-quality readout (input level,
+clipped inputs, error power and residual offset per block of 2^16
+symbols), and both behind a register window per carrier that the shell
+passes to the core. The slip detector takes a new drift term only while no
+candidate is armed and leaves outlier block sums out of its history. Model
+revision 1.3 is the default. In that run both images met every clock with
+hold on seeds 1 to 4 (core_clk 102.89 to 112.79 MHz), and the long runs
+were clean; the misses that stay are listed under Known issues.
+
+Release 1.2 (commit 778df87, runs/release-1.2.md) made the slip detector of
+both variants insensitive to a constant residual carrier offset of -10 to
++10 kHz and kept its window over every erasure run in which the carrier
+stays up. Release 1.1 (commit 5773014, runs/release-1.1.md) grew the 16QAM
 estimator to track a noisier oscillator. Release 1.0.1, the shell update,
 is commit b02be25 (runs/release-1.0.1.md), and release 1.0 is commit
 eb173ee (runs/release-1.0.md).
-
-Main now holds the work of release 1.3, which is not released. Release 1.3
-adds a gain stage with a level loop to every carrier between the pacer and
-the phase estimator, a link-quality readout (input level, clipped inputs,
-error power and residual offset per block of 2^16 symbols), and both behind
-a register window per carrier that the shell passes to the core. The slip
-detector takes a new drift term only while no candidate is armed and leaves
-outlier block sums out of its history. Model revision 1.3 is the default.
-`make release` ran from a clean checkout of commit 974c9a5
-(runs/release-1.3.md) and did not pass: the 16QAM image missed tx_sclk on
-seed 3 (known issue 24), and the long runs keep the misses of known issue
-25. Three more steps failed on faults of the testbench and of two
-planted-input runners, which later commits fix and whose reruns pass: the
-netlist smoke test did not build, one qam16-noisy planted input was no
-longer caught, and one level fault found no line to plant. After that run
-the long-run test was corrected where its premises differed from the
-specification (commit cae1bd9, known issue 25), the core regions leave ten
-R46 block RAMs to the output FIFOs (commit 2d70e4d), and the gain stage
-registers its table index (commit fbd422a, QPSK whole-netlist fingerprint
-written again in 9ad8020). A closure of 9ad8020 met every clock on the
-four QPSK seeds and failed 16QAM seed 2 on core_clk (known issue 24);
-`make release` has not been run again.
 
 ## Documents
 
@@ -97,20 +86,20 @@ Other targets:
 The tools are those installed on the build machine: Yosys 0.69 (read_slang),
 nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and g++ 12.
 
-## Status of the release 1.3 work
+## Status of release 1.3
 
-Figures of this section come from the commits named with them, on the way
-to the present main. The release run is that of commit 974c9a5
-(runs/release-1.3.md). The records name their runs.
+Figures of this section come from the release run of commit c29501c
+(runs/release-1.3.md) unless another commit or record is named. The
+records name their runs.
 
 | Item | Result | Record |
 |---|---|---|
 | Shell update: register window per carrier, release 1.2 core answering zeros | every clock met with hold on seeds 1 to 4 of both images, core_clk 101.67 to 113.95 MHz, 38 of 38 crossings, shell constraints equal in both images (commit 527e3dd, after a first run failed hram_clk on one seed) | runs/shell-update-1.3.md |
-| Closure of both images on seeds 1 to 4, every clock and hold | closure of 9ad8020: QPSK seeds 1 to 4 met (core_clk 90.67 to 109.42 MHz, tx_sclk 151.06 to 172.71 MHz), 16QAM seed 2 failed core_clk at 86.51 MHz on a shell reset net, 16QAM seeds 1, 3 and 4 not finished when recorded (runs/pnr-1.3-integration.md). Trial I on the netlist of 974c9a5 with the new block RAM columns: 16QAM tx_sclk 162.65 to 167.36 MHz on every seed. Release run of 974c9a5: 7 of 8 runs meet every clock with hold. QPSK core_clk 95.37 to 109.36 MHz, tx_sclk 154.44 to 166.39 MHz; 16QAM core_clk 94.15 to 101.63 MHz; 16QAM seed 3 misses tx_sclk at 141.98 MHz (150.01) in the shell's output FIFO of carrier 1, whose block RAM was placed on R70, 37 rows from its control logic; 16QAM tx_sclk 157.70 to 174.25 MHz on the other seeds | runs/release-1.3.md, runs/pnr-1.3-integration.md, known issue 24 |
-| Shell check against the updated shell | every shell unit of both images equal to its fingerprint; the whole QPSK netlist written again in a commit of its own (abdc2fc) | runs/release-1.3.md |
+| Closure of both images on seeds 1 to 4, every clock and hold | met on all eight runs: QPSK core_clk 105.34 to 112.79 MHz, tx_sclk 158.48 to 183.18; 16QAM core_clk 102.89 to 107.20, tx_sclk 161.79 to 182.48; hram_clk, qspi_sck and rx_clk met everywhere. Earlier layouts legalised too slowly or failed on shell paths (known issue 24) | runs/release-1.3.md, runs/pnr-1.3-integration.md |
+| Shell check against the updated shell | every shell unit of both images equal to its fingerprint; the whole QPSK netlist written again in a commit of its own after the core reset tree (dc45127) | runs/release-1.3.md |
 | Crossing check | 38 of 38 entries matched and within bound on all eight runs, nothing unlisted | runs/release-1.3.md |
 | Region row limit 40 of 52, DSP rows and EBR stated | DSP rows 16/8/16 (QPSK) and 32/32/32 (16QAM) placed, 33/34/33 of 52 with one more multiplier per estimator; EBR 76 and 88 | runs/release-1.3.md |
-| Resources (seed 1) | QPSK 52,506 LUT4 and 36,036 FF, 16QAM 61,252 LUT4 (73.2%) and 45,064 FF | runs/release-1.3.md |
+| Resources (seed 1) | QPSK 52,482 LUT4 and 36,231 FF, 16QAM 61,338 LUT4 (73.3%) and 45,259 FF | runs/release-1.3.md |
 | Level range at the noisiest points, both bars and BER within 10% over at least 6 dB, at 0 and +-10 kHz | QPSK -10 to +1 dB, 16QAM -8 to +0.5 dB; first missed QPSK -18 and +2.5 dB, 16QAM -13 and +1 dB (by BER, 10^8 symbols); the pins set the upper edge; set point -4 dB | runs/model-level-1.3.md, doc/operating_points.rst section Release 1.3 |
 | Level ramp of 10 dB/s and 1 dB steps every 10 ms | both bars hold in both variants; after a 1 dB step the gain is within 0.25 dB in a median of 64 to 77 us (QPSK) and 85 to 96 us (16QAM), every one of 249 steps at each of three levels within 154 us (QPSK) and 220 us (16QAM); 16 and 20 us after a return; instantaneous steps limited to 1 dB in 16QAM (known issue 25) | runs/model-level-1.3.md, runs/long-start-1.3.md |
 | GAIN_START near the level at the 16QAM lower edge | a start within 2 dB of the level leaves no acquisition slip in 60 resets at -8 dB (40 with a start at 0 dB) and a clear-sky BER of 1.5e-6 (1.07e-4); the register guide tells you to set it from LEVEL (model only) | runs/model-gain-start-1.3.md |
@@ -118,16 +107,16 @@ to the present main. The release run is that of commit 974c9a5
 | Offset readout within 200 Hz rms at -10, 0, +10 kHz | 29 to 33 Hz (QPSK), 81 to 91 Hz (16QAM) | runs/model-readout-1.3.md |
 | Injected and false slips at all 7 points, 0 and +-10 kHz, revision 1.3 | injected bar met everywhere (qam16-noisy 9,891 to 9,893 of about 9,905 judged); false slips QPSK 0, qam16-noisy 0, 1 and 1 in 10^9; seed 2 at both noisiest points met | runs/model-stats-1.3-detector.md |
 | RR-8: no point more than 2 of 10,000 below release 1.1 | met at 6 points; missed at qam16-noisy (3.1 to 4.1 more) | runs/model-stats-1.3-detector.md |
-| New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 149.6 and 158.3 with the registered table index (commit fbd422a, was 159.2 and 158.9 at 27ea45c); link_quality 192.6 and 187.9 (commit 5be2a5f); carrier_registers 350.9 | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
+| New and changed units at 120 MHz out of context, three seeds | all met: carrier_pipeline 129.0 (QPSK) and 131.7 MHz (16QAM) worst after the demapper's error square was split (commit a9563a1); unwrap_detector 136.0 and 136.5; derotate_demap 151.1 and 163.5; level_control 149.6 and 158.3 with the registered table index (commit fbd422a, was 159.2 and 158.9 at 27ea45c); link_quality 192.6 and 187.9 (commit 5be2a5f); carrier_registers 350.9. The reset flops of commit da616b9 are not in these runs: the out-of-context carrier_pipeline takes its default parameter, which leaves them out | runs/ooc-core-units.md, runs/timing-detector-1.3.md |
 | Unit benches of the gain stage, the readout and the new slip path scenarios | 7 of 7, 5 of 5 and 25 of 25 scenarios per variant against the model, seven planted faults caught, and the gain stage's new clamp assertion failed by a planted late clamp | runs/unit-benches-1.3.md, runs/pnr-1.3-integration.md |
-| Top-level tests, every LLR and readout word compared with the model | release run of 974c9a5 (coverage build): 74 of 74 runs clean, 48,917,684 checks; core_window and the six level and readout tests among them | runs/release-1.3.md, runs/top-level-1.3.md |
-| Planted inputs of the release run | limits 4 of 4, unit benches 7 of 7, window faults all caught, level faults 12 of 12 runs; qam16-noisy 5 of 6 (the wrong-point plant kept its slip through the test's own linewidth; 6 of 6 after commit 093565a); the level fault no_freeze found no line to plant after the clamp change (fixed in commit de48661, then caught on both images) | runs/release-1.3.md |
-| Line coverage at least 90% | 96.2% (2,637 of 2,741 lines), release run of 974c9a5 | runs/release-1.3.md |
-| Netlist smoke test | did not build in the release run: the testbench called the level follower, which the netlist build leaves out; with the call left out of netlist builds too (commit 362c530) the basic test passes on the synthesized netlists of both images (172,384 and 117,547 checks) | runs/release-1.3.md |
-| Four-state run | 96 of 96 checks in the release run | runs/release-1.3.md |
-| Long runs with level errors, a level step and the 475-entry pattern | release run of 974c9a5: 17 of 27 clean. Test corrected in cae1bd9 (round 0 after the drift term, 16QAM step 1 dB, settling 220 us, step band 0.5 dB): 26 of 27 clean on that test before the step band, the 27th clean after it; 43 of 43 planted faults on the 16QAM binary; not yet run in a release (known issue 25) | runs/long-sim-1.3.md, runs/release-1.3.md |
-| CI in about 20 minutes | `.ci/run` on a clean clone of 9ad8020 with an empty HOME: `80 passed, 0 failed` in 966 s, beside eight place and route runs; the later commits change records, this README and the floorplan document | this README |
-| `make release` | ran on 974c9a5 in 6,945 s and failed, `18 passed, 6 failed`: 16QAM seed 3 tx_sclk, long runs, both netlist smoke tests, faults-noisy and faults-level | runs/release-1.3.md |
+| Top-level tests, every LLR and readout word compared with the model | 74 of 74 runs clean, 48,917,684 checks (coverage build); core_window and the six level and readout tests among them | runs/release-1.3.md, runs/top-level-1.3.md |
+| Planted inputs of the release run | qam16-noisy 6 of 6, limits 4 of 4, unit benches 7 of 7, window faults 6 of 6 runs, the two reset-tree assertions both fired, level faults 14 of 14 runs (seven faults, both images) | runs/release-1.3.md |
+| Line coverage at least 90% | 96.2% (2,650 of 2,754 lines) | runs/release-1.3.md |
+| Netlist smoke test | passes on the synthesized netlists of both images (172,384 and 117,547 checks) | runs/release-1.3.md |
+| Four-state run | 96 of 96 checks | runs/release-1.3.md |
+| Long runs with level errors, a level step and the 475-entry pattern | 27 of 27 runs clean, 165,487,617 checks, on the test corrected in cae1bd9 (round 0 after the drift term, 16QAM step 1 dB, settling 220 us, step band 0.5 dB); the release run of 974c9a5 had 17 of 27 on the old test (known issue 25) | runs/release-1.3.md, runs/long-sim-1.3.md |
+| CI in about 20 minutes | `.ci/run` on a clean clone of c29501c with an empty HOME: `80 passed, 0 failed` in 1,186 s, beside the last steps of the release run; the later commits change records and this README | this README |
+| `make release` | passed on a clean clone of c29501c in 7,134 s, `25 passed, 0 failed`; the run of 974c9a5 had failed `18 passed, 6 failed` | runs/release-1.3.md |
 
 ## Status of release 1.2
 
@@ -300,8 +289,9 @@ with its reason.
    longer zone. Counted as misses, the points localize 9,891 to 9,906 of
    10,000 (specification, section Drift term).
 9. **Core units without a region, and no density check.** The pacer,
-   carrier monitor, gain stage, readout and register block of each carrier
-   have no placement region, and in 16QAM trials they limited core_clk when
+   carrier monitor, gain stage, readout and register block of each carrier,
+   the slip detectors of carriers 0 and 3 and the logic of carrier 2's
+   detector have no placement region, and in 16QAM trials they limited core_clk when
    the placer spread them (the monitor of carrier 2 at 84.55 MHz, the gain
    stage's manual clamp at 85.34 and 90.08 MHz before it moved a cycle). A
    flow count found that the estimator boxes cannot also take the gain
@@ -391,27 +381,23 @@ with its reason.
     budgets mark every such figure as assumed.
 23. **Estimator candidate table not reproducible.** The candidate table of
    runs/estimator-1.1.md came from a harness that is not in the repository.
-24. **Closure of release 1.3 not shown on all eight runs.** In the
-   release run of commit 974c9a5 seven of the eight runs met every clock
-   with hold, and 16QAM seed 3 reached 141.98 MHz on tx_sclk (150.01) in
-   the shell's output FIFO of carrier 1, whose block RAM sat on R70 while
-   R46 beside its control logic was held by core units. Commit 2d70e4d
-   keeps carrier 2's estimator and slip detector off R46 right of X86 and
-   carrier 1's span buffer on X87 to X98; on the same netlist (trial I)
-   every 16QAM seed met tx_sclk at 162.65 to 167.36 MHz, but seed 2 failed
-   core_clk at 89.07 MHz inside carrier 0's gain stage, which has no
-   region and spread over 36 to 89 columns. Regions for the gain stages
-   (trials K to N) made the 16QAM static placer converge too slowly or fail
-   legalisation, and the heap placer failed (P). Commit fbd422a registers
-   the stage's table index instead. The closure of 9ad8020 met every QPSK
-   seed (core_clk down to 90.67 MHz, 0.7% margin) and failed 16QAM seed 2
-   at 86.51 MHz on the shell's reset net `reg_rst` to the capture unit; the
-   other 16QAM seeds had not finished legalising when recorded
-   (runs/pnr-1.3-integration.md). The reset nets of the shell's clock and
-   reset unit, which has no region, cross the die; the core_clk margin is
-   therefore small on several seeds (release run: 4.6% at worst).
-25. **Long runs: late drift term after a low start, 16QAM step limit,
-   no release run yet.** The release run of 974c9a5 left 17 of 27 long runs
+24. **Closure margins and layout by trial.** In the release run of
+   c29501c every clock met with hold on all eight runs, but tx_sclk keeps
+   only 5.6% margin at worst (158.48 MHz, QPSK seed 3), and on six seeds the
+   worst core_clk path lies in the shell's capture unit, on QPSK seeds 1
+   and 3 starting at the shell's `reg_rst` flop, which the core cannot
+   move. The core boxes were found by trial: with boxes for the slip
+   detectors of carriers 0 and 3, the earlier box of carrier 1's, or the
+   logic of carrier 2's detector, the 16QAM static placer's final
+   legalisation ran past an hour or failed on some seeds, and without any
+   detector box carrier 1's detector spread and failed core_clk on one seed
+   (trials Q to RS10, runs/pnr-1.3-integration.md). A core change that
+   moves the netlist can bring either back, and nothing checks it before
+   placement (known issue 9). The core reset tree of da616b9 removed the
+   core's loads from the shell's reset nets, which had limited core_clk on
+   earlier runs.
+25. **Long runs: late drift term after a low start, 16QAM step limit.**
+   The release run of 974c9a5 left 17 of 27 long runs
    clean (runs/long-sim-1.3.md). Commit cae1bd9 corrected the test where
    its premises differed from the specification and the guide: round 0 now
    waits for the drift term, which each refused block sum delays by N
@@ -429,8 +415,9 @@ with its reason.
    (`--history-after-fast`, off by default) removes it in the model but is
    in neither the specification nor the RTL. The 16QAM estimator slips
    after instantaneous steps above 1 dB (4 dB: 1 to 6 false decisions per
-   long run in the release run), which no rule tried removes. The corrected
-   long runs have not yet run inside `make release`.
+   long run in the release run of 974c9a5), which no rule tried removes.
+   The corrected long runs were 27 of 27 clean in the release run of
+   c29501c.
 26. **Single 16QAM error-vector snapshots.** A single block reads more than
    0.5 dB low from 24 dB (qam16-noisy linewidth) or 22 dB (qam16-low
    linewidth) up, 0.97 dB at worst, so the register guide asks for the

@@ -293,3 +293,71 @@ shell's clock and reset unit, which has no region. The 16QAM seeds whose
 legalisation had not finished were left running; their outcome is not
 part of this record. Release 1.3 stays open on closure: no layout tried
 so far meets every clock with hold on all eight runs.
+
+## Core reset tree and detector regions
+
+### Layout trials on the netlist of 9ad8020
+
+Same netlists as the closure above (16QAM `demod.json` md5 1e48d204...),
+`--placer static` unless named, up to 13 runs side by side. Region files
+were scratch copies of the committed one.
+
+| Trial | Core regions | 16QAM core_clk / tx_sclk MHz, seeds 1 to 4 | QPSK core_clk / tx_sclk MHz, seeds 1 to 4 |
+|---|---|---|---|
+| committed | as committed | seeds 1 and 3 still in the final legalisation 60 minutes after it began; stopped | |
+| Q | as committed, `--placer heap` | every seed stopped after about 150 s: no legal site for a LUT of carrier 1's slip detector after 10,001 attempts | |
+| S | no slip detector regions | 90.75 / 160.36, 96.92 / 168.38, 101.14 / 179.95, 91.75 / 181.19; all met | 93.33 / 169.72, 100.55 / 165.98, 96.45 / 150.58, 104.74 / 153.96; all met |
+| T | no core regions (row check switched off in the copy) | seeds 1 and 2: 103.90 / 173.43, 92.10 / 156.59; met | |
+
+Hold was met in every finished run. Without detector boxes every 16QAM
+seed legalised and finished in 19 to 21 minutes, against more than an hour
+with them. The limit of S moved into carrier 1's slip detector, whose cells
+then spread from X72 to X117 (`taken` to `c2_step_decided_drift`, 2.91 and
+3.65 ns on two nets of 16QAM seed 1). On QPSK the shell's `reg_rst` net to
+the capture unit's fill state limited seeds 1 to 3.
+
+### Core reset tree (commit da616b9)
+
+`core_rst` had 4,210 loads across the die (QPSK seed 1 of the closure
+above), 439 in each slip detector, 192 in each estimator and 116 in each
+span buffer, and its net limited QPSK seed 1 through the shell's input
+FIFO. Synthesis had also merged the four staged resets of the gain stages
+and readouts into one flop, so that net crossed the die as well, and the
+four register windows put 136 loads on the shell's `reg_rst`. Each
+carrier's estimator, slip detector and demapper now take `core_rst` from
+flops of their own, the staged resets carry `keep`, and each window clears
+its host-set words on a registered copy of `reg_rst`. A first version also
+reset the span buffer from a flop; then the output ran one cycle into the
+core reset and the top-level tests found an output entry with no model
+entry after each core reset (643 checks in 18 runs), so the span buffer
+keeps `core_rst`. With that, the top-level tests gave 74 of 74 runs clean
+on both images (48,917,684 checks), and both planted faults of
+`tests/cases/reset/run_faults.sh` were caught by their assertions.
+
+### Layout trials on the reset-tree netlist
+
+Netlists of commit da616b9 (16QAM md5 7b297d78..., QPSK a604de32...; the
+release run's synthesis gave the same files). RS and RS2 ran on the first
+version of the reset tree (span buffer on a flop too).
+
+| Trial | Slip detector regions | 16QAM core_clk / tx_sclk MHz, seeds 1 to 4 | QPSK core_clk / tx_sclk MHz, seeds 1 to 4 |
+|---|---|---|---|
+| RS | none | 100.20 / 172.27, 91.20 / 182.12, 95.72 / 178.79, 89.96 / 185.39 (failed core_clk) | 106.13 / 161.26, 98.36 / 181.49, 92.10 / 174.40, 106.12 / 170.13 |
+| RS2 | all four, larger (X20-100 Y1-22, X20-63 Y20-58, X40-120 Y40-70, X20-90 Y60-94) | seeds 1 and 4 still legalising after 20 minutes, seeds 2 and 3 still routing after 380,000 router iterations with 25,316 of 241,766 arcs left; stopped | |
+| RSQ | none | | 101.19 / 168.07, 98.86 / 164.07, 104.42 / 172.68, 106.88 / 163.48 |
+| RS5 | carrier 1 only, committed box X30-63 Y24-52 | seeds 1 and 4: "Unable to find legal placement for all cells" after 606 and 676 s; seeds 2 and 3 stopped | |
+| RS7 | carrier 1 only, X25-70 Y33-58 | 107.54 / 139.47 (failed tx_sclk), 108.55 / 162.58, 100.54 / 175.90, 102.42 / 167.93 | 105.80 / 172.21, 105.89 / 172.41, 110.75 / 160.67, 108.25 / 163.05 |
+| RS9 | committed boxes, carrier 1's as in RS7 | seed 1 95.29 / 141.84 (failed tx_sclk), seed 4 95.17 / 155.40; seeds 2 and 3 stopped | |
+| RS8 | carrier 1 as in RS7, carrier 2's committed box | 108.15 / 175.56, seed 2 see below, 109.18 / 167.76, 104.82 / 174.22 | 104.24 / 182.72, 102.44 / 177.21, 108.05 / 173.01, 101.15 / 175.41 |
+| RS10 | as RS8, but carrier 2's box holds only the detector's three block RAMs | 107.20 / 182.48, 105.16 / 173.40, 103.67 / 172.59, 102.89 / 161.79 | 107.75 / 176.71, 108.70 / 183.18, 105.34 / 158.48, 112.79 / 180.73 |
+
+Every finished run met hold. The RS7 seed 1 miss is a shell path of the
+framer region: carrier 0's output FIFO empty flag to the frame builder's
+pop at X120 Y62 and back to the FIFO at rows 32 to 53 (7.17 ns, 6.05 ns of
+it routing). RS8's boxes were committed first (commit 428e4ec), but its
+16QAM seed 2 entered the static placer's final legalisation 8 minutes after
+it started and was still there about 95 minutes later, when it was stopped. RS10
+(commit c29501c) keeps carrier 2's detector box for its block RAMs only, so
+they stay left of the output FIFOs' sites on R46 while its logic is free.
+On all eight runs every clock and hold met. Its 16QAM runs took 33 to 36 minutes, beside a release attempt's place
+and route and simulations, and its QPSK runs 17 to 18 minutes.

@@ -1,4 +1,90 @@
-# Release 1.3 run (level control, link-quality readout, detector refinements)
+# Release 1.3 runs (level control, link-quality readout, detector refinements)
+
+## Release run of commit c29501c
+
+`make release` ran from a fresh clone of commit c29501c with an empty HOME,
+alone on the machine, and every step passed. Against the run of 974c9a5
+below, that commit adds the core reset tree (da616b9), the QPSK
+whole-netlist fingerprint written again in a commit of its own (dc45127),
+the corrected long-run test (cae1bd9), the registered table index of the
+gain stage (fbd422a), the R46 block RAM columns (2d70e4d) and the slip
+detector regions of 428e4ec and c29501c (record Place and route of the
+integrated release 1.3 images). Its synthesis gave the same netlists as the
+layout trials (16QAM `demod.json` md5 7b297d78..., QPSK a604de32...), and
+every place and route figure equals trial RS10.
+
+```
+git clone <repository> rel && cd rel && git checkout c29501c && make release
+```
+
+| Step | Result | Seconds |
+|---|---|---:|
+| synth-qpsk, synth-16qam | pass, pass | 243, 297 |
+| shell-netlists | pass, every shell unit and the whole QPSK netlist equal to the committed fingerprints | 58 |
+| pnr-qpsk-seed1 to seed4 | pass, pass, pass, pass | 1,058, 1,103, 1,075, 1,054 |
+| pnr-16qam-seed1 to seed4 | pass, pass, pass, pass | 1,382, 1,449, 1,540, 1,603 |
+| four-state | pass, 96 passed, 0 failed | 35 |
+| coverage | pass, 96.2% (2,650 of 2,754 lines), 74 of 74 runs clean, 48,917,684 checks | 1,238 |
+| netlist-sim-qpsk, netlist-sim-16qam | pass, pass: 172,384 and 117,547 checks | 863, 1,077 |
+| long-sim | pass, 27 of 27 runs clean, 165,487,617 passed, 0 failed | 3,363 |
+| shell-constraints | pass, the same in both images | 0 |
+| fault-tests | pass, 6 of 6 runs clean, 2,844,817 checks | 222 |
+| faults-noisy, faults-limits, faults-benches13 | pass: 6 of 6, 4 of 4, 7 of 7 planted inputs caught | 195, 77, 84 |
+| faults-window | pass, three faults caught on both images | 795 |
+| faults-reset | pass, both planted faults stopped the test on their assertion | 474 |
+| faults-level | pass, seven faults caught on both images (14 of 14 runs) | 3,178 |
+
+The whole run took 7,134 s (119 minutes) on 15 cores and ended
+`25 passed, 0 failed`. The level faults set the last 53 minutes.
+
+### Both images
+
+| Image, seed | core_clk (90) | tx_sclk (150.01) | hram_clk (133.33) | rx_clk worst (160) | qspi_sck (50) | Hold |
+|---|---:|---:|---:|---:|---:|---|
+| QPSK 1 | 107.75 | 176.71 | 164.04 | 217.53 | 186.95 | met |
+| QPSK 2 | 108.70 | 183.18 | 176.06 | 212.36 | 204.29 | met |
+| QPSK 3 | 105.34 | 158.48 | 171.88 | 198.49 | 178.67 | met |
+| QPSK 4 | 112.79 | 180.73 | 167.81 | 207.08 | 190.59 | met |
+| 16QAM 1 | 107.20 | 182.48 | 164.45 | 202.76 | 198.61 | met |
+| 16QAM 2 | 105.16 | 173.40 | 153.33 | 206.31 | 171.73 | met |
+| 16QAM 3 | 103.67 | 172.59 | 154.39 | 214.04 | 170.68 | met |
+| 16QAM 4 | 102.89 | 161.79 | 151.77 | 181.62 | 181.65 | met |
+
+Every clock met with hold on all eight runs, core_clk with 14.3% margin
+at worst (102.89 MHz) and tx_sclk with 5.6% (158.48 MHz). The worst
+core_clk path of every seed ends in the shell's capture unit, except 16QAM
+seed 1, where it lies in carrier 1's span buffer (107.20 MHz), and QPSK seed
+4, where it is the capture window's block RAM to the QSPI response. On QPSK
+seeds 1 and 3 the shell's `reg_rst` net still starts the worst path.
+The crossing check found 38 listed crossings, none unlisted and no failure
+on every run.
+
+| Resource | QPSK | 16QAM |
+|---|---:|---:|
+| LUT4 (carry and RAM halves included) | 52,482 | 61,338 (73.3%) |
+| FF | 36,231 | 45,259 |
+| EBR (DP16KD) | 76 | 88 |
+| DSP rows R10, R34, R58 placed | 16, 8, 16 | 32, 32, 32 |
+
+The region check counts 33, 34 and 33 of 52 multipliers per row with one
+more per estimator, under the limit of 40.
+
+`runs/placement-qpsk.png` and `runs/placement-16qam.png` show seed 1 of
+this run, drawn by `flow/placement_picture.py` from its `routed.json`.
+
+### A first attempt on commit 428e4ec
+
+A release run of 428e4ec (carrier 2's whole detector in its box) was
+started with nine layout trials of nextpnr beside it. The machine ran out
+of memory, the kernel killed Verilator and compiler processes, and the
+netlist smoke tests and every long run failed to build; the run was
+stopped. Its synthesis gave the same netlists as above, so its place and
+route would have repeated trial RS8, whose 16QAM seed 2 did not leave the
+static placer's legalisation. No other run shared the machine with the
+release run of c29501c, except a CI check started after place and route
+and the long runs had finished.
+
+## Release run of commit 974c9a5
 
 `make release` ran from a fresh clone of commit 974c9a5 with an empty HOME
 and did not pass. That commit holds the RTL, model, constraints and flow
@@ -14,7 +100,7 @@ build.
 git clone <repository> rel && cd rel && git checkout 974c9a5 && make release
 ```
 
-## Steps
+### Steps
 
 | Step | Result | Seconds |
 |---|---|---:|
@@ -40,7 +126,7 @@ Place and route ran eight seeds side by side with the simulations, on 15
 cores. The 16QAM seeds took 24 to 36 minutes, against 20 to 21 for release
 1.2, and QPSK seed 4 took 40 minutes in the router.
 
-## Both images
+### Both images
 
 Targets: core_clk 90, rx_clk 160, tx_sclk 150, hram_clk 133.33, qspi_sck
 50 MHz. Release 1.2 is commit 778df87 (runs/release-1.2.md).
@@ -70,7 +156,7 @@ The core_clk margin is 4.6% at worst (94.15 MHz, 16QAM seed 2), against
 the 5% that release 1.2 kept, and tx_sclk keeps 3 to 16% where it meets,
 against 11 to 25% in release 1.2.
 
-## tx_sclk on 16QAM seed 3
+### tx_sclk on 16QAM seed 3
 
 ```
 clk-to-q  0.40  Source output_fifo.carrier[1].fifo.fetch_ptr_TRELLIS_FF_Q.Q
@@ -91,7 +177,7 @@ buffer (placement picture and row table below). The QPSK tx_sclk paths run
 from carrier 0's FIFO empty flag to the framer's pop and back, across rows
 32 to 62 of the framer region.
 
-## Critical paths (core_clk)
+### Critical paths (core_clk)
 
 | Image | Seed | Worst ending in the shell (MHz) | Worst ending in the core (MHz) |
 |---|---:|---|---|
@@ -108,7 +194,7 @@ The core reset and the register reset cross the die to the pacers and the
 capture unit on four seeds. The gain stage and readout, which have no
 region, end the worst core path on two 16QAM seeds.
 
-## Rows (seed 1)
+### Rows (seed 1)
 
 Placed, by unit and carrier (`flow/placement_picture.py --table`):
 
@@ -139,14 +225,14 @@ QPSK:
 The placement pictures `runs/placement-qpsk.png` and
 `runs/placement-16qam.png` come from seed 1 of this run.
 
-## Crossings and shell
+### Crossings and shell
 
 All 38 entries of the crossing list matched and were within their bounds on
 all eight runs, with nothing unlisted. Every shell unit of both images
 equals its fingerprint, the whole QPSK netlist equals the fingerprint of
 commit abdc2fc, and the shell constraints of both images are equal.
 
-## Simulation
+### Simulation
 
 | Run | Result |
 |---|---|
@@ -175,7 +261,7 @@ netlists of the same RTL (commit 27ea45c, `make netlist-sim` in a build
 folder of its own): QPSK 172,384 passed, 0 failed; 16QAM 117,547 passed,
 0 failed.
 
-## What went unchecked
+### What went unchecked
 
 - The receive capture path is not timed by nextpnr (runs/rx-capture-timing.md).
 - The statistics runs of the model are not part of `make release`; their
