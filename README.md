@@ -80,7 +80,7 @@ Other targets:
 | `make synth-units VARIANT=...` | each shell unit synthesized alone (part of `make synth`) |
 | `make check-shell` | shell unit fingerprints against the committed file, and the shell constraints of both images |
 | `make shell-fingerprints` | rewrite the committed fingerprints after an intended shell change |
-| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, all the runs above and the planted inputs of the qam16-noisy and limit tests, with a summary (59 minutes on 15 cores for release 1.2, 116 for the release 1.3 run) |
+| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, all the runs above and the planted inputs of the fault runners, with a summary (59 minutes on 15 cores for release 1.2, 119 for release 1.3) |
 | `make -C model`, `make -C model test` | the bit-exact model and its unit tests |
 
 The tools are those installed on the build machine: Yosys 0.69 (read_slang),
@@ -162,7 +162,7 @@ Resources are seed 1; Fmax figures are the worst of the four seeds. The
 customer's estimates were 45,300 and 54,900 LUTs; the design was neither
 padded nor cut to meet them. Placement pictures: runs/placement-qpsk.png and
 runs/placement-16qam.png, now of seed 1 of the release 1.3 run (commit
-974c9a5); those of release 1.2 are in its commit.
+c29501c); those of release 1.2 are in its commit.
 
 ### Simulation
 
