@@ -302,7 +302,7 @@ module level_control import demod_pkg::*; (
   logic        error_negative;
   logic [15:0] error_magnitude;
   logic [15:0] scaled_magnitude;
-  logic [10:0] rounded_magnitude;
+  logic [15:0] rounded_magnitude;
   logic signed [15:0] step;
   logic [8:0]  steps;
   logic [8:0]  steps_q;
@@ -361,11 +361,12 @@ module level_control import demod_pkg::*; (
           state            <= ROUND_STEP;
         end
         ROUND_STEP: begin
-          rounded_magnitude <= update_fast ? 11'((scaled_magnitude + 16'd1) >> 1) : 11'((scaled_magnitude + 16'd16) >> 5);
+          // Keep the full width, because 12 |e| / 2 in fast mode reaches 7,776
+          rounded_magnitude <= update_fast ? (scaled_magnitude + 16'd1) >> 1 : (scaled_magnitude + 16'd16) >> 5;
           state             <= LIMIT;
         end
         LIMIT: begin
-          if (rounded_magnitude > 11'(STEP_LIMIT))
+          if (rounded_magnitude > 16'(STEP_LIMIT))
             step <= error_negative ? -16'(STEP_LIMIT) : 16'(STEP_LIMIT);
           else
             step <= error_negative ? -16'(rounded_magnitude) : 16'(rounded_magnitude);
