@@ -204,6 +204,8 @@ symbol of a block (p = B - 1) ends the block, and the loop then forms
    g'    = g                                      LEVEL_CONTROL.freeze = 1
    g'    = clamp(GAIN_MANUAL)                     LEVEL_CONTROL.manual = 1 (over freeze)
 
+Here g is the code formed at the previous block end (``clamp(GAIN_START)``
+after a core reset), whether or not it applies yet.
 L(S) is a piecewise-linear log2 of S in 1/64 octave, and L_ref is L of the
 nominal block power, B times 8,192 (QPSK) or 10,240 (16QAM), so the error e
 is a power ratio. One unit of e is 0.047 dB, which is 12.04 codes, so the
@@ -585,7 +587,9 @@ undecided slip inside the blind zone extends it by N (or 2N when both of its
 parts are refused).
 
 At every declared entry the young sums and the history are emptied, and P
-and its validity are kept. After a carrier return the detector decides with
+and its validity are kept. A declared entry that ends a block empties them
+before the block end is handled, so no block sum is taken there and none
+becomes final. After a carrier return the detector decides with
 the held P once ``fill = 2N``, and P is measured again only from blocks taken
 after the return, so the held phase of the fade and the jump at the return
 never enter it. A drift term already formed when the loss is declared still
@@ -669,6 +673,8 @@ k0 + (2 - THRESHOLD_PHASE/Q)N, so kd - k0 is about 3,088 symbols in QPSK and
 1,424 in 16QAM (1,552 in release 1.0), well inside D_span. A larger threshold
 arms later but decides earlier. After step 1, the detector sees neither the
 slip nor its correction again, so one slip gives exactly one decision.
+Two slips of one sign less than about kd - k0 apart can be decided as one,
+and the other is then left uncorrected.
 
 Spans may overlap, and they may be decided out of order of k0. Every symbol
 j is rotated by ``r(j) = (sum of s over the spans with k0 <= j < kd) mod 4``.
@@ -1145,7 +1151,10 @@ cycles after the last symbol and keeps the entry count on 80 MBd, so the latency
 already in flight does not move and the other carriers are untouched. The
 carrier is declared down when its clock has not toggled for 1 us or its
 marker has failed for 16 consecutive symbols. Down only sets the status and
-holds the receive domain in reset.
+holds the receive domain in reset. A clock that stops long enough to take
+the carrier down loses the symbols still in the receive path, up to four
+that had wholly crossed the pins, and the pacer issues erasures in their
+place. A shorter pause loses none.
 
 An erasure run in which the carrier stays up is at most 477 entries long by
 the counting below, and the longest that the RTL gives, L_U = 475 entries
