@@ -520,7 +520,9 @@ nibble first. CS_N high ends a transaction and resets the shift logic.
 
 A read while the core is in reset returns a status with ready clear and data
 of zero. A write while the core is in reset is dropped and sets the sticky
-error bit, which a write of 1 to ``STATUS`` bit 4 clears.
+error bit, which a write of 1 to ``STATUS`` bit 4 clears. Above an SCK of
+about 40 MHz the word after a ``CONTROL`` write with bit 0 set falls in the
+core reset, so end the burst with that write.
 
 Register map
 ~~~~~~~~~~~~
@@ -565,7 +567,8 @@ so carrier c (0 to 3) has its block at 0x100 + 0x100 c.
    * - 0x0014
      - IRQ_STATUS
      - R, W1C
-     - bits [3:0] carrier down event, bits [7:4] slip decision
+     - bits [3:0] carrier down event, bits [7:4] slip decision. A core
+       reset gives no carrier down event.
    * - 0x0018
      - IRQ_ENABLE
      - RW
@@ -612,7 +615,8 @@ so carrier c (0 to 3) has its block at 0x100 + 0x100 c.
    * - 0x0150 + 0x100 c
      - MARKER_ERROR_COUNT
      - R
-     - symbols with a marker error
+     - symbols with a marker error. A burst that takes the carrier down
+       counts 15 or 16.
    * - 0x0154 + 0x100 c
      - DROP_COUNT
      - R
@@ -997,12 +1001,13 @@ core cycle. When the transmit PLL loses lock, the framer's part is reported
 only once the transmit clock runs again. A core reset clears the count, and
 the symbols lost in a core reset are not counted.
 
-``INPUT_FIFO_ERROR_COUNT`` counts the symbols that the input FIFO refused
-while the receive side was out of its own reset: a full FIFO, or a write
-during a unit reset started by the core side. Symbols flushed from the input
-FIFO are not counted, and neither is the symbol that a clock dropout leaves
-in the receive registers. A dropout shows in ``ERASURE_COUNT``, and in
-``DROP_COUNT`` when it takes the carrier down.
+``INPUT_FIFO_ERROR_COUNT`` counts the symbols that a full input FIFO refused
+while the receive side was out of its own reset. The only unit reset that
+the core side starts is the core reset, which holds the receive side in
+reset too and clears the count, so the count reads 0 after a core reset.
+Symbols flushed from the input FIFO are not counted, and neither are the
+symbols that a clock dropout leaves in the receive path. A dropout shows in
+``ERASURE_COUNT``, and in ``DROP_COUNT`` when it takes the carrier down.
 
 Pins during reset
 ~~~~~~~~~~~~~~~~~
