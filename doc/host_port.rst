@@ -206,7 +206,8 @@ Operation
    window ready (bit 3). After power-up or a HyperRAM reset this takes
    about 150 us.
 #. Write ``CAPTURE_READ_BASE`` with the first symbol you want in the window
-   when the capture ends, normally 0.
+   when the capture ends, normally 0, and poll bit 3 until the fill that
+   this write starts has ended.
 #. Write ``CAPTURE_CTRL`` with bit 0 set and the carrier in bits [5:4].
    Read ``CAPTURE_STATUS``: bit 0 shows that the arm was accepted.
 #. Write ``CAPTURE_CTRL`` with bit 1 set, or let the capture fill the
