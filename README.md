@@ -320,9 +320,16 @@ with its reason.
    test `llr_scale_change` checks, but the host can only bound the first
    entry scaled with the new value (ENTRY_INDEX - 96 before the write to
    ENTRY_INDEX - 32 after it).
-14. **Dropped write during a core reset not reachable from the pins.** The
-   core reset lasts 16 core cycles and a QSPI write word takes longer, so
-   the sticky error path is covered by the host port unit bench only.
+14. **No burst past a core reset at full SCK.** The core reset lasts 16
+   core cycles (178 ns), and the next word of a burst follows 8 SCK cycles
+   (160 ns at 50 MHz) after the one that starts the reset. Above an SCK of
+   about 40 MHz the word after a `CONTROL` write with bit 0 set therefore
+   falls in the reset and is dropped with the sticky error, as the
+   specification's rule for the register port in reset requires. The
+   interface document (Register port) tells you to end the burst with that
+   write. The host port unit bench sweeps SCK across this limit (22 to
+   30 ns), and the top-level testbench drops a write in a core reset that
+   it holds by force.
 15. **Coverage gaps.** 95.5% (2,147 of 2,247 lines) in release 1.2. Every
     line of the drift history, the detector and the phase estimator is hit,
     and every other file leaves as many lines unhit as in release 1.1, whose
