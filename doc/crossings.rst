@@ -141,7 +141,11 @@ not have exactly these columns:
 - Bound, in ns: ``period`` is one period of the destination clock,
   ``pair`` the bound of the clock pair in ``CROSSING_BOUNDS`` of
   ``flow/settings.mk``, ``N ns less Xn`` is N less the routed figure of
-  entry Xn, and ``none`` means no bound.
+  entry Xn, and ``none`` means no bound. A Gray entry takes only
+  ``step N cycles``: its value steps at most once every N cycles of the
+  source clock, and the bound is the lesser of N source periods and one
+  destination period. The check stops on a Gray entry with any other
+  bound, and on a step interval given for any other structure.
 
 Every crossing that the check finds must match exactly one entry, in its
 clocks, its destination and all of its source registers. Every entry must
@@ -170,7 +174,7 @@ Receive, rx_clk[c] and core_clk
      - ``core.carriers[c].receive.input_fifo.write_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 2 cycles
    * - X2
      - ``core_clk``
      - ``rx_clk[c]``
@@ -179,7 +183,7 @@ Receive, rx_clk[c] and core_clk
      - ``core.carriers[c].receive.input_fifo.read_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X3
      - ``rx_clk[c]``
      - ``core_clk``
@@ -223,7 +227,7 @@ Receive, rx_clk[c] and core_clk
      - ``core.carriers[c].receive.discard_count.count_sync.stage[0]``
      - Gray
      - 16
-     - period
+     - step 2 cycles
    * - X8
      - ``core_clk``
      - ``rx_clk[c]``
@@ -278,7 +282,7 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].fifo.write_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X11
      - ``tx_sclk``
      - ``core_clk``
@@ -287,7 +291,7 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].fifo.read_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X12
      - ``core_clk``
      - ``tx_sclk``
@@ -321,7 +325,7 @@ Transmit, core_clk and tx_sclk
      - ``host.registers.frame_count_sync.stage[0]``
      - Gray
      - 32
-     - period
+     - step 64 cycles
    * - X16
      - ``core_clk``
      - ``tx_sclk``
@@ -349,7 +353,7 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].fifo.flush_count.final_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X38
      - ``tx_sclk``
      - ``core_clk``
@@ -358,7 +362,7 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].framer_loss_sync.count_sync.stage[0]``
      - Gray
      - 32
-     - period
+     - step 1 cycle
 
 X37 takes the read pointer a second time, to count the entries that a
 transmit reset flushes from the FIFO. X38 carries the symbols that the
@@ -390,7 +394,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.command_fifo.write_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X19
      - ``hram_clk``
      - ``core_clk``
@@ -399,7 +403,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.command_fifo.read_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X20
      - ``core_clk``
      - ``hram_clk``
@@ -428,7 +432,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.readout_fifo.write_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X23
      - ``core_clk``
      - ``hram_clk``
@@ -437,7 +441,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.readout_fifo.read_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X24
      - ``hram_clk``
      - ``core_clk``

@@ -13,7 +13,8 @@ STRUCTURES = {
                 "that only a second stage of the same clock reads; routed arrival against the bound",
     "handshake": "request and acknowledge bits, each synchronized as a two-flop bit; skew across the "
                  "bits of one destination register against the bound",
-    "Gray": "a Gray-coded bus, every bit synchronized as a two-flop bit; skew across the bus against the bound",
+    "Gray": "a Gray-coded bus, every bit synchronized as a two-flop bit; skew across the bus against the lesser "
+            "of the step interval at the source and the destination period",
     "quasi-static": "a multi-bit value synchronized bit by bit that the protocol holds stable around its use; "
                     "routed arrival against the hold window",
     "held": "a register loaded on a synchronized strobe while the protocol holds its source stable, "
@@ -165,7 +166,11 @@ def parse_bound(text, where):
     match = re.fullmatch(r"(\d+(?:\.\d+)?) ns less ([A-Z]+\d+)", text)
     if match:
         return {"kind": "less", "value": float(match.group(1)), "entry": match.group(2)}
-    raise CrossingError(f"{where}: cannot parse bound '{text}' (period, pair, none, N ns or N ns less Id)")
+    match = re.fullmatch(r"step ([1-9]\d*) cycles?", text)
+    if match:
+        return {"kind": "step", "cycles": int(match.group(1))}
+    raise CrossingError(f"{where}: cannot parse bound '{text}' (period, pair, none, N ns, N ns less Id "
+                        "or step N cycles)")
 
 
 def parse_bits(text, variant, where):
@@ -238,6 +243,16 @@ def read_crossing_list(path, variant):
                 raise CrossingError(f"{where}: unknown structure '{entry['Structure']}' "
                                     f"(one of {', '.join(STRUCTURES)})")
             bits = parse_bits(entry["Bits"], variant, where)
+            bound = parse_bound(entry["Bound"], where)
+
+            # Require the step interval as the bound of every Gray entry
+            # The netlist does not show how often a value steps, so the list
+            # states it, and an entry without it stops the check.
+            if entry["Structure"] == "Gray" and bound["kind"] != "step":
+                raise CrossingError(f"{where}: a Gray entry needs the step interval of its source as its "
+                                    f"bound, 'step N cycles', found '{entry['Bound']}'")
+            if entry["Structure"] != "Gray" and bound["kind"] == "step":
+                raise CrossingError(f"{where}: only a Gray entry takes a step interval as its bound")
             sides = {}
             for column in ("From", "To"):
                 names = literals(entry[column], f"{where} {column}")
@@ -249,8 +264,7 @@ def read_crossing_list(path, variant):
                 "from_pattern": name_pattern(sides["From"]), "to_pattern": name_pattern(sides["To"]),
                 "sources": literals(entry["Source"], f"{where} Source"),
                 "destinations": literals(entry["Destination"], f"{where} Destination"),
-                "structure": entry["Structure"], "bits": bits,
-                "bound": parse_bound(entry["Bound"], where)})
+                "structure": entry["Structure"], "bits": bits, "bound": bound})
     if not entries:
         raise CrossingError(f"{path} holds no list-table of class crossing-list")
     if not clocks:
@@ -922,6 +936,8 @@ def check_entry(result, netlist, model, tracer, clocks, arrivals, periods, pair_
             limit = None
         else:
             limit = bound["value"] - other["figure"]
+    elif bound["kind"] == "step":
+        limit = step_limit(result, found, periods)
     else:
         limit = None
     result["bound_value"] = limit
@@ -929,12 +945,37 @@ def check_entry(result, netlist, model, tracer, clocks, arrivals, periods, pair_
         for group, value in sorted(figures.items()):
             if value is not None and value > limit:
                 problems.append(f"{group}: routed {result['figure_kind']} {value:.2f} ns exceeds the "
-                                f"{limit:.2f} ns bound")
+                                f"{limit:.2f} ns bound{step_text(result, ' set by the ')}")
     if structure in ("related clocks",) and bound["kind"] == "none":
         problems.append("a related-clock crossing needs a bound")
 
 
+def step_limit(result, found, periods):
+    """Lesser of the step interval at the source and one destination period."""
+    cycles = result["entry"]["bound"]["cycles"]
+    source_periods = [periods.get(crossing["from"]) for crossing in found]
+    destination_periods = [periods.get(crossing["to"]) for crossing in found]
+    if None in source_periods or None in destination_periods:
+        missing = sorted({crossing["from"] for crossing in found if periods.get(crossing["from"]) is None} |
+                         {crossing["to"] for crossing in found if periods.get(crossing["to"]) is None})
+        result["problems"].append(f"no period for clock {', '.join(missing)} in the clock table")
+        return None
+    step = cycles * min(source_periods)
+    period = min(destination_periods)
+    result["step"] = step
+    result["period"] = period
+    result["bounded_by"] = "step" if step < period else "period" if period < step else "step and period"
+    return min(step, period)
+
+
 # Report
+
+def step_text(result, lead):
+    """Which of the step interval and the destination period bounds a Gray entry, with both."""
+    if "bounded_by" not in result:
+        return ""
+    return f"{lead}{result['bounded_by']} (step {result['step']:.2f}, period {result['period']:.2f})"
+
 
 def bound_text(result):
     bound = result["entry"]["bound"]
@@ -949,6 +990,8 @@ def bound_text(result):
         text += " (period)"
     elif bound["kind"] == "pair":
         text += " (pair)"
+    elif bound["kind"] == "step":
+        text += step_text(result, " by ")
     return text
 
 
