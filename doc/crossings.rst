@@ -76,8 +76,10 @@ compares with the entry's bound.
    * - Gray
      - ``dc_fifo``, ``event_sync``, ``framer``
      - A Gray-coded pointer or counter, every bit checked as a two-flop bit.
-       Figure: the skew across the bus. Below one destination period, the
-       reader takes either the old or the new value.
+       Figure: the skew across the bus. The reader takes either the old or
+       the new value only while the skew stays below the shortest time
+       between two steps of the value. The check bounds the skew by the
+       lesser of that step interval and one destination period.
    * - quasi-static
      - ``rx_carrier``
      - A multi-bit value synchronized bit by bit that the protocol keeps
@@ -246,6 +248,10 @@ Receive, rx_clk[c] and core_clk
      - 12
      - none
 
+The marker aligner passes a symbol at most every second receive cycle, so
+the write pointer (X1) and the discard count (X7) step at most every
+12.5 ns. The core can pop the input FIFO on every core cycle (X2).
+
 The lane settings of X8 are loaded by the stepping controller at the end of
 its load phase and, for the bit slips, until the end of the stepping
 sequence. ``LANE_APPLY`` holds the receive domain in reset for 17 core cycles
@@ -368,6 +374,12 @@ X37 takes the read pointer a second time, to count the entries that a
 transmit reset flushes from the FIFO. X38 carries the symbols that the
 framer had taken and a transmit reset cut off.
 
+The framer pops a FIFO on up to 36 consecutive ``tx_sclk`` cycles, and
+after a transmit reset it reports one lost symbol a cycle until its count
+runs out. X11, X37 and X38 therefore step every 6.67 ns, and their step
+interval, not the core period, bounds their skew. The frame count (X15)
+steps once a frame of 64 words.
+
 X17 names the I/O cells into which nextpnr packs the ``ODDRX2F`` of each
 lane. nextpnr times the fabric path into them on ``tx_sclk``.
 
@@ -479,6 +491,11 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - related clocks
      - 2
      - pair
+
+The controller pops the command FIFO on every cycle of a write burst
+(X19). When a read burst times out before every word has arrived, it pushes
+a padding word on every cycle (X22). Both step every 7.5 ns, less than the
+core period.
 
 The register of X27 runs on the falling edge of ``hram_clk``, 3.75 ns into
 the cycle, and the next rising edge of ``hram_clk90`` comes at 9.375 ns, so
@@ -860,6 +877,9 @@ each.
      - 14 / 14
      - inside the cell
      - inside the cell
+
+These runs bounded every Gray entry by one destination period. No routed
+netlist has been checked against the step intervals of the list yet.
 
 The bits of the reset synchronizers add up the entries, and a synchronizer
 fed from two clocks is counted in both. The X31 arrivals are worst over every
