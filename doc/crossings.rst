@@ -779,7 +779,8 @@ Checks
    * - ``crossings-good``, ``crossings-listed``
      - ``two_domains.sv`` and ``two_domains_crossings.rst``: Gray pointer,
        toggle, held word, reset synchronizer, two dual-clock RAMs
-     - passes, 6 entries found and within their bounds, nothing unlisted
+     - passes, 6 entries found and within their bounds, nothing unlisted,
+       the Gray pointer bounded by its step of one ``clk_a`` period
    * - ``crossings-unsynchronized``
      - ``BAD_CROSSING``: a single-bit flag sampled straight into logic,
        claimed as two-flop in ``two_domains_faults.rst``
@@ -800,6 +801,14 @@ Checks
    * - ``crossings-bound-exceeded``
      - the clean design with the held word's bound set to 0.1 ns
      - fails, routed arrival above the bound
+   * - ``crossings-gray-skew-above-step``
+     - the clean design with one bit of the Gray pointer delayed by 8 ns in
+       the report, a skew between its step interval (6.25 ns) and the
+       ``clk_b`` period (11.11 ns)
+     - fails, routed skew above the bound set by the step
+   * - ``crossings-gray-without-step``
+     - the Gray pointer bounded by ``period`` instead of its step interval
+     - fails, a Gray entry needs the step interval
    * - ``crossings-unparsable-list``
      - a list row that has lost a cell
      - fails, cannot parse the table

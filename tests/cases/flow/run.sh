@@ -114,7 +114,8 @@ clean_list=$cases/two_domains_crossings.rst
 fault_list=$cases/two_domains_faults.rst
 expect_pass crossings-good check_crossings good --list $clean_list --out "$work/good-crossings.md"
 if [ "$(grep -c '^| T[0-9] | clk_a | clk_b | .* | ok |$' "$work/good-crossings.md")" -eq 6 ] &&
-   grep -q '^| T1 | clk_a | clk_b | Gray | 1 | 4 of 4 | skew ' "$work/good-crossings.md" &&
+   grep -q '^| T1 | clk_a | clk_b | Gray | 1 | 4 of 4 | skew .* | 6.25 ns by step (step 6.25, period 11.11) | ok |$' \
+     "$work/good-crossings.md" &&
    grep -q '^| T4 | clk_a | clk_b | reset synchronizer | 1 | 2 of 2 |' "$work/good-crossings.md" &&
    grep -q '^None.$' "$work/good-crossings.md"; then
   outcome crossings-listed pass
@@ -139,6 +140,43 @@ if [ "$(diff $clean_list "$work/tight-crossings.rst" | grep -c '^>')" -ne 1 ]; t
 else
   expect_fail_with crossings-bound-exceeded "word_b: routed arrival .* exceeds the 0.10 ns bound" \
     check_crossings good --list "$work/tight-crossings.rst"
+fi
+
+# A Gray pointer whose skew lies between its step interval (one clk_a
+# period) and the clk_b period, made by delaying one bit in the report
+rm -f "$work/gray-skew-report.json"
+python3 - "$work" <<'EOF'
+import json, sys
+work = sys.argv[1]
+report = json.load(open(f"{work}/good-report.json"))
+endpoints = [endpoint for net in report["detailed_net_timings"] if net["net"] == "gray_a[1]"
+             for endpoint in net["endpoints"] if endpoint["cell"].startswith("gray_sync1")]
+if len(endpoints) != 1:
+    sys.exit(f"expected one route from gray_a[1] into gray_sync1, found {len(endpoints)}")
+endpoints[0]["delay"] = [delay + 8.0 for delay in endpoints[0]["delay"]]
+arrivals = [endpoint["delay"] for net in report["detailed_net_timings"] for endpoint in net["endpoints"]
+            if endpoint["cell"].startswith("gray_sync1") and endpoint["port"] == "M"]
+skew = max(max(delay) for delay in arrivals) - min(min(delay) for delay in arrivals)
+if not 6.25 < skew < 11.11:
+    sys.exit(f"skew {skew:.2f} ns is not between 6.25 and 11.11 ns")
+print(f"[flow-tools] Gray skew {skew:.2f} ns in gray-skew-report.json")
+json.dump(report, open(f"{work}/gray-skew-report.json", "w"))
+EOF
+if [ -f "$work/gray-skew-report.json" ]; then
+  expect_fail_with crossings-gray-skew-above-step "gray_sync1: routed skew .* exceeds the 6.25 ns bound set by the step" \
+    python3 flow/crossings.py --report "$work/gray-skew-report.json" --netlist "$work/good-routed.json" \
+    --synthesized "$work/good.json" --list $clean_list
+else
+  outcome crossings-gray-skew-above-step fail; echo "    no report with a delayed Gray bit"
+fi
+
+# A Gray entry bounded by the period alone, without its step interval
+sed '/^   \* - T1$/,/^   \* - T2$/s/^     - step 1 cycle$/     - period/' $clean_list > "$work/no-step-crossings.rst"
+if [ "$(diff $clean_list "$work/no-step-crossings.rst" | grep -c '^>')" -ne 1 ]; then
+  outcome crossings-gray-without-step fail; echo "    the step interval of T1 was not found in $clean_list"
+else
+  expect_fail_with crossings-gray-without-step "entry T1: a Gray entry needs the step interval" \
+    check_crossings good --list "$work/no-step-crossings.rst"
 fi
 
 # A list table that has lost a cell, and a report without net timing
