@@ -76,8 +76,10 @@ compares with the entry's bound.
    * - Gray
      - ``dc_fifo``, ``event_sync``, ``framer``
      - A Gray-coded pointer or counter, every bit checked as a two-flop bit.
-       Figure: the skew across the bus. Below one destination period, the
-       reader takes either the old or the new value.
+       Figure: the skew across the bus. The reader takes either the old or
+       the new value only while the skew stays below the shortest time
+       between two steps of the value. The check bounds the skew by the
+       lesser of that step interval and one destination period.
    * - quasi-static
      - ``rx_carrier``
      - A multi-bit value synchronized bit by bit that the protocol keeps
@@ -141,7 +143,11 @@ not have exactly these columns:
 - Bound, in ns: ``period`` is one period of the destination clock,
   ``pair`` the bound of the clock pair in ``CROSSING_BOUNDS`` of
   ``flow/settings.mk``, ``N ns less Xn`` is N less the routed figure of
-  entry Xn, and ``none`` means no bound.
+  entry Xn, and ``none`` means no bound. A Gray entry takes only
+  ``step N cycles``: its value steps at most once every N cycles of the
+  source clock, and the bound is the lesser of N source periods and one
+  destination period. The check stops on a Gray entry with any other
+  bound, and on a step interval given for any other structure.
 
 Every crossing that the check finds must match exactly one entry, in its
 clocks, its destination and all of its source registers. Every entry must
@@ -170,7 +176,7 @@ Receive, rx_clk[c] and core_clk
      - ``core.carriers[c].receive.input_fifo.write_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 2 cycles
    * - X2
      - ``core_clk``
      - ``rx_clk[c]``
@@ -179,7 +185,7 @@ Receive, rx_clk[c] and core_clk
      - ``core.carriers[c].receive.input_fifo.read_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X3
      - ``rx_clk[c]``
      - ``core_clk``
@@ -223,7 +229,7 @@ Receive, rx_clk[c] and core_clk
      - ``core.carriers[c].receive.discard_count.count_sync.stage[0]``
      - Gray
      - 16
-     - period
+     - step 2 cycles
    * - X8
      - ``core_clk``
      - ``rx_clk[c]``
@@ -241,6 +247,10 @@ Receive, rx_clk[c] and core_clk
      - reset synchronizer
      - 12
      - none
+
+The marker aligner passes a symbol at most every second receive cycle, so
+the write pointer (X1) and the discard count (X7) step at most every
+12.5 ns. The core can pop the input FIFO on every core cycle (X2).
 
 The lane settings of X8 are loaded by the stepping controller at the end of
 its load phase and, for the bit slips, until the end of the stepping
@@ -278,7 +288,7 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].fifo.write_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X11
      - ``tx_sclk``
      - ``core_clk``
@@ -287,7 +297,7 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].fifo.read_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X12
      - ``core_clk``
      - ``tx_sclk``
@@ -321,7 +331,7 @@ Transmit, core_clk and tx_sclk
      - ``host.registers.frame_count_sync.stage[0]``
      - Gray
      - 32
-     - period
+     - step 64 cycles
    * - X16
      - ``core_clk``
      - ``tx_sclk``
@@ -349,7 +359,7 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].fifo.flush_count.final_pointer_sync.stage[0]``
      - Gray
      - 40
-     - period
+     - step 1 cycle
    * - X38
      - ``tx_sclk``
      - ``core_clk``
@@ -358,11 +368,17 @@ Transmit, core_clk and tx_sclk
      - ``output_fifo.carrier[c].framer_loss_sync.count_sync.stage[0]``
      - Gray
      - 32
-     - period
+     - step 1 cycle
 
 X37 takes the read pointer a second time, to count the entries that a
 transmit reset flushes from the FIFO. X38 carries the symbols that the
 framer had taken and a transmit reset cut off.
+
+The framer pops a FIFO on up to 36 consecutive ``tx_sclk`` cycles, and
+after a transmit reset it reports one lost symbol a cycle until its count
+runs out. X11, X37 and X38 therefore step every 6.67 ns, and their step
+interval, not the core period, bounds their skew. The frame count (X15)
+steps once a frame of 64 words.
 
 X17 names the I/O cells into which nextpnr packs the ``ODDRX2F`` of each
 lane. nextpnr times the fabric path into them on ``tx_sclk``.
@@ -390,7 +406,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.command_fifo.write_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X19
      - ``hram_clk``
      - ``core_clk``
@@ -399,7 +415,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.command_fifo.read_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X20
      - ``core_clk``
      - ``hram_clk``
@@ -428,7 +444,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.readout_fifo.write_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X23
      - ``core_clk``
      - ``hram_clk``
@@ -437,7 +453,7 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - ``host.capture.readout_fifo.read_pointer_sync.stage[0]``
      - Gray
      - 11
-     - period
+     - step 1 cycle
    * - X24
      - ``hram_clk``
      - ``core_clk``
@@ -475,6 +491,11 @@ HyperRAM, core_clk, hram_clk and hram_clk90
      - related clocks
      - 2
      - pair
+
+The controller pops the command FIFO on every cycle of a write burst
+(X19). When a read burst times out before every word has arrived, it pushes
+a padding word on every cycle (X22). Both step every 7.5 ns, less than the
+core period.
 
 The register of X27 runs on the falling edge of ``hram_clk``, 3.75 ns into
 the cycle, and the next rising edge of ``hram_clk90`` comes at 9.375 ns, so
@@ -758,7 +779,8 @@ Checks
    * - ``crossings-good``, ``crossings-listed``
      - ``two_domains.sv`` and ``two_domains_crossings.rst``: Gray pointer,
        toggle, held word, reset synchronizer, two dual-clock RAMs
-     - passes, 6 entries found and within their bounds, nothing unlisted
+     - passes, 6 entries found and within their bounds, nothing unlisted,
+       the Gray pointer bounded by its step of one ``clk_a`` period
    * - ``crossings-unsynchronized``
      - ``BAD_CROSSING``: a single-bit flag sampled straight into logic,
        claimed as two-flop in ``two_domains_faults.rst``
@@ -779,6 +801,14 @@ Checks
    * - ``crossings-bound-exceeded``
      - the clean design with the held word's bound set to 0.1 ns
      - fails, routed arrival above the bound
+   * - ``crossings-gray-skew-above-step``
+     - the clean design with one bit of the Gray pointer delayed by 8 ns in
+       the report, a skew between its step interval (6.25 ns) and the
+       ``clk_b`` period (11.11 ns)
+     - fails, routed skew above the bound set by the step
+   * - ``crossings-gray-without-step``
+     - the Gray pointer bounded by ``period`` instead of its step interval
+     - fails, a Gray entry needs the step interval
    * - ``crossings-unparsable-list``
      - a list row that has lost a cell
      - fails, cannot parse the table
@@ -856,6 +886,9 @@ each.
      - 14 / 14
      - inside the cell
      - inside the cell
+
+These runs bounded every Gray entry by one destination period. No routed
+netlist has been checked against the step intervals of the list yet.
 
 The bits of the reset synchronizers add up the entries, and a synchronizer
 fed from two clocks is counted in both. The X31 arrivals are worst over every
