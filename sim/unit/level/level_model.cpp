@@ -61,5 +61,6 @@ int lm_gain(void *h) { return static_cast<Bench *>(h)->level.gain(); }
 int lm_fast(void *h) { return static_cast<Bench *>(h)->level.fast() ? 1 : 0; }
 int lm_held(void *h) { return static_cast<Bench *>(h)->level.held() ? 1 : 0; }
 int lm_position(void *h) { return static_cast<Bench *>(h)->level.position(); }
+int lm_last_error(void *h) { return static_cast<Bench *>(h)->level.last_error(); }
 
 }

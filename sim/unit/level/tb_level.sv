@@ -17,10 +17,14 @@ module tb_level;
   import "DPI-C" function int lm_fast(input chandle h);
   import "DPI-C" function int lm_held(input chandle h);
   import "DPI-C" function int lm_position(input chandle h);
+  import "DPI-C" function int lm_last_error(input chandle h);
 
   localparam int LATENCY = 4;
   localparam int BLOCK = 128;
   localparam int FAST_BLOCK = 32;
+  localparam int REFERENCE_LOG = QAM16 ? 1296 : 1280;
+  localparam int FAST_REFERENCE_LOG = REFERENCE_LOG - 128;
+  localparam int MAX_LEVEL = 64 * 22;
 
   // ---------------------------------------------------------------------
   // Design under test
@@ -77,6 +81,13 @@ module tb_level;
 
   function automatic void require(input bit condition, input string what);
     if (!condition) fail($sformatf("stimulus did not reach %s", what));
+  endfunction
+
+  // Notes on the entries that show a block's step
+  string entry_note[longint];
+
+  function automatic string note_of(input longint entry_index);
+    return entry_note.exists(entry_index) ? {" (", entry_note[entry_index], ")"} : "";
   endfunction
 
   function automatic int clip(input int x);
@@ -184,6 +195,108 @@ module tb_level;
   endfunction
 
   // ---------------------------------------------------------------------
+  // Blocks of a given sum at code 0
+
+  int square_roots[2 * BLOCK];
+  bit level_reachable[MAX_LEVEL + 1];
+  longint level_first_sum[MAX_LEVEL + 1];
+  int level_hits[MAX_LEVEL + 1];
+  int levels_reachable;
+  int lowest_error, highest_error;
+
+  // Level of a block sum, L(S) in 1/64 octave
+  function automatic int log_of(input longint sum);
+    int top = 0;
+    if (sum <= 0) return 0;
+    while ((sum >> (top + 1)) != 0) top++;
+    return 64 * top + int'(((sum << 6) >> top) & 63);
+  endfunction
+
+  // Split a sum into count squares of at most 128^2, each the largest that
+  // fits in what is left
+  function automatic bit split_sum(input longint sum, input int count);
+    longint rest = sum;
+    for (int n = 0; n < count; n++) begin
+      int root = $rtoi($sqrt(real'(rest)));
+      if (root > 128) root = 128;
+      while (longint'(root) * root > rest) root--;
+      while (root < 128 && longint'(root + 1) * (root + 1) <= rest) root++;
+      square_roots[n] = root;
+      rest -= longint'(root) * root;
+    end
+    return rest == 0;
+  endfunction
+
+  // Mark every level of a sum from 0 to count * 128^2, with its lowest sum
+  function automatic void mark_levels(input int count);
+    longint top_sum = longint'(count) * 16384;
+    levels_reachable = 0;
+    for (int level = 0; level <= MAX_LEVEL; level++) begin
+      level_reachable[level] = 1'b0;
+      level_hits[level] = 0;
+    end
+    for (longint sum = 0; sum <= top_sum; sum++) begin
+      int level = log_of(sum);
+      if (!level_reachable[level]) begin
+        level_reachable[level] = 1'b1;
+        level_first_sum[level] = sum;
+        levels_reachable++;
+      end
+    end
+    lowest_error = 1 << 20;
+    highest_error = -(1 << 20);
+  endfunction
+
+  // Pick a sign for a root, 128 only as -128
+  function automatic int signed_root(input int root);
+    if (root == 128) return -128;
+    return $urandom_range(1) ? -root : root;
+  endfunction
+
+  // Push a whole block from the roots of split_sum, which must meet code 0,
+  // and return its error e. The bench's e is checked against the model's.
+  function automatic int push_measured(input bit fast_block);
+    int symbols = fast_block ? FAST_BLOCK : BLOCK;
+    longint sum = 0;
+    int error, level;
+    bit unscaled = 1'b1;
+    require(lm_position(model) == 0 && (lm_fast(model) != 0) == fast_block,
+            $sformatf("a %s block start", fast_block ? "fast" : "normal"));
+    for (int n = 0; n < symbols; n++) begin
+      int i = signed_root(square_roots[2 * n]);
+      int q = signed_root(square_roots[2 * n + 1]);
+      sum += longint'(i * i + q * q);
+      push(1'b0, 1'b1, i, q);
+      if (drive_queue[$].scaled_by != 0) unscaled = 1'b0;
+    end
+    require(unscaled, "a measured block at code 0");
+    level = log_of(sum);
+    error = (fast_block ? FAST_REFERENCE_LOG : REFERENCE_LOG) - level;
+    if (lm_last_error(model) != error)
+      fail($sformatf("block sum %0d gives e = %0d in the bench, %0d in the model", sum, error, lm_last_error(model)));
+    level_hits[level]++;
+    if (error < lowest_error) lowest_error = error;
+    if (error > highest_error) highest_error = error;
+    return error;
+  endfunction
+
+  // Measure one fast block after a core reset with GAIN_START 0. Its step
+  // applies after the second block, so one entry more shows it.
+  task automatic measure_fast(input longint sum);
+    int error;
+    drain();
+    reset_design(0, 0);
+    if (!split_sum(sum, 2 * FAST_BLOCK)) begin
+      fail($sformatf("no split of the sum %0d", sum));
+      return;
+    end
+    error = push_measured(1'b1);
+    for (int n = 0; n < FAST_BLOCK; n++) push(1'b0, 1'b1, 0, 0);
+    entry_note[index] = $sformatf("fast block e = %0d, S = %0d", error, sum);
+    push(1'b0, 1'b1, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Drive and compare
 
   always @(posedge clk) begin
@@ -239,9 +352,9 @@ module tb_level;
             held != (presented.held_before != 0)) begin
           gain_errors++;
           if (presented.fast_before != 0) gain_errors_fast++;
-          fail($sformatf("entry %0d at the input with gain %0d fast %0d held %0d, expected %0d %0d %0d",
+          fail($sformatf("entry %0d at the input with gain %0d fast %0d held %0d, expected %0d %0d %0d%s",
                          presented.index, signed'(gain), fast, held, presented.scaled_by, presented.fast_before,
-                         presented.held_before));
+                         presented.held_before, note_of(presented.index)));
         end
       end
     end
@@ -286,6 +399,7 @@ module tb_level;
     expect_queue.delete();
     input_queue.delete();
     sent_cycle.delete();
+    entry_note.delete();
     set_controls(1'b0, 1'b0, 0);
     reset_design(start_code, start_code);
   endtask
@@ -317,6 +431,37 @@ module tb_level;
     end
     $fflush();
     lm_destroy(model);
+  endtask
+
+  // Fast blocks at the errors where 12 e / 2 passes 2,048, 4,096 and 6,144,
+  // every sum of each, one block after each core reset
+  task automatic run_wrap();
+    int wrap_errors[12] = '{342, 343, 344, 345, 683, 684, 685, 686, 1024, 1025, 1026, 1027};
+    int reached = 0;
+    start("fast-mode step wrap", 90, 0);
+    mark_levels(2 * FAST_BLOCK);
+    foreach (wrap_errors[n]) begin
+      int level = FAST_REFERENCE_LOG - wrap_errors[n];
+      int built = 0;
+      int skipped = 0;
+      int wrong_before = gain_errors;
+      if (!level_reachable[level]) begin
+        $display("  e = %0d: no block sum gives L = %0d", wrap_errors[n], level);
+        continue;
+      end
+      for (longint sum = level_first_sum[level]; log_of(sum) == level; sum++)
+        if (split_sum(sum, 2 * FAST_BLOCK)) begin
+          measure_fast(sum);
+          built++;
+        end else skipped++;
+      drain();
+      $display("  e = %0d: L = %0d, %0d block sums from %0d, %0d not built, %0d entries with a wrong gain", wrap_errors[n],
+               level, level_hits[level], level_first_sum[level], skipped, gain_errors - wrong_before);
+      require(level_hits[level] > 0 && level_hits[level] == built, $sformatf("e = %0d", wrap_errors[n]));
+      if (level_hits[level] > 0) reached++;
+    end
+    require(reached == 9, "the nine wrap errors that a block sum can give");
+    finish();
   endtask
 
   initial begin
@@ -433,6 +578,8 @@ module tb_level;
       set_controls($urandom_range(1), $urandom_range(3) == 0, int'($urandom_range(8000)) - 4000);
     end
     finish();
+
+    run_wrap();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
