@@ -22,6 +22,7 @@ module tb_level;
   localparam int LATENCY = 4;
   localparam int BLOCK = 128;
   localparam int FAST_BLOCK = 32;
+  localparam int FAST_BLOCKS = 128;
   localparam int REFERENCE_LOG = QAM16 ? 1296 : 1280;
   localparam int FAST_REFERENCE_LOG = REFERENCE_LOG - 128;
   localparam int MAX_LEVEL = 64 * 22;
@@ -247,6 +248,16 @@ module tb_level;
     highest_error = -(1 << 20);
   endfunction
 
+  // Lowest sum of a level that split_sum builds from count squares, -1 for
+  // none
+  function automatic longint buildable_sum(input int level, input int count);
+    longint top_sum = longint'(count) * 16384;
+    if (!level_reachable[level]) return -1;
+    for (longint sum = level_first_sum[level]; sum <= top_sum && log_of(sum) == level; sum++)
+      if (split_sum(sum, count)) return sum;
+    return -1;
+  endfunction
+
   // Pick a sign for a root, 128 only as -128
   function automatic int signed_root(input int root);
     if (root == 128) return -128;
@@ -295,6 +306,23 @@ module tb_level;
     entry_note[index] = $sformatf("fast block e = %0d, S = %0d", error, sum);
     push(1'b0, 1'b1, 0, 0);
   endtask
+
+  // Measure one normal block with manual clear at its end, set at the end
+  // of the two blocks after it. The step applies after p = 63 of the next
+  // block, and the manual code 0 after p = 63 of the one after.
+  function automatic void measure_normal(input longint sum);
+    int error;
+    if (!split_sum(sum, 2 * BLOCK)) begin
+      fail($sformatf("no split of the sum %0d", sum));
+      return;
+    end
+    set_controls(1'b0, 1'b0, 0);
+    error = push_measured(1'b0);
+    set_controls(1'b0, 1'b1, 0);
+    for (int n = 0; n < BLOCK / 2; n++) push(1'b0, 1'b1, 0, 0);
+    entry_note[index] = $sformatf("normal block e = %0d, S = %0d", error, sum);
+    for (int n = 0; n < BLOCK / 2 + BLOCK; n++) push(1'b0, 1'b1, 0, 0);
+  endfunction
 
   // ---------------------------------------------------------------------
   // Drive and compare
@@ -464,6 +492,47 @@ module tb_level;
     finish();
   endtask
 
+  // Count the levels driven since mark_levels
+  function automatic void require_every_level(input string mode);
+    int hit = 0;
+    for (int level = 0; level <= MAX_LEVEL; level++)
+      if (level_hits[level] > 0) hit++;
+    $display("  %0d of %0d levels, e from %0d to %0d", hit, levels_reachable, lowest_error, highest_error);
+    require(hit == levels_reachable, $sformatf("every level of a %s block", mode));
+  endfunction
+
+  // Every level that a fast block can give, one block after each core reset
+  task automatic run_fast_sweep();
+    start("level sweep, fast mode", 100, 0);
+    mark_levels(2 * FAST_BLOCK);
+    for (int level = 0; level <= MAX_LEVEL; level++)
+      if (level_reachable[level]) begin
+        longint sum = buildable_sum(level, 2 * FAST_BLOCK);
+        if (sum < 0) fail($sformatf("no sum built for L = %0d", level));
+        else measure_fast(sum);
+      end
+    require_every_level("fast");
+    finish();
+  endtask
+
+  // Every level that a normal block can give, with the code held at 0 by
+  // manual gain 0 through fast mode and between the measured blocks
+  task automatic run_normal_sweep();
+    start("level sweep, normal mode", 100, 0);
+    mark_levels(2 * BLOCK);
+    set_controls(1'b0, 1'b1, 0);
+    for (int n = 0; n < FAST_BLOCKS * FAST_BLOCK; n++) push(1'b0, 1'b1, 0, 0);
+    require(lm_fast(model) == 0, "the end of fast mode");
+    for (int level = 0; level <= MAX_LEVEL; level++)
+      if (level_reachable[level]) begin
+        longint sum = buildable_sum(level, 2 * BLOCK);
+        if (sum < 0) fail($sformatf("no sum built for L = %0d", level));
+        else measure_normal(sum);
+      end
+    require_every_level("normal");
+    finish();
+  endtask
+
   initial begin
     int seed;
     passed = 0;
@@ -580,6 +649,8 @@ module tb_level;
     finish();
 
     run_wrap();
+    run_fast_sweep();
+    run_normal_sweep();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
