@@ -70,8 +70,10 @@ scenario_mismatches() {
 }
 
 # Build the model library once, so the parallel runs only read it
-echo "building the model library"
-make -s -C "$root/model" BUILD="$root/build/model" "$root/build/model/libdemod_model.a" || exit 1
+model_build=$(realpath -m "${MODEL_BUILD:-$root/build/model}")
+export MODEL_BUILD=$model_build
+echo "building the model library in $model_build"
+make -s -C "$root/model" BUILD="$model_build" "$model_build/libdemod_model.a" || exit 1
 
 # Unchanged copies for each bench, then every fault, a few at a time
 mkdir -p "$work"
