@@ -35,10 +35,15 @@ plant() {
   mkdir -p "$tree"
   cp -r "$base" "$tree/core"
   for expression in "$@"; do
+    cp "$tree/core/$file" "$tree/before.sv"
     sed -i "$expression" "$tree/core/$file"
+    if cmp -s "$tree/before.sv" "$tree/core/$file"; then
+      echo "$name: the planted line was not found in $file ($expression)"
+      return 1
+    fi
   done
   if [ -n "$file" ] && cmp -s "$base/$file" "$tree/core/$file"; then
-    echo "$name: the planted line was not found in $file"
+    echo "$name: nothing planted in $file"
     return 1
   fi
   if [ -n "$file" ]; then
