@@ -19,6 +19,7 @@ benches=${BENCHES:-level readout pipeline}
 faults=(
   "level-saturation@level@extreme input@level_control.sv@s/out_q <= rounded_q > 10'd127 ? 8'h7F : rounded_q\[7:0\];/out_q <= rounded_q > 10'd127 ? 8'h7E : rounded_q[7:0];/"
   "level-freeze@level@freeze and manual at block ends@level_control.sv@s/else if (!update_freeze)/else if (1'b1)/"
+  "level-step-wrap@level@fast-mode step wrap@level_control.sv@s/logic \[15:0\] rounded_magnitude;/logic [10:0] rounded_magnitude;/@s/rounded_magnitude <= update_fast ? (scaled_magnitude + 16'd1) >> 1 : (scaled_magnitude + 16'd16) >> 5;/rounded_magnitude <= update_fast ? 11'((scaled_magnitude + 16'd1) >> 1) : 11'((scaled_magnitude + 16'd16) >> 5);/@s/if (rounded_magnitude > 16'(STEP_LIMIT))/if (rounded_magnitude > 11'(STEP_LIMIT))/"
   "readout-clipped@readout@clipped counts and error sums@link_quality.sv@s/return value == 8'h80 || value == 8'h7F;/return value == 8'h80;/"
   "readout-gain-word@readout@register window@carrier_registers.sv@s/GAIN: read_data <= {14'd0, held, fast, gain};/GAIN: read_data <= {14'd0, fast, held, gain};/"
   "readout-latch@readout@snapshot latch at block ends@carrier_registers.sv@s/if (read \&\& address == SNAPSHOT_BLOCK) begin/if (read \&\& (address == SNAPSHOT_BLOCK || address == LEVEL)) begin/"
