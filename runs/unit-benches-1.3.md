@@ -147,3 +147,95 @@ runs the gain stage with its loop in a closed pipeline against the model.
 - The bench's full pipeline mode, which `make test` does not run, was run
   once per variant and not timed against the limit of a minute.
 - Only seed 1 was run.
+
+## Fast-mode step wrap
+
+In fast mode the specification (section Level control, Loop) clamps the
+step of every error e of 5 or more to +25. The gain stage at commit 0971565
+held the rounded step, 6e in fast mode, in 11 bits, so blocks with e = 342
+to 345, 683 to 686 and 1,024 to 1,027 stepped 0 to 22. Commit 2fe8cdd keeps
+the step at 16 bits. Three scenarios were added to the level bench for it.
+
+| Scenario | Stimulus | Blocks per variant | Entries |
+|---|---|---|---|
+| fast-mode step wrap | Every block sum whose fast-mode e is 342 to 345, 683 to 686 or 1,024. Each is one fast block after a core reset with `GAIN_START` 0 (code 0, output equal to input), then a block of zeros and one entry whose gain shows the step. | 265 (64 for each of e = 342 to 345, 2 for each of 683 to 686, 1 for 1,024) | 17,225 |
+| level sweep, fast mode | One block for each of the 960 levels L that a fast block can give, in the same way | 960, e from -128 to 1,152 (QPSK) and -112 to 1,168 (16QAM) | 62,400 |
+| level sweep, normal mode | Manual gain 0 through the 128 fast blocks. Then each of the 1,088 levels of a normal block, with manual clear at the measured block's last symbol and set again for the two blocks of zeros after it, so every measured block meets code 0. | 1,088, e from -128 to 1,280 (QPSK) and -112 to 1,296 (16QAM) | 421,888 |
+
+The bench splits a block sum S into 64 or 256 values of at most 128 by
+greedy integer square roots, with random signs and 128 driven as -128. It
+computes L(S) from the symbols it drove, fails if the model's e differs, and
+fails unless each measured block starts at p = 0 in the wanted mode and
+every entry of it meets code 0. Each sweep fails unless it drove every level
+that a sum from 0 to 64 or 256 times 128^2 gives. The wrap scenario fails
+unless each of e = 342 to 345, 683 to 686 and 1,024 was driven. No block sum
+gives e = 1,025 to 1,027, because those need L = 125 to 127 (QPSK) or 141
+to 143 (16QAM). With the highest set bit of S at bit 1 the level is 64 or
+96, and at bit 2 it is 128, 144, 160 or 176. The scenario prints these three
+errors and drives nothing for them.
+
+| Level bench, seed 1 | rtl/core of 0971565, QPSK | 0971565, 16QAM | rtl/core of 2fe8cdd, QPSK | 2fe8cdd, 16QAM |
+|---|---|---|---|---|
+| fast-mode step wrap | FAIL, 265 of 265 blocks with a wrong step | FAIL, 265 of 265 | pass | pass |
+| level sweep, fast mode | FAIL, 9 of 960 levels with a wrong step | FAIL, 9 of 960 | pass | pass |
+| level sweep, normal mode | pass | pass | pass | pass |
+| The seven earlier scenarios | pass | pass | pass | pass |
+| Bench | 8 of 10 | 8 of 10 | 10 of 10 | 10 of 10 |
+
+The normal-mode sweep passes on both cores, because rsym(12e, 5) is at most
+486 there and fits 11 bits. The nine wrong steps of the fast sweep are those
+of the wrap scenario: 4, 10, 16 and 22 at e = 342 to 345, 2, 8, 14 and 20 at
+683 to 686, and 0 at 1,024, where 25 was expected. Lines from the QPSK run
+on the core of 0971565:
+
+```
+scenario fast-mode step wrap: drive rate 90%, GAIN_START 0
+  mismatch: entry 105434 at the input with gain 4 fast 1 held 0, expected 25 1 0 (fast block e = 342, S = 6784)
+  e = 342: L = 810, 64 block sums from 6784, 0 not built, 64 entries with a wrong gain
+  e = 686: L = 466, 2 block sums from 164, 0 not built, 2 entries with a wrong gain
+  e = 1024: L = 128, 1 block sums from 4, 0 not built, 1 entries with a wrong gain
+  e = 1025: no block sum gives L = 127
+  FAIL (265 mismatches, 0 entries with wrong output, 265 with wrong gain, fast or held, 265 of them in fast mode)
+scenario level sweep, fast mode: drive rate 100%, GAIN_START 0
+  mismatch: entry 122854 at the input with gain 0 fast 1 held 0, expected 25 1 0 (fast block e = 1024, S = 4)
+  mismatch: entry 132279 at the input with gain 2 fast 1 held 0, expected 25 1 0 (fast block e = 683, S = 170)
+  mismatch: entry 154379 at the input with gain 10 fast 1 held 0, expected 25 1 0 (fast block e = 343, S = 6720)
+  960 of 960 levels, e from -128 to 1152
+  FAIL (9 mismatches, 0 entries with wrong output, 9 with wrong gain, fast or held, 9 of them in fast mode)
+8 passed, 2 failed
+```
+
+The 16QAM run gives the same steps at S = 7,808 (e = 342), 196 (e = 686)
+and 5 (e = 1,024). On the core of 2fe8cdd both variants end with
+`10 passed, 0 failed` and `0 entries with a wrong gain` at every e.
+
+The bench takes 24.5 s (QPSK) and 25.2 s (16QAM) with its build, of which
+the simulation is 0.65 s and 0.70 s. The new scenarios add about 0.6 s of
+simulation to each variant.
+
+The fault runner has an eighth fault, level-step-wrap. It puts back the
+11-bit register, its two casts and the 11-bit compare, which gives the
+level_control.sv of 0971565 apart from one comment line. The runner now also
+stops a fault whose sed expressions do not each change the file, and builds
+the model library in `MODEL_BUILD` when that is set.
+
+| Runner | Benches | Faults caught | Time |
+|---|---|---|---|
+| QPSK | level | 3 of 3, level-step-wrap 0 / 265 mismatches | 67 s |
+| 16QAM | level | 3 of 3, level-step-wrap 0 / 265 mismatches | 65 s |
+| QPSK | level, readout, pipeline | 8 of 8, the seven earlier faults with the mismatch counts of the table above | 108 s |
+
+The two level-only runs ran at the same time, three jobs each, and the
+whole run alone on three jobs. A copy of the runner with a fault whose
+second expression matches nothing stopped with `the planted line was not
+found` and failed.
+
+Not run or not checked:
+
+- e = 1,025 to 1,027, which no block gives.
+- The sweeps drive one sum for each level (the lowest that the split
+  builds), and all at code 0, so the multiply at other codes is left to the
+  earlier scenarios.
+- The same wrap driven from the pins (a carrier 3 to 6 dB below nominal with
+  `GAIN_START` -3,072) was not run, since it needs the top-level testbench.
+- Only seed 1.
