@@ -19,6 +19,7 @@ benches=${BENCHES:-level readout pipeline}
 faults=(
   "level-saturation@level@extreme input@level_control.sv@s/out_q <= rounded_q > 10'd127 ? 8'h7F : rounded_q\[7:0\];/out_q <= rounded_q > 10'd127 ? 8'h7E : rounded_q[7:0];/"
   "level-freeze@level@freeze and manual at block ends@level_control.sv@s/else if (!update_freeze)/else if (1'b1)/"
+  "level-step-wrap@level@fast-mode step wrap@level_control.sv@s/logic \[15:0\] rounded_magnitude;/logic [10:0] rounded_magnitude;/@s/rounded_magnitude <= update_fast ? (scaled_magnitude + 16'd1) >> 1 : (scaled_magnitude + 16'd16) >> 5;/rounded_magnitude <= update_fast ? 11'((scaled_magnitude + 16'd1) >> 1) : 11'((scaled_magnitude + 16'd16) >> 5);/@s/if (rounded_magnitude > 16'(STEP_LIMIT))/if (rounded_magnitude > 11'(STEP_LIMIT))/"
   "readout-clipped@readout@clipped counts and error sums@link_quality.sv@s/return value == 8'h80 || value == 8'h7F;/return value == 8'h80;/"
   "readout-gain-word@readout@register window@carrier_registers.sv@s/GAIN: read_data <= {14'd0, held, fast, gain};/GAIN: read_data <= {14'd0, fast, held, gain};/"
   "readout-latch@readout@snapshot latch at block ends@carrier_registers.sv@s/if (read \&\& address == SNAPSHOT_BLOCK) begin/if (read \&\& (address == SNAPSHOT_BLOCK || address == LEVEL)) begin/"
@@ -35,10 +36,15 @@ plant() {
   mkdir -p "$tree"
   cp -r "$base" "$tree/core"
   for expression in "$@"; do
+    cp "$tree/core/$file" "$tree/before.sv"
     sed -i "$expression" "$tree/core/$file"
+    if cmp -s "$tree/before.sv" "$tree/core/$file"; then
+      echo "$name: the planted line was not found in $file ($expression)"
+      return 1
+    fi
   done
   if [ -n "$file" ] && cmp -s "$base/$file" "$tree/core/$file"; then
-    echo "$name: the planted line was not found in $file"
+    echo "$name: nothing planted in $file"
     return 1
   fi
   if [ -n "$file" ]; then
@@ -70,8 +76,10 @@ scenario_mismatches() {
 }
 
 # Build the model library once, so the parallel runs only read it
-echo "building the model library"
-make -s -C "$root/model" BUILD="$root/build/model" "$root/build/model/libdemod_model.a" || exit 1
+model_build=$(realpath -m "${MODEL_BUILD:-$root/build/model}")
+export MODEL_BUILD=$model_build
+echo "building the model library in $model_build"
+make -s -C "$root/model" BUILD="$model_build" "$model_build/libdemod_model.a" || exit 1
 
 # Unchanged copies for each bench, then every fault, a few at a time
 mkdir -p "$work"
