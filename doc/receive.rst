@@ -261,8 +261,9 @@ in reset for 10 us.
 
 The ``up`` status travels with every entry: the pacer samples it when it
 issues the entry. The monitor enters Up in the cycle after the pacer leaves
-erasure mode, so the first symbol taken from the FIFO after a return is issued
-with ``up`` = 0. Only the step from Up to Down gives a ``drop`` pulse, which
+erasure mode, so the first entry taken from the FIFO after a return is issued
+with ``up`` = 0, as a symbol or, after a marker error, as an erasure. Every
+later entry carries ``up`` = 1. Only the step from Up to Down gives a ``drop`` pulse, which
 the register file counts in ``DROP_COUNT`` and reports as a carrier down
 event. A receive reset by register and a ``LANE_APPLY`` write each take an Up
 carrier down and give one drop.
