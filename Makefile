@@ -25,7 +25,7 @@ ECP5_CELLS := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 variant_define = $(if $(filter 16qam,$(1)),+define+DEMOD_16QAM)
 check_variant = $(if $(filter $(VARIANT),$(VARIANTS)),,$(error VARIANT must be qpsk or 16qam, not '$(VARIANT)'))
 
-.PHONY: help lint model model-test sim unit synth synth-units pack pnr bitstream release release-seeds test check-pins \
+.PHONY: help lint model model-test sim unit synth synth-units pack pnr bitstream release release-seeds test check-pins check-plls \
         coverage netlist-sim four-state long-sim clean shell-fingerprints check-shell check-shell-netlists \
         check-shell-constraints
 
@@ -129,6 +129,10 @@ pack: synth
 	  --write $(VDIR)/packed.json
 	@$(PYTHON) flow/check_device.py $(VDIR)/packed.json --netlist $(VDIR)/demod.json
 
+check-plls:
+	@echo "[check-plls] PLL settings of the clock and reset unit"
+	$(PYTHON) constraints/check_plls.py
+
 check-pins:
 	@echo "[check-pins] pin plan against the device database"
 	$(PYTHON) constraints/check_pins.py $(LPF) \
@@ -156,6 +160,7 @@ pnr: synth
 	  --synthesized $(VDIR)/demod_flat.json --variant $(VARIANT) --list $(CROSSING_LIST) \
 	  $(foreach bound,$(CROSSING_BOUNDS),--bound $(bound)) \
 	  --title "$(VARIANT) clock crossings, seed $(SEED)" --out $(SDIR)/crossings.md || status=1; \
+	$(PYTHON) constraints/check_clock_routes.py $(SDIR)/routed.json | tee $(SDIR)/clock_routes.txt || status=1; \
 	sed -n '/^## Clocks/,$$p' $(SDIR)/summary.md; exit $$status
 	$(MAKE) --no-print-directory bitstream VARIANT=$(VARIANT) SEED=$(SEED)
 
@@ -249,7 +254,7 @@ test:
 	$(MAKE) --no-print-directory -k -j$(TEST_JOBS) test-checks || true
 	bash flow/summary.sh $(TEST_DIR)
 
-test-checks: test-lint test-model test-unit test-sim test-flow-tools test-pins test-mutation test-four-state \
+test-checks: test-lint test-model test-unit test-sim test-flow-tools test-pins test-plls test-mutation test-four-state \
   test-coverage-tool test-regions test-regfile-cases test-shell-tool test-shell
 
 test-lint:
@@ -300,6 +305,10 @@ test-flow-tools:
 
 test-pins: test-synth-qpsk
 	@$(CHECK) $(TEST_DIR) check-pins $(MAKE) --no-print-directory check-pins
+
+test-plls:
+	@$(CHECK) $(TEST_DIR) check-plls $(MAKE) --no-print-directory check-plls
+	@$(CHECK) $(TEST_DIR) clock-checks-catch bash tests/cases/clocks/run.sh $(TEST_DIR)/clock-checks
 
 test-mutation: test-synth-qpsk test-synth-16qam
 	@for row in $$($(PYTHON) mutation/run.py --list); do echo "mutation-$$row" >> $(TEST_DIR)/expected; done

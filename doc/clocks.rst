@@ -380,10 +380,15 @@ Checks
        flag and zero bit of about 450 frames taken from the serial lanes,
        single steps of the Gray frame count, and transmit, core and board
        resets in mid-traffic
-   * - ``constraints/check_plls.py``
+   * - ``constraints/check_plls.py``, in ``make test``
      - PLL dividers, VCO and phase detector limits, output frequencies and
        phases, cross-checked with ecppll
-   * - ``constraints/check_clock_routes.py``
-     - on a routed netlist: each reference reaches its PLL on the dedicated
+   * - ``constraints/check_clock_routes.py``, in ``make pnr`` on every run
+     - on the routed netlist: each reference reaches its PLL on the dedicated
        path, and PLL UR reaches the bridge and both bank edge clocks, with
        10 and 4 ODDRX2F loads
+   * - ``tests/cases/clocks/run.sh``, in ``make test``
+     - each of the two checks above fails on planted faults: a VCO out of
+       range at the same output frequency, a wrong frequency, a wrong phase, a
+       missing PLL, and a netlist in which a reference, the bridge or a bank
+       edge clock takes another route

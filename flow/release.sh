@@ -65,6 +65,12 @@ wait
 # Compare the shell constraints of both images on the committed seed
 step shell-constraints make "${make_flags[@]}" check-shell-constraints
 
+# Plant the clock route faults into the routed clock nets of the committed seed
+for variant in qpsk 16qam; do
+  step "clock-checks-$variant" bash tests/cases/clocks/run.sh "$build/clock-checks/$variant" \
+    "$build/$variant/seed$committed_seed/routed.json"
+done
+
 # Run the tests that the fault runners plant into, then the planted inputs, each of which must fail
 step fault-tests bash sim/run_top.sh -b "$build/faults/top" -j "$jobs" -i both \
   noisy_slips noisy_natural_slip index_wrap llr_scale_change
@@ -104,7 +110,7 @@ for variant in qpsk 16qam; do
     failed=1
   fi
   for seed in $committed_seed $other_seeds; do
-    for report in summary.md crossings.md; do
+    for report in summary.md crossings.md clock_routes.txt; do
       [ -f "$build/$variant/seed$seed/$report" ] && { echo; cat "$build/$variant/seed$seed/$report"; } >> "$summary"
     done
   done
@@ -116,7 +122,8 @@ done
   echo "## Simulation figures"
   echo
   for log in "$logs"/long-sim.log "$logs"/netlist-sim-qpsk.log "$logs"/netlist-sim-16qam.log "$logs"/four-state.log \
-    "$logs"/fault-tests.log "$logs"/faults-noisy.log "$logs"/faults-limits.log "$logs"/faults-benches13.log "$logs"/faults-reset.log; do
+    "$logs"/fault-tests.log "$logs"/faults-noisy.log "$logs"/faults-limits.log "$logs"/faults-benches13.log "$logs"/faults-reset.log \
+    "$logs"/clock-checks-qpsk.log "$logs"/clock-checks-16qam.log; do
     echo "$(basename "$log" .log): $(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" 2>/dev/null | tail -n 1)"
   done
   [ -f "$build/coverage/record.md" ] && { echo; cat "$build/coverage/record.md"; }

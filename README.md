@@ -64,7 +64,9 @@ both images and two more of the 16QAM image at qam16-noisy, the flow script
 tests, the region and register file case
 tests, the four-state run, synthesizes and packs both images, compares the
 shell units with their committed fingerprints, checks the pin plan and PLL
-settings, and plants the bugs of `mutation/table.csv`.
+settings, shows the PLL and clock route checks failing on planted faults,
+and plants the bugs of `mutation/table.csv`. `make pnr` checks the clock
+routes of every routed netlist.
 It ends with a line `N passed, N failed`. `.ci/run` installs what is
 missing and calls it.
 
@@ -178,7 +180,7 @@ c29501c); those of release 1.2 are in its commit.
 | Phase estimators against the model | 0 mismatches at model revision 1.2, both variants with erasure runs (197,185 QPSK and 236,318 16QAM checks); the QPSK run fails at revision 1.1, which has no QPSK hold | sim/unit/estimator |
 | Slip path, demapper, span buffer against the model | 21 of 21 scenarios per variant and mode, with +-10 kHz, undeclared runs to 475 and a drop while armed | sim/unit/pipeline |
 | Release 1.3 drift term in the slip path (term due while armed, undecided slip in the blind zone, core reset at +10 kHz, fade return with a 2.5 kHz change) | 4 of 4 new scenarios per variant at model revision 1.3, two planted faults caught; with them 25 of 25 scenarios per variant, the 16QAM chirps tuned again for revision 1.3 | sim/unit/pipeline, runs/unit-benches-1.3.md |
-| Gain stage and level loop against the model | 7 of 7 scenarios per variant after the held output was moved to the stage input (6 of 7 before, 28 entries with held late at a loss and a return); two planted faults caught | sim/unit/level, runs/unit-benches-1.3.md |
+| Gain stage and level loop against the model | 10 of 10 scenarios per variant on 2fe8cdd, among them every fast block sum at e = 342 to 345, 683 to 686 and 1,024 (265 blocks) and sweeps of every block level in fast (960) and normal mode (1,088); the core of 0971565 fails the wrap scenario (265 of 265 steps wrong) and the fast sweep (9 of 960); three planted faults caught | sim/unit/level, runs/unit-benches-1.3.md |
 | Link quality block and core register window against the model | 5 of 5 scenarios per variant, 85 statistics blocks, 25,922 window reads, reads of SNAPSHOT_BLOCK at a block end; three planted faults caught | sim/unit/readout, runs/unit-benches-1.3.md |
 | Carrier monitor and pacer, longest undeclared run | 21 checks: clock stops give 73 to 78 erasures with up = 1, the chained worst pattern 475, one step longer declared | sim/unit/monitor |
 | Receive, FIFOs, pacer | passes | sim/unit/receive |
