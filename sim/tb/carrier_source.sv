@@ -16,6 +16,10 @@ module carrier_source import demod_model_dpi::*; #(
   import "DPI-C" function chandle dm_channel_create_offset(input int qam16, input int operating_point,
                                                            input int unsigned seed, input real linewidth,
                                                            input real offset);
+  import "DPI-C" function chandle dm_channel_create_es_n0(input int qam16, input int operating_point,
+                                                         input int unsigned seed, input real linewidth,
+                                                         input int offset_set, input real offset,
+                                                         input real es_n0_db);
   import "DPI-C" function void dm_channel_turn(input chandle channel, input real turns);
   import "DPI-C" function void dm_channel_set_gain_db(input chandle channel, input real gain_db);
 
@@ -28,6 +32,7 @@ module carrier_source import demod_model_dpi::*; #(
   int          qam16 = 0;
   int          operating_point = 0;
   real         linewidth = 0.0;              // the point's own if zero
+  real         es_n0_db = 0.0;               // the point's own if zero
   bit          offset_set = 1'b0;            // else the point's own offset
   real         residual_offset = 0.0;        // cycles per symbol
   real         gain_db = 0.0;                // level error of the received symbol
@@ -166,7 +171,11 @@ module carrier_source import demod_model_dpi::*; #(
 
   // Start sending after offset_ns
   task automatic start(real offset_ns);
-    if (offset_set) channel = dm_channel_create_offset(qam16, operating_point, seed, linewidth, residual_offset);
+    if (es_n0_db != 0.0) begin
+      channel = dm_channel_create_es_n0(qam16, operating_point, seed, linewidth, int'(offset_set), residual_offset,
+                                        es_n0_db);
+      $display("carrier %0d: Es/N0 %.1f dB", CARRIER, es_n0_db);
+    end else if (offset_set) channel = dm_channel_create_offset(qam16, operating_point, seed, linewidth, residual_offset);
     else if (linewidth > 0.0) channel = dm_channel_create_linewidth(qam16, operating_point, seed, linewidth);
     else channel = dm_channel_create(qam16, operating_point, seed);
 
