@@ -575,7 +575,7 @@
 
   // Select the test. Each test has its own process, so the simulator
   // compiles every test as a separate function.
-  localparam int TESTS = 40;
+  localparam int TESTS = 41;
   localparam string TEST_NAMES [TESTS] = '{"basic", "slip", "slip_overlap", "reset_rx", "reset_core", "reset_tx",
                                            "reset_hram", "dropout_short", "dropout_long", "deskew", "ppm200",
                                            "core_reset_access", "marker_burst", "capture",
@@ -585,8 +585,8 @@
                                            "bit_slip_apply", "core_reset_capture", "dropout_acquire",
                                            "capture_read_error", "noisy_slips", "noisy_natural_slip",
                                            "offset_slips", "undeclared_stall", "fade_return", "blind_zone",
-                                           "core_window", "level_step_ramp", "level_start", "level_fade",
-                                           "level_host", "snapshot_boundary", "clipped_input"};
+                                           "core_window", "level_step_ramp", "level_start", "level_deep_start",
+                                           "level_fade", "level_host", "snapshot_boundary", "clipped_input"};
 
   initial begin
     bit known;
@@ -638,6 +638,7 @@
   initial begin #2; if (test_name == "core_window") test_core_window(); end
   initial begin #2; if (test_name == "level_step_ramp") test_level_step_ramp(); end
   initial begin #2; if (test_name == "level_start") test_level_start(); end
+  initial begin #2; if (test_name == "level_deep_start") test_level_deep_start(); end
   initial begin #2; if (test_name == "level_fade") test_level_fade(); end
   initial begin #2; if (test_name == "level_host") test_level_host(); end
   initial begin #2; if (test_name == "snapshot_boundary") test_snapshot_boundary(); end

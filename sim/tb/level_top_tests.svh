@@ -352,6 +352,123 @@
     finish_test();
   endtask
 
+  // Real symbols with up = 1 since the core reset or the last entry with
+  // up = 0, as the loop numbers them, and that count at each GAIN read strobe
+  longint loop_real [4] = '{default: 0};
+  longint gain_read_real [4] = '{default: 0};
+
+  for (genvar c = 0; c < 4; c++) begin : loop_count
+    always @(negedge dut.core_clk) begin
+      if (dut.core_rst || (dut.tap_valid[c] && !dut.core.carriers[c].entry_up)) loop_real[c] = 0;
+      else if (dut.tap_valid[c] && !dut.tap_erased[c]) loop_real[c]++;
+      if (dut.core_register_read[c] && dut.core_register_address == 5'd3) gain_read_real[c] = loop_real[c];
+    end
+  end
+
+  task automatic wait_loop_real(int c, longint count);
+    while (loop_real[c] < count) core_cycles(1);
+  endtask
+
+  // A core reset with GAIN_START at -12 dB and every carrier 3.5 to 6 dB
+  // below nominal at 30 dB, so the loop starts 15.5 to 18 dB short. Each
+  // fast block then steps by the clamp of +25, because e stays above 5,
+  // so GAIN reads -3,072 + 25 n with n one less than the fast blocks ended.
+  task automatic test_level_deep_start();
+    localparam int START_CODE = -3072;
+    localparam int FAST_STEP = 25;
+    localparam int FAST_BLOCK = 32;
+    real         start_db [4] = '{-3.5, -4.5, -5.5, -6.0};
+    int          reset_epoch [4];
+    int          fast_reads [4] = '{default: 0};
+    int          first_n [4] = '{default: -1};
+    int          last_n [4] = '{default: -1};
+    logic [31:0] value;
+    int          code;
+    int          n;
+    longint      at;
+    bit          reading;
+
+    default_carriers();
+    channel_es_n0_db = 30.0;
+    for (int c = 0; c < 4; c++) set_level(c, start_db[c]);
+    start_up(1'b0);
+    level_watch = 1'b1;
+    wait_link_real(200);
+
+    // Write the start code, which acts at the next core reset
+    for (int c = 0; c < 4; c++) begin
+      reg_write(carrier_register(c, GAIN_START_WORD), 32'(START_CODE));
+      check_window_word(c, GAIN_START_WORD, {16'd0, 16'(START_CODE)}, "GAIN_START");
+      dm_set_gain_start(model[c], START_CODE);
+    end
+
+    // Reset the core in mid-traffic
+    for (int c = 0; c < 4; c++) begin
+      allow_loss[c] = 1'b1;
+      link_resync[c] = 1'b1;
+      reset_epoch[c] = epoch[c];
+    end
+    reg_write(CONTROL, 32'h01);
+    wait (dut.core_rst === 1'b1);
+    wait (dut.core_rst === 1'b0);
+    for (int c = 0; c < 4; c++) check(epoch[c] != reset_epoch[c], $sformatf("carrier %0d: model not reset", c));
+    note("core reset ended");
+    for (int c = 0; c < 4; c++) begin
+      check_gain(c, "after the core reset", value);
+      check(value[16] == 1'b1, $sformatf("carrier %0d: fast mode clear after the core reset", c));
+    end
+    wait_all_up(300.0);
+    wait_all_synced(20.0);
+    for (int c = 0; c < 4; c++) allow_loss[c] = 1'b0;
+
+    // Read GAIN through fast mode. A read may meet the code of an entry up
+    // to 12 before or 2 after its strobe, as in check_gain.
+    do begin
+      reading = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (loop_real[c] < 2 * FAST_BLOCK || loop_real[c] > FAST_SYMBOLS - 4 * FAST_BLOCK) continue;
+        reading = 1'b1;
+        check_gain(c, "in fast mode", value);
+        code = gain_code(value);
+        at = gain_read_real[c];
+        n = (code - START_CODE) / FAST_STEP;
+        check(value[17:16] == 2'b01, $sformatf("carrier %0d: GAIN flags %b at %0d real symbols after the start",
+                                               c, value[17:16], at));
+        check(code >= START_CODE && (code - START_CODE) % FAST_STEP == 0,
+              $sformatf("carrier %0d: GAIN %0d in fast mode, not -3072 + 25 n", c, code));
+        check(n >= (at - 12) / FAST_BLOCK - 1 && n <= (at + 2) / FAST_BLOCK - 1,
+              $sformatf("carrier %0d: GAIN %0d is -3072 + 25 x %0d after %0d fast blocks", c, code, n,
+                        at / FAST_BLOCK));
+        check(code <= int'(-256.0 * start_db[c]) - 512,
+              $sformatf("carrier %0d: GAIN %0d in fast mode within 2 dB of the level %0.1f dB", c, code,
+                        start_db[c]));
+        note($sformatf("carrier %0d: GAIN %0d = -3072 + 25 x %0d after %0d real symbols", c, code, n, at));
+        if (first_n[c] < 0) first_n[c] = n;
+        last_n[c] = n;
+        fast_reads[c]++;
+      end
+      wait_us(2.0);
+    end while (reading);
+    for (int c = 0; c < 4; c++) begin
+      check(fast_reads[c] >= 4, $sformatf("carrier %0d: %0d GAIN reads in fast mode", c, fast_reads[c]));
+      note($sformatf("carrier %0d: %0d GAIN reads in fast mode, n from %0d to %0d", c, fast_reads[c], first_n[c],
+                     last_n[c]));
+    end
+
+    // Run 16 normal blocks past fast mode
+    for (int c = 0; c < 4; c++) wait_loop_real(c, FAST_SYMBOLS + 16 * 128);
+    for (int c = 0; c < 4; c++) begin
+      check_gain(c, "in normal mode", value);
+      check(value[17:16] == 2'b00, $sformatf("carrier %0d: GAIN flags %b after %0d real symbols", c, value[17:16],
+                                             loop_real[c]));
+    end
+    mark_real();
+    run_until_compared(target_real);
+    report_latency(spread_limit());
+    check_counters(4'b1111, 4'b1111);
+    finish_test();
+  endtask
+
   // A carrier drop with the level changed across it
   task automatic test_level_fade();
     real         across_db [4] = '{0.0, 3.0, -4.0, 0.0};
