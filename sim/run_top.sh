@@ -16,7 +16,8 @@ default_tests="dropout_long fade_return noisy_natural_slip snapshot_boundary cli
 reset_hram dropout_short deskew ppm200 core_reset_access marker_burst capture reset_hram_capture qspi_abort
 index_wrap llr_scale_change reset_together lane_cfg_stepping lane_apply_down
 bit_slip_apply core_reset_capture dropout_acquire capture_read_error noisy_slips
-offset_slips undeclared_stall blind_zone core_window level_step_ramp level_start level_fade level_host"
+offset_slips undeclared_stall blind_zone core_window level_step_ramp level_start level_fade level_host
+level_deep_start"
 
 # Tests of the 16QAM image only, skipped on the QPSK image
 qam16_tests="noisy_slips noisy_natural_slip"

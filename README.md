@@ -59,7 +59,7 @@ make test
 
 It lints both images, runs the model's unit tests, the unit testbenches
 (estimator, slip path, gain stage, readout, carrier monitor, receive,
-transmit, host port, ECP5 cell models), the 36 short top-level tests of
+transmit, host port, ECP5 cell models), the 37 short top-level tests of
 both images and two more of the 16QAM image at qam16-noisy, the flow script
 tests, the region and register file case
 tests, the four-state run, synthesizes and packs both images, compares the
