@@ -466,6 +466,7 @@
     run_until_compared(target_real);
     report_latency(spread_limit());
     check_counters(4'b1111, 4'b1111);
+    for (int c = 0; c < 4; c++) note($sformatf("carrier %0d: %0d link LLRs differ from the model", c, link_mismatches[c]));
     finish_test();
   endtask
 
