@@ -250,3 +250,122 @@ of word 6 or 7 fetches word 8 ahead and so latches the snapshot, and no
 test covers that. The statistics figures of the level loop (settling time,
 the 10 dB/s ramp, steps every 10 ms) are the model's, and the top-level
 steps and ramps are far faster and shorter than those.
+
+# Top-level test of a deep start of the level loop
+
+The test `level_deep_start` (sim/tb/level_top_tests.svh, in the default
+list of `sim/run_top.sh` after `level_host`) starts the level loop far
+below the nominal scale through the pins of both images. The four carriers
+run at an Es/N0 of 30 dB (`channel_es_n0_db`, with the linewidth, offset
+and LLR scale of the image's first operating point) and at -3.5, -4.5,
+-5.5 and -6 dB, inside the level range of both images (Demodulator
+interface, section Input requirements). `GAIN_START` is written with
+-3,072 on every carrier and read back, the model takes the same start
+code, and the core is reset in mid-traffic. The power after the gain then starts 15.5 to 18 dB
+below nominal, so every fast block has e of 5 or more and must step by
+the clamp of +25 (Demodulator specification, section Level control).
+
+Besides the testbench's comparison of every LLR with the model at the core
+outputs and on the transmit pins, the test checks:
+
+- `GAIN` after the core reset with fast mode set;
+- `GAIN` about every 4 us while fast mode holds, 12 or 13 reads per
+  carrier, each against the model's word near the read strobe, with fast
+  set and held clear, a code of -3,072 + 25 n, and n one less than the
+  fast blocks ended at the strobe (the testbench counts the real symbols
+  with up = 1 since the reset, with the read window of 12 entries before
+  to 2 after the strobe that the model comparison uses);
+- that each of those codes lies at least 2 dB below the carrier's level,
+  where the rule holds, and that every carrier had at least 4 such reads;
+- `GAIN` 16 normal blocks after fast mode, against the model, both flags
+  clear, then 3,000 more real symbols compared on the link, the latency
+  and the counters.
+
+At the end the test prints the number of link LLRs that differed from the
+model on each carrier, because only the first 60 failures are printed and
+those are the `GAIN` reads.
+
+## Results with the mended gain stage
+
+Command: `bash sim/run_top.sh -b <build> -j 3 -i both level_deep_start level_start`,
+seed 1, on the branch with the 16-bit rounded loop step of the gain stage.
+Seeds 2 to 5 were run with the same binaries (`demod_tb +test=level_deep_start +seed=N`).
+
+```
+16qam level_deep_start: 216430 passed, 0 failed (11 s)
+qpsk level_deep_start: 296219 passed, 0 failed (15 s)
+qpsk level_start: 300618 passed, 0 failed (16 s)
+16qam level_start: 220978 passed, 0 failed (10 s)
+4 of 4 runs clean
+ 200.811 us  carrier 3: GAIN -172 = -3072 + 25 x 116 after 3766 real symbols
+ 207.316 us  carrier 0: 13 GAIN reads in fast mode, n from 1 to 123
+ 207.316 us  carrier 3: 12 GAIN reads in fast mode, n from 5 to 116
+ 230.720 us  carrier 0 in normal mode: GAIN code 440, fast 0, held 0 at entry 7499   (QPSK)
+```
+
+Every fast-mode read of both images was on the grid at the expected block
+count. The last fast-mode reads gave n of 113 to 123 (codes -247 to +3),
+still 3.5 to 6.7 dB below the levels. Seeds 2 to 5 passed on both images
+(296,037 to 296,260 checks on QPSK, 216,394 to 216,445 on 16QAM).
+
+## Results with the gain stage of release 1.3
+
+A copy of the branch with `rtl/core/level_control.sv` of commit 0971565
+(the gain stage of release 1.3, with the 11-bit rounded loop step) and no
+other difference was built and run with the same command.
+
+```
+16qam level_deep_start: 215103 passed, 1327 failed (10 s)
+qpsk level_deep_start: 294854 passed, 1365 failed (13 s)
+qpsk level_start: 300618 passed, 0 failed (14 s)
+16qam level_start: 220978 passed, 0 failed (13 s)
+ 159.340 us  FAIL  carrier 1 in fast mode: GAIN 1f514 at entry 1787, the model's word there 0001f545
+ 159.340 us  FAIL  carrier 1: GAIN -2796 in fast mode, not -3072 + 25 n
+ 159.340 us  FAIL  carrier 1: GAIN -2796 is -3072 + 25 x 11 after 14 fast blocks          (QPSK)
+ 105.361 us  FAIL  carrier 3 in fast mode: GAIN 1f574 at entry 1868, the model's word there 0001f577
+ 105.361 us  FAIL  carrier 3: GAIN -2700 in fast mode, not -3072 + 25 n
+ 157.862 us  FAIL  carrier 3 core output entry 1928: LLR 7bfdc up 1 slip 0 gap 0, model 7bfdb 1 0 0  (16QAM)
+```
+
+No run timed out, and every printed failure (the first 60 of each run) was
+a `GAIN` read or an LLR. The carrier at -3.5 dB, which starts 15.5 dB
+short, stayed on the grid and matched the model in every run. The step
+wraps only in a fast block that ends with e from 342 to 345, about 16 dB
+short, which that carrier never reaches.
+
+The carriers off the grid are those with a printed grid failure.
+
+| Image, seed | Checks passed, failed | Carriers off the grid | Link LLRs differing, carriers 0 to 3 |
+|---|---|---|---|
+| QPSK, 1 | 294,854, 1,365 | 1, 2, 3 | 0, 334, 58, 222 |
+| QPSK, 2 | 292,616, 3,421 | 1, 2, 3 | 0, 530, 570, 526 |
+| QPSK, 3 | 294,548, 1,673 | 2, 3 | 0, 0, 520, 271 |
+| QPSK, 4 | 294,180, 2,080 | 1, 2, 3 | 0, 432, 447, 94 |
+| QPSK, 5 | 294,128, 2,092 | 1, 2, 3 | 0, 391, 179, 423 |
+| 16QAM, 1 | 215,103, 1,327 | 3 | 0, 0, 0, 640 |
+| 16QAM, 2 | 197,938, 18,456 | 1, 2, 3 | 0, 3,163, 2,134, 3,818 |
+| 16QAM, 3 | 208,347, 8,098 | 2, 3 | 0, 0, 2,207, 1,770 |
+| 16QAM, 4 | 203,135, 13,282 | 1, 2, 3 | 0, 606, 2,646, 3,287 |
+| 16QAM, 5 | 199,043, 17,365 | 1, 2, 3 | 0, 2,669, 2,499, 3,407 |
+
+| Gain stage | `level_deep_start` QPSK | 16QAM | `level_start` |
+|---|---|---|---|
+| Release 1.3 (commit 0971565) | fail at seeds 1 to 5 | fail at seeds 1 to 5 | pass, both images |
+| 16-bit rounded step | pass at seeds 1 to 5 | pass at seeds 1 to 5 | pass, both images |
+
+The test takes 9 to 15 s of one process per image, about as long as
+`level_start` (10 to 16 s in the same runs). Each build of the two
+testbenches took 780 to 880 s with one compile job per image.
+
+## Not checked
+
+A wrap needs a fast block that ends with e from 342 to 345. The error
+falls by about 2 a block, with a spread from the noise, the 16QAM points
+and the rounding of the stage's output, so a carrier can step over that
+window. The carrier at -4.5 dB missed it at seed 3 on both images, and at
+seed 1 only the carrier at -6 dB wrapped in 16QAM. Every one of seeds 1 to
+5 failed on at least one carrier of each image, but a seed on which no
+carrier wraps would let the old gain stage pass. The wraps at e of 683 to 686 and 1,024
+to 1,027 lie beyond the level range and are not reached from the pins.
+No planted fault of a fault runner targets this test, and the netlist run
+leaves it out, because it reads nets inside the design.
