@@ -371,7 +371,7 @@
 
   // A core reset with GAIN_START at -12 dB and every carrier 3.5 to 6 dB
   // below nominal at 30 dB, so the loop starts 15.5 to 18 dB short. Each
-  // fast block then steps by the clamp of +25, because e stays above 5,
+  // fast block then steps by the clamp of +25, because e stays at 5 or more,
   // so GAIN reads -3,072 + 25 n with n one less than the fast blocks ended.
   task automatic test_level_deep_start();
     localparam int START_CODE = -3072;
