@@ -13,7 +13,7 @@ selected=${LEVEL_FAULTS:-}
 
 # Name, test, file, the failure it must give, then the sed expressions that plant it
 faults=(
-  "slow_rise@level_step_ramp@rtl/core/level_control.sv@FAIL .*(core output entry|GAIN|gain moved)@s/(scaled_magnitude + 16'd16) >> 5)/(scaled_magnitude + 16'd16) >> 6)/"
+  "slow_rise@level_step_ramp@rtl/core/level_control.sv@FAIL .*(core output entry|GAIN|gain moved)@s/(scaled_magnitude + 16'd16) >> 5;/(scaled_magnitude + 16'd16) >> 6;/"
   "no_start@level_start@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@s/next_code  <= clamp_code(18'(signed'(gain_start)));/next_code  <= '0;/"
   "no_reacquire@level_fade@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@/^        fast_count <= 8'(FAST_BLOCKS);\$/s/8'(FAST_BLOCKS)/fast_count/"
   "no_freeze@level_host@rtl/core/level_control.sv@FAIL .*(GAIN|core output entry)@s/update_freeze <= freeze;/update_freeze <= 1'b0;/"
