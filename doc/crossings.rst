@@ -822,16 +822,11 @@ Checks
 Routed results
 --------------
 
-Both images were built from commit c72bc0e with the ``(* keep *)``
-attributes above, in a clean clone, by ``make pnr VARIANT=qpsk SEED=1`` and
-``make pnr VARIANT=16qam SEED=1`` (nextpnr-ecp5 0.11.1, the static placer
-and the shell regions). Those runs stopped at an earlier draft of the check.
-The same commands, run again with synthesis and routing up to date and the
-check as committed here, found every one of the 36 entries with its number
-of bits within its bound and nothing unlisted, ended with status 0 and wrote
-``demod.bit``. The check traced 646 crossing pins in the QPSK
-image and 650 in the 16QAM image, whose output FIFOs have two block RAMs
-each.
+The release run of commit 4f81220 ran the check after every place and
+route run, seeds 1 to 4 of both images (nextpnr-ecp5 0.11.1, the static
+placer and the regions). In all eight runs every one of the 38 entries was
+found with all of its bits and within its bound, and nothing was unlisted.
+The table gives the worst figure of the four seeds of each image.
 
 .. list-table::
    :header-rows: 1
@@ -842,40 +837,40 @@ each.
      - Worst figure against its bound, QPSK
      - Worst figure against its bound, 16QAM
    * - Gray
-     - 10
-     - 252 / 252
-     - skew 0.46 of 6.67 ns (X10)
-     - skew 0.67 of 6.25 ns (X2)
+     - 12
+     - 324 / 324
+     - skew 0.73 of 6.25 ns (X2, period); 0.77 of 6.67 ns (X11, step)
+     - skew 0.67 of 6.25 ns (X2, period); 0.70 of 6.67 ns (X11, step)
    * - handshake
      - 6
      - 40 / 40
-     - skew 0.23 of 6.25 ns (X5)
-     - skew 0.63 of 6.67 ns (X13)
+     - skew 0.51 of 6.25 ns (X5)
+     - skew 0.53 of 6.25 ns (X5)
    * - two-flop
      - 3
      - 12 / 12
-     - arrival 1.05 of 11.11 ns (X6)
-     - arrival 1.32 of 11.11 ns (X28)
+     - arrival 1.17 of 11.11 ns (X6)
+     - arrival 1.15 of 11.11 ns (X6)
    * - quasi-static
      - 1
      - 180 / 180
-     - arrival 1.41 of 387.5 ns (X8)
-     - arrival 2.57 of 387.5 ns (X8)
+     - arrival 3.31 of 387.5 ns (X8)
+     - arrival 3.47 of 387.5 ns (X8)
    * - held
      - 3
      - 91 / 91
-     - arrival 6.22 of 52.33 ns (X31)
-     - arrival 5.70 of 51.98 ns (X31)
+     - arrival 5.97 of 41.26 ns (X31)
+     - arrival 5.93 of 41.07 ns (X31)
    * - related clocks
      - 1
      - 2 / 2
-     - arrival 1.88 of 5.6 ns (X27)
-     - arrival 1.73 of 5.6 ns (X27)
+     - arrival 2.00 of 5.6 ns (X27)
+     - arrival 1.92 of 5.6 ns (X27)
    * - reset synchronizer
      - 7
-     - 43 / 43
-     - no bound, arrival at most 7.07 ns
-     - no bound, arrival at most 7.58 ns
+     - 46 / 46
+     - no bound, arrival at most 8.55 ns
+     - no bound, arrival at most 9.08 ns
    * - dual-clock RAM
      - 4
      - 10 / 14
@@ -887,21 +882,12 @@ each.
      - inside the cell
      - inside the cell
 
-These runs bounded every Gray entry by one destination period. No routed
-netlist has been checked against the step intervals of the list yet.
-
-The bits of the reset synchronizers add up the entries, and a synchronizer
-fed from two clocks is counted in both. The X31 arrivals are worst over every
-clock that reaches the pins (see The crossing check), and its bound is
-53.3 ns less the X28 arrival of the same image (0.97 and 1.32 ns), the
-bound before the request valid flag was delayed by a cycle. No other
-seed was checked with these attributes.
-
-The check was also run on the eight routed runs of commit 1fba497 (seeds 1
-to 4 of both images, built before the attributes). In each, 35 entries pass
-and X31 fails: 36 of the shift-register flops carry names made up from LUTs,
-so they show as unlisted crossings and X31 finds 4 of its 40 bits. This is
-the failure that a lost or changed name gives.
+The five Gray entries bounded by their step (X11, X19, X22, X37 and X38)
+keep skews of at most 0.77 ns against 6.67 and 7.5 ns. The bits of the
+reset synchronizers add up the entries, and a synchronizer fed from two
+clocks is counted in both. The X31 arrivals are worst over every clock that
+reaches the pins (see The crossing check), and its bound is 42.2 ns less
+the X28 arrival of the same image.
 
 Findings
 --------

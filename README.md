@@ -9,18 +9,24 @@ phase search for 16QAM), unwrapped, checked for quadrant slips over a window
 of 4,096 or 2,048 symbols, and the affected span of differential 5-bit LLRs
 is re-encoded before the LLRs leave on twelve 600 Mb/s lanes.
 
-The last release is 1.3. Its RTL, model, constraints and flow settings are
-those of commit c29501c, on which `make release` passed from a clean
-checkout (runs/release-1.3.md, section Release run of commit c29501c).
-Release 1.3 adds a gain stage with a level loop to every carrier between
-the pacer and the phase estimator, a link-quality readout (input level,
-clipped inputs, error power and residual offset per block of 2^16
-symbols), and both behind a register window per carrier that the shell
-passes to the core. The slip detector takes a new drift term only while no
-candidate is armed and leaves outlier block sums out of its history. Model
-revision 1.3 is the default. In that run both images met every clock with
-hold on seeds 1 to 4 (core_clk 102.89 to 112.79 MHz), and the long runs
-were clean; the misses that stay are listed under Known issues.
+The last release is 1.3.1. Its RTL, model, constraints and flow settings
+are those of commit 4f81220, on which `make release` passed from a clean
+checkout (runs/release-1.3.1.md). Release 1.3.1 is release 1.3 with the
+gain stage's fast-mode loop step mended (it wrapped at deep level
+deficits), the PLL settings check in `make test` and the clock route check
+after every place and route run, and the crossing check bounding each
+Gray bus by the step interval of its source where that is shorter than
+the destination period. In that run both images met every clock with hold
+on seeds 1 to 4 (core_clk 102.05 to 114.08 MHz).
+
+Release 1.3 (commit c29501c, runs/release-1.3.md) added a gain stage with a
+level loop to every carrier between the pacer and the phase estimator, a
+link-quality readout (input level, clipped inputs, error power and
+residual offset per block of 2^16 symbols), and both behind a register
+window per carrier that the shell passes to the core. The slip detector
+takes a new drift term only while no candidate is armed and leaves outlier
+block sums out of its history. Model revision 1.3 is the default. The
+misses that stay are listed under Known issues.
 
 Release 1.2 (commit 778df87, runs/release-1.2.md) made the slip detector of
 both variants insensitive to a constant residual carrier offset of -10 to
@@ -74,7 +80,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth\|pack\|pnr VARIANT=qpsk\|16qam [SEED=n]` | one image; `pnr` runs the timing summary, the crossing check and ecppack |
+| `make synth\|pack\|pnr VARIANT=qpsk\|16qam [SEED=n]` | one image; `pnr` runs the timing summary, the crossing check, the clock route check and ecppack |
 | `make long-sim` | full-length runs of both images at three seeds, every operating point, offsets, level errors across the level range with a level step, drops, stalls and the worst-case monitor pattern (about 50 minutes on three cores) |
 | `make coverage` | line coverage of the top-level tests, at least 90% required |
 | `make netlist-sim VARIANT=...` | the basic top-level test on the synthesized netlist |
@@ -82,11 +88,40 @@ Other targets:
 | `make synth-units VARIANT=...` | each shell unit synthesized alone (part of `make synth`) |
 | `make check-shell` | shell unit fingerprints against the committed file, and the shell constraints of both images |
 | `make shell-fingerprints` | rewrite the committed fingerprints after an intended shell change |
-| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, all the runs above and the planted inputs of the fault runners, with a summary (59 minutes on 15 cores for release 1.2, 119 for release 1.3) |
+| `make release` | a clean build: both images on seeds 1 to 4, crossing check, ecppack, all the runs above and the planted inputs of the fault runners, with a summary (59 minutes on 15 cores for release 1.2, 119 for release 1.3, 134 for release 1.3.1) |
 | `make -C model`, `make -C model test` | the bit-exact model and its unit tests |
 
 The tools are those installed on the build machine: Yosys 0.69 (read_slang),
 nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Icarus Verilog 13 and g++ 12.
+
+## Status of release 1.3.1
+
+Figures of this section come from the release run of commit 4f81220
+(runs/release-1.3.1.md) unless another commit or record is named. Rows of
+release 1.3 below that rest on the model, on unit timing or on runs that
+release 1.3.1 did not repeat stand for it too, because the model is
+unchanged and the RTL changed in the width of one register of the gain
+stage.
+
+| Item | Result | Record |
+|---|---|---|
+| Fast-mode loop step clamped to +-25 at every e (Specification, Level control) | the rounded step is 16 bits wide (2fe8cdd); the gain stage bench drives every fast block sum at e = 342 to 345, 683 to 686 and 1,024 (265 blocks) and every block level in fast (960) and normal mode (1,088), 10 of 10 scenarios per variant, and the core of 0971565 fails 265 of 265 wrap blocks and 9 of 960 fast levels; e = 1,025 to 1,027 cannot be reached by any block; the planted 11-bit step is caught in the release run | runs/unit-benches-1.3.md, runs/release-1.3.1.md |
+| The wrap from the pins (GAIN_START -3,072, carriers 3.5 to 6 dB low at 30 dB) | level_deep_start passes on both images at seeds 1 to 5 and fails at the same seeds with the gain stage of 0971565 | runs/top-level-1.3.md |
+| PLL settings checked | `check_plls.py` in `make test`; five planted PLL faults (a VCO out of range at the same output frequency, a wrong frequency, a wrong phase, a missing PLL) each fail it | runs/release-1.3.1.md |
+| Clock routes checked in every routed netlist | `check_clock_routes.py` passes on all eight runs; six route faults planted into the routed clock nets of seed 1 of each image each fail it, and in `make test` on a written netlist | runs/release-1.3.1.md |
+| Gray buses bounded by the step interval of their source where it is shorter than the destination period | X11, X19, X22, X37 and X38 bounded by their step, skew at most 0.77 of 6.67 ns; two flow test cases (a skew between step and period, a Gray entry without a step) fail the check | doc/crossings.rst, runs/release-1.3.1.md |
+| Closure of both images on seeds 1 to 4, every clock and hold | met on all eight runs: QPSK core_clk 102.05 to 108.20 MHz, tx_sclk 155.67 to 181.23; 16QAM core_clk 104.24 to 114.08, tx_sclk 168.58 to 176.03; hram_clk, qspi_sck and rx_clk met everywhere; tx_sclk margin 3.8% at worst (known issue 24) | runs/release-1.3.1.md |
+| Shell check | every shell unit of both images equal to its fingerprint; the whole QPSK netlist written again in a commit of its own after the loop step change (a2b2289); shell constraints equal in both images | runs/release-1.3.1.md |
+| Crossing check | 38 of 38 entries matched and within bound on all eight runs, nothing unlisted | runs/release-1.3.1.md, doc/crossings.rst |
+| Resources (seed 1) | QPSK 52,538 LUT4 and 36,247 FF, 16QAM 61,444 LUT4 (73.5%) and 45,275 FF; EBR 76 and 88; DSP rows 16/8/16 and 32/32/32 | runs/release-1.3.1.md |
+| Top-level tests, every LLR and readout word compared with the model | 76 of 76 runs clean, 49,430,333 checks (coverage build), level_deep_start among them | runs/release-1.3.1.md |
+| Planted inputs of the release run | qam16-noisy 6 of 6, limits 4 of 4, unit benches 8 of 8 (level-step-wrap among them), window faults 6 of 6 runs, both reset-tree assertions fired, level faults 14 of 14 runs (seven faults, both images); the release run of 2228f4e failed faults-level because slow_rise no longer planted | runs/release-1.3.1.md |
+| Line coverage at least 90% | 96.2% (2,650 of 2,754 lines) | runs/release-1.3.1.md |
+| Netlist smoke test | passes on both images (172,384 and 117,547 checks) | runs/release-1.3.1.md |
+| Four-state run | 96 of 96 checks | runs/release-1.3.1.md |
+| Long runs with level errors, a level step and the 475-entry pattern | 27 of 27 runs clean, 165,487,617 checks | runs/release-1.3.1.md |
+| CI in about 20 minutes | `.ci/run` on a clean clone of a86fef5 with an empty HOME: `84 passed, 0 failed` in 1,235 s; the later commits add level_deep_start (clean in the release run's coverage build), correct a fault runner that only `make release` runs, and change records, documents and this README | this README |
+| `make release` | passed on a clean clone of 4f81220 in 8,047 s, `27 passed, 0 failed`; the run of 2228f4e had failed `26 passed, 1 failed` (faults-level) | runs/release-1.3.1.md |
 
 ## Status of release 1.3
 
@@ -151,6 +186,10 @@ records name their runs.
 
 | Release, commit | Image | LUT4 | FF | EBR | MULT18X18D | Worst core_clk (90) | Worst rx_clk (160) | Worst tx_sclk (150) | Worst hram_clk (133.3) | Hold violations |
 |---|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|
+| 1.3.1, 4f81220 | QPSK | 52,538 | 36,247 | 76 | 40 | 102.05 | 202.59 | 155.67 | 164.66 | 0 |
+| 1.3.1, 4f81220 | 16QAM | 61,444 | 45,275 | 88 | 96 | 104.24 | 190.51 | 168.58 | 155.16 | 0 |
+| 1.3, c29501c | QPSK | 52,482 | 36,231 | 76 | 40 | 105.34 | 198.49 | 158.48 | 164.04 | 0 |
+| 1.3, c29501c | 16QAM | 61,338 | 45,259 | 88 | 96 | 102.89 | 181.62 | 161.79 | 151.77 | 0 |
 | 1.2, 778df87 | QPSK | 37,776 | 28,350 | 76 | 40 | 108.73 | 201.41 | 172.32 | 148.15 | 0 |
 | 1.2, 778df87 | 16QAM | 46,626 | 37,406 | 88 | 96 | 109.72 | 198.61 | 170.13 | 150.22 | 0 |
 | 1.1, 5773014 | QPSK | 32,062 | 24,878 | 76 | 40 | 109.97 | 195.08 | 179.28 | 162.39 | 0 |
@@ -163,8 +202,8 @@ records name their runs.
 Resources are seed 1; Fmax figures are the worst of the four seeds. The
 customer's estimates were 45,300 and 54,900 LUTs; the design was neither
 padded nor cut to meet them. Placement pictures: runs/placement-qpsk.png and
-runs/placement-16qam.png, now of seed 1 of the release 1.3 run (commit
-c29501c); those of release 1.2 are in its commit.
+runs/placement-16qam.png, now of seed 1 of the release 1.3.1 run (commit
+4f81220); those of earlier releases are in their commits.
 
 ### Simulation
 
@@ -379,7 +418,12 @@ with its reason.
     ports and carry cells that its packer adds; it stops, rather than
     placing wrongly, if that changes. The run summaries name the start of
     the critical path only, so the worst path of the other side is named
-    by its endpoint.
+    by its endpoint. The step intervals that bound the Gray entries of the
+    crossing check are read from the RTL and stated in the list; neither
+    the netlist nor a simulation assertion checks them. `make release`
+    fails when the committed seed or every other seed of an image misses
+    timing, so a release could pass with two of four seeds missing; the
+    records state every seed.
 21. **Planted-bug table history.** The first six rows were planted in
     trial runs before the table was committed. M2 (a wider stored phase)
     and M12 (a fine gain step that rounds to the same gain word) are listed
@@ -391,20 +435,22 @@ with its reason.
 23. **Estimator candidate table not reproducible.** The candidate table of
    runs/estimator-1.1.md came from a harness that is not in the repository.
 24. **Closure margins and layout by trial.** In the release run of
-   c29501c every clock met with hold on all eight runs, but tx_sclk keeps
-   only 5.6% margin at worst (158.48 MHz, QPSK seed 3), and on six seeds the
-   worst core_clk path lies in the shell's capture unit, on QPSK seeds 1
-   and 3 starting at the shell's `reg_rst` flop, which the core cannot
-   move. The core boxes were found by trial: with boxes for the slip
-   detectors of carriers 0 and 3, the earlier box of carrier 1's, or the
-   logic of carrier 2's detector, the 16QAM static placer's final
-   legalisation ran past an hour or failed on some seeds, and without any
-   detector box carrier 1's detector spread and failed core_clk on one seed
-   (trials Q to RS10, runs/pnr-1.3-integration.md). A core change that
+   4f81220 every clock met with hold on all eight runs, but tx_sclk keeps
+   only 3.8% margin at worst (155.67 MHz, QPSK seed 3; 158.48 MHz in
+   release 1.3). The worst tx_sclk path of every seed lies in the shell,
+   in carrier 0's output FIFO or the framer, with about 5.3 of 6.4 ns in
+   routing, and the worst core_clk path of every seed ends in the shell's
+   capture unit, on four seeds starting at the shell's `reg_rst` flop. The
+   core cannot move either. The core boxes were found by trial: with boxes
+   for the slip detectors of carriers 0 and 3, the earlier box of carrier
+   1's, or the logic of carrier 2's detector, the 16QAM static placer's
+   final legalisation ran past an hour or failed on some seeds, and without
+   any detector box carrier 1's detector spread and failed core_clk on one
+   seed (trials Q to RS10, runs/pnr-1.3-integration.md). A core change that
    moves the netlist can bring either back, and nothing checks it before
-   placement (known issue 9). The core reset tree of da616b9 removed the
-   core's loads from the shell's reset nets, which had limited core_clk on
-   earlier runs.
+   placement (known issue 9). The 16-bit loop step of release 1.3.1 moved
+   the netlist by 47 cells (QPSK) and every seed still met
+   (runs/release-1.3.1.md).
 25. **Long runs: late drift term after a low start, 16QAM step limit.**
    The release run of 974c9a5 left 17 of 27 long runs
    clean (runs/long-sim-1.3.md). Commit cae1bd9 corrected the test where
